@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan of Flycatcher-DPD was checked against its requirements by working
+concrete cases through it: ordinary operation, limits, errors, mode changes,
+and the area, timing, clock and power budgets. Each row below is a case in
+which the plan as first written fails. Rows R1 to R9 came from that review,
+and rows R10 to R15 from a further reading of the corrected plan. The fixes
+are part of the Flycatcher-DPD specification. Testbench runs are named by
+their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Lane 3 trails the other lanes by 12 words and the search starts 5
+       words after their marker. Lane 3 catches that marker and waits while
+       the others search 59 words on for the next one. Lane 3 needs 52
+       entries of 32 and overflows, or pairs group g with g+1 under matching
+       sequence numbers. This affects 12 of the 64 start positions and any
+       long lane reset.
+     - serious
+     - A lane drops a marker held for 20 words without all four waiting, no
+       lane waits while another is not ready, and an overflowed lane is
+       flushed.
+     - The alignment protocol model under ``make model``, and testbench run
+       ``deskew_sweep``.
+   * - R2
+     - The profile SRAM has no write mask, so eight 32-bit host writes to
+       one profile each rewrite all 256 bits and only the last slot
+       survives.
+     - serious
+     - The host fills a 256-bit staging register and posts one store of the
+       whole word.
+     - Testbench run ``profile_ops`` (slot-by-slot write played back and
+       compared tap by tap).
+   * - R3
+     - With one-cycle pulses of alternating profiles, each cycle is a
+       boundary read. A host write then gets no SRAM cycle, and
+       ``hreadyout`` stays low for the whole train.
+     - serious
+     - Profile loads and stores are posted with a pending bit, a second
+       command while one is pending gets ERROR, and each host access has a
+       fixed worst-case length.
+     - Testbench run ``profile_ops`` (store during a pulse train, bus stall
+       measured, store seen after the train).
+   * - R4
+     - ``hresetn`` shortly after a request clears the held address and data
+       while the core samples them, so the core writes a mixture to a
+       register the host did not address. A core reset just after an
+       acknowledge clears the held read data, and the slave returns OKAY
+       with wrong data.
+     - serious
+     - Payload registers have no reset and load only while the handshake is
+       idle, the slave raises no request after a reset until its
+       synchronized acknowledge is low, and the minimum reset lengths cover
+       the whole handshake.
+     - Testbench run ``resets`` (each reset in each cycle of a host access,
+       next access checked).
+   * - R5
+     - The farthest core sinks lie about 276 um from the mid east clock
+       pin. An RVT tree over that length reaches about 365 ps, above the
+       300 to 350 ps window.
+     - serious
+     - LVT clock cells, a trunk on M5 to M7 with double width and spacing,
+       and padding of near sinks to a 325 ps mean.
+     - The insertion-delay report on the first clock tree.
+   * - R6
+     - The lanes slip a word against the core clock every few microseconds
+       at 200 ppm, so the capture start, and with it the best alignment
+       delay, moves by up to 4 samples between recordings.
+     - minor
+     - The host searches the delay over at least 4 samples either side of
+       nominal on each recording, using the trainer's error power.
+     - Testbench run ``train_line`` (search at several lane clock phases).
+   * - R7
+     - The kit's 256x64 and 32x46 simulation models OR each write into the
+       old word, the two-clock model does not compile, and the 64x256 model
+       is an empty stub.
+     - minor
+     - The project writes a model of each SRAM, checked against the
+       Liberty pins and the one-cycle read.
+     - The SRAM wrapper testbench (``make sram-check``), with write over
+       write and read after write on each wrapper.
+   * - R8
+     - A trained weight between 2 - 2\ :sup:`-15` and 2 rounds to 0x8000,
+       which Q2.14 reads as -2.
+     - minor
+     - The rounded coefficient is saturated and the saturation is flagged.
+     - Testbench run ``train_line`` (line with 6 dB loss drives a tap to
+       the limit).
+   * - R9
+     - Choosing ``TAPS`` after the outline is fixed starts placement near
+       56% (4 taps) or 50% (2 taps) instead of 53%. SRAM hold buffers and
+       tree and repair buffers also add several thousand cells to the
+       synthesized count.
+     - minor
+     - ``TAPS`` is chosen on the placed count first, and the outline is
+       then fixed from that netlist.
+     - The first synthesis and placement record in ``runs/``, with the
+       count for each ``TAPS`` tried.
+   * - R10
+     - A reset synchronizer asserts asynchronously into synchronous reset
+       logic, so a core reset can reach a profile SRAM address flop before
+       an edge and its write enable after it, and write the staging word
+       into the wrong profile.
+     - serious
+     - Two plain flops follow each reset synchronizer, so assertion and
+       release are both clocked and timed. The minimum reset lengths
+       include them.
+     - Testbench run ``resets`` (core reset in each cycle of a posted
+       store, profiles checked afterwards).
+   * - R11
+     - Choosing the delay by error power alone lets trained profiles differ
+       in latency by whole samples. With a nearly ideal line, three
+       neighbouring delays fit with almost no error and put the peak on
+       taps 0, 1 and 2.
+     - serious
+     - Each profile has its main tap at ``MAIN_TAP``. The host accepts only
+       a delay whose peak tap is ``MAIN_TAP`` in both phases, then takes
+       the least error.
+     - Testbench run ``train_line``.
+   * - R12
+     - Loss of lane alignment during a recording splices the capture block,
+       and a stopped lane clock leaves the recorder busy for good.
+     - serious
+     - The recording ends with an error status on any alignment loss, or if
+       deskew is not aligned when the capture must start. Training refuses
+       such blocks, and an abort is accepted while armed or running.
+     - Testbench run ``host_errors`` (recording error on alignment loss,
+       abort).
+   * - R13
+     - An AHB transfer in the first cycles after ``hresetn`` rises, while
+       the slave's synchronized reset is still asserted, is lost and
+       answered with OKAY.
+     - serious
+     - The address phase is captured in registers without reset and served
+       after the reset ends, with ``hreadyout`` low meanwhile.
+     - Testbench runs ``host_errors`` and ``resets`` (transfer during and
+       right after ``hresetn``).
+   * - R14
+     - ``dac_valid`` is undefined for filter tails and input gaps.
+     - minor
+     - ``dac_valid`` is 1 from the end of the pipeline fill after a core
+       reset until the next core reset, and the serializer and the recorder
+       take each cycle.
+     - Testbench runs ``workload`` and ``resets`` (``dac_valid`` checked in
+       each cycle).
+   * - R15
+     - The trainer reads captured samples beyond the end of the block, which
+       wraps or pads the regressor.
+     - minor
+     - Training and error sums run only over samples whose regressor indices
+       all lie in 0 to 2047, a start is refused otherwise, and the host
+       compares delays over one common range.
+     - Testbench runs ``host_errors`` (range refusal) and ``train_line``.

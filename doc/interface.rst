@@ -1,0 +1,801 @@
+Flycatcher-DPD interface
+========================
+
+Flycatcher-DPD is the predistortion engine of one drive line. It takes two
+complex samples per core cycle from the pulse sequencer and sends two
+predistorted samples per cycle to the DAC serializer. It receives the line's
+loopback response on four ADC lanes, records blocks of both streams and fits
+new filter coefficients from them. A host controls it over AHB-Lite. This
+document gives what you see at the ports and in the registers. The internal
+design, the arithmetic and the derivation of the figures below are in the
+Flycatcher-DPD specification.
+
+The top module is ``flycatcher_dpd``. Its parameter ``TAPS`` (2 to 4) sets the
+number of filter taps per phase, and ``MAIN_TAP`` is ``(TAPS - 1) / 2`` rounded
+down. Both can be read from the CONFIG register.
+
+
+Ports
+-----
+
+Each input listed with a clock is captured by a flop of that clock at the
+port, and each output listed with a clock is driven by a flop of that clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - east, middle
+     - Core clock, 1.125 GHz from the chip PLL.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - Core reset, active low.
+   * - ``seq_valid``
+     - in
+     - 1
+     - core_clk
+     - north
+     - The two samples of this cycle are valid.
+   * - ``seq_profile``
+     - in
+     - 6
+     - core_clk
+     - north
+     - Coefficient profile for this cycle's samples.
+   * - ``seq_data``
+     - in
+     - 48
+     - core_clk
+     - north
+     - Samples {Q1, I1, Q0, I0}, 12 bits each, with sample 0 earlier in time.
+   * - ``dac_valid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - Output samples are valid (see Drive interface).
+   * - ``dac_data``
+     - out
+     - 56
+     - core_clk
+     - east
+     - Samples {Q1, I1, Q0, I0}, 14 bits each, with sample 0 earlier in time.
+   * - ``rx_clk0`` to ``rx_clk3``
+     - in
+     - 1
+     -
+     - west
+     - Recovered clock of lane K, 562.5 MHz within 200 ppm.
+   * - ``rx_rst_n0`` to ``rx_rst_n3``
+     - in
+     - 1
+     - async
+     - west
+     - Reset of lane K, active low.
+   * - ``rx_data0`` to ``rx_data3``
+     - in
+     - 32
+     - rx_clkK
+     - west
+     - Lane word of lane K (see Lane interface).
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - Fabric clock, 400 MHz.
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - south
+     - AHB reset, active low.
+   * - ``hsel``
+     - in
+     - 1
+     - hclk
+     - south
+     - Slave select.
+   * - ``haddr``
+     - in
+     - 16
+     - hclk
+     - south
+     - Byte address. Bits 1:0 are ignored.
+   * - ``htrans``
+     - in
+     - 2
+     - hclk
+     - south
+     - Transfer type. NONSEQ and SEQ start a transfer.
+   * - ``hwrite``
+     - in
+     - 1
+     - hclk
+     - south
+     - Write when 1.
+   * - ``hsize``
+     - in
+     - 3
+     - hclk
+     - south
+     - Transfer size. Only word transfers (2) are served.
+   * - ``hwdata``
+     - in
+     - 32
+     - hclk
+     - south
+     - Write data.
+   * - ``hready``
+     - in
+     - 1
+     - hclk
+     - south
+     - Previous transfer on the bus has completed.
+   * - ``hreadyout``
+     - out
+     - 1
+     - hclk
+     - south
+     - Transfer done. Low during wait states.
+   * - ``hresp``
+     - out
+     - 1
+     - hclk
+     - south
+     - Response, 0 for OKAY and 1 for ERROR.
+   * - ``hrdata``
+     - out
+     - 32
+     - hclk
+     - south
+     - Read data.
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - south
+     - Interrupt, active high level.
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - Scan test mode. Held at 0 in functional operation.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - Scan shift enable. Held at 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - 8
+     - chain clock
+     - south
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 8
+     - chain clock
+     - south
+     - Scan chain outputs, 0 while ``scan_mode`` is 0.
+
+On the west edge the lanes sit in the PHY's lane order with lane 0 northmost.
+The floorplan sets the order of pins within each edge and writes it into the
+pin order that is handed to chip integration.
+
+
+Clocks and timing budgets
+-------------------------
+
+The six clocks are asynchronous to each other. The core clock tree has an
+insertion delay of 300 ps to 350 ps at each core flop and macro clock pin at
+the slow corner. The sequencer's and the DAC serializer's port registers are
+clocked with a matching insertion, so the core budgets below count from the
+mean clock arrival (325 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 12 14 14 20
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Counted from
+   * - Sequencer
+     - ``seq_*``
+     - core_clk
+     - 0 to 320 ps
+     -
+     - mean clock arrival
+   * - DAC
+     - ``dac_*``
+     - core_clk
+     -
+     - 0 to 355 ps
+     - mean clock arrival
+   * - Lanes
+     - ``rx_data0`` to ``rx_data3``
+     - rx_clkK
+     - 0 to 800 ps
+     -
+     - clock pin
+   * - AHB
+     - AHB ports and ``irq``
+     - hclk
+     - 0 to 1,375 ps
+     - 0 to 1,375 ps
+     - mean clock arrival
+   * - Scan shift
+     - all ports
+     - each clock at 10 ns
+     - 0 to 5 ns
+     - 0 to 5 ns
+     - clock pin
+
+The budgets hold at the slow corner (SS, 0.63 V, 100 C), with hold also
+checked at the fast corner. Each port is driven by a ``BUFx4_ASAP7_75t_R`` and
+each output drives 5 fF. The reset ports are asynchronous inputs.
+
+
+Resets
+------
+
+Each clock domain has an active-low reset port. A reset port must stay low
+for at least 40 ns while all six clocks run. This holds for each reset alone
+and for any set of resets together. A reset of one domain has the following
+effect at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``core_rst_n``
+     - ``dac_valid`` and ``dac_data`` are 0 and ``seq_*`` is ignored.
+       All registers take their reset values and a recording or training in
+       progress is dropped. Host accesses complete with ERROR. The lane
+       write sides are reset too.
+     - ``dac_valid`` rises as described in Drive interface. Deskew starts
+       searching on all lanes.
+   * - ``rx_rst_nK``
+     - Lane K's words are ignored. The core shows lane K in reset in
+       LANE_STATUS, and deskew stops and searches on all lanes.
+     - Lane K joins the search at its next marker.
+   * - ``hresetn``
+     - ``hreadyout`` is 1, as AHB-Lite asks of a slave in reset, ``hresp``
+       is 0 and ``irq`` is 0. An access already passed to the core completes
+       there once.
+     - A transfer presented in the cycles after the release, while the
+       slave's synchronized reset is still asserted, is served normally.
+
+The core acts on a write at most once, with the address and data that the
+host presented. A write in flight when ``hresetn`` falls is either carried
+out whole or not at all, and no reset makes the core write a register the
+host did not address.
+
+
+Drive interface
+---------------
+
+A cycle with ``seq_valid`` at 1 carries samples 2c and 2c+1 of cycle c. A
+cycle with ``seq_valid`` at 0 contributes zero samples, and the output keeps
+running. The samples that enter the input register at a core clock edge leave
+the output register 9 edges later, for all profiles and all values of ``TAPS``.
+
+A pulse boundary is a valid cycle whose ``seq_profile`` differs from that of
+the last valid cycle, or the first valid cycle after an invalid one or after
+reset. At a boundary the profile is read from the coefficient store, and the
+pulse uses that profile's contents as they stand in that cycle. Each sample
+is filtered with the coefficients of its own pulse, so profiles change
+between consecutive cycles without a gap.
+
+``dac_valid`` is 0 during core reset and while the pipeline fills after it.
+The input register first captures ``seq_*`` at the 5th or 6th rising edge of
+``core_clk`` after ``core_rst_n`` rises, because the release passes through a
+synchronizer. ``dac_valid`` rises 9 edges after that first capture and then
+stays at 1 until the next core reset, including invalid input cycles and
+filter tails. The serializer and the recorder take each cycle.
+
+
+Lane interface
+--------------
+
+Each lane delivers one 32-bit word per ``rx_clkK`` cycle. The layout is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - marker
+     - Alignment marker, set on each data word with sequence number 0.
+   * - 30
+     - fill
+     - Fill word. The word is discarded.
+   * - 29:24
+     - sequence
+     - Sample group number modulo 64.
+   * - 23:12
+     - I
+     - In-phase sample, 12-bit two's complement.
+   * - 11:0
+     - Q
+     - Quadrature sample, 12-bit two's complement.
+
+Lane K carries sample 4g+K of group g, so the four data words with one
+sequence number form one group of four consecutive samples. The block
+tolerates up to 12 lane words of skew between lanes, with each lane clock
+anywhere within 200 ppm of 562.5 MHz, without a sample error.
+
+
+Host interface
+--------------
+
+The slave implements AHB-Lite with wait states. It takes an address phase
+when ``hsel``, ``htrans[1]`` and ``hready`` are all 1, and it ignores the
+bus otherwise. It serves only word transfers. Each register access crosses
+into the core clock domain, so the slave holds ``hreadyout`` low until the
+core has answered. The data phase of any access, OKAY or ERROR, lasts at most
+12 ``hclk`` cycles, including the time that an access waits behind the one
+before it. An ERROR response takes the usual two cycles (``hresp`` at 1 with
+``hreadyout`` low, then both at 1). A write that gets ERROR changes nothing,
+and ``hrdata`` is defined only in the last cycle of a read that completes
+with OKAY.
+
+The slave captures the address phase in registers without reset. While
+``hresetn`` is low, ``hreadyout`` is 1 and no transfer is expected, because
+the master is in reset too. A transfer presented in the first cycles after
+``hresetn`` rises, while the slave's synchronized reset is still asserted, is
+captured, and its data phase holds ``hreadyout`` low until the slave has left
+reset and served it.
+
+``irq`` is the OR of the IRQ_STATUS bits that are enabled in IRQ_ENABLE. It
+follows a change of IRQ_STATUS or IRQ_ENABLE within 5 ``hclk`` cycles.
+
+
+Register map
+------------
+
+Offsets are byte addresses on ``haddr``. Bits not listed read 0 and ignore
+writes. An address not listed gets ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 15 9 8 10 45
+
+   * - Offset
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Field and effect
+   * - 0x000
+     - ID
+     - 31:0
+     - RO
+     - 0x46445044
+     - Block identifier.
+   * - 0x004
+     - CONFIG
+     - 2:0
+     - RO
+     - TAPS
+     - Taps per phase.
+   * -
+     -
+     - 5:4
+     - RO
+     - MAIN_TAP
+     - Main tap of all profiles.
+   * - 0x008
+     - IRQ_STATUS
+     - 0
+     - RW1C
+     - 0
+     - ``record_done``, set when a recording completes.
+   * -
+     -
+     - 1
+     - RW1C
+     - 0
+     - ``record_error``, set when a recording ends with an error.
+   * -
+     -
+     - 2
+     - RW1C
+     - 0
+     - ``train_done``, set when training ends, after its commit if one was
+       requested.
+   * -
+     -
+     - 3
+     - RW1C
+     - 0
+     - ``profile_done``, set when a posted profile load or store completes.
+   * -
+     -
+     - 4
+     - RW1C
+     - 0
+     - ``align_error``, set when an alignment error is counted.
+   * - 0x00C
+     - IRQ_ENABLE
+     - 4:0
+     - RW
+     - 0
+     - Enable for the IRQ_STATUS bit of the same position.
+   * - 0x010
+     - LANE_STATUS
+     - 3:0
+     - RO
+     - 0
+     - ``lane_ready``, one bit per lane. Set while the lane is out of reset
+       and not overflowed, as seen by the core.
+   * -
+     -
+     - 4
+     - RO
+     - 0
+     - ``aligned``, set while deskew delivers groups.
+   * -
+     -
+     - 11:8
+     - RO
+     - 0xF
+     - ``lane_reset``, one bit per lane. Set while the lane's write side is
+       held in reset by ``rx_rst_nK`` or by the core reset, as seen by the
+       core.
+   * - 0x014
+     - ALIGN_ERRORS
+     - 15:0
+     - RO
+     - 0
+     - Number of alignment errors, saturating at 65,535. Only a core reset
+       clears it.
+   * - 0x040 to 0x05C
+     - STAGE0 to STAGE7
+     - 31:16
+     - RW
+     - 0
+     - Q part of staging slot j (j = 0 to 7 by offset).
+   * -
+     -
+     - 15:0
+     - RW
+     - 0
+     - I part of staging slot j.
+   * - 0x060
+     - PROFILE_CMD
+     - 5:0
+     - RW
+     - 0
+     - Profile number of the command.
+   * -
+     -
+     - 8
+     - RW
+     - 0
+     - 1 for a store of the staging word into the profile, 0 for a load
+       of the profile into the staging word.
+   * -
+     -
+     - 31
+     - RO
+     - 0
+     - ``pending``, set from the write of this register until the command
+       has completed.
+   * - 0x080
+     - REC_CMD
+     - 0
+     - WO
+     - 0
+     - ``arm``. Arms a recording. Reads 0.
+   * -
+     -
+     - 1
+     - WO
+     - 0
+     - ``abort``. Ends an armed or running recording. Reads 0.
+   * - 0x084
+     - REC_STATUS
+     - 0
+     - RO
+     - 0
+     - ``armed``, waiting for a pulse start.
+   * -
+     -
+     - 1
+     - RO
+     - 0
+     - ``running``, writing the blocks.
+   * -
+     -
+     - 2
+     - RO
+     - 0
+     - ``done``, the blocks hold a complete recording.
+   * -
+     -
+     - 3
+     - RO
+     - 0
+     - ``error``, the last recording ended on an alignment loss.
+   * -
+     -
+     - 4
+     - RO
+     - 0
+     - ``aborted``, the last recording was aborted.
+   * - 0x0C0
+     - TRAIN_DELAY
+     - 10:0
+     - RW
+     - 0
+     - Alignment delay D in samples.
+   * - 0x0C4
+     - TRAIN_RANGE
+     - 10:0
+     - RW
+     - 0
+     - First reference sample n0 of a pass.
+   * -
+     -
+     - 26:16
+     - RW
+     - 0
+     - Last reference sample n1 of a pass.
+   * - 0x0C8
+     - TRAIN_STEP
+     - 2:0
+     - RW
+     - 0
+     - Step size exponent s. The step size is 2\ :sup:`-s`.
+   * - 0x0CC
+     - TRAIN_EPS
+     - 23:0
+     - RW
+     - 0
+     - Regularization eps, unsigned, in units of 2\ :sup:`-22`.
+   * - 0x0D0
+     - TRAIN_CMD
+     - 0
+     - WO
+     - 0
+     - ``start``. Starts training. A write with this bit at 0 has no
+       effect. Reads 0.
+   * -
+     -
+     - 1
+     - WO
+     - 0
+     - ``commit``. Write the result into the destination profile at the
+       end.
+   * -
+     -
+     - 13:8
+     - WO
+     - 0
+     - Destination profile.
+   * -
+     -
+     - 19:16
+     - WO
+     - 0
+     - Number of passes, 1 to 15.
+   * - 0x0D4
+     - TRAIN_STATUS
+     - 0
+     - RO
+     - 0
+     - ``busy``, from start until the end of training and its commit.
+   * -
+     -
+     - 1
+     - RO
+     - 0
+     - ``done``, training has ended. Cleared by a start.
+   * -
+     -
+     - 2
+     - RO
+     - 0
+     - ``saturated``, a coefficient of the last completed pass was clipped
+       to the coefficient range.
+   * -
+     -
+     - 9:8
+     - RO
+     - 0
+     - Peak tap of phase 0 after the last completed pass.
+   * -
+     -
+     - 11:10
+     - RO
+     - 0
+     - Peak tap of phase 1 after the last completed pass.
+   * -
+     -
+     - 19:16
+     - RO
+     - 0
+     - Passes completed since the last start.
+   * - 0x0D8
+     - TRAIN_ERROR
+     - 31:0
+     - RO
+     - 0
+     - Error power of the last completed pass.
+   * - 0x0E0 to 0x0FC
+     - TRAIN_COEF0 to TRAIN_COEF7
+     - 31:0
+     - RO
+     - 0
+     - Rounded coefficient of slot j after the last completed pass, {Q, I}
+       16 bits each. Slots at or above TAPS of each phase read 0.
+   * - 0x2000 to 0x3FFF
+     - REF_BLOCK
+     - 31:0
+     - RO
+     - none
+     - Reference sample s at 0x2000 + 4s, {Q, I} 16 bits each, sign
+       extended from 14 bits.
+   * - 0x4000 to 0x5FFF
+     - CAP_BLOCK
+     - 31:0
+     - RO
+     - none
+     - Capture sample s at 0x4000 + 4s, {Q, I} 16 bits each, sign extended
+       from 12 bits.
+
+Staging slot j holds tap k = j mod 4 of phase p = j / 4, which is the layout
+of the profile word. A profile store writes all eight slots into the profile
+in one SRAM write, and a load copies the whole profile word into STAGE0 to
+STAGE7. ``lane_reset`` reads 1 during a core reset because the core reset
+also holds the lane write sides. It clears for lane K a few cycles after both
+the core reset and ``rx_rst_nK`` have ended.
+
+Writing REC_CMD with ``arm`` clears ``done``, ``error`` and ``aborted`` and
+sets ``armed``. An abort clears ``armed`` and ``running`` and sets
+``aborted``. A recording that ends on an alignment loss sets ``error`` and
+``record_error``. An abort sets no IRQ_STATUS bit. An abort written while no
+recording is armed or running completes with OKAY and changes nothing.
+
+Writing TRAIN_CMD with ``start`` clears ``done``, ``saturated``, the peak
+taps and the passes count, sets ``busy`` and clears the weights. TRAIN_ERROR
+and TRAIN_COEF0 to TRAIN_COEF7 are updated at the end of each pass.
+
+
+Access errors
+-------------
+
+An access completes with ERROR in the following cases and has no other
+effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Condition for ERROR
+   * - Any
+     - ``hsize`` is not 2, the address is not in the map, or the core is in
+       reset.
+   * - Write to a register or field marked RO, or to REF_BLOCK or CAP_BLOCK
+     - Always.
+   * - STAGE0 to STAGE7, read or write
+     - A profile command is pending.
+   * - PROFILE_CMD write
+     - A profile command is pending.
+   * - REC_CMD write
+     - ``arm`` and ``abort`` are both 1, or ``arm`` is 1 while a recording
+       is armed or running or training is busy.
+   * - REF_BLOCK or CAP_BLOCK read
+     - A recording is armed or running, or training is busy.
+   * - TRAIN_DELAY, TRAIN_RANGE, TRAIN_STEP or TRAIN_EPS write
+     - Training is busy.
+   * - TRAIN_CMD write with ``start`` at 1
+     - Training is busy, a recording is armed or running, REC_STATUS
+       ``done`` is 0, n0 > n1, n0 + D < TAPS - 1, n1 + D > 2047, or the
+       number of passes is 0.
+   * - TRAIN_COEF0 to TRAIN_COEF7 read
+     - Training is busy.
+
+Note that a write to PROFILE_CMD is refused as a whole while a command is
+pending, even when only the fields would change. Reads of REF_BLOCK and
+CAP_BLOCK are served after a recording that ended with an error or an
+abort, and return what the banks hold.
+
+
+Concurrent requests
+-------------------
+
+The table gives the outcome wherever two requests meet on one address or
+resource. Where the order is free, the outcome does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - Drive boundary read and a posted profile store or load in the same
+       cycle
+     - The boundary read takes the SRAM cycle. The command takes the next
+       cycle without a boundary read. A pulse starting in that cycle uses
+       the old word.
+   * - Drive boundary read and the trainer's commit in the same cycle
+     - As for a posted store. The boundary read wins and the commit takes
+       the next free cycle.
+   * - Posted command and trainer commit both waiting
+     - The posted command takes the first free cycle and the commit the
+       next one. With both aimed at one profile, the commit's word remains.
+   * - Store or commit into the profile that is playing
+     - The new word takes effect at the next boundary that selects the
+       profile. A pulse already playing keeps its coefficients.
+   * - Host access to STAGE0 to STAGE7 while a command is pending
+     - ERROR, and the staging word is unchanged.
+   * - Second PROFILE_CMD write while one is pending
+     - ERROR. The first command completes as posted.
+   * - Host block read against a recording or training
+     - ERROR.
+   * - Arm during training
+     - ERROR.
+   * - Training start during a recording (armed or running)
+     - ERROR.
+   * - Training start while a profile command is pending
+     - Accepted. The commit, if any, waits behind the command.
+   * - Abort in the cycle in which the recording completes
+     - The recording completes with ``done`` and the abort has no effect.
+   * - Alignment loss in the cycle in which the last capture group is
+       written
+     - The recording completes with ``done``.
+   * - RW1C write of IRQ_STATUS and a new event on the same bit in the same
+       cycle
+     - The event wins and the bit stays set.
+   * - AHB transfer in the first cycles after ``hresetn`` rises
+     - Captured and served after the slave leaves reset, with
+       ``hreadyout`` low meanwhile.
+   * - Access while the core is in reset
+     - ERROR.
+   * - ``hresetn`` during an access that the core has taken
+     - The core completes the access once. The master sees no response.
+   * - ``core_rst_n`` during a pending profile command or commit
+     - The command is dropped or written whole. The SRAM does not receive a
+       partial word or a word at a wrong address.
+
+
+Scan
+----
+
+The design has 8 scan chains, each within one clock domain. Chains 0 to 2
+are on ``core_clk``, chains 3 to 6 on ``rx_clk0`` to ``rx_clk3`` and chain 7
+on ``hclk``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. To shift,
+you set ``scan_mode`` and ``scan_en`` to 1, hold the reset ports high and
+run each clock at up to 100 MHz. With ``scan_mode`` at 1 each reset
+synchronizer bypasses its asynchronous flops, so the tester controls the
+resets like any other input. Capture is timed with the
+functional constraints. The chain lengths are set by the layout flow and
+handed over with the netlist.

@@ -1,0 +1,803 @@
+Flycatcher-DPD specification
+============================
+
+Flycatcher-DPD is the closed-loop predistortion engine of one XY drive line.
+A control chip carries 32 copies of it. The pulse sequencer feeds the block
+two complex samples per core cycle, and the block sends two predistorted
+complex samples per cycle to the DAC serializer, which runs at 2.25 GS/s. The
+predistortion is a two-phase complex FIR whose coefficients come from one of
+64 stored profiles, selected per pulse by the sequencer.
+
+The loopback ADC returns the line's response on four lanes. The block
+rebuilds the sample stream on the core clock, records 2,048-sample blocks of
+what it sent and what came back, and fits an inverse of the line by
+normalized LMS. The fitted coefficients are written into a spare profile,
+which the sequencer then selects. A host configures the block over AHB-Lite.
+The ports and registers are given in the Flycatcher-DPD interface document.
+
+The block is built flat in ASAP7 as one level, ``flycatcher_dpd``. It
+contains about 50,000 standard cells and 13 SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lane_rx`` (4)
+     - rx_clkK
+     - Input port register, header decode, fill-word deletion, write pointer
+       in binary and Gray code, overflow flag.
+   * - ``elastic_buffer`` (4)
+     - rx_clkK and core_clk
+     - Wrapper of the 32x46 two-clock SRAM, one entry per data word.
+   * - ``lane_read`` (4)
+     - core_clk
+     - Write pointer synchronizer, read pointer, empty test, lane-ready
+       state, flush.
+   * - ``deskew``
+     - core_clk
+     - Marker alignment of the four lanes, sequence check, groups of four
+       samples.
+   * - ``drive_fir``
+     - core_clk
+     - Input port register, boundary detection, two-phase complex FIR,
+       rounding, saturation, output port register.
+   * - ``profile_store``
+     - core_clk
+     - Wrapper and port arbiter of the 64x256 profile SRAM.
+   * - ``recorder``
+     - core_clk
+     - Reference and capture block writers, bank mapping, read ports.
+   * - ``trainer``
+     - core_clk
+     - NLMS fit of a per-phase inverse, error power, commit into a profile.
+   * - ``regs``
+     - core_clk
+     - Register file and the core side of the access handshake.
+   * - ``ahb_slave``
+     - hclk
+     - AHB-Lite slave, request side of the access handshake, ``irq``.
+   * - wrappers
+     -
+     - ``sync_2ff``, ``reset_sync``, ``clock_gate`` and one wrapper per SRAM
+       kind.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 20 42
+
+   * - Clock
+     - Period
+     - Source
+     - Contents
+   * - ``core_clk``
+     - 888.889 ps
+     - chip PLL, mid east edge
+     - Drive path, lane read sides, deskew, recorder, trainer, registers.
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1,777.42 ps at +200 ppm
+     - lane PHY, west edge
+     - Lane front end and write side of the lane's elastic buffer.
+   * - ``hclk``
+     - 2,500 ps
+     - fabric, south edge
+     - AHB-Lite slave and its half of the access handshake.
+
+All six clocks are asynchronous to each other. The design has two modes. In
+``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1
+and all clocks run at 10 ns. Scan capture is timed in ``func``.
+
+Setup uncertainty is 30 ps on ``core_clk``, 50 ps on the lane clocks and
+75 ps on ``hclk``. Hold uncertainty is 8 ps on all clocks. Timing is signed
+off at SS, 0.63 V, 100 C, with hold also at FF, with 5% on-chip variation
+and a 10% derate on the SRAM macros, whose timing views exist only at the
+typical corner.
+
+
+Resets
+------
+
+Each domain has an active-low reset port and a ``reset_sync``. The
+synchronizer asserts its first two flops asynchronously and releases them on
+its clock. Two plain flops follow, so that both assertion and release of the
+domain reset are clocked and timed. The domain reset is active high and is
+used synchronously, because no ASAP7 scan flop has an asynchronous reset. It
+asserts 2 to 3 edges after the port falls and releases 4 edges after the port
+rises. In ``scan_mode`` the asynchronous pair is bypassed and the port feeds
+the two plain flops directly.
+
+The two plain flops matter for the SRAMs. With an asynchronous assertion, a
+core reset could reach a profile SRAM address flop before a clock edge and
+its write enable after it, and write the staging word into the wrong profile.
+With both edges of the reset clocked, an SRAM write is either issued whole or
+not at all.
+
+A reset of one domain alone behaves as follows.
+
+``core_rst_n``
+   Clears the drive path, the lane read sides, deskew, the recorder, the
+   trainer and all registers. A posted profile command and a recording or
+   training in progress are dropped. The SRAM contents are kept. The core
+   reset reaches each lane's write side through a synchronizer in the lane's
+   clock, so both pointers of each elastic buffer restart at 0 together. The
+   slave sees the core in reset through a synchronizer and completes each
+   access with ERROR without raising a request.
+
+``rx_rst_nK``
+   Clears lane K's write side. The core sees the lane's reset through a
+   synchronizer, holds the lane's read pointer at 0 and marks the lane not
+   ready, so deskew goes back to searching on all lanes.
+
+``hresetn``
+   Clears the AHB slave. An access that the core has taken completes in the
+   core, and the handshake returns to idle as the request falls. After the
+   reset the slave raises no request until its synchronized acknowledge is
+   low.
+
+The registers that hold a handshake's address, write data and read data have
+no reset and load only while the handshake is idle. A reset on one side
+therefore does not change what the other side is sampling.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must last long enough to clear each pipeline and handshake that it
+reaches. The longest chain belongs to ``hresetn``, which must let an access
+that the core has already taken finish and let the acknowledge fall before
+the slave leaves reset. The edges of each chain are counted below at the
+slowest clock (``hclk``, 2.5 ns), which bounds the core and lane edges as
+well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 12 26
+
+   * - Step of the longest chain (``hresetn``)
+     - Edges
+     - Time at 2.5 ns
+   * - Slave reset asserts (synchronizer pair and two clocked stages) and
+       the request flop clears
+     - 4
+     - 10.0 ns
+   * - Core sees the request fall (two-flop synchronizer and one edge for
+       metastability)
+     - 3
+     - 7.5 ns
+   * - Core finishes an access already taken (4 cycles) and drops the
+       acknowledge
+     - 5
+     - 12.5 ns
+   * - Slave sees the acknowledge fall
+     - 3
+     - 7.5 ns
+   * - Total
+     - 15
+     - 37.5 ns
+
+A core reset takes 3 edges to assert in the core and 3 more in each lane
+clock to clear the lane write sides (15 ns). For an access in flight, the
+slave must see the core in reset (3 edges), end the access with ERROR and
+drop the request (1 edge), and the core's request synchronizer must see it
+low (3 edges), which totals 10 edges (25 ns). A lane reset asserts in 3 lane
+edges and is seen by the core in 3 more, plus one edge to clear the read
+side (17.5 ns). The minimum length is therefore set to 40 ns, which is 16
+edges of the slowest clock, for each reset port alone and together. It
+assumes that all six clocks run during the reset.
+
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - Quantity
+     - Width
+     - Format
+     - Note
+   * - Drive input sample x
+     - 12 bits
+     - Q1.11
+     - I and Q, two's complement.
+   * - Coefficient h
+     - 16 bits
+     - Q2.14
+     - I and Q, range -2 to 2 - 2\ :sup:`-14`.
+   * - Drive output sample y
+     - 14 bits
+     - units of 2\ :sup:`-11`
+     - Same LSB weight as the input.
+   * - Captured sample
+     - 12 bits
+     - units of 2\ :sup:`-11`
+     - From the lane words.
+   * - Block sample (host and trainer)
+     - 32 bits
+     - {Q[15:0], I[15:0]}
+     - Each part sign-extended from 14 bits (reference) or 12 bits
+       (capture).
+
+A complex product is formed as ``re = hI*xI - hQ*xQ`` and
+``im = hI*xQ + hQ*xI``. In the formulas below, ``>>>`` is an arithmetic shift
+right (rounding toward minus infinity) and ``satN`` clips to the range of an
+N-bit two's complement number.
+
+
+Drive path
+----------
+
+The input register captures two samples per cycle. Cycle c carries samples
+2c and 2c+1, and an invalid cycle counts as two zero samples. Output sample n
+has phase p = n mod 2 and is computed from the input samples n down to
+n - TAPS + 1. Each phase has its own taps, which also corrects the phase
+mismatch of the serializer.
+
+FIR arithmetic
+~~~~~~~~~~~~~~
+
+For output sample n with phase p::
+
+   S    = sum over k = 0 .. TAPS-1 of  h_q(n-k)(p, k) * x(n-k)
+   y(n) = sat14( (S + 2^13) >>> 14 )
+
+The sum S is exact, in units of 2\ :sup:`-25`, and is evaluated per part.
+The rounding is half up and the result is clipped to -8192 to 8191. q(i) is
+the profile whose coefficients input sample i was multiplied with, which is
+the profile word read at the boundary that started sample i's pulse. The
+filter is in transposed form: each input sample is multiplied by all its
+coefficients when it arrives, with the coefficients of its own pulse, so a
+profile change needs no gap and older samples finish with the coefficients
+they started with. Coefficient slots at or above ``TAPS`` are ignored.
+
+A boundary is a valid cycle whose profile differs from that of the last
+valid cycle, or the first valid cycle after an invalid one or after reset.
+The profile word is read at the boundary cycle itself, so each SRAM write
+that completed earlier is seen by that pulse.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 0
+     - Input port register (``seq_*``). A boundary raises the profile read
+       request from this register.
+   * - 1
+     - Profile SRAM read at a boundary. Samples are delayed.
+   * - 2
+     - Profile word staged.
+   * - 3
+     - Multiplier operands: samples and coefficient register. The
+       coefficient register loads the staged word for a boundary's samples.
+   * - 4, 5
+     - 12x16 complex multipliers, two stages.
+   * - 6, 7
+     - Transposed tap sums.
+   * - 8
+     - Rounding and saturation.
+   * - 9
+     - Output port register (``dac_*``).
+
+The latency is 9 cycles for all profiles and all values of ``TAPS``, one below the
+limit of 10 cycles. The drive bus and the coefficient registers fan out to
+every tap of both phases, so the registers at edge 3 may be duplicated per
+phase or tap group to meet timing. ``dac_valid`` follows the rule of the
+interface document (Drive interface), so the serializer and the recorder
+take each cycle, including invalid input cycles and filter tails.
+
+A nominal profile has h(p, MAIN_TAP) = 1.0 (16384 in I, 0 in Q) and zeros
+elsewhere. Through it, the drive path delays the signal by 9 cycles plus
+``MAIN_TAP`` samples. ``MAIN_TAP`` is ``(TAPS - 1) / 2`` rounded down, which
+is 1 for 3 or 4 taps and 0 for 2 taps.
+
+Profile word
+~~~~~~~~~~~~
+
+One 256-bit word holds a profile. Slot j = 4p + k holds tap k of phase p as
+{Q[15:0], I[15:0]} at bits 32j+31 to 32j. Staging register slot j is profile
+slot j.
+
+Profile commands and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The profile SRAM has no write mask, so the host does not write it directly.
+It fills the 256-bit staging register with eight word writes and then posts a
+store, or it posts a load and reads the staging register back. The command is
+pending until it has used the SRAM. The SRAM port serves one access per cycle
+in this order of priority:
+
+1. drive boundary read,
+2. posted host command (load or store),
+3. trainer commit.
+
+A posted command or a commit takes the first cycle without a boundary read.
+A load's read data is written into the staging register. A train of
+one-cycle pulses with alternating profiles therefore delays a store without
+stalling the bus, because the host access that posted the store has already
+completed.
+
+
+Lanes and deskew
+----------------
+
+Lane front end
+~~~~~~~~~~~~~~
+
+Each lane word enters a port register on its recovered clock. Fill words are
+dropped there and each data word is written into the lane's elastic buffer.
+An entry holds the 32-bit word, and bits 45 to 32 of the macro are written 0.
+The buffer has 32 entries and 6-bit pointers in binary and Gray code. The
+write pointer crosses to the core in Gray code, and the read pointer crosses
+back the same way. A write into a full buffer sets an overflow flag, which
+crosses to the core.
+
+On the core side ``lane_read`` synchronizes the write pointer, tests for
+empty and presents the head word to deskew. A lane is ready while its write
+side is out of reset and not overflowed, as seen through the synchronizers.
+Deskew can flush a lane, which sets its read pointer to the synchronized
+write pointer.
+
+Alignment protocol
+~~~~~~~~~~~~~~~~~~
+
+The PHY sets the marker on each data word with sequence number 0, so markers
+come every 64 data words on all lanes for the same group. Deskew runs the
+following protocol on the four lane heads.
+
+1. Searching. Each ready lane discards words until a marker is at its head,
+   then waits there. No lane waits while another lane is not ready.
+2. Drop. A lane that holds its marker while 20 further words have queued
+   behind it, without all four lanes waiting, drops the marker and searches
+   on.
+3. Start. When all four lanes wait on a marker, reading starts and
+   ``aligned`` is set.
+4. Reading. A group is read when all four lanes hold a word, at most one group
+   per core cycle. Lane K provides sample 4g+K of group g.
+5. Error. A group whose four sequence numbers differ, an overflow or a lane
+   reset sends all lanes back to searching and clears ``aligned``. This is
+   counted as an alignment error.
+6. Flush. An overflowed lane is flushed.
+
+Events that occur while searching restart the search without being counted.
+The drop rule covers a lane that caught a marker which the other lanes had
+already passed. Without it, that lane would wait for up to 52 words and
+overflow, or pair group g with group g+1 under matching sequence numbers.
+Deskew hands the recorder a group of four samples {lane 3, lane 2, lane 1,
+lane 0}, each as {I[11:0], Q[11:0]}, with a valid flag.
+
+Alignment protocol model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A Murphi model in ``model/`` checks this protocol, including each start
+phase of the marker period and lane resets, and runs under ``make model``.
+Its results, the sizes to which it is scaled and what it leaves out are
+entered here together with the model.
+
+
+Recorder
+--------
+
+The host arms a recording. The recording starts at the next pulse start,
+which is the first boundary cycle at the drive input register after the arm
+has been written. The reference block records the output words of the 1,024
+consecutive output cycles starting with the output cycle of that boundary,
+whatever ``seq_valid`` was. The capture block records the 512 deskewed groups
+delivered in that same first output cycle or later. The recording is done
+when both blocks are full.
+
+A recording ends at once with an error status if deskew is not aligned in the
+first output cycle, or if alignment is lost before the capture block is full.
+The host can abort a recording that is armed or running, which also covers a
+lane clock that stops during a recording. Training is refused on blocks that
+did not complete.
+
+Each block holds 2,048 samples in four 256x64 banks. Sample s is stored as
+follows::
+
+   word    w = s >> 1
+   bank      = w mod 4
+   address   = w >> 2
+   half      = s & 1         (64-bit word = {Q(s+1), I(s+1), Q(s), I(s)})
+
+Each field is 16 bits, sign-extended. A reference word is one output cycle.
+Capture group g is samples 4g to 4g+3, which are words 2g and 2g+1, so a
+group is written into two banks in one cycle. Banks not in use have their
+chip enable low. The recorder has separate read ports for the trainer's
+reference and capture reads and for the host, each with a fixed latency of 2
+cycles.
+
+The capture block's start moves by up to one group (4 samples) against the
+reference from one recording to the next, because the lanes slip a word
+against the core clock every few microseconds at 200 ppm.
+
+
+Trainer
+-------
+
+The trainer fits, for each phase p, the complex weights w(p, k) that map the
+captured samples onto the reference samples. Its arithmetic is defined
+bit-exactly below, and the RTL and the reference model both follow it.
+
+Inputs and registers
+~~~~~~~~~~~~~~~~~~~~
+
+cap(i) is a captured sample and ref(n) a reference sample, both complex
+integers in units of 2\ :sup:`-11` (12 and 14 bits). The registers supply the
+alignment delay D, the range n0 to n1, the step exponent s (step size
+2\ :sup:`-s`), eps (unsigned, units of 2\ :sup:`-22`), the number of passes,
+the destination profile and the commit flag. Each weight part is a 28-bit
+signed integer in units of 2\ :sup:`-24`. A start clears all weights to 0.
+
+Algorithm
+~~~~~~~~~
+
+For each pass, for n = n0 to n1 in order, with p = n mod 2::
+
+   1. u(k)   = cap(n + D - k)                       k = 0 .. TAPS-1
+   2. wf(k)  = w(p,k) >>> 10                         18 bits, units 2^-14
+      y      = sum over k of wf(k) * u(k)            exact, units 2^-25
+   3. y14    = (y + 2^10) >>> 11                     per part, units 2^-14
+      e      = sat18(8 * ref(n) - y14)               per part, units 2^-14
+   4. E      = E + ((eI^2 + eQ^2) >> 16)             unsigned 32 bits, saturating
+   5. P      = sum over k of (uI(k)^2 + uQ(k)^2)     unsigned, units 2^-22
+      Pe     = P + eps
+      if Pe = 0 the update is skipped
+      L      = position of the leading one of Pe     (0 is the LSB)
+      m      = Pe >> (L - 7)   if L >= 7
+               Pe << (7 - L)   otherwise             8 bits, 128 .. 255
+      r      = floor(2^22 / m)                       16448 .. 32768
+   6. gm     = e * r                                 per part
+      sh     = max(L + s - 9, 0)
+      g      = sat20(gm >>> sh)                      per part, units 2^-16
+   7. dI     = (gI*uI(k) + gQ*uQ(k)) >>> 3           units 2^-24
+      dQ     = (gQ*uI(k) - gI*uQ(k)) >>> 3
+      w(p,k) = sat28(w(p,k) + d)                     per part, each k
+
+E is cleared at the start of each pass, and TRAIN_ERROR holds E of the last
+completed pass. The update of w(p) for sample n is complete before sample
+n + 2, the next sample of the same phase, is filtered. The RTL may overlap
+the update of sample n with the filter of sample n + 1, which uses the other
+phase's weights. P and its reciprocal depend only on stored data, so they are
+computed ahead of the loop.
+
+Rate
+~~~~
+
+The trainer consumes one stored sample per TAPS + 7 core cycles. It uses one
+complex multiplier for the serial filter and one for the serial update, and
+each coefficient accumulate is a single-cycle read-modify-write. The loop
+from a phase's filter through its error and update back to its weights is
+bounded by this rate, so pipelining cannot shorten it.
+
+Start rule
+~~~~~~~~~~
+
+A start is accepted only if the blocks hold a completed recording, no
+recording or training is in progress, n0 <= n1, n0 + D - (TAPS - 1) >= 0,
+n1 + D <= 2047 and at least one pass is requested. All regressor indices
+then lie in 0 to 2047, and the trainer does not wrap or pad a block.
+
+Result and commit
+~~~~~~~~~~~~~~~~~
+
+After each pass the trainer rounds its weights to coefficients::
+
+   c(p,k) = sat16((w(p,k) + 512) >>> 10)             per part, Q2.14
+
+TRAIN_COEF0 to TRAIN_COEF7 show c in the profile slot layout after each pass,
+and ``saturated`` shows whether any part was clipped. Saturation matters
+because an unclipped rounding between 2 - 2\ :sup:`-15` and 2 would wrap to
+-2. The peak tap of a phase is the k with the largest ``|cI| + |cQ|``, the
+lowest k on a tie. If the commit flag is set, c is written into the
+destination profile after the last pass, with slots at or above ``TAPS``
+written 0. The drive path picks it up at the next boundary that selects that
+profile.
+
+Choosing the alignment delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nominal delay is the loop delay d from the reference to the capture
+block in samples, plus ``MAIN_TAP``. Because the capture start moves by up to
+4 samples between recordings, you search D over at least 4 samples either
+side of the nominal value on each recording. Use one n range for all
+candidates, with n0 at least TAPS - 1 - Dmin and n1 at most 2047 - Dmax.
+
+Error power alone does not fix the latency. With a nearly ideal line, D = d,
+d + 1 and d + 2 all fit with almost no error and put the peak on taps 0, 1
+and 2, so trained profiles would differ in latency by whole samples. You
+therefore accept only a D whose peak tap equals ``MAIN_TAP`` in both phases,
+and among those you take the D with the least error power. You then train
+with the commit flag into a spare profile. All profiles then have the same
+latency and pulses stay aligned across channels.
+
+
+Host access
+-----------
+
+``ahb_slave`` captures each transfer's address phase, and the write data in
+the first data phase cycle, into registers that have no reset. It then
+raises a four-phase request into the core domain and holds ``hreadyout`` low
+until the acknowledge returns. The core side synchronizes the request, acts
+on it once, loads its read data register, and raises the acknowledge. The
+slave answers, lowers the request, and the core lowers the acknowledge. The
+address, write data and read data stay stable across the handshake. Each
+register lives in the core domain.
+
+The core completes an access within 4 core cycles of seeing the request. A
+block read is the longest, with an index register, the recorder's 2-cycle
+read and the read data register. Busy resources answer with ERROR instead of
+waiting, so the access length does not depend on traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Step of one access
+     - Cycles
+     - Bound
+   * - Address phase to request flop (write data captured)
+     - 1 hclk
+     - 2.5 ns
+   * - Request synchronized into the core
+     - 3 core
+     - 2.67 ns
+   * - Core access and acknowledge flop
+     - 4 core
+     - 3.56 ns
+   * - Acknowledge reaches the slave (next edge, synchronizer and one edge
+       for metastability)
+     - 3 hclk
+     - 7.5 ns
+   * - Response register
+     - 1 hclk
+     - 2.5 ns
+
+The acknowledge is set less than 3.5 ``hclk`` cycles after the address
+phase, so the slave sees it at the 6th edge at the latest and an OKAY
+response completes in the 8th data phase cycle. An ERROR from the core takes
+one cycle more. When an access follows another, the slave first waits for
+the previous acknowledge to fall, which adds up to 3 cycles. This gives the
+interface's bound of 12 ``hclk`` cycles for any data phase, with one cycle to
+spare. ERROR responses that the slave decides alone (transfer size, core in
+reset) need no handshake.
+
+
+Scan
+----
+
+Each flop except the reset synchronizers' asynchronous pairs is a scan flop.
+The flops are stitched into 8 chains after placement, each inside one clock
+domain: chains 0 to 2 on ``core_clk``, 3 to 6 on the lane clocks in lane
+order and 7 on ``hclk``. Chains are ordered by location. The clock gates take
+``scan_en`` on their test enable so that gated registers shift. Each scan
+output is gated with ``scan_mode``, so it is constant in ``func``.
+
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle with an aspect ratio of 1.8:1 (width to height).
+Utilization is the area of standard cells and macros over the core area at
+the floorplan, and it starts at 53%. The outline is computed from the
+synthesized netlist with the chosen ``TAPS``. ``TAPS`` is chosen first, from
+2 to 4, so that the placed cell count (standard cells with scan, clock tree
+and repair buffers, without fill, tap or decap cells) comes nearest 50,000.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The macros are placed from the data flow.
+
+* The four elastic buffers are on the west edge in lane order, lane 0
+  northmost, with their pins facing east. Each ``lane_rx`` and ``lane_read``
+  pair is placed beside its buffer, so the Gray buses stay within a few tens
+  of micrometres.
+* The four capture banks form a row along the south edge on the west half,
+  and the four reference banks a row on the east half. Each bank's pins face
+  a channel of at least 4 um.
+* The AHB and scan pins are in the middle of the south edge between the two
+  rows, with ``ahb_slave``, ``regs`` and the trainer above them.
+* The profile SRAM is at the north edge left of centre, with its pins facing
+  east toward the coefficient registers.
+* ``drive_fir`` fills the north centre to the east, between the ``seq_*``
+  pins above its input registers and the ``dac_*`` pins on the east edge near
+  its output registers.
+
+Each macro has a keep-out halo. The lane pins are on the west edge in the
+PHY's lane order, ``seq_*`` on the north edge, ``dac_*``, ``core_clk`` and
+``core_rst_n`` on the east edge with ``core_clk`` at mid edge, and the AHB,
+``hclk``, ``hresetn``, ``irq`` and scan pins on the south edge.
+
+Clock tree
+~~~~~~~~~~
+
+The core tree starts at the mid east pin and is a balanced trunk across the
+die to all flops and all 13 macro clock pins. Each sink must lie inside 300
+to 350 ps of insertion at SS, with a mean of 325 ps, because the budgets of
+the sequencer and DAC ports count from the mean arrival. The farthest sinks,
+the elastic buffers' read clocks on the west edge, lie about 276 um from the
+pin. An RVT trunk over that length reaches about 365 ps, so the tree uses
+LVT buffers and inverters, its trunk runs on M5 to M7 with double width and
+spacing, and near sinks are padded up to the mean. The macro clock pins join
+the register tree. Skew is at most 80 ps in each domain. The lane and fabric
+trees are local to their logic.
+
+Power grid and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid has rails on
+M1 and M2, straps on M5 and M6 that also reach the SRAMs' M4 power pins, via
+stacks through M7 and a mesh on M8 and M9. The supply pins are the M9
+straps.
+
+Static IR drop must stay within 3% on each rail, fed from the M9 pins. The
+block is one level, so the whole figure is its share, and the chip grid adds
+its own drop above the pins. The analysis uses the following SRAM powers and
+the standard-cell activity of the sustained workload simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Power each
+     - Total
+   * - ``fakeram_256x64``
+     - 8
+     - 4 mW
+     - 32 mW
+   * - ``fakeregfile_32x46``
+     - 4
+     - 1.5 mW
+     - 6 mW
+   * - ``fakeram7_64x256``
+     - 1
+     - 5 mW
+     - 5 mW
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flops are RVT, clock cells and general logic LVT, and SLVT is used only on
+paths that need it, for at most 25% of the cells.
+
+
+Crossings
+---------
+
+Each crossing path is constrained with a maximum delay that ignores clock
+latency, with hold cut on the same path. No clock group or full false path
+is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - From
+     - To
+     - Signal
+     - Scheme and bound
+   * - rx_clkK
+     - core_clk
+     - Write pointer, 6-bit Gray (4 buses)
+     - Two-flop synchronizer. Each bit at most 700 ps, bus skew at most
+       100 ps.
+   * - core_clk
+     - rx_clkK
+     - Read pointer, 6-bit Gray (4 buses)
+     - As above.
+   * - rx_clkK
+     - core_clk
+     - Overflow, lane in reset
+     - Two-flop synchronizer, at most 700 ps.
+   * - core_clk
+     - rx_clkK
+     - Core reset
+     - Synchronizer in the lane clock, at most 700 ps.
+   * - hclk
+     - core_clk
+     - Access request, held address and write data
+     - Request through a two-flop synchronizer. The payload is stable
+       before the request and sampled after it, at most 700 ps.
+   * - core_clk
+     - hclk
+     - Acknowledge, held read data, core in reset, interrupt
+     - As above.
+   * - ports
+     - each domain
+     - Resets
+     - Reset synchronizer.
+
+The Gray source flops drive the synchronizers without logic between them. A
+bus skew above 100 ps could let the destination capture a pointer from two
+different source values in one edge, so the skew is measured on the routed
+database and reported per bus for hand-off.
+
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+The planned 50,000 cells take about 7,300 um\ :sup:`2` with scan flops. The
+macros take 7,583 um\ :sup:`2` (8 of 702 um\ :sup:`2`, 4 of 102 um\ :sup:`2`
+and one of 1,556 um\ :sup:`2`). At 53% utilization the core area is about
+28,000 um\ :sup:`2`, or roughly 225 by 125 um at 1.8:1. ``TAPS`` moves the
+cell count most, so the outline is fixed only after it is chosen. Hold
+buffers on the SRAM inputs (about five per input pin) and the clock tree and
+repair buffers add several thousand cells to the synthesized count, which is
+why ``TAPS`` is chosen on the placed count.
+
+Elastic buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+While aligned, a leading lane holds up to 12 words of skew plus the pointer
+latency. The write pointer reaches the core within 3 core cycles (under 2
+lane words), and the read pointer reaches the write side within 3 lane
+cycles, so the full test sees at most 6 words that have already been read.
+The lanes carry the same data rate and the PHY's fill words absorb the clock
+offsets, so 200 ppm adds no lasting fill. During the search a waiting lane
+holds at most 20 words behind its marker before it drops it, plus 2 words of
+latency. The write side then sees at most 28 of 32 entries in use.
+
+Drop rule
+~~~~~~~~~
+
+The drop limit must exceed the longest wait of a correctly matched marker,
+which is 12 words of skew plus 2 words of pointer latency. It must also leave
+room in the buffer as shown above. 20 words meets both with a margin of 6
+words on the first side and 4 entries on the second. The marker period of 64
+words is more than twice the skew, so two lanes cannot wait on markers of
+neighbouring groups without one of them dropping.
+
+Deskew catch-up
+~~~~~~~~~~~~~~~
+
+Deskew reads one group per core cycle, which is twice the lane word rate.
+A backlog of B words per lane therefore drains in about 2B core cycles, so
+the 22 words left after a search drain in about 44 core cycles (40 ns), and
+the read side always catches up after a gap.
+
+Trainer rate
+~~~~~~~~~~~~
+
+At TAPS + 7 cycles per sample, one pass over 2,048 samples with 3 taps takes
+20,480 core cycles (18.2 us). A training of 8 passes therefore takes about
+150 us.
+
+Pending values
+~~~~~~~~~~~~~~
+
+The following values depend on ``TAPS`` and the outline and are fixed after
+the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - ``TAPS``
+     - 3 until chosen, then to be filled from the first synthesis run
+   * - Placed cell count
+     - to be filled from the first synthesis run
+   * - Outline, width by height
+     - about 225 by 125 um, to be filled from the first synthesis run
+   * - Scan chain lengths
+     - to be filled from the first synthesis run
