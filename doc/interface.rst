@@ -372,6 +372,12 @@ the master is in reset too. A transfer presented in the first cycles after
 captured, and its data phase holds ``hreadyout`` low until the slave has left
 reset and served it.
 
+The slave's data-phase flag has no reset, because it must keep a transfer
+captured in those cycles. ``hready`` must therefore come from the
+interconnect, which drives it high while ``hresetn`` is low, as AHB-Lite
+interconnects do. Tying ``hready`` to this slave's own ``hreadyout`` is not
+supported.
+
 ``irq`` is the OR of the IRQ_STATUS bits that are enabled in IRQ_ENABLE. It
 follows a change of IRQ_STATUS or IRQ_ENABLE within 5 ``hclk`` cycles.
 
@@ -781,7 +787,8 @@ resource. Where the order is free, the outcome does not depend on it.
    * - Access while the core is in reset
      - ERROR.
    * - ``hresetn`` during an access that the core has taken
-     - The core completes the access once. The master sees no response.
+     - The core completes the access once. A master that keeps waiting
+       through the reset gets ERROR once the slave has left it.
    * - ``core_rst_n`` during a pending profile command or commit
      - The command is dropped or written whole. The SRAM does not receive a
        partial word or a word at a wrong address.
