@@ -1,0 +1,31 @@
+// Two-clock register file model
+
+module fakeregfile_32x46 (
+    input  logic        wclk,
+    input  logic        wen_in,
+    input  logic [4:0]  waddr_in,
+    input  logic [45:0] wdata_in,
+    input  logic [45:0] wmask_in,
+    input  logic        rclk,
+    input  logic        ren_in,
+    input  logic [4:0]  raddr_in,
+    output logic [45:0] rdata_out
+);
+
+    logic [45:0] entries [32];
+
+    // Replace the masked bits
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            entries[waddr_in] <= (entries[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // Read one cycle later, hold otherwise
+    always_ff @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= entries[raddr_in];
+        end
+    end
+
+endmodule
