@@ -1,0 +1,159 @@
+# Flycatcher-DPD build
+
+DESIGN := flycatcher_dpd
+TAPS ?= 4
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FUNC_SDC := constraints/func.sdc
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SRAM_LIBS := $(foreach macro,fakeregfile_32x46 fakeram_256x64 fakeram7_64x256,$(LIB_DIR)/$(macro).lib)
+CELL_LIBS := $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz))) \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+export DESIGN TAPS PLATFORM_DIR SIGNOFF_DIR
+RTL_INCLUDE := rtl
+export RTL_FILES RTL_INCLUDE
+export SDC_FILE := $(FUNC_SDC)
+
+include tools/tools.mk
+include tools/checks.mk
+include tools/poppy.mk
+include tb/bench.mk
+include model/model.mk
+include flow/backend.mk
+.DEFAULT_GOAL := ci
+
+.PHONY: synth floorplan pdn scan place check-design check-design-fails check-floorplan check-floorplan-fails ci-flow equivalence early clean-flow
+
+# Run a stage only when its inputs' content changed
+# $(call stage,NAME,INPUT FILES,COMMAND) hashes the inputs and the settings
+# that shape every stage, because the checkout is laid anew each session and
+# file dates say nothing.
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@sum=$$({ sha256sum $(2); echo "$(DESIGN) $(TAPS)"; } | sha256sum | cut -c1-32); \
+	if [ -f $(BUILD)/$(1)/inputs.sha256 ] && [ "$$(cat $(BUILD)/$(1)/inputs.sha256)" = "$$sum" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(BUILD)/$(1)/inputs.sha256; \
+	    echo "$(1): running"; \
+	    start=$$(date +%s); \
+	    $(3) && echo "$$sum" > $(BUILD)/$(1)/inputs.sha256 && \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+FLOW_COMMON := flow/libraries.tcl
+
+# Synthesis
+synth:
+	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(call synthesize,$(BUILD)/synth))
+
+# Floorplan, SRAMs, pins and taps
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON),\
+	    NETLIST=$(BUILD)/synth/$(DESIGN).v RESULT=$(BUILD)/floorplan/floorplan \
+	    $(call layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log))
+
+# Power grid
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_COMMON),\
+	    INPUT=$(BUILD)/floorplan/floorplan.odb RESULT=$(BUILD)/pdn/pdn \
+	    $(call layout,flow/pdn.tcl,$(BUILD)/pdn/pdn.log))
+
+# Scan flops and chains
+scan: pdn
+	$(call stage,scan,$(BUILD)/pdn/pdn.odb flow/scan.tcl $(SDC_FILES) $(FLOW_COMMON),\
+	    INPUT=$(BUILD)/pdn/pdn.odb RESULT=$(BUILD)/scan/scan \
+	    $(call layout,flow/scan.tcl,$(BUILD)/scan/scan.log))
+
+# Placement and repair
+place: scan
+	$(call stage,place,$(BUILD)/scan/scan.odb flow/place.tcl $(SDC_FILES) $(FLOW_COMMON),\
+	    INPUT=$(BUILD)/scan/scan.odb RESULT=$(BUILD)/place/placed \
+	    $(call layout,flow/place.tcl,$(BUILD)/place/place.log))
+
+# Flow checks on the placed design
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal SRAM and an unconnected supply.
+check-design: place
+	$(call stage,check,$(BUILD)/place/placed.odb flow/check.tcl $(SDC_FILES) $(FLOW_COMMON),\
+	    INPUT=$(BUILD)/place/placed.odb RESULT=$(BUILD)/check/check \
+	    $(call layout,flow/check.tcl,$(BUILD)/check/check.log))
+
+# Show that the flow checks fail on broken constraints and layout
+check-design-fails: place
+	@mkdir -p $(BUILD)/check_broken
+	INPUT=$(BUILD)/place/placed.odb RESULT=$(BUILD)/check_broken/broken \
+	    $(call layout,tests/cases/break_layout.tcl,$(BUILD)/check_broken/break.log)
+	! INPUT=$(BUILD)/check_broken/broken.odb RESULT=$(BUILD)/check_broken/check SDC_FILE=tests/cases/broken.sdc \
+	    $(LAYOUT) flow/check.tcl > $(BUILD)/check_broken/check.log 2>&1
+	@grep 'check: FAIL' $(BUILD)/check_broken/check.log
+	@for kind in constraints 'timing setup' sram supply; do \
+	    grep -q "check: FAIL $$kind" $(BUILD)/check_broken/check.log || { echo "check-design-fails: no $$kind failure"; exit 1; }; \
+	done
+	@echo "check-design-fails: every broken input was caught"
+
+# Floorplan and scan targets
+check-floorplan: place
+	$(call stage,check_floorplan,$(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan_pins.csv scripts/check_floorplan.py,\
+	    python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --floorplan $(BUILD)/scan/scan.def \
+	        --platform $(PLATFORM_DIR) --chains $(BUILD)/scan/scan_chains.csv --flow flow)
+
+# Show that the floorplan check fails on a pin moved to the wrong edge
+check-floorplan-fails: place
+	python3 tests/cases/move_pin.py $(BUILD)/place/placed.def $(BUILD)/check_floorplan/moved_pin.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/check_floorplan/moved_pin.def --floorplan $(BUILD)/scan/scan.def \
+	    --platform $(PLATFORM_DIR) --chains $(BUILD)/scan/scan_chains.csv --flow flow
+	@echo "check-floorplan-fails: the moved pin was caught"
+
+# Synthesis to global placement with its checks and proof
+ci-flow: check-design check-floorplan check-floorplan-fails check-design-fails equivalence
+
+# Equivalence of the placed netlist and the RTL
+equivalence: place
+	$(call prove_equivalence,$(BUILD)/place/placed.v,$(BUILD)/synth/stages)
+
+# Early sign-off on the placed layout
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/check \
+	    $(BUILD)/check_floorplan $(BUILD)/check_broken $(BUILD)/equivalence
+
+# Continuous integration
+# Each step runs even when an earlier one failed, so one run lists every miss.
+CI_STEPS := ci-signoff ci-flow early
+SIGNOFF_CI_ONLY ?= lock,design,bench
+
+.PHONY: ci ci-signoff signoff signoff-run
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci
+
+# Whole sign-off from a clean checkout
+signoff: finish
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory signoff-scripts
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/$(DESIGN).v
+	$(MAKE) --no-print-directory scan-check NETLIST=$(BUILD)/final/$(DESIGN).v
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)

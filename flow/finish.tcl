@@ -1,0 +1,41 @@
+# Final layout
+
+source [file join [file dirname [info script]] corners.tcl]
+read_db $::env(INPUT)
+source $platform_dir/setRC.tcl
+
+# Read the constraints on the built tree
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] modes.tcl]
+set_propagated_clock [all_clocks]
+
+# Check the routed layout
+check_placement
+check_antennas
+drt::check_drc -output_file $::env(RESULT)_drc.rpt
+
+# Write the database, layout and netlist
+# Fill and taps carry no logic, so the netlist leaves them out.
+write_db $::env(RESULT).odb
+write_def $::env(RESULT).def
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(RESULT).v
+
+# Extract the wires
+# The kit has one set of extraction rules, so both corners read the same file.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULT).spef
+read_spef $::env(RESULT).spef
+
+# Write the constraints of each mode as timed
+write_sdc -mode func $::env(RESULT)_func.sdc
+if {[file exists $shift_sdc]} {
+    write_sdc -mode shift $::env(RESULT)_shift.sdc
+}
+
+# Report timing on the extracted wires
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,42 @@
+# Placement
+
+set place_density 0.62
+set setup_margin 20
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $::env(INPUT)
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+# Keep signals below M8
+# M8 and M9 carry only the power mesh, and M1 holds the cell pins and rails,
+# so signals route on M2 to M7 and clocks on M4 to M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Buffer long and heavy nets
+# Scan enable and scan mode are held by case analysis in the functional
+# constraints, so they are buffered here on purpose to give scan a tree.
+repair_design -case_ports
+
+# Repair setup
+repair_timing -setup -setup_margin $setup_margin
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report the placed design
+estimate_parasitics -placement
+report_design_area
+report_cell_usage > $::env(RESULT)_cells.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(RESULT)_setup.txt
+report_worst_slack -max
+report_tns
+
+write_db $::env(RESULT).odb
+write_def $::env(RESULT).def
+write_verilog $::env(RESULT).v

@@ -1,0 +1,58 @@
+# Routing
+
+source [file join [file dirname [info script]] corners.tcl]
+read_db $::env(INPUT)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Read the constraints on the built tree
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] modes.tcl]
+set_propagated_clock [all_clocks]
+
+# Keep signals off M8 and M9
+# M1 carries the cells' pins and the rails, so routes start on M2.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Ease the lower layers
+# Detailed routing needs most room on M2 to M4, where the cells' pins and the
+# SRAMs' M4 pins are reached, so these keep more tracks free than the upper
+# layers, which carry the long wires and the clock trunk.
+set_global_routing_layer_adjustment M2-M3 0.35
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.15
+
+# Route globally
+global_route -congestion_report_file $::env(RESULT)_congestion.rpt -verbose
+
+# Repair on the global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair antennas
+# The kit's technology LEF has no antenna rules, so nothing is found and no
+# cell is added. The step stays so that rules in a later LEF are met.
+repair_antennas -ratio_margin 10
+check_antennas
+
+# Route in detail
+detailed_route -output_drc $::env(RESULT)_drc.rpt -verbose 1
+
+# Fill the rows
+# The taps stay where the floorplan put them.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Write the checkpoint
+write_db $::env(RESULT).odb
+write_def $::env(RESULT).def
