@@ -5,7 +5,9 @@ The plan of Flycatcher-DPD was checked against its requirements by working
 concrete cases through it: ordinary operation, limits, errors, mode changes,
 and the area, timing, clock and power budgets. Each row below is a case in
 which the plan as first written fails. Rows R1 to R9 came from that review,
-and rows R10 to R15 from a further reading of the corrected plan. The fixes
+and rows R10 to R15 from a further reading of the corrected plan. Row R16
+came from the four-state reset check of the design, and rows R17 and R18 from
+the alignment protocol model, which also reproduced R1. The fixes
 are part of the Flycatcher-DPD specification. Testbench runs are named by
 their ``+test`` argument.
 
@@ -26,9 +28,8 @@ their ``+test`` argument.
        sequence numbers. This affects 12 of the 64 start positions and any
        long lane reset.
      - serious
-     - A lane drops a marker held for 20 words without all four waiting, no
-       lane waits while another is not ready, and an overflowed lane is
-       flushed.
+     - A lane drops its marker when it holds 20 words, and held markers are
+       dropped after 48 core cycles without all four lanes holding one.
      - The alignment protocol model under ``make model``, and testbench run
        ``deskew_sweep``.
    * - R2
@@ -160,3 +161,31 @@ their ``+test`` argument.
        all lie in 0 to 2047, a start is refused otherwise, and the host
        compares delays over one common range.
      - Testbench runs ``host_errors`` (range refusal) and ``train_line``.
+   * - R16
+     - With ``hready`` tied to the slave's own ``hreadyout``, a data-phase
+       flag that powers up at 1 holds ``hreadyout`` low for good. The flag
+       has no reset because it must keep a transfer captured while the
+       synchronized reset is still asserted.
+     - serious
+     - ``hready`` must come from the interconnect, which drives it high in
+       reset. The Flycatcher-DPD interface (Host interface) states this.
+     - The four-state reset check (``make xcheck``), with a default slave
+       driving ``hready``.
+   * - R17
+     - A lane whose clock stopped just after a marker holds that stale
+       marker until the other lanes reach their next one. The sequence
+       numbers match, so a group of samples from two marker periods is
+       delivered.
+     - serious
+     - Held markers are dropped after a wait of 48 core cycles, as derived
+       in the Flycatcher-DPD specification (Sizes and margins).
+     - The alignment protocol model, and testbench run ``deskew_sweep``.
+   * - R18
+     - A lane is not ready for a single cycle while a stopped lane holds a
+       stale marker. Deskew searches again, and the stale marker is paired
+       with fresh markers.
+     - serious
+     - Deskew flushes whenever a lane is not ready or alignment is lost, and
+       each lane discards the words it held on entry before the search
+       resumes.
+     - The alignment protocol model, and testbench run ``deskew_sweep``.

@@ -274,12 +274,14 @@ effect at the ports.
        All registers take their reset values and a recording or training in
        progress is dropped. Host accesses complete with ERROR. The lane
        write sides are reset too.
-     - ``dac_valid`` rises as described in Drive interface. Deskew starts
-       searching on all lanes.
+     - ``dac_valid`` rises as described in Drive interface. Deskew flushes
+       and then searches on all lanes.
    * - ``rx_rst_nK``
-     - Lane K's words are ignored. The core shows lane K in reset in
-       LANE_STATUS, and deskew stops and searches on all lanes.
-     - Lane K joins the search at its next marker.
+     - Lane K's words are ignored. The core shows lane K in reset and not
+       ready in LANE_STATUS. An aligned deskew counts an alignment error,
+       and deskew flushes all lanes.
+     - Deskew searches on all lanes once lane K is ready and the flush has
+       ended.
    * - ``hresetn``
      - ``hreadyout`` is 1, as AHB-Lite asks of a slave in reset, ``hresp``
        is 0 and ``irq`` is 0. An access already passed to the core completes
@@ -311,9 +313,11 @@ between consecutive cycles without a gap.
 ``dac_valid`` is 0 during core reset and while the pipeline fills after it.
 The input register first captures ``seq_*`` at the 5th or 6th rising edge of
 ``core_clk`` after ``core_rst_n`` rises, because the release passes through a
-synchronizer. ``dac_valid`` rises 9 edges after that first capture and then
-stays at 1 until the next core reset, including invalid input cycles and
-filter tails. The serializer and the recorder take each cycle.
+synchronizer. Until then ``dac_valid`` and ``dac_data`` are 0. ``dac_valid``
+rises 9 edges after that first capture, together with the output samples of
+that input cycle. It then stays at 1 until the next core reset, including
+invalid input cycles and filter tails. The serializer and the recorder take
+each cycle.
 
 
 Lane interface
@@ -379,7 +383,11 @@ interconnects do. Tying ``hready`` to this slave's own ``hreadyout`` is not
 supported.
 
 ``irq`` is the OR of the IRQ_STATUS bits that are enabled in IRQ_ENABLE. It
-follows a change of IRQ_STATUS or IRQ_ENABLE within 5 ``hclk`` cycles.
+follows a change of IRQ_STATUS or IRQ_ENABLE within one core cycle plus 3
+``hclk`` cycles.
+
+The Flycatcher-DPD specification (Host access) gives the data phase lengths
+that the design reaches within the bound of 12 cycles.
 
 
 Register map
@@ -459,7 +467,8 @@ writes. An address not listed gets ERROR.
      - RO
      - 0
      - ``lane_ready``, one bit per lane. Set while the lane is out of reset
-       and not overflowed, as seen by the core.
+       and not overflowed, as seen by the core. An overflow ends once the
+       lane has seen its buffer empty.
    * -
      -
      - 4
@@ -472,8 +481,8 @@ writes. An address not listed gets ERROR.
      - RO
      - 0xF
      - ``lane_reset``, one bit per lane. Set while the lane's write side is
-       held in reset by ``rx_rst_nK`` or by the core reset, as seen by the
-       core.
+       held in reset by ``rx_rst_nK`` or by the core reset, and for three
+       lane cycles after, as seen by the core.
    * - 0x014
      - ALIGN_ERRORS
      - 15:0
@@ -512,19 +521,19 @@ writes. An address not listed gets ERROR.
      - RO
      - 0
      - ``pending``, set from the write of this register until the command
-       has completed.
+       has completed. Writes to this bit are ignored.
    * - 0x080
      - REC_CMD
      - 0
      - WO
      - 0
-     - ``arm``. Arms a recording. Reads 0.
+     - ``arm``. Arms a recording.
    * -
      -
      - 1
      - WO
      - 0
-     - ``abort``. Ends an armed or running recording. Reads 0.
+     - ``abort``. Ends an armed or running recording.
    * - 0x084
      - REC_STATUS
      - 0
@@ -591,7 +600,7 @@ writes. An address not listed gets ERROR.
      - WO
      - 0
      - ``start``. Starts training. A write with this bit at 0 has no
-       effect. Reads 0.
+       effect.
    * -
      -
      - 1
@@ -628,20 +637,20 @@ writes. An address not listed gets ERROR.
      - 2
      - RO
      - 0
-     - ``saturated``, a coefficient of the last completed pass was clipped
-       to the coefficient range.
+     - ``saturated``, a coefficient of the last completed training was
+       clipped to the coefficient range.
    * -
      -
      - 9:8
      - RO
      - 0
-     - Peak tap of phase 0 after the last completed pass.
+     - Peak tap of phase 0 of the last completed training.
    * -
      -
      - 11:10
      - RO
      - 0
-     - Peak tap of phase 1 after the last completed pass.
+     - Peak tap of phase 1 of the last completed training.
    * -
      -
      - 19:16
@@ -659,7 +668,7 @@ writes. An address not listed gets ERROR.
      - 31:0
      - RO
      - 0
-     - Rounded coefficient of slot j after the last completed pass, {Q, I}
+     - Rounded coefficient of slot j of the last completed training, {Q, I}
        16 bits each. Slots at or above TAPS of each phase read 0.
    * - 0x2000 to 0x3FFF
      - REF_BLOCK
@@ -679,19 +688,28 @@ writes. An address not listed gets ERROR.
 Staging slot j holds tap k = j mod 4 of phase p = j / 4, which is the layout
 of the profile word. A profile store writes all eight slots into the profile
 in one SRAM write, and a load copies the whole profile word into STAGE0 to
-STAGE7. ``lane_reset`` reads 1 during a core reset because the core reset
-also holds the lane write sides. It clears for lane K a few cycles after both
-the core reset and ``rx_rst_nK`` have ended.
+STAGE7. REC_CMD and TRAIN_CMD are write-only and read 0.
+
+``lane_reset`` reads 1 right after a core reset, because the core reset also
+holds the lane write sides. It clears for lane K three lane cycles and a
+synchronizer after both the core reset and ``rx_rst_nK`` have ended.
 
 Writing REC_CMD with ``arm`` clears ``done``, ``error`` and ``aborted`` and
 sets ``armed``. An abort clears ``armed`` and ``running`` and sets
-``aborted``. A recording that ends on an alignment loss sets ``error`` and
-``record_error``. An abort sets no IRQ_STATUS bit. An abort written while no
-recording is armed or running completes with OKAY and changes nothing.
+``aborted``. A write with both ``arm`` and ``abort`` at 1 gets ERROR. A
+recording that ends on an alignment loss sets ``error`` and ``record_error``.
+If deskew is not aligned when the recording must start, ``error`` is set and
+``running`` does not rise. An abort sets no IRQ_STATUS bit. An abort written
+while no recording is armed or running completes with OKAY and changes
+nothing.
 
-Writing TRAIN_CMD with ``start`` clears ``done``, ``saturated``, the peak
-taps and the passes count, sets ``busy`` and clears the weights. TRAIN_ERROR
-and TRAIN_COEF0 to TRAIN_COEF7 are updated at the end of each pass.
+Writing TRAIN_CMD with ``start`` clears ``done``, ``saturated`` and the
+passes count, sets ``busy`` and clears the weights. TRAIN_ERROR and the passes
+count are updated at the end of each pass. TRAIN_COEF0 to TRAIN_COEF7,
+``saturated`` and the peak taps are computed once, after the last pass, and
+the peak taps keep the values of the previous training until then. The
+training registers TRAIN_DELAY to TRAIN_EPS must stay stable during a
+training, so writes to them get ERROR while ``busy`` is set.
 
 
 Access errors
@@ -709,7 +727,7 @@ effect.
    * - Any
      - ``hsize`` is not 2, the address is not in the map, or the core is in
        reset.
-   * - Write to a register or field marked RO, or to REF_BLOCK or CAP_BLOCK
+   * - Write to a register marked RO, or to REF_BLOCK or CAP_BLOCK
      - Always.
    * - STAGE0 to STAGE7, read or write
      - A profile command is pending.
@@ -773,8 +791,10 @@ resource. Where the order is free, the outcome does not depend on it.
      - ERROR.
    * - Training start while a profile command is pending
      - Accepted. The commit, if any, waits behind the command.
-   * - Abort in the cycle in which the recording completes
-     - The recording completes with ``done`` and the abort has no effect.
+   * - Abort that reaches the recorder in its last running cycle, when
+       both blocks are full and ``done`` is not yet set
+     - The abort wins. The recording ends with ``aborted`` and the blocks
+       are not valid.
    * - Alignment loss in the cycle in which the last capture group is
        written
      - The recording completes with ``done``.

@@ -34,12 +34,12 @@ contains about 50,000 standard cells and 13 SRAM macros.
      - Wrapper of the 32x46 two-clock SRAM, one entry per data word.
    * - ``lane_read`` (4)
      - core_clk
-     - Write pointer synchronizer, read pointer, empty test, lane-ready
-       state, flush.
+     - Write pointer synchronizer, read pointer, head word registers,
+       backlog test, lane-ready state, counted flush.
    * - ``deskew``
      - core_clk
-     - Marker alignment of the four lanes, sequence check, groups of four
-       samples.
+     - Flushing, marker search and reading of the four lanes, sequence
+       check, groups of four samples.
    * - ``drive_fir``
      - core_clk
      - Input port register, boundary detection, two-phase complex FIR,
@@ -108,9 +108,10 @@ synchronizer asserts its first two flops asynchronously and releases them on
 its clock. Two plain flops follow, so that both assertion and release of the
 domain reset are clocked and timed. The domain reset is active high and is
 used synchronously, because no ASAP7 scan flop has an asynchronous reset. It
-asserts 2 to 3 edges after the port falls and releases 4 edges after the port
+asserts 2 edges after the port falls and releases 4 edges after the port
 rises. In ``scan_mode`` the asynchronous pair is bypassed and the port feeds
-the two plain flops directly.
+the two plain flops directly, so the domain reset follows the port after 2
+edges in both directions.
 
 The two plain flops matter for the SRAMs. With an asynchronous assertion, a
 core reset could reach a profile SRAM address flop before a clock edge and
@@ -132,13 +133,15 @@ A reset of one domain alone behaves as follows.
 ``rx_rst_nK``
    Clears lane K's write side. The core sees the lane's reset through a
    synchronizer, holds the lane's read pointer at 0 and marks the lane not
-   ready, so deskew goes back to searching on all lanes.
+   ready, so deskew flushes all lanes and then searches again. The order of
+   the lane reset is given in Lanes and deskew.
 
 ``hresetn``
-   Clears the AHB slave. An access that the core has taken completes in the
-   core, and the handshake returns to idle as the request falls. After the
-   reset the slave raises no request until its synchronized acknowledge is
-   low.
+   Clears the AHB slave. An access whose request was raised before the reset
+   is carried out once by the core, and the handshake returns to idle as the
+   request falls. A master that keeps waiting through the reset gets ERROR
+   once the slave has left it. After the reset the slave raises no request
+   until its synchronized acknowledge is low.
 
 The registers that hold a handshake's address, write data and read data have
 no reset and load only while the handshake is idle. A reset on one side
@@ -161,8 +164,8 @@ well.
    * - Step of the longest chain (``hresetn``)
      - Edges
      - Time at 2.5 ns
-   * - Slave reset asserts (synchronizer pair and two clocked stages) and
-       the request flop clears
+   * - Slave reset asserts (2 edges), the request flop clears (1 edge),
+       and one edge of margin
      - 4
      - 10.0 ns
    * - Core sees the request fall (two-flop synchronizer and one edge for
@@ -274,27 +277,37 @@ Pipeline
      - Input port register (``seq_*``). A boundary raises the profile read
        request from this register.
    * - 1
-     - Profile SRAM read at a boundary. Samples are delayed.
+     - Profile SRAM read at a boundary. The samples of an invalid cycle are
+       set to zero.
    * - 2
-     - Profile word staged.
+     - Profile word staged, on a gated clock.
    * - 3
-     - Multiplier operands: samples and coefficient register. The
-       coefficient register loads the staged word for a boundary's samples.
-   * - 4, 5
-     - 12x16 complex multipliers, two stages.
-   * - 6, 7
-     - Transposed tap sums.
+     - Coefficient register, on a gated clock, which loads the staged word
+       for a boundary's samples. One copy of the samples per tap.
+   * - 4
+     - Products, split on the upper and the lower byte of the coefficient.
+   * - 5
+     - Byte products joined.
+   * - 6
+     - Sums of the products that reach the same output phase and delay.
+   * - 7
+     - Transposed tap chain and final sum.
    * - 8
      - Rounding and saturation.
    * - 9
      - Output port register (``dac_*``).
 
-The latency is 9 cycles for all profiles and all values of ``TAPS``, one below the
-limit of 10 cycles. The drive bus and the coefficient registers fan out to
-every tap of both phases, so the registers at edge 3 may be duplicated per
-phase or tap group to meet timing. ``dac_valid`` follows the rule of the
-interface document (Drive interface), so the serializer and the recorder
-take each cycle, including invalid input cycles and filter tails.
+The latency is 9 cycles for all profiles and all values of ``TAPS``, one below
+the limit of 10 cycles. The drive bus fans out to every tap of both phases,
+which is why edge 3 holds one copy of the samples per tap.
+
+``dac_valid`` and ``dac_data`` are 0 from the core reset until the output
+cycle of the first input cycle captured after the reset is released. In that
+cycle, 9 edges after the capture, ``dac_valid`` rises together with the
+samples of that input cycle. It then stays at 1 until the next core reset,
+including invalid input cycles and filter tails, so the serializer and the
+recorder take each cycle. The Flycatcher-DPD interface (Drive interface) gives
+the edge of the first capture.
 
 A nominal profile has h(p, MAIN_TAP) = 1.0 (16384 in I, 0 in Q) and zeros
 elsewhere. Through it, the drive path delays the signal by 9 cycles plus
@@ -322,7 +335,9 @@ in this order of priority:
 3. trainer commit.
 
 A posted command or a commit takes the first cycle without a boundary read.
-A load's read data is written into the staging register. A train of
+``profile_store`` reports a command or a commit as done with a registered
+pulse in the cycle after its SRAM access. A load's read data arrives in that
+same cycle and is written into the staging register. A train of
 one-cycle pulses with alternating profiles therefore delays a store without
 stalling the bus, because the host access that posted the store has already
 completed.
@@ -339,68 +354,258 @@ dropped there and each data word is written into the lane's elastic buffer.
 An entry holds the 32-bit word, and bits 45 to 32 of the macro are written 0.
 The buffer has 32 entries and 6-bit pointers in binary and Gray code. The
 write pointer crosses to the core in Gray code, and the read pointer crosses
-back the same way. A write into a full buffer sets an overflow flag, which
-crosses to the core.
+back the same way.
 
-On the core side ``lane_read`` synchronizes the write pointer, tests for
-empty and presents the head word to deskew. A lane is ready while its write
-side is out of reset and not overflowed, as seen through the synchronizers.
-Deskew can flush a lane, which sets its read pointer to the synchronized
-write pointer.
+A data word that finds the buffer full sets the lane's overflow flag. Words
+are dropped while the flag is set, and the flag clears when the lane sees its
+buffer empty. The flag crosses to the core, which marks the lane not ready,
+so deskew flushes the lane and the buffer empties.
+
+On the core side ``lane_read`` synchronizes the write pointer, reads ahead
+into a head register and one spare register, and presents the head word to
+deskew. It counts the words it holds, from the synchronized write pointer to
+the last word popped, and raises ``lane_backlog`` when that count reaches 20.
+A lane is ready while its write side is out of reset and not overflowed, as
+seen through the synchronizers.
+
+Lane reset
+~~~~~~~~~~
+
+A lane reset, from ``rx_rst_nK`` or from the core reset seen in the lane
+clock, changes several bits of both Gray pointers at once. The flag
+``in_reset`` orders it so that neither side uses a pointer in transition.
+
+1. ``in_reset`` rises two lane cycles before the write pointer returns to 0.
+2. The core holds the lane's read pointer at 0 while it sees the flag.
+3. ``in_reset`` falls three lane cycles after the lane's reset is released.
+
+The lane refuses words while ``in_reset`` or its reset is asserted. The
+minimum reset length covers the flag reaching the core and the zero read
+pointer reaching the lane.
 
 Alignment protocol
 ~~~~~~~~~~~~~~~~~~
 
 The PHY sets the marker on each data word with sequence number 0, so markers
-come every 64 data words on all lanes for the same group. Deskew runs the
-following protocol on the four lane heads.
+come every 64 data words on all lanes for the same group. Deskew takes the
+four lane heads and has three states.
 
-1. Searching. Each ready lane discards words until a marker is at its head,
-   then waits there. No lane waits while another lane is not ready.
-2. Drop. A lane that holds its marker while 20 further words have queued
-   behind it, without all four lanes waiting, drops the marker and searches
-   on.
-3. Start. When all four lanes wait on a marker, reading starts and
-   ``aligned`` is set.
-4. Reading. A group is read when all four lanes hold a word, at most one group
-   per core cycle. Lane K provides sample 4g+K of group g.
-5. Error. A group whose four sequence numbers differ, an overflow or a lane
-   reset sends all lanes back to searching and clears ``aligned``. This is
-   counted as an alignment error.
-6. Flush. An overflowed lane is flushed.
+Flushing
+   Deskew flushes after a core reset, whenever alignment is lost and whenever
+   any lane is not ready. On entering the state it sends each lane a
+   one-cycle ``flush`` pulse, which means "discard the words you hold now".
+   Each lane then discards the number of words it held when the flush began,
+   one per core cycle through the normal read path. Deskew moves to searching
+   once all lanes are ready and have discarded that number.
 
-Events that occur while searching restart the search without being counted.
-The drop rule covers a lane that caught a marker which the other lanes had
-already passed. Without it, that lane would wait for up to 52 words and
-overflow, or pair group g with group g+1 under matching sequence numbers.
-Deskew hands the recorder a group of four samples {lane 3, lane 2, lane 1,
-lane 0}, each as {I[11:0], Q[11:0]}, with a valid flag.
+Searching
+   Each lane discards words until a marker is at its head and then holds it.
+   A lane drops its marker when it holds 20 words. All held markers are
+   dropped when markers have been held for 48 core cycles without all four
+   lanes holding one. Reading starts, and ``aligned`` is set, when all four
+   lanes hold markers with equal sequence numbers. A lane that is not ready
+   sends deskew back to flushing.
+
+Reading
+   A group is read whenever all four lanes hold a word, at most one group per
+   core cycle. Lane K provides sample 4g+K of group g. Reading ends with an
+   alignment error when a lane is not ready, when a lane holds 20 words, or
+   when the four sequence numbers of a group differ. Deskew then clears
+   ``aligned``, counts the error and flushes.
+
+Only the end of reading is counted as an alignment error. Events while
+flushing or searching are not counted. Deskew hands the recorder a group of
+four samples {lane 3, lane 2, lane 1, lane 0}, each as {I[11:0], Q[11:0]},
+with a valid flag.
+
+The read pointer does not jump while the lane is running, because a jump would
+change several Gray bits at once. A flush is also counted rather than
+detected. Taking a lane as flushed once it is seen empty deadlocks, because
+the read pipeline is longer than the interval between words, so a running
+lane does not appear empty.
+
+The backlog limit and the wait are derived in Sizes and margins. The deskew
+ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``lane_ready``
+     - in
+     - Per lane, out of reset and not overflowed.
+   * - ``lane_flushed``
+     - in
+     - Per lane, the words held at the last flush are discarded.
+   * - ``lane_backlog``
+     - in
+     - Per lane, the lane holds 20 words or more.
+   * - ``head_valid``, ``head_word``
+     - in
+     - Per lane, the word at the head of the lane.
+   * - ``pop``
+     - out
+     - Per lane, discard or consume the head word.
+   * - ``flush``
+     - out
+     - Per lane, one-cycle pulse to discard the words held now.
+   * - ``group_valid``, ``group_data``
+     - out
+     - A group of four samples to the recorder.
+   * - ``aligned``
+     - out
+     - Deskew is reading.
+   * - ``align_error``
+     - out
+     - One-cycle pulse when reading ends with an alignment error.
+
+The lane unit testbenches give the following figures at a lane skew of up to
+12 words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Figure
+     - Value
+   * - Latency from the last lane's word at the port to ``group_valid``
+     - 8.00 to 8.89 ns
+   * - Aligned after the core reset is released (192 start and skew cases)
+     - within 151 ns
+   * - Aligned after a lane reset
+     - within 111 ns
+   * - Words held by a lane while aligned, at 12 words of skew
+     - at most 15
 
 Alignment protocol model
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A Murphi model in ``model/`` checks this protocol, including each start
-phase of the marker period and lane resets, and runs under ``make model``.
-Its results, the sizes to which it is scaled and what it leaves out are
-entered here together with the model.
+A Murphi model, ``model/lane_align.m``, checks the protocol and runs under
+``make model``. It holds the lane sources with their skew, the elastic
+buffers, lane and core resets, lane clock stops with lost words, and the
+three deskew states. It starts from each phase of the marker period. Each
+core cycle is one rule, in which a lane delivers at most one data word in
+two cycles, as the lane clock runs at half the core clock. Words carry
+their true sample index, so the model can tell apart two groups with equal
+sequence numbers. ``model/README.rst`` describes it in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Property
+     - Form
+   * - No group of different samples delivered
+     - error in the reading rule
+   * - Groups delivered in order
+     - error in the reading rule
+   * - Reading starts on markers of one group
+     - error in the start rule
+   * - No buffer holds more than the backlog limit
+     - invariant
+   * - No pop of an empty lane
+     - assertion
+   * - Steady lanes aligned within 24 cycles
+     - assertion on a cycle counter
+   * - Alignment reachable from each state
+     - liveness
+
+The model is scaled down to finish within five minutes. The decisions depend
+only on whether all lanes or any lane meet a condition, so a fourth lane
+adds no new kind of interleaving. With four lanes the check passed 40 million
+states without finishing in 290 s, so the model has three lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Model
+     - Design
+   * - Lanes
+     - 3
+     - 4
+   * - Marker period, words
+     - 6
+     - 64
+   * - Lane skew, words
+     - 1
+     - 12
+   * - Backlog limit, words
+     - 3
+     - 20
+   * - Wait, core cycles
+     - 4
+     - 48
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Result
+     - Value
+   * - States
+     - 4,046,457
+   * - Rules fired
+     - 47.9 million
+   * - Time on four threads
+     - about 150 s
+   * - Errors
+     - none
+
+The model leaves out the synchronizer and read pipeline latency and the Gray
+code sampling. The margins for the latency are derived in Sizes and margins,
+and the pointers change by one step except under a lane reset, whose order is
+given above. It also leaves out the overflow flag, because it shows that a
+buffer does not fill while the core clock runs.
+
+Each rule below was taken out of the model in turn, and the checker found a
+counterexample. The testbench run ``deskew_sweep`` covers each case, with the
+trailing lane at each start position of the marker period, a stale marker and
+a flush.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Rule taken out
+     - Counterexample
+   * - Backlog limit and wait
+     - A lane holds a marker that the other lanes passed before the search
+       began, and its buffer grows until their next marker. This is finding
+       R1 of the Flycatcher-DPD design review.
+   * - Wait
+     - A lane whose clock stopped just after a marker holds that stale
+       marker until the other lanes reach their next one. The sequence
+       numbers match, so a group of samples from two marker periods is
+       delivered.
+   * - Flushing state
+     - After a single cycle in which a lane is not ready, the stale marker of
+       a stopped lane is paired with fresh markers.
 
 
 Recorder
 --------
 
-The host arms a recording. The recording starts at the next pulse start,
-which is the first boundary cycle at the drive input register after the arm
-has been written. The reference block records the output words of the 1,024
-consecutive output cycles starting with the output cycle of that boundary,
-whatever ``seq_valid`` was. The capture block records the 512 deskewed groups
-delivered in that same first output cycle or later. The recording is done
-when both blocks are full.
+The host arms a recording, which clears ``done``, so the blocks count as
+invalid from then on. The recording starts at the first pulse start that the
+recorder sees in the cycle in which the arm reaches it or later. A pulse start
+is a boundary cycle at the drive input register. The reference block records
+the output words of the 1,024 consecutive output cycles starting with the
+output cycle of that boundary, whatever ``seq_valid`` was. The capture block
+records the 512 deskewed groups delivered in that same first output cycle or
+later. ``done`` is raised one cycle after both blocks are full.
 
-A recording ends at once with an error status if deskew is not aligned in the
-first output cycle, or if alignment is lost before the capture block is full.
-The host can abort a recording that is armed or running, which also covers a
-lane clock that stops during a recording. Training is refused on blocks that
-did not complete.
+If deskew is not aligned in the first output cycle, the recording goes
+straight to the error status and ``running`` does not rise. A recording that
+is running ends at once with an error status if alignment is lost before the
+capture block is full. A loss after the capture block is full is ignored
+while the reference block completes. The host can abort a recording that is
+armed or running, which also covers a lane clock that stops during a
+recording. Training is refused on blocks that did not complete.
 
 Each block holds 2,048 samples in four 256x64 banks. Sample s is stored as
 follows::
@@ -439,6 +644,12 @@ alignment delay D, the range n0 to n1, the step exponent s (step size
 the destination profile and the commit flag. Each weight part is a 28-bit
 signed integer in units of 2\ :sup:`-24`. A start clears all weights to 0.
 
+The trainer reads its configuration from the registers throughout a training,
+so the configuration must stay stable while the trainer is busy. The register
+file ensures this by refusing writes to TRAIN_DELAY, TRAIN_RANGE, TRAIN_STEP
+and TRAIN_EPS while training is busy. The commit flag, the destination
+profile and the number of passes are taken at the start.
+
 Algorithm
 ~~~~~~~~~
 
@@ -464,8 +675,9 @@ For each pass, for n = n0 to n1 in order, with p = n mod 2::
       dQ     = (gQ*uI(k) - gI*uQ(k)) >>> 3
       w(p,k) = sat28(w(p,k) + d)                     per part, each k
 
-E is cleared at the start of each pass, and TRAIN_ERROR holds E of the last
-completed pass. The update of w(p) for sample n is complete before sample
+E is cleared at the start of each pass. TRAIN_ERROR and the count of
+completed passes are updated after each pass, so TRAIN_ERROR holds E of the
+last completed pass. The update of w(p) for sample n is complete before sample
 n + 2, the next sample of the same phase, is filtered. The RTL may overlap
 the update of sample n with the filter of sample n + 1, which uses the other
 phase's weights. P and its reciprocal depend only on stored data, so they are
@@ -480,6 +692,15 @@ each coefficient accumulate is a single-cycle read-modify-write. The loop
 from a phase's filter through its error and update back to its weights is
 bounded by this rate, so pipelining cannot shorten it.
 
+Each pass begins with TAPS - 1 sample periods that only fill the regressor,
+so the previous pass's last update is written before the new pass's first
+filter reads the weights. With the final rounding and the start, a training
+takes about the following number of core cycles::
+
+   (TAPS + 7) * (passes * (n1 - n0 + TAPS) + 2) + 2 * TAPS + 3
+
+A commit adds the wait for its SRAM cycle.
+
 Start rule
 ~~~~~~~~~~
 
@@ -491,12 +712,13 @@ then lie in 0 to 2047, and the trainer does not wrap or pad a block.
 Result and commit
 ~~~~~~~~~~~~~~~~~
 
-After each pass the trainer rounds its weights to coefficients::
+After the last pass the trainer rounds its weights to coefficients::
 
    c(p,k) = sat16((w(p,k) + 512) >>> 10)             per part, Q2.14
 
-TRAIN_COEF0 to TRAIN_COEF7 show c in the profile slot layout after each pass,
-and ``saturated`` shows whether any part was clipped. Saturation matters
+TRAIN_COEF0 to TRAIN_COEF7 show c in the profile slot layout, and
+``saturated`` shows whether any part was clipped. These and the peak taps are
+computed once, after the last pass. Saturation matters
 because an unclipped rounding between 2 - 2\ :sup:`-15` and 2 would wrap to
 -2. The peak tap of a phase is the k with the largest ``|cI| + |cQ|``, the
 lowest k on a tie. If the commit flag is set, c is written into the
@@ -528,16 +750,18 @@ Host access
 ``ahb_slave`` captures each transfer's address phase, and the write data in
 the first data phase cycle, into registers that have no reset. It then
 raises a four-phase request into the core domain and holds ``hreadyout`` low
-until the acknowledge returns. The core side synchronizes the request, acts
-on it once, loads its read data register, and raises the acknowledge. The
-slave answers, lowers the request, and the core lowers the acknowledge. The
-address, write data and read data stay stable across the handshake. Each
+until the acknowledge returns. The core side synchronizes the request with a
+two-flop synchronizer and captures the payload at the first edge that sees
+it. It executes the access one edge later, loads its read data register and
+raises the acknowledge 4 core cycles after the capture, for all registers.
+The slave answers, lowers the request, and the core lowers the acknowledge.
+The address, write data and read data stay stable across the handshake. Each
 register lives in the core domain.
 
-The core completes an access within 4 core cycles of seeing the request. A
-block read is the longest, with an index register, the recorder's 2-cycle
-read and the read data register. Busy resources answer with ERROR instead of
-waiting, so the access length does not depend on traffic.
+A block read is the longest access, with an index register, the recorder's
+2-cycle read and the read data register, and the other accesses are padded
+to the same length. Busy resources answer with ERROR instead of waiting, so the
+access length does not depend on traffic.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +773,7 @@ waiting, so the access length does not depend on traffic.
    * - Address phase to request flop (write data captured)
      - 1 hclk
      - 2.5 ns
-   * - Request synchronized into the core
+   * - Request synchronized into the core and payload captured
      - 3 core
      - 2.67 ns
    * - Core access and acknowledge flop
@@ -563,14 +787,36 @@ waiting, so the access length does not depend on traffic.
      - 1 hclk
      - 2.5 ns
 
-The acknowledge is set less than 3.5 ``hclk`` cycles after the address
-phase, so the slave sees it at the 6th edge at the latest and an OKAY
-response completes in the 8th data phase cycle. An ERROR from the core takes
-one cycle more. When an access follows another, the slave first waits for
-the previous acknowledge to fall, which adds up to 3 cycles. This gives the
-interface's bound of 12 ``hclk`` cycles for any data phase, with one cycle to
-spare. ERROR responses that the slave decides alone (transfer size, core in
-reset) need no handshake.
+The data phase lengths that result are given below. The interface keeps 12
+``hclk`` cycles as its bound for any data phase, which leaves a margin over
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Response
+     - Data phase, hclk cycles
+   * - OKAY
+     - at most 9
+   * - ERROR from the core
+     - at most 10
+   * - ERROR decided by the slave alone (transfer size, core in reset)
+     - at most 3
+   * - Interface bound
+     - 12
+
+``hreadyout`` is 1 while ``hresetn`` is low and is low only in the data phase
+of a transfer to this slave. The flag that marks the data phase has no reset,
+because it must keep a transfer captured while the slave's synchronized reset
+is still asserted. ``hready`` must therefore come from the interconnect, which
+drives it high during reset. If ``hready`` were tied to this slave's own
+``hreadyout``, a flag that powers up at 1 would hold ``hreadyout`` low for
+good, so that connection is not supported.
+
+``irq`` follows a change of IRQ_STATUS or IRQ_ENABLE within one core cycle
+plus 3 ``hclk`` cycles. The core registers the level, and the slave passes it
+through a two-flop synchronizer and an output flop.
 
 
 Scan
@@ -748,38 +994,61 @@ Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~
 
 While aligned, a leading lane holds up to 12 words of skew plus the pointer
-latency. The write pointer reaches the core within 3 core cycles (under 2
-lane words), and the read pointer reaches the write side within 3 lane
-cycles, so the full test sees at most 6 words that have already been read.
-The lanes carry the same data rate and the PHY's fill words absorb the clock
-offsets, so 200 ppm adds no lasting fill. During the search a waiting lane
-holds at most 20 words behind its marker before it drops it, plus 2 words of
-latency. The write side then sees at most 28 of 32 entries in use.
+latency, and the lane unit testbench saw at most 15 words. The lanes carry
+the same data rate and the PHY's fill words absorb the clock offsets, so
+200 ppm adds no lasting fill. While searching, a lane holds at most 20 words
+as the core counts them before it drops its marker. The core sees a buffer up
+to about four words late and the lane sees the read pointer up to about five
+words late, so the write side sees at most about 29 of the 32 entries in use.
 
-Drop rule
-~~~~~~~~~
+Backlog limit and wait
+~~~~~~~~~~~~~~~~~~~~~~
 
-The drop limit must exceed the longest wait of a correctly matched marker,
-which is 12 words of skew plus 2 words of pointer latency. It must also leave
-room in the buffer as shown above. 20 words meets both with a margin of 6
-words on the first side and 4 entries on the second. The marker period of 64
-words is more than twice the skew, so two lanes cannot wait on markers of
-neighbouring groups without one of them dropping.
+For a lane skew of S words and a marker period of P words, the alignment
+protocol model shows that the protocol needs a backlog limit of at least
+S + 1 words and a wait of at least 2S and at most 2(P - S) + 1 core cycles.
+The factor of 2 comes from the lane word rate, which is half the core clock.
+A smaller limit or a shorter wait keeps steady lanes from aligning, and a
+longer wait lets a stale marker pair with the next markers of the other
+lanes.
+
+The write pointer synchronizer and the read pipeline add about 4 words of
+latency to the skew of 12 words, so the lower bounds are taken at 16 words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Bound
+     - Chosen
+   * - Backlog limit, words
+     - at least 17
+     - 20
+   * - Wait, core cycles
+     - 32 to 105
+     - 48
+
+The limit of 20 words leaves 3 words over its bound and, as shown above,
+about 3 free entries in the buffer. A rate above one word in two core
+cycles is left out of the model. At +200 ppm two lane words fall into
+consecutive core cycles about once in 5,000 words, which costs one word of
+the margin.
 
 Deskew catch-up
 ~~~~~~~~~~~~~~~
 
 Deskew reads one group per core cycle, which is twice the lane word rate.
 A backlog of B words per lane therefore drains in about 2B core cycles, so
-the 22 words left after a search drain in about 44 core cycles (40 ns), and
-the read side always catches up after a gap.
+the up to 20 words left after a search drain in about 40 core cycles (36 ns),
+and the read side always catches up after a gap.
 
 Trainer rate
 ~~~~~~~~~~~~
 
-At TAPS + 7 cycles per sample, one pass over 2,048 samples with 3 taps takes
-20,480 core cycles (18.2 us). A training of 8 passes therefore takes about
-150 us.
+With 3 taps a sample takes 10 core cycles. The start rule allows at most
+2,046 samples per pass, so a pass takes at most 20,480 core cycles (18.2 us)
+and a training of 8 passes about 164,000 core cycles (146 us).
 
 Pending values
 ~~~~~~~~~~~~~~
