@@ -1,7 +1,7 @@
 // Flycatcher-DPD top level
 
 module flycatcher_dpd #(
-    parameter int TAPS = 3
+    parameter int TAPS = 4
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
