@@ -36,3 +36,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, and scan_out is driven only then"
+
+# AHB-Lite inputs that a word-only slave does not read
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "only word transfers are served, so the byte lanes of the address are ignored, and SEQ and NONSEQ are served alike"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.write_gray", "g_lane[*].u_lane_read.read_gray"]
+reason = "Gray-coded elastic buffer pointers, one bit changing per word, each bit bounded to 700 ps"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.overflow", "g_lane[*].u_lane_rx.in_reset"]
+reason = "single-bit lane status levels, held for many core cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.timed_pair[1]"]
+reason = "the core reset level reaches each lane write side and the AHB slave through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_regs.acknowledge", "u_regs.irq_level"]
+reason = "four-phase request and acknowledge of the host access handshake, and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata"]
+reason = "the request payload is held while the request crosses and is taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "the response is held while the acknowledge crosses and is taken only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn", "rx_rst_n*"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its domain's reset synchronizer"
