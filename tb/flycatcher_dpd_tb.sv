@@ -1,0 +1,1606 @@
+// Flycatcher-DPD testbench
+`timescale 1ns / 1ps
+
+module flycatcher_dpd_tb;
+  import dpd_model_pkg::*;
+
+  // Register map
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CONFIG = 16'h0004;
+  localparam logic [15:0] IRQ_STATUS = 16'h0008;
+  localparam logic [15:0] IRQ_ENABLE = 16'h000C;
+  localparam logic [15:0] LANE_STATUS = 16'h0010;
+  localparam logic [15:0] ALIGN_ERRORS = 16'h0014;
+  localparam logic [15:0] STAGE = 16'h0040;
+  localparam logic [15:0] PROFILE_CMD = 16'h0060;
+  localparam logic [15:0] REC_CMD = 16'h0080;
+  localparam logic [15:0] REC_STATUS = 16'h0084;
+  localparam logic [15:0] TRAIN_DELAY = 16'h00C0;
+  localparam logic [15:0] TRAIN_RANGE = 16'h00C4;
+  localparam logic [15:0] TRAIN_STEP = 16'h00C8;
+  localparam logic [15:0] TRAIN_EPS = 16'h00CC;
+  localparam logic [15:0] TRAIN_CMD = 16'h00D0;
+  localparam logic [15:0] TRAIN_STATUS = 16'h00D4;
+  localparam logic [15:0] TRAIN_ERROR = 16'h00D8;
+  localparam logic [15:0] TRAIN_COEF = 16'h00E0;
+  localparam logic [15:0] REF_BLOCK = 16'h2000;
+  localparam logic [15:0] CAP_BLOCK = 16'h4000;
+  localparam logic [31:0] ID_VALUE = 32'h4644_5044;
+
+  // Status bits
+  localparam int RECORD_DONE = 0;
+  localparam int RECORD_ERROR = 1;
+  localparam int TRAIN_DONE = 2;
+  localparam int PROFILE_DONE = 3;
+  localparam int ALIGN_ERROR = 4;
+
+  // Clock periods in ns
+  localparam real RX_NOMINAL = 1.0 / 0.5625;
+  localparam real RX_FAST = RX_NOMINAL / 1.0002;
+  localparam real RX_SLOW = RX_NOMINAL / 0.9998;
+  localparam real RESET_LENGTH = 40.0;
+
+  realtime     core_period = 0.888889;
+  realtime     hclk_period = 2.5;
+  realtime     rx_period[4] = '{RX_FAST, RX_FAST, RX_FAST, RX_FAST};
+  realtime     rx_shift[4] = '{0.0, 0.0, 0.0, 0.0};
+
+  // Ports
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        seq_valid;
+  logic [5:0]  seq_profile;
+  logic [47:0] seq_data;
+  logic        dac_valid;
+  logic [55:0] dac_data;
+  logic [3:0]  rx_clk = 4'b0000;
+  logic [3:0]  rx_rst_n = 4'b0000;
+  logic [31:0] rx_data0;
+  logic [31:0] rx_data1;
+  logic [31:0] rx_data2;
+  logic [31:0] rx_data3;
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic        irq;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  logic [7:0]  scan_out;
+
+  flycatcher_dpd dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .seq_valid   (seq_valid),
+    .seq_profile (seq_profile),
+    .seq_data    (seq_data),
+    .dac_valid   (dac_valid),
+    .dac_data    (dac_data),
+    .rx_clk0     (rx_clk[0]),
+    .rx_clk1     (rx_clk[1]),
+    .rx_clk2     (rx_clk[2]),
+    .rx_clk3     (rx_clk[3]),
+    .rx_rst_n0   (rx_rst_n[0]),
+    .rx_rst_n1   (rx_rst_n[1]),
+    .rx_rst_n2   (rx_rst_n[2]),
+    .rx_rst_n3   (rx_rst_n[3]),
+    .rx_data0    (rx_data0),
+    .rx_data1    (rx_data1),
+    .rx_data2    (rx_data2),
+    .rx_data3    (rx_data3),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .hrdata      (hrdata),
+    .irq         (irq),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  ahb_master host (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  pulse_source sequencer (
+    .core_clk    (core_clk),
+    .seq_valid   (seq_valid),
+    .seq_profile (seq_profile),
+    .seq_data    (seq_data)
+  );
+
+  drive_checker drive (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .seq_valid   (seq_valid),
+    .seq_profile (seq_profile),
+    .seq_data    (seq_data),
+    .dac_valid   (dac_valid),
+    .dac_data    (dac_data)
+  );
+
+  lane_loopback loopback (
+    .core_clk  (core_clk),
+    .dac_valid (dac_valid),
+    .dac_data  (dac_data),
+    .rx_clk    (rx_clk),
+    .rx_data0  (rx_data0),
+    .rx_data1  (rx_data1),
+    .rx_data2  (rx_data2),
+    .rx_data3  (rx_data3)
+  );
+
+  // Core clock
+  initial begin
+    realtime edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time += core_period / 2.0;
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Fabric clock, offset from the core edges
+  initial begin
+    realtime edge_time;
+    edge_time = 0.137;
+    forever begin
+      edge_time += hclk_period / 2.0;
+      #(edge_time - $realtime);
+      hclk = ~hclk;
+    end
+  end
+
+  // Lane clocks
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_clock
+    initial begin
+      realtime edge_time;
+      edge_time = 0.05 + 0.31 * lane;
+      forever begin
+        edge_time += rx_period[lane] / 2.0 + rx_shift[lane];
+        rx_shift[lane] = 0.0;
+        #(edge_time - $realtime);
+        rx_clk[lane] = ~rx_clk[lane];
+      end
+    end
+  end
+
+  // Test state
+  string       test_name;
+  int          failures = 0;
+  int          taps = 0;
+  int          main_tap = 0;
+  bit [255:0]  profiles[64];
+  bit [63:0]   profile_written = '0;
+  block_t      reference_block;
+  block_t      capture_block;
+  longint      record_cycle = -1;
+  longint      capture_group = -1;
+  int          loop_delay = 0;
+  int          line_delay = 7;
+  int          line_main = 1;
+
+  // Results of the last training
+  bit [31:0]   trained_error;
+  int          trained_peak[2];
+  bit          trained_saturated;
+  bit [255:0]  trained_word;
+  realtime     train_started;
+  realtime     train_ended;
+
+  typedef struct {
+    logic [31:0] rdata;
+    bit          error;
+    bit          dropped;
+    int          cycles;
+  } result_t;
+
+  // Report a failed check
+  function automatic void fail(string message);
+    failures++;
+    $error("%s: %s (at %0.3f ns, core cycle %0d)", test_name, message, $realtime, drive.cycle);
+  endfunction
+
+  // Check one value
+  function automatic void expect_value(string what, longint seen, longint expected);
+    if (seen != expected)
+      fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, seen, seen, expected, expected));
+  endfunction
+
+  // Wait some core cycles
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Wait some fabric cycles
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // Host access helpers
+
+  // Wait for a posted access
+  task automatic host_collect(input int tag, output result_t result);
+    host.collect(tag, result.rdata, result.error, result.dropped, result.cycles);
+  endtask
+
+  // Run one access and check its length
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                        input logic [2:0] size, output result_t result);
+    host_collect(host.post(write, address, data, size), result);
+    if (result.dropped)
+      fail($sformatf("access to 0x%04h was dropped", address));
+    if (result.cycles > 12)
+      fail($sformatf("access to 0x%04h took %0d data phase cycles", address, result.cycles));
+  endtask
+
+  // Write a register and expect OKAY
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    result_t result;
+    access(1'b1, address, data, 3'd2, result);
+    if (result.error)
+      fail($sformatf("write 0x%08h to 0x%04h got ERROR", data, address));
+  endtask
+
+  // Read a register and expect OKAY
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    result_t result;
+    access(1'b0, address, '0, 3'd2, result);
+    if (result.error)
+      fail($sformatf("read of 0x%04h got ERROR", address));
+    data = result.rdata;
+  endtask
+
+  // Read a register and compare it
+  task automatic expect_register(input string what, input logic [15:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, address, data, expected, mask));
+  endtask
+
+  // Run an access that must get ERROR
+  task automatic expect_error(input string what, input bit write, input logic [15:0] address,
+                              input logic [31:0] data = 32'h0, input logic [2:0] size = 3'd2);
+    result_t result;
+    access(write, address, data, size, result);
+    if (!result.error)
+      fail($sformatf("%s: %s of 0x%04h got OKAY", what, write ? "write" : "read", address));
+  endtask
+
+  // Read many words back to back
+  task automatic read_burst(input logic [15:0] addresses[$], output logic [31:0] data[$]);
+    int tags[$];
+    result_t result;
+    data.delete();
+    foreach (addresses[index])
+      tags.push_back(host.post(1'b0, addresses[index], '0, 3'd2));
+    foreach (tags[index]) begin
+      host_collect(tags[index], result);
+      if (result.error || result.dropped)
+        fail($sformatf("burst read of 0x%04h failed", addresses[index]));
+      if (result.cycles > 12)
+        fail($sformatf("burst read of 0x%04h took %0d data phase cycles", addresses[index], result.cycles));
+      data.push_back(result.rdata);
+    end
+  endtask
+
+  // Reset helpers
+
+  // Hold a set of resets low for a time
+  task automatic pulse_resets(input bit core, input bit fabric, input logic [3:0] lanes,
+                              input realtime length = RESET_LENGTH);
+    if (core)
+      core_rst_n = 1'b0;
+    if (fabric)
+      hresetn = 1'b0;
+    rx_rst_n = rx_rst_n & ~lanes;
+    #(length / 2.0);
+
+    // Stop the drive so that no valid input meets the release
+    if (core)
+      sequencer.stop();
+    #(length / 2.0);
+    if (core)
+      core_rst_n = 1'b1;
+    if (fabric)
+      hresetn = 1'b1;
+    rx_rst_n = rx_rst_n | lanes;
+    if (core)
+      core_cycles(8);
+  endtask
+
+  // Wait for the lanes to align
+  task automatic wait_aligned(input int limit_ns = 4000);
+    logic [31:0] status;
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    do begin
+      read_register(LANE_STATUS, status);
+      if ((status[4] !== 1'b1 || status[3:0] !== 4'hf || status[11:8] !== 4'h0) && $realtime > deadline) begin
+        fail($sformatf("lanes not aligned after %0d ns, LANE_STATUS 0x%08h", limit_ns, status));
+        return;
+      end
+    end while (status[4] !== 1'b1 || status[3:0] !== 4'hf || status[11:8] !== 4'h0);
+  endtask
+
+  // Start every run the same way
+  task automatic bring_up();
+    logic [31:0] data;
+
+    $display("[%s] resets together for 40 ns", test_name);
+    sequencer.push_idle(64);
+    loopback.start();
+    #(RESET_LENGTH + 0.1);
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    rx_rst_n = 4'hf;
+    hclk_cycles(2);
+
+    // Read the identity and the size
+    expect_register("ID", ID, ID_VALUE);
+    read_register(CONFIG, data);
+    taps = data[2:0];
+    main_tap = data[5:4];
+    if (taps < 2 || taps > 4)
+      fail($sformatf("CONFIG reports %0d taps", taps));
+    expect_value("CONFIG main tap", main_tap, (taps - 1) / 2);
+    $display("[%s] TAPS %0d, MAIN_TAP %0d", test_name, taps, main_tap);
+    drive.start(taps);
+
+    // Repeat the core reset with the output checker running
+    core_cycles(3);
+    pulse_resets(1, 0, 4'h0);
+    hclk_cycles(4);
+    expect_register("IRQ_ENABLE after reset", IRQ_ENABLE, 32'h0);
+    wait_aligned();
+    $display("[%s] lanes aligned at %0.1f ns", test_name, $realtime);
+  endtask
+
+  // Profile helpers
+
+  // Make a random profile word
+  function automatic bit [255:0] random_profile(int spread, int main_value = 12000);
+    bit [255:0] word;
+    longint coefficient_i;
+    longint coefficient_q;
+    word = '0;
+    for (int phase = 0; phase < 2; phase++)
+      for (int tap = 0; tap < 4; tap++) begin
+        coefficient_i = int'($urandom_range(2 * spread)) - spread;
+        coefficient_q = int'($urandom_range(2 * spread)) - spread;
+        if (tap == main_tap)
+          coefficient_i += main_value;
+        word = profile_with_slot(word, phase, tap, coefficient_i, coefficient_q);
+      end
+    return word;
+  endfunction
+
+  // Wait while a profile command is pending
+  task automatic wait_profile_command(input int limit_ns = 2000);
+    logic [31:0] data;
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    do begin
+      read_register(PROFILE_CMD, data);
+      if (data[31] && $realtime > deadline) begin
+        fail("profile command still pending");
+        return;
+      end
+    end while (data[31]);
+  endtask
+
+  // Fill the staging word
+  task automatic write_staging(input bit [255:0] word);
+    for (int slot = 0; slot < 8; slot++)
+      write_register(STAGE + 4 * slot, word[32 * slot +: 32]);
+  endtask
+
+  // Store a profile and tell the checker
+  task automatic store_profile(input int profile, input bit [255:0] word);
+    write_staging(word);
+    write_register(PROFILE_CMD, 32'h100 | profile);
+    wait_profile_command();
+    drive.write_profile(profile, word);
+    profiles[profile] = word;
+    profile_written[profile] = 1'b1;
+  endtask
+
+  // Load a profile into the staging word and read it
+  task automatic load_profile(input int profile, output bit [255:0] word);
+    logic [31:0] data;
+    write_register(PROFILE_CMD, profile);
+    wait_profile_command();
+    for (int slot = 0; slot < 8; slot++) begin
+      read_register(STAGE + 4 * slot, data);
+      word[32 * slot +: 32] = data;
+    end
+  endtask
+
+  // Recording helpers
+
+  // Arm a recording while the drive makes no boundary
+  task automatic arm_recording(output longint after);
+    logic [31:0] status;
+    write_register(REC_CMD, 32'h1);
+    after = drive.cycle;
+    read_register(REC_STATUS, status);
+    if (status[4:0] !== 5'b00001 && status[4:0] !== 5'b00010)
+      fail($sformatf("REC_STATUS 0x%02h after arm", status[4:0]));
+  endtask
+
+  // Wait for the end of a recording
+  task automatic wait_recording(output logic [31:0] status, input int limit_ns = 4000);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    do begin
+      hclk_cycles(20);
+      read_register(REC_STATUS, status);
+      if (status[1:0] != 2'b00 && $realtime > deadline) begin
+        fail($sformatf("recording not finished, REC_STATUS 0x%02h", status[4:0]));
+        return;
+      end
+    end while (status[1:0] != 2'b00);
+  endtask
+
+  // Expected blocks of a finished recording
+  task automatic collect_recording(input longint after, input int capture_reads, input int reference_reads);
+    logic [31:0] status;
+    logic [15:0] addresses[$];
+    logic [31:0] data[$];
+    bit [31:0]   first_samples[8];
+    longint      lowest;
+    longint      first_cycle;
+    int          samples[$];
+
+    wait_recording(status);
+    if (status[4:0] !== 5'b00100) begin
+      fail($sformatf("recording ended with REC_STATUS 0x%02h", status[4:0]));
+      return;
+    end
+
+    // Find the pulse start
+    record_cycle = drive.boundary_after(after);
+    if (record_cycle < 0) begin
+      fail("no pulse start after the arm");
+      return;
+    end
+    for (int s = 0; s < BLOCK_SAMPLES; s++)
+      reference_block[s] = reference_sample(drive.output_of(record_cycle + s / 2), s % 2);
+
+    // Find the first captured group
+    for (int s = 0; s < 8; s++)
+      addresses.push_back(CAP_BLOCK + 4 * s);
+    read_burst(addresses, data);
+    foreach (first_samples[s])
+      first_samples[s] = data[s];
+    first_cycle = record_cycle + LATENCY;
+    lowest = loopback.group - (loopback.edge_count - first_cycle) / 2 - 200;
+    capture_group = loopback.find_group(first_samples, lowest, lowest + 400);
+    if (capture_group < 0) begin
+      fail($sformatf("captured samples %h %h %h %h match no group sent", data[0], data[1], data[2], data[3]));
+      return;
+    end
+    for (int s = 0; s < BLOCK_SAMPLES; s++)
+      capture_block[s] = loopback.group_sample(capture_group + s / 4, s % 4);
+
+    // Check the first group against the start
+    loop_delay = int'(first_cycle - loopback.sent_cycle(capture_group));
+    if (loop_delay < 0 || loop_delay > 80)
+      fail($sformatf("capture starts with a group sent %0d cycles before the first output cycle", loop_delay));
+
+    // Compare reference samples
+    samples.delete();
+    for (int index = 0; index < reference_reads; index++)
+      samples.push_back(index < 8 ? BLOCK_SAMPLES - 1 - index : $urandom_range(BLOCK_SAMPLES - 1));
+    check_block_samples("REF_BLOCK", REF_BLOCK, samples, reference_block);
+
+    // Compare capture samples
+    samples.delete();
+    for (int index = 0; index < capture_reads; index++) begin
+      if (capture_reads >= BLOCK_SAMPLES)
+        samples.push_back(index);
+      else if (index < 24)
+        samples.push_back(8 + index);
+      else if (index < 32)
+        samples.push_back(BLOCK_SAMPLES - 1 - (index - 24));
+      else
+        samples.push_back($urandom_range(BLOCK_SAMPLES - 1));
+    end
+    check_block_samples("CAP_BLOCK", CAP_BLOCK, samples, capture_block);
+  endtask
+
+  // Read block samples and compare them
+  task automatic check_block_samples(input string name, input logic [15:0] base, input int samples[$],
+                                     input block_t expected);
+    logic [15:0] addresses[$];
+    logic [31:0] data[$];
+    int wrong;
+    wrong = 0;
+    for (int first = 0; first < samples.size(); first += 64) begin
+      addresses.delete();
+      for (int index = first; index < samples.size() && index < first + 64; index++)
+        addresses.push_back(base + 4 * samples[index]);
+      read_burst(addresses, data);
+      foreach (data[index])
+        if (data[index] !== expected[samples[first + index]]) begin
+          if (wrong < 8)
+            fail($sformatf("%s sample %0d reads 0x%08h, expected 0x%08h", name, samples[first + index],
+                           data[index], expected[samples[first + index]]));
+          wrong++;
+        end
+    end
+    if (wrong > 0)
+      fail($sformatf("%s has %0d wrong samples of %0d read", name, wrong, samples.size()));
+  endtask
+
+  // Record with a pulse of the given profile while the drive is quiet
+  task automatic record_pulse(input int profile, input int length, input int capture_reads,
+                              input int reference_reads);
+    longint after;
+    sequencer.set_traffic(0, '0, 1, 1, 0);
+    sequencer.drain();
+    core_cycles(4);
+    arm_recording(after);
+    sequencer.push_pulse(profile, length);
+    sequencer.push_idle(8);
+    collect_recording(after, capture_reads, reference_reads);
+  endtask
+
+  // Nominal alignment delay of the last recording
+  function automatic int recorded_delay();
+    longint capture_time;
+    capture_time = 2 * (loopback.sent_cycle(capture_group) - 1 - 10);
+    return int'(2 * record_cycle - capture_time) + main_tap + line_delay + line_main;
+  endfunction
+
+  // Training helpers
+
+  // Train on the recorded blocks and compare with the model
+  task automatic train(input int delay, input int first, input int last, input int shift, input int epsilon,
+                       input int passes, input bit commit, input int profile, input bit quiet = 0);
+    trainer_model model;
+    logic [31:0] status;
+    logic [31:0] data;
+    realtime deadline;
+
+    model = new(taps);
+    model.run(reference_block, capture_block, delay, first, last, shift, epsilon, passes);
+
+    write_register(TRAIN_DELAY, delay);
+    write_register(TRAIN_RANGE, {5'b0, 11'(last), 5'b0, 11'(first)});
+    write_register(TRAIN_STEP, shift);
+    write_register(TRAIN_EPS, epsilon);
+    train_started = $realtime;
+    write_register(TRAIN_CMD, {12'b0, 4'(passes), 2'b0, 6'(profile), 6'b0, commit, 1'b1});
+
+    // Wait for the end
+    deadline = $realtime + 300.0 + 1.2 * (last - first + 1) * passes * (taps + 7) * core_period;
+    do begin
+      hclk_cycles(40);
+      read_register(TRAIN_STATUS, status);
+      if (status[0] && $realtime > deadline) begin
+        fail($sformatf("training still busy, TRAIN_STATUS 0x%08h", status));
+        return;
+      end
+    end while (status[0]);
+
+    // Compare the results with the model
+    trained_error = model.error_power;
+    trained_peak = model.peak;
+    trained_saturated = model.saturated;
+    trained_word = model.coefficient_word();
+    expect_value("TRAIN_STATUS done", status[1], 1);
+    expect_value("TRAIN_STATUS saturated", status[2], model.saturated);
+    expect_value("TRAIN_STATUS peak 0", status[9:8], model.peak[0]);
+    expect_value("TRAIN_STATUS peak 1", status[11:10], model.peak[1]);
+    expect_value("TRAIN_STATUS passes", status[19:16], passes);
+    expect_register("TRAIN_ERROR", TRAIN_ERROR, model.error_power);
+    for (int slot = 0; slot < 8; slot++)
+      expect_register($sformatf("TRAIN_COEF%0d", slot), TRAIN_COEF + 4 * slot, trained_word[32 * slot +: 32]);
+    if (commit) begin
+      drive.write_profile(profile, trained_word);
+      profiles[profile] = trained_word;
+      profile_written[profile] = 1'b1;
+    end
+    if (!quiet)
+      $display("[%s] trained D %0d on %0d..%0d x%0d: error %0d, peaks %0d %0d, saturated %0d",
+               test_name, delay, first, last, passes, model.error_power, model.peak[0], model.peak[1],
+               model.saturated);
+  endtask
+
+  // Runs
+
+  // Sustained workload with figures
+  task automatic run_workload();
+    line_model line;
+    longint start_cycle;
+    longint start_inputs;
+    longint start_compared;
+    longint window;
+    real samples_per_cycle;
+    realtime short_time;
+    realtime long_time;
+    int delay;
+    int latency;
+    logic [31:0] data;
+
+    bring_up();
+
+    // Close the loop through a line
+    line = new(line_delay, 1.0);
+    line.add_tap(0.1, 0.05);
+    line.add_tap(0.95, 0.1);
+    line.add_tap(0.15, -0.12);
+    loopback.use_line(line, 1);
+
+    // Store the profiles
+    for (int profile = 0; profile < 8; profile++)
+      store_profile(profile, random_profile(3000));
+    store_profile(8, nominal_profile(taps));
+    store_profile(9, random_profile(6000, 4000));
+    $display("[%s] profiles stored", test_name);
+
+    // Run full rate with profile swaps
+    sequencer.set_traffic(1, 64'h0ff, 1, 24, 0);
+    core_cycles(100);
+    start_cycle = drive.cycle;
+    start_inputs = drive.valid_inputs;
+    start_compared = drive.compared;
+    core_cycles(3000);
+    window = drive.cycle - start_cycle;
+    expect_value("valid input cycles in the window", drive.valid_inputs - start_inputs, window);
+    samples_per_cycle = 2.0 * real'(drive.compared - start_compared) / real'(window);
+    $display("[%s] %0d cycles at full rate, %0.3f samples per cycle", test_name, window, samples_per_cycle);
+
+    // Time an impulse through the drive path
+    sequencer.set_traffic(0, '0, 1, 1, 0);
+    sequencer.drain();
+    sequencer.push_idle(12);
+    sequencer.drain();
+    drive.arm_probe();
+    sequencer.push(1'b1, 6'd9, seq_word(1024, 0, 0, 0));
+    sequencer.push_idle(24);
+    sequencer.drain();
+    core_cycles(4);
+    latency = drive.probe_latency;
+    expect_value("drive latency", latency, LATENCY);
+
+    // Record while the traffic runs
+    sequencer.set_traffic(1, 64'h100, 2000, 2000, 0);
+    core_cycles(8);
+    begin
+      longint after;
+      arm_recording(after);
+      sequencer.set_traffic(1, 64'h1ff, 1, 24, 0);
+      collect_recording(after, 64, 32);
+    end
+    delay = recorded_delay();
+    $display("[%s] recording started at cycle %0d, nominal D %0d", test_name, record_cycle, delay);
+
+    // Time a short and a long training by the interrupt
+    write_register(IRQ_ENABLE, 32'h1 << TRAIN_DONE);
+    write_register(IRQ_STATUS, 32'h1f);
+    timed_training(delay, 100, 163, 0, 0, short_time);
+    write_register(IRQ_STATUS, 32'h1 << TRAIN_DONE);
+    timed_training(delay, 100, 1187, 1, 40, long_time);
+    write_register(IRQ_STATUS, 32'h1 << TRAIN_DONE);
+    write_register(IRQ_ENABLE, 32'h0);
+
+    // Play the trained profile among the others
+    sequencer.set_traffic(1, 64'h0000_0100_0000_01ff, 1, 24, 0);
+    core_cycles(600);
+    sequencer.set_traffic(0, '0, 1, 1, 0);
+    sequencer.drain();
+    core_cycles(20);
+
+    read_register(CONFIG, data);
+    $display("FIGURE drive_samples_per_cycle %0.2f", samples_per_cycle);
+    $display("FIGURE drive_latency_cycles %0d", latency);
+    $display("FIGURE fir_taps %0d", data[2:0]);
+    $display("FIGURE train_cycles_per_sample %0.2f",
+             (long_time - short_time) / core_period / real'(1088 - 64));
+  endtask
+
+  // Train with the interrupt as the end mark
+  task automatic timed_training(input int delay, input int first, input int last, input bit commit,
+                                input int profile, output realtime length);
+    realtime irq_time;
+    fork
+      begin
+        @(posedge irq);
+        irq_time = $realtime;
+      end
+      train(delay, first, last, 0, 256, 1, commit, profile);
+    join
+    length = irq_time - train_started;
+  endtask
+
+  // Alignment at every start position
+  task automatic run_deskew_sweep();
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    logic [31:0] status;
+    int holds[4];
+    int late;
+    int early;
+    int middle;
+    int other;
+    realtime released;
+    realtime align_time;
+
+    bring_up();
+    store_profile(8, nominal_profile(taps));
+
+    for (int position = 0; position < 64; position++) begin
+      read_register(ALIGN_ERRORS, errors_before);
+
+      // Restart the lanes with new skew and clock offsets
+      rx_rst_n = 4'h0;
+      #(RESET_LENGTH);
+      late = position % 4;
+      early = (position + 1) % 4;
+      middle = (position + 2) % 4;
+      other = (position + 3) % 4;
+      holds[late] = 12;
+      holds[early] = 0;
+      holds[middle] = (position * 5) % 9;
+      holds[other] = (position * 7) % 5 + 3;
+      loopback.set_hold(holds[0], holds[1], holds[2], holds[3]);
+      loopback.trim();
+      for (int lane = 0; lane < 4; lane++)
+        rx_period[lane] = (position + lane) % 2 == 0 ? RX_FAST : RX_SLOW;
+
+      // Release the lanes with fill words near the first markers
+      while (loopback.group % 64 != (position * 37) % 64)
+        @(posedge core_clk);
+      rx_rst_n = 4'hf;
+      fill_lane(middle, 0, 1, 1, 2);
+      fill_lane(other, position % 3, 1, 0, 1);
+      wait_aligned();
+
+      // Restart the search at the chosen place with a sequence error
+      corrupt_lane(early, position);
+      released = $realtime;
+      do
+        read_register(ALIGN_ERRORS, errors_after);
+      while (errors_after - errors_before < 2 && $realtime < released + 2000.0);
+      released = $realtime;
+      wait_aligned();
+      align_time = $realtime - released;
+      if (align_time > (64 + 12 + 20) * RX_NOMINAL + 30.0)
+        fail($sformatf("alignment took %0.0f ns from start position %0d, over a marker period, the skew and the drop limit",
+                       align_time, position));
+      read_register(ALIGN_ERRORS, errors_after);
+      expect_value($sformatf("alignment errors counted at start position %0d", position),
+                   errors_after - errors_before, 2);
+
+      // Check the deskewed samples through a recording
+      record_pulse(8, 40, (position % 16 == 5) ? BLOCK_SAMPLES : 96, 0);
+      $display("[%s] start position %0d: skew %0d %0d %0d %0d, aligned after %0.0f ns, first group %0d, delay %0d cycles",
+               test_name, position, holds[0], holds[1], holds[2], holds[3], align_time, capture_group, loop_delay);
+    end
+
+    // Reset each lane alone while aligned
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(ALIGN_ERRORS, errors_before);
+      rx_rst_n[lane] = 1'b0;
+      #(200.0);
+      read_register(LANE_STATUS, status);
+      expect_value($sformatf("lane %0d in reset", lane), status[11:8], 4'h1 << lane);
+      expect_value($sformatf("lane %0d ready", lane), status[3:0], 4'hf & ~(4'h1 << lane));
+      expect_value("aligned with a lane in reset", status[4], 0);
+      rx_rst_n[lane] = 1'b1;
+      wait_aligned();
+      read_register(ALIGN_ERRORS, errors_after);
+      expect_value($sformatf("alignment errors after lane %0d reset", lane), errors_after - errors_before, 1);
+    end
+    record_pulse(8, 40, BLOCK_SAMPLES, 16);
+    $display("[%s] lanes recovered from single lane resets", test_name);
+  endtask
+
+  // Spoil one sequence number on one lane
+  function automatic void corrupt_lane(int lane, int sequence_number);
+    case (lane)
+      0: loopback.lane0.corrupt(6'(sequence_number));
+      1: loopback.lane1.corrupt(6'(sequence_number));
+      2: loopback.lane2.corrupt(6'(sequence_number));
+      default: loopback.lane3.corrupt(6'(sequence_number));
+    endcase
+  endfunction
+
+  // Place forced fill words on one lane
+  function automatic void fill_lane(int lane, int burst, int leading, int trailing, int markers);
+    case (lane)
+      0: begin loopback.lane0.burst = burst; loopback.lane0.fill_markers(leading, trailing, markers); end
+      1: begin loopback.lane1.burst = burst; loopback.lane1.fill_markers(leading, trailing, markers); end
+      2: begin loopback.lane2.burst = burst; loopback.lane2.fill_markers(leading, trailing, markers); end
+      default: begin loopback.lane3.burst = burst; loopback.lane3.fill_markers(leading, trailing, markers); end
+    endcase
+  endfunction
+
+  // Trained profile against a modeled line
+  task automatic run_train_line();
+    line_model line;
+    int nominal;
+    int actual;
+    int chosen;
+    int first;
+    int last;
+    bit [31:0] best_error;
+    real phases[3] = '{0.0, 0.61, 1.23};
+
+    bring_up();
+    store_profile(8, nominal_profile(taps));
+    line = new(line_delay, 1.0);
+    line.add_tap(0.1, 0.05);
+    line.add_tap(0.95, 0.1);
+    line.add_tap(0.15, -0.12);
+    line.add_tap(-0.04, 0.03);
+    loopback.use_line(line, 1);
+    first = 100;
+    last = 419;
+
+    for (int phase = 0; phase < 3; phase++) begin
+
+      // Move the lane clocks and realign
+      rx_rst_n = 4'h0;
+      for (int lane = 0; lane < 4; lane++)
+        rx_shift[lane] = phases[phase] * (lane + 1) / 2.0;
+      #(RESET_LENGTH);
+      loopback.trim();
+      rx_rst_n = 4'hf;
+      wait_aligned();
+
+      // Record a long random pulse through the nominal profile
+      record_pulse(8, 1100, 64, 32);
+      actual = recorded_delay();
+      if (phase == 0)
+        nominal = actual;
+      $display("[%s] phase %0d: loop delay gives D %0d, nominal %0d", test_name, phase, actual, nominal);
+      if (actual < nominal - 4 || actual > nominal + 4)
+        fail($sformatf("alignment delay %0d moved more than 4 from %0d", actual, nominal));
+
+      // Search the delay by peak tap, then by error
+      chosen = -1;
+      best_error = '1;
+      for (int delay = nominal - 4; delay <= nominal + 4; delay++) begin
+        train(delay, first, last, 0, 64, 1, 0, 0);
+        if (trained_peak[0] == main_tap && trained_peak[1] == main_tap && trained_error < best_error) begin
+          best_error = trained_error;
+          chosen = delay;
+        end
+      end
+      $display("[%s] phase %0d: chose D %0d", test_name, phase, chosen);
+      expect_value("chosen alignment delay", chosen, actual);
+    end
+
+    // Commit the inverse and play impulses through it
+    loopback.dither = 0;
+    train(chosen, 100, 1900, 2, 64, 2, 1, 60);
+    check_cascade(60);
+    loopback.dither = 1;
+
+    // Saturate a tap against a line with 6 dB loss
+    line = new(line_delay, 0.5);
+    line.add_tap(0.1, 0.05);
+    line.add_tap(0.95, 0.1);
+    line.add_tap(0.15, -0.12);
+    line.add_tap(-0.04, 0.03);
+    loopback.use_line(line, 1);
+    core_cycles(40);
+    record_pulse(8, 1100, 16, 8);
+    train(recorded_delay(), 100, 1900, 0, 64, 2, 1, 61);
+    expect_value("saturated flag against 6 dB loss", trained_saturated, 1);
+  endtask
+
+  // Play impulses through a profile and check the line output
+  task automatic check_cascade(input int profile);
+    real peak;
+    real worst;
+    real line_peak;
+    real line_worst;
+
+    for (int half = 0; half < 2; half++) begin
+      impulse_response(8, half, line_peak, line_worst);
+      impulse_response(profile, half, peak, worst);
+      $display("[%s] impulse in phase %0d: peak %0.0f, largest side sample %0.0f (line alone %0.0f, %0.0f)",
+               test_name, half, peak, worst, line_peak, line_worst);
+      if (peak < 0.85 * 1024 || peak > 1.15 * 1024)
+        fail($sformatf("cascade peak %0.0f is not within 15%% of 1024", peak));
+      if (worst > 0.15 * peak)
+        fail($sformatf("cascade side sample %0.0f is over 15%% of the peak", worst));
+      if (worst > 0.75 * line_worst)
+        fail($sformatf("cascade side sample %0.0f is not below 75%% of the line's own %0.0f", worst, line_worst));
+    end
+  endtask
+
+  // Measure the line output for one impulse through a profile
+  task automatic impulse_response(input int profile, input int half, output real peak, output real worst);
+    longint peak_time;
+    bit [23:0] sample;
+    real magnitude;
+
+    sequencer.set_traffic(0, '0, 1, 1, 0);
+    sequencer.drain();
+    sequencer.push_idle(16);
+    sequencer.drain();
+    drive.arm_probe();
+    sequencer.push(1'b1, 6'(profile), half == 0 ? seq_word(1024, 0, 0, 0) : seq_word(0, 0, 1024, 0));
+    sequencer.push_idle(40);
+    sequencer.drain();
+    core_cycles(20);
+
+    // Compare the peak with the side samples
+    peak_time = 2 * drive.probe_input + half + main_tap + line_delay + line_main;
+    sample = loopback.adc_at(peak_time);
+    peak = $sqrt(real'(adc_i(sample) ** 2 + adc_q(sample) ** 2));
+    worst = 0.0;
+    for (int offset = -8; offset <= 8; offset++)
+      if (offset != 0) begin
+        sample = loopback.adc_at(peak_time + offset);
+        magnitude = $sqrt(real'(adc_i(sample) ** 2 + adc_q(sample) ** 2));
+        if (magnitude > worst)
+          worst = magnitude;
+      end
+  endtask
+
+  // Profile swaps, stores and loads
+  task automatic run_profile_ops();
+    bit [255:0] word;
+    bit [255:0] loaded;
+    bit [255:0] staged;
+    logic [31:0] data;
+    result_t result;
+    int stall;
+    longint train_end;
+
+    bring_up();
+    for (int profile = 0; profile < 8; profile++)
+      store_profile(profile, random_profile(8000));
+    store_profile(22, random_profile(8000));
+
+    // Swap profiles every cycle
+    sequencer.set_traffic(1, 64'h0ff, 1, 1, 0);
+    core_cycles(1500);
+    sequencer.set_traffic(1, 64'h0ff, 1, 3, 10);
+    core_cycles(1000);
+    sequencer.set_traffic(0, '0, 1, 1, 0);
+    sequencer.drain();
+    $display("[%s] %0d outputs compared with profile swaps every cycle", test_name, drive.compared);
+
+    // Write a profile slot by slot and play it
+    word = random_profile(12000, 2000);
+    for (int slot = 0; slot < 8; slot++) begin
+      write_register(STAGE + 4 * slot, word[32 * slot +: 32]);
+      expect_register($sformatf("STAGE%0d", slot), STAGE + 4 * slot, word[32 * slot +: 32]);
+    end
+    write_register(PROFILE_CMD, 32'h100 | 20);
+    wait_profile_command();
+    drive.write_profile(20, word);
+    profiles[20] = word;
+    for (int tap = 0; tap < 4; tap++) begin
+      sequencer.push_idle(6);
+      sequencer.push(1'b1, 6'd20, seq_word(tap == 0 ? 2047 : 0, tap == 1 ? -2048 : 0, 0, tap == 2 ? 1000 : 0));
+      sequencer.push_pulse(6'd20, 3);
+    end
+    sequencer.push_idle(12);
+    sequencer.drain();
+
+    // Load it back and check every slot
+    write_staging('0);
+    load_profile(20, loaded);
+    expect_value("loaded profile low half", loaded[127:0] == word[127:0], 1);
+    expect_value("loaded profile high half", loaded[255:128] == word[255:128], 1);
+    if (loaded != word)
+      fail($sformatf("profile 20 loads as %h, stored %h", loaded, word));
+
+    // Post a store during a train of one-cycle pulses
+    word = random_profile(8000);
+    write_staging(word);
+    for (int index = 0; index < 400; index++)
+      sequencer.push_pulse(index % 2 == 0 ? 6'd1 : 6'd2, 1);
+    core_cycles(40);
+    access(1'b1, PROFILE_CMD, 32'h100 | 21, 3'd2, result);
+    stall = result.cycles;
+    if (result.error)
+      fail("store posted during the pulse train got ERROR");
+    $display("[%s] store posted during the pulse train in %0d data phase cycles", test_name, stall);
+
+    // Check the command waits behind the train
+    read_register(PROFILE_CMD, data);
+    expect_value("pending during the train", data[31], 1);
+    expect_value("pending command profile", data[5:0], 21);
+    expect_value("pending command store bit", data[8], 1);
+    expect_error("second command while pending", 1, PROFILE_CMD, 32'h100 | 22);
+    expect_error("staging write while pending", 1, STAGE + 8, 32'h1234_5678);
+    expect_error("staging read while pending", 0, STAGE + 12);
+    core_cycles(100);
+    read_register(PROFILE_CMD, data);
+    expect_value("pending late in the train", data[31], 1);
+    sequencer.drain();
+    train_end = drive.cycle;
+    wait_profile_command();
+    $display("[%s] store completed %0d cycles after the train", test_name, drive.cycle - train_end);
+    drive.write_profile(21, word);
+    profiles[21] = word;
+
+    // Play the stored profile and check the refused commands changed nothing
+    sequencer.push_pulse(6'd21, 30);
+    sequencer.push_idle(12);
+    sequencer.drain();
+    load_profile(22, loaded);
+    if (loaded != profiles[22])
+      fail($sformatf("profile 22 loads as %h after a refused store, stored %h", loaded, profiles[22]));
+    load_profile(21, loaded);
+    if (loaded != word)
+      fail($sformatf("profile 21 loads as %h, stored %h", loaded, word));
+
+    // Store into the profile that is playing
+    word = random_profile(8000);
+    write_staging(word);
+    sequencer.push_pulse(6'd3, 300);
+    core_cycles(20);
+    write_register(PROFILE_CMD, 32'h100 | 3);
+    wait_profile_command();
+    drive.write_profile(3, word);
+    profiles[3] = word;
+    sequencer.drain();
+    sequencer.push_pulse(6'd4, 2);
+    sequencer.push_pulse(6'd3, 20);
+    sequencer.push_idle(12);
+    sequencer.drain();
+
+    // Store during short pulses of other profiles
+    for (int round = 0; round < 6; round++) begin
+      word = random_profile(8000);
+      sequencer.set_traffic(1, 64'h0f6, 1, 4, 20);
+      write_staging(word);
+      write_register(PROFILE_CMD, 32'h100 | 3);
+      wait_profile_command();
+      sequencer.set_traffic(0, '0, 1, 1, 0);
+      sequencer.drain();
+      drive.write_profile(3, word);
+      profiles[3] = word;
+      sequencer.push_pulse(6'd3, 5);
+      sequencer.push_idle(1);
+      sequencer.push_pulse(6'd3, 5);
+      sequencer.drain();
+    end
+    expect_register("IRQ_STATUS profile_done", IRQ_STATUS, 32'h1 << PROFILE_DONE, 32'h1 << PROFILE_DONE);
+    write_register(IRQ_STATUS, 32'h1 << PROFILE_DONE);
+    expect_register("IRQ_STATUS after clear", IRQ_STATUS, 32'h0, 32'h1 << PROFILE_DONE);
+    sequencer.push_idle(12);
+    sequencer.drain();
+    $display("[%s] %0d outputs compared", test_name, drive.compared);
+  endtask
+
+  // Resets alone, together and inside transfers
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] values[8];
+    logic [15:0] addresses[8];
+    result_t result;
+    int tag;
+    bit [255:0] old_word;
+    bit [255:0] new_word;
+    bit [255:0] loaded;
+    string when;
+
+    bring_up();
+    store_profile(8, nominal_profile(taps));
+    for (int profile = 0; profile < 4; profile++)
+      store_profile(profile, random_profile(6000));
+    sequencer.set_traffic(1, 64'h00f, 1, 12, 15);
+
+    // Core reset in mid-traffic
+    pulse_resets(1, 0, 4'h0);
+    sequencer.set_traffic(0, '0, 1, 1, 0);
+    first_access_after_core_reset();
+    wait_aligned();
+    expect_register("ALIGN_ERRORS after core reset", ALIGN_ERRORS, 32'h0);
+    expect_register("REC_STATUS after core reset", REC_STATUS, 32'h0);
+    expect_register("TRAIN_STATUS after core reset", TRAIN_STATUS, 32'h0);
+    $display("[%s] core reset alone in mid-traffic", test_name);
+
+    // Fabric reset in mid-traffic leaves the core running
+    sequencer.set_traffic(1, 64'h00f, 1, 12, 15);
+    write_register(IRQ_ENABLE, 32'h15);
+    pulse_resets(0, 1, 4'h0);
+    tag = host.post(1'b0, IRQ_ENABLE, '0, 3'd2);
+    host_collect(tag, result);
+    expect_value("first read after hresetn errors", result.error, 0);
+    expect_value("IRQ_ENABLE kept over hresetn", result.rdata, 32'h15);
+    write_register(IRQ_ENABLE, 32'h0);
+    $display("[%s] fabric reset alone in mid-traffic", test_name);
+
+    // Lane resets alone in mid-traffic
+    for (int lane = 0; lane < 4; lane++) begin
+      pulse_resets(0, 0, 4'h1 << lane);
+      tag = host.post(1'b0, LANE_STATUS, '0, 3'd2);
+      host_collect(tag, result);
+      wait_aligned();
+    end
+    expect_register("ALIGN_ERRORS after four lane resets", ALIGN_ERRORS, 32'd4);
+    $display("[%s] lane resets alone in mid-traffic", test_name);
+
+    // Fabric reset in each cycle of a write
+    addresses = '{TRAIN_DELAY, TRAIN_RANGE, TRAIN_STEP, TRAIN_EPS, IRQ_ENABLE, STAGE, STAGE + 4, STAGE + 28};
+    for (int offset = 0; offset < 36; offset++)
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int index = 0; index < 8; index++) begin
+          values[index] = $urandom & register_mask(addresses[index]);
+          write_register(addresses[index], values[index]);
+        end
+        expected = ~values[1] & register_mask(TRAIN_RANGE);
+        hclk_cycles(1);
+        tag = host.post(kind == 0, TRAIN_RANGE, expected, 3'd2);
+        when = $sformatf("%0d cycles and %0.1f ns after the address phase", offset / 3, 0.3 + 0.8 * (offset % 3));
+        hclk_cycles(1 + offset / 3);
+        #(0.3 + 0.8 * (offset % 3));
+        hresetn = 1'b0;
+        #(RESET_LENGTH);
+        hresetn = 1'b1;
+
+        // Check the write landed whole or not at all
+        tag = host.post(1'b0, TRAIN_RANGE, '0, 3'd2);
+        host_collect(tag, result);
+        if (result.error || result.dropped || result.cycles > 12)
+          fail($sformatf("first access after hresetn at %s failed", when));
+        if (kind == 0 && result.rdata !== values[1] && result.rdata !== expected)
+          fail($sformatf("TRAIN_RANGE reads 0x%08h after hresetn at %s, wrote 0x%08h over 0x%08h",
+                         result.rdata, when, expected, values[1]));
+        if (kind == 1 && result.rdata !== values[1])
+          fail($sformatf("TRAIN_RANGE changed by a read cut by hresetn at %s", when));
+        for (int index = 0; index < 8; index++)
+          if (index != 1)
+            expect_register("register beside a cut transfer", addresses[index], values[index]);
+      end
+    $display("[%s] fabric reset in each cycle of a transfer", test_name);
+
+    // Core reset in each core cycle of a transfer
+    for (int offset = 0; offset < 30; offset++) begin
+      sequencer.set_traffic(1, 64'h00f, 1, 12, 15);
+      write_register(TRAIN_DELAY, 32'h155);
+      hclk_cycles(1);
+      fork
+        begin
+          tag = host.post(offset % 2 == 0, TRAIN_DELAY, 32'h2aa, 3'd2);
+          host_collect(tag, result);
+        end
+        begin
+          core_cycles(1 + offset);
+          sequencer.set_traffic(0, '0, 1, 1, 0);
+          pulse_resets(1, 0, 4'h0);
+        end
+      join
+      if (result.dropped || result.cycles > 12)
+        fail($sformatf("transfer cut by core reset at offset %0d did not complete in time", offset));
+      if (!result.error && offset % 2 == 1 && result.rdata !== 32'h155 && result.rdata !== 32'h0)
+        fail($sformatf("read cut by core reset at offset %0d returned 0x%08h with OKAY", offset, result.rdata));
+      first_access_after_core_reset(offset % 2 == 0 && !result.error ? 32'h2aa : 32'h0);
+    end
+    $display("[%s] core reset in each cycle of a transfer", test_name);
+
+    // Core reset while a store is pending
+    wait_aligned();
+    for (int offset = 0; offset < 24; offset += 3) begin
+      old_word = random_profile(8000);
+      store_profile(5, old_word);
+      new_word = random_profile(8000);
+      write_staging(new_word);
+      for (int index = 0; index < 60; index++)
+        sequencer.push_pulse(index % 2 == 0 ? 6'd1 : 6'd2, 1);
+      core_cycles(10);
+      write_register(PROFILE_CMD, 32'h100 | 5);
+      sequencer.drain();
+      core_cycles(offset);
+      pulse_resets(1, 0, 4'h0);
+      hclk_cycles(6);
+      load_profile(5, loaded);
+      if (loaded != old_word && loaded != new_word)
+        fail($sformatf("profile 5 holds %h after a core reset during its store, neither old nor new", loaded));
+      for (int profile = 0; profile < 4; profile++) begin
+        load_profile(profile, loaded);
+        if (loaded != profiles[profile])
+          fail($sformatf("profile %0d changed by a core reset during a store", profile));
+      end
+      drive.write_profile(5, loaded);
+      profiles[5] = loaded;
+    end
+    $display("[%s] core reset during a pending store", test_name);
+
+    // Lane reset at each phase of a lane word
+    wait_aligned();
+    for (int offset = 0; offset < 8; offset++) begin
+      @(posedge rx_clk[offset % 4]);
+      #(0.2 * offset);
+      pulse_resets(0, 0, 4'h1 << (offset % 4));
+      wait_aligned();
+    end
+    expect_register("ALIGN_ERRORS after phased lane resets", ALIGN_ERRORS, 32'd8);
+
+    // All resets together from traffic, at the minimum length
+    sequencer.set_traffic(1, 64'h00f, 1, 12, 15);
+    core_cycles(200);
+    sequencer.set_traffic(0, '0, 1, 1, 0);
+    pulse_resets(1, 1, 4'hf);
+    first_access_after_core_reset();
+    wait_aligned();
+    record_pulse(8, 40, 64, 16);
+    $display("[%s] all resets together", test_name);
+  endtask
+
+  // Mask of the writable bits of a register
+  function automatic logic [31:0] register_mask(logic [15:0] address);
+    case (address)
+      TRAIN_DELAY: return 32'h0000_07ff;
+      TRAIN_RANGE: return 32'h07ff_07ff;
+      TRAIN_STEP: return 32'h0000_0007;
+      TRAIN_EPS: return 32'h00ff_ffff;
+      IRQ_ENABLE: return 32'h0000_001f;
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
+
+  // Access at the first fabric edge after a core reset
+  task automatic first_access_after_core_reset(input logic [31:0] delay_also = 32'h0);
+    result_t result;
+    logic [31:0] data;
+    int tag;
+    tag = host.post(1'b0, ID, '0, 3'd2);
+    host_collect(tag, result);
+    if (result.dropped || result.cycles > 12)
+      fail("first access after core reset did not complete in time");
+    if (!result.error && result.rdata !== ID_VALUE)
+      fail($sformatf("ID read right after core reset returned 0x%08h with OKAY", result.rdata));
+    hclk_cycles(4);
+    expect_register("ID after core reset", ID, ID_VALUE);
+    expect_register("IRQ_ENABLE after core reset", IRQ_ENABLE, 32'h0);
+    read_register(TRAIN_DELAY, data);
+    if (data !== 32'h0 && data !== delay_also)
+      fail($sformatf("TRAIN_DELAY reads 0x%08h after core reset", data));
+  endtask
+
+  // Host errors and refusals
+  task automatic run_host_errors();
+    logic [31:0] data;
+    logic [31:0] status;
+    result_t result;
+    int tag;
+    realtime change;
+    logic [15:0] read_only[$];
+
+    bring_up();
+    store_profile(8, nominal_profile(taps));
+
+    // Sizes and unmapped addresses
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_error("read of a wrong size", 0, ID, 0, 3'(size));
+        expect_error("write of a wrong size", 1, IRQ_ENABLE, 32'h1f, 3'(size));
+      end
+    expect_register("IRQ_ENABLE after refused writes", IRQ_ENABLE, 32'h0);
+    read_only = '{16'h0018, 16'h003C, 16'h0064, 16'h0088, 16'h00BC, 16'h00DC, 16'h0100, 16'h1FFC,
+                  16'h6000, 16'h8000, 16'hFFFC};
+    foreach (read_only[index]) begin
+      expect_error("read of an unmapped address", 0, read_only[index]);
+      expect_error("write of an unmapped address", 1, read_only[index], 32'h1);
+    end
+    expect_register("ID at byte offset 1", 16'h0001, ID_VALUE);
+    expect_register("ID at byte offset 3", 16'h0003, ID_VALUE);
+
+    // Writes to read-only registers change nothing
+    read_only = '{ID, CONFIG, LANE_STATUS, ALIGN_ERRORS, REC_STATUS, TRAIN_STATUS, TRAIN_ERROR,
+                  TRAIN_COEF, TRAIN_COEF + 28, REF_BLOCK, REF_BLOCK + 16'h1FFC, CAP_BLOCK, CAP_BLOCK + 16'h1FFC};
+    foreach (read_only[index])
+      expect_error("write to a read-only register", 1, read_only[index], 32'hffff_ffff);
+    expect_register("ID after a refused write", ID, ID_VALUE);
+    expect_register("CONFIG after a refused write", CONFIG, {26'b0, 2'(main_tap), 1'b0, 3'(taps)});
+    expect_register("REC_CMD reads 0", REC_CMD, 32'h0);
+    expect_register("TRAIN_CMD reads 0", TRAIN_CMD, 32'h0);
+
+    // Training refused before any recording
+    write_register(TRAIN_RANGE, {16'd200, 16'd100});
+    write_register(TRAIN_DELAY, 32'd20);
+    expect_error("training start without a recording", 1, TRAIN_CMD, 32'h0001_0001);
+    write_register(TRAIN_CMD, 32'h0001_0000);
+    expect_register("TRAIN_STATUS after a start bit of 0", TRAIN_STATUS, 32'h0);
+
+    // Recording errors
+    write_register(IRQ_STATUS, 32'h1f);
+    write_register(IRQ_ENABLE, 32'h1f);
+    hclk_cycles(5);
+    expect_value("irq with nothing pending", irq, 0);
+    expect_error("arm and abort together", 1, REC_CMD, 32'h3);
+    write_register(REC_CMD, 32'h2);
+    expect_register("REC_STATUS after an idle abort", REC_STATUS, 32'h0);
+    recording_errors();
+
+    // Training range refusals
+    record_pulse(8, 1100, 8, 4);
+    training_refusals();
+
+    // Profile command errors
+    store_profile(9, nominal_profile(taps));
+    for (int index = 0; index < 800; index++)
+      sequencer.push_pulse(index % 2 == 0 ? 6'd8 : 6'd9, 1);
+    core_cycles(20);
+    write_register(PROFILE_CMD, 32'd30);
+    for (int slot = 0; slot < 8; slot++) begin
+      expect_error("staging read while pending", 0, STAGE + 4 * slot);
+      expect_error("staging write while pending", 1, STAGE + 4 * slot, 32'h5555_aaaa);
+    end
+    expect_error("load while pending", 1, PROFILE_CMD, 32'd31);
+    read_register(PROFILE_CMD, data);
+    expect_value("PROFILE_CMD while pending", data, 32'h8000_001e);
+    sequencer.drain();
+    wait_profile_command();
+    expect_register("PROFILE_CMD after completion", PROFILE_CMD, 32'h0000_001e);
+
+    // Interrupt status and enable
+    write_register(IRQ_STATUS, 32'h1f);
+    expect_register("IRQ_STATUS cleared", IRQ_STATUS, 32'h0);
+    hclk_cycles(5);
+    expect_value("irq with nothing pending", irq, 0);
+    write_register(IRQ_ENABLE, 32'h0);
+    write_register(PROFILE_CMD, 32'd8);
+    wait_profile_command();
+    expect_register("IRQ_STATUS profile_done", IRQ_STATUS, 32'h1 << PROFILE_DONE);
+    hclk_cycles(6);
+    expect_value("irq with the bit disabled", irq, 0);
+    write_register(IRQ_ENABLE, 32'h1 << PROFILE_DONE);
+    change = $realtime;
+    while (irq !== 1'b1 && $realtime < change + 5 * hclk_period + 1.0)
+      @(posedge hclk);
+    expect_value("irq after enable", irq, 1);
+    write_register(IRQ_STATUS, 32'h1 << PROFILE_DONE);
+    change = $realtime;
+    while (irq !== 1'b0 && $realtime < change + 5 * hclk_period + 1.0)
+      @(posedge hclk);
+    expect_value("irq after clear", irq, 0);
+    write_register(IRQ_ENABLE, 32'h0);
+
+    // Transfers while hresetn is low and just after it
+    host.present_in_reset = 1;
+    @(posedge hclk);
+    #(0.3);
+    hresetn = 1'b0;
+    tag = host.post(1'b1, IRQ_ENABLE, 32'h0a, 3'd2);
+    #(RESET_LENGTH);
+    hresetn = 1'b1;
+    host_collect(tag, result);
+    expect_value("write held over hresetn, error", result.error, 0);
+    expect_register("write held over hresetn", IRQ_ENABLE, 32'h0a);
+    @(posedge hclk);
+    #(0.3);
+    hresetn = 1'b0;
+    #(RESET_LENGTH);
+    hresetn = 1'b1;
+    tag = host.post(1'b0, ID, '0, 3'd2);
+    host_collect(tag, result);
+    expect_value("read in the first cycle after hresetn, error", result.error, 0);
+    expect_value("read in the first cycle after hresetn", result.rdata, ID_VALUE);
+    for (int offset = 0; offset < 4; offset++) begin
+      hresetn = 1'b0;
+      #(RESET_LENGTH);
+      hresetn = 1'b1;
+      hclk_cycles(offset);
+      tag = host.post(1'b1, IRQ_ENABLE, offset, 3'd2);
+      host_collect(tag, result);
+      expect_value("write after hresetn, error", result.error, 0);
+      expect_register("write after hresetn", IRQ_ENABLE, offset);
+    end
+    host.present_in_reset = 0;
+
+    // Another slave holds hready low
+    for (int wait_states = 1; wait_states < 6; wait_states++) begin
+      host.post_foreign(wait_states);
+      tag = host.post(1'b1, TRAIN_EPS, 32'h100 * wait_states, 3'd2);
+      host_collect(tag, result);
+      expect_value("write behind another slave, error", result.error, 0);
+      host.post_foreign(wait_states);
+      tag = host.post(1'b0, TRAIN_EPS, '0, 3'd2);
+      host_collect(tag, result);
+      expect_value("read behind another slave", result.rdata, 32'h100 * wait_states);
+    end
+
+    // Access while the core is in reset
+    core_rst_n = 1'b0;
+    hclk_cycles(8);
+    expect_error("read while the core is in reset", 0, ID);
+    expect_error("write while the core is in reset", 1, IRQ_ENABLE, 32'h1);
+    #(RESET_LENGTH);
+    core_rst_n = 1'b1;
+    hclk_cycles(8);
+    expect_register("IRQ_ENABLE after a write during core reset", IRQ_ENABLE, 32'h0);
+    wait_aligned();
+    $display("[%s] access errors done", test_name);
+  endtask
+
+  // Recording errors, aborts and block read refusals
+  task automatic recording_errors();
+    logic [31:0] status;
+    longint after;
+
+    // Abort while armed
+    arm_recording(after);
+    expect_error("arm while armed", 1, REC_CMD, 32'h1);
+    expect_error("block read while armed", 0, CAP_BLOCK);
+    expect_error("reference read while armed", 0, REF_BLOCK + 4);
+    write_register(REC_CMD, 32'h2);
+    expect_register("REC_STATUS after abort while armed", REC_STATUS, 32'h10, 32'h1f);
+
+    // Abort while running
+    arm_recording(after);
+    sequencer.push_pulse(6'd8, 100);
+    core_cycles(40);
+    read_register(REC_STATUS, status);
+    expect_value("REC_STATUS running", status[4:0], 5'b00010);
+    expect_error("arm while running", 1, REC_CMD, 32'h1);
+    expect_error("capture read while running", 0, CAP_BLOCK + 16'h100);
+    expect_error("training start while running", 1, TRAIN_CMD, 32'h0001_0001);
+    write_register(REC_CMD, 32'h2);
+    expect_register("REC_STATUS after abort while running", REC_STATUS, 32'h10, 32'h1f);
+    expect_register("IRQ_STATUS after aborts", IRQ_STATUS, 32'h0, 32'h3);
+    expect_error("training start after an abort", 1, TRAIN_CMD, 32'h0001_0001);
+    read_register(CAP_BLOCK + 8, status);
+    sequencer.drain();
+
+    // Alignment loss during a recording
+    arm_recording(after);
+    sequencer.push_pulse(6'd8, 100);
+    core_cycles(200);
+    pulse_resets(0, 0, 4'h4);
+    wait_recording(status);
+    expect_value("REC_STATUS after alignment loss", status[4:0], 5'b01000);
+    expect_register("IRQ_STATUS after alignment loss", IRQ_STATUS, 32'h12, 32'h13);
+    expect_error("training start after an alignment loss", 1, TRAIN_CMD, 32'h0001_0001);
+    write_register(IRQ_STATUS, 32'h1f);
+    sequencer.drain();
+    wait_aligned();
+
+    // Not aligned at the first output cycle
+    rx_rst_n[1] = 1'b0;
+    #(RESET_LENGTH);
+    arm_recording(after);
+    sequencer.push_pulse(6'd8, 20);
+    wait_recording(status);
+    expect_value("REC_STATUS when not aligned at the start", status[4:0], 5'b01000);
+    rx_rst_n[1] = 1'b1;
+    sequencer.drain();
+    write_register(IRQ_STATUS, 32'h1f);
+    wait_aligned();
+  endtask
+
+  // Training start refusals and busy errors
+  task automatic training_refusals();
+    int delay;
+    logic [31:0] data;
+
+    delay = 20;
+    write_register(TRAIN_STEP, 0);
+    write_register(TRAIN_EPS, 64);
+    write_register(TRAIN_DELAY, delay);
+
+    // Range limits
+    write_register(TRAIN_RANGE, {16'd100, 16'd101});
+    expect_error("training with n0 > n1", 1, TRAIN_CMD, 32'h0001_0001);
+    write_register(TRAIN_DELAY, 0);
+    write_register(TRAIN_RANGE, {16'd100, 16'(taps - 2)});
+    expect_error("training with a regressor below sample 0", 1, TRAIN_CMD, 32'h0001_0001);
+    write_register(TRAIN_DELAY, 2047 - 100 + 1);
+    write_register(TRAIN_RANGE, {16'd100, 16'd0});
+    expect_error("training with a regressor past sample 2047", 1, TRAIN_CMD, 32'h0001_0001);
+    write_register(TRAIN_DELAY, delay);
+    write_register(TRAIN_RANGE, {16'd200, 16'd100});
+    expect_error("training with no passes", 1, TRAIN_CMD, 32'h0000_0001);
+    expect_register("TRAIN_STATUS after refusals", TRAIN_STATUS, 32'h0);
+
+    // Range limits that are accepted
+    train(0, taps - 1, taps + 40, 0, 64, 1, 0, 0, 1);
+    train(2047 - 140, 100, 140, 0, 64, 1, 0, 0, 1);
+    train(delay, 2047 - delay - 40, 2047 - delay, 0, 64, 1, 0, 0, 1);
+
+    // Busy errors
+    write_register(TRAIN_DELAY, delay);
+    write_register(TRAIN_RANGE, {16'd1500, 16'd100});
+    write_register(TRAIN_CMD, 32'h0002_0001);
+    expect_error("training start while busy", 1, TRAIN_CMD, 32'h0001_0001);
+    expect_error("delay write while busy", 1, TRAIN_DELAY, 32'd3);
+    expect_error("range write while busy", 1, TRAIN_RANGE, 32'd3);
+    expect_error("step write while busy", 1, TRAIN_STEP, 32'd3);
+    expect_error("eps write while busy", 1, TRAIN_EPS, 32'd3);
+    expect_error("coefficient read while busy", 0, TRAIN_COEF + 8);
+    expect_error("arm while training", 1, REC_CMD, 32'h1);
+    expect_error("block read while training", 0, REF_BLOCK);
+    read_register(TRAIN_STATUS, data);
+    expect_value("TRAIN_STATUS busy", data[1:0], 2'b01);
+    expect_register("TRAIN_DELAY kept while busy", TRAIN_DELAY, delay);
+    do begin
+      hclk_cycles(200);
+      read_register(TRAIN_STATUS, data);
+    end while (data[0]);
+    expect_value("passes after busy refusals", data[19:16], 2);
+    $display("[%s] training refusals done", test_name);
+  endtask
+
+  // Check the scan outputs stay quiet
+  always @(posedge core_clk)
+    if (core_rst_n && scan_out !== 8'h00)
+      fail($sformatf("scan_out is %h in functional mode", scan_out));
+
+  // Watchdog
+  initial begin
+    #(3_000_000.0);
+    fail("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Choose the run
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("[%s] core clock period %0.6f ns", test_name, core_period);
+
+    case (test_name)
+      "workload": run_workload();
+      "deskew_sweep": run_deskew_sweep();
+      "train_line": run_train_line();
+      "profile_ops": run_profile_ops();
+      "resets": run_resets();
+      "host_errors": run_host_errors();
+      default: fail("unknown test");
+    endcase
+
+    // Let the drive checker see the tail
+    core_cycles(20);
+    if (drive.compared == 0)
+      fail("no drive output was compared");
+    failures += drive.mismatches + drive.gap_errors + host.protocol_errors;
+    $display("[%s] %0d drive words compared, %0d failures", test_name, drive.compared, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
