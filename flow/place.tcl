@@ -17,10 +17,40 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# Buffer the ports
+# The clock ports are left to the tree builder.
+set port_buffer BUFx2_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Buffer long and heavy nets
 # Scan enable and scan mode are held by case analysis in the functional
 # constraints, so they are buffered here on purpose to give scan a tree.
 repair_design -case_ports
+
+# Buffer the ports that buffer_ports leaves out
+# The scan ports are held by case analysis, so they get their buffer here,
+# in front of the tree that repair_design built from them. These buffers are
+# set dont_touch, because setup repair removes buffers on constant nets.
+# Unread inputs stay bare.
+set block [ord::get_db_block]
+set clock_ports {core_clk hclk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+set added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        continue
+    }
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    incr added
+}
+puts "place: $added ports buffered by hand"
 
 # Repair setup
 repair_timing -setup -setup_margin $setup_margin

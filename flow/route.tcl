@@ -28,7 +28,18 @@ global_route -congestion_report_file $::env(RESULT)_congestion.rpt -verbose
 # Repair on the global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+
+# Repair slew with the scan ports free
+# The timer gives no slew to the nets behind a port under case analysis, so
+# the scan enable and mode trees would keep weak drivers on long wires, which
+# sign-off judges like any other net. The ports are freed for this repair and
+# held at 0 again after it, as the functional constraints hold them. A tenth
+# of each slew limit is kept in hand for the extracted wires.
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
+
+# Repair setup and hold
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
