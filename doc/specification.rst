@@ -877,18 +877,25 @@ to 350 ps of insertion at SS, with a mean of 325 ps, because the budgets of
 the sequencer and DAC ports count from the mean arrival. The farthest sinks,
 the elastic buffers' read clocks on the west edge, lie about 276 um from the
 pin. An RVT trunk over that length reaches about 365 ps, so the tree uses
-LVT buffers and inverters, its trunk runs on M5 to M7 with double width and
-spacing, and near sinks are padded up to the mean. The macro clock pins join
+LVT buffers and inverters, its trunk runs on M5 to M7 at the next legal width
+above the minimum (0.12 um on M5, 0.16 um on M6 and M7, since the kit's width
+table has no double width there) with double spacing, and near sinks are padded up to the mean. The macro clock pins join
 the register tree. Skew is at most 80 ps in each domain. The lane and fabric
 trees are local to their logic.
 
 Power grid and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M1 to M7. M8 and M9 carry only power. The grid has rails on
-M1 and M2, straps on M5 and M6 that also reach the SRAMs' M4 power pins, via
-stacks through M7 and a mesh on M8 and M9. The supply pins are the M9
-straps.
+Signals route on M2 to M7, since M1 holds the cell pins and rails, and the
+clock trunks on M5 to M7. M8 and M9 carry only power. The grid has rails on
+M1 and M2, straps on M5 and M6 at a 5.4 um pitch, straps of 0.544 um on M7
+under the M9 straps, M8 straps of 1.6 um over every M6 strap, and M9 pairs
+every 10.8 um that start 1.5 um into the core, so that both nets pass over
+the elastic buffers on the west edge. Each SRAM has its own grid of M5
+straps (0.216 um at a 1.08 um pitch) over its M4 power bars and M6 straps
+joined to the core's M7. The supply pins are the M9 straps, 20 for VDD and
+21 for VSS. The vias between M6 and M7 are cut at a 0.078 um pitch, because
+the default arrays break the V6 spacing rule.
 
 Static IR drop must stay within 3% on each rail, fed from the M9 pins. The
 block is one level, so the whole figure is its share, and the chip grid adds
