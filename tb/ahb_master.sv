@@ -60,11 +60,12 @@ module ahb_master (
   logic        hsel_q;
   logic [1:0]  htrans_q;
 
-  // Leave the bus at once in reset, as a master with an asynchronous reset does
+  // Drop the transfer as soon as hresetn falls, as a master with an asynchronous
+  // reset does. A transfer taken in that cycle would otherwise carry no write data.
   assign hsel = (!hresetn && !present_in_reset) ? 1'b0 : hsel_q;
   assign htrans = (!hresetn && !present_in_reset) ? IDLE : htrans_q;
 
-  // Bus ready as the interconnect forms it
+  // Form the bus ready
   always_comb begin
     if (data_valid && data_phase.ours)
       hready = hreadyout;
@@ -173,7 +174,7 @@ module ahb_master (
     return request.tag;
   endfunction
 
-  // Queue a transfer to another slave
+  // Queue a foreign transfer
   function automatic void post_foreign(int wait_states);
     request_t request;
     request.ours = 1'b0;
@@ -198,7 +199,7 @@ module ahb_master (
     results.delete(tag);
   endtask
 
-  // Wait until the bus is quiet
+  // Wait for a quiet bus
   task automatic drain();
     while (requests.size() > 0 || address_valid || data_valid)
       @(posedge hclk);

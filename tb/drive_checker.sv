@@ -17,7 +17,7 @@ module drive_checker
   fir_model    model;
   bit          running = 0;
 
-  // Input cycles count every core edge
+  // Input cycle count
   longint      cycle = 0;
   bit [55:0]   expected[$];
   bit [55:0]   outputs[HISTORY];
@@ -52,12 +52,12 @@ module drive_checker
       first_valid_edges = 0;
   endfunction
 
-  // Note a profile word that the store has written
+  // Note a stored profile
   function automatic void write_profile(int profile, bit [255:0] word);
     model.write_profile(profile, word);
   endfunction
 
-  // Output word of an input cycle
+  // Look up an output
   function automatic bit [55:0] output_of(longint input_cycle);
     if (input_cycle < 0 || input_cycle <= cycle - HISTORY || input_cycle > cycle) begin
       $error("drive_checker: cycle %0d is out of the kept history", input_cycle);
@@ -110,7 +110,7 @@ module drive_checker
         previous_valid = 0;
       end else begin
 
-        // Compare the word leaving the output register
+        // Compare the output word
         if (expected.size() == 10) begin
           word = expected.pop_front();
           if (dac_valid === 1'b1) begin
@@ -130,7 +130,7 @@ module drive_checker
           mismatches++;
         end
 
-        // Count edges from release to the first valid output
+        // Time the first valid output
         if (dac_valid === 1'b1 && first_valid_edges < 0) begin
           first_valid_edges = int'(since_release - 1);
           if (first_valid_edges < 14 || first_valid_edges > 15) begin
@@ -139,7 +139,7 @@ module drive_checker
           end
         end
 
-        // Ignore inputs until the input register leaves reset
+        // Ignore inputs during release
         valid = seq_valid === 1'b1;
         if (since_release <= 4)
           valid = 0;
@@ -148,7 +148,7 @@ module drive_checker
           mismatches++;
         end
 
-        // Step the model with the captured input
+        // Step the model
         boundary = valid && (!previous_valid || seq_profile != previous_profile);
         if (boundary)
           boundaries.push_back(cycle);
@@ -163,7 +163,7 @@ module drive_checker
         if (valid)
           valid_inputs++;
 
-        // Time an impulse through the pipeline
+        // Time the probe impulse
         if (probe_armed && probe_input < 0 && valid)
           probe_input = cycle;
         else if (probe_armed && probe_input >= 0 && probe_latency < 0 && dac_valid === 1'b1 && dac_data !== '0)
@@ -172,7 +172,7 @@ module drive_checker
     end
   end
 
-  // Start timing the next valid input
+  // Arm the latency probe
   function automatic void arm_probe();
     probe_armed = 1;
     probe_input = -1;

@@ -170,7 +170,7 @@ module flycatcher_dpd_tb;
     end
   end
 
-  // Fabric clock, offset from the core edges
+  // Fabric clock
   initial begin
     realtime edge_time;
     edge_time = 0.137;
@@ -201,7 +201,6 @@ module flycatcher_dpd_tb;
   int          taps = 0;
   int          main_tap = 0;
   bit [255:0]  profiles[64];
-  bit [63:0]   profile_written = '0;
   block_t      reference_block;
   block_t      capture_block;
   longint      record_cycle = -1;
@@ -216,7 +215,6 @@ module flycatcher_dpd_tb;
   bit          trained_saturated;
   bit [255:0]  trained_word;
   realtime     train_started;
-  realtime     train_ended;
 
   typedef struct {
     logic [31:0] rdata;
@@ -254,7 +252,7 @@ module flycatcher_dpd_tb;
     host.collect(tag, result.rdata, result.error, result.dropped, result.cycles);
   endtask
 
-  // Run one access and check its length
+  // Run one access
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         input logic [2:0] size, output result_t result);
     host_collect(host.post(write, address, data, size), result);
@@ -264,7 +262,7 @@ module flycatcher_dpd_tb;
       fail($sformatf("access to 0x%04h took %0d data phase cycles", address, result.cycles));
   endtask
 
-  // Write a register and expect OKAY
+  // Write a register
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     result_t result;
     access(1'b1, address, data, 3'd2, result);
@@ -272,7 +270,7 @@ module flycatcher_dpd_tb;
       fail($sformatf("write 0x%08h to 0x%04h got ERROR", data, address));
   endtask
 
-  // Read a register and expect OKAY
+  // Read a register
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
     result_t result;
     access(1'b0, address, '0, 3'd2, result);
@@ -281,7 +279,7 @@ module flycatcher_dpd_tb;
     data = result.rdata;
   endtask
 
-  // Read a register and compare it
+  // Compare a register
   task automatic expect_register(input string what, input logic [15:0] address, input logic [31:0] expected,
                                  input logic [31:0] mask = 32'hffff_ffff);
     logic [31:0] data;
@@ -291,7 +289,7 @@ module flycatcher_dpd_tb;
                      what, address, data, expected, mask));
   endtask
 
-  // Run an access that must get ERROR
+  // Expect an ERROR
   task automatic expect_error(input string what, input bit write, input logic [15:0] address,
                               input logic [31:0] data = 32'h0, input logic [2:0] size = 3'd2);
     result_t result;
@@ -300,7 +298,7 @@ module flycatcher_dpd_tb;
       fail($sformatf("%s: %s of 0x%04h got OKAY", what, write ? "write" : "read", address));
   endtask
 
-  // Read many words back to back
+  // Read back to back
   task automatic read_burst(input logic [15:0] addresses[$], output logic [31:0] data[$]);
     int tags[$];
     result_t result;
@@ -319,7 +317,7 @@ module flycatcher_dpd_tb;
 
   // Reset helpers
 
-  // Hold a set of resets low for a time
+  // Pulse some resets
   task automatic pulse_resets(input bit core, input bit fabric, input logic [3:0] lanes,
                               input realtime length = RESET_LENGTH);
     if (core)
@@ -329,20 +327,20 @@ module flycatcher_dpd_tb;
     rx_rst_n = rx_rst_n & ~lanes;
     #(length / 2.0);
 
-    // Stop the drive so that no valid input meets the release
-    if (core)
+    // Stop the drive so that no valid input meets the release edge.
+    if (core) begin
       sequencer.stop();
+      sequencer.push_idle(int'(length / core_period) + 8);
+    end
     #(length / 2.0);
     if (core)
       core_rst_n = 1'b1;
     if (fabric)
       hresetn = 1'b1;
     rx_rst_n = rx_rst_n | lanes;
-    if (core)
-      core_cycles(8);
   endtask
 
-  // Wait for the lanes to align
+  // Wait for alignment
   task automatic wait_aligned(input int limit_ns = 4000);
     logic [31:0] status;
     realtime deadline;
@@ -356,7 +354,7 @@ module flycatcher_dpd_tb;
     end while (status[4] !== 1'b1 || status[3:0] !== 4'hf || status[11:8] !== 4'h0);
   endtask
 
-  // Start every run the same way
+  // Bring the block up
   task automatic bring_up();
     logic [31:0] data;
 
@@ -369,7 +367,7 @@ module flycatcher_dpd_tb;
     rx_rst_n = 4'hf;
     hclk_cycles(2);
 
-    // Read the identity and the size
+    // Read identity and size
     expect_register("ID", ID, ID_VALUE);
     read_register(CONFIG, data);
     taps = data[2:0];
@@ -380,7 +378,7 @@ module flycatcher_dpd_tb;
     $display("[%s] TAPS %0d, MAIN_TAP %0d", test_name, taps, main_tap);
     drive.start(taps);
 
-    // Repeat the core reset with the output checker running
+    // Repeat the core reset
     core_cycles(3);
     pulse_resets(1, 0, 4'h0);
     hclk_cycles(4);
@@ -408,7 +406,7 @@ module flycatcher_dpd_tb;
     return word;
   endfunction
 
-  // Wait while a profile command is pending
+  // Wait for the command
   task automatic wait_profile_command(input int limit_ns = 2000);
     logic [31:0] data;
     realtime deadline;
@@ -428,17 +426,16 @@ module flycatcher_dpd_tb;
       write_register(STAGE + 4 * slot, word[32 * slot +: 32]);
   endtask
 
-  // Store a profile and tell the checker
+  // Store a profile
   task automatic store_profile(input int profile, input bit [255:0] word);
     write_staging(word);
     write_register(PROFILE_CMD, 32'h100 | profile);
     wait_profile_command();
     drive.write_profile(profile, word);
     profiles[profile] = word;
-    profile_written[profile] = 1'b1;
   endtask
 
-  // Load a profile into the staging word and read it
+  // Load a profile
   task automatic load_profile(input int profile, output bit [255:0] word);
     logic [31:0] data;
     write_register(PROFILE_CMD, profile);
@@ -451,7 +448,7 @@ module flycatcher_dpd_tb;
 
   // Recording helpers
 
-  // Arm a recording while the drive makes no boundary
+  // Arm a recording
   task automatic arm_recording(output longint after);
     logic [31:0] status;
     write_register(REC_CMD, 32'h1);
@@ -461,7 +458,7 @@ module flycatcher_dpd_tb;
       fail($sformatf("REC_STATUS 0x%02h after arm", status[4:0]));
   endtask
 
-  // Wait for the end of a recording
+  // Wait for the recording
   task automatic wait_recording(output logic [31:0] status, input int limit_ns = 4000);
     realtime deadline;
     deadline = $realtime + limit_ns;
@@ -475,7 +472,7 @@ module flycatcher_dpd_tb;
     end while (status[1:0] != 2'b00);
   endtask
 
-  // Expected blocks of a finished recording
+  // Check a finished recording
   task automatic collect_recording(input longint after, input int capture_reads, input int reference_reads);
     logic [31:0] status;
     logic [15:0] addresses[$];
@@ -516,7 +513,7 @@ module flycatcher_dpd_tb;
     for (int s = 0; s < BLOCK_SAMPLES; s++)
       capture_block[s] = loopback.group_sample(capture_group + s / 4, s % 4);
 
-    // Check the first group against the start
+    // Check the capture start
     loop_delay = int'(first_cycle - loopback.sent_cycle(capture_group));
     if (loop_delay < 0 || loop_delay > 80)
       fail($sformatf("capture starts with a group sent %0d cycles before the first output cycle", loop_delay));
@@ -542,7 +539,7 @@ module flycatcher_dpd_tb;
     check_block_samples("CAP_BLOCK", CAP_BLOCK, samples, capture_block);
   endtask
 
-  // Read block samples and compare them
+  // Compare block samples
   task automatic check_block_samples(input string name, input logic [15:0] base, input int samples[$],
                                      input block_t expected);
     logic [15:0] addresses[$];
@@ -566,7 +563,7 @@ module flycatcher_dpd_tb;
       fail($sformatf("%s has %0d wrong samples of %0d read", name, wrong, samples.size()));
   endtask
 
-  // Record with a pulse of the given profile while the drive is quiet
+  // Record one pulse
   task automatic record_pulse(input int profile, input int length, input int capture_reads,
                               input int reference_reads);
     longint after;
@@ -579,7 +576,7 @@ module flycatcher_dpd_tb;
     collect_recording(after, capture_reads, reference_reads);
   endtask
 
-  // Nominal alignment delay of the last recording
+  // Compute the loop delay
   function automatic int recorded_delay();
     longint capture_time;
     capture_time = 2 * (loopback.sent_cycle(capture_group) - 1 - 10);
@@ -588,12 +585,11 @@ module flycatcher_dpd_tb;
 
   // Training helpers
 
-  // Train on the recorded blocks and compare with the model
+  // Train and compare
   task automatic train(input int delay, input int first, input int last, input int shift, input int epsilon,
                        input int passes, input bit commit, input int profile, input bit quiet = 0);
     trainer_model model;
     logic [31:0] status;
-    logic [31:0] data;
     realtime deadline;
 
     model = new(taps);
@@ -617,7 +613,7 @@ module flycatcher_dpd_tb;
       end
     end while (status[0]);
 
-    // Compare the results with the model
+    // Compare with the model
     trained_error = model.error_power;
     trained_peak = model.peak;
     trained_saturated = model.saturated;
@@ -633,7 +629,6 @@ module flycatcher_dpd_tb;
     if (commit) begin
       drive.write_profile(profile, trained_word);
       profiles[profile] = trained_word;
-      profile_written[profile] = 1'b1;
     end
     if (!quiet)
       $display("[%s] trained D %0d on %0d..%0d x%0d: error %0d, peaks %0d %0d, saturated %0d",
@@ -659,7 +654,7 @@ module flycatcher_dpd_tb;
 
     bring_up();
 
-    // Close the loop through a line
+    // Close the loop
     line = new(line_delay, 1.0);
     line.add_tap(0.1, 0.05);
     line.add_tap(0.95, 0.1);
@@ -673,7 +668,7 @@ module flycatcher_dpd_tb;
     store_profile(9, random_profile(6000, 4000));
     $display("[%s] profiles stored", test_name);
 
-    // Run full rate with profile swaps
+    // Run at full rate
     sequencer.set_traffic(1, 64'h0ff, 1, 24, 0);
     core_cycles(100);
     start_cycle = drive.cycle;
@@ -685,7 +680,7 @@ module flycatcher_dpd_tb;
     samples_per_cycle = 2.0 * real'(drive.compared - start_compared) / real'(window);
     $display("[%s] %0d cycles at full rate, %0.3f samples per cycle", test_name, window, samples_per_cycle);
 
-    // Time an impulse through the drive path
+    // Measure the drive latency
     sequencer.set_traffic(0, '0, 1, 1, 0);
     sequencer.drain();
     sequencer.push_idle(12);
@@ -710,7 +705,7 @@ module flycatcher_dpd_tb;
     delay = recorded_delay();
     $display("[%s] recording started at cycle %0d, nominal D %0d", test_name, record_cycle, delay);
 
-    // Time a short and a long training by the interrupt
+    // Time two trainings
     write_register(IRQ_ENABLE, 32'h1 << TRAIN_DONE);
     write_register(IRQ_STATUS, 32'h1f);
     timed_training(delay, 100, 163, 0, 0, short_time);
@@ -719,7 +714,7 @@ module flycatcher_dpd_tb;
     write_register(IRQ_STATUS, 32'h1 << TRAIN_DONE);
     write_register(IRQ_ENABLE, 32'h0);
 
-    // Play the trained profile among the others
+    // Play the trained profile
     sequencer.set_traffic(1, 64'h0000_0100_0000_01ff, 1, 24, 0);
     core_cycles(600);
     sequencer.set_traffic(0, '0, 1, 1, 0);
@@ -734,7 +729,7 @@ module flycatcher_dpd_tb;
              (long_time - short_time) / core_period / real'(1088 - 64));
   endtask
 
-  // Train with the interrupt as the end mark
+  // Time one training
   task automatic timed_training(input int delay, input int first, input int last, input bit commit,
                                 input int profile, output realtime length);
     realtime irq_time;
@@ -767,7 +762,7 @@ module flycatcher_dpd_tb;
     for (int position = 0; position < 64; position++) begin
       read_register(ALIGN_ERRORS, errors_before);
 
-      // Restart the lanes with new skew and clock offsets
+      // Restart the lanes
       rx_rst_n = 4'h0;
       #(RESET_LENGTH);
       late = position % 4;
@@ -783,7 +778,7 @@ module flycatcher_dpd_tb;
       for (int lane = 0; lane < 4; lane++)
         rx_period[lane] = (position + lane) % 2 == 0 ? RX_FAST : RX_SLOW;
 
-      // Release the lanes with fill words near the first markers
+      // Release with fill words
       while (loopback.group % 64 != (position * 37) % 64)
         @(posedge core_clk);
       rx_rst_n = 4'hf;
@@ -791,7 +786,7 @@ module flycatcher_dpd_tb;
       fill_lane(other, position % 3, 1, 0, 1);
       wait_aligned();
 
-      // Restart the search at the chosen place with a sequence error
+      // Restart the search
       corrupt_lane(early, position);
       released = $realtime;
       do
@@ -807,13 +802,13 @@ module flycatcher_dpd_tb;
       expect_value($sformatf("alignment errors counted at start position %0d", position),
                    errors_after - errors_before, 2);
 
-      // Check the deskewed samples through a recording
-      record_pulse(8, 40, (position % 16 == 5) ? BLOCK_SAMPLES : 96, 0);
+      // Check the deskewed samples
+      record_pulse(8, 40, (position % 8 == 5) ? BLOCK_SAMPLES : 96, 0);
       $display("[%s] start position %0d: skew %0d %0d %0d %0d, aligned after %0.0f ns, first group %0d, delay %0d cycles",
                test_name, position, holds[0], holds[1], holds[2], holds[3], align_time, capture_group, loop_delay);
     end
 
-    // Reset each lane alone while aligned
+    // Reset each lane alone
     for (int lane = 0; lane < 4; lane++) begin
       read_register(ALIGN_ERRORS, errors_before);
       rx_rst_n[lane] = 1'b0;
@@ -831,7 +826,7 @@ module flycatcher_dpd_tb;
     $display("[%s] lanes recovered from single lane resets", test_name);
   endtask
 
-  // Spoil one sequence number on one lane
+  // Spoil a sequence number
   function automatic void corrupt_lane(int lane, int sequence_number);
     case (lane)
       0: loopback.lane0.corrupt(6'(sequence_number));
@@ -841,7 +836,7 @@ module flycatcher_dpd_tb;
     endcase
   endfunction
 
-  // Place forced fill words on one lane
+  // Force fill words
   function automatic void fill_lane(int lane, int burst, int leading, int trailing, int markers);
     case (lane)
       0: begin loopback.lane0.burst = burst; loopback.lane0.fill_markers(leading, trailing, markers); end
@@ -851,7 +846,7 @@ module flycatcher_dpd_tb;
     endcase
   endfunction
 
-  // Trained profile against a modeled line
+  // Train against a line
   task automatic run_train_line();
     line_model line;
     int nominal;
@@ -875,7 +870,7 @@ module flycatcher_dpd_tb;
 
     for (int phase = 0; phase < 3; phase++) begin
 
-      // Move the lane clocks and realign
+      // Shift the lane clocks
       rx_rst_n = 4'h0;
       for (int lane = 0; lane < 4; lane++)
         rx_shift[lane] = phases[phase] * (lane + 1) / 2.0;
@@ -884,7 +879,7 @@ module flycatcher_dpd_tb;
       rx_rst_n = 4'hf;
       wait_aligned();
 
-      // Record a long random pulse through the nominal profile
+      // Record a long pulse
       record_pulse(8, 1100, 64, 32);
       actual = recorded_delay();
       if (phase == 0)
@@ -893,7 +888,7 @@ module flycatcher_dpd_tb;
       if (actual < nominal - 4 || actual > nominal + 4)
         fail($sformatf("alignment delay %0d moved more than 4 from %0d", actual, nominal));
 
-      // Search the delay by peak tap, then by error
+      // Search the delay
       chosen = -1;
       best_error = '1;
       for (int delay = nominal - 4; delay <= nominal + 4; delay++) begin
@@ -907,13 +902,13 @@ module flycatcher_dpd_tb;
       expect_value("chosen alignment delay", chosen, actual);
     end
 
-    // Commit the inverse and play impulses through it
+    // Commit and play impulses
     loopback.dither = 0;
     train(chosen, 100, 1900, 2, 64, 2, 1, 60);
     check_cascade(60);
     loopback.dither = 1;
 
-    // Saturate a tap against a line with 6 dB loss
+    // Saturate against 6 dB loss
     line = new(line_delay, 0.5);
     line.add_tap(0.1, 0.05);
     line.add_tap(0.95, 0.1);
@@ -926,7 +921,7 @@ module flycatcher_dpd_tb;
     expect_value("saturated flag against 6 dB loss", trained_saturated, 1);
   endtask
 
-  // Play impulses through a profile and check the line output
+  // Check the cascade
   task automatic check_cascade(input int profile);
     real peak;
     real worst;
@@ -947,7 +942,7 @@ module flycatcher_dpd_tb;
     end
   endtask
 
-  // Measure the line output for one impulse through a profile
+  // Measure one impulse response
   task automatic impulse_response(input int profile, input int half, output real peak, output real worst);
     longint peak_time;
     bit [23:0] sample;
@@ -963,7 +958,7 @@ module flycatcher_dpd_tb;
     sequencer.drain();
     core_cycles(20);
 
-    // Compare the peak with the side samples
+    // Find peak and side samples
     peak_time = 2 * drive.probe_input + half + main_tap + line_delay + line_main;
     sample = loopback.adc_at(peak_time);
     peak = $sqrt(real'(adc_i(sample) ** 2 + adc_q(sample) ** 2));
@@ -981,7 +976,6 @@ module flycatcher_dpd_tb;
   task automatic run_profile_ops();
     bit [255:0] word;
     bit [255:0] loaded;
-    bit [255:0] staged;
     logic [31:0] data;
     result_t result;
     int stall;
@@ -1001,7 +995,7 @@ module flycatcher_dpd_tb;
     sequencer.drain();
     $display("[%s] %0d outputs compared with profile swaps every cycle", test_name, drive.compared);
 
-    // Write a profile slot by slot and play it
+    // Write slot by slot
     word = random_profile(12000, 2000);
     for (int slot = 0; slot < 8; slot++) begin
       write_register(STAGE + 4 * slot, word[32 * slot +: 32]);
@@ -1019,7 +1013,7 @@ module flycatcher_dpd_tb;
     sequencer.push_idle(12);
     sequencer.drain();
 
-    // Load it back and check every slot
+    // Load it back
     write_staging('0);
     load_profile(20, loaded);
     expect_value("loaded profile low half", loaded[127:0] == word[127:0], 1);
@@ -1027,7 +1021,7 @@ module flycatcher_dpd_tb;
     if (loaded != word)
       fail($sformatf("profile 20 loads as %h, stored %h", loaded, word));
 
-    // Post a store during a train of one-cycle pulses
+    // Store during a pulse train
     word = random_profile(8000);
     write_staging(word);
     for (int index = 0; index < 400; index++)
@@ -1039,7 +1033,7 @@ module flycatcher_dpd_tb;
       fail("store posted during the pulse train got ERROR");
     $display("[%s] store posted during the pulse train in %0d data phase cycles", test_name, stall);
 
-    // Check the command waits behind the train
+    // Check the waiting command
     read_register(PROFILE_CMD, data);
     expect_value("pending during the train", data[31], 1);
     expect_value("pending command profile", data[5:0], 21);
@@ -1057,7 +1051,7 @@ module flycatcher_dpd_tb;
     drive.write_profile(21, word);
     profiles[21] = word;
 
-    // Play the stored profile and check the refused commands changed nothing
+    // Check the refused commands
     sequencer.push_pulse(6'd21, 30);
     sequencer.push_idle(12);
     sequencer.drain();
@@ -1068,7 +1062,7 @@ module flycatcher_dpd_tb;
     if (loaded != word)
       fail($sformatf("profile 21 loads as %h, stored %h", loaded, word));
 
-    // Store into the profile that is playing
+    // Store into a playing profile
     word = random_profile(8000);
     write_staging(word);
     sequencer.push_pulse(6'd3, 300);
@@ -1083,7 +1077,7 @@ module flycatcher_dpd_tb;
     sequencer.push_idle(12);
     sequencer.drain();
 
-    // Store during short pulses of other profiles
+    // Store between short pulses
     for (int round = 0; round < 6; round++) begin
       word = random_profile(8000);
       sequencer.set_traffic(1, 64'h0f6, 1, 4, 20);
@@ -1107,9 +1101,8 @@ module flycatcher_dpd_tb;
     $display("[%s] %0d outputs compared", test_name, drive.compared);
   endtask
 
-  // Resets alone, together and inside transfers
+  // Reset tests
   task automatic run_resets();
-    logic [31:0] data;
     logic [31:0] expected;
     logic [31:0] values[8];
     logic [15:0] addresses[8];
@@ -1136,7 +1129,7 @@ module flycatcher_dpd_tb;
     expect_register("TRAIN_STATUS after core reset", TRAIN_STATUS, 32'h0);
     $display("[%s] core reset alone in mid-traffic", test_name);
 
-    // Fabric reset in mid-traffic leaves the core running
+    // Fabric reset in traffic
     sequencer.set_traffic(1, 64'h00f, 1, 12, 15);
     write_register(IRQ_ENABLE, 32'h15);
     pulse_resets(0, 1, 4'h0);
@@ -1157,7 +1150,7 @@ module flycatcher_dpd_tb;
     expect_register("ALIGN_ERRORS after four lane resets", ALIGN_ERRORS, 32'd4);
     $display("[%s] lane resets alone in mid-traffic", test_name);
 
-    // Fabric reset in each cycle of a write
+    // Fabric reset inside transfers
     addresses = '{TRAIN_DELAY, TRAIN_RANGE, TRAIN_STEP, TRAIN_EPS, IRQ_ENABLE, STAGE, STAGE + 4, STAGE + 28};
     for (int offset = 0; offset < 36; offset++)
       for (int kind = 0; kind < 2; kind++) begin
@@ -1175,7 +1168,7 @@ module flycatcher_dpd_tb;
         #(RESET_LENGTH);
         hresetn = 1'b1;
 
-        // Check the write landed whole or not at all
+        // Check the cut transfer
         tag = host.post(1'b0, TRAIN_RANGE, '0, 3'd2);
         host_collect(tag, result);
         if (result.error || result.dropped || result.cycles > 12)
@@ -1191,7 +1184,7 @@ module flycatcher_dpd_tb;
       end
     $display("[%s] fabric reset in each cycle of a transfer", test_name);
 
-    // Core reset in each core cycle of a transfer
+    // Core reset inside transfers
     for (int offset = 0; offset < 30; offset++) begin
       sequencer.set_traffic(1, 64'h00f, 1, 12, 15);
       write_register(TRAIN_DELAY, 32'h155);
@@ -1215,7 +1208,7 @@ module flycatcher_dpd_tb;
     end
     $display("[%s] core reset in each cycle of a transfer", test_name);
 
-    // Core reset while a store is pending
+    // Core reset during a store
     wait_aligned();
     for (int offset = 0; offset < 24; offset += 3) begin
       old_word = random_profile(8000);
@@ -1243,7 +1236,7 @@ module flycatcher_dpd_tb;
     end
     $display("[%s] core reset during a pending store", test_name);
 
-    // Lane reset at each phase of a lane word
+    // Lane resets at each phase
     wait_aligned();
     for (int offset = 0; offset < 8; offset++) begin
       @(posedge rx_clk[offset % 4]);
@@ -1253,7 +1246,7 @@ module flycatcher_dpd_tb;
     end
     expect_register("ALIGN_ERRORS after phased lane resets", ALIGN_ERRORS, 32'd8);
 
-    // All resets together from traffic, at the minimum length
+    // All resets together
     sequencer.set_traffic(1, 64'h00f, 1, 12, 15);
     core_cycles(200);
     sequencer.set_traffic(0, '0, 1, 1, 0);
@@ -1264,7 +1257,7 @@ module flycatcher_dpd_tb;
     $display("[%s] all resets together", test_name);
   endtask
 
-  // Mask of the writable bits of a register
+  // Writable bits
   function automatic logic [31:0] register_mask(logic [15:0] address);
     case (address)
       TRAIN_DELAY: return 32'h0000_07ff;
@@ -1276,7 +1269,7 @@ module flycatcher_dpd_tb;
     endcase
   endfunction
 
-  // Access at the first fabric edge after a core reset
+  // Access right after reset
   task automatic first_access_after_core_reset(input logic [31:0] delay_also = 32'h0);
     result_t result;
     logic [31:0] data;
@@ -1298,10 +1291,10 @@ module flycatcher_dpd_tb;
   // Host errors and refusals
   task automatic run_host_errors();
     logic [31:0] data;
-    logic [31:0] status;
     result_t result;
     int tag;
     realtime change;
+    logic [15:0] unmapped[$];
     logic [15:0] read_only[$];
 
     bring_up();
@@ -1314,16 +1307,16 @@ module flycatcher_dpd_tb;
         expect_error("write of a wrong size", 1, IRQ_ENABLE, 32'h1f, 3'(size));
       end
     expect_register("IRQ_ENABLE after refused writes", IRQ_ENABLE, 32'h0);
-    read_only = '{16'h0018, 16'h003C, 16'h0064, 16'h0088, 16'h00BC, 16'h00DC, 16'h0100, 16'h1FFC,
+    unmapped = '{16'h0018, 16'h003C, 16'h0064, 16'h0088, 16'h00BC, 16'h00DC, 16'h0100, 16'h1FFC,
                   16'h6000, 16'h8000, 16'hFFFC};
-    foreach (read_only[index]) begin
-      expect_error("read of an unmapped address", 0, read_only[index]);
-      expect_error("write of an unmapped address", 1, read_only[index], 32'h1);
+    foreach (unmapped[index]) begin
+      expect_error("read of an unmapped address", 0, unmapped[index]);
+      expect_error("write of an unmapped address", 1, unmapped[index], 32'h1);
     end
     expect_register("ID at byte offset 1", 16'h0001, ID_VALUE);
     expect_register("ID at byte offset 3", 16'h0003, ID_VALUE);
 
-    // Writes to read-only registers change nothing
+    // Refuse read-only writes
     read_only = '{ID, CONFIG, LANE_STATUS, ALIGN_ERRORS, REC_STATUS, TRAIN_STATUS, TRAIN_ERROR,
                   TRAIN_COEF, TRAIN_COEF + 28, REF_BLOCK, REF_BLOCK + 16'h1FFC, CAP_BLOCK, CAP_BLOCK + 16'h1FFC};
     foreach (read_only[index])
@@ -1394,7 +1387,7 @@ module flycatcher_dpd_tb;
     expect_value("irq after clear", irq, 0);
     write_register(IRQ_ENABLE, 32'h0);
 
-    // Transfers while hresetn is low and just after it
+    // Transfers around hresetn
     host.present_in_reset = 1;
     @(posedge hclk);
     #(0.3);
@@ -1438,7 +1431,7 @@ module flycatcher_dpd_tb;
       expect_value("read behind another slave", result.rdata, 32'h100 * wait_states);
     end
 
-    // Access while the core is in reset
+    // Access during core reset
     core_rst_n = 1'b0;
     hclk_cycles(8);
     expect_error("read while the core is in reset", 0, ID);
@@ -1451,7 +1444,7 @@ module flycatcher_dpd_tb;
     $display("[%s] access errors done", test_name);
   endtask
 
-  // Recording errors, aborts and block read refusals
+  // Recording errors
   task automatic recording_errors();
     logic [31:0] status;
     longint after;
@@ -1475,7 +1468,7 @@ module flycatcher_dpd_tb;
     expect_error("training start while running", 1, TRAIN_CMD, 32'h0001_0001);
     write_register(REC_CMD, 32'h2);
     expect_register("REC_STATUS after abort while running", REC_STATUS, 32'h10, 32'h1f);
-    expect_register("IRQ_STATUS after aborts", IRQ_STATUS, 32'h0, 32'h3);
+    expect_register("IRQ_STATUS after aborts", IRQ_STATUS, 32'h0, (32'h1 << RECORD_DONE) | (32'h1 << RECORD_ERROR));
     expect_error("training start after an abort", 1, TRAIN_CMD, 32'h0001_0001);
     read_register(CAP_BLOCK + 8, status);
     sequencer.drain();
@@ -1487,13 +1480,14 @@ module flycatcher_dpd_tb;
     pulse_resets(0, 0, 4'h4);
     wait_recording(status);
     expect_value("REC_STATUS after alignment loss", status[4:0], 5'b01000);
-    expect_register("IRQ_STATUS after alignment loss", IRQ_STATUS, 32'h12, 32'h13);
+    expect_register("IRQ_STATUS after alignment loss", IRQ_STATUS, (32'h1 << RECORD_ERROR) | (32'h1 << ALIGN_ERROR),
+                    (32'h1 << RECORD_DONE) | (32'h1 << RECORD_ERROR) | (32'h1 << ALIGN_ERROR));
     expect_error("training start after an alignment loss", 1, TRAIN_CMD, 32'h0001_0001);
     write_register(IRQ_STATUS, 32'h1f);
     sequencer.drain();
     wait_aligned();
 
-    // Not aligned at the first output cycle
+    // Start without alignment
     rx_rst_n[1] = 1'b0;
     #(RESET_LENGTH);
     arm_recording(after);
@@ -1506,7 +1500,7 @@ module flycatcher_dpd_tb;
     wait_aligned();
   endtask
 
-  // Training start refusals and busy errors
+  // Training refusals
   task automatic training_refusals();
     int delay;
     logic [31:0] data;
@@ -1558,14 +1552,14 @@ module flycatcher_dpd_tb;
     $display("[%s] training refusals done", test_name);
   endtask
 
-  // Check the scan outputs stay quiet
+  // Check the scan outputs
   always @(posedge core_clk)
     if (core_rst_n && scan_out !== 8'h00)
       fail($sformatf("scan_out is %h in functional mode", scan_out));
 
   // Watchdog
   initial begin
-    #(3_000_000.0);
+    #(1_000_000.0);
     fail("watchdog expired");
     $display("BENCH FAIL");
     $finish;
@@ -1590,7 +1584,7 @@ module flycatcher_dpd_tb;
       default: fail("unknown test");
     endcase
 
-    // Let the drive checker see the tail
+    // Drain the drive checker
     core_cycles(20);
     if (drive.compared == 0)
       fail("no drive output was compared");

@@ -34,10 +34,10 @@ module lane_loopback
   longint      group_cycle[HISTORY];
   longint      first_kept = 0;
 
-  // ADC samples by the time of their DAC sample
+  // ADC samples by time
   bit [23:0]   adc_samples[4 * HISTORY];
 
-  // Make the test pattern of one sample
+  // Make a pattern sample
   function automatic bit [23:0] pattern(longint index, int lane);
     logic [11:0] in_phase;
     logic [11:0] quadrature;
@@ -46,7 +46,7 @@ module lane_loopback
     return {in_phase, quadrature};
   endfunction
 
-  // Start a line between the DAC and the lanes
+  // Switch to the line
   function automatic void use_line(line_model model, int noise);
     line = model;
     line_mode = 1;
@@ -58,7 +58,7 @@ module lane_loopback
     line_mode = 0;
   endfunction
 
-  // Set the latency of each lane in words
+  // Set lane latencies
   function automatic void set_hold(int hold0, int hold1, int hold2, int hold3);
     lane0.hold = hold0;
     lane1.hold = hold1;
@@ -66,7 +66,7 @@ module lane_loopback
     lane3.hold = hold3;
   endfunction
 
-  // Restart the lane queues at their held latency
+  // Restart the lane queues
   function automatic void trim();
     lane0.trim();
     lane1.trim();
@@ -74,7 +74,7 @@ module lane_loopback
     lane3.trim();
   endfunction
 
-  // Add a small noise to one ADC part
+  // Add ADC noise
   function automatic longint noisy(longint value);
     longint result;
     if (dither == 0)
@@ -83,7 +83,7 @@ module lane_loopback
     return saturate(result, 12);
   endfunction
 
-  // Turn one DAC sample into an ADC sample
+  // Convert one DAC sample
   function automatic bit [23:0] convert(bit [55:0] word, int half);
     bit [23:0] sample;
     sample = line.step(dac_i(word, half), dac_q(word, half));
@@ -98,7 +98,7 @@ module lane_loopback
     edge_count++;
     if (producing) begin
 
-      // Form two samples per core cycle
+      // Form two samples
       word = dac_valid === 1'b1 ? dac_data : '0;
       for (int half = 0; half < 2; half++) begin
         if (line_mode)
@@ -108,7 +108,7 @@ module lane_loopback
         adc_samples[(2 * (edge_count - 10) + half) % (4 * HISTORY)] = pending[2 * (edge_count % 2) + half];
       end
 
-      // Send a group every second cycle
+      // Send a group
       if (edge_count % 2 == 1) begin
         packed_group = {pending[3], pending[2], pending[1], pending[0]};
         groups[group % HISTORY] = packed_group;
@@ -125,7 +125,7 @@ module lane_loopback
     end
   end
 
-  // Start producing groups on an even sample count
+  // Start the group stream
   task automatic start();
     @(posedge core_clk);
     while (edge_count % 2 != 1)
@@ -133,17 +133,17 @@ module lane_loopback
     producing = 1;
   endtask
 
-  // ADC sample at the time of a DAC output sample
+  // Look up an ADC sample
   function automatic bit [23:0] adc_at(longint sample_time);
     return adc_samples[sample_time % (4 * HISTORY)];
   endfunction
 
-  // Core cycle in which a group went to the lanes
+  // Look up a send cycle
   function automatic longint sent_cycle(longint group_index);
     return group_cycle[group_index % HISTORY];
   endfunction
 
-  // Sample of a group as the recorder stores it
+  // Look up a group sample
   function automatic bit [31:0] group_sample(longint group_index, int lane);
     if (group_index < first_kept || group_index >= group) begin
       $error("lane_loopback: group %0d is not in the kept history", group_index);
@@ -152,7 +152,7 @@ module lane_loopback
     return capture_sample(groups[group_index % HISTORY], lane);
   endfunction
 
-  // Find the group that a captured block starts with
+  // Find the first captured group
   function automatic longint find_group(bit [31:0] samples[8], longint lowest, longint highest);
     longint found;
     bit agrees;

@@ -28,7 +28,7 @@ module lane_source (
 
   initial rx_data = 32'h4000_0000;
 
-  // Make a fill word with junk in every other field
+  // Make a junk fill word
   function automatic logic [31:0] fill_word();
     logic [31:0] word;
     word = $urandom;
@@ -76,19 +76,19 @@ module lane_source (
     words.push_back(word);
   endfunction
 
-  // Drop the backlog beyond the held latency
+  // Trim the backlog
   function automatic void trim();
     while (words.size() > hold)
       void'(words.pop_front());
   endfunction
 
-  // Spoil the sequence number of the next word with this number
+  // Spoil one sequence number
   function automatic void corrupt(logic [5:0] sequence_number);
     corrupt_sequence = sequence_number;
     corrupt_armed = 1;
   endfunction
 
-  // Place fill words around the next markers
+  // Fill around the next markers
   function automatic void fill_markers(int leading, int trailing, int markers);
     before_marker = leading;
     after_marker = trailing;

@@ -15,7 +15,7 @@ module pulse_source (
 
   beat_t beats[$];
 
-  // Traffic made up when the queue runs dry
+  // Random traffic settings
   bit          traffic = 0;
   logic [63:0] traffic_profiles = 64'h1;
   int          pulse_min = 1;
@@ -40,7 +40,7 @@ module pulse_source (
     return value[11:0];
   endfunction
 
-  // Pick a profile allowed for traffic
+  // Pick an allowed profile
   function automatic logic [5:0] pick_profile();
     logic [5:0] profile;
     if (traffic_profiles == '0)
@@ -98,7 +98,7 @@ module pulse_source (
     beats.push_back(beat);
   endfunction
 
-  // Queue a pulse of random samples
+  // Queue a random pulse
   function automatic void push_pulse(logic [5:0] profile, int length);
     for (int i = 0; i < length; i++)
       push(1'b1, profile, {sample(), sample(), sample(), sample()});
@@ -120,13 +120,13 @@ module pulse_source (
     pulse_left = 0;
   endfunction
 
-  // Drop the queue and stop traffic
+  // Stop all traffic
   function automatic void stop();
     beats.delete();
     traffic = 0;
   endfunction
 
-  // Wait until the queue has gone out
+  // Wait for an empty queue
   task automatic drain();
     while (beats.size() > 0)
       @(posedge core_clk);

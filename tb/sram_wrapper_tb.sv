@@ -155,7 +155,7 @@ module sram_wrapper_tb;
 
     $display("sram_wrapper_tb: block_ram");
 
-    // Replace a word by its complement
+    // Write over a write
     first = random_word();
     second = ~first;
     block_write(8'h5a, first);
@@ -175,7 +175,7 @@ module sram_wrapper_tb;
         fail($sformatf("block_ram word %0d reads %h, expected %h", index, data, image[index]));
     end
 
-    // Hold the read data through idle cycles and a write
+    // Hold the read data
     block_read(8'h10, held);
     @(negedge clk);
     @(negedge clk);
@@ -185,7 +185,7 @@ module sram_wrapper_tb;
     if (block_rdata !== held)
       fail("block_ram read data changed during a write");
 
-    // Ignore a write without chip enable
+    // Write without enable
     @(negedge clk);
     block_we = 1'b1;
     block_addr = 8'h20;
@@ -196,7 +196,7 @@ module sram_wrapper_tb;
     if (data !== image[8'h20])
       fail("block_ram wrote with chip enable low");
 
-    // Deliver read data after exactly one edge
+    // Check the read latency
     @(negedge clk);
     block_ce = 1'b1;
     block_addr = 8'h30;
@@ -216,7 +216,7 @@ module sram_wrapper_tb;
 
     $display("sram_wrapper_tb: profile_ram");
 
-    // Replace a word by its complement
+    // Write over a write
     first = random_word();
     profile_write(6'h15, first);
     profile_write(6'h15, ~first);
@@ -235,14 +235,14 @@ module sram_wrapper_tb;
         fail($sformatf("profile_ram word %0d reads %h, expected %h", index, data, image[index]));
     end
 
-    // Hold the read data through idle cycles and a write
+    // Hold the read data
     profile_read(6'h3, held);
     @(negedge clk);
     profile_write(6'h4, random_word());
     if (profile_rdata !== held)
       fail("profile_ram read data changed during a write");
 
-    // Deliver read data after exactly one edge
+    // Check the read latency
     @(negedge clk);
     profile_ce = 1'b1;
     profile_addr = 6'h3e;
@@ -262,7 +262,7 @@ module sram_wrapper_tb;
 
     $display("sram_wrapper_tb: elastic_buffer");
 
-    // Replace a word by its complement
+    // Write over a write
     first = $urandom;
     buffer_write(5'h0b, first);
     buffer_write(5'h0b, ~first);
@@ -270,7 +270,7 @@ module sram_wrapper_tb;
     if (data !== ~first)
       fail($sformatf("elastic_buffer write over write reads %h, expected %h", data, ~first));
 
-    // Read right after a write, across the clocks
+    // Read after write
     for (int index = 0; index < 32; index++) begin
       image[index] = $urandom;
       buffer_write(index, image[index]);
@@ -281,14 +281,14 @@ module sram_wrapper_tb;
         fail($sformatf("elastic_buffer entry %0d reads %h, expected %h", index, data, image[index]));
     end
 
-    // Hold the read data while writes go on
+    // Hold the read data
     buffer_read(5'h07, held);
     for (int index = 8; index < 12; index++)
       buffer_write(index, $urandom);
     if (buffer_rdata !== held)
       fail("elastic_buffer read data changed without a read");
 
-    // Deliver read data after exactly one read edge
+    // Check the read latency
     @(negedge rclk);
     buffer_re = 1'b1;
     buffer_raddr = 5'h1f;
