@@ -198,9 +198,10 @@ estimate_parasitics -placement
 
 # Pad the core tree at its root
 # The trunk reaches the far sinks well inside the window, so the whole tree
-# is delayed by a chain of buffers at the port. The aim is 3 ps below the
-# 325 ps mean, which the extracted wires add over this estimate.
-set target 322.0
+# is delayed by a chain of buffers at the port. The aim is 12 ps below the
+# 325 ps mean, because the routed and extracted tree read about 10 ps later
+# than this placement estimate on the first routed layout.
+set target 313.0
 set pad_cell BUFx4_ASAP7_75t_L
 set clock_net [[$block findBTerm core_clk] getNet]
 set mean [summary core_clk]

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow, named by its build folder and the commit
+whose files it was made from. Slacks are at the slow corner for setup and
+the fast corner for hold, in the functional mode, from the flow's own timer
+up to placement and from the sign-off command after routing. Overflow is
+global-route overflow in tracks, DRC counts the markers that sign-off
+judges, and area is the standard-cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - TAPS 3 placement
+     - 6e6ab80
+     - placement
+     - +54.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,631
+     - ``taps_choice.rst``
+   * - TAPS 4 placement
+     - 49272d7
+     - placement
+     - +31.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,717
+     - ``taps_choice.rst``
+   * - First full pass
+     - 3115c44
+     - GDS, physical sign-off
+     - +26.6
+     - 0
+     - +8.3
+     - 1
+     - 912
+     - 7,003
+     - ``first_pass_grid.rst``
+   * - Grid rebuild
+     - 33ebf1c
+     - GDS, whole sign-off
+     - +21.7
+     - 0
+     - +8.6
+     - 1
+     - 0
+     - 6,958
+     - ``first_pass_grid.rst``
+
+The TAPS 3 run used the RTL of the commit named with TAPS set on the make
+command line, in a build folder of its own.
