@@ -1053,15 +1053,17 @@ and the read side always catches up after a gap.
 Trainer rate
 ~~~~~~~~~~~~
 
-With 3 taps a sample takes 10 core cycles. The start rule allows at most
-2,046 samples per pass, so a pass takes at most 20,480 core cycles (18.2 us)
-and a training of 8 passes about 164,000 core cycles (146 us).
+With 4 taps a sample takes 11 core cycles. The start rule allows at most
+2,045 samples per pass, so a pass takes about 22,500 core cycles (20.0 us)
+and a training of 8 passes about 180,000 core cycles (160 us).
 
-Pending values
-~~~~~~~~~~~~~~
+RTL freeze
+~~~~~~~~~~
 
-The following values depend on ``TAPS`` and the outline and are fixed after
-the first synthesis.
+The RTL is frozen at commit 49272d7, the commit that set ``TAPS``. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The values that depend on ``TAPS`` and the
+outline were fixed from the netlist of that commit.
 
 .. list-table::
    :header-rows: 1
@@ -1070,10 +1072,17 @@ the first synthesis.
    * - Figure
      - Value
    * - ``TAPS``
-     - 3 until chosen, then to be filled from the first synthesis run
-   * - Placed cell count
-     - to be filled from the first synthesis run
-   * - Outline, width by height
-     - about 225 by 125 um, to be filled from the first synthesis run
+     - 4
+   * - Synthesized cells
+     - 43,289
+   * - Placed cells (first routed layout)
+     - 48,108
+   * - Die, width by height
+     - 223.02 by 125.82 um (28,060 um2)
+   * - Core, width by height
+     - 218.7 by 121.5 um (26,572 um2)
+   * - Utilization at the floorplan
+     - 53.4%
    * - Scan chain lengths
-     - to be filled from the first synthesis run
+     - 2,066 flops on each of chains 0 to 2, 64 on each of chains 3 to 6,
+       109 on chain 7

@@ -1,0 +1,55 @@
+First whole sign-off
+====================
+
+The layout of commit e23095e (TAPS = 4) was built with ``make finish`` and
+judged by a whole run of the sign-off command with ``--record``, followed by
+the project's own checks. The run ended::
+
+   SIGNOFF PASS flycatcher_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.022393 hold_slack_ns=0.009529 power_mw=112.86 cell_area_um2=6959.6 ...
+
+A run on the same layout before the clock tree was retargeted had passed
+every check too, but the project's insertion check failed on it::
+
+   check_insertion: core_clk 6213 sinks, insertion 327.2 to 350.4 ps, mean 339.3 ps, window 300 to 350 ps
+   check_insertion: FAIL g_lane[0].u_lane_read.lane_backlog$_SDFF_PP0_/CLK at 350.3 ps
+
+The tree was aimed 3 ps below the 325 ps mean on the placement estimate, and
+the routed, extracted tree read about 10 ps later than that estimate. The
+farthest sinks, the read sides of the west-edge elastic buffers, went over
+the window. The tree now aims 12 ps low, which drops one root pad of 23 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - core_clk insertion at SS (ps)
+     - 327.2 to 350.4
+     - 308.6 to 330.7
+   * - Mean insertion (ps)
+     - 339.3
+     - 320.4
+   * - Setup slack, func, SS (ps)
+     - +21.7
+     - +22.4
+   * - Hold slack, FF (ps)
+     - +8.6
+     - +9.5
+
+Project checks on the final layout, from ``make signoff-scripts``,
+``make scan-check`` and ``make xcheck`` on the routed netlist::
+
+   check_skew: sinks_func_slow.tsv      core_clk     6213     308.6     330.7    22.1
+   check_gray: g_lane[2].u_lane_rx.read_pointer_sync.capture (core_clk to rx_clk2) 6 bits, latest 146.3 ps, skew 32.3 ps
+   check_cells: 48108 standard cells, 10048 SLVT (20.9%, limit 25%)
+   check_cells: utilization 53.4% at the floorplan, target 53 +- 1%
+   SCAN PASS
+   XCHECK PASS
+
+The Gray line is the worst of the eight buses. The clock-slew check found
+no clock-path slew limit in the constraints, so it judged nothing. The
+power and IR figures rest on the SRAMs' abstract views and the powers
+given in the specification, so they are estimates. The sign-off DRC deck
+ran on 60 of the die's 299 windows.
