@@ -53,3 +53,13 @@ no clock-path slew limit in the constraints, so it judged nothing. The
 power and IR figures rest on the SRAMs' abstract views and the powers
 given in the specification, so they are estimates. The sign-off DRC deck
 ran on 60 of the die's 299 windows.
+
+The worst setup path at SS runs inside the lane read side, from the
+synchronized write pointer through its Gray decode and the held-word count
+into the flush counter (``g_lane[0].u_lane_read.write_pointer_sync.q[4]`` to
+``flush_left[5]``, 0.818 ns of data path, +22.4 ps). Registering the held
+count would relieve it if a later change costs slack there.
+
+Global routing ended with one gcell edge one track over its adjusted
+capacity and free tracks beside it, and detailed routing left no violation.
+The layout picture in ``doc/layout.png`` is from this layout.
