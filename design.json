@@ -107,7 +107,8 @@
       "+test=train_line",
       "+test=profile_ops",
       "+test=resets",
-      "+test=host_errors"
+      "+test=host_errors",
+      "+test=lane_faults"
     ]
   },
   "spec": "doc/specification.rst",

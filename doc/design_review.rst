@@ -179,7 +179,7 @@ their ``+test`` argument.
      - serious
      - Held markers are dropped after a wait of 48 core cycles, as derived
        in the Flycatcher-DPD specification (Sizes and margins).
-     - The alignment protocol model, and testbench run ``deskew_sweep``.
+     - The alignment protocol model, and testbench run ``lane_faults``.
    * - R18
      - A lane is not ready for a single cycle while a stopped lane holds a
        stale marker. Deskew searches again, and the stale marker is paired
@@ -188,4 +188,4 @@ their ``+test`` argument.
      - Deskew flushes whenever a lane is not ready or alignment is lost, and
        each lane discards the words it held on entry before the search
        resumes.
-     - The alignment protocol model, and testbench run ``deskew_sweep``.
+     - The alignment protocol model, and testbench run ``lane_faults``.

@@ -563,9 +563,10 @@ given above. It also leaves out the overflow flag, because it shows that a
 buffer does not fill while the core clock runs.
 
 Each rule below was taken out of the model in turn, and the checker found a
-counterexample. The testbench run ``deskew_sweep`` covers each case, with the
-trailing lane at each start position of the marker period, a stale marker and
-a flush.
+counterexample. The testbench run ``deskew_sweep`` covers the trailing lane
+at each start position of the marker period. The run ``lane_faults`` covers
+a stale marker of a stopped lane clock, a lane held in reset, and an
+overflow of every lane followed by a flush.
 
 .. list-table::
    :header-rows: 1

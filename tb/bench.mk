@@ -4,7 +4,7 @@ BENCH_DIR := build/bench
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv))
 BENCH_TB := tb/dpd_model_pkg.sv tb/ahb_master.sv tb/lane_source.sv tb/pulse_source.sv \
     tb/drive_checker.sv tb/lane_loopback.sv tb/flycatcher_dpd_tb.sv
-BENCH_RUNS := workload deskew_sweep train_line profile_ops resets host_errors
+BENCH_RUNS := workload deskew_sweep train_line profile_ops resets host_errors lane_faults
 BENCH_PERIOD := 0.888889
 BENCH_JOBS ?= 4
 BENCH_SIM := $(BENCH_DIR)/verilator/flycatcher_dpd_tb

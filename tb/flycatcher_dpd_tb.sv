@@ -45,6 +45,10 @@ module flycatcher_dpd_tb;
   realtime     rx_period[4] = '{RX_FAST, RX_FAST, RX_FAST, RX_FAST};
   realtime     rx_shift[4] = '{0.0, 0.0, 0.0, 0.0};
 
+  // Clocks held low for stress tests
+  bit          core_stopped = 0;
+  bit [3:0]    rx_stopped = 4'h0;
+
   // Ports
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -166,7 +170,8 @@ module flycatcher_dpd_tb;
     forever begin
       edge_time += core_period / 2.0;
       #(edge_time - $realtime);
-      core_clk = ~core_clk;
+      if (core_clk || !core_stopped)
+        core_clk = ~core_clk;
     end
   end
 
@@ -190,7 +195,8 @@ module flycatcher_dpd_tb;
         edge_time += rx_period[lane] / 2.0 + rx_shift[lane];
         rx_shift[lane] = 0.0;
         #(edge_time - $realtime);
-        rx_clk[lane] = ~rx_clk[lane];
+        if (rx_clk[lane] || !rx_stopped[lane])
+          rx_clk[lane] = ~rx_clk[lane];
       end
     end
   end
@@ -216,12 +222,29 @@ module flycatcher_dpd_tb;
   bit [255:0]  trained_word;
   realtime     train_started;
 
+  // Training in progress
+  trainer_model training_model;
+  bit [31:0]   training_error_before;
+  int          training_peak_before[2];
+  int          training_delay;
+  int          training_first;
+  int          training_last;
+  int          training_passes;
+  bit          training_commit;
+  int          training_profile;
+
   typedef struct {
     logic [31:0] rdata;
     bit          error;
     bit          dropped;
     int          cycles;
   } result_t;
+
+  // Forget the training results on a core reset
+  always @(negedge core_rst_n) begin
+    trained_error = '0;
+    trained_peak = '{0, 0};
+  end
 
   // Report a failed check
   function automatic void fail(string message);
@@ -585,15 +608,19 @@ module flycatcher_dpd_tb;
 
   // Training helpers
 
-  // Train and compare
-  task automatic train(input int delay, input int first, input int last, input int shift, input int epsilon,
-                       input int passes, input bit commit, input int profile, input bit quiet = 0);
-    trainer_model model;
-    logic [31:0] status;
-    realtime deadline;
-
-    model = new(taps);
-    model.run(reference_block, capture_block, delay, first, last, shift, epsilon, passes);
+  // Start a training
+  task automatic train_begin(input int delay, input int first, input int last, input int shift, input int epsilon,
+                             input int passes, input bit commit, input int profile);
+    training_model = new(taps);
+    training_model.run(reference_block, capture_block, delay, first, last, shift, epsilon, passes);
+    training_error_before = trained_error;
+    training_peak_before = trained_peak;
+    training_delay = delay;
+    training_first = first;
+    training_last = last;
+    training_passes = passes;
+    training_commit = commit;
+    training_profile = profile;
 
     write_register(TRAIN_DELAY, delay);
     write_register(TRAIN_RANGE, {5'b0, 11'(last), 5'b0, 11'(first)});
@@ -601,12 +628,44 @@ module flycatcher_dpd_tb;
     write_register(TRAIN_EPS, epsilon);
     train_started = $realtime;
     write_register(TRAIN_CMD, {12'b0, 4'(passes), 2'b0, 6'(profile), 6'b0, commit, 1'b1});
+  endtask
 
-    // Wait for the end
-    deadline = $realtime + 300.0 + 1.2 * (last - first + 1) * passes * (taps + 7) * core_period;
+  // Check the registers of a running training
+  task automatic check_running_training(input logic [31:0] status);
+    logic [31:0] error_power;
+    logic [31:0] again;
+    int passes;
+
+    read_register(TRAIN_ERROR, error_power);
+    read_register(TRAIN_STATUS, again);
+    passes = status[19:16];
+    if (again[19:16] != passes || !again[0])
+      return;
+    expect_value("TRAIN_STATUS done while busy", status[1], 0);
+    expect_value("TRAIN_STATUS saturated while busy", status[2], 0);
+    expect_value("TRAIN_STATUS peak 0 while busy", status[9:8], training_peak_before[0]);
+    expect_value("TRAIN_STATUS peak 1 while busy", status[11:10], training_peak_before[1]);
+    if (passes > training_passes)
+      fail($sformatf("TRAIN_STATUS counts %0d passes of %0d", passes, training_passes));
+    else if (passes == 0)
+      expect_value("TRAIN_ERROR before the first pass ends", error_power, training_error_before);
+    else
+      expect_value($sformatf("TRAIN_ERROR after pass %0d of %0d", passes, training_passes), error_power,
+                   training_model.pass_error[passes - 1]);
+  endtask
+
+  // Wait for the training and compare
+  task automatic train_finish(input bit quiet = 0);
+    logic [31:0] status;
+    realtime deadline;
+
+    deadline = $realtime + 300.0 + 1.2 * (training_last - training_first + 1) * training_passes * (taps + 7)
+               * core_period;
     do begin
       hclk_cycles(40);
       read_register(TRAIN_STATUS, status);
+      if (status[0])
+        check_running_training(status);
       if (status[0] && $realtime > deadline) begin
         fail($sformatf("training still busy, TRAIN_STATUS 0x%08h", status));
         return;
@@ -614,26 +673,34 @@ module flycatcher_dpd_tb;
     end while (status[0]);
 
     // Compare with the model
-    trained_error = model.error_power;
-    trained_peak = model.peak;
-    trained_saturated = model.saturated;
-    trained_word = model.coefficient_word();
+    trained_error = training_model.error_power;
+    trained_peak = training_model.peak;
+    trained_saturated = training_model.saturated;
+    trained_word = training_model.coefficient_word();
     expect_value("TRAIN_STATUS done", status[1], 1);
-    expect_value("TRAIN_STATUS saturated", status[2], model.saturated);
-    expect_value("TRAIN_STATUS peak 0", status[9:8], model.peak[0]);
-    expect_value("TRAIN_STATUS peak 1", status[11:10], model.peak[1]);
-    expect_value("TRAIN_STATUS passes", status[19:16], passes);
-    expect_register("TRAIN_ERROR", TRAIN_ERROR, model.error_power);
+    expect_value("TRAIN_STATUS saturated", status[2], training_model.saturated);
+    expect_value("TRAIN_STATUS peak 0", status[9:8], training_model.peak[0]);
+    expect_value("TRAIN_STATUS peak 1", status[11:10], training_model.peak[1]);
+    expect_value("TRAIN_STATUS passes", status[19:16], training_passes);
+    expect_register("TRAIN_ERROR", TRAIN_ERROR, training_model.error_power);
     for (int slot = 0; slot < 8; slot++)
       expect_register($sformatf("TRAIN_COEF%0d", slot), TRAIN_COEF + 4 * slot, trained_word[32 * slot +: 32]);
-    if (commit) begin
-      drive.write_profile(profile, trained_word);
-      profiles[profile] = trained_word;
+    if (training_commit) begin
+      drive.write_profile(training_profile, trained_word);
+      profiles[training_profile] = trained_word;
     end
     if (!quiet)
       $display("[%s] trained D %0d on %0d..%0d x%0d: error %0d, peaks %0d %0d, saturated %0d",
-               test_name, delay, first, last, passes, model.error_power, model.peak[0], model.peak[1],
-               model.saturated);
+               test_name, training_delay, training_first, training_last, training_passes,
+               training_model.error_power, training_model.peak[0], training_model.peak[1],
+               training_model.saturated);
+  endtask
+
+  // Train and compare
+  task automatic train(input int delay, input int first, input int last, input int shift, input int epsilon,
+                       input int passes, input bit commit, input int profile, input bit quiet = 0);
+    train_begin(delay, first, last, shift, epsilon, passes, commit, profile);
+    train_finish(quiet);
   endtask
 
   // Runs
@@ -846,6 +913,217 @@ module flycatcher_dpd_tb;
     endcase
   endfunction
 
+  // Lane faults
+  task automatic run_lane_faults();
+    bring_up();
+    store_profile(8, nominal_profile(taps));
+    write_register(IRQ_STATUS, 32'h1f);
+    write_register(IRQ_ENABLE, 32'h1 << ALIGN_ERROR);
+    held_lane_resets();
+    stale_markers();
+    lane_overflows();
+    write_register(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Hold each lane in reset while the others run
+  task automatic held_lane_resets();
+    logic [31:0] errors_before;
+    logic [31:0] errors;
+    logic [31:0] status;
+    longint after;
+    realtime fall;
+    realtime limit;
+    int other;
+
+    // Allow the reset, its synchronizer, the error count and the irq path
+    limit = 3 * RX_SLOW + 6 * core_period + 4 * hclk_period;
+    for (int lane = 0; lane < 4; lane++) begin
+      other = (lane + 2) % 4;
+      read_register(ALIGN_ERRORS, errors_before);
+      write_register(IRQ_STATUS, 32'h1f);
+      hclk_cycles(6);
+      expect_value("irq before the lane reset", irq, 0);
+
+      // Time the alignment error
+      fall = $realtime;
+      rx_rst_n[lane] = 1'b0;
+      while (irq !== 1'b1 && $realtime < fall + 200.0)
+        #(0.1);
+      $display("[%s] lane %0d reset: alignment error at irq after %0.1f ns (limit %0.1f ns)",
+               test_name, lane, $realtime - fall, limit);
+      if ($realtime - fall > limit)
+        fail($sformatf("alignment error for lane %0d in reset reached irq after %0.1f ns, limit %0.1f ns",
+                       lane, $realtime - fall, limit));
+
+      // Refuse a recording while the lane stays in reset
+      arm_recording(after);
+      sequencer.push_pulse(6'd8, 20);
+      wait_recording(status);
+      expect_value("REC_STATUS with a lane held in reset", status[4:0], 5'b01000);
+      sequencer.drain();
+      #(1500.0);
+      read_register(LANE_STATUS, status);
+      expect_value($sformatf("lane_reset with lane %0d held", lane), status[11:8], 4'h1 << lane);
+      expect_value($sformatf("lane_ready with lane %0d held", lane), status[3:0], 4'hf & ~(4'h1 << lane));
+      expect_value($sformatf("aligned with lane %0d held", lane), status[4], 0);
+      read_register(ALIGN_ERRORS, errors);
+      expect_value($sformatf("alignment errors with lane %0d held", lane), errors - errors_before, 1);
+
+      // Reset another lane while the search runs
+      while (loopback.group % 64 != 8)
+        @(posedge core_clk);
+      rx_rst_n[lane] = 1'b1;
+      #(40.0);
+      rx_rst_n[other] = 1'b0;
+      #(RESET_LENGTH);
+      rx_rst_n[other] = 1'b1;
+      wait_aligned();
+      read_register(ALIGN_ERRORS, errors);
+      expect_value($sformatf("alignment errors after lane %0d and a reset in the search", lane),
+                   errors - errors_before, 1);
+      expect_register("IRQ_STATUS align_error", IRQ_STATUS, 32'h1 << ALIGN_ERROR, 32'h1 << ALIGN_ERROR);
+    end
+    write_register(IRQ_STATUS, 32'h1f);
+    record_pulse(8, 40, 96, 16);
+    $display("[%s] lanes held in reset while the others ran", test_name);
+  endtask
+
+  // Stop a lane clock just after its marker
+  task automatic stale_markers();
+    logic [31:0] errors_before;
+    logic [31:0] errors;
+    logic [31:0] status;
+    logic [31:0] word;
+    realtime stopped;
+    int lane;
+    int expected;
+
+    for (int round = 0; round < 3; round++) begin
+      lane = round == 0 ? 2 : round == 1 ? 1 : 3;
+      expected = round == 2 ? 2 : 1;
+      read_register(ALIGN_ERRORS, errors_before);
+
+      // Restart the lane 12 words behind the others
+      // The others pass their marker just before the search begins, and this
+      // lane's marker of the same group arrives after it.
+      rx_rst_n[lane] = 1'b0;
+      #(RESET_LENGTH);
+      if (round < 2)
+        loopback.set_hold(lane == 0 ? 12 : 0, lane == 1 ? 12 : 0, lane == 2 ? 12 : 0, lane == 3 ? 12 : 0);
+      else
+        loopback.set_hold(0, 0, 0, 0);
+      loopback.trim();
+      while (loopback.group % 64 != 0)
+        @(posedge core_clk);
+      rx_rst_n[lane] = 1'b1;
+      if (round == 2)
+        wait_aligned();
+
+      // Stop the clock once the marker is written
+      do begin
+        @(posedge rx_clk[lane]);
+        word = lane_port(lane);
+      end while (!word[31] || word[30]);
+      @(posedge rx_clk[lane]);
+      rx_stopped[lane] = 1'b1;
+      stopped = $realtime;
+
+      // Watch three marker periods
+      #(100.0);
+      while ($realtime < stopped + 3.0 * 64 * RX_NOMINAL) begin
+        read_register(LANE_STATUS, status);
+        if (status[4] !== 1'b0)
+          fail($sformatf("aligned while the clock of lane %0d is stopped, LANE_STATUS 0x%08h", lane, status));
+      end
+      read_register(ALIGN_ERRORS, errors);
+      expect_value($sformatf("alignment errors with the clock of lane %0d stopped", lane), errors - errors_before,
+                   expected);
+
+      // Restart with the words of the stop lost
+      trim_lane(lane);
+      rx_stopped[lane] = 1'b0;
+      wait_aligned();
+      read_register(ALIGN_ERRORS, errors);
+      expect_value($sformatf("alignment errors after the clock of lane %0d restarted", lane),
+                   errors - errors_before, expected);
+      record_pulse(8, 40, round == 0 ? BLOCK_SAMPLES : 96, 16);
+      $display("[%s] clock of lane %0d stopped after a marker for %0.0f ns, first group %0d", test_name, lane,
+               3.0 * 64 * RX_NOMINAL, capture_group);
+    end
+    write_register(IRQ_STATUS, 32'h1f);
+  endtask
+
+  // Overflow the lanes by stopping the core clock
+  task automatic lane_overflows();
+    logic [31:0] errors_before;
+    logic [31:0] errors;
+    logic [31:0] status;
+    longint first_word;
+    int target;
+
+    for (int round = 0; round < 2; round++) begin
+
+      // Restart the lanes with empty buffers
+      rx_rst_n = 4'h0;
+      #(RESET_LENGTH);
+      loopback.set_hold(0, 0, 0, 0);
+      loopback.trim();
+      rx_rst_n = 4'hf;
+      first_word = loopback.lane1.sent_data + 7;
+      wait_aligned();
+      read_register(ALIGN_ERRORS, errors_before);
+      write_register(IRQ_STATUS, 32'h1f);
+
+      // Pause the lanes at a chosen pointer value
+      // The write pointers then freeze in the lower half of their range in the
+      // first round and in the upper half in the second.
+      target = round == 0 ? 48 : 16;
+      while ((loopback.lane1.sent_data - first_word) % 64 != target)
+        @(posedge rx_clk[1]);
+      loopback.set_hold(60, 60, 60, 60);
+      core_cycles(100);
+
+      // Stop the core while the lanes deliver their backlog
+      core_stopped = 1'b1;
+      loopback.set_hold(0, 0, 0, 0);
+      #(300.0);
+      core_stopped = 1'b0;
+
+      // Check the flush and the recovery
+      read_register(LANE_STATUS, status);
+      expect_value("lane_ready right after the overflow", status[3:0], 4'h0);
+      expect_value("aligned right after the overflow", status[4], 0);
+      wait_aligned();
+      read_register(ALIGN_ERRORS, errors);
+      expect_value("alignment errors after the overflow", errors - errors_before, 1);
+      expect_register("IRQ_STATUS after the overflow", IRQ_STATUS, 32'h1 << ALIGN_ERROR);
+      write_register(IRQ_STATUS, 32'h1f);
+      record_pulse(8, 40, round == 1 ? BLOCK_SAMPLES : 96, 16);
+      $display("[%s] lanes overflowed at pointer %0d and recovered, first group %0d", test_name, target,
+               capture_group);
+    end
+  endtask
+
+  // Read a lane port
+  function automatic logic [31:0] lane_port(int lane);
+    case (lane)
+      0: return rx_data0;
+      1: return rx_data1;
+      2: return rx_data2;
+      default: return rx_data3;
+    endcase
+  endfunction
+
+  // Drop the words a stopped lane missed
+  function automatic void trim_lane(int lane);
+    case (lane)
+      0: loopback.lane0.trim();
+      1: loopback.lane1.trim();
+      2: loopback.lane2.trim();
+      default: loopback.lane3.trim();
+    endcase
+  endfunction
+
   // Train against a line
   task automatic run_train_line();
     line_model line;
@@ -907,6 +1185,7 @@ module flycatcher_dpd_tb;
     train(chosen, 100, 1900, 2, 64, 2, 1, 60);
     check_cascade(60);
     loopback.dither = 1;
+    store_and_commit(chosen, 62);
 
     // Saturate against 6 dB loss
     line = new(line_delay, 0.5);
@@ -919,6 +1198,54 @@ module flycatcher_dpd_tb;
     record_pulse(8, 1100, 16, 8);
     train(recorded_delay(), 100, 1900, 0, 64, 2, 1, 61);
     expect_value("saturated flag against 6 dB loss", trained_saturated, 1);
+  endtask
+
+  // Meet a posted store and a commit on one profile
+  task automatic store_and_commit(input int delay, input int profile);
+    bit [255:0] stored;
+    bit [255:0] loaded;
+    logic [31:0] status;
+    logic [31:0] command;
+
+    // Hold the SRAM port with boundary reads
+    stored = random_profile(8000);
+    write_staging(stored);
+    write_register(IRQ_STATUS, (32'h1 << TRAIN_DONE) | (32'h1 << PROFILE_DONE));
+    for (int index = 0; index < 6000; index++)
+      sequencer.push_pulse(index % 2 == 0 ? 6'd8 : 6'd60, 1);
+    core_cycles(20);
+    write_register(PROFILE_CMD, 32'h100 | profile);
+    train_begin(delay, 100, 299, 0, 64, 1, 1, profile);
+
+    // Wait until both requests wait for the port
+    do begin
+      hclk_cycles(40);
+      read_register(TRAIN_STATUS, status);
+    end while (status[19:16] == 0 && sequencer.beats.size() > 2000);
+    core_cycles(40);
+    read_register(TRAIN_STATUS, status);
+    read_register(PROFILE_CMD, command);
+    expect_value("TRAIN_STATUS busy while the commit waits", status[0], 1);
+    expect_value("TRAIN_STATUS passes while the commit waits", status[19:16], 1);
+    expect_value("store pending beside the commit", command[31], 1);
+    if (sequencer.beats.size() < 400)
+      fail("the pulse train ended before the store and the commit both waited");
+
+    // Free the port and compare the profile
+    sequencer.drain();
+    train_finish();
+    wait_profile_command();
+    expect_register("IRQ_STATUS after the store and the commit", IRQ_STATUS,
+                    (32'h1 << TRAIN_DONE) | (32'h1 << PROFILE_DONE), (32'h1 << TRAIN_DONE) | (32'h1 << PROFILE_DONE));
+    load_profile(profile, loaded);
+    if (loaded != trained_word)
+      fail($sformatf("profile %0d holds %h after a store and a commit, the commit wrote %h (the store %h)",
+                     profile, loaded, trained_word, stored));
+    sequencer.push_idle(4);
+    sequencer.push_pulse(6'(profile), 40);
+    sequencer.push_idle(12);
+    sequencer.drain();
+    $display("[%s] store and commit on profile %0d: the commit's word remains", test_name, profile);
   endtask
 
   // Check the cascade
@@ -1417,6 +1744,7 @@ module flycatcher_dpd_tb;
       expect_value("write after hresetn, error", result.error, 0);
       expect_register("write after hresetn", IRQ_ENABLE, offset);
     end
+    responses_across_hresetn();
     host.present_in_reset = 0;
 
     // Another slave holds hready low
@@ -1442,6 +1770,37 @@ module flycatcher_dpd_tb;
     expect_register("IRQ_ENABLE after a write during core reset", IRQ_ENABLE, 32'h0);
     wait_aligned();
     $display("[%s] access errors done", test_name);
+  endtask
+
+  // Cut each response cycle with hresetn
+  // The master keeps its transfer through the reset, so the slave must finish
+  // every ERROR response it has begun with its second cycle.
+  task automatic responses_across_hresetn();
+    result_t result;
+    int tag;
+    string what;
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 28; offset++) begin
+        what = kind == 0 ? "read of a wrong size" : kind == 1 ? "write to ID" : "read of ID";
+        hclk_cycles(3);
+        tag = host.post(kind == 1, ID, 32'h5555_aaaa, kind == 0 ? 3'd1 : 3'd2);
+        hclk_cycles(offset / 2);
+        #(offset % 2 == 0 ? 0.3 : 1.6);
+        hresetn = 1'b0;
+        #(RESET_LENGTH);
+        hresetn = 1'b1;
+        host_collect(tag, result);
+        if (result.dropped)
+          fail($sformatf("%s cut by hresetn at offset %0d was dropped", what, offset));
+        else if (kind < 2 && !result.error)
+          fail($sformatf("%s cut by hresetn at offset %0d got OKAY", what, offset));
+        else if (kind == 2 && !result.error && result.rdata !== ID_VALUE)
+          fail($sformatf("%s cut by hresetn at offset %0d returned 0x%08h", what, offset, result.rdata));
+      end
+    expect_register("ID after responses cut by hresetn", ID, ID_VALUE);
+    expect_register("IRQ_ENABLE after responses cut by hresetn", IRQ_ENABLE, 32'h3);
+    $display("[%s] responses cut by hresetn at each cycle", test_name);
   endtask
 
   // Recording errors
@@ -1557,6 +1916,20 @@ module flycatcher_dpd_tb;
     if (core_rst_n && scan_out !== 8'h00)
       fail($sformatf("scan_out is %h in functional mode", scan_out));
 
+  // Check the slave outputs in reset
+  // The slave reset is synchronized, so the outputs are judged from the fifth
+  // hclk edge after hresetn falls.
+  int hresetn_edges = 0;
+  always @(posedge hclk) begin
+    if (hresetn) begin
+      hresetn_edges <= 0;
+    end else begin
+      hresetn_edges <= hresetn_edges + 1;
+      if (hresetn_edges >= 5 && !host.present_in_reset && (hreadyout !== 1'b1 || hresp !== 1'b0 || irq !== 1'b0))
+        fail($sformatf("hreadyout %b, hresp %b, irq %b while hresetn is low", hreadyout, hresp, irq));
+    end
+  end
+
   // Watchdog
   initial begin
     #(1_000_000.0);
@@ -1581,6 +1954,7 @@ module flycatcher_dpd_tb;
       "profile_ops": run_profile_ops();
       "resets": run_resets();
       "host_errors": run_host_errors();
+      "lane_faults": run_lane_faults();
       default: fail("unknown test");
     endcase
 
