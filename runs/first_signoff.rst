@@ -3,7 +3,12 @@ First whole sign-off
 
 The layout of commit e23095e (TAPS = 4) was built with ``make finish`` and
 judged by a whole run of the sign-off command with ``--record``, followed by
-the project's own checks. The run ended::
+the project's own checks. ``make signoff`` was then run from a clean clone
+of commit 8769356, whose flow files are those of e23095e and whose bench has
+the added ``lane_faults`` run. It rebuilt the layout to the same database,
+and the sign-off command and every project check passed again with the same
+figures (29 checks passed, with ``record`` against ``runs/signoff.csv``).
+The first run ended::
 
    SIGNOFF PASS flycatcher_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: ... setup_slack_ns=0.022393 hold_slack_ns=0.009529 power_mw=112.86 cell_area_um2=6959.6 ...
