@@ -22,7 +22,7 @@ export SDC_FILE := $(FUNC_SDC)
 
 include tools/tools.mk
 include tools/checks.mk
-include tools/poppy.mk
+include tools/simulation.mk
 include tb/bench.mk
 include model/model.mk
 include flow/backend.mk
