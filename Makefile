@@ -22,8 +22,8 @@ export SDC_FILE := $(FUNC_SDC)
 
 include tools/tools.mk
 include tools/checks.mk
-include tools/simulation.mk
 include tb/bench.mk
+include tools/simulation.mk
 include model/model.mk
 include flow/backend.mk
 .DEFAULT_GOAL := ci
