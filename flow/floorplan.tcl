@@ -1,7 +1,7 @@
 # Floorplan
 
-set utilization 0.53
-set aspect 1.8
+set core_width 218.7
+set core_height 121.5
 set core_margin 2.16
 set bank_channel 6.0
 set macro_halo [expr {$bank_channel / 2}]
@@ -45,16 +45,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2" $cell_area $macro_area]
 
-# Size the core
-# Width snaps to whole sites and height to an even number of rows.
+# Fix the outline of the RTL freeze
+# The core keeps the size that the frozen netlist gave at 53% and 1.8:1, so
+# that a later netlist changes the utilization and not the outline.
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {2 * $row_height * round($core_width / $aspect / (2 * $row_height))}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+    $core_width $core_height $die_width $die_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -103,3 +103,9 @@ max = 10.0
 figure = "train_cycles_over_taps"
 value = "bench_train_cycles_per_sample - bench_fir_taps"
 max = 7.0
+
+# outline at the RTL freeze: a 1.8:1 core of 218.7 x 121.5 um at 53% inside a die of 223.02 x 125.82 um
+[[goal]]
+figure = "die_area_um2"
+min = 28060.0
+max = 28061.0
