@@ -17,6 +17,9 @@ create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# Clock transition
+set_max_transition -clock_path 80 [all_clocks]
+
 # Scan held off
 # Scan enable and scan mode are static at 0 in functional mode, so the scan
 # paths and the reset synchronizer bypass are timed in the shift mode alone.

@@ -13,6 +13,9 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# Clock transition
+set_max_transition -clock_path 80 [all_clocks]
+
 # Scan shift held on
 # Shift enable selects the scan inputs of every flop.
 set_case_analysis 1 [get_ports scan_en]

@@ -418,6 +418,10 @@ flushing or searching are not counted. Deskew hands the recorder a group of
 four samples {lane 3, lane 2, lane 1, lane 0}, each as {I[11:0], Q[11:0]},
 with a valid flag.
 
+The two-bit state register has a fourth code, which neither the reset nor any
+transition selects. The branch that returns that code to flushing is never
+reached, and coverage leaves it open.
+
 The read pointer does not jump while the lane is running, because a jump would
 change several Gray bits at once. A flush is also counted rather than
 detected. Taking a lane as flushed once it is seen empty deadlocks, because
@@ -678,7 +682,10 @@ For each pass, for n = n0 to n1 in order, with p = n mod 2::
 
 E is cleared at the start of each pass. TRAIN_ERROR and the count of
 completed passes are updated after each pass, so TRAIN_ERROR holds E of the
-last completed pass. The update of w(p) for sample n is complete before sample
+last completed pass. A sample adds at most 2\ :sup:`19` to E, because each
+error part lies within 18 bits. A pass has at most 2,048 samples, so E never
+exceeds 2\ :sup:`30` and the saturation at 32 bits cannot be reached by any
+test. The update of w(p) for sample n is complete before sample
 n + 2, the next sample of the same phase, is filtered. The RTL may overlap
 the update of sample n with the filter of sample n + 1, which uses the other
 phase's weights. P and its reciprocal depend only on stored data, so they are
@@ -839,10 +846,20 @@ Outline
 
 The outline is a rectangle with an aspect ratio of 1.8:1 (width to height).
 Utilization is the area of standard cells and macros over the core area at
-the floorplan, and it starts at 53%. The outline is computed from the
-synthesized netlist with the chosen ``TAPS``. ``TAPS`` is chosen first, from
-2 to 4, so that the placed cell count (standard cells with scan, clock tree
-and repair buffers, without fill, tap or decap cells) comes nearest 50,000.
+the floorplan, and it starts at 53%. ``TAPS`` is chosen first, from 2 to 4,
+so that the placed cell count (standard cells with scan, clock tree and
+repair buffers, without fill, tap or decap cells) comes nearest 50,000.
+
+The outline was derived once, from the netlist of the RTL freeze, and is
+fixed in the floorplan script from then on. That netlist has 6,500 um2 of
+standard cells (each flop counted at the size of its scan flop) and
+7,583 um2 of SRAMs, 14,083 um2 in all, so 53% gives a core of 26,571 um2.
+At 1.8:1 that is 218.7 um wide, or 4,050 sites of 0.054 um, and 121.5 um
+high, or 450 rows of 0.27 um. The row count is even, so the core's top and
+bottom rails are both ground. A margin of 2.16 um (eight rows) on every side
+leaves room for the pins, so the die is 223.02 by 125.82 um (28,060.4 um2).
+The sign-off holds the die area to this figure, so a later netlist changes
+the utilization and never the outline.
 
 Macros and pins
 ~~~~~~~~~~~~~~~
@@ -883,6 +900,21 @@ above the minimum (0.12 um on M5, 0.16 um on M6 and M7, since the kit's width
 table has no double width there) with double spacing, and near sinks are padded up to the mean. The macro clock pins join
 the register tree. Skew is at most 80 ps in each domain. The lane and fabric
 trees are local to their logic.
+
+Every pin of every clock network (tree buffers and inverters, clock gates,
+register and SRAM clock pins) must see a transition of at most 80 ps, in
+both modes and at both corners. A tenth of the 888.9 ps core period
+(89 ps) keeps the edge short against the cycle and the 30 ps setup
+uncertainty. The flops' clock pins are characterized from 5 to 320 ps, at
+5, 10, 20, 40, 80, 160 and 320 ps, so 80 ps is the last table point below
+that tenth, and no clock pin is timed by interpolation across the wide
+80 to 160 ps step. The SRAMs' clock pins are characterized only at 9 and
+227 ps, and 80 ps lies well inside that range. The lane and fabric clocks
+have longer periods but use the same cells, so they take the same limit.
+The constraints of both modes set it with ``set_max_transition
+-clock_path``, the tree is built to meet it at SS, and the sign-off
+scripts read the slew at every clock pin of the final layout at each corner
+and mode.
 
 Power grid and routing
 ~~~~~~~~~~~~~~~~~~~~~~

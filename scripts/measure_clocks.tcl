@@ -67,11 +67,12 @@ close $table
 
 # Write the slew at every pin of the clock network
 set table [open $::env(OUT)/clock_slew_$tag.tsv w]
-puts $table "pin\tslew_ps"
+puts $table "pin\tcell\tslew_ps"
 set count 0
 foreach pin [get_pins *] {
     if {[sta::is_clock $pin]} {
-        puts $table [format "%s\t%.3f" [get_full_name $pin] [get_property $pin slew_max]]
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        puts $table [format "%s\t%s\t%.3f" [get_full_name $pin] $cell [get_property $pin slew_max]]
         incr count
     }
 }

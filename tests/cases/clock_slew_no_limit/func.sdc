@@ -1,0 +1,2 @@
+# Clocks without a clock path slew limit
+create_clock -name core_clk -period 888.889 [get_ports core_clk]
