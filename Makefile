@@ -48,7 +48,7 @@ define stage
 	fi
 endef
 
-FLOW_COMMON := flow/libraries.tcl
+FLOW_COMMON := flow/libraries.tcl flow/wires.tcl
 
 # Synthesis
 synth:

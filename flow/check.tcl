@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(INPUT)
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] wires.tcl]
 
 set block [ord::get_db_block]
 set failures {}

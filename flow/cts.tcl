@@ -2,22 +2,14 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] wires.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Estimate clock wires on M5
-# The platform's clock estimate is a lower layer's, about 2.5 times the
-# resistance of the M5 to M7 trunk.
-set_wire_rc -clock -layer M5
-
 # Read the constraints with ideal clocks
 set ::clock_tree_built 0
 source [file join [file dirname [info script]] modes.tcl]
-
-# Route the trunk on M5 to M7
-set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Take the SRAM clock pins off their clocks
 # The tree builder would give the SRAMs a tree of their own that arrives far
@@ -198,10 +190,9 @@ estimate_parasitics -placement
 
 # Pad the core tree at its root
 # The trunk reaches the far sinks well inside the window, so the whole tree
-# is delayed by a chain of buffers at the port. The aim is 12 ps below the
-# 325 ps mean, because the routed and extracted tree read about 10 ps later
-# than this placement estimate on the first routed layout.
-set target 313.0
+# is delayed by a chain of buffers at the port. The ECO stage adds or takes
+# off whole pads once the routed tree is extracted.
+set target 325.0
 set pad_cell BUFx4_ASAP7_75t_L
 set clock_net [[$block findBTerm core_clk] getNet]
 set mean [summary core_clk]
@@ -242,10 +233,11 @@ if {$mean < $target} {
 puts [format "cts: %d buffers of %.1f ps pad the core clock root" $pads $step]
 
 # Pad the early leaves up to the mean
-# A leaf whose registers arrive more than half a pad early gets one more
-# buffer, once or twice.
+# A leaf whose registers arrive more than half a pad before the tree's mean
+# gets one more buffer, once or twice.
 for {set round 1} {$round <= 2} {incr round} {
     set delays [insertion_delays core_clk]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $delays]] / [dict size $delays]}]
     set padded 0
     foreach leaf [tree_nets $clock_net 0] {
         set net [lindex $leaf 0]
@@ -256,7 +248,7 @@ for {set round 1} {$round <= 2} {incr round} {
                 lappend sinks [dict get $delays $name]
             }
         }
-        if {![llength $sinks] || [tcl::mathop::+ {*}$sinks] / [llength $sinks] >= $target - $step / 2} {
+        if {![llength $sinks] || [tcl::mathop::+ {*}$sinks] / [llength $sinks] >= $mean - $step / 2} {
             continue
         }
         insert_buffer -buffer_cell $pad_cell -net [$net getName] -buffer_name clock_pad -net_name clock_pad_net
@@ -281,8 +273,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup at the slow corner and hold at the fast one
+# Hold is repaired to 15 ps, because the extracted layout read about 1 ps
+# under the flow's estimate and a hold margin under 10 ps leaves the chip's
+# own variation little room.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] wires.tcl]
 
 set block [ord::get_db_block]
 
@@ -11,33 +11,102 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
 set_propagated_clock [all_clocks]
 
-# Read the sign-off parasitics where a sign-off run left them
-# They count only if they describe this layout. A net that they cover in
-# part shows that an earlier ECO changed it, and the routed wires are then
-# extracted here with the same rules.
-set scenes [lmap scene [sta::scenes] {$scene name}]
-set spef_read 0
-foreach scene $scenes {
-    set spef [file join $::env(ECO_SPEF_DIR) [expr {[string match *fast $scene] ? "FF" : "SS"}].spef]
-    if {[file exists $spef]} {
-        read_spef -corner $scene $spef
-        incr spef_read
+# Extract the routed wires
+# The stage extracts its own parasitics even where a sign-off run left some,
+# so that a clean checkout rebuilds the same database.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULT)_extracted.spef
+read_spef $::env(RESULT)_extracted.spef
+
+# Read the core insertion at SS
+# The delay at a pin is midway between early and late arrival, as the port
+# budgets count it.
+proc insertion {pin} {
+    set head "(core_clk ^) r "
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return {}
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc core_insertion {} {
+    set delays {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        lappend delays {*}[insertion $pin]
+    }
+    return [list [tcl::mathfunc::min {*}$delays] [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] \
+        [tcl::mathfunc::max {*}$delays]]
+}
+
+# Find the pad chain at the core clock root
+# Returns the pads in order from the port.
+proc root_pads {block} {
+    set pads {}
+    set net [[$block findBTerm core_clk] getNet]
+    while 1 {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match clock_pad* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "NULL"} {
+            return $pads
+        }
+        lappend pads $next
+        foreach iterm [$next getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
     }
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-if {$spef_read == [llength $scenes] && [regexp {Found 0 partially unannotated} $annotation]} {
-    puts "eco: parasitics of the sign-off run"
-} else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $::env(RESULT)_extracted.spef
-    read_spef $::env(RESULT)_extracted.spef
-    puts "eco: parasitics extracted from the routed wires"
+
+# Re-aim the core tree on the extracted wires
+# The tree stage pads the root on its placement estimate, which reads the
+# tree earlier than the extracted wires do. The pads are swapped here among
+# cells of the same or a smaller footprint, each swap kept where it brings
+# the middle of the earliest and latest sink nearer 325 ps.
+set target 325.0
+set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+lassign [core_insertion] earliest mean latest
+set pads [root_pads $block]
+set shift [expr {$target - ($earliest + $latest) / 2}]
+puts [format "eco: core_clk insertion %.1f to %.1f ps, mean %.1f ps, %d pads, %+.1f ps to go" \
+    $earliest $latest $mean [llength $pads] $shift]
+set pads_swapped 0
+if {[llength $pads] && abs($shift) > 2.0} {
+    set root [get_pins [[lindex $pads end] getName]/Y]
+    set goal [expr {[insertion $root] + $shift}]
+    foreach pad $pads {
+        set best [[$pad getMaster] getName]
+        set best_error [expr {abs([insertion $root] - $goal)}]
+        set width [[$pad getMaster] getWidth]
+        foreach cell $pad_cells {
+            set master [[ord::get_db] findMaster $cell]
+            if {[$master getWidth] > $width} {
+                continue
+            }
+            $pad swapMaster $master
+            set error [expr {abs([insertion $root] - $goal)}]
+            if {$error < $best_error - 0.1} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        $pad swapMaster [[ord::get_db] findMaster $best]
+    }
+    set pads_swapped 1
+    puts "eco: pads [lmap pad $pads {[$pad getMaster] getName}]"
 }
 
 # Count the violations left
-# Hold is repaired below a margin of 5 ps, since sign-off reads hold a few
-# ps worse than this session.
-set hold_margin 5.0
+# Hold is held to the same 15 ps as in the tree and routing stages, since
+# the extracted wires read some SRAM data inputs about 5 ps worse than the
+# global-route estimate.
+set hold_margin 15.0
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
@@ -46,7 +115,7 @@ if {[info exists ::env(ECO_HOLD_PINS)]} {
     set hold_pins $::env(ECO_HOLD_PINS)
 }
 
-if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $hold_pins]} {
+if {$pads_swapped || $setup_slack < 0 || $hold_slack < $hold_margin || [llength $hold_pins]} {
     # Note each cell and net as routed
     set cells_before {}
     foreach inst [$block getInsts] {
@@ -60,6 +129,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $hold_pins]} {
     # Repair on the routed database
     remove_fillers
     global_route -start_incremental
+
     if {$setup_slack < 0} {
         repair_timing -setup
     }
@@ -128,6 +198,8 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $hold_pins]} {
     read_spef $::env(RESULT)_extracted.spef
     puts [format "eco: after repair, worst setup slack %.1f ps, worst hold slack %.1f ps" \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    lassign [core_insertion] earliest mean latest
+    puts [format "eco: core_clk insertion %.1f to %.1f ps, mean %.1f ps" $earliest $latest $mean]
 } else {
     puts "eco: no violation left, the routed database passes unchanged"
 }

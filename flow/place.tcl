@@ -6,12 +6,7 @@ set setup_margin 20
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(INPUT)
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-
-# Keep signals below M8
-# M8 and M9 carry only the power mesh, and M1 holds the cell pins and rails,
-# so signals route on M2 to M7 and clocks on M4 to M7.
-set_routing_layers -signal M2-M7 -clock M4-M7
+source [file join [file dirname [info script]] wires.tcl]
 
 # Place for timing
 global_placement -timing_driven -density $place_density

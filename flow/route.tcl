@@ -2,17 +2,12 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] wires.tcl]
 
 # Read the constraints on the built tree
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
 set_propagated_clock [all_clocks]
-
-# Keep signals off M8 and M9
-# M1 carries the cells' pins and the rails, so routes start on M2.
-set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Ease the lower layers
 # Detailed routing needs most room on M2 to M4, where the cells' pins and the
@@ -41,7 +36,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 
 # Repair setup and hold
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

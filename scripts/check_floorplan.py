@@ -324,15 +324,29 @@ def check_chains(design, cells, chains_file):
 
 
 def check_settings(flow_dir):
-    with open(f"{flow_dir}/place.tcl") as script:
-        found = re.search(r"^set_routing_layers -signal M(\d)-M(\d) -clock M(\d)-M(\d)", script.read(), re.M)
+    with open(f"{flow_dir}/wires.tcl") as script:
+        text = script.read()
+    found = re.search(r"^set_routing_layers -signal M(\d)-M(\d) -clock M(\d)-M(\d)", text, re.M)
     if not found:
-        fail("the placement sets no signal and clock routing layers")
+        fail("the wire settings give no signal and clock routing layers")
         return
     low, high, clock_low, clock_high = (int(value) for value in found.groups())
     if low < 1 or high > 7 or clock_low < 1 or clock_high > 7:
         fail(f"routing layers M{low}-M{high} and clock M{clock_low}-M{clock_high} leave M1 to M7")
-    print(f"check_floorplan: routing layers M{low}-M{high}, clock M{clock_low}-M{clock_high}")
+    model = re.search(r"^set_wire_rc -clock -layer M(\d)", text, re.M)
+    if not model or not clock_low <= int(model.group(1)) <= clock_high:
+        fail(f"the clock wire model is not one of the clock layers M{clock_low}-M{clock_high}")
+    print(f"check_floorplan: routing layers M{low}-M{high}, clock M{clock_low}-M{clock_high}, "
+          f"clock wires estimated on M{model.group(1) if model else '?'}")
+
+    # Hold every stage to the one wire model
+    for stage in ["place", "check", "cts", "route", "eco", "finish"]:
+        with open(f"{flow_dir}/{stage}.tcl") as script:
+            text = script.read()
+        if "wires.tcl" not in text:
+            fail(f"{stage}.tcl does not read the wire settings")
+        if re.search(r"^\s*(set_routing_layers|set_wire_rc|source \S*setRC\.tcl)", text, re.M):
+            fail(f"{stage}.tcl sets its own wire model or routing layers")
 
 
 def main():
