@@ -26,12 +26,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(RESULT).spef
 read_spef $::env(RESULT).spef
 
-# Write the constraints of each mode as timed
-write_sdc -mode func $::env(RESULT)_func.sdc
-if {[file exists $shift_sdc]} {
-    write_sdc -mode shift $::env(RESULT)_shift.sdc
-}
-
 # Report timing on the extracted wires
 report_tns
 report_wns

@@ -79,3 +79,24 @@ scheme = "reset"
 from = ["core_rst_n", "hresetn", "rx_rst_n*"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into its domain's reset synchronizer"
+
+# hand-off views, written by make views from the routed layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built = "build/views/*.csv"
+
+[[rebuilt]]
+committed = "views/*.rst"
+built = "build/views/*.rst"
