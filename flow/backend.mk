@@ -8,7 +8,7 @@ GDS_ALLOW_EMPTY := fake.*
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit
 MEASURE := openroad -no_init -threads 4 -exit
 
-.PHONY: cts route eco finish views signoff-scripts signoff-scripts-fail clean-backend
+.PHONY: cts route eco finish views check-model check-model-fails signoff-scripts signoff-scripts-fail clean-backend
 
 # Clock trees, padding and repair
 cts: place
@@ -103,6 +103,43 @@ views: $(if $(filter $(BUILD)/final,$(FINAL_DIR)),finish)
 	@cp $(VIEW_LAYOUT).spef $(VIEWS_DIR)/$(DESIGN)_slow.spef
 	@cp $(VIEW_LAYOUT).spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
 	@ls $(VIEWS_DIR)
+
+# Timing models against the routed block
+# Each model is timed in a one-cell wrapper, and the routed netlist with its
+# wires, under the constraints that the model was written from.
+CHECK_MODEL_DIR ?= $(BUILD)/check_model
+TIMER := sta -no_init -threads 4 -exit
+
+# Time the ports of one side in the mode and corner of the shell's view
+# $(call time_ports,SIDE,FOLDER,MODEL)
+time_ports = SIDE=$(1) MODE=$${view%_*} CORNER=$${view\#*_} NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+    SPEF=$(VIEWS_DIR)/$(DESIGN)_$${view\#*_}.spef MODEL=$(3) SDC=$(VIEW_WORK)/$${view}_model.sdc OUT_DIR=$(2) \
+    $(TIMER) scripts/time_ports.tcl > $(2)/$${view}_$(1).log 2>&1 || { tail -20 $(2)/$${view}_$(1).log; exit 1; }
+
+check-model: views
+	@rm -rf $(CHECK_MODEL_DIR) && mkdir -p $(CHECK_MODEL_DIR)
+	@start=$$(date +%s); \
+	for view in $(VIEW_NAMES); do \
+	    echo "check-model: timing $$view"; \
+	    $(call time_ports,netlist,$(CHECK_MODEL_DIR)) && \
+	    $(call time_ports,model,$(CHECK_MODEL_DIR),$(VIEWS_DIR)/$(DESIGN)_$${view}.lib) || exit 1; \
+	done; \
+	echo "check-model: timed in $$(( $$(date +%s) - start )) s"
+	python3 scripts/compare_model.py $(CHECK_MODEL_DIR) $(VIEW_NAMES) \
+	    --summary $(CHECK_MODEL_DIR)/summary.tsv --differences $(CHECK_MODEL_DIR)/differences.tsv
+
+# Show that the comparison fails on a model with one arc moved
+check-model-fails: views
+	@rm -rf $(CHECK_MODEL_DIR)/fails && mkdir -p $(CHECK_MODEL_DIR)/fails
+	@view=func_slow; \
+	python3 tests/cases/shift_arc.py $(VIEWS_DIR)/$(DESIGN)_$${view}.lib $(CHECK_MODEL_DIR)/fails/$(DESIGN)_$${view}.lib \
+	    'seq_data[0]' setup_rising -20 && \
+	$(call time_ports,netlist,$(CHECK_MODEL_DIR)/fails) && \
+	$(call time_ports,model,$(CHECK_MODEL_DIR)/fails,$(CHECK_MODEL_DIR)/fails/$(DESIGN)_$${view}.lib) && \
+	{ python3 scripts/compare_model.py $(CHECK_MODEL_DIR)/fails $$view --summary $(CHECK_MODEL_DIR)/fails/summary.tsv \
+	    --differences $(CHECK_MODEL_DIR)/fails/differences.tsv > $(CHECK_MODEL_DIR)/fails/compare.log; status=$$?; cat $(CHECK_MODEL_DIR)/fails/compare.log; \
+	test $$status -eq 1 && grep -qF 'FAIL func_slow seq_data[0] setup' $(CHECK_MODEL_DIR)/fails/compare.log; } && \
+	echo "check-model-fails: the moved arc was caught"
 
 # Measure the clocks of one mode and corner on the final layout
 # $(call measure_clocks,MODE,CORNER)
