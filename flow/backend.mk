@@ -1,6 +1,6 @@
 # Clock trees, routing, ECO, hand-off views and own sign-off checks
 
-BACKEND_COMMON := flow/corners.tcl flow/modes.tcl $(SDC_FILES)
+BACKEND_COMMON := flow/corners.tcl flow/modes.tcl flow/wires.tcl $(SDC_FILES)
 FINAL := $(BUILD)/final/$(DESIGN)
 CHECKS := $(BUILD)/checks
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
@@ -23,11 +23,9 @@ route: cts
 	    $(call layout,flow/route.tcl,$(BUILD)/route/route.log))
 
 # Repair of the last violations on the routed database
-# A sign-off run's parasitics are read when they are there, so they count as
-# inputs of the stage.
 eco: route
-	$(call stage,eco,$(BUILD)/route/routed.odb flow/eco.tcl $(BACKEND_COMMON) $(wildcard $(SIGNOFF_PARASITICS)/*.spef),\
-	    INPUT=$(BUILD)/route/routed.odb RESULT=$(BUILD)/eco/eco ECO_SPEF_DIR=$(SIGNOFF_PARASITICS) \
+	$(call stage,eco,$(BUILD)/route/routed.odb flow/eco.tcl $(BACKEND_COMMON),\
+	    INPUT=$(BUILD)/route/routed.odb RESULT=$(BUILD)/eco/eco \
 	    $(call layout,flow/eco.tcl,$(BUILD)/eco/eco.log))
 
 # Final layout, GDS and picture
@@ -180,8 +178,12 @@ signoff-scripts-fail:
 	    FAIL core_clk in sinks_wide_skew.tsv has 85.0 ps of skew)
 	$(call expect_failure,gray_fails,python3 scripts/check_gray.py tests/cases/gray_skewed_bus.tsv --report /dev/null,\
 	    FAIL g_lane\[2\].u_lane_read.u_write_pointer_sync.meta has 130.0 ps of skew)
-	$(call expect_failure,clock_slew_fails,python3 scripts/check_clock_slew.py --constraints tests/cases/clock_slew_limit \
-	    tests/cases/clock_slew_limit/clock_slew_func_slow.tsv,FAIL func slow: .*/CLK at 74.8 ps)
+	$(call expect_failure,clock_slew_fails,python3 scripts/check_clock_slew.py --modes func --constraints tests/cases/clock_slew_limit \
+	    tests/cases/clock_slew_limit/clock_slew_func_slow.tsv tests/cases/clock_slew_limit/clock_slew_func_fast.tsv,\
+	    FAIL func slow: .*/CLK at 74.8 ps)
+	$(call expect_failure,clock_slew_no_limit_fails,python3 scripts/check_clock_slew.py --modes func \
+	    --constraints tests/cases/clock_slew_no_limit tests/cases/clock_slew_limit/clock_slew_func_slow.tsv \
+	    tests/cases/clock_slew_limit/clock_slew_func_fast.tsv,FAIL func slow: no set_max_transition -clock_path)
 	$(call expect_failure,cells_fails,python3 scripts/check_cells.py --platform $(PLATFORM_DIR) \
 	    --def tests/cases/cells_slvt_heavy.def --floorplan tests/cases/cells_slvt_heavy.def,FAIL SLVT share 75.0%)
 	@echo "signoff-scripts-fail: every check failed on its bad input"

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] wires.tcl]
 
 # Read the constraints on the built tree
 set ::clock_tree_built 1
