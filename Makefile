@@ -113,7 +113,7 @@ check-floorplan-fails: place
 	@echo "check-floorplan-fails: the moved pin was caught"
 
 # Synthesis to global placement with its checks and proof
-ci-flow: check-design check-floorplan check-floorplan-fails check-design-fails equivalence
+ci-flow: check-design check-floorplan check-floorplan-fails check-design-fails signoff-scripts-fail equivalence
 
 # Equivalence of the placed netlist and the RTL
 equivalence: place
@@ -148,12 +148,19 @@ ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci
 
 # Whole sign-off from a clean checkout
+# The views come first, since the sign-off proves the committed ones equal
+# to them. SIGNOFF_FLAGS can add --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-scripts
+	$(MAKE) --no-print-directory check-model
+	$(MAKE) --no-print-directory power-split
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) --no-print-directory scan-check NETLIST=$(BUILD)/final/$(DESIGN).v
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)

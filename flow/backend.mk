@@ -8,7 +8,7 @@ GDS_ALLOW_EMPTY := fake.*
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit
 MEASURE := openroad -no_init -threads 4 -exit
 
-.PHONY: cts route eco finish views check-model check-model-fails signoff-scripts signoff-scripts-fail clean-backend
+.PHONY: cts route eco finish views check-model check-model-fails signoff-scripts signoff-scripts-fail power-split clean-backend
 
 # Clock trees, padding and repair
 cts: place
@@ -165,6 +165,11 @@ signoff-scripts: finish
 	    --floorplan $(BUILD)/floorplan/floorplan.def || status=1; \
 	exit $$status
 
+# Split the sign-off run's power by part of the design
+power-split:
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_split.py $(BUILD)/signoff/$(DESIGN)/power/instances.tsv --report $(CHECKS)/power.rst
+
 # Show each check failing on its bad input
 # $(call expect_failure,NAME,COMMAND,MESSAGE) passes only where the check
 # fails and names the fault that its input holds.
@@ -184,6 +189,8 @@ signoff-scripts-fail:
 	$(call expect_failure,clock_slew_no_limit_fails,python3 scripts/check_clock_slew.py --modes func \
 	    --constraints tests/cases/clock_slew_no_limit tests/cases/clock_slew_limit/clock_slew_func_slow.tsv \
 	    tests/cases/clock_slew_limit/clock_slew_func_fast.tsv,FAIL func slow: no set_max_transition -clock_path)
+	$(call expect_failure,power_split_fails,python3 scripts/power_split.py tests/cases/clock_slew_no_limit/func.sdc,\
+	    FAIL tests/cases/clock_slew_no_limit/func.sdc: header is not)
 	$(call expect_failure,cells_fails,python3 scripts/check_cells.py --platform $(PLATFORM_DIR) \
 	    --def tests/cases/cells_slvt_heavy.def --floorplan tests/cases/cells_slvt_heavy.def,FAIL SLVT share 75.0%)
 	@echo "signoff-scripts-fail: every check failed on its bad input"
