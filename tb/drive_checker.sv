@@ -9,7 +9,8 @@ module drive_checker
   input  logic [5:0]  seq_profile,
   input  logic [47:0] seq_data,
   input  logic        dac_valid,
-  input  logic [55:0] dac_data
+  input  logic [55:0] dac_data,
+  input  logic        scan_mode
 );
 
   localparam int HISTORY = 16384;
@@ -29,6 +30,7 @@ module drive_checker
   longint      reset_fall = -1;
   longint      reset_rise = -1;
   bit          in_reset = 1;
+  bit          scan_release = 0;
   int          first_valid_edges = -1;
 
   // Counters
@@ -90,6 +92,7 @@ module drive_checker
     end else if (in_reset) begin
       in_reset = 0;
       reset_rise = cycle;
+      scan_release = scan_mode === 1'b1;
       first_valid_edges = -1;
     end
     since_release = cycle - reset_rise + 1;
@@ -131,9 +134,11 @@ module drive_checker
         end
 
         // Time the first valid output
+        // With scan_mode at 1 the release skips the synchronizer's asynchronous
+        // pair, so the first capture is at edge 3 and the output rises at edge 12.
         if (dac_valid === 1'b1 && first_valid_edges < 0) begin
           first_valid_edges = int'(since_release - 1);
-          if (first_valid_edges < 14 || first_valid_edges > 15) begin
+          if (scan_release ? first_valid_edges != 12 : (first_valid_edges < 14 || first_valid_edges > 15)) begin
             $error("drive_checker: dac_valid rose at edge %0d after core_rst_n", first_valid_edges);
             mismatches++;
           end

@@ -149,7 +149,8 @@ module flycatcher_dpd_tb;
     .seq_profile (seq_profile),
     .seq_data    (seq_data),
     .dac_valid   (dac_valid),
-    .dac_data    (dac_data)
+    .dac_data    (dac_data),
+    .scan_mode   (scan_mode)
   );
 
   lane_loopback loopback (
@@ -1198,6 +1199,80 @@ module flycatcher_dpd_tb;
     record_pulse(8, 1100, 16, 8);
     train(recorded_delay(), 100, 1900, 0, 64, 2, 1, 61);
     expect_value("saturated flag against 6 dB loss", trained_saturated, 1);
+    zero_power_training();
+  endtask
+
+  // Train on silence with eps at 0
+  // Without dither the capture after the pulse's echo is exactly zero, so the
+  // regressor power of those samples is 0 and their updates are skipped.
+  task automatic zero_power_training();
+    longint after;
+    longint reference_power;
+    int delay;
+    int last_reference;
+    int last_capture;
+    int quiet;
+    int far_delay;
+    bit [31:0] pulse_error;
+    bit [255:0] pulse_word;
+
+    // Record a pulse that ends in silence
+    // A long pulse plays while the arm is written, so the capture begins with
+    // its echo and can be placed among the groups sent.
+    loopback.dither = 0;
+    sequencer.set_traffic(1, 64'h100, 4000, 4000, 0);
+    core_cycles(60);
+    arm_recording(after);
+    sequencer.set_traffic(0, '0, 1, 1, 0);
+    sequencer.push_idle(1);
+    sequencer.push_pulse(6'd8, 300);
+    sequencer.push_idle(8);
+    collect_recording(after, 64, 32);
+    delay = recorded_delay();
+
+    // Find where both blocks fall silent
+    last_reference = -1;
+    last_capture = -1;
+    for (int s = 0; s < BLOCK_SAMPLES; s++) begin
+      if (reference_block[s] != 0)
+        last_reference = s;
+      if (capture_block[s] != 0)
+        last_capture = s;
+    end
+    quiet = last_capture - delay + taps;
+    if (quiet <= last_reference)
+      quiet = last_reference + 1;
+    $display("[%s] silent pulse: last reference sample %0d, last capture sample %0d, D %0d, quiet from n = %0d",
+             test_name, last_reference, last_capture, delay, quiet);
+    if (last_reference < 400 || quiet + 200 + delay > BLOCK_SAMPLES - 1) begin
+      fail($sformatf("recording does not end in silence (last reference %0d, quiet from %0d)", last_reference,
+                     quiet));
+      return;
+    end
+
+    // Extend a range into the silence
+    train(delay, 100, quiet - 1, 2, 0, 2, 0, 0);
+    pulse_error = trained_error;
+    pulse_word = trained_word;
+    train(delay, 100, quiet + 199, 2, 0, 2, 0, 0);
+    expect_value("TRAIN_ERROR with 200 silent samples added", trained_error, pulse_error);
+    if (trained_word != pulse_word)
+      fail($sformatf("coefficients %h with 200 silent samples added, %h without", trained_word, pulse_word));
+
+    // Point the delay into the silence
+    far_delay = last_capture + taps - 100;
+    train(far_delay, 100, 299, 2, 0, 1, 0, 0);
+    reference_power = 0;
+    for (int n = 100; n <= 299; n++)
+      reference_power += (64 * (sample_i(reference_block[n]) * sample_i(reference_block[n])
+                                + sample_q(reference_block[n]) * sample_q(reference_block[n]))) >> 16;
+    expect_value("TRAIN_ERROR with a silent regressor", trained_error, reference_power);
+    if (trained_word != '0)
+      fail($sformatf("coefficients %h with a silent regressor", trained_word));
+    expect_value("peak tap 0 with a silent regressor", trained_peak[0], 0);
+    expect_value("peak tap 1 with a silent regressor", trained_peak[1], 0);
+    expect_value("saturated with a silent regressor", trained_saturated, 0);
+    loopback.dither = 1;
   endtask
 
   // Meet a posted store and a commit on one profile
@@ -1582,6 +1657,73 @@ module flycatcher_dpd_tb;
     wait_aligned();
     record_pulse(8, 40, 64, 16);
     $display("[%s] all resets together", test_name);
+    scan_mode_resets();
+  endtask
+
+  // Resets with scan_mode at 1
+  // The synchronizers then bypass their asynchronous pairs, so each domain
+  // reset follows its port after two edges in both directions.
+  task automatic scan_mode_resets();
+    result_t result;
+    int tag;
+    int cycles[2];
+    int edges;
+    logic [31:0] errors_before;
+    logic [31:0] errors;
+
+    // Time an access in the first cycle after hresetn in each mode
+    for (int mode = 0; mode < 2; mode++) begin
+      scan_mode = 1'(mode);
+      @(posedge hclk);
+      #(0.3);
+      hresetn = 1'b0;
+      #(RESET_LENGTH);
+      @(posedge hclk);
+      #(0.3);
+      hresetn = 1'b1;
+      tag = host.post(1'b0, ID, '0, 3'd2);
+      host_collect(tag, result);
+      expect_value($sformatf("read after hresetn with scan_mode %0d, error", mode), result.error, 0);
+      expect_value($sformatf("read after hresetn with scan_mode %0d", mode), result.rdata, ID_VALUE);
+      cycles[mode] = result.cycles;
+    end
+    $display("[%s] read in the first cycle after hresetn: %0d data phase cycles, %0d with scan_mode", test_name,
+             cycles[0], cycles[1]);
+    expect_value("data phase cycles saved by scan_mode after hresetn", cycles[0] - cycles[1], 2);
+
+    // Count the core edges from the port to the output
+    sequencer.set_traffic(0, '0, 1, 1, 0);
+    sequencer.drain();
+    sequencer.push_idle(int'(RESET_LENGTH / core_period) + 40);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    edges = 0;
+    do begin
+      @(negedge core_clk);
+      edges++;
+    end while (dac_valid === 1'b1 && edges < 8);
+    expect_value("edges from core_rst_n low to dac_valid low with scan_mode", edges, 3);
+    #(RESET_LENGTH);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(negedge core_clk);
+      edges++;
+    end while (dac_valid !== 1'b1 && edges < 20);
+    expect_value("edges from core_rst_n high to dac_valid high with scan_mode", edges, 12);
+    $display("[%s] core reset with scan_mode: output low after 3 edges, first output at edge %0d", test_name, edges);
+
+    // Restart one lane
+    wait_aligned();
+    read_register(ALIGN_ERRORS, errors_before);
+    pulse_resets(0, 0, 4'h4);
+    wait_aligned();
+    read_register(ALIGN_ERRORS, errors);
+    expect_value("alignment errors after a lane reset with scan_mode", errors - errors_before, 1);
+    scan_mode = 1'b0;
+    record_pulse(8, 40, 64, 16);
+    $display("[%s] resets with scan_mode", test_name);
   endtask
 
   // Writable bits
@@ -1913,7 +2055,7 @@ module flycatcher_dpd_tb;
 
   // Check the scan outputs
   always @(posedge core_clk)
-    if (core_rst_n && scan_out !== 8'h00)
+    if (core_rst_n && !scan_mode && scan_out !== 8'h00)
       fail($sformatf("scan_out is %h in functional mode", scan_out));
 
   // Check the slave outputs in reset
