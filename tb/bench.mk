@@ -13,7 +13,7 @@ SRAM_RTL := rtl/elastic_buffer.sv rtl/block_ram.sv rtl/profile_ram.sv \
 SRAM_SIM := $(BENCH_DIR)/sram/sram_wrapper_tb
 VERILATOR_BENCH := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS)
 
-.PHONY: bench sram-check
+.PHONY: bench bench-fails sram-check
 
 # Build every run into one binary
 $(BENCH_SIM): $(BENCH_RTL) $(BENCH_TB)
@@ -37,6 +37,25 @@ bench: $(BENCH_SIM)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Show the scan-mode reset case failing on a synchronizer without its bypass
+BENCH_BAD_DIR := $(BENCH_DIR)/no_bypass
+BENCH_BAD_RTL := $(filter-out rtl/reset_sync.sv,$(BENCH_RTL)) tests/cases/bench_bad/reset_sync_no_bypass.sv
+BENCH_BAD_SIM := $(BENCH_BAD_DIR)/flycatcher_dpd_tb
+
+$(BENCH_BAD_SIM): $(BENCH_BAD_RTL) $(BENCH_TB)
+	mkdir -p $(BENCH_BAD_DIR)
+	$(VERILATOR_BENCH) --top-module flycatcher_dpd_tb -Mdir $(BENCH_BAD_DIR) -o flycatcher_dpd_tb \
+	    $(BENCH_TB) $(BENCH_BAD_RTL) > $(BENCH_BAD_DIR)/build.log 2>&1 || { tail -40 $(BENCH_BAD_DIR)/build.log; exit 1; }
+
+bench-fails: $(BENCH_BAD_SIM)
+	$(BENCH_BAD_SIM) +verilator+error+limit+20 +test=resets +period_ns=$(BENCH_PERIOD) > $(BENCH_BAD_DIR)/resets.log 2>&1 || true
+	@grep -m 3 "%Error.*scan_mode" $(BENCH_BAD_DIR)/resets.log || true
+	@if [ "$$(grep -v "^- " $(BENCH_BAD_DIR)/resets.log | tail -n 1)" != "BENCH PASS" ] && grep -q "%Error.*scan_mode" $(BENCH_BAD_DIR)/resets.log; then \
+	    echo "bench-fails: the resets run caught the missing scan bypass"; \
+	else \
+	    echo "bench-fails: the resets run did not catch the missing scan bypass"; exit 1; \
+	fi
 
 # Check the SRAM wrappers on their own models
 $(SRAM_SIM): $(SRAM_RTL) tb/sram_wrapper_tb.sv
