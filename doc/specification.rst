@@ -420,7 +420,7 @@ with a valid flag.
 
 The two-bit state register has a fourth code, which neither the reset nor any
 transition selects. The branch that returns that code to flushing is never
-reached, and coverage leaves it open.
+reached, so the sign-off's coverage excludes it.
 
 The read pointer does not jump while the lane is running, because a jump would
 change several Gray bits at once. A flush is also counted rather than
@@ -684,8 +684,8 @@ E is cleared at the start of each pass. TRAIN_ERROR and the count of
 completed passes are updated after each pass, so TRAIN_ERROR holds E of the
 last completed pass. A sample adds at most 2\ :sup:`19` to E, because each
 error part lies within 18 bits. A pass has at most 2,048 samples, so E never
-exceeds 2\ :sup:`30` and the saturation at 32 bits cannot be reached by any
-test. The update of w(p) for sample n is complete before sample
+exceeds 2\ :sup:`30` and the saturation at 32 bits is never reached, so the
+sign-off's coverage excludes that branch. The update of w(p) for sample n is complete before sample
 n + 2, the next sample of the same phase, is filtered. The RTL may overlap
 the update of sample n with the filter of sample n + 1, which uses the other
 phase's weights. P and its reciprocal depend only on stored data, so they are

@@ -100,3 +100,14 @@ built = "build/views/*.csv"
 [[rebuilt]]
 committed = "views/*.rst"
 built = "build/views/*.rst"
+
+# unreachable branches
+[[coverage.exclude]]
+module = "deskew"
+text = ["default: begin"]
+reason = "the two-bit state register has a fourth code that neither reset nor any transition selects"
+
+[[coverage.exclude]]
+module = "trainer"
+text = ["error_total[32] ? 32'hffff_ffff"]
+reason = "a pass adds at most 2,048 errors of at most 2^19 each, so the 33-bit error sum never sets its top bit"
