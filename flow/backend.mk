@@ -8,7 +8,7 @@ GDS_ALLOW_EMPTY := fake.*
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit
 MEASURE := openroad -no_init -threads 4 -exit
 
-.PHONY: cts route eco finish views check-model check-model-fails signoff-scripts signoff-scripts-fail power-split clean-backend
+.PHONY: cts route eco finish views check-model check-model-fails signoff-scripts signoff-scripts-fail power-split margins margins-fail clean-backend
 
 # Clock trees, padding and repair
 cts: place
@@ -170,6 +170,28 @@ power-split:
 	@mkdir -p $(CHECKS)
 	python3 scripts/power_split.py $(BUILD)/signoff/$(DESIGN)/power/instances.tsv --report $(CHECKS)/power.rst
 
+# Margins by path class on the final layout
+# Each corner reads the sign-off run's parasitics where they exist and the
+# flow's own otherwise. The target reads the layout in FINAL_DIR as it stands
+# and rebuilds nothing, so run it after finish.
+PARASITICS_DIR ?= $(SIGNOFF_PARASITICS)
+MARGINS_DIR ?= $(CHECKS)
+
+# $(call measure_margins,MODE,CORNER,PARASITICS CORNER)
+measure_margins = DEF=$(FINAL_DIR)/$(DESIGN).def MODE=$(1) CORNER=$(2) SDC=constraints/$(1).sdc OUT=$(MARGINS_DIR) \
+    SPEF=$(firstword $(wildcard $(PARASITICS_DIR)/$(3).spef) $(FINAL_DIR)/$(DESIGN).spef) \
+    $(MEASURE) scripts/measure_margins.tcl > $(MARGINS_DIR)/margins_$(1)_$(2).log 2>&1 \
+    || { tail -20 $(MARGINS_DIR)/margins_$(1)_$(2).log; exit 1; }
+
+margins:
+	@mkdir -p $(MARGINS_DIR)
+	rm -f $(MARGINS_DIR)/margins_*.tsv $(MARGINS_DIR)/margins.rst
+	$(call measure_margins,func,slow,SS)
+	$(call measure_margins,func,fast,FF)
+	$(call measure_margins,shift,slow,SS)
+	$(call measure_margins,shift,fast,FF)
+	python3 scripts/margins.py --dir $(MARGINS_DIR) --out $(MARGINS_DIR)/margins.rst
+
 # Show each check failing on its bad input
 # $(call expect_failure,NAME,COMMAND,MESSAGE) passes only where the check
 # fails and names the fault that its input holds.
@@ -194,6 +216,11 @@ signoff-scripts-fail:
 	$(call expect_failure,cells_fails,python3 scripts/check_cells.py --platform $(PLATFORM_DIR) \
 	    --def tests/cases/cells_slvt_heavy.def --floorplan tests/cases/cells_slvt_heavy.def,FAIL SLVT share 75.0%)
 	@echo "signoff-scripts-fail: every check failed on its bad input"
+
+# Show the margin table failing where one mode and corner has no table
+margins-fail:
+	$(call expect_failure,margins_fails,python3 scripts/margins.py --dir tests/cases/margins_missing --out /dev/null,\
+	    FAIL tests/cases/margins_missing/margins_shift_fast.tsv is missing)
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(CHECKS)
