@@ -5,7 +5,7 @@ FINAL := $(BUILD)/final/$(DESIGN)
 CHECKS := $(BUILD)/checks
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 GDS_ALLOW_EMPTY := fake.*
-PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit
+PICTURE := klayout -zz -r
 MEASURE := openroad -no_init -threads 4 -exit
 
 .PHONY: cts route eco finish views check-model check-model-fails signoff-scripts signoff-scripts-fail power-split margins margins-fail clean-backend
@@ -35,11 +35,11 @@ define finish_layout
 	    -rd platform_dir=$(PLATFORM_DIR) -rd top=$(DESIGN) -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
 	    > $(BUILD)/final/gds.log 2>&1 && tail -3 $(BUILD)/final/gds.log && \
 	INPUT=$(FINAL).def RESULT=$(BUILD)/final/layout.png \
-	    $(PICTURE) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	    $(PICTURE) flow/picture.py > $(BUILD)/final/picture.log 2>&1
 endef
 
 finish: eco
-	$(call stage,final,$(BUILD)/eco/eco.odb flow/finish.tcl flow/stream_gds.py flow/picture.tcl $(BACKEND_COMMON),\
+	$(call stage,final,$(BUILD)/eco/eco.odb flow/finish.tcl flow/stream_gds.py flow/picture.py $(BACKEND_COMMON),\
 	    $(finish_layout))
 
 # Hand-off views
