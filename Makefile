@@ -113,7 +113,7 @@ check-floorplan-fails: place
 	@echo "check-floorplan-fails: the moved pin was caught"
 
 # Synthesis to global placement with its checks and proof
-ci-flow: check-design check-floorplan check-floorplan-fails check-design-fails signoff-scripts-fail equivalence
+ci-flow: check-design check-floorplan check-floorplan-fails check-design-fails signoff-scripts-fail margins-fail equivalence
 
 # Equivalence of the placed netlist and the RTL
 equivalence: place
@@ -158,6 +158,7 @@ signoff: finish
 	$(MAKE) --no-print-directory signoff-scripts
 	$(MAKE) --no-print-directory check-model
 	$(MAKE) --no-print-directory power-split
+	$(MAKE) --no-print-directory margins
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) --no-print-directory scan-check NETLIST=$(BUILD)/final/$(DESIGN).v
