@@ -22,15 +22,24 @@ route: cts
 	    INPUT=$(BUILD)/cts/cts.odb RESULT=$(BUILD)/route/routed \
 	    $(call layout,flow/route.tcl,$(BUILD)/route/route.log))
 
+# Extract the wires of a routed layout
+# OpenROAD's extraction gives the wires that the sign-off reads, so it
+# serves the ECO, the views and the project's own checks.
+# $(call extract_wires,DEF,SPEF,LOG)
+EXTRACT := openroad -no_init -threads 4 -exit
+extract_wires = INPUT=$(1) RESULT=$(2) $(EXTRACT) flow/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
 # Repair of the last violations on the routed database
 eco: route
-	$(call stage,eco,$(BUILD)/route/routed.odb flow/eco.tcl $(BACKEND_COMMON),\
-	    INPUT=$(BUILD)/route/routed.odb RESULT=$(BUILD)/eco/eco \
+	$(call stage,eco,$(BUILD)/route/routed.odb flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON),\
+	    $(call extract_wires,$(BUILD)/route/routed.def,$(BUILD)/eco/routed.spef,$(BUILD)/eco/extract.log) && \
+	    INPUT=$(BUILD)/route/routed.odb SPEF=$(BUILD)/eco/routed.spef RESULT=$(BUILD)/eco/eco \
 	    $(call layout,flow/eco.tcl,$(BUILD)/eco/eco.log))
 
 # Final layout, GDS and picture
 define finish_layout
 	INPUT=$(BUILD)/eco/eco.odb RESULT=$(FINAL) $(call layout,flow/finish.tcl,$(BUILD)/final/finish.log) && \
+	$(call extract_wires,$(FINAL).def,$(FINAL).spef,$(BUILD)/final/extract.log) && \
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(FINAL).def -rd gds_file=$(FINAL).gds \
 	    -rd platform_dir=$(PLATFORM_DIR) -rd top=$(DESIGN) -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
 	    > $(BUILD)/final/gds.log 2>&1 && tail -3 $(BUILD)/final/gds.log && \
@@ -39,7 +48,7 @@ define finish_layout
 endef
 
 finish: eco
-	$(call stage,final,$(BUILD)/eco/eco.odb flow/finish.tcl flow/stream_gds.py flow/picture.py $(BACKEND_COMMON),\
+	$(call stage,final,$(BUILD)/eco/eco.odb flow/finish.tcl flow/extract.tcl flow/stream_gds.py flow/picture.py $(BACKEND_COMMON),\
 	    $(finish_layout))
 
 # Hand-off views

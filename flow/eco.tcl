@@ -11,12 +11,11 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-# The stage extracts its own parasitics even where a sign-off run left some,
-# so that a clean checkout rebuilds the same database.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULT)_extracted.spef
-read_spef $::env(RESULT)_extracted.spef
+# Read the extracted wires of the routed layout
+# They come from the extraction stage, whose wires agree with the sign-off's.
+# The stage reads them even where a sign-off run left its own, so that a
+# clean checkout rebuilds the same database.
+read_spef $::env(SPEF)
 
 # Read the core insertion at SS
 # The delay at a pin is midway between early and late arrival, as the port
@@ -65,8 +64,7 @@ proc root_pads {block} {
 }
 
 # Re-aim the core tree on the extracted wires
-# The tree stage pads the root on its placement estimate, which reads the
-# tree earlier than the extracted wires do. The pads are swapped here among
+# The tree stage pads the root on its placement estimate. The pads are swapped here among
 # cells of the same or a smaller footprint, each swap kept where it brings
 # the middle of the earliest and latest sink nearer 325 ps.
 set target 325.0
@@ -193,13 +191,14 @@ if {$pads_swapped || $setup_slack < 0 || $hold_slack < $hold_margin || [llength 
     check_placement
 
     # Report timing on the new wires
+    # The router's own extraction serves this report alone. It reads the
+    # trunk's wide wires with about 1.7 times the capacitance that the
+    # extraction stage and the sign-off give them.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $::env(RESULT)_extracted.spef
     read_spef $::env(RESULT)_extracted.spef
     puts [format "eco: after repair, worst setup slack %.1f ps, worst hold slack %.1f ps" \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    lassign [core_insertion] earliest mean latest
-    puts [format "eco: core_clk insertion %.1f to %.1f ps, mean %.1f ps" $earliest $latest $mean]
 } else {
     puts "eco: no violation left, the routed database passes unchanged"
 }

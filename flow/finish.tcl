@@ -20,16 +20,3 @@ write_db $::env(RESULT).odb
 write_def $::env(RESULT).def
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(RESULT).v
 
-# Extract the wires
-# The kit has one set of extraction rules, so both corners read the same file.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULT).spef
-read_spef $::env(RESULT).spef
-
-# Report timing on the extracted wires
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
-report_check_types -max_slew -max_capacitance -max_fanout -violators
