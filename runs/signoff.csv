@@ -3,17 +3,17 @@ flycatcher_dpd,bench_drive_latency_cycles,9
 flycatcher_dpd,bench_drive_samples_per_cycle,2
 flycatcher_dpd,bench_fir_taps,4
 flycatcher_dpd,bench_train_cycles_per_sample,11
-flycatcher_dpd,cell_area_um2,6959.56
+flycatcher_dpd,cell_area_um2,7102.68
 flycatcher_dpd,core_area_um2,25463.2
 flycatcher_dpd,die_area_um2,28060.4
 flycatcher_dpd,excepted_endpoints,664
 flycatcher_dpd,exceptions,19
-flycatcher_dpd,hold_slack_ns,0.009529
+flycatcher_dpd,hold_slack_ns,0.015011
 flycatcher_dpd,max_delays_ns,0.7
 flycatcher_dpd,period_ns,0.888889
-flycatcher_dpd,power_mw,112.859
-flycatcher_dpd,setup_slack_ns,0.022393
+flycatcher_dpd,power_mw,113.523
+flycatcher_dpd,setup_slack_ns,0.033096
 flycatcher_dpd,synth_cells,43289
 flycatcher_dpd,timed_endpoints,28578
 flycatcher_dpd,train_cycles_over_taps,7
-flycatcher_dpd,wire_length_um,299518
+flycatcher_dpd,wire_length_um,306167
