@@ -898,7 +898,10 @@ pin. An RVT trunk over that length reaches about 365 ps, so the tree uses
 LVT buffers and inverters, its trunk runs on M5 to M7 at the next legal width
 above the minimum (0.12 um on M5, 0.16 um on M6 and M7, since the kit's width
 table has no double width there) with double spacing, and near sinks are padded up to the mean. The macro clock pins join
-the register tree. Skew is at most 80 ps in each domain. The lane and fabric
+the register tree. A chain of buffers at the port pads the whole tree to
+the 325 ps mean on the placement estimate. Once the layout is routed and
+extracted, the timing ECO swaps those pads among smaller buffers and Vt so
+that the middle of the earliest and latest sink lies near 325 ps. Skew is at most 80 ps in each domain. The lane and fabric
 trees are local to their logic.
 
 Every pin of every clock network (tree buffers and inverters, clock gates,

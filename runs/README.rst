@@ -61,6 +61,26 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 6,958
      - ``first_pass_grid.rst``
+   * - First whole sign-off, clean clone
+     - 8769356
+     - GDS, whole sign-off
+     - +22.4
+     - 0
+     - +9.5
+     - 1
+     - 0
+     - 6,960
+     - ``first_signoff.rst``
+   * - Closing layout
+     - a4424a8
+     - GDS, whole sign-off
+     - +33.1
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 7,103
+     - ``closing_signoff.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own.

@@ -1,0 +1,88 @@
+Flycatcher-DPD release notes
+============================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first signed-off release of ``flycatcher_dpd``, the
+closed-loop predistortion engine of one drive line, built flat in ASAP7 at
+1.125 GHz with 13 SRAMs and ``TAPS`` = 4. It is made from the commit that
+adds these notes. Its layout is the one made by the flow of commit a4424a8,
+whose views, picture and sign-off record were committed in fdf4fac.
+
+Contents
+~~~~~~~~
+
+* The RTL, frozen at commit 49272d7, and its testbench with seven runs, the
+  bit-exact model and the Murphi model of the lane alignment.
+* Constraints for the ``func`` and ``shift`` modes.
+* The flow from synthesis to GDS: scan, floorplan, power grid, placement,
+  clock tree, routing, the timing ECO, wire extraction and the views.
+* The sign-off configuration and the project's own checks.
+* The hand-off views in ``views/`` (LEF, Liberty per mode and corner, SDC
+  per mode and corner, pin order, Gray skew report), with GDS, netlist and
+  SPEF built by ``make views``. The integration notes describe them.
+
+Signed-off figures
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Setup slack, ``func``, SS
+     - +33.1 ps
+   * - Hold slack, every mode, FF
+     - +15.0 ps
+   * - Setup slack, ``shift``, SS
+     - +287.8 ps
+   * - core_clk insertion at SS
+     - 313.7 to 335.8 ps, mean 320.0 ps
+   * - Core clock skew at SS
+     - 22.2 ps
+   * - Worst clock transition at SS
+     - 53.1 ps (limit 80 ps)
+   * - Gray buses
+     - worst bit 132.9 ps, worst bus skew 12.7 ps
+   * - Placed cells
+     - 49,533, of which 19.8% SLVT
+   * - Die
+     - 223.02 by 125.82 um (28,060.4 um2)
+   * - DRC and LVS
+     - 0 judged markers, LVS clean
+   * - Coverage and mutants
+     - 100% of reachable lines and branches, 30 of 30 and 20 of 20
+
+Estimates
+~~~~~~~~~
+
+The SRAMs have abstract layouts and typical-only timing views. The power
+(113.5 mW at TT), the static IR drop (0.65%) and the timing of every path
+that touches an SRAM therefore rest on estimates, and the power counts the
+SRAMs twice, from their views and from the powers given in the
+specification. The integration notes give the split.
+
+Known limits
+~~~~~~~~~~~~
+
+* The Murphi model of the lane alignment runs 3 lanes, since 4 lanes did
+  not finish within 5 minutes.
+* The sign-off's DRC deck ran on 60 of the die's 299 windows.
+* The sign-off's register check rests 988 of 21,694 compare points on
+  random cycles.
+* The stale-marker test of the deskew has a margin of 2 to 3 lane cycles.
+* The trainer's zero-power skip gives the same outcome as a normal update
+  with a silent regressor, so no test can tell a fault in that branch.
+* ``hready`` must come from the interconnect (design review R16).
+* The router's own extraction reads the clock trunk's wide wires at about
+  1.7 times the sign-off's capacitance, so the flow extracts with OpenROAD.
+  The ECO stage's report after a repair still uses the router's extraction.
+* The ECO can only re-aim the core tree by swapping the five root pads
+  among cells of the same or a smaller footprint, which moves the tree by
+  at most about 38 ps earlier or 37 ps later.
+* In ``shift`` mode the timer that the project's own scripts use passes no
+  clock through a clock gate whose test enable is held at 1, so those
+  scripts leave 1,458 register clock pins untimed there. The sign-off times
+  them.
