@@ -6,9 +6,13 @@ Release 1.0
 
 Release 1.0 is the first signed-off release of ``flycatcher_dpd``, the
 closed-loop predistortion engine of one drive line, built flat in ASAP7 at
-1.125 GHz with 13 SRAMs and ``TAPS`` = 4. It is made from the commit that
-adds these notes. Its layout is the one made by the flow of commit a4424a8,
-whose views, picture and sign-off record were committed in fdf4fac.
+1.125 GHz with 13 SRAMs and ``TAPS`` = 4. The released commit is 946b933.
+Its layout is the one made by the flow of commit a4424a8, whose views,
+picture and sign-off record were committed in fdf4fac. A clean checkout of
+946b933 ran ``make signoff`` and then ``signoff run
+signoff/flycatcher_dpd.toml --release``, and both ended SIGNOFF PASS, the
+release run with 30 checks (``runs/release_1.0.rst``). Later commits add
+only the record of that run.
 
 Contents
 ~~~~~~~~

@@ -81,6 +81,16 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,103
      - ``closing_signoff.rst``
+   * - Release 1.0, clean clone
+     - 946b933
+     - GDS, whole sign-off, release run
+     - +33.1
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 7,103
+     - ``release_1.0.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own.
