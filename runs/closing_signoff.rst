@@ -297,9 +297,147 @@ through the trainer's update multiplier (``update_input_im[2]`` to
 ``update_multiplier.im_low[25]``, 20 cells and 683 ps). The tightest hold
 is 15.0 ps at an elastic buffer's data input at FF, against the SRAM view's
 50 ps hold time, and the next are scan hops between neighbouring flops
-(18.0 to 18.5 ps), where the flow repairs hold to 15 ps. ``make
-margins`` also writes the worst start and end point of each class and what
-limits it.
+(18.0 to 18.5 ps), where the flow repairs hold to 15 ps.
+
+The worst path of each class in ``func`` mode follows, as ``make margins``
+writes it. The same target also writes the worst paths of ``shift`` mode.
+
+.. list-table:: Worst path of each class in func mode, at the corner where it is worst
+   :header-rows: 1
+   :widths: 14 8 7 25 25 21
+
+   * - Class
+     - Check
+     - Slack (ps)
+     - Startpoint
+     - Endpoint
+     - Limited by
+   * - Core register to register
+     - setup SS
+     - 33.1
+     - ``u_trainer.update_input_im[2]$_DFFE_PP_/QN``
+     - ``u_trainer.update_multiplier.im_low[25]$_DFF_P_/D``
+     - logic depth, 20 cells and 683 ps, with launch 43 ps after capture
+   * - Core register to register
+     - hold FF
+     - 18.0
+     - ``u_trainer.state[0]$_SDFFE_PP0P_/QN``
+     - ``u_trainer.error_power[22]$_SDFFE_PP0P_/SI``
+     - clock skew, capture 26 ps after launch, against 34 ps of path
+   * - SRAM reads
+     - setup SS
+     - 344.0
+     - ``u_recorder.banks[0].capture_bank.memory/rd_out[16]``
+     - ``u_recorder.cap_rd_data[16]$_SDFFE_PP0P_/D``
+     - SRAM access time 240 ps, then 198 ps over 3 cells
+   * - SRAM reads
+     - hold SS
+     - 157.4
+     - ``u_profile_store.memory.memory/rd_out[48]``
+     - ``u_drive_fir.staged_slot[0][1][16]$_DFF_P_/D``
+     - SRAM access time 196 ps, then 1 ps over 0 cells
+   * - SRAM inputs
+     - setup SS
+     - 158.0
+     - ``u_drive_fir.input_profile[0]$_DFF_P_/QN``
+     - ``u_profile_store.memory.memory/we_in``
+     - buffer chain, 637 ps over 13 cells of which 7 are buffers or inverters
+   * - SRAM inputs
+     - hold FF
+     - 15.0
+     - ``g_lane[1].u_lane_rx.port_word[24]$_DFF_P_/QN``
+     - ``g_lane[1].u_buffer.memory/wdata_in[24]``
+     - hold time 50 ps at the pin, against 80 ps of path
+   * - Lane domains
+     - setup SS
+     - 920.0
+     - ``g_lane[1].u_lane_rx.read_pointer_sync.q[5]$_DFF_P_/QN``
+     - ``g_lane[1].u_lane_rx.write_pointer[2]$_DFFE_PP_/D``
+     - logic depth, 12 cells and 670 ps
+   * - Lane domains
+     - hold FF
+     - 18.5
+     - ``g_lane[0].u_lane_rx.port_word[12]$_DFF_P_/QN``
+     - ``g_lane[0].u_lane_rx.port_word[13]$_DFF_P_/SI``
+     - short path, 0 cells and 36 ps from the clock
+   * - Fabric domain
+     - setup SS
+     - 1657.7
+     - ``u_host_reset.timed_pair[1]$_DFF_P_/QN``
+     - ``u_ahb_slave.request_wdata[7]$_DFFE_PP_/D``
+     - buffer chain, 728 ps over 8 cells of which 5 are buffers or inverters
+   * - Fabric domain
+     - hold FF
+     - 18.5
+     - ``u_ahb_slave.u_core_reset_sync.q$_DFF_P_/QN``
+     - ``u_ahb_slave.issued$_DFFE_PP_/SI``
+     - short path, 0 cells and 34 ps from the clock
+   * - Bounded crossings (700 ps)
+     - setup SS
+     - 287.8
+     - ``u_core_reset.timed_pair[1]$_DFF_P_/QN``
+     - ``g_lane[3].u_lane_rx.core_reset_sync.capture$_DFF_P_/D``
+     - buffer chain, 364 ps over 5 cells of which 5 are buffers or inverters
+   * - Sequencer inputs
+     - setup SS
+     - 276.2
+     - ``seq_data[19]``
+     - ``u_drive_fir.input_data[19]$_DFF_P_/D``
+     - port budget, 320 ps outside and 194 ps over 5 cells inside
+   * - Sequencer inputs
+     - hold FF
+     - 25.1
+     - ``seq_data[44]``
+     - ``u_drive_fir.input_data[44]$_DFF_P_/D``
+     - port hold against 0 ps outside, 62 ps over 4 cells inside
+   * - DAC outputs
+     - setup SS
+     - 296.9
+     - ``u_drive_fir.dac_data[31]$_SDFF_PP0_/QN``
+     - ``dac_data[31]``
+     - port budget, 355 ps outside and 212 ps inside
+   * - DAC outputs
+     - hold FF
+     - 61.8
+     - ``u_drive_fir.dac_data[23]$_SDFF_PP0_/QN``
+     - ``dac_data[23]``
+     - port hold against 0 ps outside, 70 ps over 2 cells inside
+   * - Lane data inputs
+     - setup SS
+     - 706.1
+     - ``rx_data0[21]``
+     - ``g_lane[0].u_lane_rx.port_word[21]$_DFF_P_/D``
+     - port budget, 800 ps outside and 276 ps over 8 cells inside
+   * - Lane data inputs
+     - hold FF
+     - 32.4
+     - ``rx_data2[1]``
+     - ``g_lane[2].u_lane_rx.port_word[1]$_DFF_P_/D``
+     - port hold against 0 ps outside, 87 ps over 6 cells inside
+   * - AHB inputs
+     - setup SS
+     - 715.8
+     - ``hready``
+     - ``u_ahb_slave.hresp$_DFFE_PP_/D``
+     - port budget, 1375 ps outside and 295 ps over 7 cells inside
+   * - AHB inputs
+     - hold FF
+     - 17.3
+     - ``hwdata[6]``
+     - ``u_ahb_slave.request_wdata[6]$_DFFE_PP_/D``
+     - port hold against 0 ps outside, 33 ps over 2 cells inside
+   * - AHB outputs
+     - setup SS
+     - 844.9
+     - ``u_ahb_slave.hresp$_DFFE_PP_/QN``
+     - ``hresp``
+     - port budget, 1375 ps outside and 205 ps inside
+   * - AHB outputs
+     - hold FF
+     - 53.8
+     - ``u_ahb_slave.hrdata[20]$_DFFE_PP_/QN``
+     - ``hrdata[20]``
+     - port hold against 0 ps outside, 62 ps over 2 cells inside
 
 Power
 -----
