@@ -185,6 +185,7 @@ power-split:
 # and rebuilds nothing, so run it after finish.
 PARASITICS_DIR ?= $(SIGNOFF_PARASITICS)
 MARGINS_DIR ?= $(CHECKS)
+MARGIN_FLOORS ?=
 
 # $(call measure_margins,MODE,CORNER,PARASITICS CORNER)
 measure_margins = DEF=$(FINAL_DIR)/$(DESIGN).def MODE=$(1) CORNER=$(2) SDC=constraints/$(1).sdc OUT=$(MARGINS_DIR) \
@@ -199,7 +200,7 @@ margins:
 	$(call measure_margins,func,fast,FF)
 	$(call measure_margins,shift,slow,SS)
 	$(call measure_margins,shift,fast,FF)
-	python3 scripts/margins.py --dir $(MARGINS_DIR) --out $(MARGINS_DIR)/margins.rst
+	python3 scripts/margins.py --dir $(MARGINS_DIR) --out $(MARGINS_DIR)/margins.rst $(MARGIN_FLOORS)
 
 # Show each check failing on its bad input
 # $(call expect_failure,NAME,COMMAND,MESSAGE) passes only where the check
@@ -226,10 +227,13 @@ signoff-scripts-fail:
 	    --def tests/cases/cells_slvt_heavy.def --floorplan tests/cases/cells_slvt_heavy.def,FAIL SLVT share 75.0%)
 	@echo "signoff-scripts-fail: every check failed on its bad input"
 
-# Show the margin table failing where one mode and corner has no table
+# Show the margin table failing where one mode and corner has no table,
+# and where one class is under its floor
 margins-fail:
 	$(call expect_failure,margins_fails,python3 scripts/margins.py --dir tests/cases/margins_missing --out /dev/null,\
 	    FAIL tests/cases/margins_missing/margins_shift_fast.tsv is missing)
+	$(call expect_failure,margins_floor_fails,python3 scripts/margins.py --dir tests/cases/margins_low --out /dev/null \
+	    --setup-floor 33.1 --hold-floor 15,FAIL AHB inputs func hold at FF is 14.2 ps)
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(CHECKS)

@@ -262,6 +262,8 @@ def main():
     parser = argparse.ArgumentParser(description="Tabulate the margins of each path class.")
     parser.add_argument("--dir", type=Path, required=True, help="folder of margins_MODE_CORNER.tsv")
     parser.add_argument("--out", type=Path, required=True, help="reStructuredText table to write")
+    parser.add_argument("--setup-floor", type=float, help="least setup slack of any class, in ps")
+    parser.add_argument("--hold-floor", type=float, help="least hold slack of any class, in ps")
     args = parser.parse_args()
 
     # Read the four tables
@@ -284,7 +286,24 @@ def main():
     args.out.write_text(text)
     print(text)
     print(f"margins: wrote {args.out}")
-    return 0
+
+    # Hold every class to the floors
+    # The table prints tenths of a picosecond, so the floors are judged on
+    # the figures as printed.
+    floors = {"setup": args.setup_floor, "hold": args.hold_floor}
+    misses = []
+    for (mode, corner), (meta, rows) in tables.items():
+        for (name, check), row in rows.items():
+            floor = floors[check]
+            if floor is not None and row is not None and round(row["slack_ps"], 1) < floor:
+                misses.append(f"{CLASSES[name]} {mode} {check} at {dict(CORNERS)[corner]} is "
+                              f"{row['slack_ps']:.1f} ps, under the floor of {floor:.1f} ps")
+    for miss in misses:
+        print(f"margins: FAIL {miss}")
+    for check, floor in floors.items():
+        if floor is not None and not misses:
+            print(f"margins: every class meets the {check} floor of {floor:.1f} ps")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
