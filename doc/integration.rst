@@ -246,10 +246,16 @@ netlist.
 AHB-Lite
 --------
 
-``hready`` must come from the AHB-Lite interconnect, which drives it high
-while ``hresetn`` is low. Do not loop it back to this block's ``hreadyout``:
-the slave's data-phase flag has no reset, so a looped ``hready`` can power
-up stuck low.
+From release 1.1 on, ``hready`` can come from the AHB-Lite interconnect or
+be tied to this block's own ``hreadyout`` when the block is the only slave.
+In both cases ``hreadyout`` is 1 from the second ``hclk`` edge after
+``hresetn`` falls, from any power-up state, and stays 1 while ``hresetn`` is
+low. A transfer sampled at the first two ``hclk`` edges after ``hresetn``
+rises gets ERROR, so a master should wait for the third edge before its
+first access. Keep ``hwdata`` for 700 ps after ``hresetn`` falls, which a
+master whose outputs change only at ``hclk`` edges does. The interface
+(Reset of the host interface) gives the edge counts. Release 1.0 needs
+``hready`` from an interconnect that drives it high during reset.
 
 Crossings and Gray buses
 ------------------------

@@ -283,16 +283,17 @@ effect at the ports.
      - Deskew searches on all lanes once lane K is ready and the flush has
        ended.
    * - ``hresetn``
-     - ``hreadyout`` is 1, as AHB-Lite asks of a slave in reset, ``hresp``
-       is 0 and ``irq`` is 0. An access already passed to the core completes
-       there once.
-     - A transfer presented in the cycles after the release, while the
-       slave's synchronized reset is still asserted, is served normally.
+     - No request is raised and a waiting data phase ends with ERROR.
+       ``hreadyout`` is 1 from the second ``hclk`` edge on, as AHB-Lite asks
+       of a slave in reset, ``hresp`` is 0 from the third and ``irq`` is 0.
+       An access already passed to the core completes there once.
+     - A transfer sampled at the first two ``hclk`` edges gets ERROR. One
+       sampled at the third or fourth edge is held and served.
 
 The core acts on a write at most once, with the address and data that the
 host presented. A write in flight when ``hresetn`` falls is either carried
 out whole or not at all, and no reset makes the core write a register the
-host did not address.
+host did not address. Host interface gives the edge counts of ``hresetn``.
 
 
 Drive interface
@@ -369,18 +370,9 @@ before it. An ERROR response takes the usual two cycles (``hresp`` at 1 with
 and ``hrdata`` is defined only in the last cycle of a read that completes
 with OKAY.
 
-The slave captures the address phase in registers without reset. While
-``hresetn`` is low, ``hreadyout`` is 1 and no transfer is expected, because
-the master is in reset too. A transfer presented in the first cycles after
-``hresetn`` rises, while the slave's synchronized reset is still asserted, is
-captured, and its data phase holds ``hreadyout`` low until the slave has left
-reset and served it.
-
-The slave's data-phase flag has no reset, because it must keep a transfer
-captured in those cycles. ``hready`` must therefore come from the
-interconnect, which drives it high while ``hresetn`` is low, as AHB-Lite
-interconnects do. Tying ``hready`` to this slave's own ``hreadyout`` is not
-supported.
+``hready`` can come from an interconnect or be tied to this slave's own
+``hreadyout``, as on a bus with one slave. Both connections follow the same
+rules, and ``hreadyout`` is a register output.
 
 ``irq`` is the OR of the IRQ_STATUS bits that are enabled in IRQ_ENABLE. It
 follows a change of IRQ_STATUS or IRQ_ENABLE within one core cycle plus 3
@@ -388,6 +380,73 @@ follows a change of IRQ_STATUS or IRQ_ENABLE within one core cycle plus 3
 
 The Flycatcher-DPD specification (Host access) gives the data phase lengths
 that the design reaches within the bound of 12 cycles.
+
+Reset of the host interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave sees ``hresetn`` through a two-flop synchronizer that is cleared
+at once when the port falls and releases two ``hclk`` edges after it rises.
+While this synchronized view is low, the slave takes no transfer into the
+core, raises no request and loads no request payload. The slave's timed
+reset follows the synchronized view two edges later and clears the request
+handshake and ``irq``.
+
+Every path from ``hresetn`` is bounded by 700 ps. In the edge counts below,
+edge 1 is the first rising edge of ``hclk`` at the ports that comes at least
+700 ps after ``hresetn`` changes. An edge less than 700 ps after the change
+may act as edge 1 or as the edge before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``hresetn`` falls
+     - Behaviour
+   * - Edge 1
+     - No request is raised and no payload is loaded from here on. A data
+       phase that is waiting, including one whose request is already with
+       the core, takes the first ERROR cycle (``hresp`` 1, ``hreadyout`` 0).
+   * - Edge 2
+     - The ERROR ends (``hresp`` and ``hreadyout`` 1). From any state,
+       including any power-up state, ``hreadyout`` is 1 from here on while
+       ``hresetn`` is low.
+   * - Edge 3
+     - ``hresp`` is 0 from here on while ``hresetn`` is low.
+   * - While low
+     - A transfer presented in this time gets ERROR at once (``hresp`` 1
+       with ``hreadyout`` 0 in its first data-phase cycle, then both 1). A
+       master in reset drives IDLE, as AHB-Lite asks, so ``hreadyout`` then
+       stays 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``hresetn`` rises
+     - Transfer whose address phase is sampled at that edge
+   * - Edge 1 or 2
+     - ERROR. The transfer is not carried out.
+   * - Edge 3 or 4
+     - Held with ``hreadyout`` low, then served. Its request is raised at
+       edge 5.
+   * - Edge 5 and later
+     - Served normally.
+
+A request that is already with the core when ``hresetn`` falls is carried
+out there once, as a whole, with the address and data sampled before the
+reset. Its answer is lost and the master gets ERROR.
+
+If ``hresetn`` falls less than 700 ps before an edge, that edge can still
+raise a request for a waiting write, with the ``hwdata`` present at that
+edge. A master must therefore keep ``hwdata`` for 700 ps after ``hresetn``
+falls, which a master whose outputs change only at ``hclk`` edges does. The
+slave never carries out a write with data that the master drives after that
+time.
+
+In release 1.0 the slave held a transfer taken while its timed reset was
+asserted and served it after the reset, and the master of an access cut by
+``hresetn`` got ERROR only once the slave had left reset. Release 1.0 did not
+support a looped ``hready``.
 
 
 Register map
@@ -802,13 +861,13 @@ resource. Where the order is free, the outcome does not depend on it.
        cycle
      - The event wins and the bit stays set.
    * - AHB transfer in the first cycles after ``hresetn`` rises
-     - Captured and served after the slave leaves reset, with
-       ``hreadyout`` low meanwhile.
+     - ERROR at edges 1 and 2, held and served from edge 3 (Reset of the
+       host interface).
    * - Access while the core is in reset
      - ERROR.
    * - ``hresetn`` during an access that the core has taken
      - The core completes the access once. A master that keeps waiting
-       through the reset gets ERROR once the slave has left it.
+       gets ERROR at edges 1 and 2 of the reset.
    * - ``core_rst_n`` during a pending profile command or commit
      - The command is dropped or written whole. The SRAM does not receive a
        partial word or a word at a wrong address.

@@ -137,11 +137,15 @@ A reset of one domain alone behaves as follows.
    the lane reset is given in Lanes and deskew.
 
 ``hresetn``
-   Clears the AHB slave. An access whose request was raised before the reset
-   is carried out once by the core, and the handshake returns to idle as the
-   request falls. A master that keeps waiting through the reset gets ERROR
-   once the slave has left it. After the reset the slave raises no request
-   until its synchronized acknowledge is low.
+   Clears the AHB slave. The slave acts on its synchronizer's second stage,
+   which the port clears at once: from the first edge it raises no request,
+   loads no payload and ends a waiting data phase with ERROR, so that
+   ``hreadyout`` is 1 from the second edge whatever the power-up state. An
+   access whose request was raised before the reset is carried out once by
+   the core, and the handshake returns to idle as the timed reset clears the
+   request. After the reset the slave raises no request until its
+   synchronized acknowledge is low. The interface (Reset of the host
+   interface) gives the edge counts.
 
 The registers that hold a handshake's address, write data and read data have
 no reset and load only while the handshake is idle. A reset on one side
@@ -192,6 +196,11 @@ edges and is seen by the core in 3 more, plus one edge to clear the read
 side (17.5 ns). The minimum length is therefore set to 40 ns, which is 16
 edges of the slowest clock, for each reset port alone and together. It
 assumes that all six clocks run during the reset.
+
+Release 1.1 ends a waiting host data phase with ERROR at the first two edges
+of ``hresetn``, inside the first step of the chain, and leaves the timed
+reset and the request flop as they were. The chain and the 40 ns therefore
+stand.
 
 
 Data formats
@@ -814,13 +823,22 @@ them.
    * - Interface bound
      - 12
 
-``hreadyout`` is 1 while ``hresetn`` is low and is low only in the data phase
-of a transfer to this slave. The flag that marks the data phase has no reset,
-because it must keep a transfer captured while the slave's synchronized reset
-is still asserted. ``hready`` must therefore come from the interconnect, which
-drives it high during reset. If ``hready`` were tied to this slave's own
-``hreadyout``, a flag that powers up at 1 would hold ``hreadyout`` low for
-good, so that connection is not supported.
+``hreadyout`` is low only in the data phase of a transfer to this slave. The
+flag that marks the data phase has no reset, because it must keep a transfer
+captured after the synchronizer's second stage has released and while the
+timed reset is still asserted. That second stage, which ``hresetn`` clears at
+once, drives the response instead. While it is low, a transfer gets ERROR at
+once, a waiting data phase ends with ERROR in two edges, and after three
+edges the response registers are forced to idle, since no data phase can
+still be waiting by then. ``hreadyout`` is therefore 1 from the second edge
+of ``hresetn`` from any power-up state, and the forced third edge also clears
+the unknown state of a four-state simulation. ``hready`` can be tied to
+``hreadyout`` without a stuck bus.
+
+The same stage gates the request, so that a write sampled just before
+``hresetn`` falls is not carried out with the zero data that a master in
+reset drives. Only a fall less than 700 ps before an edge, the bound on every
+path from the reset ports, can still let that edge raise a request.
 
 ``irq`` follows a change of IRQ_STATUS or IRQ_ENABLE within one core cycle
 plus 3 ``hclk`` cycles. The core registers the level, and the slave passes it
