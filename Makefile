@@ -26,6 +26,7 @@ include tb/bench.mk
 include tools/simulation.mk
 include model/model.mk
 include flow/backend.mk
+include eco/eco.mk
 .DEFAULT_GOAL := ci
 
 .PHONY: synth floorplan pdn scan place check-design check-design-fails check-floorplan check-floorplan-fails ci-flow equivalence early clean-flow
@@ -132,7 +133,7 @@ clean-flow:
 CI_STEPS := ci-signoff ci-flow early
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff signoff signoff-run
+.PHONY: ci ci-signoff signoff signoff-1.0 signoff-run
 
 ci:
 	@passed=0; failed=0; \
@@ -148,11 +149,16 @@ ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci
 
 # Whole sign-off from a clean checkout
-# The views come first, since the sign-off proves the committed ones equal
-# to them. SIGNOFF_FLAGS can add --record or --release.
+# The current release is 1.1, the host bus ECO on the release 1.0 layout,
+# so signoff builds both layouts and signs off the ECO. signoff-1.0 signs off
+# the release 1.0 layout with its own configuration. The views come first,
+# since the sign-off proves the committed ones equal to them. SIGNOFF_FLAGS
+# can add --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: finish
+signoff: eco-signoff
+
+signoff-1.0: finish
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-scripts

@@ -1,0 +1,124 @@
+# Flycatcher-DPD release 1.1 sign-off configuration: the host bus ECO
+# The ECO patches the RTL and testbench of release 1.0 in a copy under
+# build/bus_eco/src and edits the routed database of release 1.0, so this
+# configuration reads the copy, the resynthesized patched RTL and the ECO
+# layout, with the same limits as release 1.0.
+include = "signoff/flycatcher_dpd.limits.toml"
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/bus_eco/build/synth/flycatcher_dpd.v"
+def = "build/bus_eco/final/flycatcher_dpd.def"
+gds = "build/bus_eco/final/flycatcher_dpd.gds"
+
+# unchanged from the release 1.0 database
+[frozen]
+start = "build/final/flycatcher_dpd.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the ECO cells are placed where fillers stood, so those fillers are removed"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs with the project's own simulation models
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# scan added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, and scan_out is driven only then"
+
+# AHB-Lite inputs that a word-only slave does not read
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "only word transfers are served, so the byte lanes of the address are ignored, and SEQ and NONSEQ are served alike"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.write_gray", "g_lane[*].u_lane_read.read_gray"]
+reason = "Gray-coded elastic buffer pointers, one bit changing per word, each bit bounded to 700 ps"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.overflow", "g_lane[*].u_lane_rx.in_reset"]
+reason = "single-bit lane status levels, held for many core cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.timed_pair[1]"]
+reason = "the core reset level reaches each lane write side and the AHB slave through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_regs.acknowledge", "u_regs.irq_level"]
+reason = "four-phase request and acknowledge of the host access handshake, and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata"]
+reason = "the request payload is held while the request crosses and is taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "the response is held while the acknowledge crosses and is taken only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn", "rx_rst_n*"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its domain's reset synchronizer"
+
+# hand-off views of release 1.1, written by make eco-views from the ECO layout
+[[rebuilt]]
+committed = "views/1.1/*.lef"
+built = "build/bus_eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/1.1/*.lib"
+built = "build/bus_eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/*.sdc"
+built = "build/bus_eco/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/*.csv"
+built = "build/bus_eco/views/*.csv"
+
+[[rebuilt]]
+committed = "views/1.1/*.rst"
+built = "build/bus_eco/views/*.rst"
+
+# unreachable branches
+[[coverage.exclude]]
+module = "deskew"
+text = ["default: begin"]
+reason = "the two-bit state register has a fourth code that neither reset nor any transition selects"
+
+[[coverage.exclude]]
+module = "trainer"
+text = ["error_total[32] ? 32'hffff_ffff"]
+reason = "a pass adds at most 2,048 errors of at most 2^19 each, so the 33-bit error sum never sets its top bit"
