@@ -14,6 +14,10 @@ export SYNTH_THREADS
 # $(call synthesize,OUT_DIR)
 synthesize = $(SYNTHESIS) tools/synth.tcl $(1) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 
+# Run the same synthesis and keep its choices, or build like earlier choices
+# $(call synthesize_like,OUT_DIR), with SYNTH_LIKE naming a choices file or unset
+synthesize_like = $(SYNTHESIS) tools/synth_like.tcl $(1) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+
 # Run one layout script with its log
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
