@@ -26,9 +26,23 @@ eco-sources:
 	        done; \
 	    done)
 
-# Synthesize the patched RTL
+# Synthesize the patched RTL like release 1.0
+# The release 1.0 synthesis is run again to keep its choices, and the patched
+# RTL is built like it, so that the new netlist differs from the layout's
+# only where the RTL does.
+ECO_BASE_SYNTH := $(ECO_DIR)/base_synth
+ECO_CHOICES := $(abspath $(ECO_BASE_SYNTH))/choices.txt
+
+.PHONY: synth-like
+
 eco-synth: eco-sources
-	$(MAKE) --no-print-directory -C $(ECO_SRC) synth BUILD=$(ECO_BUILD)
+	$(call stage,$(patsubst $(BUILD)/%,%,$(ECO_BASE_SYNTH)),$(RTL_FILES) $(SDC_FILES) tools/synth_like.tcl,\
+	    $(call synthesize_like,$(ECO_BASE_SYNTH)))
+	$(MAKE) --no-print-directory -C $(ECO_SRC) synth-like BUILD=$(ECO_BUILD) SYNTH_LIKE=$(ECO_CHOICES)
+
+synth-like:
+	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth_like.tcl $(SYNTH_LIKE),\
+	    SYNTH_LIKE=$(SYNTH_LIKE) $(call synthesize_like,$(BUILD)/synth))
 
 # Run the patched testbench
 eco-bench: eco-sources
@@ -38,19 +52,24 @@ eco-bench: eco-sources
 eco-ci: eco-sources
 	signoff run $(ECO_CONFIG) --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_eco_ci
 
-# Prove the ECO netlist against the patched RTL
-# The proof runs in the patched copy, whose rtl/ is the patched RTL and whose
-# build folder holds its synthesis.
+# Prove the ECO's edit against the patched RTL
+# The sign-off proves the ECO layout equal to the release 1.0 synthesis with
+# the same edit, and this proves that netlist equal to the patched RTL. The
+# proof runs in the patched copy, whose rtl/ is the patched RTL, with the
+# release 1.0 synthesis stages as hints, since the netlist has their cones.
 ECO_FINAL := $(ECO_DIR)/final/$(DESIGN)
 
 .PHONY: eco-equivalence equivalence-of
 
-eco-equivalence: eco-synth
-	$(MAKE) --no-print-directory -C $(ECO_SRC) equivalence-of BUILD=$(ECO_BUILD) NETLIST=$(abspath $(ECO_FINAL)).v
+eco-equivalence: eco-sources eco-synth-patch
+	$(MAKE) --no-print-directory -C $(ECO_SRC) equivalence-of BUILD=$(ECO_BUILD) \
+	    NETLIST=$(abspath $(ECO_SYNTH_PATCH))/$(DESIGN).v STAGES=$(abspath $(BUILD))/synth/stages
+
+STAGES ?= $(BUILD)/synth/stages
 
 equivalence-of:
 	@test -f $(NETLIST) || { echo "equivalence: no netlist $(NETLIST)"; exit 1; }
-	$(call prove_equivalence,$(NETLIST),$(BUILD)/synth/stages)
+	$(call prove_equivalence,$(NETLIST),$(STAGES))
 
 # Hand-off views of release 1.1
 ECO_VIEWS := $(ECO_DIR)/views

@@ -8,7 +8,7 @@ design = "eco/design.json"
 patience = 3
 
 [files]
-synth = "build/bus_eco/build/synth/flycatcher_dpd.v"
+synth = "build/bus_eco/synth_patch/flycatcher_dpd.v"
 def = "build/bus_eco/final/flycatcher_dpd.def"
 gds = "build/bus_eco/final/flycatcher_dpd.gds"
 
@@ -18,6 +18,31 @@ start = "build/final/flycatcher_dpd.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "the ECO cells are placed where fillers stood, so those fillers are removed"
+
+# Bound the ECO at what the patch needs
+# The frozen check leaves fill out of its counts, so the 29 fillers that
+# the seven new cells replace, and the three that close the cut ones, are
+# neither figures nor exceptions here (a listed name that matches no change
+# fails). The ECO's log and its record in runs/ name them.
+[[goal]]
+figure = "cells_added"
+max = 7
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 18
 
 # modes
 [[mode]]
@@ -84,6 +109,16 @@ reason = "the request payload is held while the request crosses and is taken onl
 scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "the response is held while the acknowledge crosses and is taken only once the synchronized acknowledge is seen"
+
+# The slave acts on the hresetn synchronizer's second stage, which the port
+# clears at once, so the assertion reaches the slave's registers without a
+# clock. This entry comes before the reset entry, which takes the rest.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.*"]
+modes = ["func"]
+reason = "hresetn clears the synchronizer's second stage at once, and that stage stops the slave's request and payload and ends its data phase with ERROR; every such path is bounded to 700 ps, and a fall less than 700 ps before an hclk edge may act at that edge or the next, as the interface states"
 
 [[crossing]]
 scheme = "reset"
