@@ -7,9 +7,11 @@ and the area, timing, clock and power budgets. Each row below is a case in
 which the plan as first written fails. Rows R1 to R9 came from that review,
 and rows R10 to R15 from a further reading of the corrected plan. Row R16
 came from the four-state reset check of the design, and rows R17 and R18 from
-the alignment protocol model, which also reproduced R1. The fixes
-are part of the Flycatcher-DPD specification. Testbench runs are named by
-their ``+test`` argument.
+the alignment protocol model, which also reproduced R1. Rows R19 to R23 came
+from the review of the release 1.1 host bus ECO, which removes the
+restriction of R16. The fixes are part of the Flycatcher-DPD specification.
+Testbench runs are named by their ``+test`` argument, and the release 1.1
+runs are those of the patched testbench.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +144,8 @@ their ``+test`` argument.
        answered with OKAY.
      - serious
      - The address phase is captured in registers without reset and served
-       after the reset ends, with ``hreadyout`` low meanwhile.
+       after the reset ends, with ``hreadyout`` low meanwhile. From release
+       1.1 on, a transfer sampled at the first two edges gets ERROR (R20).
      - Testbench runs ``host_errors`` and ``resets`` (transfer during and
        right after ``hresetn``).
    * - R14
@@ -167,10 +170,17 @@ their ``+test`` argument.
        has no reset because it must keep a transfer captured while the
        synchronized reset is still asserted.
      - serious
-     - ``hready`` must come from the interconnect, which drives it high in
-       reset. The Flycatcher-DPD interface (Host interface) states this.
-     - The four-state reset check (``make xcheck``), with a default slave
-       driving ``hready``.
+     - Release 1.0: ``hready`` must come from the interconnect, which drives
+       it high in reset. Release 1.1 supports the looped connection by the
+       fixes of R19 to R23: the synchronizer's second stage, which
+       ``hresetn`` clears at once, ends a waiting data phase with ERROR and
+       then forces the response idle, so ``hreadyout`` is 1 from the second
+       edge of ``hresetn`` whatever the power-up state.
+     - Release 1.0: the four-state reset check (``make xcheck``) with a
+       default slave driving ``hready``. Release 1.1: ``make eco-xcheck``
+       with ``hready`` looped on the patched RTL and the ECO netlist, and
+       testbench run ``host_loop``. The looped four-state check fails on the
+       release 1.0 RTL (1,435 unknown ``hreadyout`` samples).
    * - R17
      - A lane whose clock stopped just after a marker holds that stale
        marker until the other lanes reach their next one. The sequence
@@ -189,3 +199,62 @@ their ``+test`` argument.
        each lane discards the words it held on entry before the search
        resumes.
      - The alignment protocol model, and testbench run ``lane_faults``.
+   * - R19
+     - Holding ``hreadyout`` at 1 in reset contradicts serving a transfer
+       held over ``hresetn``. With ``hready`` looped, the state of a write
+       queued as ``hresetn`` falls (data phase pending, ``hreadyout`` 0) is
+       also a power-up state with the same inputs, so no design can both
+       hold it and leave it.
+     - serious
+     - While the synchronized ``hresetn`` is low, a waiting data phase ends
+       with the two-cycle ERROR and no transfer is taken into the core. The
+       release 1.0 runs that expected a held transfer to be served now
+       expect ERROR, with the specification.
+     - Testbench runs ``resets`` and ``host_errors`` on the patched RTL, and
+       run ``host_loop`` started from that state.
+   * - R20
+     - With ``hresetn`` rising just before an edge, the slave takes a
+       transfer while its reset is still asserted, which gives the same
+       state as the stuck power-up one. Only the metastable first
+       synchronizer stage could tell them apart.
+     - serious
+     - The edge counts start from the synchronizer's second stage. A
+       transfer sampled once it is high is served, an earlier one gets
+       ERROR, and the interface (Reset of the host interface) gives the
+       counts and the 700 ps window.
+     - Testbench run ``host_loop`` (an access at each of the first edges
+       after ``hresetn`` rises, and a rise within 700 ps of an edge), which
+       the sign-off's gate simulation repeats on both netlists.
+   * - R21
+     - A write to IRQ_ENABLE is sampled, ``hresetn`` falls 0.3 ns later and
+       the master drives zero write data. The slave's reset asserts two
+       edges later, so it raises the request with data 0 and the core
+       writes 0. Release 1.0's bench master kept ``hwdata`` in reset.
+     - serious
+     - No request is raised and no payload is loaded once the synchronizer's
+       second stage is low. Only a fall less than 700 ps before an edge can
+       still raise a request at that edge, and the interface asks the master
+       to keep ``hwdata`` that long.
+     - Testbench run ``host_loop`` (``hresetn`` in each cycle of a write, with
+       a master that drives zero data in reset, then a read of the
+       register).
+   * - R22
+     - The routed layout has no free sites, only fillers, since the routing
+       and the timing ECO stages fill every free site.
+     - minor
+     - The ECO removes fillers where it places its cells and lists them
+       under the frozen exceptions of the release 1.1 sign-off
+       configuration, with the reason.
+     - The frozen check of the release 1.1 sign-off run.
+   * - R23
+     - The reset synchronizer's timed pair has no reset, so the slave's
+       timed reset is unknown for two edges after power-up, and a random
+       waiting state could raise a request with a random address while the
+       core is out of reset.
+     - minor
+     - The gate of R21 covers it, since the second stage is low while
+       ``hresetn`` is.
+     - Testbench run ``host_loop`` from random register states, with every
+       reset low at power-up. The case with ``core_rst_n`` already high is
+       not tested, because the core's own random state then hides a stray
+       access at the ports.

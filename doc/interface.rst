@@ -407,9 +407,12 @@ may act as edge 1 or as the edge before it.
        phase that is waiting, including one whose request is already with
        the core, takes the first ERROR cycle (``hresp`` 1, ``hreadyout`` 0).
    * - Edge 2
-     - The ERROR ends (``hresp`` and ``hreadyout`` 1). From any state,
-       including any power-up state, ``hreadyout`` is 1 from here on while
-       ``hresetn`` is low.
+     - The ERROR ends (``hresp`` and ``hreadyout`` 1). If ``hready`` was
+       high in the first ERROR cycle, as an interconnect in reset may drive
+       it, the bus has already ended the data phase, and the slave is idle
+       instead (``hresp`` 0, ``hreadyout`` 1). From any state, including any
+       power-up state, ``hreadyout`` is 1 from here on while ``hresetn`` is
+       low.
    * - Edge 3
      - ``hresp`` is 0 from here on while ``hresetn`` is low.
    * - While low

@@ -108,7 +108,8 @@
       "+test=profile_ops",
       "+test=resets",
       "+test=host_errors",
-      "+test=lane_faults"
+      "+test=lane_faults",
+      "+test=host_loop +hready_loop +verilator+rand+reset+2 +verilator+seed+31"
     ]
   },
   "spec": "doc/specification.rst",
