@@ -130,7 +130,7 @@ clean-flow:
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so one run lists every miss.
-CI_STEPS := ci-signoff ci-flow early
+CI_STEPS := ci-signoff ci-flow early eco-ci
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff signoff signoff-1.0 signoff-run

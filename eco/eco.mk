@@ -90,7 +90,7 @@ ECO_MARGIN_FLOORS := --setup-floor 33.1 --hold-floor 15
 
 eco-signoff: finish
 	$(MAKE) --no-print-directory bus-eco
-	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-synth-patch
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory eco-signoff-run
 	$(MAKE) --no-print-directory eco-signoff-scripts

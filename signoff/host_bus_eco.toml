@@ -157,3 +157,8 @@ reason = "the two-bit state register has a fourth code that neither reset nor an
 module = "trainer"
 text = ["error_total[32] ? 32'hffff_ffff"]
 reason = "a pass adds at most 2,048 errors of at most 2^19 each, so the 33-bit error sum never sets its top bit"
+
+[[coverage.exclude]]
+module = "regs"
+text = ["if (request_seen) begin"]
+reason = "a host request now stays up at least 3 hclk cycles (7.5 ns), since the early reset blocks a raise from the first edge and the timed reset clears it 2 edges later, while the core reaches its last step at most 5 core cycles (4.4 ns) after the request rises, so the request is always seen there"
