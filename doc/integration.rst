@@ -5,24 +5,30 @@ Flycatcher-DPD is delivered as one hard block, ``flycatcher_dpd``, for the
 32 drive lines of the control chip. This note tells you what you get, how the
 views fit together at the top level, and what the top must provide. The
 ports, registers and budgets are in the Flycatcher-DPD interface document.
-Every figure below comes from the layout of release 1.0 and names the run
-that made it. Figures that rest on the SRAMs' abstract or typical-only views
-are marked as estimates.
+The current release is 1.1, the host bus ECO on the layout of release 1.0.
+The ECO changed seven cells and eighteen nets of the AHB slave and no clock,
+pin or placement, so the clock, Gray, power and outline figures below,
+measured on the release 1.0 layout, hold for release 1.1 as well, and the
+run records in ``runs/host_bus_eco.rst`` give the figures that the ECO
+moved. Each figure names the run that made it. Figures that rest on the
+SRAMs' abstract or typical-only views are marked as estimates.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final layout into
-``build/views``, running the whole flow first if needed. The small text
-views are also committed in ``views/``, and the sign-off proves each of them
-equal to the one just built.
+``make eco-views`` builds every view of release 1.1 from the ECO layout into
+``build/bus_eco/views``, running both flows first if needed, and the small
+text views are committed in ``views/1.1/``. ``make views`` builds those of
+release 1.0 from its layout into ``build/views``, and their text views stay
+committed in ``views/``. The sign-off of each release proves its committed
+views equal to the ones just built. The table names the files of both.
 
 .. list-table::
    :header-rows: 1
    :widths: 38 12 50
 
    * - File
-     - In ``views/``
+     - Committed
      - Contents
    * - ``flycatcher_dpd.gds``
      - no

@@ -446,6 +446,12 @@ falls, which a master whose outputs change only at ``hclk`` edges does. The
 slave never carries out a write with data that the master drives after that
 time.
 
+The request flop has no asynchronous clear. One that powers up set reaches
+the core until the timed reset clears it at the third edge of ``hresetn``, so
+at power-up ``core_rst_n`` must stay low until ``hresetn`` has been low for
+three ``hclk`` edges. A core in reset answers such a request with an error
+and changes nothing.
+
 In release 1.0 the slave held a transfer taken while its timed reset was
 asserted and served it after the reset, and the master of an access cut by
 ``hresetn`` got ERROR only once the slave had left reset. Release 1.0 did not

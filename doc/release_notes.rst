@@ -1,6 +1,62 @@
 Flycatcher-DPD release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of release 1.0 that lets ``hready`` be tied
+to the block's own ``hreadyout``, the usual connection of a lone AHB-Lite
+slave (design review R16, R19 to R23). The AHB slave now acts on the second
+stage of its ``hresetn`` synchronizer, which the port clears at once, and
+``hreadyout`` is 1 from the second ``hclk`` edge of ``hresetn`` from any
+power-up state. A transfer sampled at the first two edges after ``hresetn``
+rises gets ERROR, where release 1.0 held it and served it, and a waiting
+data phase ends with ERROR as ``hresetn`` falls. The interface (Reset of the
+host interface) gives the edge counts and the 700 ps window.
+
+The RTL and testbench of release 1.0 are unchanged in ``rtl/`` and ``tb/``.
+``eco/rtl.patch`` and ``eco/tb.patch`` are applied by make to a copy, and
+``flow/bus_eco.tcl`` edits the routed release 1.0 database: 7 cells added
+where 29 fillers stood, 18 nets rerouted, no cell moved. The configuration
+``signoff/host_bus_eco.toml`` signs it off with the same limits and a frozen
+table against the release 1.0 database (``runs/host_bus_eco.rst``).
+
+Contents
+~~~~~~~~
+
+* ``eco/``: the RTL and testbench patches, the testbench's new run
+  ``host_loop`` and the make rules of the ECO.
+* ``flow/bus_eco.tcl``, ``flow/bus_eco_logic.tcl`` and
+  ``flow/bus_eco_netlist.tcl``: the ECO stage and the same edit on the
+  release 1.0 synthesis.
+* The hand-off views of release 1.1 in ``views/1.1/``, built by ``make
+  eco-views`` from the ECO database. The LEF, pin order, Gray report and the
+  fast SDC equal those of release 1.0. The Liberty models and the slow SDC
+  differ.
+
+Changes at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+* ``hready`` may be looped to ``hreadyout``.
+* Transfers sampled at the first two ``hclk`` edges after ``hresetn`` rises
+  get ERROR. A master should wait for the third edge.
+* A master must keep ``hwdata`` for 700 ps after ``hresetn`` falls.
+* The minimum length of ``hresetn`` stays 40 ns.
+
+Known limits
+~~~~~~~~~~~~
+
+* The sign-off's equiv proves the ECO layout against the release 1.0
+  synthesis with the same edit, not against a resynthesis of the patched
+  RTL, which it could not decide in the drive FIR products. The rtl check
+  and gate simulation tie that netlist to the patched RTL, and the project's
+  own proof of it against the patched RTL ends INCONCLUSIVE.
+* A ``request`` flop that powers up at 1 is seen by the core until the
+  timed reset clears it, 2 to 3 ``hclk`` edges after power-up, so the core
+  must be held in reset at power-up (``core_rst_n`` and ``hresetn``
+  together). The looped run starts with every reset low.
+* The limits of release 1.0 hold unchanged.
+
 Release 1.0
 -----------
 

@@ -91,6 +91,26 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,103
      - ``release_1.0.rst``
+   * - Release 1.0 configuration on the rebuilt layout
+     - 65032e4
+     - GDS, whole sign-off
+     - +33.1
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 7,103
+     - ``host_bus_eco.rst``
+   * - Host bus ECO
+     - 093f984
+     - ECO on the routed layout, whole sign-off
+     - +33.1
+     - 0
+     - +15.0
+     - not reported
+     - 0
+     - 7,104
+     - ``host_bus_eco.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own.
