@@ -210,7 +210,9 @@ Resets
 
 Each of the six resets is asynchronous at its port and must be held low for
 at least 40 ns with every clock running. The resets can be applied in any
-order, alone or together. The block synchronizes each one into its own
+order, alone or together, but at power-up ``core_rst_n`` must stay low until
+``hresetn`` has been low for three ``hclk`` edges, because the host request
+flop has no asynchronous clear. The block synchronizes each one into its own
 domain, where it asserts 2 clock edges after the port falls and releases 4
 edges after the port rises. With ``scan_mode`` at 1 the synchronizers are
 bypassed and each domain reset follows its port after 2 edges.
