@@ -249,6 +249,19 @@ release 1.1 were committed only after it had read ``views/1.1/``, and
 ``runs/signoff.csv`` held no figures of this configuration yet. The
 recorded run below judged both.
 
+Once the views were committed, ``signoff run signoff/host_bus_eco.toml
+--record`` judged the same layout again and wrote this configuration's
+figures into ``runs/signoff.csv``. It ended::
+
+   PASS  rebuilt      11 of 11 items passed, 2 s
+   PASS  crossings    10 of 10 items passed, 123 s
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  frozen       6 of 6 items passed, 184 s
+   PASS  coverage     6 of 6 items passed, 185 s
+   PASS  rtl          7 of 7 items passed, 1784 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS host_bus_eco: 30 passed; not applicable: antenna, levels, faults, record
+
 The project's checks on the ECO layout (``make eco-signoff-scripts
 eco-check-model eco-power-split eco-margins eco-xcheck eco-scan-check``)
 all passed::

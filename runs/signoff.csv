@@ -17,3 +17,21 @@ flycatcher_dpd,synth_cells,43289
 flycatcher_dpd,timed_endpoints,28578
 flycatcher_dpd,train_cycles_over_taps,7
 flycatcher_dpd,wire_length_um,306167
+host_bus_eco,bench_drive_latency_cycles,9
+host_bus_eco,bench_drive_samples_per_cycle,2
+host_bus_eco,bench_fir_taps,4
+host_bus_eco,bench_train_cycles_per_sample,11
+host_bus_eco,cell_area_um2,7103.48
+host_bus_eco,core_area_um2,25463.2
+host_bus_eco,die_area_um2,28060.4
+host_bus_eco,excepted_endpoints,868
+host_bus_eco,exceptions,19
+host_bus_eco,hold_slack_ns,0.015011
+host_bus_eco,max_delays_ns,0.7
+host_bus_eco,period_ns,0.888889
+host_bus_eco,power_mw,113.523
+host_bus_eco,setup_slack_ns,0.033096
+host_bus_eco,synth_cells,43296
+host_bus_eco,timed_endpoints,28578
+host_bus_eco,train_cycles_over_taps,7
+host_bus_eco,wire_length_um,306223
