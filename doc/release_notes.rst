@@ -14,6 +14,11 @@ rises gets ERROR, where release 1.0 held it and served it, and a waiting
 data phase ends with ERROR as ``hresetn`` falls. The interface (Reset of the
 host interface) gives the edge counts and the 700 ps window.
 
+The released commit is 2a0ffdf. A clean checkout of it ran ``make signoff
+SIGNOFF_FLAGS=--release``, whose sign-off run ended SIGNOFF PASS with 31
+checks, and every project check passed on the ECO layout
+(``runs/release_1.1.rst``). Later commits add only the record of that run.
+
 The RTL and testbench of release 1.0 are unchanged in ``rtl/`` and ``tb/``.
 ``eco/rtl.patch`` and ``eco/tb.patch`` are applied by make to a copy, and
 ``flow/bus_eco.tcl`` edits the routed release 1.0 database: 7 cells added

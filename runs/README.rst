@@ -111,6 +111,16 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,104
      - ``host_bus_eco.rst``
+   * - Release 1.1, clean clone
+     - 2a0ffdf
+     - ECO on the routed layout, whole sign-off, release run
+     - +33.1
+     - 0
+     - +15.0
+     - not reported
+     - 0
+     - 7,104
+     - ``release_1.1.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own.
