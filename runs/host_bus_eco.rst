@@ -114,12 +114,14 @@ came out with other forms of the drive FIR products.
 The release 1.1 configuration therefore takes the edited release 1.0
 synthesis as its synthesized netlist. That netlist is tied to the patched
 RTL by the sign-off's own rtl check, which compares the ECO layout's netlist
-with the patched RTL register by register and passes as in release 1.0,
+with the patched RTL register by register and passes as in release 1.0 (988
+of 21,694 compare points, in the trainer's products, rest on random cycles
+there, so it is not a full proof),
 and by the testbench's gate simulation of both netlists. The project's own
 proof of the edited synthesis against the patched RTL (``make
 eco-equivalence``) ended INCONCLUSIVE after about 10 minutes in each run,
 with the release 1.0 hints and with those of the resynthesis, so it is not a
-passing check.
+passing check, and it stands in ``tb/pending``.
 
 Testbench
 ---------

@@ -48,7 +48,15 @@ and the project's checks on the ECO layout::
    SCAN PASS
    scan-check: passed, 16 chain shifts
 
-No item was open, and neither ``tb/pending`` nor ``signoff/pending`` exists.
+No item was open, and neither ``tb/pending`` nor ``signoff/pending`` existed
+at 2a0ffdf. Commit a1f3cd4 then listed the inconclusive ``make
+eco-equivalence`` in ``tb/pending`` as a project item. The same clone, moved
+to a1f3cd4 with its builds kept (that commit changes no input of them), ran
+``signoff run signoff/host_bus_eco.toml --release`` again, which ended
+``SIGNOFF PASS host_bus_eco: 31 passed`` in 28.7 minutes, with
+``rtl 7 of 7`` and ``record 20 of 20``. As in release 1.0, the rtl check
+rests 988 of 21,694 compare points, in the trainer's products, on 20,000
+random cycles.
 ``make ci`` on a clean clone of d4c1e14, with an empty home folder, passed
 its four steps (the sign-off groups of release 1.0, the flow to placement
 with its checks and proof, the early sign-off, and the sign-off groups of
