@@ -3,6 +3,8 @@
 module ahb_slave (
     input  logic        hclk,
     input  logic        rst,
+    input  logic        rst_early,
+    input  logic        rst_middle,
 
     input  logic        hsel,
     // Address bits 1:0 and htrans[0] go unused, because every transfer is
@@ -45,6 +47,9 @@ module ahb_slave (
     logic        acknowledge_seen;
     logic        core_reset_seen;
     logic        irq_seen;
+    logic        settled;
+    logic        pending;
+    logic        error_first;
 
     // Synchronize core signals
     sync_2ff u_acknowledge_sync (
@@ -66,8 +71,9 @@ module ahb_slave (
     );
 
     // Capture the address phase
-    // These registers have no reset, so a transfer taken while the slave is
-    // in reset is kept and served once the reset ends.
+    // These registers have no reset, so a transfer taken after rst_early has
+    // released, while rst is still asserted, is kept and served once rst
+    // ends.
     assign take = hsel && htrans[1] && hready;
     assign data_phase_next = hready ? (hsel && htrans[1]) : data_phase;
 
@@ -88,7 +94,7 @@ module ahb_slave (
     // by the core exactly once, but its answer is lost, so it ends in ERROR.
     assign waiting = data_phase && !hreadyout && !hresp && !request;
     assign refuse  = waiting && (issued || !phase_word || core_reset_seen);
-    assign raise   = !rst && waiting && !refuse && !acknowledge_seen;
+    assign raise   = !rst && !rst_early && waiting && !refuse && !acknowledge_seen;
     assign finish  = !rst && request && acknowledge_seen;
 
     // Mark a request raised for this transfer
@@ -120,11 +126,27 @@ module ahb_slave (
         end
     end
 
+    // Classify the data phase under the early reset
+    // After three edges of rst_early no data phase can still be waiting,
+    // because the first two edges end it with ERROR. The response is then
+    // forced idle, which also clears an unknown power-up state.
+    assign settled     = rst_early && rst_middle && rst;
+    assign pending     = data_phase && !hreadyout && !hresp;
+    assign error_first = data_phase && !hreadyout && hresp;
+
     // Drive the bus response
+    // Under rst_early a transfer gets ERROR at once and a waiting data phase
+    // ends with ERROR, so hreadyout returns to 1 whatever the power-up state.
     // An ERROR response that has begun takes its second cycle even in reset,
     // because the master may already have dropped its next transfer.
     always_ff @(posedge hclk) begin
-        if (rst && data_phase && !hreadyout && hresp) begin
+        if (rst_early && take) begin
+            hreadyout <= 1'b0;
+            hresp     <= 1'b1;
+        end else if (rst_early) begin
+            hreadyout <= settled || !pending;
+            hresp     <= (pending && !settled) || error_first;
+        end else if (rst && data_phase && !hreadyout && hresp) begin
             hreadyout <= 1'b1;
         end else if (rst) begin
             hreadyout <= !data_phase_next;

@@ -49,6 +49,8 @@ module flycatcher_dpd #(
 
     logic        core_rst;
     logic        host_rst;
+    logic        host_rst_early;
+    logic        host_rst_middle;
     logic [3:0]  rx_clk;
     logic [3:0]  rx_rst_n;
     logic [3:0]  rx_rst;
@@ -136,17 +138,21 @@ module flycatcher_dpd #(
 
     // Synchronize the core and fabric resets
     reset_sync u_core_reset (
-        .clk       (core_clk),
-        .rst_n_in  (core_rst_n),
-        .scan_mode (scan_mode),
-        .rst       (core_rst)
+        .clk        (core_clk),
+        .rst_n_in   (core_rst_n),
+        .scan_mode  (scan_mode),
+        .rst        (core_rst),
+        .rst_early  (),
+        .rst_middle ()
     );
 
     reset_sync u_host_reset (
-        .clk       (hclk),
-        .rst_n_in  (hresetn),
-        .scan_mode (scan_mode),
-        .rst       (host_rst)
+        .clk        (hclk),
+        .rst_n_in   (hresetn),
+        .scan_mode  (scan_mode),
+        .rst        (host_rst),
+        .rst_early  (host_rst_early),
+        .rst_middle (host_rst_middle)
     );
 
     // Gather the lane ports
@@ -177,10 +183,12 @@ module flycatcher_dpd #(
         /* verilator lint_on UNUSEDSIGNAL */
 
         reset_sync u_rx_reset (
-            .clk       (rx_clk[k]),
-            .rst_n_in  (rx_rst_n[k]),
-            .scan_mode (scan_mode),
-            .rst       (rx_rst[k])
+            .clk        (rx_clk[k]),
+            .rst_n_in   (rx_rst_n[k]),
+            .scan_mode  (scan_mode),
+            .rst        (rx_rst[k]),
+            .rst_early  (),
+            .rst_middle ()
         );
 
         lane_rx u_lane_rx (
@@ -418,6 +426,8 @@ module flycatcher_dpd #(
     ahb_slave u_ahb_slave (
         .hclk            (hclk),
         .rst             (host_rst),
+        .rst_early       (host_rst_early),
+        .rst_middle      (host_rst_middle),
         .hsel            (hsel),
         .haddr           (haddr),
         .htrans          (htrans),

@@ -4,7 +4,9 @@ module reset_sync (
     input  logic clk,
     input  logic rst_n_in,
     input  logic scan_mode,
-    output logic rst
+    output logic rst,
+    output logic rst_early,
+    output logic rst_middle
 );
 
     logic [1:0] assert_pair;
@@ -33,5 +35,11 @@ module reset_sync (
     end
 
     assign rst = timed_pair[1];
+
+    // Show the reset ahead of its timed copy
+    // rst_early asserts with the input and releases on the pair's second
+    // stage, two edges ahead of rst. rst_middle lies one edge behind it.
+    assign rst_early  = !released;
+    assign rst_middle = timed_pair[0];
 
 endmodule
