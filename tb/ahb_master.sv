@@ -33,6 +33,7 @@ module ahb_master (
     bit          error;
     bit          dropped;
     int          cycles;
+    realtime     sampled;
   } result_t;
 
   request_t    requests[$];
@@ -43,6 +44,7 @@ module ahb_master (
   // Bus options
   bit          present_in_reset = 0;
   bit          hold_requests = 0;
+  bit          loop_ready = 0;
   int          protocol_errors = 0;
 
   // Address phase
@@ -53,21 +55,40 @@ module ahb_master (
   request_t    data_phase;
   bit          data_valid = 0;
   int          data_start = 0;
+  realtime     data_sampled = 0.0;
   int          foreign_count = 0;
   bit          error_first_seen = 0;
 
   // Address phase registers
   logic        hsel_q;
   logic [1:0]  htrans_q;
+  logic [31:0] hwdata_q;
+  bit          data_cleared = 0;
 
   // Drop the transfer as soon as hresetn falls, as a master with an asynchronous
   // reset does. A transfer taken in that cycle would otherwise carry no write data.
   assign hsel = (!hresetn && !present_in_reset) ? 1'b0 : hsel_q;
   assign htrans = (!hresetn && !present_in_reset) ? IDLE : htrans_q;
+  assign hwdata = data_cleared ? '0 : hwdata_q;
+
+  // Clear the write data 700 ps after hresetn falls
+  // A slave edge closer to the fall may still take the old data, so the model
+  // keeps it as long as the interface asks and no longer.
+  always @(negedge hresetn) begin
+    #(0.7);
+    if (!hresetn && !present_in_reset)
+      data_cleared = 1;
+  end
+
+  always @(posedge hresetn)
+    data_cleared = 0;
 
   // Form the bus ready
+  // With loop_ready the slave's hreadyout is the bus hready, as for a lone slave.
   always_comb begin
-    if (data_valid && data_phase.ours)
+    if (loop_ready)
+      hready = hreadyout;
+    else if (data_valid && data_phase.ours)
       hready = hreadyout;
     else if (data_valid)
       hready = (foreign_count == 0);
@@ -81,7 +102,7 @@ module ahb_master (
     htrans_q = IDLE;
     hwrite = 1'b0;
     hsize = 3'd2;
-    hwdata = '0;
+    hwdata_q = '0;
   end
 
   always @(posedge hclk) begin
@@ -90,18 +111,20 @@ module ahb_master (
     // Abandon the bus in reset
     if (!hresetn && !present_in_reset) begin
       if (data_valid && data_phase.ours)
-        results[data_phase.tag] = '{rdata: '0, error: 1'b0, dropped: 1'b1, cycles: cycle - data_start};
+        results[data_phase.tag] = '{rdata: '0, error: 1'b0, dropped: 1'b1, cycles: cycle - data_start,
+                                    sampled: data_sampled};
       if (address_valid && address_phase.ours)
-        results[address_phase.tag] = '{rdata: '0, error: 1'b0, dropped: 1'b1, cycles: 0};
+        results[address_phase.tag] = '{rdata: '0, error: 1'b0, dropped: 1'b1, cycles: 0, sampled: 0.0};
       foreach (requests[index])
         if (requests[index].ours)
-          results[requests[index].tag] = '{rdata: '0, error: 1'b0, dropped: 1'b1, cycles: 0};
+          results[requests[index].tag] = '{rdata: '0, error: 1'b0, dropped: 1'b1, cycles: 0, sampled: 0.0};
       requests.delete();
       data_valid <= 1'b0;
       address_valid <= 1'b0;
       error_first_seen <= 1'b0;
       hsel_q <= 1'b0;
       htrans_q <= IDLE;
+      hwdata_q <= '0;
     end else if (hready) begin
 
       // Check the two-cycle error response
@@ -112,15 +135,17 @@ module ahb_master (
 
       // Complete the data phase
       if (data_valid && data_phase.ours)
-        results[data_phase.tag] = '{rdata: hrdata, error: hresp, dropped: 1'b0, cycles: cycle - data_start};
+        results[data_phase.tag] = '{rdata: hrdata, error: hresp, dropped: 1'b0, cycles: cycle - data_start,
+                                    sampled: data_sampled};
 
       // Move the address phase on
       data_valid <= address_valid;
       data_phase <= address_phase;
       data_start <= cycle;
+      data_sampled <= $realtime;
       foreign_count <= address_phase.foreign_wait;
       error_first_seen <= 1'b0;
-      hwdata <= address_valid && address_phase.write ? address_phase.wdata : 32'hdead_beef;
+      hwdata_q <= address_valid && address_phase.write ? address_phase.wdata : 32'hdead_beef;
 
       // Present the next request
       if (requests.size() > 0 && !hold_requests) begin
@@ -189,13 +214,14 @@ module ahb_master (
 
   // Wait for a queued transfer
   task automatic collect(input int tag, output logic [31:0] rdata, output bit error, output bit dropped,
-                         output int cycles);
+                         output int cycles, output realtime sampled);
     while (!results.exists(tag))
       @(posedge hclk);
     rdata = results[tag].rdata;
     error = results[tag].error;
     dropped = results[tag].dropped;
     cycles = results[tag].cycles;
+    sampled = results[tag].sampled;
     results.delete(tag);
   endtask
 

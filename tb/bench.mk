@@ -4,7 +4,9 @@ BENCH_DIR := build/bench
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv))
 BENCH_TB := tb/dpd_model_pkg.sv tb/ahb_master.sv tb/lane_source.sv tb/pulse_source.sv \
     tb/drive_checker.sv tb/lane_loopback.sv tb/flycatcher_dpd_tb.sv
-BENCH_RUNS := workload deskew_sweep train_line profile_ops resets host_errors lane_faults
+BENCH_RUNS := workload deskew_sweep train_line profile_ops resets host_errors lane_faults host_loop
+BENCH_LOOP_ARGS := +hready_loop +verilator+rand+reset+2 +verilator+seed+31
+BENCH_PLUSARGS ?=
 BENCH_PERIOD := 0.888889
 BENCH_JOBS ?= 4
 BENCH_SIM := $(BENCH_DIR)/verilator/flycatcher_dpd_tb
@@ -26,7 +28,8 @@ bench: $(BENCH_SIM)
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    start=$$(date +%s%N); \
-	    $(BENCH_SIM) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	    case $$run in host_loop) args="$(BENCH_LOOP_ARGS)";; *) args="";; esac; \
+	    $(BENCH_SIM) +test=$$run $$args $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    if [ "$$(grep -v "^- " $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $(BENCH_DIR)/$$run.log; then \
 	        passed=$$((passed + 1)); printf "%-14s pass %7d ms\n" $$run $$milliseconds; \
