@@ -364,7 +364,7 @@ when ``hsel``, ``htrans[1]`` and ``hready`` are all 1, and it ignores the
 bus otherwise. It serves only word transfers. Each register access crosses
 into the core clock domain, so the slave holds ``hreadyout`` low until the
 core has answered. The data phase of any access, OKAY or ERROR, lasts at most
-12 ``hclk`` cycles, including the time that an access waits behind the one
+16 ``hclk`` cycles, including the time that an access waits behind the one
 before it. An ERROR response takes the usual two cycles (``hresp`` at 1 with
 ``hreadyout`` low, then both at 1). A write that gets ERROR changes nothing,
 and ``hrdata`` is defined only in the last cycle of a read that completes
@@ -379,22 +379,51 @@ follows a change of IRQ_STATUS or IRQ_ENABLE within one core cycle plus 3
 ``hclk`` cycles.
 
 The Flycatcher-DPD specification (Host access) gives the data phase lengths
-that the design reaches within the bound of 12 cycles.
+that the design reaches within the bound of 16 cycles.
 
 Reset of the host interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave sees ``hresetn`` through a two-flop synchronizer that is cleared
-at once when the port falls and releases two ``hclk`` edges after it rises.
-While this synchronized view is low, the slave takes no transfer into the
-core, raises no request and loads no request payload. The slave's timed
-reset follows the synchronized view two edges later and clears the request
-handshake and ``irq``.
+The slave sees ``hresetn`` through a two-flop synchronizer. Its second stage,
+the early reset view, is set at once when the port falls and clears two
+``hclk`` edges after it rises. The slave's timed reset follows the early view
+two edges later and clears the request handshake, ``hrdata`` and ``irq``.
+
+The slave hands a transfer to the core in two steps. At the load edge, the
+first edge of the data phase at which the slave can take the access, the
+payload registers (address, direction and write data) are enabled, and at
+the next edge of the same data phase the request rises. These are the only
+edges at which either happens:
+
+* the payload registers are enabled at exactly one edge of a data phase;
+* the request rises only at the edge after the load edge, and no payload
+  register is enabled there;
+* neither step takes place at an edge at which the early view is high, so
+  the request rises only if the early view was low at both edges;
+* the flag that marks a loaded payload, and the flag that marks a raised
+  request, are cleared by a new transfer and by the early view, so a payload
+  loaded before a new transfer or a reset is never sent.
+
+The early view is asserted without a clock, so an edge close to the fall of
+``hresetn`` can see it at some registers and not at others. At a load edge
+this can leave the payload partly loaded, but the request cannot rise at the
+next edge, and the payload is never sent. At a request edge the payload was
+loaded complete one edge earlier and is not enabled, so the request either
+rises with that payload or does not rise. The master therefore does not have
+to keep ``hwdata`` after ``hresetn`` falls. A master whose asynchronous reset
+clears ``hwdata`` at the fall is served correctly.
+
+The same applies to the response. Wherever the early view changes the next
+``hreadyout`` and ``hresp``, ``hreadyout`` is 0 either way, so an edge close to
+the fall gives either one more wait state or the first ERROR cycle. A data
+phase whose acknowledge arrives at the first edge of the reset completes with
+its normal response.
 
 Every path from ``hresetn`` is bounded by 700 ps. In the edge counts below,
 edge 1 is the first rising edge of ``hclk`` at the ports that comes at least
 700 ps after ``hresetn`` changes. An edge less than 700 ps after the change
-may act as edge 1 or as the edge before it.
+may act as edge 1 or as the edge before it. The counts hold with
+``scan_mode`` at 0.
 
 .. list-table::
    :header-rows: 1
@@ -403,9 +432,11 @@ may act as edge 1 or as the edge before it.
    * - ``hresetn`` falls
      - Behaviour
    * - Edge 1
-     - No request is raised and no payload is loaded from here on. A data
-       phase that is waiting, including one whose request is already with
-       the core, takes the first ERROR cycle (``hresp`` 1, ``hreadyout`` 0).
+     - No payload is loaded and no request rises from here on. A data phase
+       that is waiting, including one whose request is already with the
+       core, takes the first ERROR cycle (``hresp`` 1, ``hreadyout`` 0),
+       unless its acknowledge arrives at this edge, in which case it
+       completes with the core's response.
    * - Edge 2
      - The ERROR ends (``hresp`` and ``hreadyout`` 1). If ``hready`` was
        high in the first ERROR cycle, as an interconnect in reset may drive
@@ -429,28 +460,56 @@ may act as edge 1 or as the edge before it.
      - Transfer whose address phase is sampled at that edge
    * - Edge 1 or 2
      - ERROR. The transfer is not carried out.
-   * - Edge 3 or 4
-     - Held with ``hreadyout`` low, then served. Its request is raised at
-       edge 5.
-   * - Edge 5 and later
-     - Served normally.
+   * - Edge 3 and later
+     - Served. Its payload is loaded at the next edge and its request rises
+       one edge after that, so a transfer sampled at edge 3 raises its
+       request at edge 5 and one sampled at edge 4 at edge 6.
+
+Outside a reset the request of every access rises at the second edge after
+its address phase, and an access that completes with OKAY has a data phase
+of at most 10 ``hclk`` cycles (Flycatcher-DPD specification, Host access).
 
 A request that is already with the core when ``hresetn`` falls is carried
-out there once, as a whole, with the address and data sampled before the
-reset. Its answer is lost and the master gets ERROR.
-
-If ``hresetn`` falls less than 700 ps before an edge, that edge can still
-raise a request for a waiting write, with the ``hwdata`` present at that
-edge. A master must therefore keep ``hwdata`` for 700 ps after ``hresetn``
-falls, which a master whose outputs change only at ``hclk`` edges does. The
-slave never carries out a write with data that the master drives after that
-time.
+out there once, as a whole, with the payload loaded before the reset. Its
+answer is lost unless it arrives at edge 1, and the master gets ERROR.
 
 The request flop has no asynchronous clear. One that powers up set reaches
 the core until the timed reset clears it at the third edge of ``hresetn``, so
 at power-up ``core_rst_n`` must stay low until ``hresetn`` has been low for
 three ``hclk`` edges. A core in reset answers such a request with an error
 and changes nothing.
+
+Changes of the host interface in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes these counts and rules of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Release 1.1
+     - Release 1.2
+   * - Edge at which the request of an access rises, counted from its
+       address phase
+     - 1
+     - 2
+   * - Longest data phase with OKAY, ``hclk`` cycles
+     - 9
+     - 10
+   * - Bound on any data phase, ``hclk`` cycles
+     - 12
+     - 16
+   * - Transfer sampled at edge 4 after ``hresetn`` rises
+     - Request at edge 5
+     - Request at edge 6
+   * - Acknowledge arriving at edge 1 after ``hresetn`` falls
+     - ERROR
+     - The core's response
+   * - ``hwdata`` after ``hresetn`` falls
+     - Must be kept for 700 ps
+     - Need not be kept
 
 In release 1.0 the slave held a transfer taken while its timed reset was
 asserted and served it after the reset, and the master of an access cut by

@@ -764,10 +764,11 @@ latency and pulses stay aligned across channels.
 Host access
 -----------
 
-``ahb_slave`` captures each transfer's address phase, and the write data in
-the first data phase cycle, into registers that have no reset. It then
-raises a four-phase request into the core domain and holds ``hreadyout`` low
-until the acknowledge returns. The core side synchronizes the request with a
+``ahb_slave`` captures each transfer's address phase into registers that
+have no reset. At the first edge of the data phase it loads the request
+payload (address, direction and write data), and at the next edge it raises
+a four-phase request into the core domain. It holds ``hreadyout`` low until
+the acknowledge returns. The core side synchronizes the request with a
 two-flop synchronizer and captures the payload at the first edge that sees
 it. It executes the access one edge later, loads its read data register and
 raises the acknowledge 4 core cycles after the capture, for all registers.
@@ -787,7 +788,10 @@ access length does not depend on traffic.
    * - Step of one access
      - Cycles
      - Bound
-   * - Address phase to request flop (write data captured)
+   * - Address phase to payload registers (write data captured)
+     - 1 hclk
+     - 2.5 ns
+   * - Payload registers to request flop
      - 1 hclk
      - 2.5 ns
    * - Request synchronized into the core and payload captured
@@ -804,9 +808,11 @@ access length does not depend on traffic.
      - 1 hclk
      - 2.5 ns
 
-The data phase lengths that result are given below. The interface keeps 12
-``hclk`` cycles as its bound for any data phase, which leaves a margin over
-them.
+The data phase lengths that result are given below. An access that waits
+behind the one before it waits at most 2 more cycles, until the slave sees
+the previous acknowledge fall, so the longest data phase is an ERROR from
+the core behind another access, 13 cycles. The interface sets 16 ``hclk``
+cycles as its bound for any data phase, which leaves a margin of 3 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -815,30 +821,74 @@ them.
    * - Response
      - Data phase, hclk cycles
    * - OKAY
-     - at most 9
-   * - ERROR from the core
      - at most 10
+   * - ERROR from the core
+     - at most 11
+   * - ERROR from the core, behind another access
+     - at most 13
    * - ERROR decided by the slave alone (transfer size, core in reset)
      - at most 3
    * - Interface bound
-     - 12
+     - 16
 
 ``hreadyout`` is low only in the data phase of a transfer to this slave. The
 flag that marks the data phase has no reset, because it must keep a transfer
 captured after the synchronizer's second stage has released and while the
-timed reset is still asserted. That second stage, which ``hresetn`` clears at
-once, drives the response instead. While it is low, a transfer gets ERROR at
-once, a waiting data phase ends with ERROR in two edges, and after three
-edges the response registers are forced to idle, since no data phase can
-still be waiting by then. ``hreadyout`` is therefore 1 from the second edge
-of ``hresetn`` from any power-up state, and the forced third edge also clears
-the unknown state of a four-state simulation. ``hready`` can be tied to
-``hreadyout`` without a stuck bus.
+timed reset is still asserted. That second stage, the early reset view,
+which ``hresetn`` sets at once, drives the response instead. While it is
+high, a transfer gets ERROR at once, a waiting data phase ends with ERROR in
+two edges, and after three edges the response registers are forced to idle,
+since no data phase can still be waiting by then. ``hreadyout`` is therefore
+1 from the second edge of ``hresetn`` from any power-up state, and the forced
+third edge also clears the unknown state of a four-state simulation.
+``hready`` can be tied to ``hreadyout`` without a stuck bus.
 
-The same stage gates the request, so that a write sampled just before
-``hresetn`` falls is not carried out with the zero data that a master in
-reset drives. Only a fall less than 700 ps before an edge, the bound on every
-path from the reset ports, can still let that edge raise a request.
+The payload is loaded when the data phase waits, no request is up, the
+previous acknowledge has fallen, the access is not refused and the early
+view and the first timed stage are low. The flag ``loaded`` is then set for
+one edge, and the request rises at that edge only if the data phase still
+waits and the early view and the timed reset are low. The load also needs
+``loaded`` to be clear, so no payload register is enabled at the request
+edge. A new transfer and the early view clear ``loaded`` and ``issued``.
+
+The early view reaches these registers without a clock. Because the fall of
+``hresetn`` is not timed to ``hclk``, an edge close to it can act on some of
+them as in reset and on others as out of reset. Each mixed outcome is
+harmless:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Outcome at an edge close to the fall of ``hresetn``
+   * - Payload (``request_address``, ``request_write``, ``request_wdata``)
+     - Enabled only at a load edge. Some bits may load and others keep their
+       value, but the request cannot rise at the next edge, which sees the
+       early view, and the next load needs a new transfer.
+   * - ``loaded``
+     - May be set or stay clear. Set, it only allows a request at the next
+       edge, which the early view blocks and at which it clears.
+   * - Request
+     - At a request edge, the payload was loaded complete one edge earlier
+       and is not enabled, so the request rises with that payload or does
+       not rise. Either way the master gets ERROR.
+   * - ``issued``
+     - May be set or stay clear with the request. It only refuses a second
+       request in the same data phase, which the early view ends.
+   * - ``hresp``
+     - May start the first ERROR cycle or keep the wait state. ``hreadyout``
+       is 0 in both cases, so both are legal, and the next edge starts the
+       ERROR.
+   * - ``hreadyout``
+     - Takes the same value in reset and out of it at any edge at which the
+       early view can change, since a finishing data phase completes with
+       its normal response and the forced idle acts only three edges into a
+       reset.
+
+The timed reset and the first timed stage are clocked, so they take effect
+at one edge at every register. The sign-off's crossing entry for
+``hresetn`` into the slave names the same registers.
 
 ``irq`` follows a change of IRQ_STATUS or IRQ_ENABLE within one core cycle
 plus 3 ``hclk`` cycles. The core registers the level, and the slave passes it
