@@ -929,13 +929,19 @@ resource. Where the order is free, the outcome does not depend on it.
        cycle
      - The event wins and the bit stays set.
    * - AHB transfer in the first cycles after ``hresetn`` rises
-     - ERROR at edges 1 and 2, held and served from edge 3 (Reset of the
-       host interface).
+     - ERROR at edges 1 and 2, held and served from edge 3, with the request
+       two edges after the address phase (Reset of the host interface).
    * - Access while the core is in reset
      - ERROR.
    * - ``hresetn`` during an access that the core has taken
-     - The core completes the access once. A master that keeps waiting
-       gets ERROR at edges 1 and 2 of the reset.
+     - The core completes the access once, with the payload loaded before
+       the reset. A master that keeps waiting gets ERROR at edges 1 and 2 of
+       the reset, or the core's response if the acknowledge arrives at
+       edge 1.
+   * - ``hresetn`` falling close to the load or request edge of a write
+     - The write is carried out whole with the master's data, or not at
+       all, never with part of the payload or with data that the master
+       drives in reset.
    * - ``core_rst_n`` during a pending profile command or commit
      - The command is dropped or written whole. The SRAM does not receive a
        partial word or a word at a wrong address.
