@@ -47,8 +47,9 @@ module ahb_slave (
     logic        acknowledge_seen;
     logic        core_reset_seen;
     logic        irq_seen;
+    logic        load;
+    logic        loaded;
     logic        settled;
-    logic        pending;
     logic        error_first;
 
     // Synchronize core signals
@@ -90,16 +91,29 @@ module ahb_slave (
     end
 
     // Decide the next step of the data phase
-    // A transfer whose request was raised before a slave reset is completed
-    // by the core exactly once, but its answer is lost, so it ends in ERROR.
+    // The payload is loaded at one edge and the request raised at the next,
+    // so a fall of hresetn close to an edge can cut either step but never
+    // send a payload that is partly loaded. rst_early reaches both enables
+    // without a clock, and the load also waits for rst_middle, so that rst
+    // is low at the request edge.
     assign waiting = data_phase && !hreadyout && !hresp && !request;
     assign refuse  = waiting && (issued || !phase_word || core_reset_seen);
-    assign raise   = !rst && !rst_early && waiting && !refuse && !acknowledge_seen;
+    assign load    = !rst_early && !rst_middle && waiting && !refuse && !loaded && !acknowledge_seen;
+    assign raise   = !rst && !rst_early && waiting && !refuse && loaded && !acknowledge_seen;
     assign finish  = !rst && request && acknowledge_seen;
+
+    // Mark a payload loaded at the last edge
+    always_ff @(posedge hclk) begin
+        if (take || rst_early) begin
+            loaded <= 1'b0;
+        end else begin
+            loaded <= load;
+        end
+    end
 
     // Mark a request raised for this transfer
     always_ff @(posedge hclk) begin
-        if (take) begin
+        if (take || rst_early) begin
             issued <= 1'b0;
         end else if (raise) begin
             issued <= 1'b1;
@@ -108,7 +122,7 @@ module ahb_slave (
 
     // Hold the request payload
     always_ff @(posedge hclk) begin
-        if (raise) begin
+        if (load) begin
             request_address <= phase_address;
             request_write   <= phase_write;
             request_wdata   <= hwdata;
@@ -127,33 +141,26 @@ module ahb_slave (
     end
 
     // Classify the data phase under the early reset
-    // After three edges of rst_early no data phase can still be waiting,
-    // because the first two edges end it with ERROR. The response is then
-    // forced idle, which also clears an unknown power-up state.
+    // Three edges into a reset no data phase can still be waiting, because
+    // the first two end it with ERROR, so the response is forced idle. This
+    // also clears an unknown power-up state.
     assign settled     = rst_early && rst_middle && rst;
-    assign pending     = data_phase && !hreadyout && !hresp;
     assign error_first = data_phase && !hreadyout && hresp;
 
     // Drive the bus response
-    // Under rst_early a transfer gets ERROR at once and a waiting data phase
-    // ends with ERROR, so hreadyout returns to 1 whatever the power-up state.
-    // An ERROR response that has begun takes its second cycle even in reset,
-    // because the master may already have dropped its next transfer.
+    // rst_early changes only hresp, and only where hreadyout is 0 either way,
+    // so a fall close to an edge gives a wait state or the first ERROR cycle,
+    // never a lone second cycle. A data phase that finishes at that edge
+    // completes with its own response. An ERROR that has begun takes its
+    // second cycle even in reset, because the master may already have
+    // dropped its next transfer.
     always_ff @(posedge hclk) begin
-        if (rst_early && take) begin
+        if (take) begin
             hreadyout <= 1'b0;
-            hresp     <= 1'b1;
-        end else if (rst_early) begin
-            hreadyout <= settled || !pending;
-            hresp     <= (pending && !settled) || error_first;
-        end else if (rst && data_phase && !hreadyout && hresp) begin
+            hresp     <= rst_early;
+        end else if (settled) begin
             hreadyout <= 1'b1;
-        end else if (rst) begin
-            hreadyout <= !data_phase_next;
-            hresp     <= 1'b0;
-        end else if (take) begin
-            hreadyout <= 1'b0;
-            hresp     <= 1'b0;
+            hresp     <= error_first;
         end else if (!data_phase || hreadyout) begin
             hreadyout <= 1'b1;
             hresp     <= 1'b0;
@@ -162,7 +169,7 @@ module ahb_slave (
         end else if (finish) begin
             hreadyout <= !response_error;
             hresp     <= response_error;
-        end else if (refuse) begin
+        end else if (refuse || rst_early) begin
             hresp     <= 1'b1;
         end
     end
