@@ -1,5 +1,10 @@
 # Flycatcher-DPD build
 
+# The flow targets build the current release, 1.2, from rtl/ into build/.
+# Releases 1.0 and 1.1 are rebuilt from committed patches in
+# build/release_1.0 and build/release_1.1 (releases/releases.mk), and
+# signoff-1.0 and signoff-1.1 sign them off with their own configurations.
+
 DESIGN := flycatcher_dpd
 TAPS ?= 4
 BUILD := build
@@ -26,6 +31,7 @@ include tb/bench.mk
 include tools/simulation.mk
 include model/model.mk
 include flow/backend.mk
+include releases/releases.mk
 include eco/eco.mk
 .DEFAULT_GOAL := ci
 
@@ -122,7 +128,7 @@ equivalence: place
 
 # Early sign-off on the placed layout
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/check \
@@ -130,10 +136,14 @@ clean-flow:
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so one run lists every miss.
-CI_STEPS := ci-signoff ci-flow early eco-ci
+# The earlier releases get their bench on the rebuilt copies, after the
+# copies' own check and its failing case.
+CI_STEPS := ci-signoff ci-flow early release-patch-fails ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
+SIGNOFF_CONFIG := signoff/release_1.2.toml
+SIGNOFF_OUT := $(BUILD)/signoff/release_1.2
 
-.PHONY: ci ci-signoff signoff signoff-1.0 signoff-run
+.PHONY: ci ci-signoff signoff signoff-run
 
 ci:
 	@passed=0; failed=0; \
@@ -146,28 +156,26 @@ ci:
 	test $$failed = 0
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci
 
-# Whole sign-off from a clean checkout
-# The current release is 1.1, the host bus ECO on the release 1.0 layout,
-# so signoff builds both layouts and signs off the ECO. signoff-1.0 signs off
-# the release 1.0 layout with its own configuration. The views come first,
-# since the sign-off proves the committed ones equal to them. SIGNOFF_FLAGS
-# can add --record or --release.
+# Whole sign-off of release 1.2 from a clean checkout
+# The views come first, since the sign-off proves the committed ones equal
+# to them. SIGNOFF_FLAGS can add --record or --release. MARGIN_FLOORS takes
+# the floors of the margin table in the options of scripts/margins.py.
 SIGNOFF_FLAGS ?=
+MARGIN_FLOORS ?=
 
-signoff: eco-signoff
-
-signoff-1.0: finish
+signoff: finish
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-scripts
 	$(MAKE) --no-print-directory check-model
-	$(MAKE) --no-print-directory power-split
-	$(MAKE) --no-print-directory margins
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory xcheck NETLIST=$(BUILD)/final/$(DESIGN).v
-	$(MAKE) --no-print-directory scan-check NETLIST=$(BUILD)/final/$(DESIGN).v
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_split.py $(SIGNOFF_OUT)/power/instances.tsv --report $(CHECKS)/power.rst
+	$(MAKE) --no-print-directory margins PARASITICS_DIR=$(SIGNOFF_OUT)/parasitics MARGIN_FLOORS="$(MARGIN_FLOORS)"
+	$(MAKE) --no-print-directory xcheck XCHECK_ARGS=+ready_loop
+	$(MAKE) --no-print-directory xcheck XCHECK_ARGS=+ready_loop NETLIST=$(FINAL).v
+	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL).v
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

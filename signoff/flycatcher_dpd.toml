@@ -1,34 +1,37 @@
-# Flycatcher-DPD sign-off configuration
+# Flycatcher-DPD release 1.0 sign-off configuration
+# rtl/, tb/ and build/ now hold release 1.2, so this configuration reads the
+# release 1.0 copy that make rebuilds from releases/release_1.0.patch, its
+# layout in build/release_1.0 and its views in views/1.0.
 include = "signoff/flycatcher_dpd.limits.toml"
-design = "design.json"
+design = "releases/release_1.0.json"
 patience = 3
 
 [files]
-synth = "build/synth/flycatcher_dpd.v"
-def = "build/final/flycatcher_dpd.def"
-gds = "build/final/flycatcher_dpd.gds"
+synth = "build/release_1.0/synth/flycatcher_dpd.v"
+def = "build/release_1.0/final/flycatcher_dpd.def"
+gds = "build/release_1.0/final/flycatcher_dpd.gds"
 
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/release_1.0/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/release_1.0/src/constraints/shift.sdc"]
 
 # SRAMs with the project's own simulation models
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.sv"]
+model = ["build/release_1.0/src/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
+model = ["build/release_1.0/src/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["build/release_1.0/src/models/fakeram7_64x256.sv"]
 
 # scan added by the layout flow
 [[inserted]]
@@ -80,26 +83,26 @@ from = ["core_rst_n", "hresetn", "rx_rst_n*"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into its domain's reset synchronizer"
 
-# hand-off views, written by make views from the routed layout
+# hand-off views of release 1.0, written by make release-1.0-views
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/views/*.lef"
+committed = "views/1.0/*.lef"
+built = "build/release_1.0/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/1.0/*.lib"
+built = "build/release_1.0/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/views/*.sdc"
+committed = "views/1.0/*.sdc"
+built = "build/release_1.0/views/*.sdc"
 
 [[rebuilt]]
-committed = "views/*.csv"
-built = "build/views/*.csv"
+committed = "views/1.0/*.csv"
+built = "build/release_1.0/views/*.csv"
 
 [[rebuilt]]
-committed = "views/*.rst"
-built = "build/views/*.rst"
+committed = "views/1.0/*.rst"
+built = "build/release_1.0/views/*.rst"
 
 # unreachable branches
 [[coverage.exclude]]

@@ -1,20 +1,23 @@
 # Flycatcher-DPD release 1.1 sign-off configuration: the host bus ECO
-# The ECO patches the RTL and testbench of release 1.0 in a copy under
-# build/bus_eco/src and edits the routed database of release 1.0, so this
-# configuration reads the copy, the resynthesized patched RTL and the ECO
-# layout, with the same limits as release 1.0.
+# The ECO patches the RTL and testbench of release 1.0 and edits the routed
+# database of release 1.0, so this configuration reads the patched copy, the
+# edited release 1.0 synthesis and the ECO layout, with the same limits as
+# release 1.0. rtl/, tb/ and build/ now hold release 1.2, so every path is
+# that of the release 1.1 copy and folder in build/release_1.1, the frozen
+# check starts from the release 1.0 layout in build/release_1.0, and the
+# views are those in views/1.1.
 include = "signoff/flycatcher_dpd.limits.toml"
-design = "eco/design.json"
+design = "releases/release_1.1.json"
 patience = 3
 
 [files]
-synth = "build/bus_eco/synth_patch/flycatcher_dpd.v"
-def = "build/bus_eco/final/flycatcher_dpd.def"
-gds = "build/bus_eco/final/flycatcher_dpd.gds"
+synth = "build/release_1.1/synth_patch/flycatcher_dpd.v"
+def = "build/release_1.1/final/flycatcher_dpd.def"
+gds = "build/release_1.1/final/flycatcher_dpd.gds"
 
 # unchanged from the release 1.0 database
 [frozen]
-start = "build/final/flycatcher_dpd.def"
+start = "build/release_1.0/final/flycatcher_dpd.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "the ECO cells are placed where fillers stood, so those fillers are removed"
@@ -47,24 +50,24 @@ max = 18
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/release_1.1/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/release_1.1/src/constraints/shift.sdc"]
 
 # SRAMs with the project's own simulation models
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.sv"]
+model = ["build/release_1.1/src/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
+model = ["build/release_1.1/src/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["build/release_1.1/src/models/fakeram7_64x256.sv"]
 
 # scan added by the layout flow
 [[inserted]]
@@ -129,23 +132,23 @@ reason = "asynchronous reset ports, each into its domain's reset synchronizer"
 # hand-off views of release 1.1, written by make eco-views from the ECO layout
 [[rebuilt]]
 committed = "views/1.1/*.lef"
-built = "build/bus_eco/views/*.lef"
+built = "build/release_1.1/views/*.lef"
 
 [[rebuilt]]
 committed = "views/1.1/*.lib"
-built = "build/bus_eco/views/*.lib"
+built = "build/release_1.1/views/*.lib"
 
 [[rebuilt]]
 committed = "views/1.1/*.sdc"
-built = "build/bus_eco/views/*.sdc"
+built = "build/release_1.1/views/*.sdc"
 
 [[rebuilt]]
 committed = "views/1.1/*.csv"
-built = "build/bus_eco/views/*.csv"
+built = "build/release_1.1/views/*.csv"
 
 [[rebuilt]]
 committed = "views/1.1/*.rst"
-built = "build/bus_eco/views/*.rst"
+built = "build/release_1.1/views/*.rst"
 
 # unreachable branches
 [[coverage.exclude]]
