@@ -260,10 +260,15 @@ In both cases ``hreadyout`` is 1 from the second ``hclk`` edge after
 ``hresetn`` falls, from any power-up state, and stays 1 while ``hresetn`` is
 low. A transfer sampled at the first two ``hclk`` edges after ``hresetn``
 rises gets ERROR, so a master should wait for the third edge before its
-first access. Keep ``hwdata`` for 700 ps after ``hresetn`` falls, which a
-master whose outputs change only at ``hclk`` edges does. The interface
-(Reset of the host interface) gives the edge counts. Release 1.0 needs
-``hready`` from an interconnect that drives it high during reset.
+first access. The interface (Reset of the host interface) gives the edge
+counts. Release 1.0 needs ``hready`` from an interconnect that drives it
+high during reset.
+
+From release 1.2 on, the request of an access reaches the core two ``hclk``
+edges after its address phase instead of one, so an access that completes
+with OKAY has a data phase of up to 10 cycles, and every data phase ends
+within 16 cycles. Allow for that bound in a bus timeout. A master may clear
+``hwdata`` as soon as ``hresetn`` falls, which release 1.1 did not allow.
 
 Crossings and Gray buses
 ------------------------
