@@ -33,6 +33,7 @@ include model/model.mk
 include flow/backend.mk
 include releases/releases.mk
 include eco/eco.mk
+include tools/timed.mk
 .DEFAULT_GOAL := ci
 
 .PHONY: synth floorplan pdn scan place check-design check-design-fails check-floorplan check-floorplan-fails ci-flow equivalence early clean-flow
