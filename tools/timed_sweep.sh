@@ -18,7 +18,7 @@ problem() {
 }
 
 mkdir -p "$dir"
-rm -f "$dir"/*.log "$dir"/*.status "$dir"/*.tchk "$dir"/*.tsv "$dir"/summary.txt
+rm -f "$dir"/*.log "$dir"/*.status "$dir"/*.seconds "$dir"/*.tchk "$dir"/*.tsv "$dir"/points.txt "$dir"/summary.txt
 
 # Find the request flop that the testbench watches
 # The slave's request must come from exactly one flop with an inverted
