@@ -17,6 +17,7 @@ module ahb_master (
 
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
+  localparam int DATA_PHASE_BOUND = 16;
 
   typedef struct {
     bit          ours;
@@ -46,6 +47,8 @@ module ahb_master (
   bit          hold_requests = 0;
   bit          loop_ready = 0;
   int          protocol_errors = 0;
+  int          longest_okay = 0;
+  int          longest_error = 0;
 
   // Address phase
   request_t    address_phase;
@@ -134,9 +137,19 @@ module ahb_master (
       end
 
       // Complete the data phase
-      if (data_valid && data_phase.ours)
+      if (data_valid && data_phase.ours) begin
         results[data_phase.tag] = '{rdata: hrdata, error: hresp, dropped: 1'b0, cycles: cycle - data_start,
                                     sampled: data_sampled};
+        if (cycle - data_start > DATA_PHASE_BOUND) begin
+          $error("ahb: data phase of %0d cycles at %0t, over the bound of %0d", cycle - data_start, $realtime,
+                 DATA_PHASE_BOUND);
+          protocol_errors <= protocol_errors + 1;
+        end
+        if (hresp)
+          longest_error = cycle - data_start > longest_error ? cycle - data_start : longest_error;
+        else
+          longest_okay = cycle - data_start > longest_okay ? cycle - data_start : longest_okay;
+      end
 
       // Move the address phase on
       data_valid <= address_valid;

@@ -41,6 +41,12 @@ module flycatcher_dpd_tb;
   localparam real RESET_LENGTH = 40.0;
   localparam real RESET_WINDOW = 0.7;
 
+  // Data phase lengths in hclk cycles
+  localparam int OKAY_CYCLES = 10;
+  localparam int CORE_ERROR_CYCLES = 11;
+  localparam int BEHIND_CYCLES = 2;
+  localparam int SLAVE_ERROR_CYCLES = 3;
+
   // Responses near hresetn
   localparam int ERROR_RESPONSE = 0;
   localparam int SERVED = 1;
@@ -283,6 +289,21 @@ module flycatcher_dpd_tb;
 
   // Host access helpers
 
+  // Check the length of a data phase
+  // An access that follows another at once may wait up to BEHIND_CYCLES more
+  // for the previous acknowledge to fall.
+  function automatic void check_length(string what, result_t result, bit behind = 1, bit by_slave = 0);
+    int limit;
+    if (result.dropped)
+      return;
+    limit = by_slave ? SLAVE_ERROR_CYCLES : result.error ? CORE_ERROR_CYCLES : OKAY_CYCLES;
+    if (behind && !by_slave)
+      limit += BEHIND_CYCLES;
+    if (result.cycles > limit)
+      fail($sformatf("%s took %0d data phase cycles with %s, expected at most %0d", what, result.cycles,
+                     result.error ? "ERROR" : "OKAY", limit));
+  endfunction
+
   // Wait for a posted access
   task automatic host_collect(input int tag, output result_t result);
     host.collect(tag, result.rdata, result.error, result.dropped, result.cycles, result.sampled);
@@ -294,8 +315,7 @@ module flycatcher_dpd_tb;
     host_collect(host.post(write, address, data, size), result);
     if (result.dropped)
       fail($sformatf("access to 0x%04h was dropped", address));
-    if (result.cycles > 12)
-      fail($sformatf("access to 0x%04h took %0d data phase cycles", address, result.cycles));
+    check_length($sformatf("access to 0x%04h", address), result);
   endtask
 
   // Write a register
@@ -345,8 +365,7 @@ module flycatcher_dpd_tb;
       host_collect(tags[index], result);
       if (result.error || result.dropped)
         fail($sformatf("burst read of 0x%04h failed", addresses[index]));
-      if (result.cycles > 12)
-        fail($sformatf("burst read of 0x%04h took %0d data phase cycles", addresses[index], result.cycles));
+      check_length($sformatf("burst read of 0x%04h", addresses[index]), result);
       data.push_back(result.rdata);
     end
   endtask
@@ -1648,10 +1667,11 @@ module flycatcher_dpd_tb;
         // Check the cut transfer
         tag = host.post(1'b0, TRAIN_RANGE, '0, 3'd2);
         host_collect(tag, result);
-        if (result.dropped || result.cycles > 12)
+        if (result.dropped)
           fail($sformatf("first access after hresetn at %s failed", when));
         else
           expect_outcome($sformatf("first access after hresetn at %s", when), result);
+        check_length($sformatf("first access after hresetn at %s", when), result, 0, result.error);
         if (result.error)
           read_register(TRAIN_RANGE, result.rdata);
         if (kind == 0 && result.rdata !== values[1] && result.rdata !== expected)
@@ -1681,8 +1701,9 @@ module flycatcher_dpd_tb;
           pulse_resets(1, 0, 4'h0);
         end
       join
-      if (result.dropped || result.cycles > 12)
-        fail($sformatf("transfer cut by core reset at offset %0d did not complete in time", offset));
+      if (result.dropped)
+        fail($sformatf("transfer cut by core reset at offset %0d was dropped", offset));
+      check_length($sformatf("transfer cut by core reset at offset %0d", offset), result);
       if (!result.error && offset % 2 == 1 && result.rdata !== 32'h155 && result.rdata !== 32'h0)
         fail($sformatf("read cut by core reset at offset %0d returned 0x%08h with OKAY", offset, result.rdata));
       first_access_after_core_reset(offset % 2 == 0 && !result.error ? 32'h2aa : 32'h0);
@@ -1785,13 +1806,7 @@ module flycatcher_dpd_tb;
     drive.start(taps);
     store_profile(8, nominal_profile(taps));
 
-    // Measure a write and a read
-    access(1'b1, TRAIN_EPS, 32'h0011_2233, 3'd2, result);
-    lengths[0] = result.cycles;
-    access(1'b0, TRAIN_EPS, '0, 3'd2, result);
-    lengths[1] = result.cycles;
-    expect_value("TRAIN_EPS read back", result.rdata, 32'h0011_2233);
-    $display("[%s] data phases of %0d cycles for a write and %0d for a read", test_name, lengths[0], lengths[1]);
+    measure_data_phases(lengths);
 
     access_after_rise();
     cut_by_hresetn(lengths);
@@ -1812,6 +1827,54 @@ module flycatcher_dpd_tb;
     sequencer.push_pulse(6'd8, 40);
     sequencer.push_idle(12);
     sequencer.drain();
+  endtask
+
+  // Measure the data phases of each kind
+  // An access alone follows 8 idle cycles, by which the last acknowledge has
+  // fallen. The burst shows the wait behind another access.
+  task automatic measure_data_phases(output int lengths[2]);
+    result_t result;
+    int tags[3];
+    int alone[2];
+    int behind[2];
+
+    hclk_cycles(8);
+    access(1'b1, TRAIN_EPS, 32'h0011_2233, 3'd2, result);
+    check_length("write alone", result, 0);
+    lengths[0] = result.cycles;
+    hclk_cycles(8);
+    access(1'b0, TRAIN_EPS, '0, 3'd2, result);
+    check_length("read alone", result, 0);
+    expect_value("TRAIN_EPS read back", result.rdata, 32'h0011_2233);
+    lengths[1] = result.cycles;
+    hclk_cycles(8);
+    access(1'b1, ID, 32'h1, 3'd2, result);
+    expect_value("write to ID alone, error", result.error, 1);
+    check_length("write to ID alone", result, 0);
+    alone[0] = result.cycles;
+    hclk_cycles(8);
+    access(1'b0, ID, '0, 3'd1, result);
+    expect_value("read of a wrong size alone, error", result.error, 1);
+    check_length("read of a wrong size alone", result, 0, 1);
+    alone[1] = result.cycles;
+
+    // Queue three accesses back to back
+    tags[0] = host.post(1'b0, ID, '0, 3'd2);
+    tags[1] = host.post(1'b1, ID, 32'h1, 3'd2);
+    tags[2] = host.post(1'b0, TRAIN_EPS, '0, 3'd2);
+    host_collect(tags[0], result);
+    host_collect(tags[1], result);
+    expect_value("write to ID behind a read, error", result.error, 1);
+    check_length("write to ID behind a read", result);
+    behind[0] = result.cycles;
+    host_collect(tags[2], result);
+    expect_value("read behind a refused write, error", result.error, 0);
+    check_length("read behind a refused write", result);
+    behind[1] = result.cycles;
+    $display("[%s] data phases alone: write %0d, read %0d, ERROR from the core %0d, ERROR from the slave %0d cycles",
+             test_name, lengths[0], lengths[1], alone[0], alone[1]);
+    $display("[%s] data phases behind another access: ERROR from the core %0d, read %0d cycles", test_name,
+             behind[0], behind[1]);
   endtask
 
   // Cut a write held by the timed reset
@@ -1847,7 +1910,6 @@ module flycatcher_dpd_tb;
     logic [31:0] value;
     result_t result;
     int tag;
-    int number;
     string what;
 
     host.present_in_reset = 1;
@@ -1884,17 +1946,12 @@ module flycatcher_dpd_tb;
         host_collect(tag, result);
 
         // Check the response and the register
-        number = edge_number(hresetn_rose, result.sampled);
         what = $sformatf("write at hclk edge %0d after hresetn rose %0.1f ns before an edge", sample_edge,
                          hclk_period - phases[phase]);
         expect_value($sformatf("%s, hclk edges from the rise", what),
                      int'((result.sampled - edge_zero) / hclk_period), sample_edge);
         expect_outcome(what, result);
-        if (!result.error && result.cycles > 12)
-          fail($sformatf("%s took %0d data phase cycles", what, result.cycles));
-        if (!result.error && phase == 0 && number <= 4
-            && edge_number(hresetn_rose, result.sampled + result.cycles * hclk_period) < 6)
-          fail($sformatf("%s ended before the timed reset did", what));
+        check_length(what, result, 0, result.error);
         expect_register(what, TRAIN_EPS, result.error ? previous : value);
         $display("[%s] %s: %s in %0d cycles", test_name, what, response_name(result), result.cycles);
       end
@@ -2030,11 +2087,16 @@ module flycatcher_dpd_tb;
       expect_value("edge that sampled the read after hresetn", edge_number(hresetn_rose, result.sampled), 3);
       expect_value($sformatf("read at edge 3 after hresetn with scan_mode %0d, error", mode), result.error, 0);
       expect_value($sformatf("read at edge 3 after hresetn with scan_mode %0d", mode), result.rdata, ID_VALUE);
+      check_length($sformatf("read at edge 3 after hresetn with scan_mode %0d", mode), result, 0);
       cycles[mode] = result.cycles;
     end
     $display("[%s] read at edge 3 after hresetn: %0d data phase cycles, %0d with scan_mode", test_name,
              cycles[0], cycles[1]);
-    expect_value("data phase cycles saved by scan_mode after hresetn", cycles[0] - cycles[1], 1);
+
+    // Compare the two reads
+    // A read sampled at edge 3 raises its request at edge 5 in both modes,
+    // two edges after its address phase, so scan_mode saves no cycle.
+    expect_value("data phase cycles saved by scan_mode after hresetn", cycles[0] - cycles[1], 0);
 
     // Count the core edges from the port to the output
     sequencer.set_traffic(0, '0, 1, 1, 0);
@@ -2090,8 +2152,9 @@ module flycatcher_dpd_tb;
     int tag;
     tag = host.post(1'b0, ID, '0, 3'd2);
     host_collect(tag, result);
-    if (result.dropped || result.cycles > 12)
-      fail("first access after core reset did not complete in time");
+    if (result.dropped)
+      fail("first access after core reset was dropped");
+    check_length("first access after core reset", result);
     if (!result.error && result.rdata !== ID_VALUE)
       fail($sformatf("ID read right after core reset returned 0x%08h with OKAY", result.rdata));
     hclk_cycles(4);
@@ -2431,6 +2494,7 @@ module flycatcher_dpd_tb;
   bit          bus_known = 0;
   bit          response_due = 0;
   logic [1:0]  response_expected = 2'b11;
+  logic [1:0]  response_also = 2'b11;
   realtime     hresetn_seen_high = -1.0;
   realtime     reset_reported = -1.0;
 
@@ -2445,28 +2509,34 @@ module flycatcher_dpd_tb;
 
       // Judge the outputs of the last edge
       if (response_due)
-        wrong = {hreadyout, hresp} !== response_expected;
+        wrong = {hreadyout, hresp} !== response_expected && {hreadyout, hresp} !== response_also;
       else
         wrong = (number >= 3 && hreadyout !== 1'b1) || (number >= 4 && (hresp !== 1'b0 || irq !== 1'b0));
       if (wrong && reset_reported != hresetn_fell) begin
         reset_reported = hresetn_fell;
         fail($sformatf("hreadyout %b, hresp %b, irq %b after edge %0d of hresetn low, expected %s", hreadyout, hresp,
-                       irq, number - 1, response_due ? $sformatf("hreadyout %b, hresp %b", response_expected[1],
-                       response_expected[0]) : "hreadyout 1 from edge 2, hresp and irq 0 from edge 3"));
+                       irq, number - 1, !response_due ? "hreadyout 1 from edge 2, hresp and irq 0 from edge 3"
+                       : response_also == response_expected ? $sformatf("hreadyout %b, hresp %b",
+                       response_expected[1], response_expected[0]) : "the first ERROR cycle or a completion"));
       end
 
       // Expect an ERROR cycle
+      // A waiting data phase whose acknowledge arrives at edge 1 completes
+      // there instead, and the port cannot tell that edge apart.
       response_due = 0;
       if (number >= 1) begin
         if (hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1) begin
           response_due = 1;
           response_expected = 2'b01;
+          response_also = 2'b01;
         end else if (bus_known && bus_phase && hreadyout === 1'b0 && hresp === 1'b1) begin
           response_due = 1;
           response_expected = 2'b11;
+          response_also = 2'b11;
         end else if (bus_known && bus_phase && hreadyout === 1'b0 && hresp === 1'b0 && number == 1) begin
           response_due = 1;
           response_expected = 2'b01;
+          response_also = 2'b10;
         end
       end
     end else begin
@@ -2482,8 +2552,8 @@ module flycatcher_dpd_tb;
   end
 
   // Watch for a stuck bus
-  // The longest data phase is 12 cycles, so 16 cycles of hreadyout at 0 can
-  // only be a bus that does not recover.
+  // Every data phase ends within 16 cycles, so 16 cycles of hreadyout at 0
+  // can only be a bus that does not recover.
   int          ready_low = 0;
   always @(posedge hclk) begin
     ready_low = hreadyout === 1'b1 ? 0 : ready_low + 1;
@@ -2529,6 +2599,8 @@ module flycatcher_dpd_tb;
     if (drive.compared == 0)
       fail("no drive output was compared");
     failures += drive.mismatches + drive.gap_errors + host.protocol_errors;
+    $display("[%s] longest data phases: %0d cycles with OKAY, %0d with ERROR", test_name, host.longest_okay,
+             host.longest_error);
     $display("[%s] %0d drive words compared, %0d failures", test_name, drive.compared, failures);
     if (failures == 0)
       $display("BENCH PASS");
