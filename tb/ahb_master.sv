@@ -66,25 +66,13 @@ module ahb_master (
   logic        hsel_q;
   logic [1:0]  htrans_q;
   logic [31:0] hwdata_q;
-  bit          data_cleared = 0;
 
-  // Drop the transfer as soon as hresetn falls, as a master with an asynchronous
-  // reset does. A transfer taken in that cycle would otherwise carry no write data.
+  // Clear the bus as soon as hresetn falls
+  // A master with an asynchronous reset drives IDLE and zero write data from
+  // the fall itself, so a slave edge just after it sees no old write data.
   assign hsel = (!hresetn && !present_in_reset) ? 1'b0 : hsel_q;
   assign htrans = (!hresetn && !present_in_reset) ? IDLE : htrans_q;
-  assign hwdata = data_cleared ? '0 : hwdata_q;
-
-  // Clear the write data 700 ps after hresetn falls
-  // A slave edge closer to the fall may still take the old data, so the model
-  // keeps it as long as the interface asks and no longer.
-  always @(negedge hresetn) begin
-    #(0.7);
-    if (!hresetn && !present_in_reset)
-      data_cleared = 1;
-  end
-
-  always @(posedge hresetn)
-    data_cleared = 0;
+  assign hwdata = (!hresetn && !present_in_reset) ? '0 : hwdata_q;
 
   // Form the bus ready
   // With loop_ready the slave's hreadyout is the bus hready, as for a lone slave.
