@@ -4,6 +4,12 @@ BENCH_DIR := build/bench
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv))
 BENCH_TB := tb/dpd_model_pkg.sv tb/ahb_master.sv tb/lane_source.sv tb/pulse_source.sv \
     tb/drive_checker.sv tb/lane_loopback.sv tb/flycatcher_dpd_tb.sv
+
+# Bind the host slave's enable check into every run
+# The check probes nets inside the slave, so it stays out of the sign-off's
+# bench, which runs on flat netlists as well and reaches only the ports.
+BENCH_TB += tb/ahb_enable_check.sv
+
 BENCH_RUNS := workload deskew_sweep train_line profile_ops resets host_errors lane_faults host_loop
 BENCH_LOOP_ARGS := +hready_loop +verilator+rand+reset+2 +verilator+seed+31
 BENCH_PLUSARGS ?=
