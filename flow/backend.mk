@@ -183,9 +183,16 @@ power-split:
 # Each corner reads the sign-off run's parasitics where they exist and the
 # flow's own otherwise. The target reads the layout in FINAL_DIR as it stands
 # and rebuilds nothing, so run it after finish.
+# MARGIN_FLOORS gives the floors as options of scripts/margins.py, and
+# MARGIN_FLOOR_CLASSES the classes that they bind (every class if empty).
+# MARGINS_BEFORE names the folder of an earlier layout's tables, which the
+# report then sets beside these under the names in MARGINS_LABELS.
 PARASITICS_DIR ?= $(SIGNOFF_PARASITICS)
 MARGINS_DIR ?= $(CHECKS)
 MARGIN_FLOORS ?=
+MARGIN_FLOOR_CLASSES ?=
+MARGINS_BEFORE ?=
+MARGINS_LABELS ?= before after
 
 # $(call measure_margins,MODE,CORNER,PARASITICS CORNER)
 measure_margins = DEF=$(FINAL_DIR)/$(DESIGN).def MODE=$(1) CORNER=$(2) SDC=constraints/$(1).sdc OUT=$(MARGINS_DIR) \
@@ -200,7 +207,10 @@ margins:
 	$(call measure_margins,func,fast,FF)
 	$(call measure_margins,shift,slow,SS)
 	$(call measure_margins,shift,fast,FF)
-	python3 scripts/margins.py --dir $(MARGINS_DIR) --out $(MARGINS_DIR)/margins.rst $(MARGIN_FLOORS)
+	python3 scripts/margins.py --dir $(MARGINS_DIR) --out $(MARGINS_DIR)/margins.rst $(MARGIN_FLOORS) \
+	    $(if $(MARGIN_FLOOR_CLASSES),--floor-classes '$(MARGIN_FLOOR_CLASSES)') \
+	    $(if $(MARGINS_BEFORE),--before $(MARGINS_BEFORE) --before-label '$(word 1,$(MARGINS_LABELS))' \
+	        --after-label '$(word 2,$(MARGINS_LABELS))')
 
 # Show each check failing on its bad input
 # $(call expect_failure,NAME,COMMAND,MESSAGE) passes only where the check
@@ -228,12 +238,24 @@ signoff-scripts-fail:
 	@echo "signoff-scripts-fail: every check failed on its bad input"
 
 # Show the margin table failing where one mode and corner has no table,
-# and where one class is under its floor
+# where one class is under its floor, and where a floored class is under
+# it while a class outside the list passes below it
+MARGIN_TEST_CLASSES := fabric,ahb_input,ahb_output,hresetn
+
 margins-fail:
 	$(call expect_failure,margins_fails,python3 scripts/margins.py --dir tests/cases/margins_missing --out /dev/null,\
 	    FAIL tests/cases/margins_missing/margins_shift_fast.tsv is missing)
 	$(call expect_failure,margins_floor_fails,python3 scripts/margins.py --dir tests/cases/margins_low --out /dev/null \
 	    --setup-floor 33.1 --hold-floor 15,FAIL AHB inputs func hold at FF is 14.2 ps)
+	@mkdir -p $(CHECKS)
+	python3 scripts/margins.py --dir tests/cases/margins_floor_classes --out /dev/null --setup-floor 33.1 --hold-floor 15 \
+	    --floor-classes $(MARGIN_TEST_CLASSES) > $(CHECKS)/margins_floor_classes.log \
+	    || { cat $(CHECKS)/margins_floor_classes.log; exit 1; }
+	@grep 'Core register to register func setup at SS is 32.8 ps, under the floor of 33.1 ps, which does not bind it' \
+	    $(CHECKS)/margins_floor_classes.log && echo "margins_floor_classes: passed with a class outside the list under the floor"
+	$(call expect_failure,margins_floor_classes_fails,python3 scripts/margins.py --dir tests/cases/margins_hresetn_low \
+	    --out /dev/null --setup-floor 33.1 --hold-floor 15 --floor-classes $(MARGIN_TEST_CLASSES),\
+	    FAIL Bounded hresetn paths (700 ps) func setup at SS is 31.0 ps)
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(CHECKS)

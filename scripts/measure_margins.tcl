@@ -73,10 +73,18 @@ set ahb_outputs [get_ports {hreadyout hresp hrdata* irq}]
 # Define each class by its path filter
 # Paths into or out of an SRAM belong to the SRAM classes alone, and every
 # set_max_delay of the constraints bounds a crossing, so the path delay
-# groups hold exactly the bounded crossings.
+# groups hold exactly the bounded crossings. The paths from hresetn form a
+# class of their own, because the host slave's request and payload enables
+# see that reset without a clock. Every other bounded path starts at a
+# clocked register or at one of the other reset ports, and these two take
+# separate filters, since a -from list that mixes clocks and ports matches
+# the ports alone.
 set lanes {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+set bounded_groups [list -path_group [list {path delay} asynchronous]]
 set classes [list \
-    crossing [list -path_group [list {path delay} asynchronous]] \
+    crossing [list -from [all_clocks] {*}$bounded_groups] \
+    crossing [list -from [get_ports {core_rst_n rx_rst_n*}] {*}$bounded_groups] \
+    hresetn [list -from [get_ports hresetn] {*}$bounded_groups] \
     sram_input [list -to $sram_inputs] \
     dac_output [list -to [get_ports {dac_valid dac_data*}]] \
     ahb_output [list -to $ahb_outputs] \
@@ -149,26 +157,33 @@ proc read_path {path_end} {
 }
 
 # Find the worst path of each class and check
-set rows {}
+# A class named twice takes the worst path of both filters.
+set rows [dict create]
 foreach {class filter} $classes {
     foreach {check delay} {setup max hold min} {
         set found {}
+        if {[dict exists $rows "$class $check"]} {
+            set found [dict get $rows "$class $check"]
+        }
         foreach path_end [find_timing_paths {*}$filter -path_delay $delay -group_path_count 1] {
             set row [read_path $path_end]
-            if {$class eq "crossing" && ![dict get $row bounded]} {
-                puts "margins: crossing $check leaves out [dict get $row endpoint], which no set_max_delay bounds"
+            if {$class in {crossing hresetn} && ![dict get $row bounded]} {
+                puts "margins: $class $check leaves out [dict get $row endpoint], which no set_max_delay bounds"
                 continue
             }
             if {![llength $found] || [dict get $row slack] < [dict get $found slack]} {
                 set found $row
             }
         }
-        lappend rows [list $class $check $found]
-        if {[llength $found]} {
-            puts [format "margins: %-16s %-5s %9.1f ps  %s" $class $check [dict get $found slack] [dict get $found endpoint]]
-        } else {
-            puts [format "margins: %-16s %-5s no path" $class $check]
-        }
+        dict set rows "$class $check" $found
+    }
+}
+dict for {key found} $rows {
+    lassign $key class check
+    if {[llength $found]} {
+        puts [format "margins: %-16s %-5s %9.1f ps  %s" $class $check [dict get $found slack] [dict get $found endpoint]]
+    } else {
+        puts [format "margins: %-16s %-5s no path" $class $check]
     }
 }
 
@@ -182,8 +197,8 @@ puts $table "# corner $corner"
 puts $table "# parasitics $::env(SPEF)"
 puts $table "# unclocked_registers $unclocked"
 puts $table [join {class check slack_ps startpoint endpoint cells buffers cell_ps wire_ps longest_wire_ps longest_wire_pin launch_ps skew_ps check_ps} \t]
-foreach entry $rows {
-    lassign $entry class check row
+dict for {key row} $rows {
+    lassign $key class check
     if {![llength $row]} {
         puts $table [join [list $class $check none - - - - - - - - - - -] \t]
         continue
