@@ -257,5 +257,48 @@ margins-fail:
 	    --out /dev/null --setup-floor 33.1 --hold-floor 15 --floor-classes $(MARGIN_TEST_CLASSES),\
 	    FAIL Bounded hresetn paths (700 ps) func setup at SS is 31.0 ps)
 
+# Hold buffers of a layout by stage, class and chain
+# HOLD_LAYOUT names a folder that holds the cts, route, eco and final stages
+# of one layout, and the stages are read from their DEF. The slacks read the
+# sign-off run's parasitics where they exist and the final layout's own
+# otherwise.
+HOLD_LAYOUT ?= $(BUILD)
+HOLD_PARASITICS ?= $(SIGNOFF_PARASITICS)
+HOLD_BUFFERS_DIR ?= $(BUILD)/hold_buffers
+
+.PHONY: hold-buffers hold-buffers-fail
+
+# $(call list_hold_buffers,STAGE,DEF)
+list_hold_buffers = echo "hold-buffers: listing $(1) in $(2)" && \
+    DEF=$(2) STAGE=$(1) OUT=$(HOLD_BUFFERS_DIR) $(MEASURE) scripts/hold_buffers.tcl \
+    > $(HOLD_BUFFERS_DIR)/hold_buffers_$(1).log 2>&1 && grep '^hold_buffers:' $(HOLD_BUFFERS_DIR)/hold_buffers_$(1).log \
+    || { tail -20 $(HOLD_BUFFERS_DIR)/hold_buffers_$(1).log; exit 1; }
+
+# $(call time_hold_buffers,MODE,CORNER,PARASITICS CORNER)
+time_hold_buffers = echo "hold-buffers: timing $(1) $(2)" && \
+    DEF=$(HOLD_LAYOUT)/final/$(DESIGN).def MODE=$(1) CORNER=$(2) SDC=constraints/$(1).sdc OUT=$(HOLD_BUFFERS_DIR) \
+    SPEF=$(firstword $(wildcard $(HOLD_PARASITICS)/$(3).spef) $(HOLD_LAYOUT)/final/$(DESIGN).spef) \
+    $(MEASURE) scripts/hold_buffers.tcl > $(HOLD_BUFFERS_DIR)/hold_buffers_$(1)_$(2).log 2>&1 \
+    && grep '^hold_buffers:' $(HOLD_BUFFERS_DIR)/hold_buffers_$(1)_$(2).log \
+    || { tail -20 $(HOLD_BUFFERS_DIR)/hold_buffers_$(1)_$(2).log; exit 1; }
+
+hold-buffers:
+	@mkdir -p $(HOLD_BUFFERS_DIR)
+	rm -f $(HOLD_BUFFERS_DIR)/hold_*.tsv $(HOLD_BUFFERS_DIR)/hold_buffers.rst
+	@$(call list_hold_buffers,cts,$(HOLD_LAYOUT)/cts/cts.def)
+	@$(call list_hold_buffers,route,$(HOLD_LAYOUT)/route/routed.def)
+	@$(call list_hold_buffers,eco,$(HOLD_LAYOUT)/eco/eco.def)
+	@$(call time_hold_buffers,func,slow,SS)
+	@$(call time_hold_buffers,func,fast,FF)
+	@$(call time_hold_buffers,shift,slow,SS)
+	@$(call time_hold_buffers,shift,fast,FF)
+	python3 scripts/hold_buffers.py --dir $(HOLD_BUFFERS_DIR) --stages cts route eco \
+	    --report $(HOLD_BUFFERS_DIR)/hold_buffers.rst --table $(HOLD_BUFFERS_DIR)/hold_buffers.tsv
+
+# Show the census failing on a stage whose layout is missing
+hold-buffers-fail:
+	$(call expect_failure,hold_buffers_fails,env DEF=$(CHECKS)/no_layout/cts/cts.def STAGE=cts OUT=$(CHECKS) \
+	    $(MEASURE) scripts/hold_buffers.tcl,FAIL $(CHECKS)/no_layout/cts/cts.def is missing)
+
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(CHECKS)
