@@ -66,6 +66,37 @@ bench-fails: $(BENCH_BAD_SIM)
 	    echo "bench-fails: the resets run did not catch the missing scan bypass"; exit 1; \
 	fi
 
+# Run the looped run on another host slave and expect a message
+# The bench is built without optimization, which takes about a minute
+# instead of many, since only the looped run follows. The target passes only
+# when that run fails with the message.
+# $(call slave_fails,NAME,SLAVE FILE,VERILATOR OPTIONS,MESSAGE)
+SLAVE_FAULT_DIR = $(BENCH_DIR)/slave_faults
+SLAVE_FAULT_RTL = $(filter-out rtl/ahb_slave.sv,$(BENCH_RTL))
+
+define slave_fails
+	@mkdir -p $(SLAVE_FAULT_DIR)/$(1)
+	@echo "$(1): building the bench on $(2)"
+	@$(VERILATOR_BENCH) -MAKEFLAGS "OPT_FAST=-O0" $(3) --top-module flycatcher_dpd_tb -Mdir $(SLAVE_FAULT_DIR)/$(1) \
+	    -o flycatcher_dpd_tb $(BENCH_TB) $(SLAVE_FAULT_RTL) $(2) > $(SLAVE_FAULT_DIR)/$(1)/build.log 2>&1 \
+	    || { tail -40 $(SLAVE_FAULT_DIR)/$(1)/build.log; exit 1; }
+	@$(SLAVE_FAULT_DIR)/$(1)/flycatcher_dpd_tb +test=host_loop $(BENCH_LOOP_ARGS) +verilator+error+limit+20 \
+	    +period_ns=$(BENCH_PERIOD) > $(SLAVE_FAULT_DIR)/$(1)/host_loop.log 2>&1 || true
+	@grep -m 3 "%Error.*$(4)" $(SLAVE_FAULT_DIR)/$(1)/host_loop.log || true
+	@if [ "$$(grep -v "^- " $(SLAVE_FAULT_DIR)/$(1)/host_loop.log | tail -n 1)" != "BENCH PASS" ] \
+	    && grep -q "%Error.*$(4)" $(SLAVE_FAULT_DIR)/$(1)/host_loop.log; then \
+	    echo "$(1): the looped run failed with '$(4)'"; \
+	else \
+	    echo "$(1): FAIL, the looped run did not fail with '$(4)'"; exit 1; \
+	fi
+endef
+
+.PHONY: response-check-fails
+
+# Show the response pair check failing on a slave whose hresp races
+response-check-fails:
+	$(call slave_fails,response-check-fails,tests/cases/bench_bad/ahb_slave_lone_error.sv,,second ERROR cycle)
+
 # Check the SRAM wrappers on their own models
 $(SRAM_SIM): $(SRAM_RTL) tb/sram_wrapper_tb.sv
 	mkdir -p $(BENCH_DIR)

@@ -2551,6 +2551,20 @@ module flycatcher_dpd_tb;
     end
   end
 
+  // Check the ERROR response pair
+  // The second ERROR cycle (hreadyout and hresp 1) must follow the first
+  // (hreadyout 0, hresp 1) at every edge, in reset as well, because the
+  // early reset view reaches hresp without a clock.
+  logic [1:0]  response_before = 2'b10;
+  bit          response_seen = 0;
+  always @(posedge hclk) begin
+    if (response_seen && {hreadyout, hresp} === 2'b11 && response_before !== 2'b01
+        && !$isunknown(response_before))
+      fail($sformatf("second ERROR cycle after hreadyout %b, hresp %b", response_before[1], response_before[0]));
+    response_before = {hreadyout, hresp};
+    response_seen = 1;
+  end
+
   // Watch for a stuck bus
   // Every data phase ends within 16 cycles, so 16 cycles of hreadyout at 0
   // can only be a bus that does not recover.
