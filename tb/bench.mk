@@ -97,6 +97,20 @@ endef
 response-check-fails:
 	$(call slave_fails,response-check-fails,tests/cases/bench_bad/ahb_slave_lone_error.sv,,second ERROR cycle)
 
+.PHONY: enable-check-fails-1.1 enable-check-fails-reload
+
+# Show the enable check failing on the release 1.1 slave
+# The slave is taken from the rebuilt release 1.1 sources. Its one net raise
+# both sets the request and enables the payload.
+RELEASE_1.1_SLAVE = $(ECO_SRC)/rtl/ahb_slave.sv
+
+enable-check-fails-1.1: release-1.1-sources
+	$(call slave_fails,enable-check-fails-1.1,$(RELEASE_1.1_SLAVE),+define+ENABLE_CHECK_LOAD=raise,enable check:)
+
+# Show the enable check failing on a slave that enables the payload again at the request edge
+enable-check-fails-reload:
+	$(call slave_fails,enable-check-fails-reload,tests/cases/enable_bad/ahb_slave.sv,,enable check:)
+
 # Check the SRAM wrappers on their own models
 $(SRAM_SIM): $(SRAM_RTL) tb/sram_wrapper_tb.sv
 	mkdir -p $(BENCH_DIR)
