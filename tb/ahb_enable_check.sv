@@ -25,6 +25,15 @@
 `ifndef ENABLE_CHECK_ACKNOWLEDGE
 `define ENABLE_CHECK_ACKNOWLEDGE acknowledge_seen
 `endif
+`ifndef ENABLE_CHECK_ADDRESS
+`define ENABLE_CHECK_ADDRESS request_address
+`endif
+`ifndef ENABLE_CHECK_WRITE
+`define ENABLE_CHECK_WRITE request_write
+`endif
+`ifndef ENABLE_CHECK_WDATA
+`define ENABLE_CHECK_WDATA request_wdata
+`endif
 
 module ahb_enable_check;
 
@@ -35,17 +44,20 @@ module ahb_enable_check;
   longint      acknowledge_low = -1;
   int          epoch = 0;
 
-  // Last load
+  // Transfer of the data phase and last load
+  logic [14:0] transfer = '0;
   longint      load_edge = -10;
   longint      load_phase = -1;
   int          load_epoch = -1;
   int          loads_in_phase = 0;
+  logic [46:0] load_payload = '0;
 
   // State at the previous edge
   bit          early_before = 1;
   bit          load_before = 0;
   logic        request_before = 1'b0;
   bit          request_known = 0;
+  logic [46:0] payload_before = '0;
   longint      phase_before = -1;
   int          epoch_before = -1;
 
@@ -67,6 +79,7 @@ module ahb_enable_check;
     bit take_now;
     bit acknowledge_now;
     logic request_now;
+    logic [46:0] payload_now;
 
     // Sample the nets as the edge finds them
     load_now = `ENABLE_CHECK_SLAVE.`ENABLE_CHECK_LOAD === 1'b1;
@@ -74,6 +87,8 @@ module ahb_enable_check;
     take_now = `ENABLE_CHECK_SLAVE.`ENABLE_CHECK_TAKE === 1'b1;
     acknowledge_now = `ENABLE_CHECK_SLAVE.`ENABLE_CHECK_ACKNOWLEDGE !== 1'b0;
     request_now = `ENABLE_CHECK_SLAVE.`ENABLE_CHECK_REQUEST;
+    payload_now = {`ENABLE_CHECK_SLAVE.`ENABLE_CHECK_ADDRESS, `ENABLE_CHECK_SLAVE.`ENABLE_CHECK_WRITE,
+                   `ENABLE_CHECK_SLAVE.`ENABLE_CHECK_WDATA};
     if (early_now)
       epoch++;
 
@@ -93,6 +108,10 @@ module ahb_enable_check;
         broken("request rose with a payload loaded before a reset");
       if (load_before)
         broken("payload enabled at the request edge");
+      if (payload_before !== load_payload)
+        broken($sformatf("request rose with payload %h, not the %h of its load edge", payload_before, load_payload));
+      if (payload_now !== payload_before)
+        broken($sformatf("payload changed from %h to %h at the request edge", payload_before, payload_now));
       if (early_before)
         broken("request rose at an edge with the early reset view high");
     end
@@ -118,16 +137,19 @@ module ahb_enable_check;
       load_edge = edge_index;
       load_phase = phase;
       load_epoch = epoch;
+      load_payload = {transfer, `ENABLE_CHECK_SLAVE.hwdata};
     end
     early_before = early_now;
     load_before = load_now;
     request_before = request_now;
     request_known = 1;
+    payload_before = payload_now;
     phase_before = phase;
     epoch_before = epoch;
 
     // Start a data phase
     if (take_now) begin
+      transfer = {`ENABLE_CHECK_SLAVE.haddr[15:2], `ENABLE_CHECK_SLAVE.hwrite};
       phase++;
       phase_start = edge_index;
       acknowledge_low = -1;

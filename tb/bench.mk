@@ -111,6 +111,26 @@ enable-check-fails-1.1: release-1.1-sources
 enable-check-fails-reload:
 	$(call slave_fails,enable-check-fails-reload,tests/cases/enable_bad/ahb_slave.sv,,enable check:)
 
+# Show the enable check killing mutants that join the load and request edges
+# One copy of the slave enables the payload with raise instead of load, and
+# the other raises the request at the load edge. Neither changes a port in
+# a simulation without delays, so only the enable check can tell them.
+JOINED_DIR = $(SLAVE_FAULT_DIR)/joined
+
+.PHONY: enable-check-fails-joined
+
+enable-check-fails-joined:
+	@mkdir -p $(JOINED_DIR)
+	@sed 's/^\( *\)if (load) begin$$/\1if (raise) begin/' rtl/ahb_slave.sv > $(JOINED_DIR)/payload_on_raise.sv
+	@sed '/assign raise /s/ loaded / !loaded /' rtl/ahb_slave.sv > $(JOINED_DIR)/request_on_load.sv
+	@for mutant in payload_on_raise request_on_load; do \
+	    diff rtl/ahb_slave.sv $(JOINED_DIR)/$$mutant.sv | grep '^>'; \
+	    [ "$$(diff rtl/ahb_slave.sv $(JOINED_DIR)/$$mutant.sv | grep -c '^>')" = 1 ] \
+	        || { echo "enable-check-fails-joined: the $$mutant edit no longer changes one line"; exit 1; }; \
+	done
+	$(call slave_fails,joined-payload-on-raise,$(JOINED_DIR)/payload_on_raise.sv,,enable check:)
+	$(call slave_fails,joined-request-on-load,$(JOINED_DIR)/request_on_load.sv,,enable check:)
+
 # Check the SRAM wrappers on their own models
 $(SRAM_SIM): $(SRAM_RTL) tb/sram_wrapper_tb.sv
 	mkdir -p $(BENCH_DIR)
