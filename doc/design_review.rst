@@ -9,9 +9,12 @@ and rows R10 to R15 from a further reading of the corrected plan. Row R16
 came from the four-state reset check of the design, and rows R17 and R18 from
 the alignment protocol model, which also reproduced R1. Rows R19 to R23 came
 from the review of the release 1.1 host bus ECO, which removes the
-restriction of R16. The fixes are part of the Flycatcher-DPD specification.
-Testbench runs are named by their ``+test`` argument, and the release 1.1
-runs are those of the patched testbench.
+restriction of R16. Row R24 came from a reading of the release 1.1 slave,
+and rows R25 to R32 from a review of the release 1.2 plan against the
+release 1.1 RTL, interface, make files and sign-off configurations. The
+fixes are part of the Flycatcher-DPD specification. Testbench runs are named
+by their ``+test`` argument. From release 1.2 on the testbench holds the
+release 1.1 runs.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +261,107 @@ runs are those of the patched testbench.
        reset low at power-up. The case with ``core_rst_n`` already high is
        not tested, because the core's own random state then hides a stray
        access at the ports.
+   * - R24
+     - A write waits for its request and ``hresetn`` falls 200 ps before
+       the next ``hclk`` edge, while the master's reset drives ``hwdata``
+       to 0. In release 1.1 one net, gated by the asynchronous early reset
+       view, sets the request and enables the 47 payload flops through
+       separate enable logic, so the request can rise while some payload
+       flops keep the previous address or take 0, and the core writes the
+       wrong register or value.
+     - serious
+     - Release 1.2 loads the payload at one edge and raises the request at
+       the next, each only with the early view low (R25, R26).
+     - The enable check of every testbench run, which fails on the release
+       1.1 slave (``make enable-check-fails-1.1``). ``make
+       timed-sweep-fails``: the sweep of the fall across the edge on the
+       routed release 1.1 netlist with its delays finds zeroed and mixed
+       words.
+   * - R25
+     - A design that keeps the release 1.1 load condition and adds a stage
+       flag loads the payload at E1 and again, with the same values, at E2,
+       where the request rises. A check on values passes, but a fall
+       300 ps before E2 lets some ``request_wdata`` flops take the master's
+       0 as the request rises.
+     - serious
+     - The interface states the rule in enables: the load needs the loaded
+       flag clear, so no payload register is enabled at the request edge.
+       The bench master clears ``hwdata`` at the fall of ``hresetn``.
+     - The enable check, which fails on such a slave (``make
+       enable-check-fails-reload``, tests/cases/enable_bad), and the
+       mutants that join the two edges (``make enable-check-fails-joined``).
+   * - R26
+     - A payload is loaded at E1, ``hresetn`` falls just after and the
+       master gets ERROR. After the reset a read of ID is taken, and a
+       loaded flag that survived the reset raises a request with the old
+       write's payload, so IRQ_ENABLE is written by a transfer that got
+       ERROR.
+     - serious
+     - The loaded flag lasts one edge, the request rises only at the edge
+       after the load in the same data phase, and a new transfer and the
+       early view clear the flag and ``issued``.
+     - The enable check's clause on stale payloads, and the ``hresetn``
+       cases of run ``host_loop`` in each cycle of a write followed by a
+       read.
+   * - R27
+     - A read finishes at edge F while ``hresetn`` falls inside F's setup
+       window. ``hresp`` takes the reset arm (1) and ``hreadyout`` the
+       normal arm (1), so the master sees an ERROR without its first
+       cycle. This is present in release 1.1.
+     - serious
+     - A data phase that finishes at the first edge of a reset completes
+       with its normal response, and wherever the reset and normal arms of
+       the response pair differ, ``hreadyout`` is 0 in both.
+     - The response check of every run (an ERROR second cycle follows a
+       cycle with ``hreadyout`` 0 and ``hresp`` 1), seen failing with
+       ``make response-check-fails``, and the register table of the
+       Flycatcher-DPD specification (Host access).
+   * - R28
+     - Once ``rtl/`` holds release 1.2, the release 1.1 patch no longer
+       applies, the ECO stage would edit the release 1.2 database, and the
+       release 1.0 and 1.1 configurations would judge release 1.2.
+     - serious
+     - A committed patch from the current sources back to release 1.0
+       (``releases/``), each earlier release built in its own folder, both
+       configurations pointed there once, and their views in ``views/1.0``
+       and ``views/1.1``.
+     - ``make signoff-1.0`` and ``make signoff-1.1``, and the earlier
+       releases' bench in CI.
+   * - R29
+     - The release 1.1 floor of +33.1 ps setup is the trainer's worst path,
+       which the change does not touch, so a respin that meets every target
+       can still miss it.
+     - serious
+     - The floors stay on the classes that the change touches (fabric
+       domain, AHB inputs and outputs, bounded ``hresetn`` paths), and the
+       margins table gives every class before and after.
+     - ``make margins`` of the release 1.2 layout.
+   * - R30
+     - An ERROR from the core behind another access takes 9 + 2 + 1 = 12
+       cycles in release 1.1, the bound itself, and one more edge in the
+       access exceeds it.
+     - minor
+     - The interface restates the bound as 16 cycles, a margin of 3 over
+       the longest data phase of 13.
+     - The data-phase length checks of runs ``host_errors`` and
+       ``resets`` against the stated lengths.
+   * - R31
+     - With ``scan_mode`` at 1 a read at edge 3 after ``hresetn`` rises saves
+       a cycle in release 1.1, and with a load before and a request after
+       the timed reset it saves none.
+     - minor
+     - The interface fixes the counts with ``scan_mode`` at 0: a transfer
+       sampled at edge 3 or later raises its request two edges later, and
+       the changed count at edge 4 is listed as a change of the
+       interface.
+     - Run ``resets`` and run ``host_loop`` (accesses at each of the first
+       edges after ``hresetn`` rises).
+   * - R32
+     - The plan named only the request and the response pair as reached by
+       the early reset view, but it also reaches the payload, the loaded
+       flag and ``issued``.
+     - minor
+     - The specification (Host access) lists every register that the early
+       view reaches without a clock and why each mixed outcome is harmless.
+     - The crossing entry of the release 1.2 sign-off configuration names
+       the same registers.
