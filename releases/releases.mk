@@ -32,11 +32,12 @@ release-patch:
 
 # Apply patches to a copy
 # Each patched file takes its patch's date, so a new copy rebuilds only what
-# changed. No fuzz is allowed, and the list check catches the rest.
+# changed. No fuzz is allowed, patch asks nothing (it would take a stale
+# patch for a reversed one), and the list check catches the rest.
 # $(call apply_patches,FOLDER,PATCHES)
 apply_patches = for patch in $(2); do \
         echo "release sources: applying $$patch"; \
-        patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+        patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
         sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $$patch | while read -r file; do \
             if [ -e $(1)/$$file ]; then touch -r $$patch $(1)/$$file; fi; \
         done; \
