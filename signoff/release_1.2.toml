@@ -74,12 +74,6 @@ scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "the response is held while the acknowledge crosses and is taken only once the synchronized acknowledge is seen"
 
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "hresetn", "rx_rst_n*"]
-modes = ["func"]
-reason = "asynchronous reset ports, each into its domain's reset synchronizer"
-
 # The slave acts on the hresetn synchronizer's second stage, which the port
 # clears at once, so the assertion reaches some of the slave's registers
 # without a clock. This entry comes before the reset entry, which takes the
@@ -95,7 +89,7 @@ reason = "hresetn clears the synchronizer's second stage at once, and that stage
 scheme = "reset"
 from = ["core_rst_n", "hresetn", "rx_rst_n*"]
 modes = ["func"]
-reason = "hresetn clears the synchronizer's second stage at once, and that stage reaches, without a clock, the request flop, the payload registers (request_address, request_write, request_wdata), the loaded flag, the issued flag and the response pair (hreadyout, hresp); the payload is loaded one edge before the request rises and never at the request edge, the loaded and issued flags only block or clear, and the stage changes hresp alone where hreadyout is 0 either way, so each mixed outcome at an edge is one of the two legal ones, as the specification lists; every such path is bounded to 700 ps"
+reason = "asynchronous reset ports, each into its domain's reset synchronizer"
 
 # hand-off views of release 1.2, written by make views from the routed layout
 [[rebuilt]]
