@@ -6,7 +6,9 @@ module reset_sync (
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic scan_mode,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic rst
+    output logic rst,
+    output logic rst_early,
+    output logic rst_middle
 );
 
     logic [1:0] assert_pair;
@@ -27,5 +29,9 @@ module reset_sync (
     end
 
     assign rst = timed_pair[1];
+
+    // Show the reset ahead of its timed copy
+    assign rst_early  = !assert_pair[1];
+    assign rst_middle = timed_pair[0];
 
 endmodule
