@@ -161,22 +161,25 @@ ci-signoff:
 
 # Whole sign-off of release 1.2 from a clean checkout
 # The views come first, since the sign-off proves the committed ones equal
-# to them. SIGNOFF_FLAGS can add --record or --release. MARGIN_FLOORS takes
-# the floors of the margin table in the options of scripts/margins.py.
+# to them. SIGNOFF_FLAGS can add --record or --release. The margin floors of
+# release 1.1 bind only the classes that the host bus change touches.
 SIGNOFF_FLAGS ?=
-MARGIN_FLOORS ?=
+MARGIN_FLOORS ?= --setup-floor 33.1 --hold-floor 15.0
+MARGIN_FLOOR_CLASSES ?= fabric,ahb_input,ahb_output,hresetn
 
 signoff: finish
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-scripts
 	$(MAKE) --no-print-directory check-model
-	@mkdir -p $(CHECKS)
-	python3 scripts/power_split.py $(SIGNOFF_OUT)/power/instances.tsv --report $(CHECKS)/power.rst
-	$(MAKE) --no-print-directory margins PARASITICS_DIR=$(SIGNOFF_OUT)/parasitics MARGIN_FLOORS="$(MARGIN_FLOORS)"
+	$(MAKE) --no-print-directory power-split
+	$(MAKE) --no-print-directory margins PARASITICS_DIR=$(SIGNOFF_OUT)/parasitics MARGIN_FLOORS="$(MARGIN_FLOORS)" \
+	    MARGIN_FLOOR_CLASSES="$(MARGIN_FLOOR_CLASSES)"
 	$(MAKE) --no-print-directory xcheck XCHECK_ARGS=+ready_loop
 	$(MAKE) --no-print-directory xcheck XCHECK_ARGS=+ready_loop NETLIST=$(FINAL).v
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL).v
+	$(MAKE) --no-print-directory timed-sweep
+	$(MAKE) --no-print-directory hold-buffers HOLD_PARASITICS=$(SIGNOFF_OUT)/parasitics
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

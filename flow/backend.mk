@@ -3,7 +3,7 @@
 BACKEND_COMMON := flow/corners.tcl flow/modes.tcl flow/wires.tcl $(SDC_FILES)
 FINAL := $(BUILD)/final/$(DESIGN)
 CHECKS := $(BUILD)/checks
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 GDS_ALLOW_EMPTY := fake.*
 PICTURE := klayout -zz -r
 MEASURE := openroad -no_init -threads 4 -exit
@@ -177,7 +177,7 @@ signoff-scripts: finish
 # Split the sign-off run's power by part of the design
 power-split:
 	@mkdir -p $(CHECKS)
-	python3 scripts/power_split.py $(BUILD)/signoff/$(DESIGN)/power/instances.tsv --report $(CHECKS)/power.rst
+	python3 scripts/power_split.py $(SIGNOFF_OUT)/power/instances.tsv --report $(CHECKS)/power.rst
 
 # Margins by path class on the final layout
 # Each corner reads the sign-off run's parasitics where they exist and the
