@@ -10,8 +10,15 @@ BENCH_TB := tb/dpd_model_pkg.sv tb/ahb_master.sv tb/lane_source.sv tb/pulse_sour
 # bench, which runs on flat netlists as well and reaches only the ports.
 BENCH_TB += tb/ahb_enable_check.sv
 
-BENCH_RUNS := workload deskew_sweep train_line profile_ops resets host_errors lane_faults host_loop
-BENCH_LOOP_ARGS := +hready_loop +verilator+rand+reset+2 +verilator+seed+31
+# Start the looped run from several power-up states
+# host_loop starts from seed 31, which powers the slave up waiting in a data
+# phase with hreadyout low, the state that stayed stuck in release 1.0. A run
+# host_loop_N starts from seed N: 13 powers up in the first ERROR cycle, 11
+# in the second, and 16 with hreadyout low outside a data phase.
+BENCH_RUNS := workload deskew_sweep train_line profile_ops resets host_errors lane_faults host_loop \
+    host_loop_13 host_loop_11 host_loop_16
+BENCH_LOOP_ARGS := +hready_loop +verilator+rand+reset+2
+BENCH_LOOP_SEED := 31
 BENCH_PLUSARGS ?=
 BENCH_PERIOD := 0.888889
 BENCH_JOBS ?= 4
@@ -34,8 +41,12 @@ bench: $(BENCH_SIM)
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    start=$$(date +%s%N); \
-	    case $$run in host_loop) args="$(BENCH_LOOP_ARGS)";; *) args="";; esac; \
-	    $(BENCH_SIM) +test=$$run $$args $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	    case $$run in \
+	        host_loop) args="$(BENCH_LOOP_ARGS) +verilator+seed+$(BENCH_LOOP_SEED)";; \
+	        host_loop_*) args="$(BENCH_LOOP_ARGS) +verilator+seed+$${run#host_loop_}";; \
+	        *) args="";; \
+	    esac; \
+	    $(BENCH_SIM) +test=$${run%_[0-9]*} $$args $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    if [ "$$(grep -v "^- " $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $(BENCH_DIR)/$$run.log; then \
 	        passed=$$((passed + 1)); printf "%-14s pass %7d ms\n" $$run $$milliseconds; \
@@ -80,8 +91,8 @@ define slave_fails
 	@$(VERILATOR_BENCH) -MAKEFLAGS "OPT_FAST=-O0" $(3) --top-module flycatcher_dpd_tb -Mdir $(SLAVE_FAULT_DIR)/$(1) \
 	    -o flycatcher_dpd_tb $(BENCH_TB) $(SLAVE_FAULT_RTL) $(2) > $(SLAVE_FAULT_DIR)/$(1)/build.log 2>&1 \
 	    || { tail -40 $(SLAVE_FAULT_DIR)/$(1)/build.log; exit 1; }
-	@$(SLAVE_FAULT_DIR)/$(1)/flycatcher_dpd_tb +test=host_loop $(BENCH_LOOP_ARGS) +verilator+error+limit+20 \
-	    +period_ns=$(BENCH_PERIOD) > $(SLAVE_FAULT_DIR)/$(1)/host_loop.log 2>&1 || true
+	@$(SLAVE_FAULT_DIR)/$(1)/flycatcher_dpd_tb +test=host_loop $(BENCH_LOOP_ARGS) +verilator+seed+$(BENCH_LOOP_SEED) \
+	    +verilator+error+limit+20 +period_ns=$(BENCH_PERIOD) > $(SLAVE_FAULT_DIR)/$(1)/host_loop.log 2>&1 || true
 	@grep -m 3 "%Error.*$(4)" $(SLAVE_FAULT_DIR)/$(1)/host_loop.log || true
 	@if [ "$$(grep -v "^- " $(SLAVE_FAULT_DIR)/$(1)/host_loop.log | tail -n 1)" != "BENCH PASS" ] \
 	    && grep -q "%Error.*$(4)" $(SLAVE_FAULT_DIR)/$(1)/host_loop.log; then \
