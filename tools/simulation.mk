@@ -9,12 +9,19 @@ $(BENCH_DIR)/files.f: $(BENCH_TB) $(BENCH_RTL)
 	printf "%s\n" --timescale 1ns/1ps $(BENCH_TB) $(BENCH_RTL) > $@
 
 # Run each test in four states
+# The looped run starts the slave from unknown values, and each host_loop_N
+# from random values under seed N.
 bench-sim: $(BENCH_DIR)/files.f
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    start=$$(date +%s%N); \
-	    poppy sim -f $(BENCH_DIR)/files.f --top flycatcher_dpd_tb --seed $(BENCH_SEED) --threads 1 \
-	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy_$$run.log 2>&1; \
+	    case $$run in \
+	        host_loop) args="+hready_loop";; \
+	        host_loop_*) args="+hready_loop --two-state=random:$${run#host_loop_} --two-state-module ahb_slave";; \
+	        *) args="";; \
+	    esac; \
+	    poppy sim -f $(BENCH_DIR)/files.f --top flycatcher_dpd_tb --seed $(BENCH_SEED) --threads 1 $$args \
+	        +test=$${run%_[0-9]*} +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy_$$run.log 2>&1; \
 	    status=$$?; \
 	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_DIR)/poppy_$$run.log; then \
