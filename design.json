@@ -108,7 +108,11 @@
       "+test=profile_ops",
       "+test=resets",
       "+test=host_errors",
-      "+test=lane_faults"
+      "+test=lane_faults",
+      "+test=host_loop +hready_loop +verilator+rand+reset+2 +verilator+seed+31",
+      "+test=host_loop +hready_loop +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=host_loop +hready_loop +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=host_loop +hready_loop +verilator+rand+reset+2 +verilator+seed+16"
     ]
   },
   "spec": "doc/specification.rst",

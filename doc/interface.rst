@@ -440,8 +440,9 @@ may act as edge 1 or as the edge before it. The counts hold with
    * - Edge 2
      - The ERROR ends (``hresp`` and ``hreadyout`` 1). If ``hready`` was
        high in the first ERROR cycle, as an interconnect in reset may drive
-       it, the bus has already ended the data phase, and the slave is idle
-       instead (``hresp`` 0, ``hreadyout`` 1). From any state, including any
+       it, the bus has already ended the data phase and no longer selects
+       the slave, whose outputs still show the second ERROR cycle. From any
+       state, including any
        power-up state, ``hreadyout`` is 1 from here on while ``hresetn`` is
        low.
    * - Edge 3
@@ -465,9 +466,12 @@ may act as edge 1 or as the edge before it. The counts hold with
        one edge after that, so a transfer sampled at edge 3 raises its
        request at edge 5 and one sampled at edge 4 at edge 6.
 
-Outside a reset the request of every access rises at the second edge after
-its address phase, and an access that completes with OKAY has a data phase
-of at most 10 ``hclk`` cycles (Flycatcher-DPD specification, Host access).
+Outside a reset the payload of an access is loaded at the first edge of its
+data phase and its request rises at the second edge after its address
+phase. An access that follows another closely waits until the slave has
+seen the previous acknowledge fall, which moves both edges up to 2 edges
+later. An access that completes with OKAY has a data phase of at most 10
+``hclk`` cycles (Flycatcher-DPD specification, Host access).
 
 A request that is already with the core when ``hresetn`` falls is carried
 out there once, as a whole, with the payload loaded before the reset. Its
@@ -510,6 +514,11 @@ Release 1.2 changes these counts and rules of release 1.1:
    * - ``hwdata`` after ``hresetn`` falls
      - Must be kept for 700 ps
      - Need not be kept
+
+The release 1.1 interface said that the slave is idle at edge 2 when
+``hready`` was high in the first ERROR cycle. The slave of both releases
+shows the second ERROR cycle there, which the bus no longer selects, and is
+idle from edge 3.
 
 In release 1.0 the slave held a transfer taken while its timed reset was
 asserted and served it after the reset, and the master of an access cut by
