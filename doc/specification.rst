@@ -1169,6 +1169,17 @@ freeze an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. The values that depend on ``TAPS`` and the
 outline were fixed from the netlist of that commit.
 
+Release 1.2 reopened the frozen RTL for finding R24 of the design review: in
+release 1.1 one net, gated by the asynchronous early view of ``hresetn``,
+set the host request and enabled the payload, so a fall of ``hresetn``
+close to an ``hclk`` edge could send a partly loaded or zeroed payload. The
+release 1.1 change to the slave and the reset synchronizer was folded into
+the RTL (commit bcd595b), the slave was changed to load the payload one edge
+before the request (commit 96d5a3e), and the RTL was frozen again at commit
+96d5a3e. The outline, pin order, floorplan and stage scripts of the first
+freeze stand unchanged. Synthesis of the release 1.2 RTL gives 43,189
+cells.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 55
