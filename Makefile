@@ -139,12 +139,12 @@ clean-flow:
 # Each step runs even when an earlier one failed, so one run lists every miss.
 # The earlier releases get their bench on the rebuilt copies, after the
 # copies' own check and its failing case.
-CI_STEPS := ci-signoff ci-flow early release-patch-fails ci-1.0 ci-1.1
+CI_STEPS := ci-signoff ci-bench ci-flow early release-patch-fails ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CONFIG := signoff/release_1.2.toml
 SIGNOFF_OUT := $(BUILD)/signoff/release_1.2
 
-.PHONY: ci ci-signoff signoff signoff-run
+.PHONY: ci ci-signoff ci-bench signoff signoff-run
 
 ci:
 	@passed=0; failed=0; \
@@ -158,6 +158,15 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci
+
+# Run the bench with the slave's enable and response checks
+# The sign-off's bench also runs on netlists, so these checks, which probe
+# the slave's nets, run here in the simulator, and each is shown failing on
+# its bad slave.
+ci-bench:
+	$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(BUILD)/ci_bench_sim
+	$(MAKE) --no-print-directory -j 4 enable-check-fails-1.1 enable-check-fails-reload enable-check-fails-joined \
+	    response-check-fails
 
 # Whole sign-off of release 1.2 from a clean checkout
 # The views come first, since the sign-off proves the committed ones equal
