@@ -14,6 +14,7 @@ RELEASE_1.0_FINAL := $(RELEASE_1.0_DIR)/final/$(DESIGN)
 RELEASE_1.0_SIGNOFF := $(BUILD)/signoff/$(DESIGN)
 RELEASE_CI_ONLY ?= lock,design,bench
 RELEASE_SOURCE_FILES = $(shell find . -path ./build -prune -o -path ./.git -prune -o -path ./tb/pending -prune \
+    -o -path ./doc -prune -o -path ./runs -prune -o -path ./views -prune -o -name '*.rst' -prune \
     -o -type f -print | LC_ALL=C sort)
 
 # Run make in a release's copy with its own build folder
@@ -45,7 +46,9 @@ apply_patches = for patch in $(2); do \
 
 # Copy a checkout and turn it into release 1.0
 # tb/pending stays out, since the open items are read from the checkout
-# that runs the sign-off.
+# that runs the sign-off. Documents, records and views are left out of the
+# copy's inputs, since no build reads them from the copy, so editing them
+# does not replace a copy that a running build is using.
 # $(call release_1.0_sources,CHECKOUT,FOLDER)
 release_1.0_sources = rm -rf $(2) && mkdir -p $(2) && \
     tar -c -C $(1) --exclude=./build --exclude=./.git --exclude=./tb/pending . | tar -x -C $(2) && \
