@@ -36,7 +36,7 @@ include eco/eco.mk
 include tools/timed.mk
 .DEFAULT_GOAL := ci
 
-.PHONY: synth floorplan pdn scan place check-design check-design-fails check-floorplan check-floorplan-fails ci-flow equivalence early clean-flow
+.PHONY: synth floorplan pdn scan place check-design check-design-fails check-floorplan check-floorplan-fails ci-flow equivalence equivalence-synth early clean-flow
 
 # Run a stage only when its inputs' content changed
 # $(call stage,NAME,INPUT FILES,COMMAND) hashes the inputs and the settings
@@ -127,6 +127,12 @@ ci-flow: check-design check-floorplan check-floorplan-fails check-design-fails s
 equivalence: place
 	$(call prove_equivalence,$(BUILD)/place/placed.v,$(BUILD)/synth/stages)
 
+# Equivalence of the synthesized netlist and the RTL
+# The sign-off's equiv ties the layout to this netlist.
+equivalence-synth: synth
+	$(MAKE) --no-print-directory equivalence-of NETLIST=$(BUILD)/synth/$(DESIGN).v STAGES=$(BUILD)/synth/stages \
+	    EQUIVALENCE_DIR=$(abspath $(shell readlink -f $(BUILD)))/equivalence_synth
+
 # Early sign-off on the placed layout
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def
@@ -179,6 +185,7 @@ MARGIN_FLOOR_CLASSES ?= fabric,ahb_input,ahb_output,hresetn
 signoff: finish
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory equivalence-synth
 	$(MAKE) --no-print-directory signoff-scripts
 	$(MAKE) --no-print-directory check-model
 	$(MAKE) --no-print-directory power-split
