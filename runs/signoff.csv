@@ -35,3 +35,21 @@ host_bus_eco,synth_cells,43296
 host_bus_eco,timed_endpoints,28578
 host_bus_eco,train_cycles_over_taps,7
 host_bus_eco,wire_length_um,306223
+release_1.2,bench_drive_latency_cycles,9
+release_1.2,bench_drive_samples_per_cycle,2
+release_1.2,bench_fir_taps,4
+release_1.2,bench_train_cycles_per_sample,11
+release_1.2,cell_area_um2,7101.17
+release_1.2,core_area_um2,25463.2
+release_1.2,die_area_um2,28060.4
+release_1.2,excepted_endpoints,872
+release_1.2,exceptions,19
+release_1.2,hold_slack_ns,0.0148
+release_1.2,max_delays_ns,0.7
+release_1.2,period_ns,0.888889
+release_1.2,power_mw,112.781
+release_1.2,setup_slack_ns,0.032771
+release_1.2,synth_cells,43189
+release_1.2,timed_endpoints,28582
+release_1.2,train_cycles_over_taps,7
+release_1.2,wire_length_um,305907
