@@ -1177,8 +1177,9 @@ release 1.1 change to the slave and the reset synchronizer was folded into
 the RTL (commit bcd595b), the slave was changed to load the payload one edge
 before the request (commit 96d5a3e), and the RTL was frozen again at commit
 96d5a3e. The outline, pin order, floorplan and stage scripts of the first
-freeze stand unchanged. Synthesis of the release 1.2 RTL gives 43,189
-cells.
+freeze stand unchanged. The table gives the figures of the first freeze. In
+release 1.2 synthesis gives 43,189 cells, the layout places 49,219, and scan
+chain 7 holds 110 flops, one more than before for the slave's loaded flag.
 
 .. list-table::
    :header-rows: 1
