@@ -5,23 +5,32 @@ Flycatcher-DPD is delivered as one hard block, ``flycatcher_dpd``, for the
 32 drive lines of the control chip. This note tells you what you get, how the
 views fit together at the top level, and what the top must provide. The
 ports, registers and budgets are in the Flycatcher-DPD interface document.
-The current release is 1.1, the host bus ECO on the layout of release 1.0.
-The ECO changed seven cells and eighteen nets of the AHB slave and no clock,
-pin or placement, so the clock, Gray, power and outline figures below,
-measured on the release 1.0 layout, hold for release 1.1 as well, and the
-run records in ``runs/host_bus_eco.rst`` give the figures that the ECO
-moved. Each figure names the run that made it. Figures that rest on the
+The current release is 1.2, a full respin that carries the host bus change
+of release 1.1 in the RTL and loads the payload of a host access one
+``hclk`` edge before its request. Its layout was rebuilt from synthesis with
+the floorplan, outline, pin order and layout scripts of release 1.0, so the
+outline, the pins and the LEF are those of the earlier releases. Every clock,
+Gray, scan, power and model figure below was measured on the release 1.2
+layout. Each figure names the run that made it, either the recorded sign-off
+run of release 1.2 at commit 4c2df21 or one of the project's checks that
+``make signoff`` runs on the same layout after it. Figures that rest on the
 SRAMs' abstract or typical-only views are marked as estimates.
 
 Hand-off views
 --------------
 
-``make eco-views`` builds every view of release 1.1 from the ECO layout into
-``build/bus_eco/views``, running both flows first if needed, and the small
-text views are committed in ``views/1.1/``. ``make views`` builds those of
-release 1.0 from its layout into ``build/views``, and their text views stay
-committed in ``views/``. The sign-off of each release proves its committed
-views equal to the ones just built. The table names the files of both.
+``make views`` builds every view of release 1.2 from the final layout into
+``build/views``, running the flow first if needed, and the small text views
+are committed in ``views/1.2/``. The views of the earlier releases are
+committed in ``views/1.0/`` and ``views/1.1/``, and make rebuilds each of
+those releases from committed patches in a folder of its own.
+``make release-1.0-views`` builds the views of release 1.0 into
+``build/release_1.0/views``, and ``make eco-views`` builds those of release
+1.1, the host bus ECO on the release 1.0 layout, into
+``build/release_1.1/views``. The sign-off of each release proves its
+committed views equal to the ones just built, and the recorded run of
+release 1.2 found all 11 committed files equal. The table names the files
+of every release.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +90,8 @@ constraints. The model may read at most 3 ps more slack than the block
 (2 ps of load interpolation between table points and 1 ps of rounding) and
 at most 10 ps less (one cell's arc, where the two timers differ on a
 state-dependent arc), since a pessimistic model costs only margin. On the
-release layout the worst differences were these.
+release 1.2 layout, in the comparison that ``make signoff`` runs, the worst
+differences were these.
 
 .. list-table::
    :header-rows: 1
@@ -92,28 +102,38 @@ release layout the worst differences were these.
      - Hold (ps)
      - Ports compared
    * - ``func`` slow
-     - -0.97 (``hready``)
-     - -0.66 (``hwdata[30]``)
+     - -0.87 (``hsize[0]``)
+     - -14.55 (``hwdata[15]``), then -6.84 (``hsel``)
      - 656 port checks
    * - ``func`` fast
-     - -2.18 (``htrans[1]``)
-     - -0.29 (``hwdata[30]``)
+     - -1.83 (``hwdata[15]``)
+     - -7.23 (``hwdata[15]``)
      - 656 port checks
    * - ``shift`` slow
-     - -0.97 (``hready``)
-     - -0.66 (``hwdata[30]``)
-     - 686 port checks
+     - -0.87 (``hsize[0]``)
+     - -14.55 (``hwdata[15]``), then -6.84 (``hsel``)
+     - 684 port checks
    * - ``shift`` fast
-     - -2.18 (``htrans[1]``)
-     - -0.29 (``hwdata[30]``)
-     - 686 port checks
+     - -1.83 (``hwdata[15]``)
+     - -7.23 (``hwdata[15]``)
+     - 684 port checks
 
 A negative difference means that the model reads less slack than the
-block. Clock ports, ports held constant in the mode, the three unread AHB
-inputs and the six reset ports are not compared. In ``shift`` mode
-``scan_in[1]`` is not compared either, because the timer passes no clock
-through a clock gate whose test enable is held at 1, so the registers that
-it feeds have no clock there. The sign-off times those registers.
+block. No model reads more than 0.7 ps more slack than the block. One check
+misses the bound: at SS the model reads the hold slack of ``hwdata[15]`` as
+12.09 ps, where the routed block has 26.64 ps. The model writer takes the
+falling arc from A2 of one AO32 cell on that path at 20.4 ps, and the
+checking timer takes 33.9 ps, a different choice between the cell's
+state-dependent arcs. The model is pessimistic there, so it is safe at the
+top and costs 14.55 ps of hold margin on that input. The miss stays listed
+as open for release 1.2.
+
+Clock ports, ports held constant in the mode, the three unread AHB inputs
+and the six reset ports are not compared. In ``shift`` mode ``scan_in[2]``
+and ``scan_out[1]`` are not compared either, because the timer passes no
+clock through a clock gate whose test enable is held at 1, so the registers
+behind them have no clock there and the routed block has no timed path at
+those ports. The sign-off times those registers.
 
 Clocks
 ------
@@ -126,10 +146,11 @@ the same latency as the block's mean, so that the budgets hold as counted.
 The lane clocks and ``hclk`` have small local trees.
 
 The table gives the insertion delay of each clock to its register and SRAM
-clock pins on the release layout, midway between early and late arrival,
-from ``make signoff-scripts`` with the sign-off's extraction rules. The
-SRAM clock pins are timed from their typical-only views, so their arrival is
-an estimate like the rest.
+clock pins on the release 1.2 layout, midway between early and late arrival,
+from the clock checks of ``make signoff`` (``make signoff-scripts``) with the
+sign-off's extraction rules. Each mean agrees within 0.1 ps with the clock
+arrival of the recorded sign-off run. The SRAM clock pins are timed from
+their typical-only views, so their arrival is an estimate like the rest.
 
 .. list-table::
    :header-rows: 1
@@ -141,31 +162,33 @@ an estimate like the rest.
      - FF: minimum, mean, maximum (ps)
    * - ``core_clk``
      - 6,213
-     - 313.7, 320.0, 335.8
-     - 184.2, 190.8, 204.4
+     - 316.3, 324.2, 336.2
+     - 189.3, 198.1, 210.5
    * - ``rx_clk0``
      - 66
-     - 81.1, 84.8, 85.3
-     - 47.8, 50.6, 51.3
+     - 78.8, 82.5, 83.2
+     - 46.5, 49.4, 50.2
    * - ``rx_clk1``
      - 66
-     - 85.4, 86.1, 87.4
-     - 50.2, 51.0, 51.7
+     - 79.7, 83.2, 84.1
+     - 45.9, 49.9, 50.9
    * - ``rx_clk2``
      - 66
-     - 68.3, 69.4, 70.2
-     - 40.0, 41.2, 42.1
+     - 67.9, 68.5, 69.0
+     - 40.7, 41.3, 41.8
    * - ``rx_clk3``
      - 66
-     - 64.2, 64.6, 65.1
-     - 38.2, 38.7, 39.1
+     - 64.0, 64.6, 65.0
+     - 37.7, 38.4, 38.8
    * - ``hclk``
-     - 111
-     - 71.8, 72.3, 72.8
-     - 42.7, 43.2, 43.9
+     - 112
+     - 65.4, 66.3, 66.9
+     - 38.9, 39.8, 40.5
 
 Every clock pin sees at most 80 ps of transition at both corners and in
-both modes. The worst on the release layout is 53.1 ps at SS.
+both modes. The worst on the release 1.2 layout, from the clock transition
+check of ``make signoff``, is 69.1 ps at SS, at the input of a leaf buffer
+of the core tree.
 
 Port budgets
 ------------
@@ -225,7 +248,10 @@ domain. Shift with ``scan_mode`` and ``scan_en`` at 1, the reset ports held
 high and each clock at up to 100 MHz. In functional mode hold
 ``scan_mode``, ``scan_en`` and every ``scan_in`` at 0. The scan outputs are
 gated by ``scan_mode`` and stay 0 in functional mode. ASAP7's scan flops
-have only an inverted output, so every chain inverts.
+have only an inverted output, so each flop inverts the bit that it shifts,
+and a chain with an odd number of inversions inverts as a whole. No chain of
+release 1.2 inverts, while in releases 1.0 and 1.1 chain 7 (109 flops)
+inverted. The table gives the chains of the release 1.2 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -245,11 +271,12 @@ have only an inverted output, so every chain inverts.
      - ``scan_in[3:6]``, ``scan_out[3:6]``
    * - 7
      - ``hclk``
-     - 109
+     - 110
      - ``scan_in[7]``, ``scan_out[7]``
 
 ``make scan-check`` shifts a pattern through every chain of the routed
-netlist.
+netlist, with every clock at once and with each clock alone. On the release
+1.2 netlist it passed on all 8 chains.
 
 AHB-Lite
 --------
@@ -276,7 +303,9 @@ Crossings and Gray buses
 Every crossing inside the block is bounded by a maximum delay of 700 ps with
 hold cut, so the top needs no exception for the block's own crossings. The
 eight Gray pointer buses between the elastic buffers and the core were
-measured on the release layout at SS in the functional mode.
+measured on the release 1.2 layout at SS in the functional mode, by
+``make views`` and by the Gray check of ``make signoff``, which gave the
+same figures.
 
 .. list-table::
    :header-rows: 1
@@ -288,40 +317,40 @@ measured on the release layout at SS in the functional mode.
      - Skew (ps)
    * - ``g_lane[0].u_lane_read.write_pointer_sync.capture``
      - rx_clk0 to core_clk
-     - 114.5
-     - 3.2
+     - 115.9
+     - 3.1
    * - ``g_lane[0].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk0
-     - 121.4
-     - 10.1
+     - 124.5
+     - 8.0
    * - ``g_lane[1].u_lane_read.write_pointer_sync.capture``
      - rx_clk1 to core_clk
-     - 116.2
-     - 3.5
+     - 115.6
+     - 3.8
    * - ``g_lane[1].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk1
-     - 118.2
-     - 7.9
+     - 119.5
+     - 3.5
    * - ``g_lane[2].u_lane_read.write_pointer_sync.capture``
      - rx_clk2 to core_clk
-     - 111.0
-     - 2.0
+     - 148.6
+     - 38.4
    * - ``g_lane[2].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk2
-     - 121.9
-     - 11.4
+     - 126.4
+     - 9.9
    * - ``g_lane[3].u_lane_read.write_pointer_sync.capture``
      - rx_clk3 to core_clk
-     - 116.8
-     - 7.4
+     - 116.4
+     - 4.9
    * - ``g_lane[3].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk3
-     - 132.9
-     - 12.7
+     - 138.1
+     - 15.6
 
 Each bit must arrive within 700 ps and the bits of a bus within 100 ps of
-each other. ``views/flycatcher_dpd_gray_skew.rst`` gives the earliest bit
-too.
+each other. ``views/1.2/flycatcher_dpd_gray_skew.rst`` gives the earliest
+bit too.
 
 Power
 -----
@@ -329,16 +358,17 @@ Power
 The supply pins are the M9 straps, 20 for VDD and 21 for VSS, every 10.8 um
 across the block. Connect each strap to the chip grid. The block is one
 level, so its static drop is its whole share of the 3% budget. Fed at these
-pins, the drop is 0.65% (4.5 mV) at the workload's activity, which is an estimate
-because the SRAM views are abstract. The chip grid's drop adds to it.
+pins, the recorded sign-off run of release 1.2 puts the drop at 0.68%
+(4.8 mV) at the workload's activity, which is an estimate because the SRAM
+views are abstract. The chip grid's drop adds to it.
 
-The sign-off puts the block's power at the typical corner at 113.5 mW, an
-estimate. It computes 70.5 mW from the Liberty views at the activity of the
+The same run puts the block's power at the typical corner at 112.8 mW, an
+estimate. It computes 69.8 mW from the Liberty views at the activity of the
 sustained workload, 47.2 mW of it in the SRAMs' own views, and adds the
 SRAM powers that the specification gives for the IR analysis (43.0 mW in
 all). The SRAMs are therefore counted twice, once from each source, and
 their true share lies between 43 and 90 mW. The standard cells take
-23.3 mW. ``make power-split`` gives the split below from the sign-off run's
+22.6 mW. ``make power-split`` gives the split below from the sign-off run's
 per-instance report.
 
 .. list-table::
@@ -349,20 +379,20 @@ per-instance report.
      - Power (mW)
      - Basis
    * - SRAMs, from their views
-     - 47.2
-     - Liberty internal power at the workload's activity, estimate
+     - 47.18
+     - Liberty at the workload's activity, estimate
    * - SRAMs, as specified
-     - 43.0
+     - 43.00
      - The specification's SRAM powers, estimate
    * - Clock trees and gates
-     - 3.8
+     - 3.28
      - Liberty at the workload's activity
    * - Registers
-     - 9.6
+     - 9.46
      - Liberty at the workload's activity
    * - Other logic
-     - 10.0
+     - 9.86
      - Liberty at the workload's activity
    * - Total
-     - 113.5
+     - 112.78
      - Estimate
