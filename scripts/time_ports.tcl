@@ -87,11 +87,63 @@ foreach clock [all_clocks] {
     }
 }
 
-# Find a port whose paths all end at registers without a clock
+# Follow a net back through logic to the registers that drive it
+# Pins held constant are not followed.
+proc driving_registers {net depth} {
+    set registers {}
+    if {$depth > 32} {
+        return {}
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set clocked 0
+        set inputs {}
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_clock]} {
+                set clocked 1
+            } elseif {[get_property $pin direction] eq "input"} {
+                lappend inputs $pin
+            }
+        }
+        if {$clocked} {
+            lappend registers [list $cell $inputs]
+            continue
+        }
+        foreach pin $inputs {
+            if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                continue
+            }
+            lappend registers {*}[driving_registers [get_nets -of_objects $pin] [expr {$depth + 1}]]
+        }
+    }
+    return $registers
+}
+
+# Find a port whose paths all end at or start from registers without a clock
 # The timer passes no clock edge through a clock gate whose scan enable is
 # held at 1, so in shift mode it leaves the registers behind such a gate
-# unclocked.
+# unclocked. An output is unclocked when every register that drives it has
+# only unclocked paths into its data pins, because the timer starts no path
+# at a register that gets no edge.
 proc unclocked {port} {
+    if {[get_property $port direction] eq "output"} {
+        set registers [driving_registers [get_nets [get_full_name $port]] 0]
+        if {![llength $registers]} {
+            return 0
+        }
+        foreach register $registers {
+            set ends [find_timing_paths -to [lindex $register 1] -unconstrained -path_delay max]
+            if {![llength $ends]} {
+                return 0
+            }
+            foreach end $ends {
+                if {![$end is_unconstrained]} {
+                    return 0
+                }
+            }
+        }
+        return 1
+    }
     set ends [find_timing_paths -from $port -unconstrained -path_delay max]
     foreach end $ends {
         if {![$end is_unconstrained]} {
