@@ -150,7 +150,8 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CONFIG := signoff/release_1.2.toml
 SIGNOFF_OUT := $(BUILD)/signoff/release_1.2
 
-.PHONY: ci ci-signoff ci-bench signoff signoff-run
+.PHONY: ci ci-signoff ci-bench signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
+    signoff-hold-buffers
 
 ci:
 	@passed=0; failed=0; \
@@ -182,19 +183,35 @@ SIGNOFF_FLAGS ?=
 MARGIN_FLOORS ?= --setup-floor 33.1 --hold-floor 15.0
 MARGIN_FLOOR_CLASSES ?= fabric,ahb_input,ahb_output,hresetn
 
+# Each check runs even when an earlier one failed, so one run lists every
+# miss, and the target fails at the end if any did.
+SIGNOFF_CHECKS := signoff-run equivalence-synth signoff-scripts check-model power-split signoff-margins \
+    xcheck-loop xcheck-loop-netlist signoff-scan-check timed-sweep signoff-hold-buffers
+
 signoff: finish
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory equivalence-synth
-	$(MAKE) --no-print-directory signoff-scripts
-	$(MAKE) --no-print-directory check-model
-	$(MAKE) --no-print-directory power-split
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+signoff-margins:
 	$(MAKE) --no-print-directory margins PARASITICS_DIR=$(SIGNOFF_OUT)/parasitics MARGIN_FLOORS="$(MARGIN_FLOORS)" \
 	    MARGIN_FLOOR_CLASSES="$(MARGIN_FLOOR_CLASSES)"
+
+xcheck-loop:
 	$(MAKE) --no-print-directory xcheck XCHECK_ARGS=+ready_loop
+
+xcheck-loop-netlist:
 	$(MAKE) --no-print-directory xcheck XCHECK_ARGS=+ready_loop NETLIST=$(FINAL).v
+
+signoff-scan-check:
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL).v
-	$(MAKE) --no-print-directory timed-sweep
+
+signoff-hold-buffers:
 	$(MAKE) --no-print-directory hold-buffers HOLD_PARASITICS=$(SIGNOFF_OUT)/parasitics
 
 signoff-run:
