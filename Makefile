@@ -180,8 +180,8 @@ ci-bench:
 # to them. SIGNOFF_FLAGS can add --record or --release. The margin floors of
 # release 1.1 bind only the classes that the host bus change touches.
 SIGNOFF_FLAGS ?=
-MARGIN_FLOORS ?= --setup-floor 33.1 --hold-floor 15.0
-MARGIN_FLOOR_CLASSES ?= fabric,ahb_input,ahb_output,hresetn
+SIGNOFF_MARGIN_FLOORS := --setup-floor 33.1 --hold-floor 15.0
+SIGNOFF_FLOOR_CLASSES := fabric,ahb_input,ahb_output,hresetn
 
 # Each check runs even when an earlier one failed, so one run lists every
 # miss, and the target fails at the end if any did.
@@ -199,8 +199,8 @@ signoff: finish
 	echo "signoff: every check passed"
 
 signoff-margins:
-	$(MAKE) --no-print-directory margins PARASITICS_DIR=$(SIGNOFF_OUT)/parasitics MARGIN_FLOORS="$(MARGIN_FLOORS)" \
-	    MARGIN_FLOOR_CLASSES="$(MARGIN_FLOOR_CLASSES)"
+	$(MAKE) --no-print-directory margins PARASITICS_DIR=$(SIGNOFF_OUT)/parasitics MARGIN_FLOORS="$(SIGNOFF_MARGIN_FLOORS)" \
+	    MARGIN_FLOOR_CLASSES="$(SIGNOFF_FLOOR_CLASSES)"
 
 xcheck-loop:
 	$(MAKE) --no-print-directory xcheck XCHECK_ARGS=+ready_loop
