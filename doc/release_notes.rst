@@ -1,6 +1,81 @@
 Flycatcher-DPD release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is a full respin of the block with the host bus change of
+release 1.1 in the RTL, so the RTL of record is ``rtl/`` again instead of a
+base and a patch, and the layout is rebuilt from synthesis with the frozen
+floorplan, outline, pin order and stage scripts. It also fixes a race of the
+release 1.1 slave at its cause (design review R24 to R27): the slave now
+loads the request payload at one ``hclk`` edge and raises the request at
+the next, each only while the early view of ``hresetn`` is low, so a fall of
+``hresetn`` close to an edge can no longer send a partly loaded or zeroed
+payload. The interface (Reset of the host interface) states the rule in
+enables and gives the counts.
+
+The released commit is f429ae8. A clean checkout of it ran ``make signoff
+SIGNOFF_FLAGS=--release``, whose sign-off run ended SIGNOFF PASS
+release_1.2 with 30 checks, and every project check passed on the release
+1.2 layout but the model comparison, which reads the hold of ``hwdata[15]``
+at SS 14.55 ps more pessimistically than the routed block, beyond its bound
+of 10 ps (``runs/release_1.2.rst``). Later commits add only the records of
+that run. The equivalence of the layout to the RTL is proved in two steps,
+the sign-off's equiv to the synthesis and the project's proof of the
+synthesis to the RTL, which closes the gap that release 1.1 left open.
+
+Changes at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+* The request of an access rises two ``hclk`` edges after its address phase
+  instead of one, so an access that completes with OKAY has a data phase of
+  up to 10 cycles instead of 9.
+* Every data phase ends within 16 ``hclk`` cycles instead of 12.
+* A transfer sampled at edge 4 after ``hresetn`` rises raises its request
+  at edge 6 instead of 5. Transfers at edges 1 and 2 still get ERROR.
+* A data phase whose acknowledge arrives at the first edge of a reset
+  completes with the core's response instead of ERROR.
+* A master may clear ``hwdata`` as soon as ``hresetn`` falls.
+* ``hready`` may still be looped to ``hreadyout``, and the minimum length of
+  ``hresetn`` stays 40 ns.
+
+Contents
+~~~~~~~~
+
+* ``rtl/`` and ``tb/`` hold release 1.2. The slave's new enable check and
+  response check run in every testbench run, and ``make timed-sweep`` sweeps
+  the fall of ``hresetn`` across an ``hclk`` edge on the routed netlist with
+  its delays.
+* ``signoff/release_1.2.toml`` signs off release 1.2 with the same limits.
+* The hand-off views of release 1.2 in ``views/1.2/``, built by ``make
+  views``.
+* ``releases/`` holds the patch from the current sources back to release 1.0
+  and the file lists of releases 1.0 and 1.1. make rebuilds each earlier
+  release from it in its own folder, and ``make signoff-1.0`` and ``make
+  signoff-1.1`` sign them off with their own configurations, which now read
+  those folders and ``views/1.0/`` and ``views/1.1/``.
+
+Known limits
+~~~~~~~~~~~~
+
+* Power, IR and the timing of paths that touch an SRAM rest on the SRAMs'
+  abstract, typical-only views, and the sign-off's DRC deck samples
+  windows of the die, as in release 1.0.
+* The sign-off's rtl check rests 988 of 21,694 compare points, in the
+  trainer's products, on random cycles. The project's own proof of the
+  synthesis against the RTL is complete.
+* The timed reset sweep covers writes near their load and request edges,
+  not a read that finishes at the edge of the fall, and the SRAMs' delays
+  in it are typical only.
+* At power-up ``core_rst_n`` must stay low until ``hresetn`` has been low
+  for three ``hclk`` edges, as in release 1.1.
+* The timing model reads the hold of ``hwdata[15]`` at SS 14.55 ps lower
+  than the routed block, because the model writer and the checking timer
+  take different state-dependent arcs of one AO32 cell on that path. The
+  model is pessimistic there, so a top that meets it meets the block.
+
+
 Release 1.1
 -----------
 

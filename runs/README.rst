@@ -121,6 +121,46 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,104
      - ``release_1.1.rst``
+   * - Release 1.0 rebuilt from the release patch
+     - 22f5f73
+     - GDS, whole sign-off
+     - +33.1
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 7,103
+     - ``earlier_releases.rst``
+   * - Release 1.1 rebuilt from the release patch
+     - 4c2df21
+     - ECO on the routed layout, whole sign-off
+     - +33.1
+     - 0
+     - +15.0
+     - not reported
+     - 0
+     - 7,104
+     - ``earlier_releases.rst``
+   * - Release 1.2 respin
+     - 4c2df21
+     - GDS, whole sign-off
+     - +32.8
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 7,101
+     - ``respin_1.2.rst``
+   * - Release 1.2, clean clone
+     - f429ae8
+     - GDS, whole sign-off, release run
+     - +32.8
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 7,101
+     - ``release_1.2.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own.
