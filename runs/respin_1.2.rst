@@ -68,8 +68,11 @@ the hold slack at SS 14.55 ps lower than the routed block (12.09 against
 26.64 ps), beyond the 10 ps allowed to a pessimistic model. Both timers
 read the same netlist and SPEF, but the model writer takes the falling arc
 from A2 of the AO32x1 ``_66839_`` on that path at 20.4 ps and the checking
-timer at 33.9 ps, a choice between the cell's state-dependent arcs. The
-model is pessimistic, which is safe at the top, and the miss stands in
+timer at 33.9 ps. The library's four falling arcs from A2 of that cell
+read 34 to 47 ps at 10 to 20 ps of input slew and its smallest load index
+(0.72 fF, above the 0.47 fF of this net), so the checking timer agrees with
+the library and the model writer's figure lies below every arc. The model
+is therefore pessimistic, which is safe at the top, and the miss stands in
 ``tb/pending``. In the shift mode ``scan_out[1]`` had no arc in the routed
 block, because the timer of the project's scripts passes no clock edge
 through a clock gate whose scan enable is held at 1, and the last flop of
