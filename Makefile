@@ -36,7 +36,8 @@ include eco/eco.mk
 include tools/timed.mk
 .DEFAULT_GOAL := ci
 
-.PHONY: synth floorplan pdn scan place check-design check-design-fails check-floorplan check-floorplan-fails ci-flow equivalence equivalence-synth early clean-flow
+.PHONY: synth floorplan pdn scan place check-design check-design-fails check-floorplan check-floorplan-fails ci-flow equivalence equivalence-synth early clean-flow \
+    power-units power-units-fails
 
 # Run a stage only when its inputs' content changed
 # $(call stage,NAME,INPUT FILES,COMMAND) hashes the inputs and the settings
@@ -119,6 +120,25 @@ check-floorplan-fails: place
 	! python3 scripts/check_floorplan.py --def $(BUILD)/check_floorplan/moved_pin.def --floorplan $(BUILD)/scan/scan.def \
 	    --platform $(PLATFORM_DIR) --chains $(BUILD)/scan/scan_chains.csv --flow flow
 	@echo "check-floorplan-fails: the moved pin was caught"
+
+# Power of a sign-off run by unit and part, with the workload's phases
+# The workload runs again in the simulator with a monitor of its phases and
+# SRAM enables. BENCH_RTL can point it at the signed-off release's sources.
+POWER_UNITS_DIR := $(BUILD)/power_units
+POWER_UNITS_HOLD ?= runs/hold_buffers_1.2.tsv
+POWER_UNITS_REPORT ?= runs/power_units_1.2.rst
+
+power-units:
+	$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(POWER_UNITS_DIR) BENCH_RUNS=workload \
+	    BENCH_TB="$(BENCH_TB) scripts/workload_phases.sv"
+	python3 scripts/power_units.py $(SIGNOFF_OUT) --config $(SIGNOFF_CONFIG) --hold-buffers $(POWER_UNITS_HOLD) \
+	    --phases $(POWER_UNITS_DIR)/*workload.log --report $(POWER_UNITS_REPORT) --groups 24
+
+# Show the power split failing on a power table with a short row
+power-units-fails:
+	$(call expect_failure,power_units_fails,python3 scripts/power_units.py tests/cases/power_units_bad \
+	    --config $(SIGNOFF_CONFIG) --phases /dev/null --hold-buffers runs/hold_buffers_1.2.tsv,\
+	    FAIL tests/cases/power_units_bad/power/instances.tsv:3: 5 fields)
 
 # Synthesis to global placement with its checks and proof
 ci-flow: check-design check-floorplan check-floorplan-fails check-design-fails signoff-scripts-fail margins-fail equivalence
