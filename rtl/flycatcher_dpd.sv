@@ -169,6 +169,7 @@ module flycatcher_dpd #(
         logic [4:0]  write_address;
         logic [31:0] write_data;
         logic        read_enable;
+        logic        read_clk;
         logic [4:0]  read_address;
         logic [31:0] read_data;
         logic [5:0]  write_gray;
@@ -205,12 +206,22 @@ module flycatcher_dpd #(
             .in_reset      (write_in_reset)
         );
 
+        // Clock the read port only when it reads
+        // The write port stays ungated, since a word is written in nearly
+        // every lane clock cycle.
+        clock_gate u_read_gate (
+            .clk     (core_clk),
+            .enable  (read_enable),
+            .scan_en (scan_en),
+            .gclk    (read_clk)
+        );
+
         elastic_buffer u_buffer (
             .wclk  (rx_clk[k]),
             .we    (write_enable),
             .waddr (write_address),
             .wdata (write_data),
-            .rclk  (core_clk),
+            .rclk  (read_clk),
             .re    (read_enable),
             .raddr (read_address),
             .rdata (read_data)
@@ -277,6 +288,7 @@ module flycatcher_dpd #(
     profile_store u_profile_store (
         .clk                (core_clk),
         .rst                (core_rst),
+        .scan_en            (scan_en),
         .drv_rd_req         (prof_rd_req),
         .drv_rd_addr        (prof_rd_addr),
         .drv_rd_data        (prof_rd_data),
@@ -298,6 +310,7 @@ module flycatcher_dpd #(
     recorder u_recorder (
         .clk             (core_clk),
         .rst             (core_rst),
+        .scan_en         (scan_en),
         .dac_data        (dac_data),
         .pulse_start     (pulse_start),
         .group_valid     (group_valid),

@@ -3,6 +3,7 @@
 module profile_store (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     input  logic         drv_rd_req,
     input  logic [5:0]   drv_rd_addr,
@@ -36,6 +37,7 @@ module profile_store (
     logic [5:0]   ram_addr;
     logic [255:0] ram_wdata;
     logic [255:0] ram_rdata;
+    logic         ram_clk;
 
     // Hold the posted host command
     always_ff @(posedge clk) begin
@@ -89,8 +91,16 @@ module profile_store (
     assign drv_rd_data    = ram_rdata;
     assign host_load_data = ram_rdata;
 
+    // Clock the memory only when it is enabled
+    clock_gate memory_gate (
+        .clk     (clk),
+        .enable  (ram_ce),
+        .scan_en (scan_en),
+        .gclk    (ram_clk)
+    );
+
     profile_ram memory (
-        .clk   (clk),
+        .clk   (ram_clk),
         .ce    (ram_ce),
         .we    (ram_we),
         .addr  (ram_addr),

@@ -3,6 +3,7 @@
 module recorder (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic [55:0] dac_data,
     input  logic        pulse_start,
@@ -196,29 +197,50 @@ module recorder (
     assign capture_index   = host_rd_en ? host_rd_index : cap_rd_index;
 
     // Place the banks
+    // Each bank's clock passes only the edges at which it is enabled.
     for (genvar b = 0; b < 4; b++) begin : banks
         logic reference_select;
         logic capture_select;
         logic reference_bank_write;
         logic capture_bank_write;
+        logic reference_enable;
+        logic capture_enable;
+        logic reference_clk;
+        logic capture_clk;
 
         assign reference_bank_write = reference_write && (reference_count[1:0] == 2'(b));
         assign reference_select     = reference_read && (reference_index[2:1] == 2'(b));
         assign capture_bank_write   = capture_write && (capture_count[0] == 1'(b / 2));
         assign capture_select       = capture_read && (capture_index[2:1] == 2'(b));
+        assign reference_enable     = reference_bank_write || reference_select;
+        assign capture_enable       = capture_bank_write || capture_select;
+
+        clock_gate reference_gate (
+            .clk     (clk),
+            .enable  (reference_enable),
+            .scan_en (scan_en),
+            .gclk    (reference_clk)
+        );
 
         block_ram reference_bank (
-            .clk   (clk),
-            .ce    (reference_bank_write || reference_select),
+            .clk   (reference_clk),
+            .ce    (reference_enable),
             .we    (reference_bank_write),
             .addr  (recording ? reference_count[9:2] : reference_index[10:3]),
             .wdata (reference_wdata),
             .rdata (reference_rdata[b])
         );
 
+        clock_gate capture_gate (
+            .clk     (clk),
+            .enable  (capture_enable),
+            .scan_en (scan_en),
+            .gclk    (capture_clk)
+        );
+
         block_ram capture_bank (
-            .clk   (clk),
-            .ce    (capture_bank_write || capture_select),
+            .clk   (capture_clk),
+            .ce    (capture_enable),
             .we    (capture_bank_write),
             .addr  (recording ? capture_count[8:1] : capture_index[10:3]),
             .wdata ((b % 2 == 0) ? capture_low_wdata : capture_high_wdata),
