@@ -95,3 +95,65 @@ timed-sweep-fails:
 	else \
 	    echo "timed-sweep-fails: FAIL, $$wrong wrong points and $$problems other failures"; exit 1; \
 	fi
+
+# Read sweep in its own folder
+TIMED_READ_ROOT := $(BUILD)/timed_read
+TIMED_READ_DIR = $(TIMED_READ_ROOT)/$(TIMED_NAME)
+TIMED_READ_TESTBENCH := tb/reset_sweep_read_tb.sv
+TIMED_READ_KINDS ?= register block
+TIMED_READ_EDGES ?= -1 0 1
+
+.PHONY: timed-sweep-read timed-sweep-read-1.1 timed-sweep-read-fails
+
+# Note the layout and wires of the read sweep
+$(TIMED_READ_DIR)/sources.txt: timed-force
+	@mkdir -p $(@D)
+	@ls -lL --time-style=+%s $(TIMED_DATABASE) $(foreach corner,$(TIMED_CORNERS),$(TIMED_PARASITICS)/$(corner).spef) \
+	    > $@.new 2>&1 || { cat $@.new; echo "timed-sweep-read: FAIL missing layout or wires"; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Write one corner's delays for the read sweep
+$(TIMED_READ_DIR)/%.sdf: $(TIMED_READ_DIR)/sources.txt scripts/write_sdf.tcl constraints/ports.sdc
+	@echo "timed-sweep-read: writing the $* delays of $(TIMED_DATABASE)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* LAYOUT=$(TIMED_DATABASE) PORT_CONSTRAINTS=constraints/ports.sdc \
+	    SPEF=$(TIMED_PARASITICS)/$*.spef RESULT=$@.partial \
+	    openroad -no_splash -no_init -threads $(TIMED_SDF_THREADS) -exit scripts/write_sdf.tcl > $(@D)/$*.sdf.out 2>&1 \
+	    || { grep -v STA-1212 $(@D)/$*.sdf.out | tail -20; exit 1; }
+	@mv $@.partial $@
+
+# Sweep the fall of hresetn across the last edges of a read
+# Each edge is counted from the one at which hreadyout rises: -1 is where
+# the reset starts the ERROR instead, 0 is where the response is taken and
+# 1 is where the master samples it.
+timed-sweep-read: $(TIMED_CELLS) $(foreach corner,$(TIMED_CORNERS),$(TIMED_READ_DIR)/$(corner).sdf)
+	@test -f $(TIMED_NETLIST) || { echo "timed-sweep-read: FAIL no netlist $(TIMED_NETLIST)"; exit 1; }
+	@TIMED_DIR=$(TIMED_READ_DIR) TIMED_NETLIST=$(TIMED_NETLIST) TIMED_CELLS=$(TIMED_CELLS) \
+	    TIMED_MODELS="$(TIMED_MODELS)" TIMED_TESTBENCH=$(TIMED_READ_TESTBENCH) TIMED_CORNERS="$(TIMED_CORNERS)" \
+	    TIMED_READ_KINDS="$(TIMED_READ_KINDS)" TIMED_READ_EDGES="$(TIMED_READ_EDGES)" \
+	    TIMED_OFFSET_FIRST=$(TIMED_OFFSET_FIRST) TIMED_OFFSET_LAST=$(TIMED_OFFSET_LAST) \
+	    TIMED_OFFSET_STEP=$(TIMED_OFFSET_STEP) TIMED_JOBS=$(TIMED_JOBS) TIMED_TIMEOUT=$(TIMED_TIMEOUT) \
+	    tools/timed_read_sweep.sh
+
+# Sweep reads on the release 1.1 layout
+timed-sweep-read-1.1:
+	@$(MAKE) --no-print-directory timed-sweep-read TIMED_NAME=1.1 \
+	    TIMED_LAYOUT=$(TIMED_1.1_LAYOUT) TIMED_PARASITICS=$(TIMED_1.1_PARASITICS)
+
+# Show that the read sweep catches the release 1.1 response pair
+# Release 1.1 gives hresp its reset arm at the acknowledge edge while
+# hreadyout takes the normal one, so a fall close to that edge shows an ERROR
+# without its first cycle. Only those points count here.
+timed-sweep-read-fails:
+	@rm -f $(TIMED_READ_ROOT)/1.1/summary.txt
+	@if $(MAKE) --no-print-directory timed-sweep-read-1.1; then \
+	    echo "timed-sweep-read-fails: FAIL, the release 1.1 read sweep passed"; exit 1; \
+	fi
+	@summary=$(TIMED_READ_ROOT)/1.1/summary.txt; \
+	test -f $$summary || { echo "timed-sweep-read-fails: FAIL, the release 1.1 read sweep did not finish"; exit 1; }; \
+	lone=$$(sed -n 's/^lone //p' $$summary); \
+	problems=$$(sed -n 's/^problems //p' $$summary); \
+	if [ "$$problems" = 0 ] && [ "$$lone" -gt 0 ]; then \
+	    echo "timed-sweep-read-fails: the release 1.1 read sweep found $$lone points with an ERROR lacking its first cycle, as expected"; \
+	else \
+	    echo "timed-sweep-read-fails: FAIL, $$lone points with a lone ERROR and $$problems other failures"; exit 1; \
+	fi
