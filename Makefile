@@ -29,6 +29,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tb/bench.mk
 include tools/simulation.mk
+include tb/gates.mk
 include model/model.mk
 include flow/backend.mk
 include releases/releases.mk
