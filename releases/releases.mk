@@ -1,13 +1,23 @@
 # Earlier releases
 
-# Release 1.0 is this checkout with releases/release_1.0.patch applied, and
+# Release 1.2 is this checkout with releases/release_1.2.patch applied,
+# release 1.0 is the release 1.2 copy with releases/release_1.0.patch, and
 # release 1.1 is release 1.0 with the ECO's patches. Each is rebuilt from
 # these committed files in its own folder under build/, never from the
-# history. The patch covers RELEASE_FOLDERS, and each release's list holds
-# those folders and the layout scripts it was built by, so the copy fails
-# when the patch no longer applies or no longer gives the release.
+# history. The release 1.2 patch covers RELEASE_1.2_PATHS, every source of
+# its build that later work may change. No patch covers tools/, so the
+# release 1.2 list also holds the synthesis scripts, tool commands and proof
+# job there, which must stay as they were. The release 1.0 patch runs
+# between the two releases over RELEASE_FOLDERS, and its list adds the
+# layout scripts that release 1.0 was built by. A copy fails when its patch
+# no longer applies or no longer gives the release.
 RELEASE_FOLDERS := rtl tb constraints models
+RELEASE_1.2_FOLDERS := $(RELEASE_FOLDERS) flow scripts tests model eco
+RELEASE_1.2_PATHS := $(RELEASE_1.2_FOLDERS) Makefile
 RELEASE_FROM ?=
+RELEASE_1.2_DIR := $(abspath $(BUILD))/release_1.2
+RELEASE_1.2_SRC := $(RELEASE_1.2_DIR)/src
+RELEASE_1.2_FINAL := $(RELEASE_1.2_DIR)/final/$(DESIGN)
 RELEASE_1.0_DIR := $(abspath $(BUILD))/release_1.0
 RELEASE_1.0_SRC := $(RELEASE_1.0_DIR)/src
 RELEASE_1.0_FINAL := $(RELEASE_1.0_DIR)/final/$(DESIGN)
@@ -20,23 +30,27 @@ RELEASE_SOURCE_FILES = $(shell find . -path ./build -prune -o -path ./.git -prun
 # Run make in a release's copy with its own build folder
 # $(call release_make,SOURCES,BUILD FOLDER)
 release_make = $(MAKE) --no-print-directory -C $(1) BUILD=$(2)
+RELEASE_1.2_MAKE = $(call release_make,$(RELEASE_1.2_SRC),$(RELEASE_1.2_DIR))
 RELEASE_1.0_MAKE = $(call release_make,$(RELEASE_1.0_SRC),$(RELEASE_1.0_DIR))
 
-.PHONY: release-patch release-patch-fails release-1.0-sources signoff-1.0 signoff-run-1.0 ci-1.0
+.PHONY: release-patch release-patch-fails release-1.2-sources release-1.0-sources signoff-1.0 signoff-run-1.0 ci-1.0
 
-# Write the patch back to release 1.0 and the lists of both releases
-# Run it after every change to RELEASE_FOLDERS and commit what it writes.
-# RELEASE_FROM=HEAD takes the folders from a commit instead of the working
+# Write the patches back to releases 1.2 and 1.0 and the lists of every release
+# Run it after every change to RELEASE_1.2_PATHS and commit what it writes.
+# RELEASE_FROM=HEAD takes the paths from a commit instead of the working
 # tree.
 release-patch:
-	scripts/release_patch.sh $(if $(RELEASE_FROM),--from $(RELEASE_FROM)) $(RELEASE_FOLDERS)
+	scripts/release_patch.sh $(if $(RELEASE_FROM),--from $(RELEASE_FROM)) $(RELEASE_FOLDERS) -- $(RELEASE_1.2_PATHS)
 
 # Apply patches to a copy
 # Each patched file takes its patch's date, so a new copy rebuilds only what
 # changed. No fuzz is allowed, patch asks nothing (it would take a stale
-# patch for a reversed one), and the list check catches the rest.
+# patch for a reversed one), and the list check catches the rest. A patch
+# without a file is skipped, since patch refuses one, and the release 1.2
+# patch has none while the checkout is release 1.2.
 # $(call apply_patches,FOLDER,PATCHES)
 apply_patches = for patch in $(2); do \
+        if ! grep -q '^+++ ' $$patch; then echo "release sources: $$patch changes no file"; continue; fi; \
         echo "release sources: applying $$patch"; \
         patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
         sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $$patch | while read -r file; do \
@@ -44,66 +58,98 @@ apply_patches = for patch in $(2); do \
         done; \
     done
 
-# Copy a checkout and turn it into release 1.0
+# Copy a checkout and turn it into release 1.2
 # tb/pending stays out, since the open items are read from the checkout
 # that runs the sign-off. Documents, records and views are left out of the
 # copy's inputs, since no build reads them from the copy, so editing them
 # does not replace a copy that a running build is using.
-# $(call release_1.0_sources,CHECKOUT,FOLDER)
-release_1.0_sources = rm -rf $(2) && mkdir -p $(2) && \
+# $(call release_1.2_sources,CHECKOUT,FOLDER)
+release_1.2_sources = rm -rf $(2) && mkdir -p $(2) && \
     tar -c -C $(1) --exclude=./build --exclude=./.git --exclude=./tb/pending . | tar -x -C $(2) && \
+    $(call apply_patches,$(2),releases/release_1.2.patch) && \
+    python3 scripts/check_release.py $(2) releases/release_1.2.sha256 --release 1.2 --folders $(RELEASE_1.2_FOLDERS)
+
+release-1.2-sources:
+	$(call stage,release_1.2/src,$(RELEASE_SOURCE_FILES),$(call release_1.2_sources,.,$(RELEASE_1.2_SRC)))
+
+# Copy release 1.2 and turn it into release 1.0
+# The copy's own build folder and input record stay behind.
+# $(call release_1.0_sources,RELEASE 1.2 COPY,FOLDER)
+release_1.0_sources = rm -rf $(2) && mkdir -p $(2) && \
+    tar -c -C $(1) --exclude=./build --exclude=./inputs.sha256 . | tar -x -C $(2) && \
     $(call apply_patches,$(2),releases/release_1.0.patch) && \
     python3 scripts/check_release.py $(2) releases/release_1.0.sha256 --release 1.0 --folders $(RELEASE_FOLDERS)
 
-release-1.0-sources:
-	$(call stage,release_1.0/src,$(RELEASE_SOURCE_FILES),$(call release_1.0_sources,.,$(RELEASE_1.0_SRC)))
+release-1.0-sources: release-1.2-sources
+	$(call stage,release_1.0/src,$(RELEASE_1.2_SRC)/inputs.sha256 releases/release_1.0.patch releases/release_1.0.sha256,\
+	    $(call release_1.0_sources,$(RELEASE_1.2_SRC),$(RELEASE_1.0_SRC)))
 
-# Run a flow target of release 1.0 in its folder
-# For example release-1.0-finish builds its layout in build/release_1.0.
+# Run a flow target of a release in its folder
+# For example release-1.2-finish builds the release 1.2 layout in
+# build/release_1.2.
+release-1.2-%: release-1.2-sources
+	$(RELEASE_1.2_MAKE) $*
+
 release-1.0-%: release-1.0-sources
 	$(RELEASE_1.0_MAKE) $*
 
-# Show the copy failing on a stale patch
-# A copy of the checkout gets a change in one line that the patch removes,
-# so the patch no longer applies, and then a line added to a file that the
-# patch leaves alone, so the patch applies and the list check must find it.
+# Show the copies failing on stale patches
+# The release 1.2 copy is made from a copy of the checkout, and the release
+# 1.0 copy from a copy of the release 1.2 sources. Each input first gets a
+# change in one line that its patch removes or keeps as context, so the
+# patch no longer applies, and then a line added to a file that the patch
+# leaves alone, so the patch applies and the list check must find it. A
+# patch that changes no file has no line to change, which the target says.
 RELEASE_STALE_DIR := $(BUILD)/release_stale
 
-release-patch-fails:
-	@rm -rf $(RELEASE_STALE_DIR) && mkdir -p $(RELEASE_STALE_DIR)/checkout
-	@tar -c --exclude=./build --exclude=./.git . | tar -x -C $(RELEASE_STALE_DIR)/checkout
-	@awk '/^\+\+\+ b\//{file = substr($$2, 3); next} /^@@/{hunk = 1; next} \
-	    hunk && /^-.{12,}/ && !/^---/{print file; print substr($$0, 2)}' releases/release_1.0.patch \
+# $(call stale_copy_fails,RELEASE,PATCH,INPUT,SOURCES FUNCTION,FOLDERS)
+define stale_copy_fails
+	@rm -rf $(RELEASE_STALE_DIR)/$(1) && mkdir -p $(RELEASE_STALE_DIR)/$(1)/input
+	@tar -c -C $(3) --exclude=./build --exclude=./.git --exclude=./inputs.sha256 . | tar -x -C $(RELEASE_STALE_DIR)/$(1)/input
+	@awk '/^diff /{hunk = 0; next} /^\+\+\+ b\//{file = substr($$2, 3); next} /^@@/{hunk = 1; next} \
+	    hunk && /^[- ].{12,}/ {print file; print substr($$0, 2)}' $(2) \
 	    | while read -r file && IFS= read -r line; do \
-	        if [ "$$(grep -cxF -- "$$line" $(RELEASE_STALE_DIR)/checkout/$$file)" = 1 ]; then \
-	            printf '%s\n%s\n' "$$file" "$$line" > $(RELEASE_STALE_DIR)/removed.txt; break; \
+	        if [ -f $(RELEASE_STALE_DIR)/$(1)/input/$$file ] \
+	            && [ "$$(grep -cxF -- "$$line" $(RELEASE_STALE_DIR)/$(1)/input/$$file)" = 1 ]; then \
+	            printf '%s\n%s\n' "$$file" "$$line" > $(RELEASE_STALE_DIR)/$(1)/changed.txt; break; \
 	        fi; \
 	    done
-	@test -s $(RELEASE_STALE_DIR)/removed.txt || { echo "release-patch-fails: the patch removes no unique line"; exit 1; }
-	@file=$(RELEASE_STALE_DIR)/checkout/$$(sed -n 1p $(RELEASE_STALE_DIR)/removed.txt); \
-	echo "release-patch-fails: changing a line of $$file that the patch removes"; \
-	awk 'NR == FNR {if (FNR == 2) line = $$0; next} $$0 == line {$$0 = $$0 " // changed"} {print}' \
-	    $(RELEASE_STALE_DIR)/removed.txt $$file > $$file.changed && mv $$file.changed $$file
-	@if ($(call release_1.0_sources,$(RELEASE_STALE_DIR)/checkout,$(RELEASE_STALE_DIR)/src)) \
-	    > $(RELEASE_STALE_DIR)/apply.log 2>&1; then \
-	    cat $(RELEASE_STALE_DIR)/apply.log; echo "release-patch-fails: the stale patch applied"; exit 1; \
+	@if ! grep -q '^@@' $(2); then \
+	    echo "release-patch-fails: $(2) changes no file, so no line of it can be made stale"; \
+	else \
+	    test -s $(RELEASE_STALE_DIR)/$(1)/changed.txt \
+	        || { echo "release-patch-fails: $(2) has no line that its file holds once"; exit 1; }; \
+	    cp -a $(RELEASE_STALE_DIR)/$(1)/input $(RELEASE_STALE_DIR)/$(1)/changed; \
+	    file=$(RELEASE_STALE_DIR)/$(1)/changed/$$(sed -n 1p $(RELEASE_STALE_DIR)/$(1)/changed.txt); \
+	    echo "release-patch-fails: changing a line of $$file that $(2) needs"; \
+	    awk 'NR == FNR {if (FNR == 2) line = $$0; next} $$0 == line {$$0 = $$0 " // changed"} {print}' \
+	        $(RELEASE_STALE_DIR)/$(1)/changed.txt $$file > $$file.changed && mv $$file.changed $$file; \
+	    if ($(call $(4),$(RELEASE_STALE_DIR)/$(1)/changed,$(RELEASE_STALE_DIR)/$(1)/src)) \
+	        > $(RELEASE_STALE_DIR)/$(1)/apply.log 2>&1; then \
+	        cat $(RELEASE_STALE_DIR)/$(1)/apply.log; echo "release-patch-fails: the stale $(2) applied"; exit 1; \
+	    fi; \
+	    grep "FAILED" $(RELEASE_STALE_DIR)/$(1)/apply.log; \
 	fi
-	@grep "FAILED" $(RELEASE_STALE_DIR)/apply.log
-	@rm -rf $(RELEASE_STALE_DIR)/checkout && mkdir -p $(RELEASE_STALE_DIR)/checkout
-	@tar -c --exclude=./build --exclude=./.git . | tar -x -C $(RELEASE_STALE_DIR)/checkout
-	@for file in rtl/*.sv; do \
-	    grep -q "^+++ b/$$file" releases/release_1.0.patch || { echo "$$file" > $(RELEASE_STALE_DIR)/untouched.txt; break; }; \
+	@cd $(RELEASE_STALE_DIR)/$(1)/input && for file in $$(find $(5) -type f | LC_ALL=C sort); do \
+	    grep -q "^+++ b/$$file[[:space:]]" $(CURDIR)/$(2) || { echo "$$file" > ../untouched.txt; break; }; \
 	done
-	@file=$$(cat $(RELEASE_STALE_DIR)/untouched.txt); \
-	echo "release-patch-fails: adding a line to $$file, which the patch leaves alone"; \
-	echo "// changed" >> $(RELEASE_STALE_DIR)/checkout/$$file; \
-	if ($(call release_1.0_sources,$(RELEASE_STALE_DIR)/checkout,$(RELEASE_STALE_DIR)/src)) \
-	    > $(RELEASE_STALE_DIR)/check.log 2>&1; then \
-	    cat $(RELEASE_STALE_DIR)/check.log; echo "release-patch-fails: the changed copy passed the list check"; exit 1; \
+	@test -s $(RELEASE_STALE_DIR)/$(1)/untouched.txt \
+	    || { echo "release-patch-fails: $(2) touches every file of $(5)"; exit 1; }
+	@file=$$(cat $(RELEASE_STALE_DIR)/$(1)/untouched.txt); \
+	echo "release-patch-fails: adding a line to $$file, which $(2) leaves alone"; \
+	echo "// changed" >> $(RELEASE_STALE_DIR)/$(1)/input/$$file; \
+	if ($(call $(4),$(RELEASE_STALE_DIR)/$(1)/input,$(RELEASE_STALE_DIR)/$(1)/src)) \
+	    > $(RELEASE_STALE_DIR)/$(1)/check.log 2>&1; then \
+	    cat $(RELEASE_STALE_DIR)/$(1)/check.log; echo "release-patch-fails: the changed copy passed the list check"; exit 1; \
 	fi; \
-	cat $(RELEASE_STALE_DIR)/check.log; \
-	grep -q "check_release: FAIL $$file differs from release 1.0" $(RELEASE_STALE_DIR)/check.log
-	@echo "release-patch-fails: both stale copies were refused"
+	cat $(RELEASE_STALE_DIR)/$(1)/check.log; \
+	grep -q "check_release: FAIL $$file differs from release $(1)" $(RELEASE_STALE_DIR)/$(1)/check.log
+endef
+
+release-patch-fails: release-1.2-sources
+	$(call stale_copy_fails,1.2,releases/release_1.2.patch,.,release_1.2_sources,$(RELEASE_1.2_FOLDERS))
+	$(call stale_copy_fails,1.0,releases/release_1.0.patch,$(RELEASE_1.2_SRC),release_1.0_sources,$(RELEASE_FOLDERS))
+	@echo "release-patch-fails: every stale copy was refused"
 
 # Whole sign-off of release 1.0
 # The layout, views and project checks are built in build/release_1.0 from
