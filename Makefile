@@ -1,9 +1,9 @@
 # Flycatcher-DPD build
 
-# The flow targets build the current release, 1.2, from rtl/ into build/.
-# Releases 1.0 and 1.1 are rebuilt from committed patches in
-# build/release_1.0 and build/release_1.1 (releases/releases.mk), and
-# signoff-1.0 and signoff-1.1 sign them off with their own configurations.
+# The flow targets build the current release, 1.3, from rtl/ into build/.
+# Releases 1.0, 1.1 and 1.2 are rebuilt from committed patches in their own
+# folders under build/ (releases/releases.mk), and signoff-1.0, signoff-1.1
+# and signoff-1.2 sign them off with their own configurations.
 
 DESIGN := flycatcher_dpd
 TAPS ?= 4
@@ -168,8 +168,8 @@ clean-flow:
 # copies' own check and its failing case.
 CI_STEPS := ci-signoff ci-bench ci-flow early release-patch-fails ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
-SIGNOFF_CONFIG := signoff/release_1.2.toml
-SIGNOFF_OUT := $(BUILD)/signoff/release_1.2
+SIGNOFF_CONFIG := signoff/release_1.3.toml
+SIGNOFF_OUT := $(BUILD)/signoff/release_1.3
 
 .PHONY: ci ci-signoff ci-bench signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
     signoff-hold-buffers
@@ -196,13 +196,13 @@ ci-bench:
 	$(MAKE) --no-print-directory -j 4 enable-check-fails-1.1 enable-check-fails-reload enable-check-fails-joined \
 	    response-check-fails
 
-# Whole sign-off of release 1.2 from a clean checkout
+# Whole sign-off of release 1.3 from a clean checkout
 # The views come first, since the sign-off proves the committed ones equal
-# to them. SIGNOFF_FLAGS can add --record or --release. The margin floors of
-# release 1.1 bind only the classes that the host bus change touches.
+# to them. SIGNOFF_FLAGS can add --record or --release. The release 1.2
+# figures are floors on every path class, since release 1.3 spends only
+# slack above them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_MARGIN_FLOORS := --setup-floor 33.1 --hold-floor 15.0
-SIGNOFF_FLOOR_CLASSES := fabric,ahb_input,ahb_output,hresetn
+SIGNOFF_MARGIN_FLOORS := --setup-floor 32.8 --hold-floor 14.8
 
 # Each check runs even when an earlier one failed, so one run lists every
 # miss, and the target fails at the end if any did.
