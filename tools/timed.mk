@@ -103,7 +103,7 @@ TIMED_READ_TESTBENCH := tb/reset_sweep_read_tb.sv
 TIMED_READ_KINDS ?= register block
 TIMED_READ_EDGES ?= -1 0 1
 
-.PHONY: timed-sweep-read timed-sweep-read-1.1 timed-sweep-read-fails
+.PHONY: timed-sweep-read timed-sweep-read-1.1 timed-sweep-read-fails timed-sweep-read-data-fails
 
 # Note the layout and wires of the read sweep
 $(TIMED_READ_DIR)/sources.txt: timed-force
@@ -156,4 +156,30 @@ timed-sweep-read-fails:
 	    echo "timed-sweep-read-fails: the release 1.1 read sweep found $$lone points with an ERROR lacking its first cycle, as expected"; \
 	else \
 	    echo "timed-sweep-read-fails: FAIL, $$lone points with a lone ERROR and $$problems other failures"; exit 1; \
+	fi
+
+# Show that the read sweep catches wrong read data
+# The mutant takes the layout's netlist with the D inputs of hrdata[1] and
+# hrdata[2] swapped and keeps its DEF for the delays. Twelve points at the
+# acknowledge edge at SS are enough, since every read shows the swap.
+TIMED_MUTANT_DIR = $(TIMED_READ_ROOT)/swapped_inputs
+
+timed-sweep-read-data-fails:
+	@mkdir -p $(TIMED_MUTANT_DIR)
+	@python3 tests/cases/swap_read_bits.py $(TIMED_NETLIST) $(TIMED_MUTANT_DIR)/$(DESIGN).v
+	@ln -sf $(abspath $(TIMED_DATABASE)) $(TIMED_MUTANT_DIR)/$(DESIGN).def
+	@rm -f $(TIMED_READ_ROOT)/swapped/summary.txt
+	@if $(MAKE) --no-print-directory timed-sweep-read TIMED_NAME=swapped TIMED_LAYOUT=$(TIMED_MUTANT_DIR) \
+	    TIMED_PARASITICS=$(TIMED_PARASITICS) TIMED_CORNERS=SS TIMED_READ_EDGES=0 TIMED_OFFSET_STEP=100; then \
+	    echo "timed-sweep-read-data-fails: FAIL, the swapped read data passed"; exit 1; \
+	fi
+	@summary=$(TIMED_READ_ROOT)/swapped/summary.txt; \
+	test -f $$summary || { echo "timed-sweep-read-data-fails: FAIL, the mutant sweep did not finish"; exit 1; }; \
+	points=$$(sed -n 's/^points //p' $$summary); \
+	wrong=$$(sed -n 's/^wrong //p' $$summary); \
+	problems=$$(sed -n 's/^problems //p' $$summary); \
+	if [ "$$problems" = 0 ] && [ "$$wrong" -gt 0 ] && [ "$$wrong" = "$$points" ]; then \
+	    echo "timed-sweep-read-data-fails: all $$points points of the swapped read data failed, as expected"; \
+	else \
+	    echo "timed-sweep-read-data-fails: FAIL, $$wrong of $$points points wrong and $$problems other failures"; exit 1; \
 	fi
