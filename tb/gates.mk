@@ -11,7 +11,12 @@ GATE_PORTS := u_profile_store.memory.memory/clk \
         u_recorder.banks[$(bank)].capture_bank.memory/clk) \
     $(foreach lane,0 1 2 3,g_lane[$(lane)].u_buffer.memory/rclk)
 
-.PHONY: gate-check gate-check-verilator
+# Kinds of gate enable with their mutants
+# A mutant's file name begins with its kind.
+GATE_MUTANT_KINDS := sram read
+GATE_MUTANTS := $(sort $(wildcard tests/cases/gate_mutants/*.patch))
+
+.PHONY: gate-check gate-check-verilator gate-check-fails-late gate-mutants
 
 # Sum the check's counts over the runs
 # Every run must give one line per port without a mismatch, and every port
@@ -106,3 +111,88 @@ gate-check-verilator: $(GATE_VERILATOR_SIM)
 	$(MAKE) --no-print-directory gate-counts GATE_LOGS="$(foreach run,$(GATE_RUNS),$(GATE_VERILATOR_DIR)/$(run).log)" \
 	    GATE_TABLE=$(GATE_VERILATOR_DIR)/counts.tsv || failed=$$((failed + 1)); \
 	if [ $$failed = 0 ]; then echo "gate-check-verilator: passed"; else echo "gate-check-verilator: FAIL"; exit 1; fi
+
+# Copy the RTL and apply one patch
+# $(call gate_copy,PATCH,OUT_DIR) in a shell loop, which it leaves on failure
+gate_copy = rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/rtl && patch -s -d $(2) -p1 < $(1) \
+    || { echo "$@: $(1) does not apply"; exit 1; }
+
+# Run the bench on that copy
+# $(call gate_copy_runs,OUT_DIR,RUNS,MORE FILES,TESTBENCH) succeeds only if
+# every run passes. The testbench is the locked one with the gate check.
+gate_copy_runs = $(MAKE) --no-print-directory bench-sim BENCH_DIR=$(1) BENCH_TB="$(or $(4),$(GATE_TB))" \
+    BENCH_RTL="$$(ls $(dir $(1))rtl/*.sv | sort | tr '\n' ' ') $(sort $(wildcard models/*.sv)) $(3)" BENCH_RUNS="$(2)" \
+    > $(1).log 2>&1
+
+# Show the check failing on gates that open one cycle late
+# Each patch makes one kind of gate take its enable through a register, and
+# every port behind it must be named with an enabled edge that missed its pin.
+GATE_LATE_DIR := $(GATE_DIR)/late
+GATE_LATE_CASES := profile recorder lanes
+GATE_LATE_PORTS_profile := $(filter u_profile_store.%,$(GATE_PORTS))
+GATE_LATE_PORTS_recorder := $(filter u_recorder.%,$(GATE_PORTS))
+GATE_LATE_PORTS_lanes := $(filter g_lane%,$(GATE_PORTS))
+
+gate-check-fails-late:
+	@missed=0; \
+	for case in $(GATE_LATE_CASES); do \
+	    dir=$(GATE_LATE_DIR)/$$case; \
+	    $(call gate_copy,tests/cases/gate_late/$$case.patch,$$dir); \
+	    echo "gate-check-fails-late: running the workload with late $$case gates"; \
+	    if $(call gate_copy_runs,$$dir/check,workload,tests/cases/gate_late/clock_gate_late.sv); then \
+	        echo "gate-check-fails-late: FAIL, the workload passed with late $$case gates"; missed=1; continue; \
+	    fi; \
+	    log=$$(ls $$dir/check/*_workload.log); \
+	    grep -m 2 "gate check: .* got no edge at .* with its enable high" $$log; \
+	    case $$case in \
+	        profile) ports="$(GATE_LATE_PORTS_profile)";; \
+	        recorder) ports="$(GATE_LATE_PORTS_recorder)";; \
+	        lanes) ports="$(GATE_LATE_PORTS_lanes)";; \
+	    esac; \
+	    set -f; \
+	    for port in $$ports; do \
+	        grep -qF "gate check: $$port got no edge at " $$log \
+	            || { echo "gate-check-fails-late: $$port was not caught"; missed=1; }; \
+	    done; \
+	    set +f; \
+	done; \
+	if [ $$missed = 0 ]; then echo "gate-check-fails-late: every port behind a late gate was caught"; \
+	else echo "gate-check-fails-late: FAIL"; exit 1; fi
+
+# Apply each mutant to a copy of the RTL and expect a failed run
+# The runs carry the gate check, and each must end with the bench's verdict,
+# so that a mutant that does not build is not taken as killed. A killed
+# mutant also runs on the locked bench alone, to show which mutants only the
+# gate check kills. A gate held open changes no output, since the SRAM
+# ignores an edge with its enable low.
+GATE_MUTANT_DIR := $(GATE_DIR)/mutants
+
+gate-mutants:
+	@test -n "$(GATE_MUTANTS)" || { echo "gate-mutants: no mutants"; exit 1; }
+	@for kind in $(GATE_MUTANT_KINDS); do \
+	    ls tests/cases/gate_mutants/$${kind}_*.patch > /dev/null 2>&1 || { echo "gate-mutants: no mutant of kind $$kind"; exit 1; }; \
+	done
+	@killed=0; survived=0; \
+	printf "%-32s %-9s %-24s %s\n" mutant verdict "failed runs with check" "locked bench alone"; \
+	for patch in $(GATE_MUTANTS); do \
+	    mutant=$$(basename $$patch .patch); \
+	    dir=$(GATE_MUTANT_DIR)/$$mutant; \
+	    $(call gate_copy,$$patch,$$dir); \
+	    $(call gate_copy_runs,$$dir/check,$(GATE_RUNS)); \
+	    status=$$?; \
+	    verdicts=$$(cat $$dir/check/*.log | grep -c "^BENCH \(PASS\|FAIL\)"); \
+	    [ $$verdicts = $(words $(GATE_RUNS)) ] \
+	        || { echo "gate-mutants: $$mutant: $$verdicts of $(words $(GATE_RUNS)) runs ended with a verdict"; exit 1; }; \
+	    if [ $$status = 0 ]; then \
+	        survived=$$((survived + 1)); \
+	        printf "%-32s %-9s\n" $$mutant SURVIVED; \
+	    else \
+	        killed=$$((killed + 1)); \
+	        failed=$$(grep -c " FAIL " $$dir/check.log); \
+	        if $(call gate_copy_runs,$$dir/bench,$(GATE_RUNS),,$(BENCH_TB)); then alone=passes; \
+	        else alone="fails $$(grep -c " FAIL " $$dir/bench.log) runs"; fi; \
+	        printf "%-32s %-9s %-24s %s\n" $$mutant killed "$$failed of $(words $(GATE_RUNS))" "$$alone"; \
+	    fi; \
+	done; \
+	echo "gate-mutants: $$killed killed, $$survived survived"; \
+	[ $$survived = 0 ]
