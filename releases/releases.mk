@@ -18,6 +18,7 @@ RELEASE_FROM ?=
 RELEASE_1.2_DIR := $(abspath $(BUILD))/release_1.2
 RELEASE_1.2_SRC := $(RELEASE_1.2_DIR)/src
 RELEASE_1.2_FINAL := $(RELEASE_1.2_DIR)/final/$(DESIGN)
+RELEASE_1.2_SIGNOFF := $(RELEASE_1.2_DIR)/signoff/release_1.2
 RELEASE_1.0_DIR := $(abspath $(BUILD))/release_1.0
 RELEASE_1.0_SRC := $(RELEASE_1.0_DIR)/src
 RELEASE_1.0_FINAL := $(RELEASE_1.0_DIR)/final/$(DESIGN)
@@ -33,7 +34,8 @@ release_make = $(MAKE) --no-print-directory -C $(1) BUILD=$(2)
 RELEASE_1.2_MAKE = $(call release_make,$(RELEASE_1.2_SRC),$(RELEASE_1.2_DIR))
 RELEASE_1.0_MAKE = $(call release_make,$(RELEASE_1.0_SRC),$(RELEASE_1.0_DIR))
 
-.PHONY: release-patch release-patch-fails release-1.2-sources release-1.0-sources signoff-1.0 signoff-run-1.0 ci-1.0
+.PHONY: release-patch release-patch-fails release-1.2-sources release-1.0-sources signoff-1.2 signoff-run-1.2 \
+    signoff-1.0 signoff-run-1.0 ci-1.2 ci-1.0
 
 # Write the patches back to releases 1.2 and 1.0 and the lists of every release
 # Run it after every change to RELEASE_1.2_PATHS and commit what it writes.
@@ -150,6 +152,34 @@ release-patch-fails: release-1.2-sources
 	$(call stale_copy_fails,1.2,releases/release_1.2.patch,.,release_1.2_sources,$(RELEASE_1.2_FOLDERS))
 	$(call stale_copy_fails,1.0,releases/release_1.0.patch,$(RELEASE_1.2_SRC),release_1.0_sources,$(RELEASE_FOLDERS))
 	@echo "release-patch-fails: every stale copy was refused"
+
+# Whole sign-off of release 1.2
+# The layout and views are built in build/release_1.2 from its copy, the
+# sign-off runs from this checkout on its configuration, and the project's
+# checks of release 1.2 run in the copy. Each check runs even when an earlier
+# one failed, and the target fails at the end if any did.
+RELEASE_1.2_CHECKS := equivalence-synth signoff-scripts check-model power-split signoff-margins xcheck-loop \
+    xcheck-loop-netlist signoff-scan-check timed-sweep signoff-hold-buffers
+RELEASE_1.2_CHECK_FOLDERS := XCHECK_DIR=$(RELEASE_1.2_DIR)/xcheck SCAN_CHECK_DIR=$(RELEASE_1.2_DIR)/scan_check
+
+signoff-1.2: release-1.2-finish
+	$(RELEASE_1.2_MAKE) views
+	@failed=""; \
+	echo "signoff-1.2: signoff-run-1.2"; \
+	$(MAKE) --no-print-directory signoff-run-1.2 || failed=" signoff-run-1.2"; \
+	for check in $(RELEASE_1.2_CHECKS); do \
+	    echo "signoff-1.2: $$check"; \
+	    $(RELEASE_1.2_MAKE) $$check $(RELEASE_1.2_CHECK_FOLDERS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1.2: FAILED$$failed"; exit 1; fi; \
+	echo "signoff-1.2: every check passed"
+
+signoff-run-1.2: release-1.2-sources
+	signoff run signoff/release_1.2.toml --out $(RELEASE_1.2_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# Sign-off checks of release 1.2 that need only its sources
+ci-1.2: release-1.2-sources
+	signoff run signoff/release_1.2.toml --only $(RELEASE_CI_ONLY) --out $(BUILD)/signoff_ci_1.2
 
 # Whole sign-off of release 1.0
 # The layout, views and project checks are built in build/release_1.0 from
