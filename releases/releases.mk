@@ -157,10 +157,14 @@ release-patch-fails: release-1.2-sources
 # The layout and views are built in build/release_1.2 from its copy, the
 # sign-off runs from this checkout on its configuration, and the project's
 # checks of release 1.2 run in the copy. Each check runs even when an earlier
-# one failed, and the target fails at the end if any did.
+# one failed, and the target fails at the end if any did. The unknown-value
+# and scan checks write outside the copy, and the delay sweep is given the
+# run's wires by name, since its default in tools/ follows the current
+# release.
 RELEASE_1.2_CHECKS := equivalence-synth signoff-scripts check-model power-split signoff-margins xcheck-loop \
     xcheck-loop-netlist signoff-scan-check timed-sweep signoff-hold-buffers
-RELEASE_1.2_CHECK_FOLDERS := XCHECK_DIR=$(RELEASE_1.2_DIR)/xcheck SCAN_CHECK_DIR=$(RELEASE_1.2_DIR)/scan_check
+RELEASE_1.2_CHECK_FOLDERS := XCHECK_DIR=$(RELEASE_1.2_DIR)/xcheck SCAN_CHECK_DIR=$(RELEASE_1.2_DIR)/scan_check \
+    TIMED_PARASITICS=$(RELEASE_1.2_SIGNOFF)/parasitics
 
 signoff-1.2: release-1.2-finish
 	$(RELEASE_1.2_MAKE) views
