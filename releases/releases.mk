@@ -6,11 +6,11 @@
 # these committed files in its own folder under build/, never from the
 # history. The release 1.2 patch covers RELEASE_1.2_PATHS, every source of
 # its build that later work may change. No patch covers tools/, so the
-# release 1.2 list also holds the synthesis scripts, tool commands and proof
-# job there, which must stay as they were. The release 1.0 patch runs
-# between the two releases over RELEASE_FOLDERS, and its list adds the
-# layout scripts that release 1.0 was built by. A copy fails when its patch
-# no longer applies or no longer gives the release.
+# release 1.2 list also holds the synthesis scripts and proof job there,
+# which must stay as they were. The release 1.0 patch runs between the two
+# releases over RELEASE_FOLDERS, and its list adds the layout scripts that
+# release 1.0 was built by. A copy fails when its patch no longer applies or
+# no longer gives the release.
 RELEASE_FOLDERS := rtl tb constraints models
 RELEASE_1.2_FOLDERS := $(RELEASE_FOLDERS) flow scripts tests model eco
 RELEASE_1.2_PATHS := $(RELEASE_1.2_FOLDERS) Makefile

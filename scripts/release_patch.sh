@@ -23,7 +23,7 @@ release_1_0=946b933
 release_1_1=2a0ffdf
 release_1_2=8e28ada
 fixed_1_0=("flow/*.tcl" "flow/*.py" "tools/*.tcl" "scripts/measure_clocks.tcl" "scripts/check_gray.py" "scripts/figures.py")
-fixed_1_2=("tools/*.tcl" "tools/tools.mk" "tools/eqcheck.yaml")
+fixed_1_2=("tools/synth.tcl" "tools/synth_like.tcl" "tools/eqcheck.yaml")
 out=releases
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -87,7 +87,7 @@ list_release() {
     echo "release_patch: wrote $list, $(grep -vc '^#' "$list") files"
 }
 
-# List release 1.2 with the synthesis scripts, tool commands and proof job it was built by
+# List release 1.2 with the synthesis scripts and proof job it was built by
 cp -a "$work/release_1.2" "$work/list_1.2"
 list_release "$work/list_1.2" "$release_1_2" "$out/release_1.2.sha256" "${fixed_1_2[@]}"
 
