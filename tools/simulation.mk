@@ -4,9 +4,20 @@ BENCH_SEED ?= 1
 
 .PHONY: bench-sim
 
-$(BENCH_DIR)/files.f: $(BENCH_TB) $(BENCH_RTL)
+# Read a netlist instead of the RTL
+# With BENCH_NETLIST set, the bench reads that netlist with the kit's cell
+# models, without their timing, and the SRAM models.
+ifdef BENCH_NETLIST
+BENCH_SIM_DESIGN = -nospecify $(BENCH_NETLIST) $(CHECK_CELLS) $(CHECK_SRAM_MODELS)
+BENCH_SIM_NEEDS = $(BENCH_NETLIST) $(CHECK_CELLS)
+else
+BENCH_SIM_DESIGN = $(BENCH_RTL)
+BENCH_SIM_NEEDS = $(BENCH_RTL)
+endif
+
+$(BENCH_DIR)/files.f: $(BENCH_TB) $(BENCH_SIM_NEEDS)
 	mkdir -p $(BENCH_DIR)
-	printf "%s\n" --timescale 1ns/1ps $(BENCH_TB) $(BENCH_RTL) > $@
+	printf "%s\n" --timescale 1ns/1ps $(BENCH_TB) $(BENCH_SIM_DESIGN) > $@
 
 # Run each test in four states
 # The looped run starts the slave from unknown values, and each host_loop_N
