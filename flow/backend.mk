@@ -238,9 +238,14 @@ signoff-scripts-fail:
 	@echo "signoff-scripts-fail: every check failed on its bad input"
 
 # Show the margin table failing where one mode and corner has no table,
-# where one class is under its floor, and where a floored class is under
-# it while a class outside the list passes below it
+# where one class is under its floor, where a floored class is under it
+# while a class outside the list passes below it, where the clock-gate
+# enables are under the floors that bind every class, and where one table
+# of a layout measures those enables apart and the others do not. Tables
+# written before the enables had a class are also read as the earlier
+# layout beside newer ones.
 MARGIN_TEST_CLASSES := fabric,ahb_input,ahb_output,hresetn
+MARGIN_TEST_FLOORS := --setup-floor 32.8 --hold-floor 14.8
 
 margins-fail:
 	$(call expect_failure,margins_fails,python3 scripts/margins.py --dir tests/cases/margins_missing --out /dev/null,\
@@ -256,6 +261,13 @@ margins-fail:
 	$(call expect_failure,margins_floor_classes_fails,python3 scripts/margins.py --dir tests/cases/margins_hresetn_low \
 	    --out /dev/null --setup-floor 33.1 --hold-floor 15 --floor-classes $(MARGIN_TEST_CLASSES),\
 	    FAIL Bounded hresetn paths (700 ps) func setup at SS is 31.0 ps)
+	$(call expect_failure,margins_gate_fails,python3 scripts/margins.py --dir tests/cases/margins_gate_low --out /dev/null \
+	    $(MARGIN_TEST_FLOORS) --before tests/cases/margins_floor_classes --before-label 1.2 --after-label 1.3,\
+	    FAIL Clock-gate enables func setup at SS is 30.5 ps)
+	@grep -q '^     - in domains$$' $(CHECKS)/margins_gate_fails.log && \
+	    echo "margins_gate_fails: the earlier tables read in domains for the enables"
+	$(call expect_failure,margins_gate_mixed_fails,python3 scripts/margins.py --dir tests/cases/margins_gate_mixed \
+	    --out /dev/null $(MARGIN_TEST_FLOORS),FAIL tests/cases/margins_gate_mixed: Clock-gate enables is measured apart)
 
 # Hold buffers of a layout by stage, class and chain
 # HOLD_LAYOUT names a folder that holds the cts, route, eco and final stages

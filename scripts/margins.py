@@ -9,6 +9,7 @@ CLASSES = {
     "core": "Core register to register",
     "sram_read": "SRAM reads",
     "sram_input": "SRAM inputs",
+    "gate_enable": "Clock-gate enables",
     "lane": "Lane domains",
     "fabric": "Fabric domain",
     "crossing": "Bounded crossings (700 ps)",
@@ -38,6 +39,13 @@ NO_PATH = {
     ("scan_output", "func", None): "scan outputs are gated by scan_mode, so they are constant in func",
 }
 
+# Classes that may have no path where SRAM clock pins are unclocked
+# Each SRAM read starts at a clock pin, and where a clock gate whose test
+# enable is held at 1 feeds every read port, this timer gives none of them
+# an edge. Tables that count no unclocked SRAM pin must have the paths.
+UNCLOCKED_SRAMS = {"sram_read": "every SRAM read port is clocked through a clock gate whose test enable is held at 1, "
+                                "which passes no rising edge in this timer"}
+
 MODES = ("func", "shift")
 CORNERS = (("slow", "SS"), ("fast", "FF"))
 CHECKS = ("setup", "hold")
@@ -48,9 +56,15 @@ NEAR_ZERO_PS = 10.0
 
 # Stands for a class that a table does not measure apart
 # Tables written before the hresetn paths had a class of their own count
-# those paths among the bounded crossings, so both hresetn rows may be
-# absent together.
+# those paths among the bounded crossings, and tables written before the
+# clock-gate enables had one count each enable among the endpoints of the
+# domain that clocks its gate. Both rows of such a class are then absent
+# together, in all four tables of a layout.
 MERGED = "merged"
+MERGED_INTO = {"hresetn": ("crossing",), "gate_enable": ("core", "lane", "fabric")}
+MERGED_TEXT = {"hresetn": "in crossings", "gate_enable": "in domains"}
+META_KEYS = ("mode", "corner", "parasitics", "unclocked_registers", "unclocked_srams")
+OPTIONAL_META = ("unclocked_srams",)
 
 
 class Failure(Exception):
@@ -61,6 +75,12 @@ def no_path_reason(name, mode, check):
     for (rule_class, rule_mode, rule_check), reason in NO_PATH.items():
         if rule_class == name and rule_mode in (None, mode) and rule_check in (None, check):
             return reason
+    return None
+
+
+def unclocked_reason(name, meta):
+    if name in UNCLOCKED_SRAMS and int(meta.get("unclocked_srams", "0")) > 0:
+        return UNCLOCKED_SRAMS[name]
     return None
 
 
@@ -76,7 +96,7 @@ def read_table(path):
         fields = line.split("\t")
         if line.startswith("# "):
             key, _, value = line[2:].partition(" ")
-            if key not in ("mode", "corner", "parasitics", "unclocked_registers") or not value:
+            if key not in META_KEYS or not value:
                 raise Failure(f"{where}: unparsed line: {line}")
             meta[key] = value
         elif not header_seen:
@@ -101,15 +121,16 @@ def read_table(path):
             except ValueError:
                 raise Failure(f"{where}: unparsed number: {line}")
             rows[key] = row
-    for key in ("mode", "corner", "parasitics", "unclocked_registers"):
-        if key not in meta:
+    for key in META_KEYS:
+        if key not in meta and key not in OPTIONAL_META:
             raise Failure(f"{path}: no {key} line")
-    if not meta["unclocked_registers"].isdigit():
-        raise Failure(f"{path}: unparsed register count {meta['unclocked_registers']}")
-    split = any(name == "hresetn" for name, check in rows)
+    for key in ("unclocked_registers", "unclocked_srams"):
+        if key in meta and not meta[key].isdigit():
+            raise Failure(f"{path}: unparsed clock pin count {meta[key]}")
+    split = {name: any(row_name == name for row_name, check in rows) for name in MERGED_INTO}
     for name in CLASSES:
         for check in CHECKS:
-            if (name, check) not in rows and name == "hresetn" and not split:
+            if (name, check) not in rows and name in MERGED_INTO and not split[name]:
                 rows[(name, check)] = MERGED
                 continue
             if (name, check) not in rows:
@@ -117,7 +138,7 @@ def read_table(path):
             if rows[(name, check)] is MERGED:
                 continue
             reason = no_path_reason(name, meta["mode"], check)
-            if rows[(name, check)] is None and reason is None:
+            if rows[(name, check)] is None and reason is None and unclocked_reason(name, meta) is None:
                 raise Failure(f"{path}: no {check} path found for {CLASSES[name]}")
             if rows[(name, check)] is not None and reason is not None:
                 raise Failure(f"{path}: {CLASSES[name]} has a {check} path, where none was expected ({reason})")
@@ -191,12 +212,52 @@ def measured(row):
     return isinstance(row, dict)
 
 
-def slack_text(row):
+def slack_text(row, name):
     if row is None:
         return "no path"
     if row is MERGED:
-        return "in crossings"
+        return MERGED_TEXT[name]
     return f"{row['slack_ps']:.1f}"
+
+
+def joined(items):
+    items = list(items)
+    return ", ".join(items[:-1]) + " and " + items[-1] if len(items) > 1 else "".join(items)
+
+
+# Say where a layout's tables count the classes that they do not measure apart
+def merged_sentences(tables, which):
+    lines = []
+    for name, into in MERGED_INTO.items():
+        if not any(rows[(name, check)] is MERGED for meta, rows in tables.values() for check in CHECKS):
+            continue
+        titles = joined(CLASSES[other] for other in into)
+        if name == "gate_enable":
+            lines.append(f"{which} count the paths to the clock-gate enables among the endpoints of the domain "
+                         f"that clocks each gate ({titles}), so {CLASSES[name]} reads '{MERGED_TEXT[name]}'.")
+        else:
+            lines.append(f"{which} count the paths from ``hresetn`` among the {titles}, so {CLASSES[name]} "
+                         f"reads '{MERGED_TEXT[name]}'.")
+        lines.append("")
+    return lines
+
+
+# Describe the clock pins that a mode's tables found unclocked
+def unclocked_text(tables, mode):
+    found = set()
+    for corner, tag in CORNERS:
+        meta = tables[(mode, corner)][0]
+        found.add((int(meta["unclocked_registers"]),
+                   int(meta["unclocked_srams"]) if "unclocked_srams" in meta else None))
+    if all(registers == 0 and not srams for registers, srams in found):
+        return None
+    texts = []
+    for registers, srams in sorted(found, key=lambda item: (item[0], item[1] or 0)):
+        if srams is None:
+            texts.append(f"{registers} clock pins of registers and SRAMs")
+        else:
+            texts.append(f"{registers} register clock pins and {srams} SRAM clock pins")
+    return " or ".join(texts)
 
 
 def worst_slacks(tables, columns):
@@ -223,7 +284,7 @@ def report(tables, floors, floor_classes, before=None, labels=("before", "after"
     header = ["Class"] + [f"{mode} {check} {tag}" for mode, check, corner, tag in columns]
     body = []
     for name, title in CLASSES.items():
-        body.append([title] + [slack_text(tables[(mode, corner)][1][(name, check)])
+        body.append([title] + [slack_text(tables[(mode, corner)][1][(name, check)], name)
                                for mode, check, corner, tag in columns])
     worst = worst_slacks(tables, columns)
     body.append(["All classes"] + [f"{worst[(mode, check, corner)]:.1f}" for mode, check, corner, tag in columns])
@@ -232,28 +293,26 @@ def report(tables, floors, floor_classes, before=None, labels=("before", "after"
 
     # State the classes without paths
     reasons = {}
-    merged = False
     for (mode, corner), (meta, rows) in tables.items():
         for (name, check), row in rows.items():
             if row is None:
-                reasons.setdefault(no_path_reason(name, mode, check), set()).add(CLASSES[name])
-            merged = merged or row is MERGED
+                reason = no_path_reason(name, mode, check)
+                if reason is None:
+                    reason = f"in {mode} mode {unclocked_reason(name, meta)}"
+                reasons.setdefault(reason, set()).add(CLASSES[name])
     for reason, titles in sorted(reasons.items()):
         lines.append(f"No path is found for {', '.join(sorted(titles))}, because {reason}.")
     lines.append("")
-    if merged:
-        lines.append(f"These tables count the paths from ``hresetn`` among the {CLASSES['crossing']}.")
-        lines.append("")
+    lines += merged_sentences(tables, "These tables")
 
-    # Warn of registers that the timer left unclocked
+    # Warn of registers and SRAMs that the timer left unclocked
     for mode in MODES:
-        counts = {int(tables[(mode, corner)][0]["unclocked_registers"]) for corner, tag in CORNERS}
-        if counts != {0}:
-            figures = " and ".join(str(number) for number in sorted(counts))
-            lines.append(f"In {mode} mode, no clock edge reaches {figures} register clock pins in this timer, "
-                         f"because a clock gate whose test enable is held at 1 passes no rising edge. Paths "
-                         f"from and to those registers are missing from the {mode} figures here, and only "
-                         f"the sign-off command times them.")
+        figures = unclocked_text(tables, mode)
+        if figures:
+            lines.append(f"In {mode} mode, no clock edge reaches {figures} in this timer, because a clock gate "
+                         f"whose test enable is held at 1 passes no rising edge. Paths from and to those "
+                         f"registers and SRAMs are missing from the {mode} figures here, and only the sign-off "
+                         f"command's timing check times them.")
             lines.append("")
 
     # Give the floors and the classes that they bind
@@ -265,16 +324,16 @@ def report(tables, floors, floor_classes, before=None, labels=("before", "after"
             for check in CHECKS:
                 found = [rows[(name, check)]["slack_ps"] for meta, rows in tables.values()
                          if measured(rows[(name, check)])]
+                merged = any(rows[(name, check)] is MERGED for meta, rows in tables.values())
                 floor = floors[check]
                 cells.append("none" if floor is None else f"{floor:.1f}")
-                cells.append(f"{min(found):.1f}" if found else "no path")
+                cells.append(f"{min(found):.1f}" if found else MERGED_TEXT[name] if merged else "no path")
             body.append(cells)
         lines += ["Floors", "------", ""]
         if floor_classes is None:
             lines.append("The floors bind every class.")
         else:
-            others = [title for name, title in CLASSES.items() if name not in floor_classes]
-            listed = ", ".join(others[:-1]) + " and " + others[-1] if len(others) > 1 else "".join(others)
+            listed = joined(title for name, title in CLASSES.items() if name not in floor_classes)
             lines.append(f"The floors bind the classes below. The other classes ({listed}) are held to "
                          f"the sign-off limits alone.")
         lines.append("")
@@ -285,9 +344,24 @@ def report(tables, floors, floor_classes, before=None, labels=("before", "after"
     if before is not None:
         title = f"Against {labels[0]}"
         lines += [title, "-" * len(title), ""]
-        lines.append(f"The earlier layout ({labels[0]}) is read from ``{before[0]}``, and this one ({labels[1]}) "
-                     f"from the tables above.")
+        sources = sorted({meta["parasitics"] for meta, rows in before[1].values()})
+        lines.append(f"The earlier layout ({labels[0]}) is read from ``{before[0]}``, whose tables read "
+                     f"``{'``, ``'.join(sources)}``, and this one ({labels[1]}) from the tables above.")
         lines.append("")
+        lines += merged_sentences(before[1], f"The {labels[0]} tables")
+        if any(rows[(name, check)] is MERGED for meta, rows in before[1].values() for name, check in rows
+               if name == "gate_enable"):
+            lines.append(f"The {labels[0]} figures of those domain classes may therefore be set by an enable "
+                         f"path, while the {labels[1]} ones are not. The All classes row holds the same paths "
+                         f"on both sides.")
+            lines.append("")
+        for mode in MODES:
+            counts = [unclocked_text(side, mode) for side in (before[1], tables)]
+            if any(counts):
+                lines.append(f"In {mode} mode this timer reached no clock edge at "
+                             f"{counts[0] or 'no clock pin'} in {labels[0]}, and at {counts[1] or 'no clock pin'} "
+                             f"in {labels[1]}.")
+                lines.append("")
         pairs = [(check, corner, tag) for check in CHECKS for corner, tag in CORNERS]
         for mode in MODES:
             header = ["Class"] + [f"{check} {tag} {label}" for check, corner, tag in pairs for label in labels]
@@ -296,7 +370,7 @@ def report(tables, floors, floor_classes, before=None, labels=("before", "after"
                 cells = [title]
                 for check, corner, tag in pairs:
                     for side in (before[1], tables):
-                        cells.append(slack_text(side[(mode, corner)][1][(name, check)]))
+                        cells.append(slack_text(side[(mode, corner)][1][(name, check)], name))
                 body.append(cells)
             cells = ["All classes"]
             mode_columns = [(mode, check, corner, tag) for check, corner, tag in pairs]
@@ -351,6 +425,13 @@ def read_tables(folder):
             if (meta["mode"], meta["corner"]) != (mode, corner):
                 raise Failure(f"{path} holds {meta['mode']} {meta['corner']}")
             tables[(mode, corner)] = (meta, rows)
+
+    # Refuse a layout whose tables differ in the classes measured apart
+    for name in MERGED_INTO:
+        apart = {(mode, corner): rows[(name, "setup")] is not MERGED for (mode, corner), (meta, rows) in tables.items()}
+        if len(set(apart.values())) > 1:
+            split = [f"{mode} {corner}" for (mode, corner), value in apart.items() if value]
+            raise Failure(f"{folder}: {CLASSES[name]} is measured apart in {joined(split)} alone")
     return tables
 
 
@@ -398,8 +479,8 @@ def main():
 
     # Hold the floored classes to the floors
     # The table prints tenths of a picosecond, so the floors are judged on
-    # the figures as printed. Where a table counts the hresetn paths among
-    # the crossings, a floor on them alone can't be judged and fails.
+    # the figures as printed. Where a table counts a class among others, a
+    # floor on it alone can't be judged and fails.
     misses = []
     notes = []
     for (mode, corner), (meta, rows) in tables.items():
@@ -410,8 +491,10 @@ def main():
                 continue
             where = f"{CLASSES[name]} {mode} {check} at {dict(CORNERS)[corner]}"
             if row is MERGED:
-                if bound and floor_classes is not None and "crossing" not in floor_classes:
-                    misses.append(f"{where} is not measured apart from the {CLASSES['crossing']}")
+                into = MERGED_INTO[name]
+                if bound and floor_classes is not None and not all(other in floor_classes for other in into):
+                    misses.append(f"{where} is not measured apart from the "
+                                  f"{joined(CLASSES[other] for other in into)}")
                 continue
             if round(row["slack_ps"], 1) >= floor:
                 continue

@@ -24,15 +24,15 @@ set corner $::env(CORNER)
 puts "margins: $mode $corner with $::env(SPEF)"
 
 # Sort register pins by clock
-# SRAMs form classes of their own, and each clock gate's enable is an
-# endpoint of the domain that clocks the gate.
+# SRAMs and clock gates form classes of their own, so the domains hold
+# neither.
 set sram_cells [get_cells -filter "ref_name =~ fake*" *]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set starts($name) {}
     set ends($name) {}
     foreach cell [all_registers -clock $clock -cells] {
-        if {[string match fake* [get_property $cell ref_name]]} {
+        if {[string match fake* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} {
             continue
         }
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -44,23 +44,28 @@ foreach clock [all_clocks] {
         }
     }
 }
-foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-    foreach clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks] {
-        lappend ends([get_name $clock]) {*}[get_pins -of_objects $gate -filter "lib_pin_name == ENA || lib_pin_name == SE"]
-    }
-}
 
-# Count register clock pins that no clock edge reaches
+# Name the enable pins of every clock gate
+set gate_cells [get_cells -filter "ref_name =~ ICG*" *]
+set gate_enables [get_pins -of_objects $gate_cells -filter "lib_pin_name == ENA || lib_pin_name == SE"]
+puts "margins: [llength $gate_cells] clock gates with [llength $gate_enables] enable pins"
+
+# Count register and SRAM clock pins that no clock edge reaches
 # A clock gate whose test enable is held at 1 passes no rising edge in this
-# timer, so in shift mode the registers behind it are untimed here.
+# timer, so in shift mode the registers and SRAMs behind it are untimed here.
 set unclocked 0
+set unclocked_srams 0
 foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-        incr unclocked
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr unclocked_srams
+        } else {
+            incr unclocked
+        }
     }
 }
-puts "margins: $unclocked register clock pins reached by no clock edge"
+puts "margins: $unclocked register clock pins and $unclocked_srams SRAM clock pins reached by no clock edge"
 
 # Name the SRAM pins
 set sram_clocks [get_pins -of_objects $sram_cells -filter "lib_pin_name =~ *clk"]
@@ -78,7 +83,8 @@ set ahb_outputs [get_ports {hreadyout hresp hrdata* irq}]
 # see that reset without a clock. Every other bounded path starts at a
 # clocked register or at one of the other reset ports, and these two take
 # separate filters, since a -from list that mixes clocks and ports matches
-# the ports alone.
+# the ports alone. The enable class takes every path to a gate's ENA or SE,
+# and a path there from a port is also counted in that port's class.
 set lanes {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set bounded_groups [list -path_group [list {path delay} asynchronous]]
 set classes [list \
@@ -86,6 +92,7 @@ set classes [list \
     crossing [list -from [get_ports {core_rst_n rx_rst_n*}] {*}$bounded_groups] \
     hresetn [list -from [get_ports hresetn] {*}$bounded_groups] \
     sram_input [list -to $sram_inputs] \
+    gate_enable [list -to $gate_enables] \
     dac_output [list -to [get_ports {dac_valid dac_data*}]] \
     ahb_output [list -to $ahb_outputs] \
     scan_output [list -to [get_ports scan_out*]] \
@@ -196,6 +203,7 @@ puts $table "# mode $mode"
 puts $table "# corner $corner"
 puts $table "# parasitics $::env(SPEF)"
 puts $table "# unclocked_registers $unclocked"
+puts $table "# unclocked_srams $unclocked_srams"
 puts $table [join {class check slack_ps startpoint endpoint cells buffers cell_ps wire_ps longest_wire_ps longest_wire_pin launch_ps skew_ps check_ps} \t]
 dict for {key row} $rows {
     lassign $key class check
