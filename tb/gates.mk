@@ -112,6 +112,28 @@ gate-check-verilator: $(GATE_VERILATOR_SIM)
 	    GATE_TABLE=$(GATE_VERILATOR_DIR)/counts.tsv || failed=$$((failed + 1)); \
 	if [ $$failed = 0 ]; then echo "gate-check-verilator: passed"; else echo "gate-check-verilator: FAIL"; exit 1; fi
 
+# Run the check on the synthesized netlist
+# The host slave's enable check probes nets that a flat netlist does not
+# keep, and the looped runs start the slave module from chosen values, so
+# both stay out of these runs.
+GATE_NETLIST := $(BUILD)/synth/$(DESIGN).v
+GATE_NETLIST_DIR := $(GATE_DIR)/netlist
+GATE_NETLIST_TB := $(filter-out tb/ahb_enable_check.sv,$(GATE_TB))
+GATE_NETLIST_RUNS := $(filter-out host_loop%,$(GATE_RUNS))
+
+.PHONY: gate-check-netlist
+
+gate-check-netlist: synth
+	@rm -f $(GATE_NETLIST_DIR)/files.f
+	@echo "gate-check-netlist: running $(words $(GATE_NETLIST_RUNS)) bench runs on $(GATE_NETLIST) with the gate check"
+	@$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(GATE_NETLIST_DIR) BENCH_NETLIST=$(GATE_NETLIST) \
+	    BENCH_TB="$(GATE_NETLIST_TB)" BENCH_RUNS="$(GATE_NETLIST_RUNS)"; \
+	status=$$?; \
+	$(MAKE) --no-print-directory gate-counts GATE_RUNS="$(GATE_NETLIST_RUNS)" \
+	    GATE_LOGS="$(foreach run,$(GATE_NETLIST_RUNS),$(GATE_NETLIST_DIR)/*_$(run).log)" \
+	    GATE_TABLE=$(GATE_NETLIST_DIR)/counts.tsv || status=1; \
+	if [ $$status = 0 ]; then echo "gate-check-netlist: passed"; else echo "gate-check-netlist: FAIL"; exit 1; fi
+
 # Copy the RTL and apply one patch
 # $(call gate_copy,PATCH,OUT_DIR) in a shell loop, which it leaves on failure
 gate_copy = rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/rtl && patch -s -d $(2) -p1 < $(1) \
@@ -158,6 +180,32 @@ gate-check-fails-late:
 	done; \
 	if [ $$missed = 0 ]; then echo "gate-check-fails-late: every port behind a late gate was caught"; \
 	else echo "gate-check-fails-late: FAIL"; exit 1; fi
+
+# Show the check failing on a netlist with a gate held open
+# Synthesis drops the reference banks' gates of this mutant, so their SRAMs
+# take every core clock edge, which the workload must report.
+GATE_HELD_DIR := $(GATE_DIR)/netlist_held
+
+.PHONY: gate-check-netlist-fails
+
+gate-check-netlist-fails:
+	@$(call gate_copy,tests/cases/gate_mutants/sram_reference_enable_high.patch,$(GATE_HELD_DIR))
+	@echo "gate-check-netlist-fails: synthesizing the RTL with the reference banks' gates held open"
+	@mkdir -p $(GATE_HELD_DIR)/synth
+	@RTL_FILES="$$(ls $(GATE_HELD_DIR)/rtl/*.sv | sort | tr '\n' ' ')" RTL_INCLUDE=$(GATE_HELD_DIR)/rtl \
+	    $(call synthesize,$(GATE_HELD_DIR)/synth)
+	@! $(MAKE) --no-print-directory bench-sim BENCH_DIR=$(GATE_HELD_DIR)/check BENCH_NETLIST=$(GATE_HELD_DIR)/synth/$(DESIGN).v \
+	    BENCH_TB="$(GATE_NETLIST_TB)" BENCH_RUNS=workload > $(GATE_HELD_DIR)/check.log 2>&1 \
+	    || { echo "gate-check-netlist-fails: FAIL, the workload passed"; exit 1; }
+	@log=$$(ls $(GATE_HELD_DIR)/check/*_workload.log); \
+	grep -m 2 "gate check: .* got an edge at .* with its enable low" $$log; \
+	missed=0; \
+	for bank in 0 1 2 3; do \
+	    grep -qF "gate check: u_recorder.banks[$$bank].reference_bank.memory/clk got an edge at " $$log \
+	        || { echo "gate-check-netlist-fails: reference bank $$bank was not caught"; missed=1; }; \
+	done; \
+	if [ $$missed = 0 ]; then echo "gate-check-netlist-fails: the held-open gates were caught in the netlist"; \
+	else echo "gate-check-netlist-fails: FAIL"; exit 1; fi
 
 # Apply each mutant to a copy of the RTL and expect a failed run
 # The runs carry the gate check, and each must end with the bench's verdict,
