@@ -22,6 +22,9 @@ synthesize_like = $(SYNTHESIS) tools/synth_like.tcl $(1) > $(1)/synth.log 2>&1 |
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
+# Settings that time the views as the sign-off does
+VIEW_SETTINGS := tools/view_timing.tcl
+
 # Prove the last netlist of the flow against the RTL
 # The reference is written without the scan outputs, which the RTL ties low
 # and the layout drives from the chains, and the netlist copy turns them into
