@@ -8,6 +8,13 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
 read_spef $::env(SPEF)
 
+# Time gates as the sign-off does
+# A tool may time a gate whose inputs share one net otherwise than the
+# sign-off's timer, which would shift the model's arcs from the block's.
+if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
+    source $::env(SETTINGS)
+}
+
 # Read the mode's constraints on the built tree
 # The port budgets then count from this corner's mean clock arrival, as in
 # sign-off, which times one corner a session.
