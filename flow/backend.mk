@@ -223,6 +223,10 @@ expect_failure = @mkdir -p $(CHECKS) && { $(2) > $(CHECKS)/$(1).log 2>&1; status
 signoff-scripts-fail:
 	$(call expect_failure,insertion_fails,python3 scripts/check_insertion.py tests/cases/sinks_late_macro.tsv,\
 	    FAIL g_bank\[3\].u_reference.u_macro/clk at 362.0 ps)
+	$(call expect_failure,insertion_gated_fails,python3 scripts/check_insertion.py tests/cases/sinks_gated_sram_late.tsv,\
+	    FAIL u_profile_store.memory.memory/clk at 490.0 ps)
+	$(call expect_failure,insertion_unclocked_fails,python3 scripts/check_insertion.py tests/cases/sinks_gated_sram_unclocked.tsv,\
+	    FAIL u_profile_store.memory.memory/clk is reached by no clock)
 	$(call expect_failure,skew_fails,python3 scripts/check_skew.py tests/cases/sinks_wide_skew.tsv,\
 	    FAIL core_clk in sinks_wide_skew.tsv has 85.0 ps of skew)
 	$(call expect_failure,gray_fails,python3 scripts/check_gray.py tests/cases/gray_skewed_bus.tsv --report /dev/null,\

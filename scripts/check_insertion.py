@@ -16,7 +16,12 @@ arguments = parser.parse_args()
 
 failures = []
 try:
-    rows = [row for row in read_table(arguments.sinks, SINK_COLUMNS) if row["clock"] == CLOCK]
+    table = read_table(arguments.sinks, SINK_COLUMNS)
+    # Fail on a clock pin that no clock reaches, since its window is unknown
+    for row in table:
+        if row["clock"] == "none":
+            failures.append(f"{row['pin']} is reached by no clock")
+    rows = [row for row in table if row["clock"] == CLOCK]
     if not rows:
         raise Unreadable(f"{arguments.sinks}: no {CLOCK} sink")
     # Take the delay midway between early and late arrival

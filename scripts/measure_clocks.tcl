@@ -43,6 +43,7 @@ proc data_arrival {pin} {
 }
 
 # Write every sink's clock arrival
+set sram_cells [get_cells -filter "ref_name =~ fake*" *]
 set register_clock {}
 set table [open $::env(OUT)/sinks_$tag.tsv w]
 puts $table "clock\tpin\tearly_ps\tlate_ps"
@@ -63,7 +64,44 @@ foreach clock [all_clocks] {
     }
     puts "measure: $name $count sinks"
 }
+
+# Write the clock pins that the register query leaves out
+# The query gives an SRAM with two clocks under one of them only, so the
+# write clock of each elastic buffer is added here under its own clock. A
+# pin that no clock reaches is written under none, so that it cannot drop
+# out of the table.
+set written [dict create]
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set written [get_full_name $pin] 1
+    }
+}
+set added 0
+set unclocked 0
+foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $sram_cells -filter "lib_pin_name =~ *clk"]] {
+    set name [get_full_name $pin]
+    if {[dict exists $written $name]} {
+        continue
+    }
+    dict set written $name 1
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+        puts $table "none\t$name\tnone\tnone"
+        incr unclocked
+        continue
+    }
+    set times [arrival $pin]
+    foreach clock $clocks {
+        if {[llength $times]} {
+            puts $table [format "%s\t%s\t%.3f\t%.3f" [get_full_name $clock] $name {*}$times]
+        } else {
+            puts $table "[get_full_name $clock]\t$name\tnone\tnone"
+        }
+    }
+    incr added
+}
 close $table
+puts "measure: $added clock pins added beside the register query, $unclocked reached by no clock"
 
 # Write the slew at every pin of the clock network
 set table [open $::env(OUT)/clock_slew_$tag.tsv w]
