@@ -152,6 +152,7 @@ module trainer #(
     logic signed [17:0] square_operand;
     logic signed [35:0] square;
     logic [35:0]        first_square;
+    logic               square_clock;
     logic [19:0]        error_increment;
     logic [31:0]        error_sum;
     logic [32:0]        error_total;
@@ -670,10 +671,15 @@ module trainer #(
         .product (square)
     );
 
-    always_ff @(posedge clk) begin
-        if (filter_sample && (phase == LAST)) begin
-            first_square <= square;
-        end
+    clock_gate square_gate (
+        .clk     (clk),
+        .enable  (filter_sample && (phase == LAST)),
+        .scan_en (scan_en),
+        .gclk    (square_clock)
+    );
+
+    always_ff @(posedge square_clock) begin
+        first_square <= square;
     end
 
     // Sum the error power of each pass
@@ -762,15 +768,31 @@ module trainer #(
     // Keep the coefficients and the peak tap of each phase
     assign stage_magnitude = 17'(magnitude(stage_re)) + 17'(magnitude(stage_im));
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            for (int p = 0; p < 2; p++) begin
-                for (int k = 0; k < TAPS; k++) begin
-                    coefficient[p][k] <= 32'd0;
+    // Clock each coefficient only on its own load
+    for (genvar p = 0; p < 2; p++) begin : coefficient_words
+        for (genvar k = 0; k < TAPS; k++) begin : taps
+            logic        load;
+            logic        load_clock;
+            logic [31:0] value;
+
+            assign load = rst || (stage_valid && (stage_phase == 1'(p)) && (TAP_BITS'(stage_tap) == TAP_BITS'(k)));
+
+            clock_gate coefficient_gate (
+                .clk     (clk),
+                .enable  (load),
+                .scan_en (scan_en),
+                .gclk    (load_clock)
+            );
+
+            always_ff @(posedge load_clock) begin
+                if (rst) begin
+                    value <= 32'd0;
+                end else begin
+                    value <= {stage_im, stage_re};
                 end
             end
-        end else if (stage_valid) begin
-            coefficient[stage_phase][TAP_BITS'(stage_tap)] <= {stage_im, stage_re};
+
+            assign coefficient[p][k] = value;
         end
     end
 
