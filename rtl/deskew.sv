@@ -5,6 +5,7 @@ module deskew #(
 ) (
     input  logic             clk,
     input  logic             rst,
+    input  logic             scan_en,
     input  logic [3:0]       lane_ready,
     input  logic [3:0]       lane_flushed,
     input  logic [3:0]       lane_backlog,
@@ -34,6 +35,7 @@ module deskew #(
     logic       all_valid;
     logic       same_sequence;
     logic       deliver;
+    logic       group_clock;
     logic       alignment_lost;
 
     // Decode the head words
@@ -135,11 +137,17 @@ module deskew #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (deliver) begin
-            for (int lane = 0; lane < 4; lane++) begin
-                group_data[24 * lane +: 24] <= head_word[lane][23:0];
-            end
+    // Clock the group word only when a group is delivered
+    clock_gate group_gate (
+        .clk     (clk),
+        .enable  (deliver),
+        .scan_en (scan_en),
+        .gclk    (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+        for (int lane = 0; lane < 4; lane++) begin
+            group_data[24 * lane +: 24] <= head_word[lane][23:0];
         end
     end
 

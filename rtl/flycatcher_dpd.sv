@@ -253,6 +253,7 @@ module flycatcher_dpd #(
     deskew u_deskew (
         .clk          (core_clk),
         .rst          (core_rst),
+        .scan_en      (scan_en),
         .lane_ready   (lane_ready),
         .lane_flushed (lane_flushed),
         .lane_backlog (lane_backlog),
