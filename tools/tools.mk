@@ -25,6 +25,9 @@ layout = $(LAYOUT) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 # Settings that time the views as the sign-off does
 VIEW_SETTINGS := tools/view_timing.tcl
 
+# Settings that time the clock-tree, routing and ECO repairs as the sign-off does
+REPAIR_SETTINGS := tools/repair_timing.tcl
+
 # Prove the last netlist of the flow against the RTL
 # The reference is written without the scan outputs, which the RTL ties low
 # and the layout drives from the chains, and the netlist copy turns them into
