@@ -283,6 +283,7 @@ margins-fail:
 HOLD_LAYOUT ?= $(BUILD)
 HOLD_PARASITICS ?= $(SIGNOFF_PARASITICS)
 HOLD_BUFFERS_DIR ?= $(BUILD)/hold_buffers
+HOLD_BUFFER_LIMIT ?=
 
 .PHONY: hold-buffers hold-buffers-fail
 
@@ -311,12 +312,17 @@ hold-buffers:
 	@$(call time_hold_buffers,shift,slow,SS)
 	@$(call time_hold_buffers,shift,fast,FF)
 	python3 scripts/hold_buffers.py --dir $(HOLD_BUFFERS_DIR) --stages cts route eco \
-	    --report $(HOLD_BUFFERS_DIR)/hold_buffers.rst --table $(HOLD_BUFFERS_DIR)/hold_buffers.tsv
+	    --report $(HOLD_BUFFERS_DIR)/hold_buffers.rst --table $(HOLD_BUFFERS_DIR)/hold_buffers.tsv \
+	    $(if $(HOLD_BUFFER_LIMIT),--limit $(HOLD_BUFFER_LIMIT))
 
-# Show the census failing on a stage whose layout is missing
+# Show the census failing on a stage whose layout is missing, and on a
+# layout with more hold buffers than its limit
 hold-buffers-fail:
 	$(call expect_failure,hold_buffers_fails,env DEF=$(CHECKS)/no_layout/cts/cts.def STAGE=cts OUT=$(CHECKS) \
 	    $(MEASURE) scripts/hold_buffers.tcl,FAIL $(CHECKS)/no_layout/cts/cts.def is missing)
+	$(call expect_failure,hold_buffers_limit_fails,python3 scripts/hold_buffers.py --dir tests/cases/hold_census \
+	    --stages cts route eco --report /dev/null --table /dev/null --limit 4,\
+	    FAIL 5 hold buffers in the final layout)
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(CHECKS)

@@ -2,6 +2,7 @@
 # Hold buffers by stage, class and chain
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -12,8 +13,10 @@ CHECKS = ("setup", "hold")
 COLUMNS = [(mode, check, corner, tag) for mode in MODES for check in CHECKS for corner, tag in CORNERS]
 STAGE_HEADER = ["buffer", "cell", "area_um2"]
 CHAIN_HEADER = ["buffer", "cell", "next", "endpoints"]
-ENDPOINT_HEADER = ["endpoint", "setup_ps", "hold_ps", "class", "startpoint", "through_hold_ps"]
+ENDPOINT_HEADER = ["endpoint", "setup_ps", "hold_ps", "class", "startpoint", "through_hold_ps", "clock", "gate"]
 LONGEST_CHAINS = 10
+LANES = 4
+UNGATED = "Not gated"
 
 
 class Failure(Exception):
@@ -96,6 +99,8 @@ def read_scene(folder, mode, corner):
             row[name] = number(row[name], row["where"])
         if row["class"] not in CLASSES and row["class"] != "-":
             raise Failure(f"{row['where']}: unknown class {row['class']}")
+        if (row["class"] == "-") != (row["clock"] == "-"):
+            raise Failure(f"{row['where']}: a class without a clock, or a clock without a class")
     served = {end for row in chains.values() for end in row["endpoints"]}
     if served != set(endpoints):
         missing = sorted(served - set(endpoints)) or sorted(set(endpoints) - served)
@@ -124,12 +129,32 @@ def class_title(names):
     return ", ".join(CLASSES[name] for name in names) if names else "No timed path"
 
 
+# Name a group of clock gates after the instance of one, without its indices
+def gate_group(gate):
+    if gate == "-":
+        return UNGATED
+    return re.sub(r"\[\d+\]", "[*]", re.sub(r"\.gate$", "", gate))
+
+
+# Name the register or SRAM of an endpoint without its bit indices
+def cell_group(endpoint):
+    cell = endpoint.rpartition("/")[0] or endpoint
+    return re.sub(r"\[\d+\]", "[*]", cell.split("$")[0])
+
+
+def name_list(names, most=3):
+    names = sorted(names)
+    shown = ", ".join(f"``{name}``" for name in names[:most])
+    return shown + (f" and {len(names) - most} more" if len(names) > most else "")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the hold buffers of a layout by stage, class and chain.")
     parser.add_argument("--dir", type=Path, required=True, help="folder of the tables of hold_buffers.tcl")
     parser.add_argument("--stages", nargs="+", required=True, help="stages in flow order")
     parser.add_argument("--report", type=Path, required=True, help="reStructuredText report to write")
     parser.add_argument("--table", type=Path, required=True, help="table of every buffer to write")
+    parser.add_argument("--limit", type=int, help="most hold buffers that the final layout may hold")
     args = parser.parse_args()
 
     # Read every stage and scene
@@ -142,13 +167,18 @@ def main():
         print(f"hold_buffers: FAIL {failure}")
         return 1
 
-    # Check that every scene read the same layout and chains
+    # Check that every scene read the same layout, chains and gates
     first = scenes[SCENES[0][:2]]
     layout, chains = first[0], first[2]
     for (mode, corner), (scene_layout, parasitics, scene_chains, endpoints) in scenes.items():
         if scene_layout != layout:
             print(f"hold_buffers: FAIL {mode} {corner} read {scene_layout}, not {layout}")
             return 1
+        for end, row in endpoints.items():
+            if row["gate"] != first[3][end]["gate"]:
+                print(f"hold_buffers: FAIL {mode} {corner} puts {end} behind {row['gate']}, "
+                      f"{SCENES[0][0]} {SCENES[0][1]} behind {first[3][end]['gate']}")
+                return 1
         if {name: (row["cell"], row["next"], row["endpoints"]) for name, row in scene_chains.items()} != \
                 {name: (row["cell"], row["next"], row["endpoints"]) for name, row in chains.items()}:
             print(f"hold_buffers: FAIL the chains of {mode} {corner} differ from those of {SCENES[0][0]} {SCENES[0][1]}")
@@ -289,6 +319,97 @@ def main():
     lines += list_table("Hold buffers by path class", ["Class", "Chains", "Buffers", "Endpoints"]
                         + [f"From {stage}" for stage in args.stages], body)
 
+    # Count the buffers by the clock gate in front of their endpoints
+    # A chain whose endpoints sit behind several groups of gates is counted
+    # under each of them, and the last row counts every chain once.
+    gate_of = {end: row["gate"] for end, row in first[3].items()}
+    func_hold_fast = COLUMNS.index(("func", "hold", "fast", "FF"))
+    by_group = {}
+    for chain in chain_rows:
+        for group in {gate_group(gate_of[end]) for end in chain["ends"]}:
+            entry = by_group.setdefault(group, {"gates": set(), "cells": set(), "chains": 0, "buffers": 0,
+                                                "ends": set(), "stages": {}, "hold": []})
+            ends = [end for end in chain["ends"] if gate_group(gate_of[end]) == group]
+            entry["gates"].update(gate_of[end] for end in ends)
+            entry["cells"].update(cell_group(end) for end in ends)
+            entry["chains"] += 1
+            entry["buffers"] += chain["buffers"]
+            entry["ends"].update(ends)
+            for name in groups[chain["root"]]:
+                entry["stages"][added[name]] = entry["stages"].get(added[name], 0) + 1
+            entry["hold"].append(chain["slacks"][func_hold_fast])
+    body = []
+    order = sorted(by_group.items(), key=lambda item: (item[0] == UNGATED, -item[1]["buffers"], item[0]))
+    for group, entry in order:
+        gates = "-" if group == UNGATED else str(len(entry["gates"]))
+        cells = "-" if group == UNGATED else name_list(entry["cells"])
+        body.append([group if group == UNGATED else f"``{group}``", gates, cells, str(entry["chains"]),
+                     str(entry["buffers"]), str(len(entry["ends"]))]
+                    + [str(entry["stages"].get(stage, 0)) for stage in args.stages] + [text(worst(entry["hold"]))])
+    gated = [chain for chain in chain_rows if any(gate_of[end] != "-" for end in chain["ends"])]
+    body.append(["Behind any gate", str(len({gate_of[end] for chain in gated for end in chain["ends"]} - {"-"})),
+                 "-", str(len(gated)), str(sum(chain["buffers"] for chain in gated)),
+                 str(len({end for chain in gated for end in chain["ends"] if gate_of[end] != "-"}))]
+                + [str(sum(1 for chain in gated for name in groups[chain["root"]] if added[name] == stage))
+                   for stage in args.stages] + [text(worst(chain["slacks"][func_hold_fast] for chain in gated))])
+    lines += ["By clock gate", "-------------", ""]
+    lines.append("An endpoint is gated when a clock gate drives its clock pin through tree buffers alone, and "
+                 "each gate is named by its instance with the indices left out. An SRAM input goes with the "
+                 "clock pin that checks it, so the write pins of an elastic buffer are not gated.")
+    lines.append("")
+    lines += list_table("Hold buffers by the clock gate in front of their endpoints",
+                        ["Gate", "Gates", "Registers or SRAMs", "Chains", "Buffers", "Endpoints"]
+                        + [f"From {stage}" for stage in args.stages] + ["func hold FF"], body)
+
+    # Set each lane's port buffers beside its write pin buffers
+    # The lane comes from the capture clock of the worst hold path, which
+    # any scene that times the endpoint gives.
+    def lane_of(end):
+        for mode, corner, tag in SCENES:
+            found = re.fullmatch(r"rx_clk(\d+)", scenes[(mode, corner)][3][end]["clock"])
+            if found:
+                return int(found.group(1))
+        return None
+
+    part_class = {"port": "lane_input", "write": "sram_input"}
+
+    def in_part(chain, part, lane):
+        return any(lane_of(end) == lane and part_class[part] in
+                   {scenes[(mode, corner)][3][end]["class"] for mode, corner, tag in SCENES}
+                   for end in chain["ends"])
+
+    body = []
+    totals = {"port": set(), "write": set()}
+    for lane in range(LANES):
+        cells = [f"{lane}"]
+        both = set()
+        for part in ("port", "write"):
+            found = [chain for chain in chain_rows if in_part(chain, part, lane)]
+            both.update(chain["root"] for chain in found)
+            totals[part].update(chain["root"] for chain in found)
+            cells += [str(sum(chain["buffers"] for chain in found)),
+                      str(len({end for chain in found for end in chain["ends"]})),
+                      text(worst(chain["slacks"][func_hold_fast] for chain in found))]
+        cells.append(str(sum(len(groups[root]) for root in both)))
+        body.append(cells)
+    cells = ["All"]
+    for part in ("port", "write"):
+        found = [chain for chain in chain_rows if chain["root"] in totals[part]]
+        cells += [str(sum(chain["buffers"] for chain in found)),
+                  str(len({end for chain in found for end in chain["ends"]})),
+                  text(worst(chain["slacks"][func_hold_fast] for chain in found))]
+    cells.append(str(sum(len(groups[root]) for root in totals["port"] | totals["write"])))
+    body.append(cells)
+    lines += ["By lane", "-------", ""]
+    lines.append(f"Each lane's buffers on the {CLASSES['lane_input']} are set beside those on the write pins of "
+                 f"its elastic buffer ({CLASSES['sram_input']} captured by the lane clock), because a tree that "
+                 f"clocks the port registers earlier moves buffers from the one to the other. The last column "
+                 f"counts a chain that serves both once.")
+    lines.append("")
+    lines += list_table("Hold buffers of each lane at its ports and at its write pins",
+                        ["Lane", "Port buffers", "Port endpoints", "Port func hold FF", "Write pin buffers",
+                         "Write pin endpoints", "Write pin func hold FF", "Together"], body)
+
     # Give the worst slack at the served endpoints
     header = ["Class"] + [f"{mode} {check} {tag}" for mode, check, corner, tag in COLUMNS]
     body = []
@@ -318,7 +439,6 @@ def main():
 
     # Count the chains by length
     columns = [(mode, check, tag) for mode, check, corner, tag in COLUMNS]
-    func_hold_fast = columns.index(("func", "hold", "FF"))
     func_setup_slow = columns.index(("func", "setup", "SS"))
     shift_hold_fast = columns.index(("shift", "hold", "FF"))
     body = []
@@ -347,10 +467,22 @@ def main():
                                                                    "Endpoints", "func hold FF", "func setup SS",
                                                                    "shift hold FF"], body)
 
+    # Hold the total to the limit
+    if args.limit is not None:
+        lines.append(f"The limit is {args.limit} hold buffers, and the final layout holds {len(chains)}.")
+        lines.append("")
+
     text_out = "\n".join(lines)
     args.report.write_text(text_out)
     print(text_out)
     print(f"hold_buffers: wrote {args.report}")
+    print(f"hold_buffers: {len(chains)} hold buffers in the final layout, {total_area:.1f} um2")
+    if args.limit is not None and len(chains) > args.limit:
+        print(f"hold_buffers: FAIL {len(chains)} hold buffers in the final layout, over the limit of {args.limit} "
+              f"by {len(chains) - args.limit}")
+        return 1
+    if args.limit is not None:
+        print(f"hold_buffers: within the limit of {args.limit} hold buffers")
     return 0
 
 

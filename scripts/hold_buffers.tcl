@@ -144,9 +144,14 @@ proc is_sram {pin} {
     return [expr {![get_property $pin is_port] && [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]}]
 }
 
+proc is_gate {pin} {
+    return [expr {![get_property $pin is_port] && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]}]
+}
+
 # Class a hold path as the margin table does
-# Outputs and SRAM inputs go by their endpoint, inputs and SRAM reads by their
-# startpoint, and register paths by the clocks at both ends.
+# Outputs, SRAM inputs and clock-gate enables go by their endpoint, inputs
+# and SRAM reads by their startpoint, and register paths by the clocks at
+# both ends.
 proc path_class {path_end} {
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
@@ -155,6 +160,9 @@ proc path_class {path_end} {
     }
     if {[is_sram $end]} {
         return sram_input
+    }
+    if {[is_gate $end]} {
+        return gate_enable
     }
     if {[get_property $end is_port]} {
         return [port_class [get_full_name $end]]
@@ -188,9 +196,60 @@ foreach path_end [find_timing_paths -through $outputs -path_delay min -group_pat
     if {[dict exists $through $end] && [lindex [dict get $through $end] 0] <= $slack} {
         continue
     }
-    dict set through $end [list $slack [path_class $path_end] [get_full_name [get_property $path_end startpoint]]]
+    dict set through $end [list $slack [path_class $path_end] [get_full_name [get_property $path_end startpoint]] \
+        [get_name [get_property $path_end endpoint_clock]]]
 }
 puts "hold_buffers: [dict size $through] endpoints timed for hold through the buffers"
+
+# Find the clock gate in front of a clock pin
+# The walk goes back through tree buffers and inverters, and stops at the
+# first clock gate or at any other driver.
+proc clock_gate_of {pin} {
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} {
+            return -
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return [get_full_name $cell]
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return -
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+}
+
+# Name the gate that clocks each endpoint
+# An SRAM input takes the clock pin that its own setup and hold arcs start
+# from, so a write pin of an elastic buffer goes with wclk, which no gate
+# drives.
+proc endpoint_gate {end} {
+    if {[get_property $end is_port]} {
+        return -
+    }
+    set cell [get_cells -of_objects $end]
+    set clock_pins [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 1"]
+    if {[is_gate $end]} {
+        set clock_pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+    if {[llength $clock_pins] > 1} {
+        set checking {}
+        foreach pin $clock_pins {
+            if {![catch {get_timing_edges -from $pin -to $end} edges] && [llength $edges]} {
+                lappend checking $pin
+            }
+        }
+        set clock_pins $checking
+    }
+    if {[llength $clock_pins] != 1} {
+        puts "hold_buffers: FAIL [get_full_name $end] has [llength $clock_pins] clock pins that check it"
+        exit 1
+    }
+    return [clock_gate_of [lindex $clock_pins 0]]
+}
 
 # Read setup and hold slack at every endpoint
 # An endpoint that the mode leaves untimed reads none.
@@ -207,17 +266,24 @@ set table [open $path w]
 puts $table "# mode $mode"
 puts $table "# corner $corner"
 puts $table "# parasitics $::env(SPEF)"
-puts $table [join {endpoint setup_ps hold_ps class startpoint through_hold_ps} \t]
+puts $table [join {endpoint setup_ps hold_ps class startpoint through_hold_ps clock gate} \t]
+set gated 0
 foreach end [lsort [dict keys $endpoints]] {
     set object [dict get $endpoints $end]
     set row [list $end [slack_of $object max] [slack_of $object min]]
     if {[dict exists $through $end]} {
-        lassign [dict get $through $end] slack class start
-        lappend row $class $start [format %.1f $slack]
+        lassign [dict get $through $end] slack class start clock
+        lappend row $class $start [format %.1f $slack] $clock
     } else {
-        lappend row - - none
+        lappend row - - none -
     }
+    set gate [endpoint_gate $object]
+    if {$gate ne "-"} {
+        incr gated
+    }
+    lappend row $gate
     puts $table [join $row \t]
 }
+puts "hold_buffers: $gated endpoints are clocked behind a clock gate"
 close $table
 puts "hold_buffers: wrote $path"
