@@ -225,15 +225,19 @@ proc clock_gate_of {pin} {
 # Name the gate that clocks each endpoint
 # An SRAM input takes the clock pin that its own setup and hold arcs start
 # from, so a write pin of an elastic buffer goes with wclk, which no gate
-# drives.
+# drives. The SRAM's clock pins are found by name, because the timer marks
+# only one of an elastic buffer's two as a register clock.
 proc endpoint_gate {end} {
     if {[get_property $end is_port]} {
         return -
     }
     set cell [get_cells -of_objects $end]
-    set clock_pins [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 1"]
     if {[is_gate $end]} {
         set clock_pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } elseif {[is_sram $end]} {
+        set clock_pins [get_pins -of_objects $cell -filter "lib_pin_name =~ *clk"]
+    } else {
+        set clock_pins [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 1"]
     }
     if {[llength $clock_pins] > 1} {
         set checking {}
