@@ -895,15 +895,204 @@ plus 3 ``hclk`` cycles. The core registers the level, and the slave passes it
 through a two-flop synchronizer and an output flop.
 
 
+Clock gating
+------------
+
+Each clock gate of the block is a ``clock_gate`` wrapper, which passes its
+clock while ``enable`` is high and takes ``scan_en`` on its test enable. In
+release 1.3 every SRAM clock pin on ``core_clk`` has a gate of its own, and
+three more register groups take their clock through gates. The SRAMs'
+timing views charge the same energy at every clock edge, whatever the
+enables, so in release 1.2 the edges at which no SRAM port read or wrote
+took 32.6 mW of the 112.78 mW at TT (Release 1.2 power by unit and part).
+
+SRAM ports
+~~~~~~~~~~
+
+The nine single-port SRAMs and the read ports of the four elastic buffers,
+13 clock pins on ``core_clk`` in all, are each clocked through a gate placed
+at the SRAM. The gate is enabled by the signal that drives the port's
+enable pin, so it passes exactly the core clock edges at which that pin is
+active. The enable pins stay driven as before. The gates are instantiated in
+``recorder`` (rtl/recorder.sv), ``profile_store`` (rtl/profile_store.sv) and
+the top level (rtl/flycatcher_dpd.sv). The last column gives the share of
+cycles in which the port is enabled in the release 1.2 workload run
+(Release 1.2 power by unit and part).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 18 22 12
+
+   * - Port
+     - SRAM and clock pin
+     - Gate
+     - Enable
+     - Enabled (%)
+   * - Reference banks 0 to 3
+     - ``u_recorder.banks[b].reference_bank`` (``block_ram``),
+       ``fakeram_256x64`` ``clk``
+     - ``reference_gate``
+     - ``reference_enable`` on ``ce``, the bank's write or its select
+     - 2.2
+   * - Capture banks 0 to 3
+     - ``u_recorder.banks[b].capture_bank`` (``block_ram``),
+       ``fakeram_256x64`` ``clk``
+     - ``capture_gate``
+     - ``capture_enable`` on ``ce``, the bank's write or its select
+     - 2.3
+   * - Profile memory
+     - ``u_profile_store.memory`` (``profile_ram``), ``fakeram7_64x256``
+       ``clk``
+     - ``memory_gate``
+     - ``ram_ce`` on ``ce``
+     - 6.2
+   * - Elastic buffer read ports, lanes 0 to 3
+     - ``g_lane[k].u_buffer`` (``elastic_buffer``), ``fakeregfile_32x46``
+       ``rclk``
+     - ``g_lane[k].u_read_gate``
+     - ``read_enable`` on ``ren``
+     - 49.8
+   * - Elastic buffer write ports, lanes 0 to 3
+     - ``g_lane[k].u_buffer``, ``fakeregfile_32x46`` ``wclk``
+     - none
+     - ``write_enable`` on ``wen``
+     - 99.5 of rx_clkK cycles
+
+A gate may remove an edge only where the SRAM would ignore it. Each SRAM
+model in ``models/`` writes only at an edge with ``ce`` and ``we`` high,
+reads only at an edge with ``ce`` high and ``we`` low (``ren`` high at an
+elastic buffer's read port), and holds its read data output otherwise. An
+edge with the enable low therefore gives the same contents and outputs as
+no edge. ``make gate-check`` counts, in every testbench run, the edges that
+reach each gated pin against the edges at which its enable is high, and
+fails on any difference.
+
+The elastic buffers' write ports are not gated. A word is written in about
+99.5% of lane clock cycles, so a gate would save about 0.01 mW per lane. It
+would also add its delay to ``wclk``, and the lane's hold buffers would then
+move from the port registers onto the write-data pins of the buffer.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+A register group that holds its value for most of the workload takes its
+clock through a gate instead of a feedback enable. The table lists every
+gated group. The load share is that of the release 1.2 workload, from the
+ranking in Release 1.2 power by unit and part (Register groups). That
+ranking covers only registers whose clock passed no gate, so the groups
+gated since release 1.0 have no figure there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 12 18
+
+   * - Group
+     - Bits
+     - Gate enable
+     - Loaded (%)
+     - Gated since
+   * - ``u_drive_fir`` ``staged_slot`` (profile word staged)
+     - 256
+     - Profile read data of a boundary (``boundary_pipe[0]``)
+     - not ranked
+     - release 1.0
+   * - ``u_drive_fir`` ``coef_i`` and ``coef_q`` (coefficient register)
+     - 256
+     - Reset, or the load of a boundary's coefficients
+       (``boundary_pipe[1]``)
+     - not ranked
+     - release 1.0
+   * - ``u_regs`` ``g_stage[j].word`` (staging register)
+     - 8 x 32
+     - Reset, a profile load, or a host write of that word
+     - not ranked
+     - release 1.0
+   * - ``u_trainer`` ``regressor_re`` and ``regressor_im``
+     - 5 x 24
+     - Clear at a start, or the end of a sample period
+     - not ranked
+     - release 1.0
+   * - ``u_trainer`` ``phases[p].taps[k]`` (weights)
+     - 8 x 56
+     - Clear at a start, or a write of that weight
+     - not ranked
+     - release 1.0
+   * - ``u_trainer`` ``coefficient_words[p].taps[k].value``
+     - 8 x 32
+     - Reset, or the load of that word
+     - 0.4
+     - release 1.3, commit e0b6b98
+   * - ``u_trainer`` ``first_square``
+     - 36
+     - ``filter_sample`` at the last phase
+     - 4.6
+     - release 1.3, commit e0b6b98
+   * - ``u_deskew`` ``group_data``
+     - 96
+     - ``deliver``
+     - 49.5
+     - release 1.3, commit 9102726
+
+A group gets a gate when it is at least 16 bits wide and the gate saves at
+least 20 uW net, after the power of the gate itself and of the hold buffers
+that the gated registers are expected to draw. The narrow groups keep their
+enables. Some groups of 24 to 32 bits pass that rule and still keep their
+enables, because each would draw 6 to 8 hold buffers against the limit of
+release 1.3. The 32-bit host and trainer groups (``u_regs.read_value``,
+``u_regs.access_wdata``, ``u_regs.response_data``,
+``u_trainer.error_power`` and ``u_trainer.error_sum``) are among them. A
+gate would save about 0.05 mW on each and cost about 8 hold buffers. The
+lanes' ``spare_word`` groups (31 bits) and ``u_regs.train_eps`` (24 bits)
+are in the same position.
+
+Gate cells
+~~~~~~~~~~
+
+``rtl/clock_gate.sv`` instantiates ``ICGx1_ASAP7_75t_R`` for every gate.
+The clock-tree stage treats each SRAM gate and its SRAM as one sink. It
+swaps the gate to ``ICGx8DC_ASAP7_75t_R`` and places it at the SRAM clock
+pin, because a smaller gate drives the 25 fF pin with more than 80 ps of
+transition at SS, over the limit given in Clock tree. The stage then hangs
+the gate's clock pin on the core tree through a tap buffer placed at a tree
+net, and schedules it early by the gate's own measured delay, so that the
+SRAM pin lands early in the window of 300 to 350 ps, near 312 ps at SS.
+With the SRAM clock early, the clock rather than hold buffers meets the
+50 ps hold time of the SRAM inputs, and the setup paths into the SRAMs have
+slack to spare. The tree
+builder balances through the register-group gates to their registers.
+``models/`` holds a simulation model of each gate cell used
+(``ICGx1_ASAP7_75t_R`` and ``ICGx8DC_ASAP7_75t_R``), for the netlist runs.
+
+Test mode
+~~~~~~~~~
+
+The test enable (SE) of every gate is ``scan_en``. In ``shift`` mode
+``scan_en`` is 1, so every gate passes every edge. The registers behind
+register-group gates shift, and the SRAMs see a free-running clock, as in
+release 1.2. In ``func`` mode ``scan_en`` is 0 and the enables alone decide.
+
+The sign-off's timing check times the SRAM pins behind gates in ``shift``
+mode. The project's own timers, the margins table (``make margins``) and the
+hold census (``make hold-buffers``), pass no edge through a gate whose test
+enable is held at 1. In ``shift`` mode they therefore leave every SRAM clock
+pin and every register behind a gate untimed, and their reports say so.
+On the release 1.3 layout with the SRAM gates alone, before commits e0b6b98
+and 9102726, the margins table counted 13 SRAM clock pins and 1,458 register
+clock pins untimed in ``shift`` mode.
+
+
 Scan
 ----
 
 Each flop except the reset synchronizers' asynchronous pairs is a scan flop.
 The flops are stitched into 8 chains after placement, each inside one clock
 domain: chains 0 to 2 on ``core_clk``, 3 to 6 on the lane clocks in lane
-order and 7 on ``hclk``. Chains are ordered by location. The clock gates take
-``scan_en`` on their test enable so that gated registers shift. Each scan
-output is gated with ``scan_mode``, so it is constant in ``func``.
+order and 7 on ``hclk``. Chains are ordered by location. From release 1.3
+the clock-tree stage stitches each chain again along the built tree, with
+the same flops, so that most shift paths run between flops under one leaf
+buffer and need no hold buffer. The clock gates take ``scan_en`` on their
+test enable so that gated registers shift (Clock gating). Each scan output
+is gated with ``scan_mode``, so it is constant in ``func``.
 
 
 Floorplan and clocking
@@ -966,7 +1155,8 @@ pin. An RVT trunk over that length reaches about 365 ps, so the tree uses
 LVT buffers and inverters, its trunk runs on M5 to M7 at the next legal width
 above the minimum (0.12 um on M5, 0.16 um on M6 and M7, since the kit's width
 table has no double width there) with double spacing, and near sinks are padded up to the mean. The macro clock pins join
-the register tree. A chain of buffers at the port pads the whole tree to
+the register tree, and an SRAM clock pin behind a gate joins it through its
+gate, as given in Clock gating. A chain of buffers at the port pads the whole tree to
 the 325 ps mean on the placement estimate. Once the layout is routed and
 extracted, the timing ECO swaps those pads among smaller buffers and Vt so
 that the middle of the earliest and latest sink lies near 325 ps. Skew is at most 80 ps in each domain. The lane and fabric
@@ -1202,3 +1392,12 @@ chain 7 holds 110 flops, one more than before for the slave's loaded flag.
    * - Scan chain lengths
      - 2,066 flops on each of chains 0 to 2, 64 on each of chains 3 to 6,
        109 on chain 7
+
+Release 1.3 reopened the RTL for clock gates alone. The reason is the power
+split of release 1.2, in which 32.6 mW of the 112.78 mW at TT paid for SRAM
+clock edges at which no port reads or writes (Release 1.2 power by unit and
+part). Commit 42558d7 added the SRAM gates, commit e0b6b98 the gates of the
+trainer's coefficient words and first error square, and commit 9102726 the
+gate of the deskew group word (Clock gating). The RTL is refrozen at
+9102726. The outline, floorplan, pin order and power grid of the first
+freeze stand unchanged.
