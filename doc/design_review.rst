@@ -6,15 +6,21 @@ concrete cases through it: ordinary operation, limits, errors, mode changes,
 and the area, timing, clock and power budgets. Each row below is a case in
 which the plan as first written fails. Rows R1 to R9 came from that review,
 and rows R10 to R15 from a further reading of the corrected plan. Row R16
-came from the four-state reset check of the design, and rows R17 and R18 from
-the alignment protocol model, which also reproduced R1. Rows R19 to R23 came
-from the review of the release 1.1 host bus ECO, which removes the
+came from the four-state reset check of the design, and rows R17 and R18
+from the alignment protocol model, which also reproduced R1. Rows R19 to R23
+came from the review of the release 1.1 host bus ECO, which removes the
 restriction of R16. Row R24 came from a reading of the release 1.1 slave,
 and rows R25 to R32 from a review of the release 1.2 plan against the
-release 1.1 RTL, interface, make files and sign-off configurations. The
-fixes are part of the Flycatcher-DPD specification. Testbench runs are named
-by their ``+test`` argument. From release 1.2 on the testbench holds the
-release 1.1 runs.
+release 1.1 RTL, interface, make files and sign-off configurations. Rows R33
+to R39 came from a review of the release 1.3 plan against the SRAM wrappers
+and models, the SRAM views, the clock-tree stage script and the release 1.2
+records. That review found the power goal of 88.0 mW reachable, since the
+SRAM gates save about 32.6 mW and leave about 80.2 mW. Release 1.3 keeps
+floors on every path class at the release 1.2 figures (+32.8 ps setup at SS
+and +14.8 ps hold at FF), unlike R29, because it spends slack and must show
+that it spent none below them. The fixes are part of the Flycatcher-DPD
+specification. Testbench runs are named by their ``+test`` argument. From
+release 1.2 on the testbench holds the release 1.1 runs.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +371,92 @@ release 1.1 runs.
        view reaches without a clock and why each mixed outcome is harmless.
      - The crossing entry of the release 1.2 sign-off configuration names
        the same registers.
+   * - R33
+     - The profile memory's ``clk`` is fed by a gate in its wrapper. The
+       clock-tree stage takes each SRAM clock pin off before the tree and
+       hangs it back by walking only buffers and inverters, so behind a gate
+       it puts the pin back bare on the gate's output, a single-sink net
+       that the tree builder skips. An ICGx1 driving the 25 fF pin at SS
+       takes about 170 ps with about 330 ps of transition, so the pin lands
+       near 490 ps, outside the window of 300 to 350 ps and over the clock
+       transition limit of 80 ps.
+     - serious
+     - Each SRAM gate is sized to ICGx8DC and placed at its SRAM. The
+       clock-tree stage hangs it on the tree through a tap buffer at a tree
+       net and schedules its clock pin early by the gate's measured delay,
+       so that the SRAM pin lands early in the window.
+     - The insertion and clock transition checks of ``make
+       signoff-scripts`` (``check_insertion``, ``check_clock_slew``), which
+       list every SRAM clock pin and every gate clock pin. The insertion
+       check fails on a gated SRAM pin at 490 ps
+       (``insertion_gated_fails`` of ``make signoff-scripts-fail``).
+   * - R34
+     - In lane 0 the path from ``g_lane[0].u_lane_rx.port_word[23]`` to
+       ``g_lane[0].u_buffer.memory/wdata_in[23]`` is already the worst hold
+       path (+14.8 ps). Clocking only the port registers earlier takes that
+       much off this path, and a gate on the write port adds its delay to
+       ``wclk``, so the 677 hold buffers on the lane inputs reappear on the
+       128 write-data pins, and a large shift breaks the lane skew limit.
+     - serious
+     - The write ports stay ungated. Each lane's ``rx_clk`` tree is
+       collapsed to one root buffer, which drives the port registers and
+       the write pin together. A far sink, such as the core reset's
+       synchronizer in the lane clock, gets a buffer of its own.
+     - The By lane table of the hold census (``make hold-buffers``), which
+       sets each lane's buffers at the ports beside those on its write
+       pins.
+   * - R35
+     - In release 1.2, 654 of the 1,295 core register hold buffers serve the
+       gated groups (trainer weights 338, coefficients 210, ``g_stage`` 63,
+       ``staged_slot`` 43), because every sink behind a gate clocks late.
+       New register and SRAM gates would repeat this.
+     - serious
+     - The tree builder balances through every gate, the existing ones
+       included, and new register groups are chosen with their hold cost
+       counted. The clock-tree stage stitches the scan chains again along
+       the built tree, so that shift paths stay under one leaf buffer.
+     - The By clock gate table of the hold census, and the insertion of
+       the sinks behind each gate in the insertion check.
+   * - R36
+     - Removing every core-side SRAM input hold buffer (about 915) and every
+       lane input hold buffer (677) from the 3,564 of release 1.2 leaves
+       1,972, against a target of 2,000, and R34 and R35 add buffers back.
+       About 2,400 to 2,700 is realistic, and an area target of
+       6,950 um\ :sup:`2` needs the 2,000.
+     - serious
+     - The targets are at most 2,500 hold buffers and 7,000 um\ :sup:`2` of
+       standard cells. Hold is repaired with the kit's delay cells
+       (HB1xp67 to HB4xp67), one of which stands in for a chain of two to
+       four buffers, and only on global-route estimates and extracted
+       wires.
+     - The hold census with ``HOLD_BUFFER_LIMIT=2500``, and the
+       ``cell_area_um2`` goal of signoff/release_1.3.toml.
+   * - R37
+     - ``models/`` holds a simulation model of ICGx1 only, so a netlist with
+       a larger gate cell cannot be simulated.
+     - minor
+     - ``models/`` holds a model of each gate cell used.
+     - The sign-off's gatesim, and the project's netlist runs.
+   * - R38
+     - With the SRAM gates' test enable on ``scan_en``, the project's timer
+       gives the SRAM pins behind them no edge in ``shift`` mode, because it
+       passes no edge through a gate whose test enable is held at 1 (876
+       endpoints were untimed that way in release 1.2).
+     - minor
+     - Every gate's test enable is ``scan_en``, so in ``shift`` mode every
+       gate passes every edge, the registers behind register-group gates
+       shift, and the SRAMs see a free-running clock as in release 1.2. The
+       sign-off's timing check times the SRAM pins behind gates in that
+       mode. The margins table and the hold census leave 13 SRAM clock pins
+       and the registers behind gates untimed there, and their reports say
+       so.
+     - The sign-off's timing check in ``shift`` mode, and the untimed
+       counts in the reports of ``make margins`` and ``make hold-buffers``.
+   * - R39
+     - The Gray buses show about 550 ps of slack against their 700 ps bound,
+       but their skew (38.4 of 100 ps) is not a slack, so downsizing on
+       slack can widen it unseen.
+     - minor
+     - The Gray pointer nets are left out of any sizing, and the Gray report
+       is read on the final layout after sizing.
+     - The Gray report of ``make views`` (``check_gray``).
