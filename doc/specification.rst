@@ -1058,10 +1058,10 @@ net, and schedules it early by the gate's own measured delay, so that the
 SRAM pin lands early in the window of 300 to 350 ps, near 312 ps at SS.
 With the SRAM clock early, the clock rather than hold buffers meets the
 50 ps hold time of the SRAM inputs, and the setup paths into the SRAMs have
-slack to spare. The tree
-builder balances through the register-group gates to their registers.
-``models/`` holds a simulation model of each gate cell used
-(``ICGx1_ASAP7_75t_R`` and ``ICGx8DC_ASAP7_75t_R``), for the netlist runs.
+slack to spare. The tree builder balances through the register-group
+gates to their registers. ``models/`` holds a simulation model of each gate
+cell used (``ICGx1_ASAP7_75t_R`` and ``ICGx8DC_ASAP7_75t_R``), for the
+netlist runs.
 
 Test mode
 ~~~~~~~~~
@@ -1074,8 +1074,9 @@ release 1.2. In ``func`` mode ``scan_en`` is 0 and the enables alone decide.
 The sign-off's timing check times the SRAM pins behind gates in ``shift``
 mode. The project's own timers, the margins table (``make margins``) and the
 hold census (``make hold-buffers``), pass no edge through a gate whose test
-enable is held at 1. In ``shift`` mode they therefore leave every SRAM clock
-pin and every register behind a gate untimed, and their reports say so.
+enable is held at 1. If you time ``shift`` mode with them, they leave every
+SRAM clock pin and every register behind a gate untimed, and their reports
+say so.
 On the release 1.3 layout with the SRAM gates alone, before commits e0b6b98
 and 9102726, the margins table counted 13 SRAM clock pins and 1,458 register
 clock pins untimed in ``shift`` mode.
