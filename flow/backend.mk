@@ -12,14 +12,14 @@ MEASURE := openroad -no_init -threads 4 -exit
 
 # Clock trees, padding and repair
 cts: place
-	$(call stage,cts,$(BUILD)/place/placed.odb flow/cts.tcl $(BACKEND_COMMON),\
-	    INPUT=$(BUILD)/place/placed.odb RESULT=$(BUILD)/cts/cts \
+	$(call stage,cts,$(BUILD)/place/placed.odb $(BUILD)/scan/scan_chains.csv flow/cts.tcl $(REPAIR_SETTINGS) $(BACKEND_COMMON),\
+	    INPUT=$(BUILD)/place/placed.odb CHAINS=$(BUILD)/scan/scan_chains.csv SETTINGS=$(REPAIR_SETTINGS) RESULT=$(BUILD)/cts/cts \
 	    $(call layout,flow/cts.tcl,$(BUILD)/cts/cts.log))
 
 # Global and detailed routing with fill
 route: cts
-	$(call stage,route,$(BUILD)/cts/cts.odb flow/route.tcl $(BACKEND_COMMON),\
-	    INPUT=$(BUILD)/cts/cts.odb RESULT=$(BUILD)/route/routed \
+	$(call stage,route,$(BUILD)/cts/cts.odb flow/route.tcl $(REPAIR_SETTINGS) $(BACKEND_COMMON),\
+	    INPUT=$(BUILD)/cts/cts.odb SETTINGS=$(REPAIR_SETTINGS) RESULT=$(BUILD)/route/routed \
 	    $(call layout,flow/route.tcl,$(BUILD)/route/route.log))
 
 # Extract the wires of a routed layout
@@ -31,9 +31,9 @@ extract_wires = INPUT=$(1) RESULT=$(2) $(EXTRACT) flow/extract.tcl > $(3) 2>&1 |
 
 # Repair of the last violations on the routed database
 eco: route
-	$(call stage,eco,$(BUILD)/route/routed.odb flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON),\
+	$(call stage,eco,$(BUILD)/route/routed.odb flow/eco.tcl flow/extract.tcl $(REPAIR_SETTINGS) $(BACKEND_COMMON),\
 	    $(call extract_wires,$(BUILD)/route/routed.def,$(BUILD)/eco/routed.spef,$(BUILD)/eco/extract.log) && \
-	    INPUT=$(BUILD)/route/routed.odb SPEF=$(BUILD)/eco/routed.spef RESULT=$(BUILD)/eco/eco \
+	    INPUT=$(BUILD)/route/routed.odb SPEF=$(BUILD)/eco/routed.spef SETTINGS=$(REPAIR_SETTINGS) RESULT=$(BUILD)/eco/eco \
 	    $(call layout,flow/eco.tcl,$(BUILD)/eco/eco.log))
 
 # Final layout, GDS and picture

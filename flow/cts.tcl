@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
 source [file join [file dirname [info script]] wires.tcl]
 
+# Time gates as the sign-off does
+if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
+    source $::env(SETTINGS)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -14,7 +19,12 @@ source [file join [file dirname [info script]] modes.tcl]
 # Take the SRAM clock pins off their clocks
 # The tree builder would give the SRAMs a tree of their own that arrives far
 # from the registers', so they are hung on the register tree afterwards.
+# A pin behind a clock gate is left on its gate, and the gate is taken off
+# instead. The builder would hang such a gate among the registers and buffer
+# its output, so the SRAM pin would land a gate and a buffer late.
+set gate_cell ICGx8DC_ASAP7_75t_R
 set macro_clock_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -25,13 +35,34 @@ foreach inst [$block getInsts] {
             continue
         }
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[sta::is_clock $pin]} {
+        if {![sta::is_clock $pin]} {
+            continue
+        }
+        set gate NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+                set gate [$other getInst]
+            }
+        }
+        if {$gate eq "NULL"} {
             lappend macro_clock_pins [list $iterm $net]
             $iterm disconnect
+            continue
         }
+
+        # Size the gate to drive the pin and put it beside the pin
+        # Smaller gates drive the 25 fF pin with over 80 ps of transition at
+        # SS.
+        $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+        lassign [$iterm getAvgXY] ok x y
+        $gate setLocation $x $y
+        set clock_iterm [$gate findITerm CLK]
+        lappend sram_gates [list $gate $clock_iterm [$clock_iterm getNet] $iterm]
+        $clock_iterm disconnect
     }
 }
-puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off"
+detailed_placement
+puts "cts: [llength $macro_clock_pins] SRAM clock pins and [llength $sram_gates] SRAM clock gates taken off"
 
 # Build the trees
 # Buffers and inverters are LVT. An RVT trunk across the die would arrive
@@ -141,6 +172,64 @@ foreach clock [all_clocks] {
             puts "cts: [get_full_name $clock] had no tree, one buffer added"
         }
     }
+}
+# Drive each lane clock's sinks from its root buffer
+# Lane data are timed against the clock at the pin, so every picosecond of
+# the lane tree is paid again as hold buffers on the data inputs. One level
+# of buffers is taken out of each lane tree as a whole, so the port
+# registers and the elastic buffer's write pin keep their common arrival.
+set doomed {}
+foreach lane {0 1 2 3} {
+    set port_net [[$block findBTerm rx_clk$lane] getNet]
+    set root NULL
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set root [$iterm getInst]
+        }
+    }
+    if {$root eq "NULL"} {
+        error "cts: rx_clk$lane has no root buffer"
+    }
+    set root_net [[$root findITerm Y] getNet]
+    set moved 0
+    set removed 0
+    foreach entry [lrange [tree_nets $root_net 0] 1 end] {
+        lassign $entry net parity
+        if {$parity} {
+            error "cts: rx_clk$lane has an inverter below its root"
+        }
+        set buffer [[driver_of $net] getInst]
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal] && ![regexp {^(BUF|CKINV|INV)} [[[$sink getInst] getMaster] getName]]} {
+                $sink connect $root_net
+                incr moved
+            }
+        }
+        lappend doomed $buffer $net
+    }
+    foreach {buffer net} $doomed {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    set doomed {}
+    $root swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+    # Give a far sink a buffer of its own
+    # The core reset's synchronizer sits by the core, up to 85 um away, and
+    # its wire alone took the lane clock's edges past the limit.
+    lassign [$root getLocation] root_x root_y
+    foreach sink [$root_net getITerms] {
+        lassign [$sink getAvgXY] ok x y
+        if {![$sink isInputSignal] || abs($x - $root_x) + abs($y - $root_y) < 30 * $dbu} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_far -net_name clock_far_net
+        puts "cts: rx_clk$lane [[$sink getInst] getName] buffered on its own"
+    }
+    puts "cts: rx_clk$lane root drives $moved sinks, $removed buffers taken out"
 }
 estimate_parasitics -placement
 
@@ -261,9 +350,226 @@ for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -placement
 }
 
+# Hang each SRAM clock gate on the core tree
+# The gate's clock pin is scheduled early by the delay from that pin to its
+# SRAM, so that the SRAM pin lands at the target. The target sits early in
+# the window, because the SRAM inputs' 50 ps hold time is met by the clock
+# rather than by buffers, and their setup paths have slack to spare. Each
+# gate is fed from a tree net that passes within reach of it, chosen by the
+# arrival that the SRAM pin then takes.
+set sram_target 312.0
+set reach [expr {80 * $dbu}]
+
+proc arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+set taps {}
+foreach leaf [tree_nets $clock_net 0] {
+    lassign $leaf net parity
+    if {!$parity && [driver_of $net] ne "NULL"} {
+        lappend taps $net
+    }
+}
+
+# Find the pin of a net nearest a point
+proc nearest_sink {net x y skip} {
+    set nearest NULL
+    set best 1e12
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $skip || ![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best} {
+            set nearest $iterm
+            set best $distance
+        }
+    }
+    return [list $nearest $best]
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Give each gate a tap buffer
+# Hung on a tap net straight, a gate is reached over a long branch, which
+# left its clock pin at up to 100 ps of transition at SS. A strong buffer
+# placed at the tap net's nearest sink drives that branch instead.
+set tap_cell BUFx12f_ASAP7_75t_L
+set tapped {}
+foreach entry $sram_gates {
+    lassign $entry gate clock_iterm root sram_iterm
+    lassign [$clock_iterm getAvgXY] ok x y
+    set index [llength $tapped]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] clock_gate_tap_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_gate_tap_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $clock_iterm connect $net
+    lappend tapped [list $gate $clock_iterm [$buffer findITerm A] $sram_iterm $buffer]
+}
+global_connect
+
+# Try the taps whose nearest sink arrives nearest the goal
+# A tap buffer takes about the arrival of the tap's nearest sink, beside it.
+# The best few are tried in turn, each timed with the buffer on it, and the
+# buffer stays on the one that lands its SRAM pin nearest the target.
+set path_delay 80.0
+set tries 3
+set tap_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set rounds 2
+for {set round 1} {$round <= $rounds} {incr round} {
+    set worst 0.0
+    foreach entry $tapped {
+        lassign $entry gate clock_iterm tap_iterm sram_iterm buffer
+        lassign [$clock_iterm getAvgXY] ok x y
+        set goal [expr {$sram_target - $path_delay}]
+        set ranked {}
+        foreach net $taps {
+            lassign [nearest_sink $net $x $y $tap_iterm] sink distance
+            if {$sink ne "NULL" && $distance <= $reach} {
+                lappend ranked [list $net [expr {abs([arrival [iterm_pin $sink]] - $goal)}] {*}[$sink getAvgXY]]
+            }
+        }
+        if {![llength $ranked]} {
+            error "cts: no tree net passes within reach of [$gate getName]"
+        }
+        if {$round > 1} {
+            lappend ranked [list [$tap_iterm getNet] -1 0 {*}[$buffer getLocation]]
+        }
+        set best NULL
+        set best_error 1e12
+        foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$tries - 1}]] {
+            lassign $candidate net cost ok sx sy
+            $buffer setLocation $sx $sy
+            if {[$tap_iterm getNet] ne "NULL"} {
+                $tap_iterm disconnect
+            }
+            $tap_iterm connect $net
+            estimate_parasitics -placement
+            set error [expr {abs([arrival [iterm_pin $sram_iterm]] - $sram_target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+                set best_place [list $sx $sy]
+            }
+        }
+        $tap_iterm disconnect
+        $tap_iterm connect $best
+        $buffer setLocation {*}$best_place
+
+        # Trim the arrival with the buffer's size
+        set best_cell [[$buffer getMaster] getName]
+        foreach cell [expr {$round == $rounds ? $tap_sizes : {}}] {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set error [expr {abs([arrival [iterm_pin $sram_iterm]] - $sram_target)}]
+            if {$error < $best_error - 0.5} {
+                set best_cell $cell
+                set best_error $error
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+    }
+    estimate_parasitics -placement
+    foreach entry $tapped {
+        lassign $entry gate clock_iterm tap_iterm sram_iterm buffer
+        set landed [arrival [iterm_pin $sram_iterm]]
+        set worst [expr {max($worst, abs($landed - $sram_target))}]
+        puts [format "cts: round %d %s on %s, clock pin at %.1f ps, SRAM pin at %.1f ps" $round [$gate getName] \
+            [[$tap_iterm getNet] getName] [arrival [iterm_pin $clock_iterm]] $landed]
+    }
+    if {$worst < 5.0} {
+        break
+    }
+}
+foreach entry $tapped {
+    set_dont_touch [lindex $entry 0]
+    set_dont_touch [lindex $entry 4]
+}
+
 foreach clock [all_clocks] {
     summary [get_full_name $clock]
 }
+
+# Stitch each chain again along the tree
+# A shift path between two flops under one leaf buffer shares the whole
+# tree, so it meets hold without a buffer, while one between leaves pays the
+# skew and derates of both branches and took a hold buffer in most cases.
+# Each chain keeps its flops and its last flop, and takes its leaves in the
+# order in which the placed chain first reached them.
+set chain_table [open $::env(CHAINS)]
+gets $chain_table
+set chain_flops {}
+while {[gets $chain_table line] >= 0} {
+    lassign [split $line ,] chain position clock name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "cts: scan flop $name is not in the design"
+    }
+    dict lappend chain_flops $chain $inst
+    dict set chain_clock $chain $clock
+}
+close $chain_table
+set leaf_changes 0
+set restitched [open $::env(RESULT)_chains.csv w]
+puts $restitched "chain,position,clock,instance"
+dict for {chain flops} $chain_flops {
+    set leaves {}
+    foreach inst [lrange $flops 0 end-1] {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order [concat {*}[dict values $leaves] [list [lindex $flops end]]]
+    set feed [[[lindex $flops 0] findITerm SI] getNet]
+    set previous_leaf ""
+    foreach inst $order {
+        [$inst findITerm SI] connect $feed
+        set feed [[$inst findITerm QN] getNet]
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf ne $previous_leaf} {
+            incr leaf_changes
+            set previous_leaf $leaf
+        }
+    }
+    set position 0
+    foreach inst $order {
+        puts $restitched "$chain,$position,[dict get $chain_clock $chain],[$inst getName]"
+        incr position
+    }
+}
+close $restitched
+
+# Take out buffers that fed only the old links
+set removed 1
+set unloaded 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            set removed 1
+            incr unloaded
+        }
+    }
+}
+puts "cts: chains stitched again, $leaf_changes leaf changes along [dict size $chain_flops] chains, $unloaded unloaded buffers taken out"
 
 # Read the constraints again on the built tree
 # Port budgets now count from the mean arrival at the registers.
@@ -272,12 +578,10 @@ source [file join [file dirname [info script]] modes.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup at the slow corner and hold at the fast one
-# Hold is repaired to 15 ps, because the extracted layout read about 1 ps
-# under the flow's estimate and a hold margin under 10 ps leaves the chip's
-# own variation little room.
+# Repair setup at the slow corner
+# Hold waits for the global routes, because buffers placed on this estimate
+# were added to again at each later stage.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 estimate_parasitics -placement

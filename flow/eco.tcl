@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
 source [file join [file dirname [info script]] wires.tcl]
 
+# Time gates as the sign-off does
+if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
+    source $::env(SETTINGS)
+}
+
 set block [ord::get_db_block]
 
 # Read the constraints on the built tree
@@ -101,10 +106,12 @@ if {[llength $pads] && abs($shift) > 2.0} {
 }
 
 # Count the violations left
-# Hold is held to the same 15 ps as in the tree and routing stages, since
-# the extracted wires read some SRAM data inputs about 5 ps worse than the
-# global-route estimate.
-set hold_margin 15.0
+# These wires are the sign-off's, so the margins are the floors of +32.8 ps
+# setup and +14.8 ps hold with a little room for the nets that are routed
+# again, which moved hold by up to 0.7 ps in release 1.2.
+set setup_margin 34.0
+set hold_margin 15.5
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
@@ -113,7 +120,7 @@ if {[info exists ::env(ECO_HOLD_PINS)]} {
     set hold_pins $::env(ECO_HOLD_PINS)
 }
 
-if {$pads_swapped || $setup_slack < 0 || $hold_slack < $hold_margin || [llength $hold_pins]} {
+if {$pads_swapped || $setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $hold_pins]} {
     # Note each cell and net as routed
     set cells_before {}
     foreach inst [$block getInsts] {
@@ -128,11 +135,16 @@ if {$pads_swapped || $setup_slack < 0 || $hold_slack < $hold_margin || [llength 
     remove_fillers
     global_route -start_incremental
 
-    if {$setup_slack < 0} {
-        repair_timing -setup
+    if {$setup_slack < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
     }
     if {$hold_slack < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin
+        unset_dont_use $delay_cells
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+        set_dont_use $delay_cells
+
+        # Mend the slew of delay cells left driving long wires
+        repair_design -slew_margin 10
     }
 
     # Delay the listed hold ends

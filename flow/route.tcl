@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
 source [file join [file dirname [info script]] wires.tcl]
 
+# Time gates as the sign-off does
+if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
+    source $::env(SETTINGS)
+}
+
 # Read the constraints on the built tree
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
@@ -24,8 +29,26 @@ global_route -congestion_report_file $::env(RESULT)_congestion.rpt -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
 
+# Repair setup and hold
+# Setup is repaired with 3 ps over the +32.8 ps floor, since the extracted
+# wires have read setup within 3 ps of this estimate. Hold is repaired here
+# first, on the global routes. This estimate read hold within 1 ps of the
+# sign-off's extraction at the median and 4 ps optimistic at the 5th
+# percentile, so the margin is the floor of +14.8 ps rounded up, and the
+# ECO stage mends the ends that the extraction finds under it. The delay
+# cells are freed for hold alone, since one of them stands in for a chain of
+# two to four buffers, and hold repair may not take setup under the floor.
+set setup_margin 36.0
+set hold_margin 15.0
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use $delay_cells
+
 # Repair slew with the scan ports free
-# The timer gives no slew to the nets behind a port under case analysis, so
+# Slew is repaired last, since hold repair can leave a delay cell driving a
+# long wire. The timer gives no slew to the nets behind a port under case analysis, so
 # the scan enable and mode trees would keep weak drivers on long wires, which
 # sign-off judges like any other net. The ports are freed for this repair and
 # held at 0 again after it, as the functional constraints hold them. A tenth
@@ -33,10 +56,6 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
-
-# Repair setup and hold
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
