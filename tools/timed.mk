@@ -1,7 +1,7 @@
 # Routed netlist simulation with delays in Poppy
 
 TIMED_LAYOUT ?= $(BUILD)/final
-TIMED_PARASITICS ?= $(BUILD)/signoff/release_1.2/parasitics
+TIMED_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 TIMED_NAME ?= current
 TIMED_CORNERS ?= SS FF
 TIMED_EDGES ?= 1 2
