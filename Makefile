@@ -166,12 +166,12 @@ clean-flow:
 # Each step runs even when an earlier one failed, so one run lists every miss.
 # The earlier releases get their bench on the rebuilt copies, after the
 # copies' own check and its failing case.
-CI_STEPS := ci-signoff ci-bench ci-flow early release-patch-fails ci-1.0 ci-1.1
+CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-1.2 ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CONFIG := signoff/release_1.3.toml
 SIGNOFF_OUT := $(BUILD)/signoff/release_1.3
 
-.PHONY: ci ci-signoff ci-bench signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
+.PHONY: ci ci-signoff ci-bench ci-gates signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
     signoff-hold-buffers
 
 ci:
@@ -196,6 +196,13 @@ ci-bench:
 	$(MAKE) --no-print-directory -j 4 enable-check-fails-1.1 enable-check-fails-reload enable-check-fails-joined \
 	    response-check-fails
 
+# Run the SRAM gate check and show it catching late gates and mutants
+ci-gates:
+	$(MAKE) --no-print-directory gate-check
+	$(MAKE) --no-print-directory gate-check-fails-late
+	$(MAKE) --no-print-directory gate-mutants
+	$(MAKE) --no-print-directory power-units-fails
+
 # Whole sign-off of release 1.3 from a clean checkout
 # The views come first, since the sign-off proves the committed ones equal
 # to them. SIGNOFF_FLAGS can add --record or --release. The release 1.2
@@ -207,7 +214,8 @@ SIGNOFF_MARGIN_FLOORS := --setup-floor 32.8 --hold-floor 14.8
 # Each check runs even when an earlier one failed, so one run lists every
 # miss, and the target fails at the end if any did.
 SIGNOFF_CHECKS := signoff-run equivalence-synth signoff-scripts check-model power-split signoff-margins \
-    xcheck-loop xcheck-loop-netlist signoff-scan-check timed-sweep signoff-hold-buffers
+    xcheck-loop xcheck-loop-netlist signoff-scan-check timed-sweep timed-sweep-read signoff-hold-buffers \
+    gate-check-netlist
 
 signoff: finish
 	$(MAKE) --no-print-directory views
@@ -233,7 +241,7 @@ signoff-scan-check:
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL).v
 
 signoff-hold-buffers:
-	$(MAKE) --no-print-directory hold-buffers HOLD_PARASITICS=$(SIGNOFF_OUT)/parasitics
+	$(MAKE) --no-print-directory hold-buffers HOLD_PARASITICS=$(SIGNOFF_OUT)/parasitics HOLD_BUFFER_LIMIT=2500
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
