@@ -32,7 +32,7 @@ The sign-off run ended::
 
 and the project's checks::
 
-   eqcheck: Verdict: EQUIVALENT (exit 0)    (synthesis against the RTL)
+   make equivalence-synth: passed     (synthesis against the RTL; the checker's line is quoted in tools/log_excerpts.rst)
    check_insertion: core_clk 6213 sinks, insertion 316.3 to 336.2 ps, mean 324.2 ps, window 300 to 350 ps
    check_skew: PASS
    check_gray: PASS

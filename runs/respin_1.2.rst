@@ -394,8 +394,8 @@ Equivalence
 
 The sign-off's equiv proves the layout against this synthesis (6 of 6 items).
 The project's own proof of the synthesized netlist against the RTL (``make
-equivalence-synth``) ended EQUIVALENT in 37 s, and that of the placed
-netlist (``make equivalence``, in CI) EQUIVALENT as well. The equivalence
+equivalence-synth``) proved them equal in 37 s, and that of the placed
+netlist (``make equivalence``, in CI) did as well. The equivalence
 item of release 1.1 stays open for release 1.1 in ``tb/pending``. As in the
 earlier releases, the sign-off's rtl check rests 988 of 21,694 compare
 points, in the trainer's products, on random cycles.
