@@ -326,3 +326,21 @@ hold-buffers-fail:
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(CHECKS)
+
+# Error of the routing stage's estimate against the extracted wires
+# The routing stage writes every end's slack on its global-route estimate,
+# and the ECO stage the same ends on the extracted wires before it repairs
+# anything, so the two give the margins that the routing stage repairs to.
+.PHONY: estimate-error estimate-error-fails
+
+estimate-error: eco
+	python3 scripts/compare_estimates.py --estimate $(BUILD)/route/routed_setup_ends.txt \
+	    --extracted $(BUILD)/eco/eco_setup_ends.txt --check setup --below 200
+	python3 scripts/compare_estimates.py --estimate $(BUILD)/route/routed_hold_ends.txt \
+	    --extracted $(BUILD)/eco/eco_hold_ends.txt --check hold --below 40
+
+# Show the comparison failing on a table with an unreadable slack
+estimate-error-fails:
+	$(call expect_failure,estimate_error_fails,python3 scripts/compare_estimates.py \
+	    --estimate tests/cases/estimates_bad/hold_ends.txt --extracted tests/cases/estimates_bad/hold_ends.txt \
+	    --check hold --below 40,unparsed line)

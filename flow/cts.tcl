@@ -229,6 +229,70 @@ foreach lane {0 1 2 3} {
             -buffer_name clock_far -net_name clock_far_net
         puts "cts: rx_clk$lane [[$sink getInst] getName] buffered on its own"
     }
+
+    # Move the lane's reset flops off the root net
+    # The root drives some 70 pins, which left the far ones at 63 ps of
+    # transition at TT against the sign-off's 60. The reset synchronizers
+    # and delays that lie over 12 um away share a buffer at their middle,
+    # while the port registers and the write pin stay on the root.
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink [$root_net getITerms] {
+        lassign [$sink getAvgXY] ok x y
+        set name [[$sink getInst] getName]
+        if {![$sink isInputSignal] || [string match *port_word* $name] || [[$sink getInst] isBlock] ||
+            [string match clock_* $name] || abs($x - $root_x) + abs($y - $root_y) < 12 * $dbu} {
+            continue
+        }
+        lappend pins [get_pins $name/[[$sink getMTerm] getName]]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {[llength $pins]} {
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+            -location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]] \
+            -buffer_name clock_far -net_name clock_far_net
+        puts "cts: rx_clk$lane [llength $pins] far sinks share a buffer"
+    }
+
+    # Split the root in two
+    # One root drives some 60 pins over the lane's area, which left the far
+    # ones near the sign-off's 60 ps limit of transition at TT. The sinks are
+    # cut in two along the wider side, and a second root from the port takes
+    # one half, each root at the middle of its half, so the lane keeps one
+    # level of buffering.
+    set sinks {}
+    foreach sink [$root_net getITerms] {
+        if {[$sink isInputSignal]} {
+            lassign [$sink getAvgXY] ok x y
+            lappend sinks [list $sink $x $y]
+        }
+    }
+    set xs [lmap entry $sinks {lindex $entry 1}]
+    set ys [lmap entry $sinks {lindex $entry 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set twin [odb::dbInst_create $block [$root getMaster] [$root getName]_twin]
+    set twin_net [odb::dbNet_create $block [$root_net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$root findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach entry [lrange $sinks $half end] {
+        [lindex $entry 0] connect $twin_net
+    }
+    foreach {buffer part} [list $root [lrange $sinks 0 [expr {$half - 1}]] $twin [lrange $sinks $half end]] {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $part {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $buffer setPlacementStatus PLACED
+    }
     puts "cts: rx_clk$lane root drives $moved sinks, $removed buffers taken out"
 }
 estimate_parasitics -placement

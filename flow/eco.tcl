@@ -112,6 +112,8 @@ if {[llength $pads] && abs($shift) > 2.0} {
 set setup_margin 34.0
 set hold_margin 15.5
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 > $::env(RESULT)_setup_ends.txt
+report_checks -path_delay min -format end -group_path_count 100000 -endpoint_path_count 1 > $::env(RESULT)_hold_ends.txt
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]

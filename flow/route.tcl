@@ -30,18 +30,112 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 
 # Repair setup and hold
-# Setup is repaired with 3 ps over the +32.8 ps floor, since the extracted
-# wires have read setup within 3 ps of this estimate. Hold is repaired here
-# first, on the global routes. This estimate read hold within 1 ps of the
-# sign-off's extraction at the median and 4 ps optimistic at the 5th
-# percentile, so the margin is the floor of +14.8 ps rounded up, and the
-# ECO stage mends the ends that the extraction finds under it. The delay
-# cells are freed for hold alone, since one of them stands in for a chain of
-# two to four buffers, and hold repair may not take setup under the floor.
+# make estimate-error compares every end's slack on this estimate with the
+# extracted wires of the same layout. Setup read at most 2 ps worse extracted
+# (12.6 ps better at the median), so setup is repaired to the +32.8 ps floor
+# with 3 ps more, and on the failing paths alone, since a repair of every
+# path took the SLVT share to 27%. Hold read 0.7 ps worse extracted at the
+# median and 3.3 ps worse at the 5th percentile, so hold is repaired here to
+# the +14.8 ps floor rounded up, and the ECO stage mends the ends that the
+# extraction finds under it. The delay cells are freed for hold alone, since
+# one of them stands in for a chain of two to four buffers, and hold repair
+# may not take setup under the margin.
 set setup_margin 36.0
 set hold_margin 15.0
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells
+
+# Keep the Gray pointer buses as they are
+# Their bound is on the skew between bits, which no slack shows, so the
+# registers, buffers and nets from each Gray register to its synchronizer
+# are left out of the sizing below.
+set block [ord::get_db_block]
+set gray_cells {}
+set gray_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {_gray\\?\[} [$inst getName]] || ![string match *DF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set frontier [list $inst]
+    while {[llength $frontier]} {
+        set next {}
+        foreach cell $frontier {
+            lappend gray_cells [$cell getName]
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                    continue
+                }
+                lappend gray_nets [$net getName]
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
+                        lappend next [$load getInst]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+}
+puts "route: [llength $gray_cells] cells and [llength $gray_nets] nets of the Gray buses kept"
+
+# Size down cells with slack to spare
+# A logic cell whose output has over 130 ps of setup slack on the global
+# routes takes the smallest cell of its kind and threshold voltage, if the
+# slack stays over 70 ps, twice the floor. Registers, clock gates, buffers
+# and inverters keep their sizes.
+set spare 130.0
+set keep 70.0
+set kinds {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(.+?)x([0-9p]+)(f|DC)?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> kind drive tail vt]} {
+            dict lappend kinds "$kind $vt" $master
+        }
+    }
+}
+set tried 0
+set sized 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getName] in $gray_cells || [$master isBlock] ||
+        ![regexp {^(.+?)x([0-9p]+)(f|DC)?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> kind drive tail vt] ||
+        [regexp {^(DFF|SDF|ICG|TAP|FILL|DECAP|HB|BUF|CKINV|INV|TIE)} $kind]} {
+        continue
+    }
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    if {$output eq "NULL" || [[$output getNet] getName] in $gray_nets} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack < $spare || $slack > 1e5} {
+        continue
+    }
+    set smallest $master
+    foreach candidate [dict get $kinds "$kind $vt"] {
+        if {[$candidate getArea] < [$smallest getArea] && [$candidate getWidth] <= [$master getWidth]} {
+            set smallest $candidate
+        }
+    }
+    if {$smallest eq $master} {
+        continue
+    }
+    incr tried
+    $inst swapMaster $smallest
+    if {[get_property $pin slack_max] < $keep} {
+        $inst swapMaster $master
+    } else {
+        incr sized
+    }
+}
+puts "route: $sized of $tried cells sized down"
+
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use $delay_cells
@@ -62,6 +156,12 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
+
+# Write every end's slack on this estimate
+# The ECO stage writes the same from the extracted wires, and the two set
+# the repair margins of this stage.
+report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 > $::env(RESULT)_setup_ends.txt
+report_checks -path_delay min -format end -group_path_count 100000 -endpoint_path_count 1 > $::env(RESULT)_hold_ends.txt
 
 # Repair antennas
 # The kit's technology LEF has no antenna rules, so nothing is found and no
