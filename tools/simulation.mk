@@ -2,6 +2,11 @@
 
 BENCH_SEED ?= 1
 
+# Cap the simulator's build threads
+# Runs that go side by side, such as the gate mutants, set this to 1, so that
+# each run takes one core. Left empty, the simulator picks its own count.
+BENCH_BUILD_THREADS ?=
+
 .PHONY: bench-sim
 
 # Read a netlist instead of the RTL
@@ -31,7 +36,8 @@ bench-sim: $(BENCH_DIR)/files.f
 	        host_loop_*) args="+hready_loop --two-state=random:$${run#host_loop_} --two-state-module ahb_slave";; \
 	        *) args="";; \
 	    esac; \
-	    poppy sim -f $(BENCH_DIR)/files.f --top flycatcher_dpd_tb --seed $(BENCH_SEED) --threads 1 $$args \
+	    poppy sim -f $(BENCH_DIR)/files.f --top flycatcher_dpd_tb --seed $(BENCH_SEED) --threads 1 \
+	        $(if $(BENCH_BUILD_THREADS),--build-threads $(BENCH_BUILD_THREADS)) $$args \
 	        +test=$${run%_[0-9]*} +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy_$$run.log 2>&1; \
 	    status=$$?; \
 	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
