@@ -1,7 +1,7 @@
 # Clock gate checks
 
 GATE_DIR := build/gates
-GATE_TB := $(BENCH_TB) tb/clock_gate_check.sv tb/sram_gate_check.sv
+GATE_TB := $(BENCH_TB) tb/clock_gate_check.sv tb/sram_gate_check.sv tb/register_gate_check.sv
 GATE_RUNS := $(BENCH_RUNS)
 GATE_JOBS ?= 3
 
@@ -10,6 +10,10 @@ GATE_PORTS := u_profile_store.memory.memory/clk \
     $(foreach bank,0 1 2 3,u_recorder.banks[$(bank)].reference_bank.memory/clk \
         u_recorder.banks[$(bank)].capture_bank.memory/clk) \
     $(foreach lane,0 1 2 3,g_lane[$(lane)].u_buffer.memory/rclk)
+
+# Register groups behind a clock gate of release 1.3
+GATE_GROUPS := $(foreach phase,0 1,$(foreach tap,0 1 2 3,u_trainer.coefficient_words[$(phase)].taps[$(tap)].value)) \
+    u_trainer.first_square u_deskew.group_data
 
 # Kinds of gate enable with their mutants
 # A mutant's file name begins with its kind.
@@ -65,6 +69,53 @@ define gate_counts
 	    }' $(1)
 endef
 
+# Sum the register group counts over the runs
+# Every run must give one line per group without a mismatch, and every group
+# must load outside reset in at least one run.
+# $(call group_counts,LOG FILES,TABLE)
+define group_counts
+	@awk -v groups='$(GATE_GROUPS)' -v run_names='$(GATE_RUNS)' -v table='$(2)' ' \
+	    BEGIN { \
+	        group_count = split(groups, group_list, " "); \
+	        for (i = 1; i <= group_count; i++) wanted[group_list[i]] = 1; \
+	        run_total = split(run_names, run_list, " "); \
+	        printf "run\tgroup\tedges\tloads\treset\tunknown\tmismatches\n" > table; \
+	    } \
+	    FNR == 1 { \
+	        run_count++; \
+	        run = run_list[run_count]; \
+	        runs[run_count] = run; \
+	    } \
+	    /^group check: [^ ]+ edges / { \
+	        group = $$3; \
+	        seen[run, group]++; \
+	        edges[group] += $$5; \
+	        loads[group] += $$7; \
+	        resets[group] += $$9; \
+	        if (run == "workload") { workload_edges[group] = $$5; workload_loads[group] = $$7 } \
+	        printf "%s\t%s\t%d\t%d\t%d\t%d\t%d\n", run, group, $$5, $$7, $$9, $$11, $$13 > table; \
+	        if (!(group in wanted)) { print "group check: " run ": group " group " is not listed"; failed = 1 } \
+	        if ($$13 != 0) { print "group check: " run ": " group " had " $$13 " mismatches"; failed = 1 } \
+	    } \
+	    END { \
+	        if (run_count != run_total) { print "group check: " run_count " logs with text for " run_total " runs"; exit 1 } \
+	        for (r = 1; r <= run_count; r++) \
+	            for (i = 1; i <= group_count; i++) \
+	                if (seen[runs[r], group_list[i]] != 1) { \
+	                    print "group check: " runs[r] " gave " seen[runs[r], group_list[i]] + 0 " counts for " group_list[i]; \
+	                    failed = 1; \
+	                } \
+	        printf "%-44s %10s %10s %10s %10s %10s\n", "group", "workload", "loads", "all runs", "loads", "reset"; \
+	        for (i = 1; i <= group_count; i++) { \
+	            group = group_list[i]; \
+	            printf "%-44s %10d %10d %10d %10d %10d\n", group, workload_edges[group], workload_loads[group], \
+	                edges[group], loads[group], resets[group]; \
+	            if (loads[group] == 0) { print "group check: " group " never loaded outside reset in any run"; failed = 1 } \
+	        } \
+	        exit failed; \
+	    }' $(1)
+endef
+
 # Run the bench with the check bound in
 gate-check:
 	@rm -f $(GATE_DIR)/rtl/files.f
@@ -73,12 +124,17 @@ gate-check:
 	status=$$?; \
 	$(MAKE) --no-print-directory gate-counts GATE_LOGS="$(foreach run,$(GATE_RUNS),$(GATE_DIR)/rtl/*_$(run).log)" \
 	    GATE_TABLE=$(GATE_DIR)/rtl/counts.tsv || status=1; \
+	$(MAKE) --no-print-directory group-counts GATE_LOGS="$(foreach run,$(GATE_RUNS),$(GATE_DIR)/rtl/*_$(run).log)" \
+	    GATE_TABLE=$(GATE_DIR)/rtl/groups.tsv || status=1; \
 	if [ $$status = 0 ]; then echo "gate-check: passed"; else echo "gate-check: FAIL"; exit 1; fi
 
-.PHONY: gate-counts
+.PHONY: gate-counts group-counts
 
 gate-counts:
 	$(call gate_counts,$(GATE_LOGS),$(GATE_TABLE))
+
+group-counts:
+	$(call group_counts,$(GATE_LOGS),$(GATE_TABLE))
 
 # Run the same in the other simulator
 GATE_VERILATOR := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(GATE_JOBS) --build-jobs $(GATE_JOBS)
@@ -113,12 +169,12 @@ gate-check-verilator: $(GATE_VERILATOR_SIM)
 	if [ $$failed = 0 ]; then echo "gate-check-verilator: passed"; else echo "gate-check-verilator: FAIL"; exit 1; fi
 
 # Run the check on the synthesized netlist
-# The host slave's enable check probes nets that a flat netlist does not
-# keep, and the looped runs start the slave module from chosen values, so
-# both stay out of these runs.
+# The host slave's enable check and the register group check probe nets that
+# a flat netlist does not keep, and the looped runs start the slave module
+# from chosen values, so all three stay out of these runs.
 GATE_NETLIST := $(BUILD)/synth/$(DESIGN).v
 GATE_NETLIST_DIR := $(GATE_DIR)/netlist
-GATE_NETLIST_TB := $(filter-out tb/ahb_enable_check.sv,$(GATE_TB))
+GATE_NETLIST_TB := $(filter-out tb/ahb_enable_check.sv tb/register_gate_check.sv,$(GATE_TB))
 GATE_NETLIST_RUNS := $(filter-out host_loop%,$(GATE_RUNS))
 
 .PHONY: gate-check-netlist
@@ -141,7 +197,7 @@ gate_copy = rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/rtl && patch -s -d $(
 
 # Run the bench on that copy
 # $(call gate_copy_runs,OUT_DIR,RUNS,MORE FILES,TESTBENCH) succeeds only if
-# every run passes. The testbench is the locked one with the gate check.
+# every run passes. The testbench is the locked one with the gate checks.
 gate_copy_runs = $(MAKE) --no-print-directory bench-sim BENCH_DIR=$(1) BENCH_TB="$(or $(4),$(GATE_TB))" \
     BENCH_RTL="$$(ls $(dir $(1))rtl/*.sv | sort | tr '\n' ' ') $(sort $(wildcard models/*.sv)) $(3)" BENCH_RUNS="$(2)" \
     > $(1).log 2>&1
