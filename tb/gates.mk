@@ -17,7 +17,7 @@ GATE_GROUPS := $(foreach phase,0 1,$(foreach tap,0 1 2 3,u_trainer.coefficient_w
 
 # Kinds of gate enable with their mutants
 # A mutant's file name begins with its kind.
-GATE_MUTANT_KINDS := sram read
+GATE_MUTANT_KINDS := sram read coefficient square group
 GATE_MUTANTS := $(sort $(wildcard tests/cases/gate_mutants/*.patch))
 
 .PHONY: gate-check gate-check-verilator gate-check-fails-late gate-mutants
@@ -198,7 +198,8 @@ gate_copy = rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/rtl && patch -s -d $(
 # Run the bench on that copy
 # $(call gate_copy_runs,OUT_DIR,RUNS,MORE FILES,TESTBENCH) succeeds only if
 # every run passes. The testbench is the locked one with the gate checks.
-gate_copy_runs = $(MAKE) --no-print-directory bench-sim BENCH_DIR=$(1) BENCH_TB="$(or $(4),$(GATE_TB))" \
+# Each run builds on one thread, since the mutants run side by side.
+gate_copy_runs = $(MAKE) --no-print-directory bench-sim BENCH_DIR=$(1) BENCH_TB="$(or $(4),$(GATE_TB))" BENCH_BUILD_THREADS=1 \
     BENCH_RTL="$$(ls $(dir $(1))rtl/*.sv | sort | tr '\n' ' ') $(sort $(wildcard models/*.sv)) $(3)" BENCH_RUNS="$(2)" \
     > $(1).log 2>&1
 
@@ -264,39 +265,47 @@ gate-check-netlist-fails:
 	else echo "gate-check-netlist-fails: FAIL"; exit 1; fi
 
 # Apply each mutant to a copy of the RTL and expect a failed run
-# The runs carry the gate check, and each must end with the bench's verdict,
+# The runs carry the gate checks, and each must end with the bench's verdict,
 # so that a mutant that does not build is not taken as killed. A killed
 # mutant also runs on the locked bench alone, to show which mutants only the
-# gate check kills. A gate held open changes no output, since the SRAM
-# ignores an edge with its enable low.
+# gate checks kill. A gate held open changes no output, since the SRAM
+# ignores an edge with its enable low. The mutants run GATE_JOBS at a time,
+# each in its own folder, and each writes one row of the table.
 GATE_MUTANT_DIR := $(GATE_DIR)/mutants
+GATE_MUTANT_ROWS := $(patsubst tests/cases/gate_mutants/%.patch,$(GATE_MUTANT_DIR)/%.row,$(GATE_MUTANTS))
 
 gate-mutants:
 	@test -n "$(GATE_MUTANTS)" || { echo "gate-mutants: no mutants"; exit 1; }
 	@for kind in $(GATE_MUTANT_KINDS); do \
 	    ls tests/cases/gate_mutants/$${kind}_*.patch > /dev/null 2>&1 || { echo "gate-mutants: no mutant of kind $$kind"; exit 1; }; \
 	done
-	@killed=0; survived=0; \
-	printf "%-32s %-9s %-24s %s\n" mutant verdict "failed runs with check" "locked bench alone"; \
-	for patch in $(GATE_MUTANTS); do \
-	    mutant=$$(basename $$patch .patch); \
-	    dir=$(GATE_MUTANT_DIR)/$$mutant; \
-	    $(call gate_copy,$$patch,$$dir); \
-	    $(call gate_copy_runs,$$dir/check,$(GATE_RUNS)); \
-	    status=$$?; \
-	    verdicts=$$(cat $$dir/check/*.log | grep -c "^BENCH \(PASS\|FAIL\)"); \
-	    [ $$verdicts = $(words $(GATE_RUNS)) ] \
-	        || { echo "gate-mutants: $$mutant: $$verdicts of $(words $(GATE_RUNS)) runs ended with a verdict"; exit 1; }; \
-	    if [ $$status = 0 ]; then \
-	        survived=$$((survived + 1)); \
-	        printf "%-32s %-9s\n" $$mutant SURVIVED; \
-	    else \
-	        killed=$$((killed + 1)); \
-	        failed=$$(grep -c " FAIL " $$dir/check.log); \
-	        if $(call gate_copy_runs,$$dir/bench,$(GATE_RUNS),,$(BENCH_TB)); then alone=passes; \
-	        else alone="fails $$(grep -c " FAIL " $$dir/bench.log) runs"; fi; \
-	        printf "%-32s %-9s %-24s %s\n" $$mutant killed "$$failed of $(words $(GATE_RUNS))" "$$alone"; \
-	    fi; \
-	done; \
+	@rm -f $(GATE_MUTANT_ROWS)
+	@echo "gate-mutants: running $(words $(GATE_MUTANTS)) mutants, $(GATE_JOBS) at a time"
+	@$(MAKE) --no-print-directory -j $(GATE_JOBS) $(GATE_MUTANT_ROWS) || { echo "gate-mutants: FAIL, a mutant did not run"; exit 1; }
+	@printf "%-32s %-9s %-24s %-18s %s\n" mutant verdict "failed runs with checks" "locked bench alone" "first group named"; \
+	cat $(GATE_MUTANT_ROWS); \
+	killed=$$(cat $(GATE_MUTANT_ROWS) | awk '$$2 == "killed"' | wc -l); \
+	survived=$$(cat $(GATE_MUTANT_ROWS) | awk '$$2 != "killed"' | wc -l); \
 	echo "gate-mutants: $$killed killed, $$survived survived"; \
-	[ $$survived = 0 ]
+	[ $$survived = 0 ] && [ $$killed = $(words $(GATE_MUTANTS)) ]
+
+# Run one mutant and write its row
+$(GATE_MUTANT_DIR)/%.row: tests/cases/gate_mutants/%.patch
+	@dir=$(GATE_MUTANT_DIR)/$*; \
+	$(call gate_copy,$<,$$dir); \
+	$(call gate_copy_runs,$$dir/check,$(GATE_RUNS)); \
+	status=$$?; \
+	verdicts=$$(cat $$dir/check/*.log | grep -c "^BENCH \(PASS\|FAIL\)"); \
+	[ $$verdicts = $(words $(GATE_RUNS)) ] \
+	    || { echo "gate-mutants: $*: $$verdicts of $(words $(GATE_RUNS)) runs ended with a verdict"; exit 1; }; \
+	if [ $$status = 0 ]; then \
+	    row=$$(printf "%-32s %-9s" $* SURVIVED); \
+	else \
+	    failed=$$(grep -c " FAIL " $$dir/check.log); \
+	    named=$$(cat $$dir/check/*.log | sed -n 's/.*: group check: \([^ ]*\) .*/\1/p' | head -n 1); \
+	    if $(call gate_copy_runs,$$dir/bench,$(GATE_RUNS),,$(BENCH_TB)); then alone=passes; \
+	    else alone="fails $$(grep -c " FAIL " $$dir/bench.log) runs"; fi; \
+	    row=$$(printf "%-32s %-9s %-24s %-18s %s" $* killed "$$failed of $(words $(GATE_RUNS))" "$$alone" "$${named:--}"); \
+	fi; \
+	echo "$$row" > $@; \
+	echo "gate-mutants: $$row"
