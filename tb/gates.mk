@@ -20,7 +20,7 @@ GATE_GROUPS := $(foreach phase,0 1,$(foreach tap,0 1 2 3,u_trainer.coefficient_w
 GATE_MUTANT_KINDS := sram read coefficient square group
 GATE_MUTANTS := $(sort $(wildcard tests/cases/gate_mutants/*.patch))
 
-.PHONY: gate-check gate-check-verilator gate-check-fails-late gate-mutants
+.PHONY: gate-check gate-check-verilator gate-check-fails-late gate-check-fails-groups gate-mutants
 
 # Sum the check's counts over the runs
 # Every run must give one line per port without a mismatch, and every port
@@ -263,6 +263,44 @@ gate-check-netlist-fails:
 	done; \
 	if [ $$missed = 0 ]; then echo "gate-check-netlist-fails: the held-open gates were caught in the netlist"; \
 	else echo "gate-check-netlist-fails: FAIL"; exit 1; fi
+
+# Show the group check failing on gates that open at the wrong edges
+# Each patch leaves the bench's outputs as they were, so only the group
+# check can fail the run, and it must name every group listed. The
+# coefficient words are first cleared by their gates' unknown enables, so
+# their case runs host_errors, the run with a core reset after a training.
+GATE_GROUPS_BAD_DIR := $(GATE_DIR)/groups_bad
+GATE_GROUPS_BAD_CASES := group_enable_high square_enable_high coefficient_load_no_reset
+GATE_GROUPS_BAD_group_enable_high := u_deskew.group_data changed without a load
+GATE_GROUPS_BAD_square_enable_high := u_trainer.first_square changed without a load
+GATE_GROUPS_BAD_coefficient_load_no_reset := $(foreach phase,0 1,$(foreach tap,0 1 2 3,\
+    u_trainer.coefficient_words[$(phase)].taps[$(tap)].value was not cleared))
+
+gate-check-fails-groups:
+	@missed=0; \
+	for case in $(GATE_GROUPS_BAD_CASES); do \
+	    dir=$(GATE_GROUPS_BAD_DIR)/$$case; \
+	    $(call gate_copy,tests/cases/gate_mutants/$$case.patch,$$dir); \
+	    case $$case in \
+	        group_enable_high) run=workload; expected="$(GATE_GROUPS_BAD_group_enable_high)";; \
+	        square_enable_high) run=workload; expected="$(GATE_GROUPS_BAD_square_enable_high)";; \
+	        coefficient_load_no_reset) run=host_errors; expected="$(GATE_GROUPS_BAD_coefficient_load_no_reset)";; \
+	    esac; \
+	    echo "gate-check-fails-groups: running $$run with $$case"; \
+	    if $(call gate_copy_runs,$$dir/check,$$run); then \
+	        echo "gate-check-fails-groups: FAIL, $$run passed with $$case"; missed=1; continue; \
+	    fi; \
+	    log=$$(ls $$dir/check/*_$$run.log); \
+	    grep -m 2 ": group check: " $$log; \
+	    echo "$$expected" | sed 's/ \(u_[a-z]\)/\n\1/g' > $$dir/expected.txt; \
+	    while read -r message; do \
+	        [ -n "$$message" ] || continue; \
+	        grep -qF "group check: $$message" $$log \
+	            || { echo "gate-check-fails-groups: '$$message' was not reported"; missed=1; }; \
+	    done < $$dir/expected.txt; \
+	done; \
+	if [ $$missed = 0 ]; then echo "gate-check-fails-groups: every group behind a bad gate was caught"; \
+	else echo "gate-check-fails-groups: FAIL"; exit 1; fi
 
 # Apply each mutant to a copy of the RTL and expect a failed run
 # The runs carry the gate checks, and each must end with the bench's verdict,
