@@ -196,10 +196,11 @@ ci-bench:
 	$(MAKE) --no-print-directory -j 4 enable-check-fails-1.1 enable-check-fails-reload enable-check-fails-joined \
 	    response-check-fails
 
-# Run the SRAM gate check and show it catching late gates and mutants
+# Run the clock gate checks and show them catching late gates and mutants
 ci-gates:
 	$(MAKE) --no-print-directory gate-check
 	$(MAKE) --no-print-directory gate-check-fails-late
+	$(MAKE) --no-print-directory gate-check-fails-groups
 	$(MAKE) --no-print-directory gate-mutants
 	$(MAKE) --no-print-directory power-units-fails
 
