@@ -150,6 +150,30 @@ set_dont_use $delay_cells
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
+
+# Take out buffers and inverters that drive nothing
+# Rebuilt logic can leave an inverter behind whose loads moved to another
+# net, eight of them in one layout.
+set removed 1
+set unloaded 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            set removed 1
+            incr unloaded
+        }
+    }
+}
+puts "route: $unloaded unloaded buffers and inverters taken out"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
