@@ -31,13 +31,13 @@ estimate_parasitics -global_routing
 
 # Repair setup and hold
 # make estimate-error compares every end's slack on this estimate with the
-# extracted wires of the same layout. Setup read at most 2 ps worse extracted
-# (12.6 ps better at the median), so setup is repaired to the +32.8 ps floor
-# with 3 ps more, and on the failing paths alone, since a repair of every
-# path took the SLVT share to 27%. Hold read 0.7 ps worse extracted at the
-# median and 3.3 ps worse at the 5th percentile, so hold is repaired here to
-# the +14.8 ps floor rounded up, and the ECO stage mends the ends that the
-# extraction finds under it. The delay cells are freed for hold alone, since
+# extracted wires of the same layout. Setup read 12.2 ps better extracted at
+# the median and at most 6.5 ps worse, so setup is repaired to the +32.8 ps
+# floor with 3 ps more, and on the failing paths alone, since a repair of
+# every path took the SLVT share to 27%. Hold read 0.7 ps worse extracted at
+# the median and 3.4 ps worse at the 5th percentile, so hold is repaired here
+# to the +14.8 ps floor rounded up. The ECO stage mends the ends that the
+# extraction finds under either floor. The delay cells are freed for hold alone, since
 # one of them stands in for a chain of two to four buffers, and hold repair
 # may not take setup under the margin.
 set setup_margin 36.0
