@@ -9,6 +9,7 @@ import sys
 
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
+FROZEN_CORE_UM = (218.7, 121.5)
 KEEP_OUT_UM = 2.0
 ROW_HEIGHT_UM = 0.27
 CHAIN_CLOCKS = ["core_clk", "core_clk", "core_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "hclk"]
@@ -114,9 +115,16 @@ def check_utilization(design, cells, core):
     utilization = (cell_area + macro_area) / core_area
     print(f"check_floorplan: utilization {100 * utilization:.2f}% at the floorplan "
           f"(cells {cell_area:.0f} um2, SRAMs {macro_area:.0f} um2, core {core_area:.0f} um2)")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"utilization {100 * utilization:.2f}% is not {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
     width, height = core[2] - core[0], core[3] - core[1]
+
+    # Hold the outline of the first freeze
+    # The core was sized at 53% for the netlist of the first freeze and stays
+    # fixed since, so a later netlist with less area starts below 53%, and
+    # only a netlist that would crowd the outline past 54% fails.
+    if abs(width - FROZEN_CORE_UM[0]) > 0.01 or abs(height - FROZEN_CORE_UM[1]) > 0.01:
+        fail(f"core {width:.2f} x {height:.2f} um is not the frozen {FROZEN_CORE_UM[0]} x {FROZEN_CORE_UM[1]} um")
+    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
+        fail(f"utilization {100 * utilization:.2f}% is over {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f}%")
     if abs(width / height - 1.8) > 0.02:
         fail(f"core aspect {width / height:.3f} is not 1.8")
 
