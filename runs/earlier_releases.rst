@@ -99,3 +99,49 @@ and the project checks::
 The frozen check still starts from the release 1.0 layout, now the one
 rebuilt in ``build/release_1.0``. The open equivalence item of release 1.1
 stays in ``tb/pending``, keyed as release 1.1's.
+
+Releases 1.0, 1.1 and 1.2 on the release 1.3 checkout
+====================================================
+
+Release 1.3 moved ``rtl/``, ``flow/`` and the checks on, so release 1.2 is
+now rebuilt like the earlier ones. ``releases/release_1.2.patch`` turns the
+checkout back into release 1.2 in ``build/release_1.2/src`` (``rtl/``,
+``tb/``, ``constraints/``, ``models/``, ``flow/``, ``scripts/``, ``tests/``,
+``model/``, ``eco/`` and the ``Makefile``), and ``releases/release_1.0.patch``
+turns that copy into release 1.0. ``signoff/release_1.2.toml`` was
+re-pointed once to ``build/release_1.2`` and ``views/1.2/``. The rebuilt
+release 1.2 DEF equals that of the clean-clone release run of f429ae8 byte
+for byte, and its 11 views equal those in ``views/1.2/``.
+
+A clean clone of commit 62f4c2c, with the release patch written again by
+``make release-patch RELEASE_FROM=HEAD``, ran ``make signoff-1.2``, ``make
+signoff-1.1`` and ``make signoff-1.0`` once each, one after the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off verdict
+     - Project checks
+     - Time
+   * - 1.2
+     - SIGNOFF PASS release_1.2: 30 passed (record 20 of 20)
+     - every check passed but check-model, which misses on ``hwdata[15]``
+       hold at SS by the same 14.55 ps as in the release 1.2 record, still
+       listed as ``release_1.2_model_hold`` in ``tb/pending``
+     - 40 min
+   * - 1.1
+     - SIGNOFF PASS host_bus_eco: 31 passed
+     - every check passed (model comparison, margins with the release 1.1
+       floors, four-state check, scan shift)
+     - 35 min
+   * - 1.0
+     - SIGNOFF PASS flycatcher_dpd: 30 passed
+     - every check passed
+     - 29 min
+
+The sign-off's figures of the three runs were those of the earlier
+records: 112.78, 113.52 and 113.52 mW, and 7,101.2, 7,103.5 and 7,102.7 um2
+of cells for releases 1.2, 1.1 and 1.0. Release 1.2's timed reset sweep and
+hold census in that run gave the recorded figures again (no wrong register,
+3,564 hold buffers).
