@@ -134,7 +134,7 @@ signoff-1.1`` and ``make signoff-1.0`` once each, one after the other.
      - SIGNOFF PASS host_bus_eco: 31 passed
      - every check passed (model comparison, margins with the release 1.1
        floors, four-state check, scan shift)
-     - 35 min
+     - 49 min
    * - 1.0
      - SIGNOFF PASS flycatcher_dpd: 30 passed
      - every check passed
