@@ -57,7 +57,7 @@ release_1.3,bench_drive_latency_cycles,9
 release_1.3,bench_drive_samples_per_cycle,2
 release_1.3,bench_fir_taps,4
 release_1.3,bench_train_cycles_per_sample,11
-release_1.3,cell_area_um2,6536.97
+release_1.3,cell_area_um2,6536.46
 release_1.3,core_area_um2,25463.2
 release_1.3,die_area_um2,28060.4
 release_1.3,excepted_endpoints,872
@@ -65,9 +65,9 @@ release_1.3,exceptions,19
 release_1.3,hold_slack_ns,0.018457
 release_1.3,max_delays_ns,0.7
 release_1.3,period_ns,0.888889
-release_1.3,power_mw,78.0499
-release_1.3,setup_slack_ns,0.042225
+release_1.3,power_mw,78.0465
+release_1.3,setup_slack_ns,0.042101
 release_1.3,synth_cells,39341
 release_1.3,timed_endpoints,28628
 release_1.3,train_cycles_over_taps,7
-release_1.3,wire_length_um,296518
+release_1.3,wire_length_um,296361
