@@ -161,6 +161,16 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,101
      - ``release_1.2.rst``
+   * - Release 1.3, power and area recovery
+     - 4cc0a44
+     - GDS, whole sign-off
+     - +42.1
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 6,537
+     - ``release_1.3.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own.
