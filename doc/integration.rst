@@ -2,34 +2,57 @@ Flycatcher-DPD integration notes
 ================================
 
 Flycatcher-DPD is delivered as one hard block, ``flycatcher_dpd``, for the
-32 drive lines of the control chip. This note tells you what you get, how the
-views fit together at the top level, and what the top must provide. The
-ports, registers and budgets are in the Flycatcher-DPD interface document.
-The current release is 1.2, a full respin that carries the host bus change
-of release 1.1 in the RTL and loads the payload of a host access one
-``hclk`` edge before its request. Its layout was rebuilt from synthesis with
-the floorplan, outline, pin order and layout scripts of release 1.0, so the
-outline, the pins and the LEF are those of the earlier releases. Every clock,
-Gray, scan, power and model figure below was measured on the release 1.2
-layout. Each figure names the run that made it, either the recorded sign-off
-run of release 1.2 at commit 4c2df21 or one of the project's checks that
-``make signoff`` runs on the same layout after it. Figures that rest on the
-SRAMs' abstract or typical-only views are marked as estimates.
+32 drive lines of the control chip. The ports, registers and budgets are in
+the Flycatcher-DPD interface document. The current release is 1.3, which
+recovers power and area on the layout of release 1.2. Every SRAM clock pin
+on ``core_clk`` and three more register groups take their clock through
+clock gates, and the layout was rebuilt from synthesis with a reworked clock
+tree, hold repair on routed wires and smaller cells where slack allowed. The
+outline, pin order, power grid and port budgets are those of release 1.2.
+
+Every clock, Gray, scan, power and model figure below was measured on the
+release 1.3 layout of commit 5ee7cc0. Each figure names the run that made
+it, either the recorded sign-off run of release 1.3 on that layout or one of
+the project's checks that ``make signoff`` runs on it, by its make target.
+Figures that rest on the SRAMs' abstract or typical-only views are marked as
+estimates.
+
+What the clock gates change
+---------------------------
+
+Nothing changes at the ports or in the pin order. The LEF and the pin order
+of release 1.3 are byte-equal to those of release 1.2, and the ports, their
+budgets, the resets and the host bus behave as before. The differences that
+you see at the top are these.
+
+* The SRAM clocks run only with their enables. Each of the 13 SRAM clock
+  pins on ``core_clk`` (the nine single-port SRAMs and the read ports of the
+  four elastic buffers) gets an edge only in a cycle in which that port
+  reads or writes. The block's power therefore follows SRAM activity, and a
+  busy phase costs more than the workload's average (Power).
+* In ``shift`` mode every gate passes every edge, because the test enable
+  of each gate is ``scan_en``. Shift as before, and hold ``scan_en`` at 0 in
+  functional mode so that the enables alone decide.
+* The timing models now agree with the routed block at every compared port
+  of both modes and corners, ``hwdata[15]`` included (Timing models).
+* Each gated SRAM pin is driven by its own gate placed at the SRAM, and
+  still lies inside the window of 300 to 350 ps at SS (Clocks).
 
 Hand-off views
 --------------
 
-``make views`` builds every view of release 1.2 from the final layout into
+``make views`` builds every view of release 1.3 from the final layout into
 ``build/views``, running the flow first if needed, and the small text views
-are committed in ``views/1.2/``. The views of the earlier releases are
-committed in ``views/1.0/`` and ``views/1.1/``, and make rebuilds each of
-those releases from committed patches in a folder of its own.
-``make release-1.0-views`` builds the views of release 1.0 into
-``build/release_1.0/views``, and ``make eco-views`` builds those of release
+are committed in ``views/1.3/``. The views of the earlier releases are
+committed in ``views/1.0/``, ``views/1.1/`` and ``views/1.2/``, and make
+rebuilds each of those releases from committed patches in a folder of its
+own. ``make release-1.2-views`` builds the views of release 1.2 into
+``build/release_1.2/views``, ``make release-1.0-views`` those of release 1.0
+into ``build/release_1.0/views``, and ``make eco-views`` those of release
 1.1, the host bus ECO on the release 1.0 layout, into
 ``build/release_1.1/views``. The sign-off of each release proves its
 committed views equal to the ones just built, and the recorded run of
-release 1.2 found all 11 committed files equal. The table names the files
+release 1.3 found all 11 committed files equal. The table names the files
 of every release.
 
 .. list-table::
@@ -83,57 +106,65 @@ Two ways of timing the block at the top are supported.
 * For flat timing, read ``flycatcher_dpd.v`` with the SPEF of the corner and
   the block's SDC of that mode and corner. This also times the reset ports.
 
-The models were compared with the routed block by ``make check-model``,
-which times every port's worst setup and hold from the model in a one-cell
-wrapper and from the routed netlist with its SPEF under the same
-constraints. The model may read at most 3 ps more slack than the block
-(2 ps of load interpolation between table points and 1 ps of rounding) and
-at most 10 ps less (one cell's arc, where the two timers differ on a
-state-dependent arc), since a pessimistic model costs only margin. On the
-release 1.2 layout, in the comparison that ``make signoff`` runs, the worst
-differences were these.
+Timing models
+-------------
+
+``make check-model`` compares each model with the routed block. It times
+every port's worst setup and hold from the model in a one-cell wrapper and
+from the routed netlist with its SPEF under the same constraints. The model
+may read at most 3 ps more slack than the block (2 ps of load interpolation
+between table points and 1 ps of rounding) and at most 10 ps less (one
+cell's arc, where the two timers differ on a state-dependent arc), since a
+pessimistic model costs only margin. On the release 1.3 layout, in the
+comparison that ``make signoff`` runs, every compared port of every model is
+within these bounds. The worst differences were these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 22 22 22 34
 
    * - Mode and corner
      - Setup (ps)
      - Hold (ps)
      - Ports compared
    * - ``func`` slow
-     - -0.87 (``hsize[0]``)
-     - -14.55 (``hwdata[15]``), then -6.84 (``hsel``)
+     - -0.51 (``dac_data[4]``)
+     - -0.43 (``dac_data[24]``)
      - 656 port checks
    * - ``func`` fast
-     - -1.83 (``hwdata[15]``)
-     - -7.23 (``hwdata[15]``)
+     - -0.54 (``dac_data[21]``)
+     - -0.19 (``dac_data[40]``)
      - 656 port checks
    * - ``shift`` slow
-     - -0.87 (``hsize[0]``)
-     - -14.55 (``hwdata[15]``), then -6.84 (``hsel``)
+     - +1.10 (``scan_out[6]``)
+     - -0.47 (``scan_out[5]``)
      - 684 port checks
    * - ``shift`` fast
-     - -1.83 (``hwdata[15]``)
-     - -7.23 (``hwdata[15]``)
+     - -0.54 (``dac_data[21]``)
+     - -0.25 (``scan_out[5]``)
      - 684 port checks
 
 A negative difference means that the model reads less slack than the
-block. No model reads more than 0.7 ps more slack than the block. One check
-misses the bound: at SS the model reads the hold slack of ``hwdata[15]`` as
-12.09 ps, where the routed block has 26.64 ps. The model writer takes the
-falling arc from A2 of one AO32 cell on that path at 20.4 ps, and the
-checking timer takes 33.9 ps, a different choice between the cell's
-state-dependent arcs. The model is pessimistic there, so it is safe at the
-top and costs 14.55 ps of hold margin on that input. The miss stays listed
-as open for release 1.2.
+block. Over all four models, no port reads more than 1.1 ps more slack or
+0.9 ps less than the block, and ``hwdata[15]`` differs by less than 0.05 ps.
+
+In release 1.2 the model of ``hwdata[15]`` missed the bound. That input
+drives two inputs of one AO32 cell, and the model writer let both switch at
+once, which shortened the cell's falling arc to 20.4 ps where the sign-off's
+timer, which switches one input at a time, takes 33.9 ps. The model read
+the hold of ``hwdata[15]`` at SS 14.55 ps below the routed block. From
+release 1.3 the views are written with one input switching at a time, and
+the repair stages time such cells the same way, as the sign-off does. The
+models in ``views/1.2/`` keep the miss, which stays open for release 1.2
+only. They are pessimistic there, so a top that meets them meets the block.
 
 Clock ports, ports held constant in the mode, the three unread AHB inputs
 and the six reset ports are not compared. In ``shift`` mode ``scan_in[2]``
-and ``scan_out[1]`` are not compared either, because the timer passes no
+and ``scan_out[1]`` are not compared either. The checking timer passes no
 clock through a clock gate whose test enable is held at 1, so the registers
 behind them have no clock there and the routed block has no timed path at
-those ports. The sign-off times those registers.
+those ports. The models carry arcs at both ports, and the sign-off times
+those registers.
 
 Clocks
 ------
@@ -143,14 +174,27 @@ Clocks
 budgets of ``seq_*`` and ``dac_*`` count from the mean arrival. Drive the
 sequencer's and the DAC serializer's port registers from the chip tree with
 the same latency as the block's mean, so that the budgets hold as counted.
-The lane clocks and ``hclk`` have small local trees.
+
+Each gated SRAM clock pin is driven by an ICGx8DC gate placed at the SRAM.
+The clock-tree stage hangs the gate on the core tree through a tap buffer
+and schedules it early by the gate's own delay, aiming the SRAM pin at about
+312 ps at SS. On the extracted wires the 13 pins land at 312.8 to 340.4 ps,
+with a mean of 327.7 ps, so they are spread across the window as the
+registers are rather than early in it. Each lane clock drives two root
+buffers from its port, which clock the port registers and the write pin of
+the elastic buffer together. The first flop of the core reset's synchronizer
+in each lane sits by the core, up to 85 um away, and has a buffer of its
+own, so in lanes 0 to 2 it is the latest sink of the lane tree. ``hclk`` has
+a small local tree.
 
 The table gives the insertion delay of each clock to its register and SRAM
-clock pins on the release 1.2 layout, midway between early and late arrival,
-from the clock checks of ``make signoff`` (``make signoff-scripts``) with the
-sign-off's extraction rules. Each mean agrees within 0.1 ps with the clock
-arrival of the recorded sign-off run. The SRAM clock pins are timed from
-their typical-only views, so their arrival is an estimate like the rest.
+clock pins on the release 1.3 layout, midway between early and late
+arrival, from the clock checks of ``make signoff`` (``make signoff-scripts``)
+with the sign-off's extraction rules. Each lane count includes the write
+clock pin of the lane's elastic buffer. Each mean agrees within 0.2 ps with
+the clock arrival of the recorded sign-off run. The SRAM clock pins are
+timed from their typical-only views, so their arrival is an estimate like
+the rest.
 
 .. list-table::
    :header-rows: 1
@@ -162,33 +206,35 @@ their typical-only views, so their arrival is an estimate like the rest.
      - FF: minimum, mean, maximum (ps)
    * - ``core_clk``
      - 6,213
-     - 316.3, 324.2, 336.2
-     - 189.3, 198.1, 210.5
+     - 312.8, 326.3, 340.6
+     - 183.7, 194.5, 205.8
    * - ``rx_clk0``
-     - 66
-     - 78.8, 82.5, 83.2
-     - 46.5, 49.4, 50.2
+     - 67
+     - 58.0, 60.9, 94.0
+     - 32.8, 34.9, 55.8
    * - ``rx_clk1``
-     - 66
-     - 79.7, 83.2, 84.1
-     - 45.9, 49.9, 50.9
+     - 67
+     - 54.3, 62.4, 88.4
+     - 30.3, 35.5, 52.4
    * - ``rx_clk2``
-     - 66
-     - 67.9, 68.5, 69.0
-     - 40.7, 41.3, 41.8
+     - 67
+     - 55.0, 59.2, 86.0
+     - 31.0, 33.9, 50.1
    * - ``rx_clk3``
-     - 66
-     - 64.0, 64.6, 65.0
-     - 37.7, 38.4, 38.8
+     - 67
+     - 49.9, 53.7, 60.9
+     - 28.7, 31.0, 36.3
    * - ``hclk``
      - 112
-     - 65.4, 66.3, 66.9
-     - 38.9, 39.8, 40.5
+     - 64.2, 65.0, 66.2
+     - 36.9, 38.1, 40.4
 
-Every clock pin sees at most 80 ps of transition at both corners and in
-both modes. The worst on the release 1.2 layout, from the clock transition
-check of ``make signoff``, is 69.1 ps at SS, at the input of a leaf buffer
-of the core tree.
+The skew is at most 27.8 ps on ``core_clk`` and 36.0 ps on a lane clock
+(``rx_clk0``), against the limit of 80 ps. Every clock pin sees at most
+80 ps of transition at both corners and in both modes. The clock transition
+check of ``make signoff`` reads 7,257 pins (tree cells, clock gates,
+registers and SRAMs). The worst is 62.2 ps at SS, at the output of the read
+gate of lane 0, and the worst at an SRAM clock pin is 51.3 ps.
 
 Port budgets
 ------------
@@ -243,15 +289,21 @@ bypassed and each domain reset follows its port after 2 edges.
 Scan
 ----
 
-The flops are stitched into 8 chains after placement, each inside one clock
-domain. Shift with ``scan_mode`` and ``scan_en`` at 1, the reset ports held
-high and each clock at up to 100 MHz. In functional mode hold
-``scan_mode``, ``scan_en`` and every ``scan_in`` at 0. The scan outputs are
-gated by ``scan_mode`` and stay 0 in functional mode. ASAP7's scan flops
-have only an inverted output, so each flop inverts the bit that it shifts,
-and a chain with an odd number of inversions inverts as a whole. No chain of
-release 1.2 inverts, while in releases 1.0 and 1.1 chain 7 (109 flops)
-inverted. The table gives the chains of the release 1.2 netlist.
+The flops are stitched into 8 chains, each inside one clock domain. Shift
+with ``scan_mode`` and ``scan_en`` at 1, the reset ports held high and each
+clock at up to 100 MHz. With ``scan_en`` at 1 every clock gate is open, so
+the registers behind gates shift and the SRAMs see a free-running clock. In
+functional mode hold ``scan_mode``, ``scan_en`` and every ``scan_in`` at 0.
+The scan outputs are gated by ``scan_mode`` and stay 0 in functional mode.
+ASAP7's scan flops have only an inverted output, so each flop inverts the
+bit that it shifts, and a chain with an odd number of inversions inverts as
+a whole. No chain of release 1.3 inverts.
+
+From release 1.3 the clock-tree stage stitches each chain again along the
+built tree, so that most shift paths stay under one leaf buffer. The chains
+keep their flops, lengths and ports, but the order of the flops in each
+chain differs from release 1.2, so take your scan patterns from the release
+1.3 netlist. The table gives the chains of that netlist.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +327,11 @@ inverted. The table gives the chains of the release 1.2 netlist.
      - ``scan_in[7]``, ``scan_out[7]``
 
 ``make scan-check`` shifts a pattern through every chain of the routed
-netlist, with every clock at once and with each clock alone. On the release
-1.2 netlist it passed on all 8 chains.
+netlist, with every clock at once and with each clock alone. It passed on
+all 8 chains of the release 1.3 netlist as routed before commit 4cc0a44,
+whose sweep of cells that drive nothing reran routing and the ECO on the
+same clock-tree database and left the chains as stitched. It was not run
+again on the final netlist.
 
 AHB-Lite
 --------
@@ -303,9 +358,10 @@ Crossings and Gray buses
 Every crossing inside the block is bounded by a maximum delay of 700 ps with
 hold cut, so the top needs no exception for the block's own crossings. The
 eight Gray pointer buses between the elastic buffers and the core were
-measured on the release 1.2 layout at SS in the functional mode, by
+measured on the release 1.3 layout at SS in the functional mode, by
 ``make views`` and by the Gray check of ``make signoff``, which gave the
-same figures.
+same figures. The cells and nets of these buses were left out of the
+downsizing of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -317,39 +373,39 @@ same figures.
      - Skew (ps)
    * - ``g_lane[0].u_lane_read.write_pointer_sync.capture``
      - rx_clk0 to core_clk
-     - 115.9
+     - 121.9
      - 3.1
    * - ``g_lane[0].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk0
-     - 124.5
-     - 8.0
+     - 129.4
+     - 31.4
    * - ``g_lane[1].u_lane_read.write_pointer_sync.capture``
      - rx_clk1 to core_clk
-     - 115.6
-     - 3.8
+     - 120.1
+     - 5.2
    * - ``g_lane[1].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk1
-     - 119.5
-     - 3.5
+     - 122.1
+     - 7.1
    * - ``g_lane[2].u_lane_read.write_pointer_sync.capture``
      - rx_clk2 to core_clk
-     - 148.6
-     - 38.4
+     - 124.2
+     - 7.1
    * - ``g_lane[2].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk2
-     - 126.4
-     - 9.9
+     - 136.1
+     - 14.2
    * - ``g_lane[3].u_lane_read.write_pointer_sync.capture``
      - rx_clk3 to core_clk
-     - 116.4
-     - 4.9
+     - 125.7
+     - 11.8
    * - ``g_lane[3].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk3
-     - 138.1
-     - 15.6
+     - 126.0
+     - 2.0
 
 Each bit must arrive within 700 ps and the bits of a bus within 100 ps of
-each other. ``views/1.2/flycatcher_dpd_gray_skew.rst`` gives the earliest
+each other. ``views/1.3/flycatcher_dpd_gray_skew.rst`` gives the earliest
 bit too.
 
 Power
@@ -358,17 +414,29 @@ Power
 The supply pins are the M9 straps, 20 for VDD and 21 for VSS, every 10.8 um
 across the block. Connect each strap to the chip grid. The block is one
 level, so its static drop is its whole share of the 3% budget. Fed at these
-pins, the recorded sign-off run of release 1.2 puts the drop at 0.68%
-(4.8 mV) at the workload's activity, which is an estimate because the SRAM
-views are abstract. The chip grid's drop adds to it.
+pins, the recorded sign-off run of release 1.3 puts the drop at 0.48%
+(3.37 mV) on VDD and 0.43% on VSS at the workload's activity, which is an
+estimate because the SRAM views are abstract. The chip grid's drop adds to
+it.
 
-The same run puts the block's power at the typical corner at 112.8 mW, an
-estimate. It computes 69.8 mW from the Liberty views at the activity of the
-sustained workload, 47.2 mW of it in the SRAMs' own views, and adds the
-SRAM powers that the specification gives for the IR analysis (43.0 mW in
-all). The SRAMs are therefore counted twice, once from each source, and
-their true share lies between 43 and 90 mW. The standard cells take
-22.6 mW. ``make power-split`` gives the split below from the sign-off run's
+The same run puts the block's power at 78.05 mW, an estimate. Its basis is
+the following.
+
+* The typical corner (TT) in the functional mode.
+* The activity of the sign-off's workload run, a testbench run of the
+  sustained workload, averaged over its whole length of 22,031.6 ns (24,785
+  core cycles), since the configuration sets no window.
+* 35.05 mW from the Liberty views at that activity, 14.60 mW of it in the
+  SRAMs' own views.
+* The fixed SRAM powers that the specification gives for the IR analysis,
+  43.0 mW in all, added on top.
+
+The SRAMs are therefore counted twice, once from each source. The SRAM
+views charge 1.345 pJ at every rising and every falling edge of a clock pin,
+whatever the enables, which is 3.03 mW per pin at the full core rate and
+1.51 mW at the lane rate. With the gates, a gated pin is charged only in the
+cycles in which its port is enabled, so its share follows the port's duty.
+``make power-split`` gives the split by part from the sign-off run's
 per-instance report.
 
 .. list-table::
@@ -379,20 +447,100 @@ per-instance report.
      - Power (mW)
      - Basis
    * - SRAMs, from their views
-     - 47.18
+     - 14.60
      - Liberty at the workload's activity, estimate
    * - SRAMs, as specified
      - 43.00
      - The specification's SRAM powers, estimate
    * - Clock trees and gates
-     - 3.28
+     - 3.07
      - Liberty at the workload's activity
    * - Registers
-     - 9.46
+     - 8.94
      - Liberty at the workload's activity
    * - Other logic
-     - 9.86
+     - 8.43
      - Liberty at the workload's activity
    * - Total
-     - 112.78
+     - 78.05
      - Estimate
+
+``make power-units`` runs the workload again with a monitor of the SRAM
+enables and of the workload's phases. Its run lasts 24,796 core cycles, and
+its enable duties agree with the sign-off's activity within 0.2 points. The
+tables give each SRAM port's share of cycles and the power of its clock pin
+in the SRAM views, and each phase's share of the workload's cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 24 24
+
+   * - SRAM port
+     - Clock
+     - Enabled (% of cycles)
+     - Clock pin, each (mW)
+   * - Reference banks 0 to 3
+     - ``core_clk``
+     - 2.2
+     - 0.07
+   * - Capture banks 0 to 3
+     - ``core_clk``
+     - 2.3
+     - 0.07
+   * - Profile memory
+     - ``core_clk``
+     - 6.2
+     - 0.20
+   * - Elastic buffer read ports
+     - ``core_clk``
+     - 49.8
+     - 1.51
+   * - Elastic buffer write ports (not gated)
+     - ``rx_clk0`` to ``rx_clk3``
+     - 99.5
+     - 1.52
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Phase
+     - Share of cycles (%)
+     - Drive valid (%)
+     - Trainer busy (%)
+   * - Reset
+     - 0.4
+     - 0
+     - 0
+   * - Host set-up and lane alignment
+     - 12.2
+     - 0
+     - 0
+   * - Full-rate drive
+     - 12.8
+     - 99
+     - 0
+   * - Recording and read-back
+     - 16.2
+     - 100
+     - 0
+   * - Training
+     - 54.0
+     - 100
+     - 96
+   * - Playback
+     - 4.5
+     - 94
+     - 0
+   * - Whole run
+     - 100.0
+     - 87
+     - 52
+
+The figure is therefore an average over this workload and not full-rate
+power. Full-rate drive and training keep the drive filter busy in 99 to
+100% of cycles against 87% over the run, training keeps the trainer busy in
+96% of cycles against 52%, and recording enables each bank in about 7% of
+cycles against 2.2%, so these phases draw more than the average. A use that
+enabled every gated SRAM port at every edge would pay about 32.6 mW more in
+the SRAM views, as release 1.2 did for every edge.
