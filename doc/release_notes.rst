@@ -1,6 +1,260 @@
 Flycatcher-DPD release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 recovers power and area on the outline, floorplan, pin order
+and power grid of release 1.2, without spending timing margin below the
+release 1.2 figures. In release 1.2 the SRAM views charged 32.6 mW of the
+112.78 mW at TT for clock edges at which no SRAM port read or wrote, so the
+RTL was reopened for clock gates alone and frozen again at commit 9102726.
+The layout was rebuilt from synthesis with a reworked clock-tree stage and
+new hold and sizing steps. Design review rows R33 to R39 cover the plan.
+
+The layout of commit 5ee7cc0 signs off. ``signoff run
+signoff/release_1.3.toml --record`` on it ended SIGNOFF PASS release_1.3
+with 29 checks in 14 minutes, the goals of at most 88.0 mW and 7,000 um2 of
+cells included, and found the 11 committed views equal to those built. A
+first record run on the same layout failed its rebuilt check alone, because
+a model comparison rewrote ``build/views`` while it ran. The project's
+checks of ``make signoff`` were then run one at a time on that layout, and
+each passed (see below). No release run from a clean checkout (``make
+signoff SIGNOFF_FLAGS=--release``) has been made for release 1.3, so no
+released commit is named yet.
+
+Changes at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+* None in function or timing. The LEF and pin order are byte-equal to those
+  of release 1.2, and the SDC files differ only in the reference pins that
+  name the mean clock arrival. The port budgets are unchanged.
+* The scan chains keep their flops, lengths and ports, but the flops are in
+  a new order, so scan patterns must come from the release 1.3 netlist.
+* The SRAM clocks run only with their enables, so the block's power follows
+  SRAM activity. In ``shift`` mode ``scan_en`` opens every gate.
+
+Changes in the design
+~~~~~~~~~~~~~~~~~~~~~
+
+* Commit 42558d7 feeds each of the 13 SRAM clock pins on ``core_clk`` (the
+  nine single-port SRAMs and the elastic buffers' read ports) through its
+  own gate, enabled exactly when the port's enable pin is active. The
+  elastic buffers' write ports stay ungated, since they write in 99.5% of
+  lane clock cycles.
+* Commits e0b6b98 and 9102726 gate the clocks of the trainer's coefficient
+  words and first error square and of the deskew group word.
+* The clock-tree stage sizes each SRAM gate to ICGx8DC at its SRAM, hangs
+  it on the core tree through a tap buffer and schedules it early by the
+  gate's own delay. The tree builder balances through every gate.
+* Each lane's ``rx_clk`` tree is cut to one level, two roots from the port
+  that drive the port registers and the write pin together. The far flops
+  of the lane's reset synchronizers get buffers of their own.
+* The scan chains are stitched again along the built tree, so that most
+  shift paths stay under one leaf buffer.
+* Hold is no longer repaired on placement estimates. The routing stage
+  repairs it on global-route parasitics and the ECO stage on the extracted
+  wires, with the kit's delay cells (HB1xp67 to HB4xp67) allowed.
+* The routing stage sizes down cells with slack to spare, except those of
+  the Gray pointer buses, and sweeps cells that drive nothing before
+  detailed routing (commit 4cc0a44).
+* The repair stages and the view sessions time a gate with two inputs on
+  one net one input at a time, as the sign-off does. This removes the model
+  miss of release 1.2.
+
+Figures
+~~~~~~~
+
+Each figure comes from the recorded sign-off run of its release, or from
+the project check named in the last column, run on that release's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Run
+   * - Power at TT, workload run
+     - 112.78 mW
+     - 78.05 mW (goal 88.0)
+     - sign-off
+   * - SRAMs, from their views
+     - 47.18 mW
+     - 14.60 mW
+     - ``make power-split``
+   * - Standard-cell area
+     - 7,101.2 um2
+     - 6,536.5 um2 (goal 7,000)
+     - sign-off
+   * - Hold buffers
+     - 3,564 (287.5 um2)
+     - 1,939 (130.6 um2), limit 2,500
+     - ``make hold-buffers``
+   * - Setup slack, SS
+     - +32.8 ps
+     - +42.1 ps (floor +32.8)
+     - sign-off
+   * - Hold slack, FF
+     - +14.8 ps
+     - +18.5 ps (floor +14.8)
+     - sign-off
+   * - Synthesized cells
+     - 43,189
+     - 39,341
+     - sign-off
+   * - Placed standard cells
+     - 49,219
+     - 43,804
+     - sign-off
+   * - SLVT cells
+     - 8,968 (18.2%)
+     - 6,712 (15.3%)
+     - ``make signoff-scripts``
+   * - core_clk insertion at SS
+     - 316.3 to 336.2 ps
+     - 312.8 to 340.6 ps
+     - ``make signoff-scripts``
+   * - Worst clock transition at SS
+     - 69.1 ps
+     - 62.2 ps
+     - ``make signoff-scripts``
+   * - Gray buses, worst bit and skew
+     - 148.6 and 38.4 ps
+     - 136.1 and 31.4 ps
+     - ``make signoff-scripts``
+   * - Static IR drop, VDD
+     - 0.68%
+     - 0.48%
+     - sign-off
+   * - Timing models
+     - ``hwdata[15]`` hold 14.55 ps under the block
+     - every port within 1.1 ps
+     - ``make check-model``
+
+The power is an estimate at TT over the whole workload run, with the
+specification's fixed 43.0 mW of SRAM power added to the Liberty figure. It
+is not full-rate power. Of the saving, 32.58 mW is in the SRAM views.
+Registers went from 9.46 to 8.94 mW, other logic from 9.86 to 8.43 mW, and
+clock trees and gates from 3.28 to 3.07 mW. The integration notes give the
+basis, the enable duties and the workload's phases.
+
+Every path class meets both floors in both modes (``make signoff-margins``).
+The new class of clock-gate enables has +131.9 ps of setup at SS and
++90.1 ps of hold at FF. The hold buffers fell most on register paths and
+lane inputs, and the SRAM inputs kept theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Hold buffers (``make hold-buffers``)
+     - Release 1.2
+     - Release 1.3
+   * - Added at the clock-tree stage
+     - 1,999
+     - 59
+   * - Core register to register
+     - 1,295
+     - 236
+   * - SRAM inputs
+     - 1,230
+     - 1,243
+   * - Lane data inputs
+     - 677
+     - 295
+   * - Sequencer inputs
+     - 214
+     - 133
+   * - AHB inputs
+     - 53
+     - 14
+
+Project checks on the release 1.3 layout:
+
+* ``make signoff-scripts`` (insertion, skew, Gray, clock transition, cells),
+  ``make check-model``, ``make power-split``, ``make signoff-margins`` and
+  ``make signoff-hold-buffers`` passed on the layout of 5ee7cc0 with the
+  sign-off run's wires.
+* ``make timed-sweep`` passed with 4,404 points and no wrong register, and
+  ``make timed-sweep-read`` with 13,212 points, every read ending as
+  required.
+* ``make equivalence-synth`` proved the synthesis equal to the RTL, and the
+  sign-off's equiv proved the layout equal to the synthesis.
+* ``make gate-check`` passed in every testbench run on the RTL, ``make
+  gate-check-fails-late`` and ``make gate-check-fails-groups`` show it
+  failing on late and held-open gates, and ``make gate-mutants`` killed 20
+  of 20 enable mutants.
+* ``make signoff-scan-check`` (8 chains) and ``make xcheck-loop-netlist``
+  passed on the netlist routed before commit 4cc0a44, which reran routing
+  and the ECO on the same clock-tree database. ``make gate-check-netlist``
+  last ran on a synthesis from before the register-group gates, where every
+  gated SRAM pin saw exactly its enabled edges. None of the three was run
+  again on the final layout or synthesis.
+
+Contents
+~~~~~~~~
+
+* ``rtl/`` holds release 1.3. ``tb/`` is the release 1.2 testbench,
+  unchanged, and the gate checks sit in files of their own.
+* ``models/`` holds a simulation model of each gate cell that the layout
+  uses (ICGx1, ICGx2, ICGx4 and ICGx8DC).
+* ``signoff/release_1.3.toml`` signs off release 1.3 with the same limits,
+  goals on power and cell area, and the margin floors of release 1.2.
+* The hand-off views of release 1.3 in ``views/1.3/``, built by ``make
+  views``.
+* ``releases/release_1.2.patch`` turns the checkout back into release 1.2,
+  which ``make signoff-1.2`` rebuilds and signs off in its own folder.
+  Releases 1.0 and 1.1 are rebuilt from that copy as before.
+
+Open items
+~~~~~~~~~~
+
+Release 1.3 has no open item in ``tb/pending``, and ``signoff/pending``
+does not exist. The earlier releases keep theirs.
+
+* Release 1.2: the timing models in ``views/1.2/`` read the hold of
+  ``hwdata[15]`` at SS 14.55 ps below the routed block, beyond the bound of
+  10 ps. On the release 1.3 checkout ``make signoff-1.2`` again passed
+  every check but this one. The models are pessimistic there, so a top that
+  meets them meets the block.
+* Release 1.1: the project's proof of the ECO synthesis against the patched
+  RTL ends without a verdict, and the sign-off proves the ECO layout against
+  the edited release 1.0 synthesis instead.
+* Release 1.0: none.
+
+Known limits
+~~~~~~~~~~~~
+
+* The project's own timers (``make margins``, ``make hold-buffers`` and
+  ``make check-model``) pass no edge through a gate whose test enable is
+  held at 1. In ``shift`` mode they leave 1,846 register clock pins and the
+  13 SRAM clock pins untimed, and only the sign-off's timing check times
+  them.
+* Power, IR and the timing of paths that touch an SRAM rest on the SRAMs'
+  abstract, typical-only views, and the power counts the SRAMs twice, from
+  their views and from the specification's fixed powers.
+* The activity for power comes from a testbench run without cell delays, so
+  glitch power is left out.
+* The gate checks run without delays, in the functional mode only. In
+  ``shift`` mode the open gates are simulated only by the scan shift check
+  of the routed netlist.
+* The clock-tree stage aims the gated SRAM pins at about 312 ps at SS, and
+  its own estimate put them at 312.0 to 327.7 ps. On the extracted wires
+  they lie at 312.8 to 340.4 ps, inside the window but not early in it.
+* The SRAM input hold buffers did not fall (1,243 against 1,230), so the
+  gated SRAM clocks did not take over that hold repair as planned.
+* The power ranking on the release 1.3 tree marks 17 more register groups
+  (476 registers, about 0.63 mW) as worth a gate. They keep their enables.
+* The sign-off's rtl check rests 989 of 21,710 compare points, in the
+  trainer's products, on random cycles, and its DRC deck ran on 60 of the
+  die's 299 windows.
+* The timed sweeps use typical SRAM delays only.
+* At power-up ``core_rst_n`` must stay low until ``hresetn`` has been low
+  for three ``hclk`` edges, as in release 1.1.
+
+
 Release 1.2
 -----------
 
