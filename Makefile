@@ -21,6 +21,9 @@ CELL_LIBS := $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,L R SL,$(wildcard 
     $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 export DESIGN TAPS PLATFORM_DIR SIGNOFF_DIR
+
+# Keep compiled Python out of the checkout, whose files the release copies check
+export PYTHONDONTWRITEBYTECODE := 1
 RTL_INCLUDE := rtl
 export RTL_FILES RTL_INCLUDE
 export SDC_FILE := $(FUNC_SDC)

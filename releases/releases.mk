@@ -24,7 +24,7 @@ RELEASE_1.0_SRC := $(RELEASE_1.0_DIR)/src
 RELEASE_1.0_FINAL := $(RELEASE_1.0_DIR)/final/$(DESIGN)
 RELEASE_1.0_SIGNOFF := $(BUILD)/signoff/$(DESIGN)
 RELEASE_CI_ONLY ?= lock,design,bench
-RELEASE_SOURCE_FILES = $(shell find . -path ./build -prune -o -path ./.git -prune -o -path ./tb/pending -prune \
+RELEASE_SOURCE_FILES = $(shell find . -path ./build -prune -o -path ./.git -prune -o -path ./tb/pending -prune -o -name __pycache__ -prune \
     -o -path ./doc -prune -o -path ./runs -prune -o -path ./views -prune -o -name '*.rst' -prune \
     -o -type f -print | LC_ALL=C sort)
 
@@ -67,7 +67,7 @@ apply_patches = for patch in $(2); do \
 # does not replace a copy that a running build is using.
 # $(call release_1.2_sources,CHECKOUT,FOLDER)
 release_1.2_sources = rm -rf $(2) && mkdir -p $(2) && \
-    tar -c -C $(1) --exclude=./build --exclude=./.git --exclude=./tb/pending . | tar -x -C $(2) && \
+    tar -c -C $(1) --exclude=./build --exclude=./.git --exclude=./tb/pending --exclude=__pycache__ . | tar -x -C $(2) && \
     $(call apply_patches,$(2),releases/release_1.2.patch) && \
     python3 scripts/check_release.py $(2) releases/release_1.2.sha256 --release 1.2 --folders $(RELEASE_1.2_FOLDERS)
 
@@ -107,7 +107,7 @@ RELEASE_STALE_DIR := $(BUILD)/release_stale
 # $(call stale_copy_fails,RELEASE,PATCH,INPUT,SOURCES FUNCTION,FOLDERS)
 define stale_copy_fails
 	@rm -rf $(RELEASE_STALE_DIR)/$(1) && mkdir -p $(RELEASE_STALE_DIR)/$(1)/input
-	@tar -c -C $(3) --exclude=./build --exclude=./.git --exclude=./inputs.sha256 . | tar -x -C $(RELEASE_STALE_DIR)/$(1)/input
+	@tar -c -C $(3) --exclude=./build --exclude=./.git --exclude=./inputs.sha256 --exclude=__pycache__ . | tar -x -C $(RELEASE_STALE_DIR)/$(1)/input
 	@awk '/^diff /{hunk = 0; next} /^\+\+\+ b\//{file = substr($$2, 3); next} /^@@/{hunk = 1; next} \
 	    hunk && /^[- ].{12,}/ {print file; print substr($$0, 2)}' $(2) \
 	    | while read -r file && IFS= read -r line; do \
