@@ -328,10 +328,8 @@ chain differs from release 1.2, so take your scan patterns from the release
 
 ``make scan-check`` shifts a pattern through every chain of the routed
 netlist, with every clock at once and with each clock alone. It passed on
-all 8 chains of the release 1.3 netlist as routed before commit 4cc0a44,
-whose sweep of cells that drive nothing reran routing and the ECO on the
-same clock-tree database and left the chains as stitched. It was not run
-again on the final netlist.
+all 8 chains of the final release 1.3 netlist in the release run of
+e78c11c.
 
 AHB-Lite
 --------

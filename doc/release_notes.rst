@@ -19,9 +19,10 @@ cells included, and found the 11 committed views equal to those built. A
 first record run on the same layout failed its rebuilt check alone, because
 a model comparison rewrote ``build/views`` while it ran. The project's
 checks of ``make signoff`` were then run one at a time on that layout, and
-each passed (see below). No release run from a clean checkout (``make
-signoff SIGNOFF_FLAGS=--release``) has been made for release 1.3, so no
-released commit is named yet.
+each passed (see below). The released commit is e78c11c. A clean checkout
+of it ran ``make signoff SIGNOFF_FLAGS=--release`` in 40 minutes: the same
+layout byte for byte, SIGNOFF PASS release_1.3 with 30 checks, record
+included, and every project check passed (``runs/release_1.3.rst``).
 
 Changes at the ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -186,12 +187,9 @@ Project checks on the release 1.3 layout:
   gate-check-fails-late`` and ``make gate-check-fails-groups`` show it
   failing on late and held-open gates, and ``make gate-mutants`` killed 20
   of 20 enable mutants.
-* ``make signoff-scan-check`` (8 chains) and ``make xcheck-loop-netlist``
-  passed on the netlist routed before commit 4cc0a44, which reran routing
-  and the ECO on the same clock-tree database. ``make gate-check-netlist``
-  last ran on a synthesis from before the register-group gates, where every
-  gated SRAM pin saw exactly its enabled edges. None of the three was run
-  again on the final layout or synthesis.
+* ``make signoff-scan-check`` (8 chains), ``make xcheck-loop-netlist`` and
+  ``make gate-check-netlist``, where every gated SRAM pin saw exactly its
+  enabled edges on the synthesized netlist, passed in the release run.
 
 Contents
 ~~~~~~~~
