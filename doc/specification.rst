@@ -1054,11 +1054,13 @@ swaps the gate to ``ICGx8DC_ASAP7_75t_R`` and places it at the SRAM clock
 pin, because a smaller gate drives the 25 fF pin with more than 80 ps of
 transition at SS, over the limit given in Clock tree. The stage then hangs
 the gate's clock pin on the core tree through a tap buffer placed at a tree
-net, and schedules it early by the gate's own measured delay, so that the
-SRAM pin lands early in the window of 300 to 350 ps, near 312 ps at SS.
-With the SRAM clock early, the clock rather than hold buffers meets the
-50 ps hold time of the SRAM inputs, and the setup paths into the SRAMs have
-slack to spare. The tree builder balances through the register-group
+net, and schedules it early by the gate's own measured delay. The stage
+aims each SRAM pin at 312 ps at SS on its placement estimate, so that the
+clock rather than hold buffers meets more of the 50 ps hold time of the
+SRAM inputs, whose setup paths have slack to spare. On the extracted wires
+of release 1.3 the 13 pins land at 312.8 to 340.4 ps, inside the window of
+300 to 350 ps but not early in it, and the SRAM inputs still carry most of
+the hold buffers. The tree builder balances through the register-group
 gates to their registers. ``models/`` holds a simulation model of each gate
 cell used (``ICGx1_ASAP7_75t_R`` and ``ICGx8DC_ASAP7_75t_R``), for the
 netlist runs.
