@@ -288,7 +288,14 @@ Checks
   enabled edges in all 11 runs, and every gated register group loaded only
   at its load edges. ``make gate-check-fails-late`` and
   ``gate-check-fails-groups`` show the checks catching late gates and held
-  open ones, and ``make gate-mutants`` kills 20 of 20 enable mutants.
+  open ones, and ``make gate-mutants`` kills 20 of 20 enable mutants. With
+  the read gates one cycle late, the first report was::
+
+     gate check: g_lane[0].u_buffer.memory/rclk got no edge at 56.444 ns with its enable high
+
+  Four of the mutants (a reference bank's and the profile memory's gates
+  held open, the group word's gate held open or enabled by a pop) pass the
+  locked bench alone, and only the gate checks kill them.
 * ``make check-model``: every compared port of both modes and corners is
   within the bounds, ``hwdata[15]`` included.
 * ``make timed-sweep`` on release 1.3: 4,404 points, no wrong register.
@@ -311,5 +318,7 @@ Not checked, and weaknesses
   (476 registers, about 0.63 mW) worth a gate at no hold cost. They keep
   their enables in this release.
 * The gate checks run without delays, and no run exercises the shift mode.
+  Their Verilator target (``make gate-check-verilator``) was built but its
+  run was not completed; they run in the four-state simulator.
 * The power rests on abstract SRAM views and an activity run without cell
   delays, and SRAM timing is typical only.
