@@ -293,9 +293,11 @@ Checks
 
      gate check: g_lane[0].u_buffer.memory/rclk got no edge at 56.444 ns with its enable high
 
-  Four of the mutants (a reference bank's and the profile memory's gates
-  held open, the group word's gate held open or enabled by a pop) pass the
-  locked bench alone, and only the gate checks kill them.
+  Eight of the 20 mutants pass the locked bench alone: the read gates held
+  open by their enable or their test enable, the reference bank's and the
+  profile memory's gates held open, the square's and the group word's gates
+  held open, the group word enabled by a lane pop, and the coefficient words
+  without their reset. Only the gate checks kill them.
 * ``make check-model``: every compared port of both modes and corners is
   within the bounds, ``hwdata[15]`` included.
 * ``make timed-sweep`` on release 1.3: 4,404 points, no wrong register.
