@@ -958,12 +958,19 @@ cycles in which the port is enabled in the release 1.2 workload run
      - ``write_enable`` on ``wen``
      - 99.5 of rx_clkK cycles
 
-A gate may remove an edge only where the SRAM would ignore it. Each SRAM
-model in ``models/`` writes only at an edge with ``ce`` and ``we`` high,
-reads only at an edge with ``ce`` high and ``we`` low (``ren`` high at an
-elastic buffer's read port), and holds its read data output otherwise. An
-edge with the enable low therefore gives the same contents and outputs as
-no edge. ``make gate-check`` counts, in every testbench run, the edges that
+A gate may remove an edge only where the SRAM would ignore it, and each
+model in ``models/`` shows that it does:
+
+* ``fakeram_256x64`` (the reference and capture banks) writes only at an
+  edge with ``ce_in`` and ``we_in`` high, reads only at an edge with
+  ``ce_in`` high and ``we_in`` low, and holds ``rd_out`` otherwise.
+* ``fakeram7_64x256`` (the profile memory) behaves the same way.
+* ``fakeregfile_32x46`` (an elastic buffer) reads at an ``rclk`` edge only
+  with ``ren_in`` high and holds ``rdata_out`` otherwise. Its write port is
+  not gated.
+
+An edge with the enable low therefore gives the same contents and outputs
+as no edge. ``make gate-check`` counts, in every testbench run, the edges that
 reach each gated pin against the edges at which its enable is high, and
 fails on any difference.
 
