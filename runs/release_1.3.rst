@@ -275,11 +275,23 @@ beside). The worst are core register to register at +42.1 ps setup and
 +90.1 ps hold. SRAM inputs lost 19.8 ps of setup (to +115.1 ps) and gained
 7.8 ps of hold at FF (to +22.6 ps).
 
+The worst paths, from the margins report::
+
+   setup SS +42.1 ps  u_drive_fir.coef_i[0][0][9] to u_drive_fir.real_high[0][0][19]/D,
+                      logic depth, 17 cells and 671 ps, launch 45 ps after capture
+   hold FF  +18.5 ps  u_trainer.square_multiplier.product[2] to u_regs.read_value[6]/SI,
+                      clock skew, capture 29 ps after launch, against 35 ps of path
+   hold FF  +22.6 ps  u_trainer.coefficient_words[0].taps[1].value[13] to
+                      u_profile_store.memory.memory/wd_in[45], 50 ps hold time at the pin
+
 ``make signoff-scripts`` on the extracted layout: core_clk 312.8 to 340.6
 ps at SS with skew 27.8 ps, the 13 gated SRAM pins at 312.8 to 340.4 ps
 (the tree stage's estimate had them at 312 to 328 ps), lane clocks at most
 36.0 ps of skew, clock transition at most 62.2 ps at SS, Gray buses at most
 136.1 ps a bit and 31.4 ps of skew, SLVT 15.3%.
+
+The layout picture of release 1.3 is ``doc/layout.png``, drawn in the final
+stage.
 
 Checks
 ------
