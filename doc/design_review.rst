@@ -384,7 +384,9 @@ release 1.2 on the testbench holds the release 1.1 runs.
      - Each SRAM gate is sized to ICGx8DC and placed at its SRAM. The
        clock-tree stage hangs it on the tree through a tap buffer at a tree
        net and schedules its clock pin early by the gate's measured delay,
-       so that the SRAM pin lands early in the window.
+       aiming the SRAM pin at 312 ps at SS. On the extracted release 1.3
+       layout the 13 pins land at 312.8 to 340.4 ps with at most 62.2 ps of
+       transition at a gate.
      - The insertion and clock transition checks of ``make
        signoff-scripts`` (``check_insertion``, ``check_clock_slew``), which
        list every SRAM clock pin and every gate clock pin. The insertion
@@ -398,10 +400,11 @@ release 1.2 on the testbench holds the release 1.1 runs.
        ``wclk``, so the 677 hold buffers on the lane inputs reappear on the
        128 write-data pins, and a large shift breaks the lane skew limit.
      - serious
-     - The write ports stay ungated. Each lane's ``rx_clk`` tree is
-       collapsed to one root buffer, which drives the port registers and
-       the write pin together. A far sink, such as the core reset's
-       synchronizer in the lane clock, gets a buffer of its own.
+     - The write ports stay ungated. Each lane's ``rx_clk`` tree is cut to
+       one level, two root buffers from the port, each driving one half of
+       the port registers and the write pin together. Far sinks, such as
+       the core reset's synchronizer in the lane clock, get a buffer of
+       their own.
      - The By lane table of the hold census (``make hold-buffers``), which
        sets each lane's buffers at the ports beside those on its write
        pins.
