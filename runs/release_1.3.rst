@@ -332,7 +332,7 @@ Not checked, and weaknesses
   (476 registers, about 0.63 mW) worth a gate at no hold cost. They keep
   their enables in this release.
 * The gate checks run without delays, and no run exercises the shift mode.
-  Their Verilator target (``make gate-check-verilator``) was built but its
-  run was not completed; they run in the four-state simulator.
+  ``make gate-check-verilator`` passed all 11 runs with the checks in
+  Verilator too (15 minutes, most of it the build), but it is not in CI.
 * The power rests on abstract SRAM views and an activity run without cell
   delays, and SRAM timing is typical only.
