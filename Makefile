@@ -7,7 +7,18 @@
 
 DESIGN := flycatcher_dpd
 TAPS ?= 4
+
+# Speed grade
+# The flow and the functional constraints take the grade from SPEED_GRADE:
+# 1g125 is the released 1.125 GHz grade, built in build/, and 1g25 the
+# 1.25 GHz grade, built in its own folder. constraints/periods.sdc states the
+# periods of each grade.
+SPEED_GRADE ?= 1g125
+ifeq ($(SPEED_GRADE),1g125)
 BUILD := build
+else
+BUILD := build/grade_$(SPEED_GRADE)
+endif
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
@@ -20,7 +31,7 @@ SRAM_LIBS := $(foreach macro,fakeregfile_32x46 fakeram_256x64 fakeram7_64x256,$(
 CELL_LIBS := $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz))) \
     $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
-export DESIGN TAPS PLATFORM_DIR SIGNOFF_DIR
+export DESIGN TAPS SPEED_GRADE PLATFORM_DIR SIGNOFF_DIR
 
 # Keep compiled Python out of the checkout, whose files the release copies check
 export PYTHONDONTWRITEBYTECODE := 1
@@ -171,8 +182,13 @@ clean-flow:
 # copies' own check and its failing case.
 CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-1.2 ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
+ifeq ($(SPEED_GRADE),1g125)
 SIGNOFF_CONFIG := signoff/release_1.3.toml
 SIGNOFF_OUT := $(BUILD)/signoff/release_1.3
+else
+SIGNOFF_CONFIG := signoff/flycatcher_dpd_$(SPEED_GRADE).toml
+SIGNOFF_OUT := $(BUILD)/signoff/flycatcher_dpd_$(SPEED_GRADE)
+endif
 
 .PHONY: ci ci-signoff ci-bench ci-gates signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
     signoff-hold-buffers

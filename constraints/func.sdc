@@ -1,19 +1,21 @@
 # Functional mode constraints
 
+source [file join [file dirname [info script]] periods.sdc]
+
 # Core clock
-create_clock -name core_clk -period 888.889 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Lane clocks at +200 ppm
 foreach lane {0 1 2 3} {
-    create_clock -name rx_clk$lane -period 1777.42 [get_ports rx_clk$lane]
+    create_clock -name rx_clk$lane -period $lane_period [get_ports rx_clk$lane]
     set_clock_uncertainty -setup 50 [get_clocks rx_clk$lane]
     set_clock_uncertainty -hold 8 [get_clocks rx_clk$lane]
 }
 
 # Fabric clock
-create_clock -name hclk -period 2500 [get_ports hclk]
+create_clock -name hclk -period $host_period [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 

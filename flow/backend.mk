@@ -8,7 +8,7 @@ GDS_ALLOW_EMPTY := fake.*
 PICTURE := klayout -zz -r
 MEASURE := openroad -no_init -threads 4 -exit
 
-.PHONY: cts route eco finish views check-model check-model-fails signoff-scripts signoff-scripts-fail power-split margins margins-fail clean-backend
+.PHONY: cts route route-global eco finish views check-model check-model-fails signoff-scripts signoff-scripts-fail power-split margins margins-fail clean-backend
 
 # Clock trees, padding and repair
 cts: place
@@ -21,6 +21,12 @@ route: cts
 	$(call stage,route,$(BUILD)/cts/cts.odb flow/route.tcl $(REPAIR_SETTINGS) $(BACKEND_COMMON),\
 	    INPUT=$(BUILD)/cts/cts.odb SETTINGS=$(REPAIR_SETTINGS) RESULT=$(BUILD)/route/routed \
 	    $(call layout,flow/route.tcl,$(BUILD)/route/route.log))
+
+# Global routes only, for a trial of another grade
+route-global: cts
+	$(call stage,route_global,$(BUILD)/cts/cts.odb flow/route.tcl $(REPAIR_SETTINGS) $(BACKEND_COMMON),\
+	    INPUT=$(BUILD)/cts/cts.odb SETTINGS=$(REPAIR_SETTINGS) RESULT=$(BUILD)/route_global/global ROUTE_STOP=global \
+	    $(call layout,flow/route.tcl,$(BUILD)/route_global/route.log))
 
 # Extract the wires of a routed layout
 # OpenROAD's extraction gives the wires that the sign-off reads, so it

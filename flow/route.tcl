@@ -187,6 +187,16 @@ report_worst_slack -min
 report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 > $::env(RESULT)_setup_ends.txt
 report_checks -path_delay min -format end -group_path_count 100000 -endpoint_path_count 1 > $::env(RESULT)_hold_ends.txt
 
+# Stop at the global routes for a trial
+# A trial of another grade is judged on the global routes, so it writes its
+# layout and the wires' estimate here and leaves detailed routing out.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+    estimate_parasitics -global_routing -spef_file $::env(RESULT).spef
+    write_db $::env(RESULT).odb
+    write_def $::env(RESULT).def
+    exit
+}
+
 # Repair antennas
 # The kit's technology LEF has no antenna rules, so nothing is found and no
 # cell is added. The step stays so that rules in a later LEF are met.
