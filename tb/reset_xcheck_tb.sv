@@ -8,8 +8,6 @@
 
 module reset_xcheck_tb;
 
-    localparam realtime CORE_PERIOD = 0.888889;
-    localparam realtime LANE_PERIOD = 1.77742;
     localparam realtime HOST_PERIOD = 2.5;
     localparam realtime RESET_LENGTH = 40.0;
     localparam int SETTLE_CYCLES = 8;
@@ -59,6 +57,22 @@ module reset_xcheck_tb;
     int unknowns = 0;
     int errors = 0;
 
+    // Take the core period of the speed grade
+    function automatic realtime grade_period();
+        real period = 0.888889;
+        void'($value$plusargs("period_ns=%f", period));
+        if (!(period > 0.0)) begin
+            $fatal(1, "xcheck: core period %f ns from +period_ns", period);
+        end
+        return period;
+    endfunction
+
+    // Derive the lane period
+    // Every lane runs at twice the core period and 200 ppm fast, the fastest
+    // lane clock of the grade.
+    realtime core_period = grade_period();
+    realtime lane_period = 2.0 * core_period / 1.0002;
+
     // Run each clock on its own period
     // Edges are placed at absolute times, so rounding to the time precision
     // never drifts the period.
@@ -71,11 +85,11 @@ module reset_xcheck_tb;
         end
     endtask
 
-    initial run_clock(core_clk, CORE_PERIOD, 0.2);
-    initial run_clock(rx_clk0, LANE_PERIOD, 0.31);
-    initial run_clock(rx_clk1, LANE_PERIOD, 0.57);
-    initial run_clock(rx_clk2, LANE_PERIOD, 0.83);
-    initial run_clock(rx_clk3, LANE_PERIOD, 1.09);
+    initial run_clock(core_clk, core_period, 0.2);
+    initial run_clock(rx_clk0, lane_period, 0.31);
+    initial run_clock(rx_clk1, lane_period, 0.57);
+    initial run_clock(rx_clk2, lane_period, 0.83);
+    initial run_clock(rx_clk3, lane_period, 1.09);
     initial run_clock(hclk, HOST_PERIOD, 0.7);
 
 `ifdef XCHECK_TAPS
@@ -223,6 +237,8 @@ module reset_xcheck_tb;
 
     initial begin
         logic [31:0] read_data;
+
+        $display("xcheck: core period %0.6f ns, lane period %0.6f ns", core_period, lane_period);
 
         // Hold every reset for its minimum length
         #(RESET_LENGTH);
