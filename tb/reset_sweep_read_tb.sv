@@ -5,14 +5,9 @@
 module reset_sweep_read_tb;
 
     // Clocks
-    // The core runs at exactly 45 cycles per 16 hclk cycles, so every read
-    // started on a sixteenth hclk edge meets the same core phase and its
-    // acknowledge arrives at the same edge.
-    localparam realtime CORE_PERIOD = 40.0 / 45.0;
-    localparam realtime LANE_PERIOD = 80.0 / 45.0;
     localparam realtime HOST_PERIOD = 2.5;
     localparam realtime HOST_START = 0.37;
-    localparam int PHASE_CYCLES = 16;
+    localparam int PHASE_SEARCH = 64;
 
     // Bus timing and limits
     localparam realtime DRIVE_DELAY = 0.8;
@@ -114,6 +109,44 @@ module reset_sweep_read_tb;
         .scan_out    (scan_out)
     );
 
+    // Take the core period of the speed grade
+    function automatic real grade_period();
+        real period = 0.888889;
+        void'($value$plusargs("period_ns=%f", period));
+        if (!(period > 0.0)) begin
+            $fatal(1, "sweep: core period %f ns from +period_ns", period);
+        end
+        return period;
+    endfunction
+
+    // Find the fewest hclk cycles that hold a whole number of core cycles
+    function automatic int phase_cycles_of(real period);
+        for (int cycles = 1; cycles <= PHASE_SEARCH; cycles++) begin
+            real core_cycles = cycles * HOST_PERIOD / period;
+            real error = core_cycles - $floor(core_cycles + 0.5);
+            if (error < 1.0e-3 && error > -1.0e-3) begin
+                return cycles;
+            end
+        end
+        $fatal(1, "sweep: no %0d hclk cycles hold a whole number of %f ns core cycles", PHASE_SEARCH, period);
+        return 0;
+    endfunction
+
+    // Fit the core period to those hclk cycles
+    // The core period is rounded so that a whole number of core cycles fills
+    // the phase period (45 in 16 hclk cycles at 0.888889 ns, 25 in 8 at
+    // 0.8 ns). Every read started on an hclk edge of that period then meets
+    // the same core phase, and its acknowledge arrives at the same edge.
+    function automatic real phase_period(real period);
+        int cycles = phase_cycles_of(period);
+        return cycles * HOST_PERIOD / $floor(cycles * HOST_PERIOD / period + 0.5);
+    endfunction
+
+    // Run every lane at twice the core period
+    int      phase_cycles = phase_cycles_of(grade_period());
+    realtime core_period = phase_period(grade_period());
+    realtime lane_period = 2.0 * core_period;
+
     // Run the clocks
     task automatic run_clock(ref logic clock, input realtime period, input realtime start);
         realtime edge_time;
@@ -126,8 +159,8 @@ module reset_sweep_read_tb;
         end
     endtask
 
-    initial run_clock(core_clk, CORE_PERIOD, 0.0);
-    initial run_clock(rx_clk, LANE_PERIOD, 0.05);
+    initial run_clock(core_clk, core_period, 0.0);
+    initial run_clock(rx_clk, lane_period, 0.05);
     initial run_clock(hclk, HOST_PERIOD, HOST_START);
 
     // Number the hclk rising edges
@@ -211,7 +244,7 @@ module reset_sweep_read_tb;
     task automatic align();
         do begin
             @(posedge hclk);
-        end while (host_edge() % PHASE_CYCLES != 0);
+        end while (host_edge() % phase_cycles != 0);
     endtask
 
     // Present one transfer and wait for its response
@@ -534,6 +567,8 @@ module reset_sweep_read_tb;
         end
         $display("sweep: %s reads, edges %0d to %0d from the acknowledge, offsets %0d to %0d ps in steps of %0d ps",
                  kind, edge_first, edge_last, offset_first, offset_last, offset_step);
+        $display("sweep: core period %0.9f ns, %0d core cycles in %0d hclk cycles, lane period %0.9f ns", core_period,
+                 $rtoi(phase_cycles * HOST_PERIOD / core_period + 0.5), phase_cycles, lane_period);
 
         // Reset every domain from power-up
         #(RESET_LENGTH);

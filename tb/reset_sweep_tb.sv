@@ -4,8 +4,6 @@
 
 module reset_sweep_tb;
 
-    localparam realtime CORE_PERIOD = 0.888889;
-    localparam realtime LANE_PERIOD = 1.777778;
     localparam realtime HOST_PERIOD = 2.5;
     localparam realtime DRIVE_DELAY = 0.8;
     localparam realtime RESET_LENGTH = 40.0;
@@ -84,6 +82,20 @@ module reset_sweep_tb;
         .scan_out    (scan_out)
     );
 
+    // Take the core period of the speed grade
+    function automatic realtime grade_period();
+        real period = 0.888889;
+        void'($value$plusargs("period_ns=%f", period));
+        if (!(period > 0.0)) begin
+            $fatal(1, "sweep: core period %f ns from +period_ns", period);
+        end
+        return period;
+    endfunction
+
+    // Run every lane at twice the core period
+    realtime core_period = grade_period();
+    realtime lane_period = 2.0 * core_period;
+
     // Run the clocks
     // Edges are placed from an accumulated time, so the periods keep their
     // fraction of a picosecond.
@@ -98,8 +110,8 @@ module reset_sweep_tb;
         end
     endtask
 
-    initial run_clock(core_clk, CORE_PERIOD, 0.0);
-    initial run_clock(rx_clk, LANE_PERIOD, 0.05);
+    initial run_clock(core_clk, core_period, 0.0);
+    initial run_clock(rx_clk, lane_period, 0.05);
     initial run_clock(hclk, HOST_PERIOD, 0.37);
 
     // Watch the request into the core
@@ -353,6 +365,7 @@ module reset_sweep_tb;
         void'($value$plusargs("data_hold_ps=%d", data_hold));
         $display("sweep: edges %0d to %0d, offsets %0d to %0d ps in steps of %0d ps, write data held %0d ps",
                  edge_first, edge_last, offset_first, offset_last, offset_step, data_hold);
+        $display("sweep: core period %0.6f ns, lane period %0.6f ns", core_period, lane_period);
 
         // Reset every domain from power-up
         #(RESET_LENGTH);
