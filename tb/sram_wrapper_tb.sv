@@ -5,11 +5,24 @@ module sram_wrapper_tb;
 
   int failures = 0;
 
+  // Take the core period of the speed grade
+  function automatic realtime grade_period();
+    real period = 0.888889;
+    void'($value$plusargs("period_ns=%f", period));
+    if (!(period > 0.0))
+      $fatal(1, "sram_wrapper_tb: core period %f ns from +period_ns", period);
+    return period;
+  endfunction
+
   // Clocks
-  logic clk = 1'b0;
-  logic rclk = 1'b0;
-  always #1.0 clk = ~clk;
-  always #1.37 rclk = ~rclk;
+  // The lane clock writes the elastic buffer at twice the core period and
+  // 200 ppm fast, and the core clock runs everything else.
+  realtime core_period = grade_period();
+  realtime lane_period = 2.0 * core_period / 1.0002;
+  logic    clk = 1'b0;
+  logic    lane_clk = 1'b0;
+  always #(core_period / 2.0) clk = ~clk;
+  always #(lane_period / 2.0) lane_clk = ~lane_clk;
 
   // Block RAM
   logic        block_ce = 1'b0;
@@ -52,11 +65,11 @@ module sram_wrapper_tb;
   logic [31:0] buffer_rdata;
 
   elastic_buffer buffer (
-    .wclk  (clk),
+    .wclk  (lane_clk),
     .we    (buffer_we),
     .waddr (buffer_waddr),
     .wdata (buffer_wdata),
-    .rclk  (rclk),
+    .rclk  (clk),
     .re    (buffer_re),
     .raddr (buffer_raddr),
     .rdata (buffer_rdata)
@@ -126,20 +139,20 @@ module sram_wrapper_tb;
   // Elastic buffer steps
 
   task automatic buffer_write(input logic [4:0] address, input logic [31:0] data);
-    @(negedge clk);
+    @(negedge lane_clk);
     buffer_we = 1'b1;
     buffer_waddr = address;
     buffer_wdata = data;
-    @(negedge clk);
+    @(negedge lane_clk);
     buffer_we = 1'b0;
     buffer_wdata = ~data;
   endtask
 
   task automatic buffer_read(input logic [4:0] address, output logic [31:0] data);
-    @(negedge rclk);
+    @(negedge clk);
     buffer_re = 1'b1;
     buffer_raddr = address;
-    @(negedge rclk);
+    @(negedge clk);
     buffer_re = 1'b0;
     buffer_raddr = ~address;
     data = buffer_rdata;
@@ -289,10 +302,10 @@ module sram_wrapper_tb;
       fail("elastic_buffer read data changed without a read");
 
     // Check the read latency
-    @(negedge rclk);
+    @(negedge clk);
     buffer_re = 1'b1;
     buffer_raddr = 5'h1f;
-    @(posedge rclk);
+    @(posedge clk);
     #0.1;
     buffer_re = 1'b0;
     if (buffer_rdata !== image[31])
@@ -300,6 +313,7 @@ module sram_wrapper_tb;
   endtask
 
   initial begin
+    $display("sram_wrapper_tb: core period %0.6f ns, lane period %0.6f ns", core_period, lane_period);
     #10.0;
     check_block_ram();
     check_profile_ram();
