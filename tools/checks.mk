@@ -41,13 +41,15 @@ XCHECK_NEEDS =
 endif
 
 # Run the unknown-value testbench
+# The core period of the speed grade comes from BENCH_PERIOD, as for the
+# top-level testbench.
 # $(call xcheck_run,NAME,EXTRA FILES AND OPTIONS)
 define xcheck_run
 	@mkdir -p $(XCHECK_DIR)
 	@$(if $(NETLIST),test -f $(NETLIST) || { echo "xcheck: no netlist $(NETLIST)"; exit 1; })
 	@printf "%s\n" $(2) tb/reset_xcheck_tb.sv $(XCHECK_DESIGN) > $(XCHECK_DIR)/$(1).f
-	@echo "xcheck: simulating $(or $(NETLIST),the RTL) in four states, log in $(XCHECK_DIR)/$(1).log"
-	@$(CHECK_SIM) -f $(XCHECK_DIR)/$(1).f --top reset_xcheck_tb $(XCHECK_ARGS) > $(XCHECK_DIR)/$(1).log 2>&1; \
+	@echo "xcheck: simulating $(or $(NETLIST),the RTL) in four states at a core period of $(BENCH_PERIOD) ns, log in $(XCHECK_DIR)/$(1).log"
+	@$(CHECK_SIM) -f $(XCHECK_DIR)/$(1).f --top reset_xcheck_tb $(XCHECK_ARGS) +period_ns=$(BENCH_PERIOD) > $(XCHECK_DIR)/$(1).log 2>&1; \
 	echo $$? > $(XCHECK_DIR)/$(1).status; \
 	grep "^xcheck:\|^XCHECK\|rror" $(XCHECK_DIR)/$(1).log | head -40
 endef
