@@ -66,8 +66,9 @@ xcheck: $(XCHECK_NEEDS)
 	fi
 
 # Show that an interrupt register without reset is caught
+# The bad top has no TAPS parameter, so the RTL's TAPS define is taken back.
 xcheck-bad: $(XCHECK_NEEDS)
-	$(call xcheck_run,xcheck_bad,+define+XCHECK_TOP=flycatcher_dpd_unreset_irq tests/cases/xcheck_bad/flycatcher_dpd_unreset_irq.sv)
+	$(call xcheck_run,xcheck_bad,-U XCHECK_TAPS +define+XCHECK_TOP=flycatcher_dpd_unreset_irq tests/cases/xcheck_bad/flycatcher_dpd_unreset_irq.sv)
 	@if [ "$$(cat $(XCHECK_DIR)/xcheck_bad.status)" != 0 ] && grep -q "^XCHECK FAIL" $(XCHECK_DIR)/xcheck_bad.log \
 	    && grep -q "^xcheck: irq is x" $(XCHECK_DIR)/xcheck_bad.log; then \
 	    echo "xcheck-bad: the unreset interrupt was caught"; \
