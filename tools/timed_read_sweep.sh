@@ -98,7 +98,7 @@ run() {
         timeout "$TIMED_TIMEOUT" poppy sim -f "$dir/files.f" --top reset_sweep_read_tb \
             --timescale-override 1ns/1ps --threads 1 --build-threads 1 \
             -sdf "$select:reset_sweep_read_tb.dut=$dir/$corner.sdf" -sdf_port_wires \
-            +no_notifier -tchk_report "$dir/$run.tchk" \
+            +no_notifier -tchk_report "$dir/$run.tchk" +period_ns="$TIMED_PERIOD" \
             +kind="$kind" +edge_first="$edge" +edge_last="$edge" +offset_first_ps="$TIMED_OFFSET_FIRST" \
             +offset_last_ps="$TIMED_OFFSET_LAST" +offset_step_ps="$TIMED_OFFSET_STEP" 2>&1
         echo $? > "$dir/$run.status"
@@ -116,7 +116,8 @@ run() {
 }
 
 echo "timed-sweep-read: offsets $TIMED_OFFSET_FIRST to $TIMED_OFFSET_LAST ps in steps of $TIMED_OFFSET_STEP ps" \
-    "at edges ${edges[*]} from the acknowledge, ${kinds[*]} reads, corners ${corners[*]}, logs in $dir"
+    "at edges ${edges[*]} from the acknowledge, ${kinds[*]} reads, corners ${corners[*]}, core period $TIMED_PERIOD ns," \
+    "logs in $dir"
 for corner in "${corners[@]}"; do
     for kind in "${kinds[@]}"; do
         for edge in "${edges[@]}"; do

@@ -85,7 +85,7 @@ run() {
         timeout "$TIMED_TIMEOUT" poppy sim -f "$dir/files.f" --top reset_sweep_tb \
             --timescale-override 1ns/1ps --threads 1 --build-threads 2 \
             -sdf "$select:reset_sweep_tb.dut=$dir/$corner.sdf" -sdf_port_wires \
-            +no_notifier -tchk_report "$dir/$run.tchk" \
+            +no_notifier -tchk_report "$dir/$run.tchk" +period_ns="$TIMED_PERIOD" \
             +edge_first="$edge" +edge_last="$edge" +offset_first_ps="$TIMED_OFFSET_FIRST" \
             +offset_last_ps="$TIMED_OFFSET_LAST" +offset_step_ps="$TIMED_OFFSET_STEP" \
             +data_hold_ps="$TIMED_DATA_HOLD" 2>&1
@@ -104,7 +104,7 @@ run() {
 }
 
 echo "timed-sweep: offsets $TIMED_OFFSET_FIRST to $TIMED_OFFSET_LAST ps in steps of $TIMED_OFFSET_STEP ps" \
-    "at edges ${edges[*]} of the data phase, corners ${corners[*]}, logs in $dir"
+    "at edges ${edges[*]} of the data phase, corners ${corners[*]}, core period $TIMED_PERIOD ns, logs in $dir"
 for corner in "${corners[@]}"; do
     for edge in "${edges[@]}"; do
         while [ "$(jobs -rp | wc -l)" -ge "$TIMED_JOBS" ]; do
