@@ -4,9 +4,10 @@ Flycatcher-DPD specification
 Flycatcher-DPD is the closed-loop predistortion engine of one XY drive line.
 A control chip carries 32 copies of it. The pulse sequencer feeds the block
 two complex samples per core cycle, and the block sends two predistorted
-complex samples per cycle to the DAC serializer, which runs at 2.25 GS/s. The
-predistortion is a two-phase complex FIR whose coefficients come from one of
-64 stored profiles, selected per pulse by the sequencer.
+complex samples per cycle to the DAC serializer, which runs at 2.25 GS/s
+(2.5 GS/s in the 1.25 GHz grade). The predistortion is a two-phase complex
+FIR whose coefficients come from one of 64 stored profiles, selected per
+pulse by the sequencer.
 
 The loopback ADC returns the line's response on four lanes. The block
 rebuilds the sample stream on the core clock, records 2,048-sample blocks of
@@ -70,24 +71,40 @@ Clocks and modes
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 20 42
+   :widths: 18 17 17 16 32
 
    * - Clock
-     - Period
+     - Period, 1.125 GHz grade
+     - Period, 1.25 GHz grade
      - Source
      - Contents
    * - ``core_clk``
      - 888.889 ps
+     - 800 ps
      - chip PLL, mid east edge
      - Drive path, lane read sides, deskew, recorder, trainer, registers.
    * - ``rx_clk0`` to ``rx_clk3``
-     - 1,777.42 ps at +200 ppm
+     - 1,777.42 ps at +200 ppm (562.5 MHz nominal)
+     - 1,599.68 ps at +200 ppm (625 MHz nominal)
      - lane PHY, west edge
      - Lane front end and write side of the lane's elastic buffer.
    * - ``hclk``
      - 2,500 ps
+     - 2,500 ps
      - fabric, south edge
      - AHB-Lite slave and its half of the access handshake.
+
+The same RTL serves two speed grades. Release 1.3 is the 1.125 GHz grade.
+The 1.25 GHz grade is for a chip whose converters run at 2.5 GS/s, and it
+keeps the function, the latency and the training rate in core cycles, and the
+port budgets in picoseconds. In both grades each lane clock runs at half the
+core clock within 200 ppm, so every count of lane words against core cycles
+in this document (the backlog limit, the wait, the buffer depth and the
+deskew catch-up) is the same in both, and a time that involves only these
+two clocks is 0.9 times as long in the 1.25 GHz grade. Counts against
+``hclk`` are given for both grades. The testbenches take the core period
+from ``make`` as ``BENCH_PERIOD`` (0.888889 ns by default, 0.8 ns for the
+1.25 GHz grade) and derive the lane periods from it.
 
 All six clocks are asynchronous to each other. The design has two modes. In
 ``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1
@@ -159,43 +176,87 @@ reaches. The longest chain belongs to ``hresetn``, which must let an access
 that the core has already taken finish and let the acknowledge fall before
 the slave leaves reset. The edges of each chain are counted below at the
 slowest clock (``hclk``, 2.5 ns), which bounds the core and lane edges as
-well.
+well, because ``hclk`` is the slowest clock in both speed grades. The last
+two columns give the time of each step with the core and lane edges taken at
+their own periods, the lane clocks at -200 ppm (1,778.13 ps and 1,600.32 ps).
 
 .. list-table::
    :header-rows: 1
-   :widths: 62 12 26
+   :widths: 43 9 16 16 16
 
    * - Step of the longest chain (``hresetn``)
      - Edges
      - Time at 2.5 ns
+     - 1.125 GHz
+     - 1.25 GHz
    * - Slave reset asserts (2 edges), the request flop clears (1 edge),
        and one edge of margin
      - 4
+     - 10.0 ns
+     - 10.0 ns
      - 10.0 ns
    * - Core sees the request fall (two-flop synchronizer and one edge for
        metastability)
      - 3
      - 7.5 ns
+     - 2.67 ns
+     - 2.40 ns
    * - Core finishes an access already taken (4 cycles) and drops the
        acknowledge
      - 5
      - 12.5 ns
+     - 4.44 ns
+     - 4.00 ns
    * - Slave sees the acknowledge fall
      - 3
+     - 7.5 ns
+     - 7.5 ns
      - 7.5 ns
    * - Total
      - 15
      - 37.5 ns
+     - 24.6 ns
+     - 23.9 ns
 
-A core reset takes 3 edges to assert in the core and 3 more in each lane
-clock to clear the lane write sides (15 ns). For an access in flight, the
-slave must see the core in reset (3 edges), end the access with ERROR and
-drop the request (1 edge), and the core's request synchronizer must see it
-low (3 edges), which totals 10 edges (25 ns). A lane reset asserts in 3 lane
-edges and is seen by the core in 3 more, plus one edge to clear the read
-side (17.5 ns). The minimum length is therefore set to 40 ns, which is 16
-edges of the slowest clock, for each reset port alone and together. It
-assumes that all six clocks run during the reset.
+The other chains are shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 43 9 16 16 16
+
+   * - Chain
+     - Edges
+     - Time at 2.5 ns
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``core_rst_n`` asserts in the core (3 core edges) and in each lane
+       clock to clear the lane write sides (3 lane edges)
+     - 6
+     - 15.0 ns
+     - 8.00 ns
+     - 7.20 ns
+   * - ``core_rst_n`` ends an access in flight: it asserts in the core
+       (3 core edges), the slave sees the core in reset (3 ``hclk``
+       edges), ends the access with ERROR and drops the request (1 edge),
+       and the core's request synchronizer sees it low (3 core edges)
+     - 10
+     - 25.0 ns
+     - 15.33 ns
+     - 14.80 ns
+   * - ``rx_rst_nK`` asserts in 3 lane edges, is seen by the core in 3 more,
+       and clears the read side in one
+     - 7
+     - 17.5 ns
+     - 8.89 ns
+     - 8.00 ns
+
+The minimum length is therefore set to 40 ns, which is 16 edges of the
+slowest clock, for each reset port alone and together. It holds at both speed
+grades, since no chain needs more than 15 ``hclk`` edges. 40 ns are 45 core
+cycles at 1.125 GHz and 50 at 1.25 GHz, and 22.5 and 25 lane cycles at the
+nominal lane rates (562.5 and 625 MHz), against at most 8 core and 3 lane
+edges that a chain needs. It assumes that all six clocks run during the
+reset.
 
 Release 1.1 ends a waiting host data phase with ERROR at the first two edges
 of ``hresetn``, inside the first step of the chain, and leaves the timed
@@ -476,21 +537,29 @@ ports are listed below.
      - One-cycle pulse when reading ends with an alignment error.
 
 The lane unit testbenches give the following figures at a lane skew of up to
-12 words.
+12 words, at 1.125 GHz. Only core and lane edges take part, and with the
+lane phases scaled like the periods they come in the same order at both
+speed grades, so the 1.25 GHz column is the measured time scaled by
+800 / 888.889 = 0.9. It is derived and was not measured.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 36
+   :widths: 52 24 24
 
    * - Figure
-     - Value
+     - 1.125 GHz, measured
+     - 1.25 GHz, derived
    * - Latency from the last lane's word at the port to ``group_valid``
      - 8.00 to 8.89 ns
+     - 7.20 to 8.00 ns
    * - Aligned after the core reset is released (192 start and skew cases)
      - within 151 ns
+     - within 136 ns
    * - Aligned after a lane reset
      - within 111 ns
+     - within 100 ns
    * - Words held by a lane while aligned, at 12 words of skew
+     - at most 15
      - at most 15
 
 Alignment protocol model
@@ -501,9 +570,9 @@ A Murphi model, ``model/lane_align.m``, checks the protocol and runs under
 buffers, lane and core resets, lane clock stops with lost words, and the
 three deskew states. It starts from each phase of the marker period. Each
 core cycle is one rule, in which a lane delivers at most one data word in
-two cycles, as the lane clock runs at half the core clock. Words carry
-their true sample index, so the model can tell apart two groups with equal
-sequence numbers. ``model/README.rst`` describes it in full.
+two cycles, as the lane clock runs at half the core clock in both speed
+grades. Words carry their true sample index, so the model can tell apart two
+groups with equal sequence numbers. ``model/README.rst`` describes it in full.
 
 .. list-table::
    :header-rows: 1
@@ -783,35 +852,45 @@ access length does not depend on traffic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 14 26
+   :widths: 52 12 18 18
 
    * - Step of one access
      - Cycles
-     - Bound
+     - Bound, 1.125 GHz
+     - Bound, 1.25 GHz
    * - Address phase to payload registers (write data captured)
      - 1 hclk
+     - 2.5 ns
      - 2.5 ns
    * - Payload registers to request flop
      - 1 hclk
      - 2.5 ns
+     - 2.5 ns
    * - Request synchronized into the core and payload captured
      - 3 core
      - 2.67 ns
+     - 2.40 ns
    * - Core access and acknowledge flop
      - 4 core
      - 3.56 ns
+     - 3.20 ns
    * - Acknowledge reaches the slave (next edge, synchronizer and one edge
        for metastability)
      - 3 hclk
      - 7.5 ns
+     - 7.5 ns
    * - Response register
      - 1 hclk
      - 2.5 ns
+     - 2.5 ns
 
-The data phase lengths that result are given below. An access that waits
-behind the one before it waits at most 2 more cycles, until the slave sees
-the previous acknowledge fall, so the longest data phase is an ERROR from
-the core behind another access, 13 cycles. The interface sets 16 ``hclk``
+The core steps take 7 core cycles, 6.22 ns at 1.125 GHz and 5.60 ns at
+1.25 GHz. Both are less than three ``hclk`` cycles (7.5 ns), and a data
+phase is never longer at 1.25 GHz than at 1.125 GHz, so the data phase
+lengths that result, given below, hold at both speed grades. An access that
+waits behind the one before it waits at most 2 more cycles, until the slave
+sees the previous acknowledge fall, so the longest data phase is an ERROR
+from the core behind another access, 13 cycles. The interface sets 16 ``hclk``
 cycles as its bound for any data phase, which leaves a margin of 3 cycles.
 
 .. list-table::
@@ -1179,9 +1258,11 @@ both modes and at both corners. A tenth of the 888.9 ps core period
 uncertainty. The flops' clock pins are characterized from 5 to 320 ps, at
 5, 10, 20, 40, 80, 160 and 320 ps, so 80 ps is the last table point below
 that tenth, and no clock pin is timed by interpolation across the wide
-80 to 160 ps step. The SRAMs' clock pins are characterized only at 9 and
-227 ps, and 80 ps lies well inside that range. The lane and fabric clocks
-have longer periods but use the same cells, so they take the same limit.
+80 to 160 ps step. In the 1.25 GHz grade a tenth of the 800 ps period is
+80 ps itself, so the same limit holds. The SRAMs' clock pins are
+characterized only at 9 and 227 ps, and 80 ps lies well inside that range.
+The lane and fabric clocks have longer periods but use the same cells, so
+they take the same limit.
 The constraints of both modes set it with ``set_max_transition
 -clock_path``, the tree is built to meet it at SS, and the sign-off
 scripts read the slew at every clock pin of the final layout at each corner
@@ -1204,28 +1285,37 @@ the default arrays break the V6 spacing rule.
 Static IR drop must stay within 3% on each rail, fed from the M9 pins. The
 block is one level, so the whole figure is its share, and the chip grid adds
 its own drop above the pins. The analysis uses the following SRAM powers and
-the standard-cell activity of the sustained workload simulation.
+the standard-cell activity of the sustained workload simulation. In the
+1.25 GHz grade the SRAM powers scale with the clock, by 1.25 / 1.125.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 20 25
+   :widths: 28 10 16 14 18 14
 
    * - Macro
      - Count
-     - Power each
+     - Each, 1.125 GHz
+     - Total
+     - Each, 1.25 GHz
      - Total
    * - ``fakeram_256x64``
      - 8
      - 4 mW
      - 32 mW
+     - 4.445 mW
+     - 35.56 mW
    * - ``fakeregfile_32x46``
      - 4
      - 1.5 mW
      - 6 mW
+     - 1.667 mW
+     - 6.67 mW
    * - ``fakeram7_64x256``
      - 1
      - 5 mW
      - 5 mW
+     - 5.556 mW
+     - 5.56 mW
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1310,7 +1400,8 @@ the same data rate and the PHY's fill words absorb the clock offsets, so
 200 ppm adds no lasting fill. While searching, a lane holds at most 20 words
 as the core counts them before it drops its marker. The core sees a buffer up
 to about four words late and the lane sees the read pointer up to about five
-words late, so the write side sees at most about 29 of the 32 entries in use.
+words late, so the write side sees at most about 29 of the 32 entries in use
+at both speed grades.
 
 Backlog limit and wait
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1318,7 +1409,8 @@ Backlog limit and wait
 For a lane skew of S words and a marker period of P words, the alignment
 protocol model shows that the protocol needs a backlog limit of at least
 S + 1 words and a wait of at least 2S and at most 2(P - S) + 1 core cycles.
-The factor of 2 comes from the lane word rate, which is half the core clock.
+The factor of 2 comes from the lane word rate, which is half the core clock
+in both speed grades.
 A smaller limit or a shorter wait keeps steady lanes from aligning, and a
 longer wait lets a stale marker pair with the next markers of the other
 lanes.
@@ -1351,15 +1443,17 @@ Deskew catch-up
 
 Deskew reads one group per core cycle, which is twice the lane word rate.
 A backlog of B words per lane therefore drains in about 2B core cycles, so
-the up to 20 words left after a search drain in about 40 core cycles (36 ns),
-and the read side always catches up after a gap.
+the up to 20 words left after a search drain in about 40 core cycles (36 ns
+at 1.125 GHz, 32 ns at 1.25 GHz), and the read side always catches up after
+a gap.
 
 Trainer rate
 ~~~~~~~~~~~~
 
 With 4 taps a sample takes 11 core cycles. The start rule allows at most
-2,045 samples per pass, so a pass takes about 22,500 core cycles (20.0 us)
-and a training of 8 passes about 180,000 core cycles (160 us).
+2,045 samples per pass, so a pass takes about 22,500 core cycles and a
+training of 8 passes about 180,000 core cycles. That is 20.0 us and 160 us
+at 1.125 GHz, and 18.0 us and 144 us at 1.25 GHz.
 
 RTL freeze
 ~~~~~~~~~~
