@@ -171,6 +171,18 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 6,537
      - ``release_1.3.rst``
+   * - 1.25 GHz trial, release 1.3 RTL at 800 ps
+     - 255d8b2
+     - global routes
+     - +34.9
+     - 0
+     - +4.2
+     - 2
+     - not run
+     - 6,681
+     - ``trial_1g25.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
-command line, in a build folder of its own.
+command line, in a build folder of its own. The 1.25 GHz trial is timed on
+its global-route estimate by ``make trial-report``, not by the sign-off
+command.
