@@ -27,7 +27,7 @@ the floor.
 The trial pays for that setup in threshold voltage. 30.4% of its cells are
 SLVT, against the specification's 25% and 15.3% in release 1.3. The
 synthesis at 800 ps already takes 36.2%. Of the 13,690 SLVT cells, 7,321
-drive only the drive FIR's first multiplier stage. The core clock also
+feed only the drive FIR's first multiplier stage. The core clock also
 lands at 322.1 to 355.2 ps on the estimate, over the 350 ps window, with no
 ECO to re-centre it. The release 1.3 RTL therefore does not close 800 ps
 within the specification, and the changes proposed at the end aim at the
