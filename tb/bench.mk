@@ -20,7 +20,13 @@ BENCH_RUNS := workload deskew_sweep train_line profile_ops resets host_errors la
 BENCH_LOOP_ARGS := +hready_loop +verilator+rand+reset+2
 BENCH_LOOP_SEED := 31
 BENCH_PLUSARGS ?=
-BENCH_PERIOD := 0.888889
+
+# Core period of the speed grade in ns
+# The bench sets each lane clock to twice this period within 200 ppm and
+# keeps hclk at 2.5 ns. BENCH_PERIOD_1G25 is the 1.25 GHz grade's.
+BENCH_PERIOD ?= 0.888889
+BENCH_PERIOD_1G25 := 0.8
+BENCH_LOG_DIR ?= $(BENCH_DIR)
 BENCH_JOBS ?= 4
 BENCH_SIM := $(BENCH_DIR)/verilator/flycatcher_dpd_tb
 SRAM_RTL := rtl/elastic_buffer.sv rtl/block_ram.sv rtl/profile_ram.sv \
@@ -38,7 +44,7 @@ $(BENCH_SIM): $(BENCH_RTL) $(BENCH_TB)
 
 # Run each test and count the results
 bench: $(BENCH_SIM)
-	@passed=0; failed=0; \
+	@mkdir -p $(BENCH_LOG_DIR); passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    start=$$(date +%s%N); \
 	    case $$run in \
@@ -46,13 +52,13 @@ bench: $(BENCH_SIM)
 	        host_loop_*) args="$(BENCH_LOOP_ARGS) +verilator+seed+$${run#host_loop_}";; \
 	        *) args="";; \
 	    esac; \
-	    $(BENCH_SIM) +test=$${run%_[0-9]*} $$args $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	    $(BENCH_SIM) +test=$${run%_[0-9]*} $$args $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_LOG_DIR)/$$run.log 2>&1; \
 	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	    if [ "$$(grep -v "^- " $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $(BENCH_DIR)/$$run.log; then \
+	    if [ "$$(grep -v "^- " $(BENCH_LOG_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $(BENCH_LOG_DIR)/$$run.log; then \
 	        passed=$$((passed + 1)); printf "%-14s pass %7d ms\n" $$run $$milliseconds; \
 	    else \
 	        failed=$$((failed + 1)); printf "%-14s FAIL %7d ms\n" $$run $$milliseconds; \
-	        grep -m 3 "%Error\|BENCH FAIL" $(BENCH_DIR)/$$run.log; \
+	        grep -m 3 "%Error\|BENCH FAIL" $(BENCH_LOG_DIR)/$$run.log; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -151,3 +157,16 @@ $(SRAM_SIM): $(SRAM_RTL) tb/sram_wrapper_tb.sv
 sram-check: $(SRAM_SIM)
 	$(SRAM_SIM) > $(BENCH_DIR)/sram.log 2>&1; cat $(BENCH_DIR)/sram.log
 	@[ "$$(grep -v "^- " $(BENCH_DIR)/sram.log | tail -n 1)" = "BENCH PASS" ]
+
+# Run the bench at the 1.25 GHz grade's core period
+# bench-1g25 reuses the binary of bench, since the period is a run
+# argument, and keeps its logs apart. bench-sim-1g25 runs the simulator's
+# bench, which builds in seconds, for continuous integration.
+.PHONY: bench-1g25 bench-sim-1g25
+
+bench-1g25: $(BENCH_SIM)
+	$(MAKE) --no-print-directory bench BENCH_PERIOD=$(BENCH_PERIOD_1G25) BENCH_LOG_DIR=$(BENCH_DIR)/1g25
+
+bench-sim-1g25:
+	$(MAKE) --no-print-directory bench-sim BENCH_PERIOD=$(BENCH_PERIOD_1G25) BENCH_DIR=$(BENCH_DIR)_1g25
+

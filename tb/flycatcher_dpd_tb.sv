@@ -34,17 +34,11 @@ module flycatcher_dpd_tb;
   localparam int PROFILE_DONE = 3;
   localparam int ALIGN_ERROR = 4;
 
-  // Clock periods in ns
-  localparam real RX_NOMINAL = 1.0 / 0.5625;
-  localparam real RX_FAST = RX_NOMINAL / 1.0002;
-  localparam real RX_SLOW = RX_NOMINAL / 0.9998;
+  // Reset length and the bound on paths from hresetn, in ns
   localparam real RESET_LENGTH = 40.0;
   localparam real RESET_WINDOW = 0.7;
 
-  // Data phase lengths in hclk cycles
-  localparam int OKAY_CYCLES = 10;
-  localparam int CORE_ERROR_CYCLES = 11;
-  localparam int BEHIND_CYCLES = 2;
+  // Data phase of an ERROR that the slave decides alone, in hclk cycles
   localparam int SLAVE_ERROR_CYCLES = 3;
 
   // Responses near hresetn
@@ -52,10 +46,22 @@ module flycatcher_dpd_tb;
   localparam int SERVED = 1;
   localparam int EITHER = 2;
 
+  // Clock periods in ns
+  // Each lane clock runs at half the core rate, 200 ppm fast or slow. The
+  // clocks start once set_periods has run.
   realtime     core_period = 0.888889;
   realtime     hclk_period = 2.5;
-  realtime     rx_period[4] = '{RX_FAST, RX_FAST, RX_FAST, RX_FAST};
+  realtime     rx_nominal;
+  realtime     rx_fast;
+  realtime     rx_slow;
+  realtime     rx_period[4];
   realtime     rx_shift[4] = '{0.0, 0.0, 0.0, 0.0};
+  bit          periods_set = 0;
+
+  // Data phase lengths in hclk cycles, from the periods
+  int          okay_cycles;
+  int          core_error_cycles;
+  int          behind_cycles;
 
   // Clocks held low for stress tests
   bit          core_stopped = 0;
@@ -184,6 +190,7 @@ module flycatcher_dpd_tb;
   // Core clock
   initial begin
     realtime edge_time;
+    wait (periods_set);
     edge_time = 0.0;
     forever begin
       edge_time += core_period / 2.0;
@@ -208,6 +215,7 @@ module flycatcher_dpd_tb;
   for (genvar lane = 0; lane < 4; lane++) begin : lane_clock
     initial begin
       realtime edge_time;
+      wait (periods_set);
       edge_time = 0.05 + 0.31 * lane;
       forever begin
         edge_time += rx_period[lane] / 2.0 + rx_shift[lane];
@@ -277,6 +285,39 @@ module flycatcher_dpd_tb;
       fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, seen, seen, expected, expected));
   endfunction
 
+  // Set the lane periods and the host counts from the core period
+  // An access alone loads its payload and raises its request at the first
+  // two edges of its data phase. The core takes 3 cycles to synchronize and
+  // capture the request and 4 more to answer, rounded up to whole hclk
+  // cycles. The acknowledge then needs its next edge, the synchronizer and
+  // one edge for metastability, the response register one edge, and the
+  // last cycle of the data phase one more. An ERROR adds its second cycle.
+  // An access right behind another waits for the previous acknowledge to
+  // fall. The core sees the request fall after two synchronizer edges and
+  // one for metastability, and drops the acknowledge at the next edge.
+  function automatic void set_periods(realtime period);
+    core_period = period;
+    rx_nominal = 2.0 * core_period;
+    rx_fast = rx_nominal / 1.0002;
+    rx_slow = rx_nominal / 0.9998;
+    rx_period = '{rx_fast, rx_fast, rx_fast, rx_fast};
+    okay_cycles = 2 + hclk_cycles_of(7) + 3 + 1 + 1;
+    core_error_cycles = okay_cycles + 1;
+    behind_cycles = hclk_cycles_of(4);
+    periods_set = 1;
+  endfunction
+
+  // Count whole hclk cycles in some core cycles
+  function automatic int hclk_cycles_of(int count);
+    return int'($ceil(count * core_period / hclk_period));
+  endfunction
+
+  // Count the core cycles that some host accesses can take
+  // Each access has an address phase, a data phase and a cycle to post the next.
+  function automatic int core_cycles_of_accesses(int count);
+    return int'($ceil(count * (okay_cycles + 2) * hclk_period / core_period));
+  endfunction
+
   // Wait some core cycles
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -290,15 +331,15 @@ module flycatcher_dpd_tb;
   // Host access helpers
 
   // Check the length of a data phase
-  // An access that follows another at once may wait up to BEHIND_CYCLES more
+  // An access that follows another at once may wait up to behind_cycles more
   // for the previous acknowledge to fall.
   function automatic void check_length(string what, result_t result, bit behind = 1, bit by_slave = 0);
     int limit;
     if (result.dropped)
       return;
-    limit = by_slave ? SLAVE_ERROR_CYCLES : result.error ? CORE_ERROR_CYCLES : OKAY_CYCLES;
+    limit = by_slave ? SLAVE_ERROR_CYCLES : result.error ? core_error_cycles : okay_cycles;
     if (behind && !by_slave)
-      limit += BEHIND_CYCLES;
+      limit += behind_cycles;
     if (result.cycles > limit)
       fail($sformatf("%s took %0d data phase cycles with %s, expected at most %0d", what, result.cycles,
                      result.error ? "ERROR" : "OKAY", limit));
@@ -457,17 +498,30 @@ module flycatcher_dpd_tb;
   endfunction
 
   // Wait for alignment
-  task automatic wait_aligned(input int limit_ns = 4000);
+  // The limit is counted in marker periods of 64 lane words.
+  task automatic wait_aligned(input int limit_markers = 35);
     logic [31:0] status;
     realtime deadline;
-    deadline = $realtime + limit_ns;
+    deadline = $realtime + limit_markers * 64 * rx_nominal;
     do begin
       read_register(LANE_STATUS, status);
       if ((status[4] !== 1'b1 || status[3:0] !== 4'hf || status[11:8] !== 4'h0) && $realtime > deadline) begin
-        fail($sformatf("lanes not aligned after %0d ns, LANE_STATUS 0x%08h", limit_ns, status));
+        fail($sformatf("lanes not aligned after %0d marker periods, LANE_STATUS 0x%08h", limit_markers, status));
         return;
       end
     end while (status[4] !== 1'b1 || status[3:0] !== 4'hf || status[11:8] !== 4'h0);
+  endtask
+
+  // Wait until the slave can serve an access
+  // A transfer is served once it is sampled at hclk edge 3 after hresetn
+  // rises, and once the slave has seen the core leave reset. The core
+  // leaves it 4 core edges after core_rst_n rises, with one more for
+  // metastability, and the slave's synchronizer takes the two hclk edges
+  // after that. The access posted here is sampled at the next edge.
+  task automatic wait_first_access(input realtime core_released);
+    do
+      @(posedge hclk);
+    while (edge_number(hresetn_rose, $realtime) < 2 || $realtime < core_released + 5.0 * core_period);
   endtask
 
   // Bring the block up
@@ -481,7 +535,7 @@ module flycatcher_dpd_tb;
     core_rst_n = 1'b1;
     hresetn = 1'b1;
     rx_rst_n = 4'hf;
-    hclk_cycles(2);
+    wait_first_access($realtime);
 
     // Read identity and size
     expect_register("ID", ID, ID_VALUE);
@@ -523,10 +577,10 @@ module flycatcher_dpd_tb;
   endfunction
 
   // Wait for the command
-  task automatic wait_profile_command(input int limit_ns = 2000);
+  task automatic wait_profile_command(input int limit_cycles = 2250);
     logic [31:0] data;
     realtime deadline;
-    deadline = $realtime + limit_ns;
+    deadline = $realtime + limit_cycles * core_period;
     do begin
       read_register(PROFILE_CMD, data);
       if (data[31] && $realtime > deadline) begin
@@ -575,9 +629,9 @@ module flycatcher_dpd_tb;
   endtask
 
   // Wait for the recording
-  task automatic wait_recording(output logic [31:0] status, input int limit_ns = 4000);
+  task automatic wait_recording(output logic [31:0] status, input int limit_cycles = 4500);
     realtime deadline;
-    deadline = $realtime + limit_ns;
+    deadline = $realtime + limit_cycles * core_period;
     do begin
       hclk_cycles(20);
       read_register(REC_STATUS, status);
@@ -752,8 +806,8 @@ module flycatcher_dpd_tb;
     logic [31:0] status;
     realtime deadline;
 
-    deadline = $realtime + 300.0 + 1.2 * (training_last - training_first + 1) * training_passes * (taps + 7)
-               * core_period;
+    deadline = $realtime + 120 * hclk_period
+               + 1.2 * (training_last - training_first + 1) * training_passes * (taps + 7) * core_period;
     do begin
       hclk_cycles(40);
       read_register(TRAIN_STATUS, status);
@@ -936,7 +990,7 @@ module flycatcher_dpd_tb;
       loopback.set_hold(holds[0], holds[1], holds[2], holds[3]);
       loopback.trim();
       for (int lane = 0; lane < 4; lane++)
-        rx_period[lane] = (position + lane) % 2 == 0 ? RX_FAST : RX_SLOW;
+        rx_period[lane] = (position + lane) % 2 == 0 ? rx_fast : rx_slow;
 
       // Release with fill words
       while (loopback.group % 64 != (position * 37) % 64)
@@ -951,11 +1005,13 @@ module flycatcher_dpd_tb;
       released = $realtime;
       do
         read_register(ALIGN_ERRORS, errors_after);
-      while (errors_after - errors_before < 2 && $realtime < released + 2000.0);
+      while (errors_after - errors_before < 2 && $realtime < released + 16 * 64 * rx_nominal);
       released = $realtime;
       wait_aligned();
       align_time = $realtime - released;
-      if (align_time > (64 + 12 + 20) * RX_NOMINAL + 30.0)
+
+      // Allow a marker period, the skew and the drop limit, and one poll
+      if (align_time > (64 + 12 + 20) * rx_nominal + (okay_cycles + 2) * hclk_period)
         fail($sformatf("alignment took %0.0f ns from start position %0d, over a marker period, the skew and the drop limit",
                        align_time, position));
       read_register(ALIGN_ERRORS, errors_after);
@@ -1029,7 +1085,7 @@ module flycatcher_dpd_tb;
     int other;
 
     // Allow the reset, its synchronizer, the error count and the irq path
-    limit = 3 * RX_SLOW + 6 * core_period + 4 * hclk_period;
+    limit = 3 * rx_slow + 6 * core_period + 4 * hclk_period;
     for (int lane = 0; lane < 4; lane++) begin
       other = (lane + 2) % 4;
       read_register(ALIGN_ERRORS, errors_before);
@@ -1066,7 +1122,7 @@ module flycatcher_dpd_tb;
       while (loopback.group % 64 != 8)
         @(posedge core_clk);
       rx_rst_n[lane] = 1'b1;
-      #(40.0);
+      #(22.5 * rx_nominal);
       rx_rst_n[other] = 1'b0;
       #(RESET_LENGTH);
       rx_rst_n[other] = 1'b1;
@@ -1123,7 +1179,7 @@ module flycatcher_dpd_tb;
 
       // Watch three marker periods
       #(100.0);
-      while ($realtime < stopped + 3.0 * 64 * RX_NOMINAL) begin
+      while ($realtime < stopped + 3.0 * 64 * rx_nominal) begin
         read_register(LANE_STATUS, status);
         if (status[4] !== 1'b0)
           fail($sformatf("aligned while the clock of lane %0d is stopped, LANE_STATUS 0x%08h", lane, status));
@@ -1141,7 +1197,7 @@ module flycatcher_dpd_tb;
                    errors - errors_before, expected);
       record_pulse(8, 40, round == 0 ? BLOCK_SAMPLES : 96, 16);
       $display("[%s] clock of lane %0d stopped after a marker for %0.0f ns, first group %0d", test_name, lane,
-               3.0 * 64 * RX_NOMINAL, capture_group);
+               3.0 * 64 * rx_nominal, capture_group);
     end
     write_register(IRQ_STATUS, 32'h1f);
   endtask
@@ -1226,7 +1282,7 @@ module flycatcher_dpd_tb;
     int first;
     int last;
     bit [31:0] best_error;
-    real phases[3] = '{0.0, 0.61, 1.23};
+    real phases[3] = '{0.0, 0.343125, 0.691875};
 
     bring_up();
     store_profile(8, nominal_profile(taps));
@@ -1242,9 +1298,11 @@ module flycatcher_dpd_tb;
     for (int phase = 0; phase < 3; phase++) begin
 
       // Shift the lane clocks
+      // Each step is a fraction of the lane period, so the phases are the
+      // same at every core period.
       rx_rst_n = 4'h0;
       for (int lane = 0; lane < 4; lane++)
-        rx_shift[lane] = phases[phase] * (lane + 1) / 2.0;
+        rx_shift[lane] = phases[phase] * rx_nominal * (lane + 1) / 2.0;
       #(RESET_LENGTH);
       loopback.trim();
       rx_rst_n = 4'hf;
@@ -1473,6 +1531,7 @@ module flycatcher_dpd_tb;
     logic [31:0] data;
     result_t result;
     int stall;
+    int train;
     longint train_end;
 
     bring_up();
@@ -1516,9 +1575,12 @@ module flycatcher_dpd_tb;
       fail($sformatf("profile 20 loads as %h, stored %h", loaded, word));
 
     // Store during a pulse train
+    // The train must outlast 140 core cycles of waits and six host accesses,
+    // with 57 cycles to spare.
     word = random_profile(8000);
     write_staging(word);
-    for (int index = 0; index < 400; index++)
+    train = 140 + core_cycles_of_accesses(6) + 57;
+    for (int index = 0; index < train; index++)
       sequencer.push_pulse(index % 2 == 0 ? 6'd1 : 6'd2, 1);
     core_cycles(40);
     access(1'b1, PROFILE_CMD, 32'h100 | 21, 3'd2, result);
@@ -1602,6 +1664,8 @@ module flycatcher_dpd_tb;
     logic [15:0] addresses[8];
     result_t result;
     int tag;
+    int train;
+    int offsets;
     bit [255:0] old_word;
     bit [255:0] new_word;
     bit [255:0] loaded;
@@ -1647,8 +1711,10 @@ module flycatcher_dpd_tb;
     $display("[%s] lane resets alone in mid-traffic", test_name);
 
     // Fabric reset inside transfers
+    // Three falls per hclk cycle cover the address phase and a cycle past
+    // the longest data phase with OKAY.
     addresses = '{TRAIN_DELAY, TRAIN_RANGE, TRAIN_STEP, TRAIN_EPS, IRQ_ENABLE, STAGE, STAGE + 4, STAGE + 28};
-    for (int offset = 0; offset < 36; offset++)
+    for (int offset = 0; offset < 3 * (okay_cycles + 2); offset++)
       for (int kind = 0; kind < 2; kind++) begin
         for (int index = 0; index < 8; index++) begin
           values[index] = $urandom & register_mask(addresses[index]);
@@ -1686,7 +1752,10 @@ module flycatcher_dpd_tb;
     $display("[%s] fabric reset in each cycle of a transfer", test_name);
 
     // Core reset inside transfers
-    for (int offset = 0; offset < 30; offset++) begin
+    // A reset falls in every core cycle from the post to the end of the
+    // longest address and data phase with OKAY.
+    offsets = int'($floor((okay_cycles + 1) * hclk_period / core_period));
+    for (int offset = 0; offset < offsets; offset++) begin
       sequencer.set_traffic(1, 64'h00f, 1, 12, 15);
       write_register(TRAIN_DELAY, 32'h155);
       hclk_cycles(1);
@@ -1717,7 +1786,10 @@ module flycatcher_dpd_tb;
       store_profile(5, old_word);
       new_word = random_profile(8000);
       write_staging(new_word);
-      for (int index = 0; index < 60; index++)
+
+      // Outlast 10 core cycles and the command's access, with 16 to spare
+      train = 10 + core_cycles_of_accesses(1) + 16;
+      for (int index = 0; index < train; index++)
         sequencer.push_pulse(index % 2 == 0 ? 6'd1 : 6'd2, 1);
       core_cycles(10);
       write_register(PROFILE_CMD, 32'h100 | 5);
@@ -2171,7 +2243,9 @@ module flycatcher_dpd_tb;
     logic [31:0] enabled;
     result_t result;
     int tag;
+    int train;
     realtime change;
+    realtime irq_limit;
     logic [15:0] unmapped[$];
     logic [15:0] read_only[$];
 
@@ -2226,8 +2300,11 @@ module flycatcher_dpd_tb;
     training_refusals();
 
     // Profile command errors
+    // The train must outlast 20 core cycles and 19 host accesses, with 138
+    // cycles to spare.
     store_profile(9, nominal_profile(taps));
-    for (int index = 0; index < 800; index++)
+    train = 20 + core_cycles_of_accesses(19) + 138;
+    for (int index = 0; index < train; index++)
       sequencer.push_pulse(index % 2 == 0 ? 6'd8 : 6'd9, 1);
     core_cycles(20);
     write_register(PROFILE_CMD, 32'd30);
@@ -2253,14 +2330,19 @@ module flycatcher_dpd_tb;
     expect_register("IRQ_STATUS profile_done", IRQ_STATUS, 32'h1 << PROFILE_DONE);
     hclk_cycles(6);
     expect_value("irq with the bit disabled", irq, 0);
+
+    // Follow IRQ_ENABLE and IRQ_STATUS
+    // irq may take one core cycle and 3 hclk cycles, and the port is read one
+    // edge later.
+    irq_limit = core_period + 4 * hclk_period;
     write_register(IRQ_ENABLE, 32'h1 << PROFILE_DONE);
     change = $realtime;
-    while (irq !== 1'b1 && $realtime < change + 5 * hclk_period + 1.0)
+    while (irq !== 1'b1 && $realtime < change + irq_limit)
       @(posedge hclk);
     expect_value("irq after enable", irq, 1);
     write_register(IRQ_STATUS, 32'h1 << PROFILE_DONE);
     change = $realtime;
-    while (irq !== 1'b0 && $realtime < change + 5 * hclk_period + 1.0)
+    while (irq !== 1'b0 && $realtime < change + irq_limit)
       @(posedge hclk);
     expect_value("irq after clear", irq, 0);
     write_register(IRQ_ENABLE, 32'h0);
@@ -2336,8 +2418,9 @@ module flycatcher_dpd_tb;
     int tag;
     string what;
 
+    // Cut at each half cycle up to two cycles past the longest ERROR
     for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset < 28; offset++) begin
+      for (int offset = 0; offset < 2 * (core_error_cycles + 3); offset++) begin
         what = kind == 0 ? "read of a wrong size" : kind == 1 ? "write to ID" : "read of ID";
         hclk_cycles(3);
         tag = host.post(kind == 1, ID, 32'h5555_aaaa, kind == 0 ? 3'd1 : 3'd2);
@@ -2589,12 +2672,17 @@ module flycatcher_dpd_tb;
   // Choose the run
   initial begin
     real period;
-    if ($value$plusargs("period_ns=%f", period))
-      core_period = period;
+    period = core_period;
+    void'($value$plusargs("period_ns=%f", period));
+    set_periods(period);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     host.loop_ready = $test$plusargs("hready_loop");
     $display("[%s] core clock period %0.6f ns", test_name, core_period);
+    $display("[%s] lane clock periods %0.6f ns at +200 ppm and %0.6f ns at -200 ppm, hclk %0.3f ns", test_name,
+             rx_fast, rx_slow, hclk_period);
+    $display("[%s] data phases at most %0d hclk cycles with OKAY and %0d with ERROR, %0d more behind another access",
+             test_name, okay_cycles, core_error_cycles, behind_cycles);
 
     case (test_name)
       "workload": run_workload();
