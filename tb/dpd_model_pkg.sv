@@ -2,7 +2,17 @@
 
 package dpd_model_pkg;
 
-  localparam int LATENCY = 9;
+  // Drive latency, measured on each pulse
+  // The latency may take any count up to the limit, as long as every pulse
+  // and profile gets the same, so the checker measures it instead of
+  // assuming one. A pulse is matched at every latency up to twice the
+  // limit, on its first words that no other pulse reaches.
+  localparam int LATENCY_LIMIT = 10;
+  localparam int LATENCY_TRIED = 2 * LATENCY_LIMIT;
+  localparam int MEASURED_WORDS = 8;
+
+  // Judge each output this many cycles late, once its pulse is measured
+  localparam int JUDGE_DELAY = MEASURED_WORDS + LATENCY_TRIED + 4;
   localparam int PROFILES = 64;
   localparam int MAX_TAPS = 4;
   localparam int BLOCK_SAMPLES = 2048;
@@ -158,7 +168,7 @@ package dpd_model_pkg;
     bit [255:0] profile_memory [PROFILES];
     bit [255:0] coefficients;
 
-    // Set by step() on a boundary cycle, seen as pulse_start_out LATENCY cycles later
+    // Set by step() on a boundary cycle
     bit boundary;
 
     bit previous_valid;
@@ -192,7 +202,7 @@ package dpd_model_pkg;
       profile_memory[profile] = word;
     endfunction
 
-    // Returns the dac_data word that leaves the output register LATENCY cycles later
+    // Returns the dac_data word of this input cycle, whatever the latency
     function bit [55:0] step(bit valid, bit [5:0] profile, bit [47:0] data);
       bit [55:0] result;
       longint sum_i;

@@ -273,9 +273,17 @@ module flycatcher_dpd_tb;
     trained_peak = '{0, 0};
   end
 
+  // First failure of the run, for the summary
+  string       first_failure = "";
+  realtime     first_failure_time = 0.0;
+
   // Report a failed check
   function automatic void fail(string message);
     failures++;
+    if (first_failure == "") begin
+      first_failure = $sformatf("%s: %s", test_name, message);
+      first_failure_time = $realtime;
+    end
     $error("%s: %s (at %0.3f ns, core cycle %0d)", test_name, message, $realtime, drive.cycle);
   endfunction
 
@@ -673,7 +681,11 @@ module flycatcher_dpd_tb;
     read_burst(addresses, data);
     foreach (first_samples[s])
       first_samples[s] = data[s];
-    first_cycle = record_cycle + LATENCY;
+    if (drive.latency < 0) begin
+      fail("recording checked before any pulse measured the drive latency");
+      return;
+    end
+    first_cycle = record_cycle + drive.latency;
     lowest = loopback.group - (loopback.edge_count - first_cycle) / 2 - 200;
     capture_group = loopback.find_group(first_samples, lowest, lowest + 400);
     if (capture_group < 0) begin
@@ -747,9 +759,11 @@ module flycatcher_dpd_tb;
   endtask
 
   // Compute the loop delay
+  // The ADC samples that the loopback sends at edge e come from the DAC
+  // word of input cycle e - 1 - latency.
   function automatic int recorded_delay();
     longint capture_time;
-    capture_time = 2 * (loopback.sent_cycle(capture_group) - 1 - 10);
+    capture_time = 2 * (loopback.sent_cycle(capture_group) - 2 - drive.latency);
     return int'(2 * record_cycle - capture_time) + main_tap + line_delay + line_main;
   endfunction
 
@@ -895,17 +909,18 @@ module flycatcher_dpd_tb;
     $display("[%s] %0d cycles at full rate, %0.3f samples per cycle", test_name, window, samples_per_cycle);
 
     // Measure the drive latency
+    // The idle cycles let the last pulse's two tail words leave first.
     sequencer.set_traffic(0, '0, 1, 1, 0);
     sequencer.drain();
-    sequencer.push_idle(12);
+    sequencer.push_idle(drive.latency + 3);
     sequencer.drain();
     drive.arm_probe();
     sequencer.push(1'b1, 6'd9, seq_word(1024, 0, 0, 0));
     sequencer.push_idle(24);
     sequencer.drain();
     core_cycles(4);
-    latency = drive.probe_latency;
-    expect_value("drive latency", latency, LATENCY);
+    latency = drive.latency;
+    expect_value("drive latency of an impulse", drive.probe_latency, latency);
 
     // Record while the traffic runs
     sequencer.set_traffic(1, 64'h100, 2000, 2000, 0);
@@ -1511,7 +1526,7 @@ module flycatcher_dpd_tb;
     core_cycles(20);
 
     // Find peak and side samples
-    peak_time = 2 * drive.probe_input + half + main_tap + line_delay + line_main;
+    peak_time = 2 * (drive.probe_input + drive.latency + 1) + half + main_tap + line_delay + line_main;
     sample = loopback.adc_at(peak_time);
     peak = $sqrt(real'(adc_i(sample) ** 2 + adc_q(sample) ** 2));
     worst = 0.0;
@@ -2190,7 +2205,7 @@ module flycatcher_dpd_tb;
       @(negedge core_clk);
       edges++;
     end while (dac_valid !== 1'b1 && edges < 20);
-    expect_value("edges from core_rst_n high to dac_valid high with scan_mode", edges, 12);
+    expect_value("edges from core_rst_n high to dac_valid high with scan_mode", edges, 3 + drive.latency);
     $display("[%s] core reset with scan_mode: output low after 3 edges, first output at edge %0d", test_name, edges);
 
     // Restart one lane
@@ -2697,13 +2712,24 @@ module flycatcher_dpd_tb;
     endcase
 
     // Drain the drive checker
-    core_cycles(20);
+    // The checker judges each output JUDGE_DELAY cycles late.
+    core_cycles(20 + JUDGE_DELAY);
     if (drive.compared == 0)
       fail("no drive output was compared");
-    failures += drive.mismatches + drive.gap_errors + host.protocol_errors;
+    if (drive.latency < 0)
+      fail("no pulse measured the drive latency");
+    $display("[%s] drive latency %0d cycles on %0d measured pulses with %0d profiles", test_name, drive.latency,
+             drive.pulses_measured, $countones(drive.profiles_measured));
+    failures += drive.mismatches + drive.gap_errors + drive.latency_errors + host.protocol_errors;
     $display("[%s] longest data phases: %0d cycles with OKAY, %0d with ERROR", test_name, host.longest_okay,
              host.longest_error);
     $display("[%s] %0d drive words compared, %0d failures", test_name, drive.compared, failures);
+    if (drive.first_error != "" && (first_failure == "" || drive.first_error_time < first_failure_time)) begin
+      first_failure = drive.first_error;
+      first_failure_time = drive.first_error_time;
+    end
+    if (failures > 0)
+      $display("[%s] first failure at %0.3f ns: %s", test_name, first_failure_time, first_failure);
     if (failures == 0)
       $display("BENCH PASS");
     else

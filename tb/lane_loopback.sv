@@ -105,7 +105,7 @@ module lane_loopback
           pending[2 * (edge_count % 2) + half] = convert(word, half);
         else
           pending[2 * (edge_count % 2) + half] = pattern(group, 2 * int'(edge_count % 2) + half);
-        adc_samples[(2 * (edge_count - 10) + half) % (4 * HISTORY)] = pending[2 * (edge_count % 2) + half];
+        adc_samples[(2 * edge_count + half) % (4 * HISTORY)] = pending[2 * (edge_count % 2) + half];
       end
 
       // Send a group
@@ -134,6 +134,8 @@ module lane_loopback
   endtask
 
   // Look up an ADC sample
+  // Sample 2e + h is half h of the output word that the core clock edge e
+  // finds at the DAC port.
   function automatic bit [23:0] adc_at(longint sample_time);
     return adc_samples[sample_time % (4 * HISTORY)];
   endfunction
