@@ -170,3 +170,51 @@ bench-1g25: $(BENCH_SIM)
 bench-sim-1g25:
 	$(MAKE) --no-print-directory bench-sim BENCH_PERIOD=$(BENCH_PERIOD_1G25) BENCH_DIR=$(BENCH_DIR)_1g25
 
+# Show the latency rule on three drive paths
+# Each case patches a copy of the RTL. The paths of 11 cycles and of a
+# latency that depends on the profile must fail the workload with their own
+# message as the run's first failure. The path with one more stage, 10
+# cycles, must pass every run with FIGURE drive_latency_cycles at 10.
+LATENCY_DIR = $(BENCH_DIR)/latency
+LATENCY_MESSAGE_11 := drive_checker: drive latency of 11 cycles is over the limit of 10
+LATENCY_MESSAGE_profile := drive_checker: drive latency differs between pulses
+
+# $(call latency_copy,CASE) copies the RTL and applies the case's patch
+latency_copy = rm -rf $(LATENCY_DIR)/$(1) && mkdir -p $(LATENCY_DIR)/$(1) && cp -r rtl $(LATENCY_DIR)/$(1)/rtl \
+    && patch -s -d $(LATENCY_DIR)/$(1) -p1 < tests/cases/latency_$(1)/drive_fir.patch \
+    || { echo "$@: tests/cases/latency_$(1)/drive_fir.patch does not apply"; exit 1; }
+
+# $(call latency_runs,CASE,RUNS) runs the bench on the copy and succeeds
+# only if every run passes
+latency_runs = $(MAKE) --no-print-directory bench-sim BENCH_DIR=$(LATENCY_DIR)/$(1)/check BENCH_RUNS="$(2)" \
+    BENCH_RTL="$$(ls $(LATENCY_DIR)/$(1)/rtl/*.sv | sort | tr '\n' ' ') $(sort $(wildcard models/*.sv))" \
+    > $(LATENCY_DIR)/$(1)/check.log 2>&1
+
+.PHONY: latency-cases latency-fails-11 latency-fails-profile latency-passes-10
+
+latency-cases: latency-fails-11 latency-fails-profile latency-passes-10
+	@echo "latency-cases: the latency rule failed both bad paths and passed the 10-cycle path"
+
+latency-fails-11 latency-fails-profile: latency-fails-%:
+	@$(call latency_copy,$*)
+	@echo "$@: running the workload on tests/cases/latency_$*"
+	@if $(call latency_runs,$*,workload); then echo "$@: FAIL, the workload passed"; exit 1; fi
+	@log=$$(ls $(LATENCY_DIR)/$*/check/*workload.log); \
+	first=$$(grep -m 1 "^\[workload\] first failure at " $$log); \
+	echo "$$first"; \
+	if grep -q "^BENCH FAIL" $$log && echo "$$first" | grep -qF "$(LATENCY_MESSAGE_$*)"; then \
+	    echo "$@: the workload failed first with '$(LATENCY_MESSAGE_$*)'"; \
+	else \
+	    echo "$@: FAIL, the workload did not fail first with '$(LATENCY_MESSAGE_$*)'"; exit 1; \
+	fi
+
+latency-passes-10:
+	@$(call latency_copy,10)
+	@echo "$@: running $(words $(BENCH_RUNS)) runs on tests/cases/latency_10"
+	@$(call latency_runs,10,$(BENCH_RUNS)) || { tail -n 20 $(LATENCY_DIR)/10/check.log; echo "$@: FAIL, a run failed"; exit 1; }
+	@tail -n 1 $(LATENCY_DIR)/10/check.log
+	@log=$$(ls $(LATENCY_DIR)/10/check/*workload.log); \
+	grep "^FIGURE drive_latency_cycles" $$log; \
+	grep -q "^FIGURE drive_latency_cycles 10$$" $$log \
+	    || { echo "$@: FAIL, the workload did not measure 10 cycles"; exit 1; }
+	@echo "$@: every run passed at 10 cycles"
