@@ -36,7 +36,7 @@ port, and each output listed with a clock is driven by a flop of that clock.
      - 1
      -
      - east, middle
-     - Core clock, 1.125 GHz from the chip PLL.
+     - Core clock from the chip PLL, 1.125 GHz or 1.25 GHz by speed grade.
    * - ``core_rst_n``
      - in
      - 1
@@ -78,7 +78,8 @@ port, and each output listed with a clock is driven by a flop of that clock.
      - 1
      -
      - west
-     - Recovered clock of lane K, 562.5 MHz within 200 ppm.
+     - Recovered clock of lane K, half the core clock frequency within
+       200 ppm.
    * - ``rx_rst_n0`` to ``rx_rst_n3``
      - in
      - 1
@@ -202,6 +203,13 @@ pin order that is handed to chip integration.
 Clocks and timing budgets
 -------------------------
 
+The same RTL serves two speed grades. In the 1.125 GHz grade (release 1.3)
+``core_clk`` runs at 1.125 GHz and each lane clock at 562.5 MHz. In the
+1.25 GHz grade ``core_clk`` runs at 1.25 GHz and each lane clock at 625 MHz.
+Each lane clock may lie anywhere within 200 ppm of its nominal rate, and
+``hclk`` runs at 400 MHz in both grades. Counts in this document hold in
+both grades unless a grade is named.
+
 The six clocks are asynchronous to each other. The core clock tree has an
 insertion delay of 300 ps to 350 ps at each core flop and macro clock pin at
 the slow corner. The sequencer's and the DAC serializer's port registers are
@@ -249,18 +257,19 @@ mean clock arrival (325 ps).
      - 0 to 5 ns
      - clock pin
 
-The budgets hold at the slow corner (SS, 0.63 V, 100 C), with hold also
-checked at the fast corner. Each port is driven by a ``BUFx4_ASAP7_75t_R`` and
-each output drives 5 fF. The reset ports are asynchronous inputs.
+The budgets are the same in picoseconds in both grades. They hold at the
+slow corner (SS, 0.63 V, 100 C), with hold also checked at the fast corner.
+Each port is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 5 fF.
+The reset ports are asynchronous inputs.
 
 
 Resets
 ------
 
 Each clock domain has an active-low reset port. A reset port must stay low
-for at least 40 ns while all six clocks run. This holds for each reset alone
-and for any set of resets together. A reset of one domain has the following
-effect at the ports.
+for at least 40 ns while all six clocks run, in both grades. This holds for
+each reset alone and for any set of resets together. A reset of one domain
+has the following effect at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +311,10 @@ Drive interface
 A cycle with ``seq_valid`` at 1 carries samples 2c and 2c+1 of cycle c. A
 cycle with ``seq_valid`` at 0 contributes zero samples, and the output keeps
 running. The samples that enter the input register at a core clock edge leave
-the output register 9 edges later, for all profiles and all values of ``TAPS``.
+the output register a fixed number of edges later, the drive latency. The
+drive latency is at most 10 edges, and it is the same for every pulse, every
+profile and every value of ``TAPS``, so pulses stay aligned across channels.
+In release 1.3 it is 9 edges in both grades.
 
 A pulse boundary is a valid cycle whose ``seq_profile`` differs from that of
 the last valid cycle, or the first valid cycle after an invalid one or after
@@ -315,10 +327,10 @@ between consecutive cycles without a gap.
 The input register first captures ``seq_*`` at the 5th or 6th rising edge of
 ``core_clk`` after ``core_rst_n`` rises, because the release passes through a
 synchronizer. Until then ``dac_valid`` and ``dac_data`` are 0. ``dac_valid``
-rises 9 edges after that first capture, together with the output samples of
-that input cycle. It then stays at 1 until the next core reset, including
-invalid input cycles and filter tails. The serializer and the recorder take
-each cycle.
+rises one drive latency after that first capture, together with the output
+samples of that input cycle. It then stays at 1 until the next core reset,
+including invalid input cycles and filter tails. The serializer and the
+recorder take each cycle.
 
 
 Lane interface
@@ -353,7 +365,8 @@ follows.
 Lane K carries sample 4g+K of group g, so the four data words with one
 sequence number form one group of four consecutive samples. The block
 tolerates up to 12 lane words of skew between lanes, with each lane clock
-anywhere within 200 ppm of 562.5 MHz, without a sample error.
+anywhere within 200 ppm of half the core clock frequency, without a sample
+error.
 
 
 Host interface
@@ -378,8 +391,16 @@ rules, and ``hreadyout`` is a register output.
 follows a change of IRQ_STATUS or IRQ_ENABLE within one core cycle plus 3
 ``hclk`` cycles.
 
-The Flycatcher-DPD specification (Host access) gives the data phase lengths
-that the design reaches within the bound of 16 cycles.
+Within the bound of 16 cycles, the data phase lasts at most 10 cycles with
+OKAY, 11 with an ERROR from the core, 13 for such an ERROR behind another
+access, and 3 for an ERROR that the slave decides alone (Flycatcher-DPD
+specification, Host access). These counts hold in both grades. The core's
+part of an access, 3 core cycles to synchronize and capture the request and
+4 to answer it, takes 6.22 ns at 1.125 GHz and 5.60 ns at 1.25 GHz, within
+3 ``hclk`` cycles in both. An access right behind another waits until the
+slave has seen the previous acknowledge fall. The core drops it within 4
+core cycles of the request's fall (3.56 ns or 3.20 ns), which costs at most
+2 ``hclk`` cycles in both.
 
 Reset of the host interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,8 +491,7 @@ Outside a reset the payload of an access is loaded at the first edge of its
 data phase and its request rises at the second edge after its address
 phase. An access that follows another closely waits until the slave has
 seen the previous acknowledge fall, which moves both edges up to 2 edges
-later. An access that completes with OKAY has a data phase of at most 10
-``hclk`` cycles (Flycatcher-DPD specification, Host access).
+later in both grades.
 
 A request that is already with the core when ``hresetn`` falls is carried
 out there once, as a whole, with the payload loaded before the reset. Its
