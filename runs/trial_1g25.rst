@@ -29,9 +29,12 @@ SLVT, against the specification's 25% and 15.3% in release 1.3. The
 synthesis at 800 ps already takes 36.2%. Of the 13,690 SLVT cells, 7,321
 feed only the drive FIR's first multiplier stage. The core clock also
 lands at 322.1 to 355.2 ps on the estimate, over the 350 ps window, with no
-ECO to re-centre it. The release 1.3 RTL therefore does not close 800 ps
-within the specification, and the changes proposed at the end aim at the
-SLVT share and the setup margin, not at negative slack.
+ECO to re-centre it. Taken on through detailed routing and the ECO stage,
+the same flow reaches +41.7 ps setup and +18.5 ps hold in the sign-off's
+timing, with the tree back in its window, but keeps 29.9% SLVT and leaves
+one pin over the slew limit. The release 1.3 RTL therefore does not close
+800 ps within the specification, and the changes proposed at the end aim at
+the SLVT share and the setup margin, not at negative slack.
 
 ::
 
@@ -949,6 +952,90 @@ The 800 ps synthesis keeps the depth of the drive FIR and trainer paths and
 gains their 50 to 89 ps by cell choice, with 6,018 more SLVT cells and
 2,661 more cells in all.
 
+The trial routed in detail
+--------------------------
+
+Because the trial met the setup floor on its estimate, the same checkout was
+also taken through the remaining release 1.3 stages at 800 ps (``make
+finish SPEED_GRADE=1g25``: detailed routing, the ECO stage on extracted
+wires, fill and GDS, about 3 minutes on 8 threads), to see whether the
+estimate holds. The stage scripts are those of commit 732e382, unchanged
+since. The sign-off command then judged the routed layout with
+``signoff run signoff/flycatcher_dpd_1g25.toml --only
+corners,parasitics,slack,clocks,electrical`` (8 minutes), and ``make
+margins``, ``make signoff-scripts`` and ``make hold-buffers`` ran on it with
+``SPEED_GRADE=1g25`` and the flow's own extraction.
+
+::
+
+   PASS  slack        42 of 42 items passed, 157 s
+   PASS  clocks       40 of 40 items passed, 493 s
+   FAIL  electrical   11 of 13 items passed, 157 s
+           fail slew/func/SS: 1 pins over; worst _48298_/Y 0.3427 ns (at most 0.32)
+   figures: period_ns=0.8 setup_slack_ns=0.041725 hold_slack_ns=0.018509
+   check_cells: 45767 standard cells, 13693 SLVT (29.9%, limit 25%)
+   check_insertion: core_clk 6213 sinks, insertion 310.5 to 338.6 ps, mean 325.9 ps, window 300 to 350 ps
+   margins: every class meets the setup floor of 32.8 ps
+   margins: every class meets the hold floor of 14.8 ps
+
+On extracted wires the release 1.3 RTL and flow meet 800 ps with the
+release 1.3 floors in every class and both modes, by the sign-off's own
+timing. The ECO stage mended the profile memory's hold (SRAM inputs +21.6 ps
+at FF) and re-centred the core tree inside the window. Two faults remain.
+The SLVT share stays over the specification's limit, and one
+``OAI22xp33`` in the trainer's coefficient words drives its net at
+342.7 ps against Liberty's 320 ps at SS, a cell that the routing stage's
+downsizing took to its smallest size and that the ECO stage's slew repair
+left alone.
+
+.. list-table:: Trial routed in detail against release 1.3, both extracted
+   :header-rows: 1
+
+   * - Figure
+     - Trial routed
+     - Release 1.3
+   * - Setup at SS, worst (sign-off)
+     - +41.7 ps
+     - +42.1 ps
+   * - Hold at FF, worst (sign-off)
+     - +18.5 ps
+     - +18.5 ps
+   * - Worst class setup at SS, core register to register
+     - +41.7 ps
+     - +42.1 ps
+   * - Worst class hold at FF, core register to register
+     - +18.5 ps
+     - +18.5 ps
+   * - SRAM inputs, setup SS and hold FF
+     - +74.6 and +21.6 ps
+     - +115.1 and +22.6 ps
+   * - Standard cells
+     - 45,767
+     - 43,804
+   * - SLVT cells (limit 25%)
+     - **13,693 (29.9%)**
+     - 6,712 (15.3%)
+   * - Hold buffers, final layout
+     - 1,566
+     - 1,939
+   * - of which on SRAM inputs
+     - 848
+     - 1,243
+   * - core_clk insertion and skew at SS
+     - 310.5 to 338.6 ps, 28.0 ps
+     - 312.8 to 340.6 ps, 27.8 ps
+   * - Pins over the slew limit
+     - **1**
+     - 0
+
+The ECO stage added 805 of the 1,566 hold buffers, 540 of them on SRAM
+inputs, so the estimate's hold tail at the SRAMs is as wide at 800 ps as at
+888.9 ps. The SRAM inputs lost 40.5 ps of setup against release 1.3, close
+to the 88.9 ps of period less the delay that the faster cells gained, and
+still keep +74.6 ps, so setup and hold do not meet there at 800 ps either.
+Power, IR drop, DRC, LVS and the function checks were not run on this
+layout, which is no release and is not signed off.
+
 What would close 800 ps
 -----------------------
 
@@ -1005,7 +1092,8 @@ Recorder
 Profile store
    No RTL change. The +4.2 ps at the write data comes from the routing
    stage's repairs after its hold repair, and the ECO stage on extracted
-   wires mends it, as it mended release 1.3's +1.9 ps on the estimate.
+   wires mends it, as it mended release 1.3's +1.9 ps on the estimate. On
+   the routed trial the SRAM inputs hold +21.6 ps at FF.
 Deskew, lanes and host
    No change. The lanes' worst is the read gate enable from the write
    pointer synchronizer (+54.3 ps, 10 cells), and the host's the staging
@@ -1013,13 +1101,19 @@ Deskew, lanes and host
    data and +17.3 ps at the AHB inputs.
 Clocks
    No change to the tree's structure. The spread of 33.1 ps fits the 50 ps
-   window. The ECO stage's pad re-centring must bring the mean back to
-   325 ps on extracted wires. If the extraction confirms the global-route
-   estimate, the clock-tree stage should aim the pads 21.5 ps lower.
+   window, and on the routed trial the ECO stage's pad re-centring brought
+   the core tree to 310.5 to 338.6 ps (mean 325.9 ps) on extracted wires.
 Floorplan
    No change. The worst paths carry 2% of wire or less, and the SRAM reads
    keep +295.6 ps. The two RTL changes add about 570 um2, which takes the
    utilization from 54.1% to about 56% on the fixed outline.
+
+Flow
+   The routed trial shows one more fault that no RTL change removes: the
+   routing stage's downsizing can leave a smallest-size cell on a wire that
+   detailed routing lengthens past the slew limit. The ECO stage's slew
+   repair must then size it back up. Its margin of a tenth of the limit
+   was enough at 888.9 ps and missed one pin at 800 ps.
 
 With both RTL changes, the 9,650 SLVT cells that reach only the drive FIR's
 byte products or the trainer's multiplier first stages should mostly no
@@ -1029,14 +1123,16 @@ is an expectation from the depth, and only a new trial can measure it.
 Not run, and weaknesses
 -----------------------
 
-* The trial stops at global routes. No detailed routing, extraction, ECO,
-  final layout or sign-off was run, so every trial figure is an estimate,
-  and the estimate's error was measured on release 1.3 at 888.9 ps, not on
-  this layout.
+* The trial stops at global routes, and every figure outside the section
+  on the routed trial is an estimate, whose error was measured on release
+  1.3 at 888.9 ps, not on this layout. The routed trial had only the
+  sign-off's timing, clock and electrical checks. Power, IR drop, DRC,
+  LVS, equivalence and the function checks were not run on it.
 * Setup is tabulated at SS and hold at FF alone. Both corners read the
   same wire estimate, so they differ only in the cell views.
 * In shift mode, 4,572 endpoints behind the clock gates are untimed in this
-  timer. The sign-off's timing check would time them, and was not run.
+  timer on the estimate. The sign-off's timing check timed them on the
+  routed trial only.
 * The skew of the worst paths is counted before the common path credit.
 * A logic cell is given a unit by the endpoints that it reaches, which is
   a guide rather than an ownership.
