@@ -181,8 +181,19 @@ judges, and area is the standard-cell area without fill and taps.
      - not run
      - 6,681
      - ``trial_1g25.rst``
+   * - 1.25 GHz trial routed in detail
+     - 43b279c
+     - GDS, sign-off timing, clock and electrical checks
+     - +41.7
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 6,728
+     - ``trial_1g25.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own. The 1.25 GHz trial is timed on
 its global-route estimate by ``make trial-report``, not by the sign-off
-command.
+command. Its routed copy was judged by the sign-off command's timing, clock
+and electrical checks alone, and fails the electrical check on one pin.
