@@ -222,8 +222,7 @@ module drive_checker
       if (fits[index] == latency)
         known = 1;
     if (!known) begin
-      report($sformatf({"drive latency differs between pulses: %0d cycles for the pulse at input cycle %0d ",
-                        "with profile %0d, %0d for the pulse at input cycle %0d with profile %0d"},
+      report($sformatf("drive latency differs between pulses: %0d cycles from input cycle %0d with profile %0d, %0d from input cycle %0d with profile %0d",
                        fits[0], pulse.start, pulse.profile, latency, latency_start, latency_profile));
       latency_errors++;
     end else if (fits.size() == 1) begin
@@ -272,8 +271,7 @@ module drive_checker
     if (count != 1)
       return 0;
     input_cycle = output_cycle - found - 1;
-    report($sformatf({"drive latency differs between pulses: cycle %0d outputs the word of input cycle %0d ",
-                      "with profile %0d, %0d cycles later, where the pulse at input cycle %0d with profile %0d took %0d"},
+    report($sformatf("drive latency differs between pulses: cycle %0d outputs input cycle %0d with profile %0d after %0d cycles, input cycle %0d with profile %0d took %0d",
                      output_cycle, input_cycle, input_profiles[input_cycle % HISTORY], found, latency_start,
                      latency_profile, latency));
     latency_errors++;
