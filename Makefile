@@ -61,7 +61,7 @@ include scripts/trial.mk
 # file dates say nothing.
 define stage
 	@mkdir -p $(BUILD)/$(1)
-	@sum=$$({ sha256sum $(2); echo "$(DESIGN) $(TAPS)"; } | sha256sum | cut -c1-32); \
+	@sum=$$({ sha256sum $(2); echo "$(DESIGN) $(TAPS) $(SPEED_GRADE)"; } | sha256sum | cut -c1-32); \
 	if [ -f $(BUILD)/$(1)/inputs.sha256 ] && [ "$$(cat $(BUILD)/$(1)/inputs.sha256)" = "$$sum" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
