@@ -181,7 +181,7 @@ clean-flow:
 # Each step runs even when an earlier one failed, so one run lists every miss.
 # The earlier releases get their bench on the rebuilt copies, after the
 # copies' own check and its failing case.
-CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-1.2 ci-1.0 ci-1.1
+CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early ci-grade release-patch-fails ci-1.2 ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 ifeq ($(SPEED_GRADE),1g125)
 SIGNOFF_CONFIG := signoff/release_1.3.toml
@@ -191,7 +191,7 @@ SIGNOFF_CONFIG := signoff/flycatcher_dpd_$(SPEED_GRADE).toml
 SIGNOFF_OUT := $(BUILD)/signoff/flycatcher_dpd_$(SPEED_GRADE)
 endif
 
-.PHONY: ci ci-signoff ci-bench ci-gates signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
+.PHONY: ci ci-signoff ci-bench ci-grade ci-gates signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
     signoff-hold-buffers
 
 ci:
@@ -215,6 +215,16 @@ ci-bench:
 	$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(BUILD)/ci_bench_sim
 	$(MAKE) --no-print-directory -j 4 enable-check-fails-1.1 enable-check-fails-reload enable-check-fails-joined \
 	    response-check-fails
+
+# Run the 1.25 GHz grade's checks
+# The sign-off's bench and the simulator's runs take the grade's clocks, the
+# latency rule is shown on its three drive paths, and the grade's placed
+# layout is held to its constraints as the released grade's is.
+ci-grade:
+	signoff run signoff/flycatcher_dpd_1g25.toml --only lock,design,bench --out $(BUILD)/signoff_ci_1g25
+	$(MAKE) --no-print-directory bench-sim-1g25
+	$(MAKE) --no-print-directory latency-cases
+	$(MAKE) --no-print-directory early SPEED_GRADE=1g25
 
 # Run the clock gate checks and show them catching late gates and mutants
 ci-gates:
