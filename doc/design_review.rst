@@ -14,7 +14,9 @@ and rows R25 to R32 from a review of the release 1.2 plan against the
 release 1.1 RTL, interface, make files and sign-off configurations. Rows R33
 to R39 came from a review of the release 1.3 plan against the SRAM wrappers
 and models, the SRAM views, the clock-tree stage script and the release 1.2
-records. That review found the power goal of 88.0 mW reachable, since the
+records. Rows R40 to R48 came from the groundwork of the 1.25 GHz grade: the
+testbenches run at that grade's clocks, and the trial of the release 1.3
+RTL and flow at 800 ps. That review found the power goal of 88.0 mW reachable, since the
 SRAM gates save about 32.6 mW and leave about 80.2 mW. Release 1.3 keeps
 floors on every path class at the release 1.2 figures (+32.8 ps setup at SS
 and +14.8 ps hold at FF), unlike R29, because it spends slack and must show
@@ -463,3 +465,102 @@ release 1.2 on the testbench holds the release 1.1 runs.
      - The Gray pointer nets are left out of any sizing, and the Gray report
        is read on the final layout after sizing.
      - The Gray report of ``make views`` (``check_gray``).
+   * - R40
+     - The testbench fixed each lane's nominal period at 1/0.5625 ns, so at
+       ``+period_ns=0.8`` the lanes ran at 562.5 MHz under a 1.25 GHz core,
+       slower than the core reads them. Its counts of one clock against
+       another (data phase lengths, alignment and time-out limits, pulse
+       trains, reset offsets) were fixed at the 1.125 GHz ratios. At 0.8 ns
+       7 of 11 runs failed, the first host read landing on the second
+       ``hclk`` edge of the ``hresetn`` rise, which the interface answers
+       with ERROR.
+     - serious
+     - Each lane's period is twice the core period at the same ±200 ppm,
+       and every such count is derived from the periods in the testbench
+       and stated for both grades in the specification and the interface.
+     - The sign-off's bench check on ``signoff/flycatcher_dpd_1g25.toml``
+       and ``make bench-sim-1g25`` in CI (``make ci-grade``), beside the
+       same runs at 0.888889 ns.
+   * - R41
+     - The testbench expected a drive latency of exactly 9 cycles, where the
+       specification allows at most 10, the same for every pulse and
+       profile. A design that spends the spare cycle fails every run, and
+       the rule itself was not checked.
+     - serious
+     - The drive checker measures the latency of every pulse, fails over 10
+       cycles or where pulses differ, and the reference model, the
+       recorder's expected data and the impulse checks take the measured
+       value.
+     - ``make latency-cases`` in CI: a copy with 11 cycles and one whose
+       latency depends on the profile fail with their own messages, and a
+       copy at 10 cycles passes every run.
+   * - R42
+     - The timed read sweep fixed 16 ``hclk`` cycles to 45 core cycles,
+       true at 1.125 GHz only, and the four-state, reset and SRAM wrapper
+       benches fixed the core and lane periods.
+     - minor
+     - Each bench takes the core period from ``+period_ns`` and derives the
+       lane period and the phase ratio from it (8 ``hclk`` cycles at
+       800 ps).
+     - ``make xcheck``, the RTL reset sweeps and the SRAM wrapper check at
+       both periods, and the timed sweeps on the release 1.3 layout with
+       their point counts unchanged (``runs/bench_1g25.rst``).
+   * - R43
+     - The failing case of the four-state check stopped at elaboration, as
+       its top no longer had the ``TAPS`` parameter, so it failed for a
+       reason other than the one it shows.
+     - minor
+     - The case takes the define back, and the bad top is caught with its
+       unknown outputs.
+     - ``make xcheck-bad``.
+   * - R44
+     - The specification gave the reset chain of an access in flight as 10
+       edges while listing 7, since the core reset's own 3 edges were
+       missing.
+     - minor
+     - The chains are listed edge by edge for both grades. The 40 ns
+       minimum reset still covers the longest chain (15 ``hclk`` edges,
+       37.5 ns) at 1.25 GHz.
+     - Run ``resets`` and the four-state reset check at both periods.
+   * - R45
+     - The plan expected the SRAM inputs (1,243 of 1,939 hold buffers,
+       +115 ps of setup at 888.9 ps) to become the class where setup and
+       hold meet at 800 ps. They keep +122.7 ps of setup on the trial's
+       global routes and +74.6 ps routed, and no hold buffer there sits on
+       a path under the +32.8 ps floor.
+     - minor
+     - No change for the SRAM inputs. The gated SRAM pins land 4 to 26 ps
+       before their feeding registers, which helps their hold.
+     - The SRAM section of ``make trial-report`` (``runs/trial_1g25.rst``).
+   * - R46
+     - The release 1.3 RTL meets the release 1.3 floors at 800 ps only with
+       30.4% of its cells in SLVT on global routes (29.9% routed), over the
+       specification's 25%. The synthesis at 800 ps already takes 36.2%,
+       7,321 SLVT cells feed only the drive FIR's byte products and 2,329
+       the trainer multipliers' first stages.
+     - serious
+     - Proposed for the speed work, not made: the drive FIR spends its
+       spare latency cycle on a third product stage (10 cycles), and the
+       trainer's filter, gain, update and error square multipliers take a
+       third stage inside the 11-cycle sample period, with each weight
+       accumulate a single-cycle read-modify-write.
+     - The trial record's last section, to be measured by a new trial.
+   * - R47
+     - The routing stage's downsizing took an ``OAI22xp33`` in the
+       trainer's coefficient words to its smallest size, and detailed
+       routing at 800 ps lengthened its net to 342.7 ps of slew against
+       Liberty's 320 ps at SS. The ECO stage's slew repair, with a tenth of
+       the limit in hand, left it.
+     - minor
+     - Proposed: the ECO stage sizes up any driver whose extracted slew is
+       within its margin of the limit.
+     - The sign-off's electrical check on the routed trial.
+   * - R48
+     - The stage hashes held the design and ``TAPS`` but not the grade, so
+       a stage built at one grade was taken as current at the other in a
+       shared build folder.
+     - minor
+     - Each grade builds in its own folder, and the grade is hashed into
+       every stage's inputs.
+     - The release 1.3 stages rebuild byte for byte after the change
+       (``runs/trial_1g25.rst``).

@@ -43,6 +43,24 @@ the SLVT share and the setup margin, not at negative slack.
    trial_report: core_clk 6213 sinks, 322.1 to 355.2 ps, skew 33.1 ps
    trial_report: Trial: 44962 cells, 6681.2 um2, SLVT 30.4% of cells and 23.4% of area, 761 hold buffers
 
+The grade variable
+------------------
+
+The flow and the functional constraints take the grade from ``SPEED_GRADE``
+(``1g125`` by default, ``1g25`` for this grade), and
+``constraints/periods.sdc`` holds the periods of both. Each grade builds in
+its own folder, and the grade is hashed into every stage's inputs. With the
+default grade the synthesis netlist and the DEF of every stage, placement to
+final, came out byte for byte those of release 1.3, after the variable was
+introduced (commit 732e382) and again after the grade joined the hashes
+(commit 2af16dc). The final DEF equals that of release 1.3's recorded
+sign-off run::
+
+   8a4cc1ad885eaee87015fdb9d2164ac6  build/synth/flycatcher_dpd.v
+   f22817ab2ad5c90315320f1158005988  build/place/placed.def
+   1fc3a2ea8748cbde891736f8c5df2e02  build/route/routed.def
+   5ce779a249521de9dcc715ed346263bf  build/final/flycatcher_dpd.def
+
 How it was measured
 -------------------
 
