@@ -970,6 +970,23 @@ The 800 ps synthesis keeps the depth of the drive FIR and trainer paths and
 gains their 50 to 89 ps by cell choice, with 6,018 more SLVT cells and
 2,661 more cells in all.
 
+Early sign-off
+--------------
+
+The sign-off command judged the trial's placed layout on the grade's
+configuration (``make early SPEED_GRADE=1g25``, which runs ``signoff run
+signoff/flycatcher_dpd_1g25.toml --early build/grade_1g25/place/placed.def``,
+in 1.4 minutes). Its constraints and taps pass at 800 ps, and CI repeats it
+in ``make ci-grade``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 6 s
+   PASS  constrained  19 of 19 items passed, 82 s
+   PASS  exceptions   3 of 3 items passed, 82 s
+   PASS  sdc          27 of 27 items passed, 82 s
+   figures: timed_endpoints=28628 exceptions=19 excepted_endpoints=872 max_delays_ns=0.7
+   SIGNOFF PARTIAL flycatcher_dpd_1g25 (not signed off): 5 passed
+
 The trial routed in detail
 --------------------------
 
