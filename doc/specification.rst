@@ -367,20 +367,22 @@ Pipeline
    * - 9
      - Output port register (``dac_*``).
 
-The latency is 9 cycles for all profiles and all values of ``TAPS``, one below
-the limit of 10 cycles. The drive bus fans out to every tap of both phases,
+The drive latency L must be at most 10 cycles and the same for every pulse,
+profile and value of ``TAPS``. The pipeline above gives L = 9 in release 1.3,
+one below the limit. The testbench measures L on every pulse and holds the
+design to the rule, not to 9. The drive bus fans out to every tap of both phases,
 which is why edge 3 holds one copy of the samples per tap.
 
 ``dac_valid`` and ``dac_data`` are 0 from the core reset until the output
 cycle of the first input cycle captured after the reset is released. In that
-cycle, 9 edges after the capture, ``dac_valid`` rises together with the
+cycle, L edges after the capture, ``dac_valid`` rises together with the
 samples of that input cycle. It then stays at 1 until the next core reset,
 including invalid input cycles and filter tails, so the serializer and the
 recorder take each cycle. The Flycatcher-DPD interface (Drive interface) gives
 the edge of the first capture.
 
 A nominal profile has h(p, MAIN_TAP) = 1.0 (16384 in I, 0 in Q) and zeros
-elsewhere. Through it, the drive path delays the signal by 9 cycles plus
+elsewhere. Through it, the drive path delays the signal by L cycles plus
 ``MAIN_TAP`` samples. ``MAIN_TAP`` is ``(TAPS - 1) / 2`` rounded down, which
 is 1 for 3 or 4 taps and 0 for 2 taps.
 

@@ -155,7 +155,7 @@ $(SRAM_SIM): $(SRAM_RTL) tb/sram_wrapper_tb.sv
 	    tb/sram_wrapper_tb.sv $(SRAM_RTL) > $(BENCH_DIR)/sram_build.log 2>&1 || { tail -40 $(BENCH_DIR)/sram_build.log; exit 1; }
 
 sram-check: $(SRAM_SIM)
-	$(SRAM_SIM) > $(BENCH_DIR)/sram.log 2>&1; cat $(BENCH_DIR)/sram.log
+	$(SRAM_SIM) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/sram.log 2>&1; cat $(BENCH_DIR)/sram.log
 	@[ "$$(grep -v "^- " $(BENCH_DIR)/sram.log | tail -n 1)" = "BENCH PASS" ]
 
 # Run the bench at the 1.25 GHz grade's core period
