@@ -104,7 +104,10 @@ deskew catch-up) is the same in both, and a time that involves only these
 two clocks is 0.9 times as long in the 1.25 GHz grade. Counts against
 ``hclk`` are given for both grades. The testbenches take the core period
 from ``make`` as ``BENCH_PERIOD`` (0.888889 ns by default, 0.8 ns for the
-1.25 GHz grade) and derive the lane periods from it.
+1.25 GHz grade) and derive the lane periods from it. The flow and the
+functional constraints take the grade from ``SPEED_GRADE`` (``1g125`` by
+default, or ``1g25``), and ``constraints/periods.sdc`` holds the periods of
+both grades.
 
 All six clocks are asynchronous to each other. The design has two modes. In
 ``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1
