@@ -197,3 +197,9 @@ command line, in a build folder of its own. The 1.25 GHz trial is timed on
 its global-route estimate by ``make trial-report``, not by the sign-off
 command. Its routed copy was judged by the sign-off command's timing, clock
 and electrical checks alone, and fails the electrical check on one pin.
+
+Runs that built no layout have records of their own: the testbench at both
+speed grades (``bench_1g25.rst``), the timed read sweep
+(``timed_sweep_read.rst``), the power split by unit
+(``power_units_1.2.rst``, ``power_units_1.3.rst``) and the earlier releases'
+sign-off runs (``earlier_releases.rst``).
