@@ -61,6 +61,21 @@ sign-off run::
    1fc3a2ea8748cbde891736f8c5df2e02  build/route/routed.def
    5ce779a249521de9dcc715ed346263bf  build/final/flycatcher_dpd.def
 
+A clean clone of commit 8df4276 then ran ``make signoff`` with the default
+grade, an empty environment and an empty home folder, in 39.3 minutes. It
+rebuilt the same final DEF, the sign-off run ended SIGNOFF PASS release_1.3
+with 30 checks, record included, and every project check passed::
+
+   figures: ... synth_cells=39341 cell_area_um2=6536.5 power_mw=78.034 period_ns=0.88889 setup_slack_ns=0.042101 hold_slack_ns=0.018457 ...
+   SIGNOFF PASS release_1.3: 30 passed; not applicable: frozen, antenna, levels, faults
+   check_insertion: core_clk 6213 sinks, insertion 312.8 to 340.6 ps, mean 326.3 ps, window 300 to 350 ps
+   check_cells: 43804 standard cells, 6712 SLVT (15.3%, limit 25%)
+   margins: every class meets the setup floor of 32.8 ps
+   timed-sweep: PASS, 4404 points, no wrong register and no payload inside its window at a request edge
+   timed-sweep-read: PASS, 13212 points, every read ended as required with its data, no register changed
+   hold_buffers: 1939 hold buffers in the final layout, 130.6 um2
+   signoff: every check passed
+
 How it was measured
 -------------------
 
