@@ -327,6 +327,86 @@ benches, whose sources come from the release 1.2 patch, which must first be
 written again against this bench, and the four-state, scan, timed and
 gate-check benches, which other files hold.
 
+Other benches
+-------------
+
+The four-state reset check, the reset sweeps, the scan shift bench, the SRAM
+wrapper check, the clock gate checks and the timed sweeps were read the same
+way. Each now takes the core period from ``+period_ns`` (``BENCH_PERIOD`` in
+make, 0.888889 ns by default) and derives the lane period from it. At
+0.888889 ns each gives the same results as before, compared with runs made
+before the change, apart from a new line naming the periods and the SRAM
+check ending at 1 us instead of 3 us on its faster clocks.
+
+.. list-table:: Places in the other benches
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Place
+     - Fixed value
+     - Now
+   * - ``reset_xcheck_tb``, ``reset_sweep_tb``, ``reset_sweep_read_tb``:
+       core and lane periods
+     - 0.888889 ns, 1.77742 or 1.777778 ns
+     - Core period from ``+period_ns``, lane period twice it (at +200 ppm
+       where the bench used that)
+   * - ``reset_sweep_read_tb``: phase of 16 ``hclk`` cycles for 45 core
+       cycles
+     - 40/45 ns core period
+     - The smallest number of ``hclk`` cycles that holds a whole number of
+       core cycles, 16 at 0.888889 ns and 8 at 0.8 ns, with the period
+       rounded to that ratio
+   * - ``sram_wrapper_tb``: clocks
+     - 2.0 and 2.74 ns
+     - The core and lane periods, and ``make sram-check`` passes
+       ``+period_ns``
+   * - Reset length 40 ns, 700 ps bounds, ``hclk`` counts and watchdogs,
+       access limits, scan shift at 10 ns
+     - as they were
+     - Kept: each counts ``hclk`` edges or a bound of the specification,
+       the same at both grades
+   * - Clock gate checks and the workload phase monitor
+     - none
+     - No fixed time: each follows core edges
+   * - ``make xcheck`` and the timed sweeps
+     - no period passed
+     - Pass ``+period_ns``. The sweeps' offsets (-800 to 300 ps in 1 ps
+       steps) and windows count from ``hclk`` edges and are kept
+   * - ``make xcheck-bad``
+     - stopped at elaboration, the bad top having no ``TAPS``
+     - Takes the define back, and the bad top is caught (215 unknown
+       samples at 0.888889 ns, 193 at 0.8 ns)
+
+.. list-table:: Runs of the other benches
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - 0.888889 ns
+     - 0.8 ns
+   * - ``make xcheck``, and with ``+ready_loop``
+     - pass, log unchanged
+     - pass
+   * - Reset sweeps on the RTL, 10 ps steps, by hand
+     - 111 and 111 write points, 333 and 333 read points, logs unchanged
+     - same counts, pass
+   * - ``make sram-check``
+     - pass
+     - pass
+   * - ``make gate-check``
+     - 11 of 11, tables unchanged
+     - run before this bench was changed, so not judged
+   * - ``make scan-check`` on the release 1.3 netlist
+     - pass, 8 chains, log unchanged
+     - the bench has no core period
+   * - ``make timed-sweep``, ``make timed-sweep-read`` on the release 1.3
+       layout
+     - pass, 4,404 and 13,212 points, unchanged
+     - not run, as no layout of the grade is routed for them
+
+The reset sweeps on the RTL have no make target, and the timed sweeps run
+on the routed release 1.3 netlist alone.
+
 Notes
 -----
 
