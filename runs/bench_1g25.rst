@@ -395,7 +395,7 @@ check ending at 1 us instead of 3 us on its faster clocks.
      - pass
    * - ``make gate-check``
      - 11 of 11, tables unchanged
-     - run before this bench was changed, so not judged
+     - 11 of 11 after the top-level bench change, gate check passed
    * - ``make scan-check`` on the release 1.3 netlist
      - pass, 8 chains, log unchanged
      - the bench has no core period
