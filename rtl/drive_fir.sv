@@ -25,6 +25,8 @@ module drive_fir #(
     localparam int OUTPUT_WIDTH  = 14;
     localparam int SLOT_WIDTH    = 2 * COEF_WIDTH;
     localparam int HALF_WIDTH    = COEF_WIDTH / 2;
+    localparam int NIBBLE_WIDTH  = COEF_WIDTH / 4;
+    localparam int PART_WIDTH    = NIBBLE_WIDTH + SAMPLE_WIDTH + 1;
     localparam int HIGH_WIDTH    = HALF_WIDTH + SAMPLE_WIDTH + 1;
     localparam int LOW_WIDTH     = HALF_WIDTH + SAMPLE_WIDTH + 2;
     // Widen products and sums by one bit
@@ -34,7 +36,7 @@ module drive_fir #(
     localparam int SUM_WIDTH     = PRODUCT_WIDTH + $clog2(TAPS + 1) - 1;
     localparam int ROUND_SHIFT   = 14;
     localparam int ROUND_WIDTH   = SUM_WIDTH - ROUND_SHIFT + 1;
-    localparam int LATENCY       = 9;
+    localparam int LATENCY       = 10;
     localparam int DELAYS        = TAPS / 2 + 1;
 
     localparam logic signed [ROUND_WIDTH-1:0] OUTPUT_MAX = ROUND_WIDTH'((1 << (OUTPUT_WIDTH - 1)) - 1);
@@ -65,6 +67,8 @@ module drive_fir #(
     // Multiplier operands and products, by sample and tap
     logic signed [SAMPLE_WIDTH-1:0] operand_i   [2][TAPS];
     logic signed [SAMPLE_WIDTH-1:0] operand_q   [2][TAPS];
+    logic signed [PART_WIDTH-1:0]   real_part   [2][TAPS][4];
+    logic signed [PART_WIDTH-1:0]   imag_part   [2][TAPS][4];
     logic signed [HIGH_WIDTH-1:0]   real_high   [2][TAPS];
     logic signed [LOW_WIDTH-1:0]    real_low    [2][TAPS];
     logic signed [HIGH_WIDTH-1:0]   imag_high   [2][TAPS];
@@ -198,30 +202,43 @@ module drive_fir #(
         end
     end
 
-    // Edges 4 and 5: complex multipliers
+    // Edges 4 to 6: complex multipliers
     // Sample s at tap k belongs to output phase (s + k) mod 2. Each product
-    // is split on the coefficient's upper and lower byte to balance the two
-    // stages, the lower byte taken as unsigned.
+    // is split on the four 4-bit parts of the coefficient, the top part
+    // signed and the others unsigned, so that no stage is deeper than a
+    // join of two parts.
     for (genvar s = 0; s < 2; s++) begin : sample
         for (genvar k = 0; k < TAPS; k++) begin : tap
             localparam int PHASE = (s + k) % 2;
 
-            logic signed [HALF_WIDTH-1:0] coef_i_high;
-            logic signed [HALF_WIDTH-1:0] coef_q_high;
-            logic signed [HALF_WIDTH:0]   coef_i_low;
-            logic signed [HALF_WIDTH:0]   coef_q_low;
+            logic signed [NIBBLE_WIDTH:0] coef_i_part [4];
+            logic signed [NIBBLE_WIDTH:0] coef_q_part [4];
 
-            assign coef_i_high = coef_i[PHASE][k][COEF_WIDTH-1:HALF_WIDTH];
-            assign coef_q_high = coef_q[PHASE][k][COEF_WIDTH-1:HALF_WIDTH];
-            assign coef_i_low  = {1'b0, coef_i[PHASE][k][HALF_WIDTH-1:0]};
-            assign coef_q_low  = {1'b0, coef_q[PHASE][k][HALF_WIDTH-1:0]};
+            // Split the coefficients into parts
+            for (genvar j = 0; j < 4; j++) begin : part
+                if (j == 3) begin : top
+                    assign coef_i_part[j] = {coef_i[PHASE][k][COEF_WIDTH-1], coef_i[PHASE][k][COEF_WIDTH-1 -: NIBBLE_WIDTH]};
+                    assign coef_q_part[j] = {coef_q[PHASE][k][COEF_WIDTH-1], coef_q[PHASE][k][COEF_WIDTH-1 -: NIBBLE_WIDTH]};
+                end else begin : lower
+                    assign coef_i_part[j] = {1'b0, coef_i[PHASE][k][NIBBLE_WIDTH*j +: NIBBLE_WIDTH]};
+                    assign coef_q_part[j] = {1'b0, coef_q[PHASE][k][NIBBLE_WIDTH*j +: NIBBLE_WIDTH]};
+                end
+            end
 
-            // Multiply by each coefficient byte
+            // Multiply by each part
             always_ff @(posedge clk) begin
-                real_high[s][k] <= coef_i_high * operand_i[s][k] - coef_q_high * operand_q[s][k];
-                real_low[s][k]  <= coef_i_low * operand_i[s][k] - coef_q_low * operand_q[s][k];
-                imag_high[s][k] <= coef_i_high * operand_q[s][k] + coef_q_high * operand_i[s][k];
-                imag_low[s][k]  <= coef_i_low * operand_q[s][k] + coef_q_low * operand_i[s][k];
+                for (int j = 0; j < 4; j++) begin
+                    real_part[s][k][j] <= coef_i_part[j] * operand_i[s][k] - coef_q_part[j] * operand_q[s][k];
+                    imag_part[s][k][j] <= coef_i_part[j] * operand_q[s][k] + coef_q_part[j] * operand_i[s][k];
+                end
+            end
+
+            // Join the parts into byte products
+            always_ff @(posedge clk) begin
+                real_high[s][k] <= (HIGH_WIDTH'(real_part[s][k][3]) <<< NIBBLE_WIDTH) + HIGH_WIDTH'(real_part[s][k][2]);
+                real_low[s][k]  <= (LOW_WIDTH'(real_part[s][k][1]) <<< NIBBLE_WIDTH) + LOW_WIDTH'(real_part[s][k][0]);
+                imag_high[s][k] <= (HIGH_WIDTH'(imag_part[s][k][3]) <<< NIBBLE_WIDTH) + HIGH_WIDTH'(imag_part[s][k][2]);
+                imag_low[s][k]  <= (LOW_WIDTH'(imag_part[s][k][1]) <<< NIBBLE_WIDTH) + LOW_WIDTH'(imag_part[s][k][0]);
             end
 
             // Join the byte products
@@ -232,7 +249,7 @@ module drive_fir #(
         end
     end
 
-    // Edges 6 and 7: transposed tap sums
+    // Edges 7 and 8: transposed tap sums
     // Products of one input cycle that reach the same output phase d cycles
     // later form group d. Groups 1 and up run down a chain one cycle ahead,
     // so the last stage adds only group 0 to the chain head.
@@ -289,7 +306,7 @@ module drive_fir #(
         end
     end
 
-    // Edge 8: round and saturate
+    // Edge 9: round and saturate
     always_ff @(posedge clk) begin
         for (int p = 0; p < 2; p++) begin
             result_i[p] <= round_saturate(sum_re[p]);
@@ -297,7 +314,7 @@ module drive_fir #(
         end
     end
 
-    // Edge 9: drive the DAC port
+    // Edge 10: drive the DAC port
     // The output stays at zero until the first sample taken after reset
     // arrives, and then runs every cycle, invalid input cycles included.
     always_ff @(posedge clk) begin

@@ -140,15 +140,14 @@ module trainer #(
     logic               update_issue;
     logic signed [11:0] update_input_re;
     logic signed [11:0] update_input_im;
-    logic [2:0]         update_valid;
-    logic [1:0]         update_tap [3];
+    logic [3:0]         update_valid;
+    logic [1:0]         update_tap [4];
     logic signed [32:0] update_product_re;
     logic signed [32:0] update_product_im;
     logic signed [27:0] updated_re;
     logic signed [27:0] updated_im;
 
     // Error power
-    logic               square_re_select;
     logic signed [17:0] square_operand;
     logic signed [35:0] square;
     logic [35:0]        first_square;
@@ -375,14 +374,15 @@ module trainer #(
 
     // Request the stored samples
     // The reference read goes out late in the fetch period, so its data lands
-    // after the error stage of the sample now in the filter has used the last one.
+    // at the last phase, after the error stage of the sample now in the
+    // filter has used the last one.
     always_ff @(posedge clk) begin
         if (rst) begin
             cap_rd_en <= 1'b0;
             ref_rd_en <= 1'b0;
         end else begin
             cap_rd_en <= running && fetch_valid && (phase == 4'd0);
-            ref_rd_en <= running && fetch_valid && fetch_is_sample && (phase == 4'(TAPS + 2));
+            ref_rd_en <= running && fetch_valid && fetch_is_sample && (phase == 4'(TAPS + 3));
         end
     end
 
@@ -478,9 +478,8 @@ module trainer #(
     );
 
     // Issue one filter tap per cycle
-    // The loop closes here. Sample n reads the weights that sample n - 2 wrote
-    // by phase TAPS + 2 of the period before, and the chain from this read to
-    // the gain takes exactly the TAPS + 7 cycles of one sample.
+    // The loop closes here. Sample n reads tap k at phase k, and sample n - 2
+    // wrote it at phase k + 6 of the period before, TAPS + 1 cycles earlier.
     assign filter_issue = running && filter_sample && (phase < 4'(TAPS));
 
     always_ff @(posedge clk) begin
@@ -510,8 +509,8 @@ module trainer #(
     // The first tap loads the rounding constant with its product, so the
     // error stage only drops the low bits.
     always_ff @(posedge clk) begin
-        if (filter_sample && (phase >= 4'd3) && (phase < 4'(TAPS + 3))) begin
-            if (phase == 4'd3) begin
+        if (filter_sample && (phase >= 4'd4) && (phase < 4'(TAPS + 4))) begin
+            if (phase == 4'd4) begin
                 accumulator_re <= ROUNDING + 33'(filter_product_re);
                 accumulator_im <= ROUNDING + 33'(filter_product_im);
             end else begin
@@ -523,7 +522,7 @@ module trainer #(
 
     // Form the error
     always_ff @(posedge clk) begin
-        if (filter_sample && (phase == 4'(TAPS + 3))) begin
+        if (filter_sample && (phase == 4'(TAPS + 4))) begin
             error_re <= saturate18(23'(reference_re) * 23'sd8 - 23'(accumulator_re >>> 11));
             error_im <= saturate18(23'(reference_im) * 23'sd8 - 23'(accumulator_im >>> 11));
         end
@@ -551,10 +550,13 @@ module trainer #(
     );
 
     // Shift and saturate the gain
+    // The gain lands at phase 1 of the update period. The shift and the zero
+    // flag still hold the power of sample n there, since the next sample's
+    // power reaches them through three registers after the period's end.
     // A zero regressor power with zero eps leaves the gain at zero, which
     // leaves every weight unchanged as a skipped update would.
     always_ff @(posedge clk) begin
-        if (filter_sample && (phase == LAST)) begin
+        if (update_sample && (phase == 4'd1)) begin
             if (power_zero) begin
                 gain_re <= 20'sd0;
                 gain_im <= 20'sd0;
@@ -567,29 +569,31 @@ module trainer #(
 
     // Issue one update tap per cycle
     // Sample n is updated during the period of sample n + 1, whose
-    // regressor holds u_k of sample n one place further down.
-    assign update_issue = running && update_sample && (phase < 4'(TAPS));
+    // regressor holds u_k of sample n one place further down. Tap k is issued
+    // at phase k + 2, once the gain has landed, and written at phase k + 6.
+    assign update_issue = running && update_sample && (phase >= 4'd2) && (phase < 4'(TAPS + 2));
 
     always_ff @(posedge clk) begin
         if (update_issue) begin
-            update_input_re <= row_re[ROW_BITS'(phase + 4'd1)];
-            update_input_im <= row_im[ROW_BITS'(phase + 4'd1)];
+            update_input_re <= row_re[ROW_BITS'(phase - 4'd1)];
+            update_input_im <= row_im[ROW_BITS'(phase - 4'd1)];
         end
     end
 
     // Track the taps in flight
     always_ff @(posedge clk) begin
         if (rst) begin
-            update_valid <= 3'd0;
+            update_valid <= 4'd0;
         end else begin
-            update_valid <= {update_valid[1:0], update_issue};
+            update_valid <= {update_valid[2:0], update_issue};
         end
     end
 
     always_ff @(posedge clk) begin
-        update_tap[0] <= phase[1:0];
+        update_tap[0] <= 2'(phase - 4'd2);
         update_tap[1] <= update_tap[0];
         update_tap[2] <= update_tap[1];
+        update_tap[3] <= update_tap[2];
     end
 
     trainer_complex_multiplier #(
@@ -608,7 +612,7 @@ module trainer #(
 
     // Read the weight to update or round
     assign weight_read_phase = running ? update_phase : finalize_phase;
-    assign weight_read_tap   = TAP_BITS'(running ? update_tap[2] : finalize_tap);
+    assign weight_read_tap   = TAP_BITS'(running ? update_tap[3] : finalize_tap);
     assign weight_read_re    = weight_re[weight_read_phase][weight_read_tap];
     assign weight_read_im    = weight_im[weight_read_phase][weight_read_tap];
 
@@ -623,8 +627,8 @@ module trainer #(
             logic signed [27:0] value_re;
             logic signed [27:0] value_im;
 
-            assign write = running && update_valid[2] && (update_phase == 1'(p))
-                           && (update_tap[2] == 2'(k));
+            assign write = running && update_valid[3] && (update_phase == 1'(p))
+                           && (update_tap[3] == 2'(k));
 
             clock_gate weight_gate (
                 .clk     (clk),
@@ -655,11 +659,11 @@ module trainer #(
     end
 
     // Square the error, real part first
+    // The operand is registered, so that its select does not sit ahead of
+    // both multiplier inputs.
     always_ff @(posedge clk) begin
-        square_re_select <= (phase == 4'(TAPS + 3));
+        square_operand <= (phase == 4'(TAPS + 5)) ? error_re : error_im;
     end
-
-    assign square_operand = square_re_select ? error_re : error_im;
 
     trainer_multiplier #(
         .A_WIDTH (18),
@@ -671,9 +675,11 @@ module trainer #(
         .product (square)
     );
 
+    // Keep the real part's square
+    // Both squares of sample n land in its update period, at phases 2 and 3.
     clock_gate square_gate (
         .clk     (clk),
-        .enable  (filter_sample && (phase == LAST)),
+        .enable  (update_sample && (phase == 4'd2)),
         .scan_en (scan_en),
         .gclk    (square_clock)
     );
@@ -683,8 +689,10 @@ module trainer #(
     end
 
     // Sum the error power of each pass
+    // The pass ends at the last phase of its last update period, after the
+    // last weight write at phase TAPS + 5.
     always_ff @(posedge clk) begin
-        if (update_sample && (phase == 4'd0)) begin
+        if (update_sample && (phase == 4'd3)) begin
             error_increment <= 20'((first_square + 36'(square)) >> 16);
         end
     end
@@ -700,7 +708,7 @@ module trainer #(
         end else if (clear) begin
             error_sum   <= 32'd0;
             passes_done <= 4'd0;
-        end else if (update_sample && (phase == 4'd1)) begin
+        end else if (update_sample && (phase == LAST)) begin
             if (update_last_in_pass) begin
                 error_sum   <= 32'd0;
                 error_power <= error_next;

@@ -1,4 +1,4 @@
-// Two-stage complex multiplier
+// Three-stage complex multiplier
 
 module trainer_complex_multiplier #(
     parameter int A_WIDTH   = 18,
@@ -14,49 +14,63 @@ module trainer_complex_multiplier #(
     output logic signed [A_WIDTH+B_WIDTH:0]     product_im
 );
 
-    localparam int LOW   = B_WIDTH / 2;
-    localparam int WIDTH = A_WIDTH + B_WIDTH + 1;
+    localparam int PART        = B_WIDTH / 4;
+    localparam int TOP         = B_WIDTH - 3 * PART;
+    localparam int LOW         = 2 * PART;
+    localparam int WIDTH       = A_WIDTH + B_WIDTH + 1;
+    localparam int PART_BITS   = (TOP > PART) ? TOP : PART;
+    localparam int PART_WIDTH  = A_WIDTH + PART_BITS + 2;
+    localparam int HIGH_WIDTH  = A_WIDTH + B_WIDTH - LOW + 1;
+    localparam int LOW_WIDTH   = A_WIDTH + LOW + 2;
 
-    logic signed [B_WIDTH-LOW-1:0]         b_re_high;
-    logic signed [B_WIDTH-LOW-1:0]         b_im_high;
-    logic signed [LOW:0]                   b_re_low;
-    logic signed [LOW:0]                   b_im_low;
-    logic signed [A_WIDTH+B_WIDTH-LOW:0]   re_high;
-    logic signed [A_WIDTH+B_WIDTH-LOW:0]   im_high;
-    logic signed [A_WIDTH+LOW+1:0]         re_low;
-    logic signed [A_WIDTH+LOW+1:0]         im_low;
-    logic signed [WIDTH-1:0]               re_high_shifted;
-    logic signed [WIDTH-1:0]               im_high_shifted;
+    logic signed [PART_WIDTH-1:0] re_part [4];
+    logic signed [PART_WIDTH-1:0] im_part [4];
+    logic signed [HIGH_WIDTH-1:0] re_high;
+    logic signed [HIGH_WIDTH-1:0] im_high;
+    logic signed [LOW_WIDTH-1:0]  re_low;
+    logic signed [LOW_WIDTH-1:0]  im_low;
 
-    // Split b into signed high and unsigned low parts
-    assign b_re_high = b_re[B_WIDTH-1:LOW];
-    assign b_im_high = b_im[B_WIDTH-1:LOW];
-    assign b_re_low  = {1'b0, b_re[LOW-1:0]};
-    assign b_im_low  = {1'b0, b_im[LOW-1:0]};
+    // Sum the partial products of each part of b
+    // Parts 0 to 2 are unsigned and part 3 is the signed top. With
+    // CONJUGATE set the product is a times the conjugate of b.
+    for (genvar j = 0; j < 4; j++) begin : parts
+        localparam int SHIFT = PART * j;
+        localparam int BITS  = (j == 3) ? TOP : PART;
 
-    // Sum the partial products of each part
-    // With CONJUGATE set the product is a times the conjugate of b.
-    always_ff @(posedge clk) begin
-        if (CONJUGATE) begin
-            re_high <= a_re * b_re_high + a_im * b_im_high;
-            re_low  <= a_re * b_re_low + a_im * b_im_low;
-            im_high <= a_im * b_re_high - a_re * b_im_high;
-            im_low  <= a_im * b_re_low - a_re * b_im_low;
-        end else begin
-            re_high <= a_re * b_re_high - a_im * b_im_high;
-            re_low  <= a_re * b_re_low - a_im * b_im_low;
-            im_high <= a_re * b_im_high + a_im * b_re_high;
-            im_low  <= a_re * b_im_low + a_im * b_re_low;
+        logic signed [BITS:0] b_re_part;
+        logic signed [BITS:0] b_im_part;
+
+        if (j == 3) begin : top
+            assign b_re_part = {b_re[B_WIDTH-1], b_re[B_WIDTH-1:SHIFT]};
+            assign b_im_part = {b_im[B_WIDTH-1], b_im[B_WIDTH-1:SHIFT]};
+        end else begin : lower
+            assign b_re_part = {1'b0, b_re[SHIFT +: PART]};
+            assign b_im_part = {1'b0, b_im[SHIFT +: PART]};
+        end
+
+        always_ff @(posedge clk) begin
+            if (CONJUGATE) begin
+                re_part[j] <= a_re * b_re_part + a_im * b_im_part;
+                im_part[j] <= a_im * b_re_part - a_re * b_im_part;
+            end else begin
+                re_part[j] <= a_re * b_re_part - a_im * b_im_part;
+                im_part[j] <= a_re * b_im_part + a_im * b_re_part;
+            end
         end
     end
 
-    // Add the shifted parts
-    assign re_high_shifted = WIDTH'(re_high) <<< LOW;
-    assign im_high_shifted = WIDTH'(im_high) <<< LOW;
-
+    // Join the parts into halves
     always_ff @(posedge clk) begin
-        product_re <= re_high_shifted + WIDTH'(re_low);
-        product_im <= im_high_shifted + WIDTH'(im_low);
+        re_high <= (HIGH_WIDTH'(re_part[3]) <<< PART) + HIGH_WIDTH'(re_part[2]);
+        im_high <= (HIGH_WIDTH'(im_part[3]) <<< PART) + HIGH_WIDTH'(im_part[2]);
+        re_low  <= (LOW_WIDTH'(re_part[1]) <<< PART) + LOW_WIDTH'(re_part[0]);
+        im_low  <= (LOW_WIDTH'(im_part[1]) <<< PART) + LOW_WIDTH'(im_part[0]);
+    end
+
+    // Join the halves
+    always_ff @(posedge clk) begin
+        product_re <= (WIDTH'(re_high) <<< LOW) + WIDTH'(re_low);
+        product_im <= (WIDTH'(im_high) <<< LOW) + WIDTH'(im_low);
     end
 
 endmodule
