@@ -1,20 +1,30 @@
 # Earlier releases
 
-# Release 1.2 is this checkout with releases/release_1.2.patch applied,
+# Release 1.3 is this checkout with releases/release_1.3.patch applied,
+# release 1.2 is the release 1.3 copy with releases/release_1.2.patch,
 # release 1.0 is the release 1.2 copy with releases/release_1.0.patch, and
 # release 1.1 is release 1.0 with the ECO's patches. Each is rebuilt from
 # these committed files in its own folder under build/, never from the
-# history. The release 1.2 patch covers RELEASE_1.2_PATHS, every source of
-# its build that later work may change. No patch covers tools/, so the
-# release 1.2 list also holds the synthesis scripts and proof job there,
-# which must stay as they were. The release 1.0 patch runs between the two
-# releases over RELEASE_FOLDERS, and its list adds the layout scripts that
-# release 1.0 was built by. A copy fails when its patch no longer applies or
-# no longer gives the release.
+# history. Only the release 1.3 patch follows the checkout; the others run
+# between releases and stay as they are.
+#
+# The release 1.3 patch gives the sources of commit fc7265d, not those of the
+# release commit e78c11c. fc7265d holds the locked testbench and the grade's
+# make files, and its default grade was shown to rebuild the release 1.3
+# layout byte for byte, so its copy signs off with the same bench as the
+# checkout. The 1.3 and 1.2 patches cover RELEASE_PATHS, every source of a
+# build that later work may change. No patch covers tools/, so each list also
+# holds the tool scripts that its release was built by, and those must stay
+# as they are; a later release that needs other settings takes a new file.
+# The release 1.0 patch runs over RELEASE_FOLDERS. A copy fails when its
+# patch no longer applies or no longer gives the release.
 RELEASE_FOLDERS := rtl tb constraints models
-RELEASE_1.2_FOLDERS := $(RELEASE_FOLDERS) flow scripts tests model eco
-RELEASE_1.2_PATHS := $(RELEASE_1.2_FOLDERS) Makefile
+RELEASE_SOURCE_FOLDERS := $(RELEASE_FOLDERS) flow scripts tests model eco
+RELEASE_PATHS := $(RELEASE_SOURCE_FOLDERS) Makefile
 RELEASE_FROM ?=
+RELEASE_1.3_DIR := $(abspath $(BUILD))/release_1.3
+RELEASE_1.3_SRC := $(RELEASE_1.3_DIR)/src
+RELEASE_1.3_SIGNOFF := $(RELEASE_1.3_DIR)/signoff/release_1.3
 RELEASE_1.2_DIR := $(abspath $(BUILD))/release_1.2
 RELEASE_1.2_SRC := $(RELEASE_1.2_DIR)/src
 RELEASE_1.2_FINAL := $(RELEASE_1.2_DIR)/final/$(DESIGN)
@@ -28,28 +38,35 @@ RELEASE_SOURCE_FILES = $(shell find . -path ./build -prune -o -path ./.git -prun
     -o -path ./doc -prune -o -path ./runs -prune -o -path ./views -prune -o -name '*.rst' -prune \
     -o -type f -print | LC_ALL=C sort)
 
+# Every earlier release runs at 1.125 GHz
+# The checkout exports its own grade, which the release 1.3 constraints
+# would read from the environment, so each copy's make and the release 1.3
+# sign-off runs are given that grade.
+RELEASE_GRADE := 1g125
+
 # Run make in a release's copy with its own build folder
 # $(call release_make,SOURCES,BUILD FOLDER)
-release_make = $(MAKE) --no-print-directory -C $(1) BUILD=$(2)
+release_make = $(MAKE) --no-print-directory -C $(1) BUILD=$(2) SPEED_GRADE=$(RELEASE_GRADE)
+RELEASE_1.3_MAKE = $(call release_make,$(RELEASE_1.3_SRC),$(RELEASE_1.3_DIR))
 RELEASE_1.2_MAKE = $(call release_make,$(RELEASE_1.2_SRC),$(RELEASE_1.2_DIR))
 RELEASE_1.0_MAKE = $(call release_make,$(RELEASE_1.0_SRC),$(RELEASE_1.0_DIR))
 
-.PHONY: release-patch release-patch-fails release-1.2-sources release-1.0-sources signoff-1.2 signoff-run-1.2 \
-    signoff-1.0 signoff-run-1.0 ci-1.2 ci-1.0
+.PHONY: release-patch release-patch-fails release-1.3-sources release-1.2-sources release-1.0-sources \
+    signoff-1.3 signoff-run-1.3 signoff-1.2 signoff-run-1.2 signoff-1.0 signoff-run-1.0 ci-1.3 ci-1.2 ci-1.0
 
-# Write the patches back to releases 1.2 and 1.0 and the lists of every release
-# Run it after every change to RELEASE_1.2_PATHS and commit what it writes.
+# Write the patches back to releases 1.3, 1.2 and 1.0 and the lists of every release
+# Run it after every change to RELEASE_PATHS and commit what it writes.
 # RELEASE_FROM=HEAD takes the paths from a commit instead of the working
 # tree.
 release-patch:
-	scripts/release_patch.sh $(if $(RELEASE_FROM),--from $(RELEASE_FROM)) $(RELEASE_FOLDERS) -- $(RELEASE_1.2_PATHS)
+	scripts/release_patch.sh $(if $(RELEASE_FROM),--from $(RELEASE_FROM)) $(RELEASE_FOLDERS) -- $(RELEASE_PATHS)
 
 # Apply patches to a copy
 # Each patched file takes its patch's date, so a new copy rebuilds only what
 # changed. No fuzz is allowed, patch asks nothing (it would take a stale
 # patch for a reversed one), and the list check catches the rest. A patch
-# without a file is skipped, since patch refuses one, and the release 1.2
-# patch has none while the checkout is release 1.2.
+# without a file is skipped, since patch refuses one, and the release 1.3
+# patch has none while the checkout holds the release 1.3 sources.
 # $(call apply_patches,FOLDER,PATCHES)
 apply_patches = for patch in $(2); do \
         if ! grep -q '^+++ ' $$patch; then echo "release sources: $$patch changes no file"; continue; fi; \
@@ -60,19 +77,31 @@ apply_patches = for patch in $(2); do \
         done; \
     done
 
-# Copy a checkout and turn it into release 1.2
+# Copy a checkout and turn it into release 1.3
 # tb/pending stays out, since the open items are read from the checkout
 # that runs the sign-off. Documents, records and views are left out of the
 # copy's inputs, since no build reads them from the copy, so editing them
 # does not replace a copy that a running build is using.
-# $(call release_1.2_sources,CHECKOUT,FOLDER)
-release_1.2_sources = rm -rf $(2) && mkdir -p $(2) && \
+# $(call release_1.3_sources,CHECKOUT,FOLDER)
+release_1.3_sources = rm -rf $(2) && mkdir -p $(2) && \
     tar -c -C $(1) --exclude=./build --exclude=./.git --exclude=./tb/pending --exclude=__pycache__ . | tar -x -C $(2) && \
-    $(call apply_patches,$(2),releases/release_1.2.patch) && \
-    python3 scripts/check_release.py $(2) releases/release_1.2.sha256 --release 1.2 --folders $(RELEASE_1.2_FOLDERS)
+    $(call apply_patches,$(2),releases/release_1.3.patch) && \
+    python3 scripts/check_release.py $(2) releases/release_1.3.sha256 --release 1.3 --folders $(RELEASE_SOURCE_FOLDERS)
 
-release-1.2-sources:
-	$(call stage,release_1.2/src,$(RELEASE_SOURCE_FILES),$(call release_1.2_sources,.,$(RELEASE_1.2_SRC)))
+release-1.3-sources:
+	$(call stage,release_1.3/src,$(RELEASE_SOURCE_FILES),$(call release_1.3_sources,.,$(RELEASE_1.3_SRC)))
+
+# Copy release 1.3 and turn it into release 1.2
+# The copy's own build folder and input record stay behind.
+# $(call release_1.2_sources,RELEASE 1.3 COPY,FOLDER)
+release_1.2_sources = rm -rf $(2) && mkdir -p $(2) && \
+    tar -c -C $(1) --exclude=./build --exclude=./inputs.sha256 --exclude=__pycache__ . | tar -x -C $(2) && \
+    $(call apply_patches,$(2),releases/release_1.2.patch) && \
+    python3 scripts/check_release.py $(2) releases/release_1.2.sha256 --release 1.2 --folders $(RELEASE_SOURCE_FOLDERS)
+
+release-1.2-sources: release-1.3-sources
+	$(call stage,release_1.2/src,$(RELEASE_1.3_SRC)/inputs.sha256 releases/release_1.2.patch releases/release_1.2.sha256,\
+	    $(call release_1.2_sources,$(RELEASE_1.3_SRC),$(RELEASE_1.2_SRC)))
 
 # Copy release 1.2 and turn it into release 1.0
 # The copy's own build folder and input record stay behind.
@@ -87,8 +116,11 @@ release-1.0-sources: release-1.2-sources
 	    $(call release_1.0_sources,$(RELEASE_1.2_SRC),$(RELEASE_1.0_SRC)))
 
 # Run a flow target of a release in its folder
-# For example release-1.2-finish builds the release 1.2 layout in
-# build/release_1.2.
+# For example release-1.3-finish builds the release 1.3 layout in
+# build/release_1.3.
+release-1.3-%: release-1.3-sources
+	$(RELEASE_1.3_MAKE) $*
+
 release-1.2-%: release-1.2-sources
 	$(RELEASE_1.2_MAKE) $*
 
@@ -96,12 +128,13 @@ release-1.0-%: release-1.0-sources
 	$(RELEASE_1.0_MAKE) $*
 
 # Show the copies failing on stale patches
-# The release 1.2 copy is made from a copy of the checkout, and the release
-# 1.0 copy from a copy of the release 1.2 sources. Each input first gets a
-# change in one line that its patch removes or keeps as context, so the
-# patch no longer applies, and then a line added to a file that the patch
-# leaves alone, so the patch applies and the list check must find it. A
-# patch that changes no file has no line to change, which the target says.
+# The release 1.3 copy is made from a copy of the checkout, the release 1.2
+# copy from a copy of the release 1.3 sources, and the release 1.0 copy from
+# a copy of the release 1.2 sources. Each input first gets a change in one
+# line that its patch removes or keeps as context, so the patch no longer
+# applies, and then a line added to a file that the patch leaves alone, so
+# the patch applies and the list check must find it. A patch that changes no
+# file has no line to change, which the target says.
 RELEASE_STALE_DIR := $(BUILD)/release_stale
 
 # $(call stale_copy_fails,RELEASE,PATCH,INPUT,SOURCES FUNCTION,FOLDERS)
@@ -149,9 +182,41 @@ define stale_copy_fails
 endef
 
 release-patch-fails: release-1.2-sources
-	$(call stale_copy_fails,1.2,releases/release_1.2.patch,.,release_1.2_sources,$(RELEASE_1.2_FOLDERS))
+	$(call stale_copy_fails,1.3,releases/release_1.3.patch,.,release_1.3_sources,$(RELEASE_SOURCE_FOLDERS))
+	$(call stale_copy_fails,1.2,releases/release_1.2.patch,$(RELEASE_1.3_SRC),release_1.2_sources,$(RELEASE_SOURCE_FOLDERS))
 	$(call stale_copy_fails,1.0,releases/release_1.0.patch,$(RELEASE_1.2_SRC),release_1.0_sources,$(RELEASE_FOLDERS))
 	@echo "release-patch-fails: every stale copy was refused"
+
+# Whole sign-off of release 1.3
+# The layout and views are built in build/release_1.3 from its copy, the
+# sign-off runs from this checkout on its configuration, and the project's
+# checks of release 1.3 run in the copy, as make signoff ran them when 1.3
+# was the checkout's release. Each check runs even when an earlier one
+# failed, and the target fails at the end if any did. The benches and the
+# delay sweeps are given folders and wires of the copy's build by name.
+RELEASE_1.3_CHECKS := equivalence-synth signoff-scripts check-model power-split signoff-margins xcheck-loop \
+    xcheck-loop-netlist signoff-scan-check timed-sweep timed-sweep-read signoff-hold-buffers gate-check-netlist
+RELEASE_1.3_CHECK_FOLDERS := XCHECK_DIR=$(RELEASE_1.3_DIR)/xcheck SCAN_CHECK_DIR=$(RELEASE_1.3_DIR)/scan_check \
+    GATE_DIR=$(RELEASE_1.3_DIR)/gates TIMED_PARASITICS=$(RELEASE_1.3_SIGNOFF)/parasitics
+
+signoff-1.3: release-1.3-finish
+	$(RELEASE_1.3_MAKE) views
+	@failed=""; \
+	echo "signoff-1.3: signoff-run-1.3"; \
+	$(MAKE) --no-print-directory signoff-run-1.3 || failed=" signoff-run-1.3"; \
+	for check in $(RELEASE_1.3_CHECKS); do \
+	    echo "signoff-1.3: $$check"; \
+	    $(RELEASE_1.3_MAKE) $$check $(RELEASE_1.3_CHECK_FOLDERS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1.3: FAILED$$failed"; exit 1; fi; \
+	echo "signoff-1.3: every check passed"
+
+signoff-run-1.3: release-1.3-sources
+	SPEED_GRADE=$(RELEASE_GRADE) signoff run signoff/release_1.3.toml --out $(RELEASE_1.3_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# Sign-off checks of release 1.3 that need only its sources
+ci-1.3: release-1.3-sources
+	SPEED_GRADE=$(RELEASE_GRADE) signoff run signoff/release_1.3.toml --only $(RELEASE_CI_ONLY) --out $(BUILD)/signoff_ci_1.3
 
 # Whole sign-off of release 1.2
 # The layout and views are built in build/release_1.2 from its copy, the

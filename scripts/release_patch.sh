@@ -2,7 +2,7 @@
 # Patches back to the earlier releases
 set -euo pipefail
 
-usage="usage: scripts/release_patch.sh [--from TREE] RELEASE_1.0_FOLDER... -- RELEASE_1.2_PATH..."
+usage="usage: scripts/release_patch.sh [--from TREE] RELEASE_1.0_FOLDER... -- RELEASE_PATH..."
 from=""
 if [ "${1:-}" = "--from" ]; then
     from=${2:?$usage}
@@ -15,33 +15,36 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
 done
 [ "${1:-}" = "--" ] || { echo "$usage"; exit 2; }
 shift
-paths_1_2=("$@")
-[ ${#folders_1_0[@]} -gt 0 ] && [ ${#paths_1_2[@]} -gt 0 ] || { echo "$usage"; exit 2; }
+paths=("$@")
+[ ${#folders_1_0[@]} -gt 0 ] && [ ${#paths[@]} -gt 0 ] || { echo "$usage"; exit 2; }
 
 cd "$(git rev-parse --show-toplevel)"
 release_1_0=946b933
 release_1_1=2a0ffdf
 release_1_2=8e28ada
+release_1_3=fc7265d
 fixed_1_0=("flow/*.tcl" "flow/*.py" "tools/*.tcl" "scripts/measure_clocks.tcl" "scripts/check_gray.py" "scripts/figures.py")
 fixed_1_2=("tools/synth.tcl" "tools/synth_like.tcl" "tools/eqcheck.yaml")
+fixed_1_3=("${fixed_1_2[@]}" "tools/repair_timing.tcl" "tools/view_timing.tcl")
 out=releases
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 export LC_ALL=C TZ=UTC
 
-# Lay out the current paths and those of releases 1.2 and 1.0
+# Lay out the current paths and those of releases 1.3, 1.2 and 1.0
 # Every file takes the date of release 1.0, so that a rerun on the same
 # sources writes the same patches. The open items in tb/pending belong to the
 # checkout that runs the sign-off, not to a release.
-mkdir -p "$work/current" "$work/release_1.2" "$work/release_1.0"
+mkdir -p "$work/current" "$work/release_1.3" "$work/release_1.2" "$work/release_1.0"
 if [ -n "$from" ]; then
-    echo "release_patch: taking ${paths_1_2[*]} from $from"
-    git archive "$from" -- "${paths_1_2[@]}" | tar -x -C "$work/current"
+    echo "release_patch: taking ${paths[*]} from $from"
+    git archive "$from" -- "${paths[@]}" | tar -x -C "$work/current"
 else
-    echo "release_patch: taking ${paths_1_2[*]} from the working tree"
-    tar -c "${paths_1_2[@]}" | tar -x -C "$work/current"
+    echo "release_patch: taking ${paths[*]} from the working tree"
+    tar -c "${paths[@]}" | tar -x -C "$work/current"
 fi
-git archive "$release_1_2" -- "${paths_1_2[@]}" | tar -x -C "$work/release_1.2"
+git archive "$release_1_3" -- "${paths[@]}" | tar -x -C "$work/release_1.3"
+git archive "$release_1_2" -- "${paths[@]}" | tar -x -C "$work/release_1.2"
 git archive "$release_1_0" -- "${folders_1_0[@]}" | tar -x -C "$work/release_1.0"
 rm -f "$work"/*/tb/pending
 date_1_0=$(git log -1 --format=%ct "$release_1_0")
@@ -61,10 +64,13 @@ write_patch() {
     echo "release_patch: wrote $patch, $(grep -c '^diff -ruN' "$patch" || true) files"
 }
 
-# Write the patch from the current paths to release 1.2
+# Write the patches from the current paths to release 1.3 and on to 1.2
 mkdir -p "$out"
-write_patch "$work/current" "$work/release_1.2" \
-    "from ${paths_1_2[*]} back to release 1.2 (commit $release_1_2)" "$out/release_1.2.patch"
+write_patch "$work/current" "$work/release_1.3" \
+    "from ${paths[*]} back to release 1.3 (commit $release_1_3)" "$out/release_1.3.patch"
+write_patch "$work/release_1.3" "$work/release_1.2" \
+    "from ${paths[*]} of release 1.3 (commit $release_1_3) back to release 1.2 (commit $release_1_2)" \
+    "$out/release_1.2.patch"
 
 # Write the patch from release 1.2 to release 1.0
 mkdir -p "$work/release_1.2_folders"
@@ -87,6 +93,10 @@ list_release() {
     echo "release_patch: wrote $list, $(grep -vc '^#' "$list") files"
 }
 
+# List release 1.3 with the synthesis, repair and view scripts it was built by
+cp -a "$work/release_1.3" "$work/list_1.3"
+list_release "$work/list_1.3" "$release_1_3" "$out/release_1.3.sha256" "${fixed_1_3[@]}"
+
 # List release 1.2 with the synthesis scripts and proof job it was built by
 cp -a "$work/release_1.2" "$work/list_1.2"
 list_release "$work/list_1.2" "$release_1_2" "$out/release_1.2.sha256" "${fixed_1_2[@]}"
@@ -102,7 +112,7 @@ for patch in eco/rtl.patch eco/tb.patch; do
 done
 list_release "$work/list_1.1" "$release_1_1" "$out/release_1.1.sha256" "${fixed_1_0[@]}"
 
-# Check both patches on their trees
+# Check every patch on its tree
 # $1 tree, $2 patch, $3 tree that it must give
 check_patch() {
     rm -rf "$work/check"
@@ -112,7 +122,9 @@ check_patch() {
     fi
     diff -r "$work/check" "$3" > /dev/null
 }
-check_patch "$work/current" "$out/release_1.2.patch" "$work/release_1.2"
-echo "release_patch: the release 1.2 patch turns the current paths into release 1.2"
+check_patch "$work/current" "$out/release_1.3.patch" "$work/release_1.3"
+echo "release_patch: the release 1.3 patch turns the current paths into release 1.3"
+check_patch "$work/release_1.3" "$out/release_1.2.patch" "$work/release_1.2"
+echo "release_patch: the release 1.2 patch turns release 1.3 into release 1.2"
 check_patch "$work/release_1.2_folders" "$out/release_1.0.patch" "$work/release_1.0"
 echo "release_patch: the release 1.0 patch turns release 1.2 into release 1.0"

@@ -1,6 +1,10 @@
 # Flycatcher-DPD release 1.3 sign-off configuration
+# rtl/, flow/ and build/ now move on to release 2.0, so this configuration
+# reads the release 1.3 copy that make rebuilds from
+# releases/release_1.3.patch, its layout in build/release_1.3 and its views
+# in views/1.3.
 include = "signoff/flycatcher_dpd.limits.toml"
-design = "design.json"
+design = "releases/release_1.3.json"
 patience = 3
 
 # power and area recovery of release 1.3 on the release 1.2 outline
@@ -13,31 +17,34 @@ figure = "cell_area_um2"
 max = 7000.0
 
 [files]
-synth = "build/synth/flycatcher_dpd.v"
-def = "build/final/flycatcher_dpd.def"
-gds = "build/final/flycatcher_dpd.gds"
+synth = "build/release_1.3/synth/flycatcher_dpd.v"
+def = "build/release_1.3/final/flycatcher_dpd.def"
+gds = "build/release_1.3/final/flycatcher_dpd.gds"
 
 # modes
+# The release 1.3 constraints take their periods from SPEED_GRADE, which the
+# release 2.0 checkout sets to its own grade.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/release_1.3/src/constraints/func.sdc"]
+vars = { SPEED_GRADE = "1g125" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/release_1.3/src/constraints/shift.sdc"]
 
 # SRAMs with the project's own simulation models
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.sv"]
+model = ["build/release_1.3/src/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
+model = ["build/release_1.3/src/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["build/release_1.3/src/models/fakeram7_64x256.sv"]
 
 # scan added by the layout flow
 [[inserted]]
@@ -100,26 +107,26 @@ from = ["core_rst_n", "hresetn", "rx_rst_n*"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into its domain's reset synchronizer"
 
-# hand-off views of release 1.3, written by make views from the routed layout
+# hand-off views of release 1.3, written by make release-1.3-views
 [[rebuilt]]
 committed = "views/1.3/*.lef"
-built = "build/views/*.lef"
+built = "build/release_1.3/views/*.lef"
 
 [[rebuilt]]
 committed = "views/1.3/*.lib"
-built = "build/views/*.lib"
+built = "build/release_1.3/views/*.lib"
 
 [[rebuilt]]
 committed = "views/1.3/*.sdc"
-built = "build/views/*.sdc"
+built = "build/release_1.3/views/*.sdc"
 
 [[rebuilt]]
 committed = "views/1.3/*.csv"
-built = "build/views/*.csv"
+built = "build/release_1.3/views/*.csv"
 
 [[rebuilt]]
 committed = "views/1.3/*.rst"
-built = "build/views/*.rst"
+built = "build/release_1.3/views/*.rst"
 
 # unreachable branches
 [[coverage.exclude]]
