@@ -1,24 +1,24 @@
 # Flycatcher-DPD build
 
-# The flow targets build the current release, 1.3, from rtl/ into build/.
-# Releases 1.0, 1.1 and 1.2 are rebuilt from committed patches in their own
-# folders under build/ (releases/releases.mk), and signoff-1.0, signoff-1.1
-# and signoff-1.2 sign them off with their own configurations.
+# The flow targets build release 2.0, the 1.25 GHz grade, from rtl/ into
+# build/. Releases 1.0 to 1.3 are rebuilt from committed patches in their own
+# folders under build/ (releases/releases.mk), and signoff-1.0 to signoff-1.3
+# sign them off with their own configurations.
 
 DESIGN := flycatcher_dpd
 TAPS ?= 4
 
 # Speed grade
-# The flow and the functional constraints take the grade from SPEED_GRADE:
-# 1g125 is the released 1.125 GHz grade, built in build/, and 1g25 the
-# 1.25 GHz grade, built in its own folder. constraints/periods.sdc states the
-# periods of each grade.
-SPEED_GRADE ?= 1g125
-ifeq ($(SPEED_GRADE),1g125)
-BUILD := build
-else
-BUILD := build/grade_$(SPEED_GRADE)
+# The flow and the functional constraints take the grade from SPEED_GRADE,
+# and constraints/periods.sdc states the periods of each grade. The checkout
+# builds the 1.25 GHz grade alone. The 1.125 GHz grade is release 1.3, whose
+# copy is built with its own RTL by make release-1.3-TARGET, so a build of
+# this RTL at 1.125 GHz would be no release and has no configuration.
+SPEED_GRADE := 1g25
+ifneq ($(SPEED_GRADE),1g25)
+$(error SPEED_GRADE=$(SPEED_GRADE): this checkout builds 1g25 alone, and make release-1.3-TARGET builds the 1.125 GHz grade)
 endif
+BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
@@ -38,6 +38,9 @@ export PYTHONDONTWRITEBYTECODE := 1
 RTL_INCLUDE := rtl
 export RTL_FILES RTL_INCLUDE
 export SDC_FILE := $(FUNC_SDC)
+
+# Run every bench at the grade's core period in ns
+BENCH_PERIOD ?= 0.8
 
 include tools/tools.mk
 include tools/checks.mk
@@ -181,18 +184,14 @@ clean-flow:
 # Each step runs even when an earlier one failed, so one run lists every miss.
 # The earlier releases get their bench on the rebuilt copies, after the
 # copies' own check and its failing case.
-CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early ci-grade release-patch-fails ci-1.2 ci-1.0 ci-1.1
+CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-1.3 ci-1.2 ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
-ifeq ($(SPEED_GRADE),1g125)
-SIGNOFF_CONFIG := signoff/release_1.3.toml
-SIGNOFF_OUT := $(BUILD)/signoff/release_1.3
-else
-SIGNOFF_CONFIG := signoff/flycatcher_dpd_$(SPEED_GRADE).toml
-SIGNOFF_OUT := $(BUILD)/signoff/flycatcher_dpd_$(SPEED_GRADE)
-endif
+RELEASE := 2.0
+SIGNOFF_CONFIG := signoff/release_$(RELEASE).toml
+SIGNOFF_OUT := $(BUILD)/signoff/release_$(RELEASE)
 
-.PHONY: ci ci-signoff ci-bench ci-grade ci-gates signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
-    signoff-hold-buffers
+.PHONY: ci ci-signoff ci-bench ci-gates signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
+    signoff-hold-buffers release-views
 
 ci:
 	@passed=0; failed=0; \
@@ -210,21 +209,12 @@ ci-signoff:
 # Run the bench with the slave's enable and response checks
 # The sign-off's bench also runs on netlists, so these checks, which probe
 # the slave's nets, run here in the simulator, and each is shown failing on
-# its bad slave.
+# its bad slave. The drive latency rule is then shown on its three paths.
 ci-bench:
 	$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(BUILD)/ci_bench_sim
 	$(MAKE) --no-print-directory -j 4 enable-check-fails-1.1 enable-check-fails-reload enable-check-fails-joined \
 	    response-check-fails
-
-# Run the 1.25 GHz grade's checks
-# The sign-off's bench and the simulator's runs take the grade's clocks, the
-# latency rule is shown on its three drive paths, and the grade's placed
-# layout is held to its constraints as the released grade's is.
-ci-grade:
-	signoff run signoff/flycatcher_dpd_1g25.toml --only lock,design,bench --out $(BUILD)/signoff_ci_1g25
-	$(MAKE) --no-print-directory bench-sim-1g25
 	$(MAKE) --no-print-directory latency-cases
-	$(MAKE) --no-print-directory early SPEED_GRADE=1g25
 
 # Run the clock gate checks and show them catching late gates and mutants
 ci-gates:
@@ -234,11 +224,11 @@ ci-gates:
 	$(MAKE) --no-print-directory gate-mutants
 	$(MAKE) --no-print-directory power-units-fails
 
-# Whole sign-off of release 1.3 from a clean checkout
+# Whole sign-off of release 2.0 from a clean checkout
 # The views come first, since the sign-off proves the committed ones equal
-# to them. SIGNOFF_FLAGS can add --record or --release. The release 1.2
-# figures are floors on every path class, since release 1.3 spends only
-# slack above them.
+# to them. SIGNOFF_FLAGS can add --record or --release. The floors of release
+# 1.3 bind every path class at the grade's clocks, so the faster grade keeps
+# the margins that release 1.3 was signed off with.
 SIGNOFF_FLAGS ?=
 SIGNOFF_MARGIN_FLOORS := --setup-floor 32.8 --hold-floor 14.8
 
@@ -276,3 +266,9 @@ signoff-hold-buffers:
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Copy the text views into views/ for the sign-off's rebuilt check
+release-views: views
+	rm -rf views/$(RELEASE) && mkdir -p views/$(RELEASE)
+	cp $(addprefix $(VIEWS_DIR)/*.,lef lib sdc csv rst) views/$(RELEASE)/
+	@ls views/$(RELEASE)
