@@ -203,9 +203,10 @@ pin order that is handed to chip integration.
 Clocks and timing budgets
 -------------------------
 
-The same RTL serves two speed grades. In the 1.125 GHz grade (release 1.3)
-``core_clk`` runs at 1.125 GHz and each lane clock at 562.5 MHz. In the
-1.25 GHz grade ``core_clk`` runs at 1.25 GHz and each lane clock at 625 MHz.
+The block comes in two speed grades. In the 1.25 GHz grade (release 2.0)
+``core_clk`` runs at 1.25 GHz and each lane clock at 625 MHz. In the
+1.125 GHz grade (release 1.3) ``core_clk`` runs at 1.125 GHz and each lane
+clock at 562.5 MHz.
 Each lane clock may lie anywhere within 200 ppm of its nominal rate, and
 ``hclk`` runs at 400 MHz in both grades. Counts in this document hold in
 both grades unless a grade is named.
@@ -314,7 +315,7 @@ running. The samples that enter the input register at a core clock edge leave
 the output register a fixed number of edges later, the drive latency. The
 drive latency is at most 10 edges, and it is the same for every pulse, every
 profile and every value of ``TAPS``, so pulses stay aligned across channels.
-In release 1.3 it is 9 edges in both grades.
+It is 10 edges in release 2.0 and was 9 edges in release 1.3.
 
 A pulse boundary is a valid cycle whose ``seq_profile`` differs from that of
 the last valid cycle, or the first valid cycle after an invalid one or after
@@ -861,7 +862,11 @@ nothing.
 
 Writing TRAIN_CMD with ``start`` clears ``done``, ``saturated`` and the
 passes count, sets ``busy`` and clears the weights. TRAIN_ERROR and the passes
-count are updated at the end of each pass. TRAIN_COEF0 to TRAIN_COEF7,
+count are updated at the end of each pass. The pass ends at the last phase
+of the update period of its last sample, one cycle after the last weight
+write, which release 2.0 makes three cycles later in the period than release
+1.3 (the Flycatcher-DPD specification, Trainer, gives the schedule).
+TRAIN_COEF0 to TRAIN_COEF7,
 ``saturated`` and the peak taps are computed once, after the last pass, and
 the peak taps keep the values of the previous training until then. The
 training registers TRAIN_DELAY to TRAIN_EPS must stay stable during a

@@ -358,23 +358,35 @@ Pipeline
      - Coefficient register, on a gated clock, which loads the staged word
        for a boundary's samples. One copy of the samples per tap.
    * - 4
-     - Products, split on the upper and the lower byte of the coefficient.
+     - Products of each sample with the four 4-bit parts of each
+       coefficient, the top part signed and the others unsigned.
    * - 5
-     - Byte products joined.
+     - Parts joined into the products of the upper and the lower byte.
    * - 6
-     - Sums of the products that reach the same output phase and delay.
+     - Byte products joined into the full product.
    * - 7
-     - Transposed tap chain and final sum.
+     - Sums of the products that reach the same output phase and delay.
    * - 8
-     - Rounding and saturation.
+     - Transposed tap chain and final sum.
    * - 9
+     - Rounding and saturation.
+   * - 10
      - Output port register (``dac_*``).
 
 The drive latency L must be at most 10 cycles and the same for every pulse,
-profile and value of ``TAPS``. The pipeline above gives L = 9 in release 1.3,
-one below the limit. The testbench measures L on every pulse and holds the
-design to the rule, not to 9. The drive bus fans out to every tap of both phases,
-which is why edge 3 holds one copy of the samples per tap.
+profile and value of ``TAPS``. The pipeline above gives L = 10 in release
+2.0, at the limit. Release 1.3 joined the products in two stages (bytes at
+edge 4, full product at 5) and had L = 9. The testbench measures L on every
+pulse and holds the design to the rule, not to a fixed value. The drive bus
+fans out to every tap of both phases, which is why edge 3 holds one copy of
+the samples per tap.
+
+Edge 3 registers each sample together with its own pulse's coefficients, so
+edges 4 to 10 carry finished products and sums and need no profile tag. Only
+the output-valid pipeline (``fill_pipe``) and the pulse-start pipeline
+(``boundary_pipe``) run beside the data, one stage per edge. The product and
+sum stages take the free-running core clock, because the output runs in
+every cycle after reset and a gate would never close.
 
 ``dac_valid`` and ``dac_data`` are 0 from the core reset until the output
 cycle of the first input cycle captured after the reset is released. In that
@@ -792,6 +804,110 @@ takes about the following number of core cycles::
 
 A commit adds the wait for its SRAM cycle.
 
+Schedule
+~~~~~~~~
+
+Each sample period has TAPS + 7 phases, counted from 0. A sample is fetched
+in one period, filtered in the next and updated in the one after, so each
+period holds the fetch of sample n + 1, the filter of sample n and the update
+of sample n - 1. Every multiplier has three register stages, the first on
+four parts of its second operand. The table gives sample n of phase p over
+its filter and update periods at ``TAPS`` = 4. Each entry is registered at the
+edge that ends its phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Phase
+     - Filter period of sample n
+     - Update period of sample n
+   * - 0
+     - w(p,0) and u(0) read into the filter multiplier. Capture read of
+       sample n + 1 requested.
+     - Gain multiplier product. Error square stage 2 of eI, stage 1 of eQ.
+   * - 1
+     - w(p,1) and u(1) read. Filter stage 1 of tap 0.
+     - Gain g registered. eI squared.
+   * - 2
+     - w(p,2) and u(2) read. Filter stage 1 of tap 1, stage 2 of tap 0.
+     - u(0) read into the update multiplier. eQ squared, eI squared kept.
+   * - 3
+     - w(p,3) and u(3) read. Filter stage 1 of tap 2, stage 2 of tap 1,
+       product of tap 0. Capture sample of n + 1 taken.
+     - u(1) read. Update stage 1 of tap 0. Increment of E formed.
+   * - 4
+     - Tap 0 accumulated with the rounding constant. Filter stage 1 of
+       tap 3, stage 2 of tap 2, product of tap 1. Power of the capture
+       sample of n + 1.
+     - u(2) read. Update stage 1 of tap 1, stage 2 of tap 0.
+   * - 5
+     - Tap 1 accumulated. Filter stage 2 of tap 3, product of tap 2.
+     - u(3) read. Update stage 1 of tap 2, stage 2 of tap 1, product of
+       tap 0.
+   * - 6
+     - Tap 2 accumulated. Filter product of tap 3.
+     - w(p,0) written. Update stage 1 of tap 3, stage 2 of tap 2, product of
+       tap 1.
+   * - 7
+     - Tap 3 accumulated. Reference read of sample n + 1 requested.
+     - w(p,1) written. Update stage 2 of tap 3, product of tap 2.
+   * - 8
+     - Error e formed from y and ref(n).
+     - w(p,2) written. Update product of tap 3.
+   * - 9
+     - Gain stage 1. eI taken as the square operand.
+     - w(p,3) written, the last weight write of sample n.
+   * - 10
+     - Gain stage 2. Square stage 1 of eI, eQ taken as the square operand.
+       ref(n + 1) taken. The regressor shifts and P takes sample n + 1.
+     - E updated. After the last sample of a pass, TRAIN_ERROR and the
+       passes count are updated and E is cleared. After the last sample of
+       the last pass, the run ends and the rounding starts.
+
+During the update period of sample n the filter of sample n + 1 reads only
+w(1 - p, k), which the update of sample n - 1 wrote at phases 6 to 9 of the
+period before. The reciprocal r and the shift sh for sample n are taken at
+phase 9 of its filter period and at phase 1 of its update period. P changes
+at the end of phase 10, and the change reaches r and sh three edges later,
+so both still belong to sample n when they are used.
+
+The next read of each weight of phase p comes from the filter of sample
+n + 2, in the period after the update period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Weight
+     - Written, update period phase
+     - Next read, following period phase
+     - Distance, cycles
+   * - w(p,0)
+     - 6
+     - 0
+     - 5
+   * - w(p,1)
+     - 7
+     - 1
+     - 5
+   * - w(p,2)
+     - 8
+     - 2
+     - 5
+   * - w(p,3)
+     - 9
+     - 3
+     - 5
+
+For any ``TAPS``, tap k is read at phase k and written at phase k + 6, so
+each write comes TAPS + 1 cycles before the next read of the same weight.
+The last weight write of a sample is at phase TAPS + 5, three cycles later
+than in release 1.3. The end of a pass and the end of a run both fall at the
+period's last phase, after that write, and the squares of a sample enter E
+within its own update period, so no error of one pass reaches the next
+pass's E.
+
 Start rule
 ~~~~~~~~~~
 
@@ -1115,7 +1231,7 @@ gated since release 1.0 have no figure there.
      - release 1.3, commit e0b6b98
    * - ``u_trainer`` ``first_square``
      - 36
-     - ``filter_sample`` at the last phase
+     - ``update_sample`` at phase 2
      - 4.6
      - release 1.3, commit e0b6b98
    * - ``u_deskew`` ``group_data``
