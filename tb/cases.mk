@@ -1,0 +1,73 @@
+# Design cases for the testbench
+
+# Each case patches a copy of the RTL with the patches in its folder under
+# tests/cases, and runs the bench on it at the 1.25 GHz grade's period. A
+# failing case passes only when its run fails with the case's message as the
+# run's first failure. tests/cases/case_patches.py writes the patches again
+# after the RTL has moved.
+CASE_DIR ?= $(BENCH_DIR)/cases
+CASE_PERIOD := $(BENCH_PERIOD_1G25)
+CASE_MODELS := $(sort $(wildcard models/*.sv))
+
+.PHONY: case-patches
+
+case-patches:
+	python3 tests/cases/case_patches.py
+
+# $(call case_copy,CASE) copies the RTL and applies the case's patches
+# A patch must apply without fuzz, so that a hunk never lands on moved code.
+case_copy = rm -rf $(CASE_DIR)/$(1) && mkdir -p $(CASE_DIR)/$(1) && cp -r rtl $(CASE_DIR)/$(1)/rtl \
+    && for patch in tests/cases/$(1)/*.patch; do \
+        patch -s --fuzz=0 --no-backup-if-mismatch -d $(CASE_DIR)/$(1) -p1 < $$patch \
+            || { echo "$@: $$patch does not apply, run make case-patches"; exit 1; }; \
+    done
+
+# $(call case_runs,CASE,RUNS) runs the bench on the copy and succeeds only
+# if every run passes
+case_runs = $(MAKE) --no-print-directory bench-sim BENCH_DIR=$(CASE_DIR)/$(1)/check BENCH_RUNS="$(2)" \
+    BENCH_PERIOD=$(CASE_PERIOD) BENCH_RTL="$$(ls $(CASE_DIR)/$(1)/rtl/*.sv | sort | tr '\n' ' ') $(CASE_MODELS)" \
+    > $(CASE_DIR)/$(1)/check.log 2>&1
+
+# $(call case_fails,CASE,RUN,MESSAGE) expects the run to fail first with the message
+define case_fails
+	@$(call case_copy,$(1))
+	@echo "$@: running $(2) on tests/cases/$(1)"
+	@if $(call case_runs,$(1),$(2)); then echo "$@: FAIL, $(2) passed"; exit 1; fi
+	@log=$$(ls $(CASE_DIR)/$(1)/check/*$(2).log); \
+	first=$$(grep -m 1 "^\[$(2)\] first failure at " $$log); \
+	echo "$$first"; \
+	if grep -q "^BENCH FAIL" $$log && echo "$$first" | grep -qF "$(3)"; then \
+	    echo "$@: $(2) failed first with '$(3)'"; \
+	else \
+	    tail -n 5 $(CASE_DIR)/$(1)/check.log; \
+	    echo "$@: FAIL, $(2) did not fail first with '$(3)'"; exit 1; \
+	fi
+endef
+
+# Show the latency rule on three drive paths
+# The paths of 11 cycles and of a latency that depends on the profile must
+# fail the workload. The design itself is the 10-cycle path at the limit,
+# so it must pass every run with FIGURE drive_latency_cycles at 10.
+LATENCY_MESSAGE_11 := drive_checker: drive latency of 11 cycles is over the limit of 10
+LATENCY_MESSAGE_profile := drive_checker: drive latency differs between pulses
+
+.PHONY: latency-cases latency-fails-11 latency-fails-profile latency-passes-10
+
+latency-cases: latency-fails-11 latency-fails-profile latency-passes-10
+	@echo "latency-cases: the latency rule failed both bad paths and passed the 10-cycle path"
+
+latency-fails-11 latency-fails-profile: latency-fails-%:
+	$(call case_fails,latency_$*,workload,$(LATENCY_MESSAGE_$*))
+
+latency-passes-10:
+	@echo "$@: running $(words $(BENCH_RUNS)) runs on rtl"
+	@rm -rf $(CASE_DIR)/latency_10 && mkdir -p $(CASE_DIR)/latency_10
+	@$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(CASE_DIR)/latency_10/check BENCH_PERIOD=$(CASE_PERIOD) \
+	    > $(CASE_DIR)/latency_10/check.log 2>&1 \
+	    || { tail -n 20 $(CASE_DIR)/latency_10/check.log; echo "$@: FAIL, a run failed"; exit 1; }
+	@tail -n 1 $(CASE_DIR)/latency_10/check.log
+	@log=$$(ls $(CASE_DIR)/latency_10/check/*workload.log); \
+	grep "^FIGURE drive_latency_cycles" $$log; \
+	grep -q "^FIGURE drive_latency_cycles 10$$" $$log \
+	    || { echo "$@: FAIL, the workload did not measure 10 cycles"; exit 1; }
+	@echo "$@: every run passed at 10 cycles"
