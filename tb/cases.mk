@@ -71,3 +71,22 @@ latency-passes-10:
 	grep -q "^FIGURE drive_latency_cycles 10$$" $$log \
 	    || { echo "$@: FAIL, the workload did not measure 10 cycles"; exit 1; }
 	@echo "$@: every run passed at 10 cycles"
+
+# Show the bench catching the hazards of the third multiplier stage
+# A weight written at the edge of its next same-phase filter read leaves
+# that filter a stale weight, which shows first in the error power. A run
+# that ends three phases early drops the last sample's writes of taps 2 and
+# 3, and the run's last sample has phase 1, so coefficient slot 6 is the
+# first wrong one. A valid pipeline one stage short raises dac_valid one
+# edge early, against the drive checker's rise rule.
+HAZARD_MESSAGE_late_write := workload: TRAIN_ERROR (0x00d8) reads
+HAZARD_MESSAGE_early_end := workload: TRAIN_COEF6 (0x00f8) reads
+HAZARD_MESSAGE_short_valid := drive_checker: dac_valid rose at edge 14 after core_rst_n, with a drive latency of 10 cycles
+
+.PHONY: hazard-cases hazard-fails-late-write hazard-fails-early-end hazard-fails-short-valid
+
+hazard-cases: hazard-fails-late-write hazard-fails-early-end hazard-fails-short-valid
+	@echo "hazard-cases: the bench failed the late write, the early end and the short valid pipeline"
+
+hazard-fails-late-write hazard-fails-early-end hazard-fails-short-valid: hazard-fails-%:
+	$(call case_fails,hazard_$(subst -,_,$*),workload,$(HAZARD_MESSAGE_$(subst -,_,$*)))

@@ -59,6 +59,71 @@ CASES["latency_profile"] = ("Drive path whose odd profiles leave one cycle late,
      "fill_pipe[LATENCY-1] ? (odd_last ? word_last : word) : '0;"),
 ])
 
+CASES["hazard_short_valid"] = ("Drive path whose output-valid pipeline is one stage shorter than its data",
+                               "drive_fir.sv", [
+    ("    logic [LATENCY-1:0]             fill_pipe;\n", "    logic [LATENCY-2:0]             fill_pipe;\n"),
+    ("fill_pipe     <= {fill_pipe[LATENCY-2:0], 1'b1};", "fill_pipe     <= {fill_pipe[LATENCY-3:0], 1'b1};"),
+    ("dac_valid       <= fill_pipe[LATENCY-1];", "dac_valid       <= fill_pipe[LATENCY-2];"),
+    ("dac_data        <= fill_pipe[LATENCY-1] ?", "dac_data        <= fill_pipe[LATENCY-2] ?"),
+])
+
+CASES["hazard_late_write"] = ("Trainer whose weight writes land five cycles late, at the next same-phase filter read",
+                              "trainer.sv", [
+    ("    logic signed [27:0] updated_im;\n",
+     "    logic signed [27:0] updated_im;\n"
+     "    logic [4:0]         late_valid;\n"
+     "    logic [1:0]         late_tap [5];\n"
+     "    logic               late_phase [5];\n"
+     "    logic signed [32:0] late_product_re [5];\n"
+     "    logic signed [32:0] late_product_im [5];\n"),
+    ("    // Read the weight to update or round\n",
+     "    // Hold each write back five cycles\n"
+     "    // Tap k is then written at phase k of the next period, at the edge at\n"
+     "    // which the filter of the same phase reads it.\n"
+     "    always_ff @(posedge clk) begin\n"
+     "        if (rst) begin\n"
+     "            late_valid <= 5'd0;\n"
+     "        end else begin\n"
+     "            late_valid <= {late_valid[3:0], update_valid[3]};\n"
+     "        end\n"
+     "    end\n"
+     "\n"
+     "    always_ff @(posedge clk) begin\n"
+     "        late_tap[0]        <= update_tap[3];\n"
+     "        late_phase[0]      <= update_phase;\n"
+     "        late_product_re[0] <= update_product_re;\n"
+     "        late_product_im[0] <= update_product_im;\n"
+     "        for (int j = 1; j < 5; j++) begin\n"
+     "            late_tap[j]        <= late_tap[j-1];\n"
+     "            late_phase[j]      <= late_phase[j-1];\n"
+     "            late_product_re[j] <= late_product_re[j-1];\n"
+     "            late_product_im[j] <= late_product_im[j-1];\n"
+     "        end\n"
+     "    end\n"
+     "\n"
+     "    // Read the weight to update or round\n"),
+    ("running ? update_phase : finalize_phase;", "running ? late_phase[4] : finalize_phase;"),
+    ("running ? update_tap[3] : finalize_tap);", "running ? late_tap[4] : finalize_tap);"),
+    ("31'(update_product_re >>> 3)", "31'(late_product_re[4] >>> 3)"),
+    ("31'(update_product_im >>> 3)", "31'(late_product_im[4] >>> 3)"),
+    ("running && update_valid[3] && (update_phase == 1'(p))", "running && late_valid[4] && (late_phase[4] == 1'(p))"),
+    ("&& (update_tap[3] == 2'(k));", "&& (late_tap[4] == 2'(k));"),
+])
+
+CASES["hazard_early_end"] = ("Trainer whose run and pass end three phases early, before the last two weight writes",
+                             "trainer.sv", [
+    ("    localparam logic [3:0]  LAST     = 4'(PERIOD - 1);\n",
+     "    localparam logic [3:0]  LAST     = 4'(PERIOD - 1);\n"
+     "    localparam logic [3:0]  PASS_END = 4'(TAPS + 3);\n"),
+    ("                    if (period_end && update_last_in_run) begin\n",
+     "                    if (running && (phase == PASS_END) && update_last_in_run) begin\n"),
+    ("        end else if (period_end && update_last_in_run) begin\n",
+     "        end else if (running && (phase == PASS_END) && update_last_in_run) begin\n"),
+    ("        end else if (update_sample && (phase == LAST)) begin\n",
+     "        end else if (update_sample && (phase == PASS_END)) begin\n"),
+])
+
+
 # Apply the edits of one case and write its patch
 def write_case(name):
     title, file_name, edits = CASES[name]
