@@ -209,12 +209,14 @@ ci-signoff:
 # Run the bench with the slave's enable and response checks
 # The sign-off's bench also runs on netlists, so these checks, which probe
 # the slave's nets, run here in the simulator, and each is shown failing on
-# its bad slave. The drive latency rule is then shown on its three paths.
+# its bad slave. The drive latency rule is then shown on its three paths,
+# and the bench on the three hazards of the third multiplier stage.
 ci-bench:
 	$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(BUILD)/ci_bench_sim
 	$(MAKE) --no-print-directory -j 4 enable-check-fails-1.1 enable-check-fails-reload enable-check-fails-joined \
 	    response-check-fails
 	$(MAKE) --no-print-directory latency-cases
+	$(MAKE) --no-print-directory hazard-cases
 
 # Run the clock gate checks and show them catching late gates and mutants
 ci-gates:
