@@ -358,12 +358,13 @@ Pipeline
      - Coefficient register, on a gated clock, which loads the staged word
        for a boundary's samples. One copy of the samples per tap.
    * - 4
-     - Products of each sample with the four 4-bit parts of each
-       coefficient, the top part signed and the others unsigned.
+     - Products of each sample with three parts of each coefficient, bits
+       15 to 10 taken as signed and bits 9 to 5 and 4 to 0 as unsigned.
    * - 5
-     - Parts joined into the products of the upper and the lower byte.
+     - Products of the two upper parts joined. The lowest part's product
+       is carried.
    * - 6
-     - Byte products joined into the full product.
+     - Full products.
    * - 7
      - Sums of the products that reach the same output phase and delay.
    * - 8
@@ -810,8 +811,9 @@ Schedule
 Each sample period has TAPS + 7 phases, counted from 0. A sample is fetched
 in one period, filtered in the next and updated in the one after, so each
 period holds the fetch of sample n + 1, the filter of sample n and the update
-of sample n - 1. Every multiplier has three register stages, the first on
-four parts of its second operand. The table gives sample n of phase p over
+of sample n - 1. Every multiplier has three register stages. The first
+multiplies by three parts of the second operand, the second joins the upper
+two and the third the whole product. The table gives sample n of phase p over
 its filter and update periods at ``TAPS`` = 4. Each entry is registered at the
 edge that ends its phase.
 

@@ -24,11 +24,11 @@ module drive_fir #(
     localparam int COEF_WIDTH    = 16;
     localparam int OUTPUT_WIDTH  = 14;
     localparam int SLOT_WIDTH    = 2 * COEF_WIDTH;
-    localparam int HALF_WIDTH    = COEF_WIDTH / 2;
-    localparam int NIBBLE_WIDTH  = COEF_WIDTH / 4;
-    localparam int PART_WIDTH    = NIBBLE_WIDTH + SAMPLE_WIDTH + 1;
-    localparam int HIGH_WIDTH    = HALF_WIDTH + SAMPLE_WIDTH + 1;
-    localparam int LOW_WIDTH     = HALF_WIDTH + SAMPLE_WIDTH + 2;
+    localparam int PART          = 5;
+    localparam int TOP           = COEF_WIDTH - 2 * PART;
+    localparam int PART_WIDTH    = PART + SAMPLE_WIDTH + 1;
+    localparam int TOP_WIDTH     = TOP + SAMPLE_WIDTH + 1;
+    localparam int HIGH_WIDTH    = COEF_WIDTH - PART + SAMPLE_WIDTH + 1;
     // Widen products and sums by one bit
     // The imaginary part reaches +2^27 when every operand is at its minimum,
     // so a product needs 29 bits and TAPS of them need one bit more.
@@ -67,12 +67,14 @@ module drive_fir #(
     // Multiplier operands and products, by sample and tap
     logic signed [SAMPLE_WIDTH-1:0] operand_i   [2][TAPS];
     logic signed [SAMPLE_WIDTH-1:0] operand_q   [2][TAPS];
-    logic signed [PART_WIDTH-1:0]   real_part   [2][TAPS][4];
-    logic signed [PART_WIDTH-1:0]   imag_part   [2][TAPS][4];
+    logic signed [PART_WIDTH-1:0]   real_part   [2][TAPS][2];
+    logic signed [PART_WIDTH-1:0]   imag_part   [2][TAPS][2];
+    logic signed [TOP_WIDTH-1:0]    real_top    [2][TAPS];
+    logic signed [TOP_WIDTH-1:0]    imag_top    [2][TAPS];
     logic signed [HIGH_WIDTH-1:0]   real_high   [2][TAPS];
-    logic signed [LOW_WIDTH-1:0]    real_low    [2][TAPS];
+    logic signed [PART_WIDTH-1:0]   real_low    [2][TAPS];
     logic signed [HIGH_WIDTH-1:0]   imag_high   [2][TAPS];
-    logic signed [LOW_WIDTH-1:0]    imag_low    [2][TAPS];
+    logic signed [PART_WIDTH-1:0]   imag_low    [2][TAPS];
     logic signed [PRODUCT_WIDTH-1:0] product_re [2][TAPS];
     logic signed [PRODUCT_WIDTH-1:0] product_im [2][TAPS];
 
@@ -204,47 +206,49 @@ module drive_fir #(
 
     // Edges 4 to 6: complex multipliers
     // Sample s at tap k belongs to output phase (s + k) mod 2. Each product
-    // is split on the four 4-bit parts of the coefficient, the top part
-    // signed and the others unsigned, so that no stage is deeper than a
-    // join of two parts.
+    // is split on three parts of the coefficient, bits 4 to 0 and 9 to 5
+    // taken as unsigned and bits 15 to 10 as signed. Edge 5 joins the upper
+    // two parts and edge 6 the whole product.
     for (genvar s = 0; s < 2; s++) begin : sample
         for (genvar k = 0; k < TAPS; k++) begin : tap
             localparam int PHASE = (s + k) % 2;
 
-            logic signed [NIBBLE_WIDTH:0] coef_i_part [4];
-            logic signed [NIBBLE_WIDTH:0] coef_q_part [4];
+            logic signed [PART:0]  coef_i_part [2];
+            logic signed [PART:0]  coef_q_part [2];
+            logic signed [TOP-1:0] coef_i_top;
+            logic signed [TOP-1:0] coef_q_top;
 
             // Split the coefficients into parts
-            for (genvar j = 0; j < 4; j++) begin : part
-                if (j == 3) begin : top
-                    assign coef_i_part[j] = {coef_i[PHASE][k][COEF_WIDTH-1], coef_i[PHASE][k][COEF_WIDTH-1 -: NIBBLE_WIDTH]};
-                    assign coef_q_part[j] = {coef_q[PHASE][k][COEF_WIDTH-1], coef_q[PHASE][k][COEF_WIDTH-1 -: NIBBLE_WIDTH]};
-                end else begin : lower
-                    assign coef_i_part[j] = {1'b0, coef_i[PHASE][k][NIBBLE_WIDTH*j +: NIBBLE_WIDTH]};
-                    assign coef_q_part[j] = {1'b0, coef_q[PHASE][k][NIBBLE_WIDTH*j +: NIBBLE_WIDTH]};
-                end
+            for (genvar j = 0; j < 2; j++) begin : part
+                assign coef_i_part[j] = {1'b0, coef_i[PHASE][k][PART*j +: PART]};
+                assign coef_q_part[j] = {1'b0, coef_q[PHASE][k][PART*j +: PART]};
             end
+
+            assign coef_i_top = coef_i[PHASE][k][COEF_WIDTH-1:2*PART];
+            assign coef_q_top = coef_q[PHASE][k][COEF_WIDTH-1:2*PART];
 
             // Multiply by each part
             always_ff @(posedge clk) begin
-                for (int j = 0; j < 4; j++) begin
+                for (int j = 0; j < 2; j++) begin
                     real_part[s][k][j] <= coef_i_part[j] * operand_i[s][k] - coef_q_part[j] * operand_q[s][k];
                     imag_part[s][k][j] <= coef_i_part[j] * operand_q[s][k] + coef_q_part[j] * operand_i[s][k];
                 end
+                real_top[s][k] <= coef_i_top * operand_i[s][k] - coef_q_top * operand_q[s][k];
+                imag_top[s][k] <= coef_i_top * operand_q[s][k] + coef_q_top * operand_i[s][k];
             end
 
-            // Join the parts into byte products
+            // Join the upper parts
             always_ff @(posedge clk) begin
-                real_high[s][k] <= (HIGH_WIDTH'(real_part[s][k][3]) <<< NIBBLE_WIDTH) + HIGH_WIDTH'(real_part[s][k][2]);
-                real_low[s][k]  <= (LOW_WIDTH'(real_part[s][k][1]) <<< NIBBLE_WIDTH) + LOW_WIDTH'(real_part[s][k][0]);
-                imag_high[s][k] <= (HIGH_WIDTH'(imag_part[s][k][3]) <<< NIBBLE_WIDTH) + HIGH_WIDTH'(imag_part[s][k][2]);
-                imag_low[s][k]  <= (LOW_WIDTH'(imag_part[s][k][1]) <<< NIBBLE_WIDTH) + LOW_WIDTH'(imag_part[s][k][0]);
+                real_high[s][k] <= (HIGH_WIDTH'(real_top[s][k]) <<< PART) + HIGH_WIDTH'(real_part[s][k][1]);
+                imag_high[s][k] <= (HIGH_WIDTH'(imag_top[s][k]) <<< PART) + HIGH_WIDTH'(imag_part[s][k][1]);
+                real_low[s][k]  <= real_part[s][k][0];
+                imag_low[s][k]  <= imag_part[s][k][0];
             end
 
-            // Join the byte products
+            // Join the whole product
             always_ff @(posedge clk) begin
-                product_re[s][k] <= (PRODUCT_WIDTH'(real_high[s][k]) <<< HALF_WIDTH) + PRODUCT_WIDTH'(real_low[s][k]);
-                product_im[s][k] <= (PRODUCT_WIDTH'(imag_high[s][k]) <<< HALF_WIDTH) + PRODUCT_WIDTH'(imag_low[s][k]);
+                product_re[s][k] <= (PRODUCT_WIDTH'(real_high[s][k]) <<< PART) + PRODUCT_WIDTH'(real_low[s][k]);
+                product_im[s][k] <= (PRODUCT_WIDTH'(imag_high[s][k]) <<< PART) + PRODUCT_WIDTH'(imag_low[s][k]);
             end
         end
     end
