@@ -33,14 +33,16 @@ estimate_parasitics -global_routing
 # make estimate-error compares every end's slack on this estimate with the
 # extracted wires of the same layout. Setup read 12.2 ps better extracted at
 # the median and at most 6.5 ps worse, so setup is repaired to the +32.8 ps
-# floor with 3 ps more, and on the failing paths alone, since a repair of
-# every path took the SLVT share to 27%. Hold read 0.7 ps worse extracted at
+# floor with that 6.5 ps and a little more, and on the failing paths alone,
+# since a repair of every path took the SLVT share to 27% at 888.9 ps. At
+# 800 ps a margin of the floor and 3 ps left the multiplier stages under
+# +39.3 ps on the estimate, short of what routing in detail asks. Hold read 0.7 ps worse extracted at
 # the median and 3.4 ps worse at the 5th percentile, so hold is repaired here
 # to the +14.8 ps floor rounded up. The ECO stage mends the ends that the
 # extraction finds under either floor. The delay cells are freed for hold alone, since
 # one of them stands in for a chain of two to four buffers, and hold repair
 # may not take setup under the margin.
-set setup_margin 36.0
+set setup_margin 40.0
 set hold_margin 15.0
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_timing -setup -setup_margin $setup_margin -few_cells
