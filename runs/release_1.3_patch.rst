@@ -65,6 +65,47 @@ written again (b2c6683) and the copy then passed. Until then the refused
 copy had replaced ``build/release_1.3/src``, which every later copy
 restores, while the built stages stayed in place.
 
+Continuous integration
+----------------------
+
+A clean clone of commit 2517631, with an empty home folder and held to
+eight cores, ran ``.ci/run`` once, which ended ``7 passed, 3 failed`` in
+12.6 minutes. The three failures come from release 2.0 work in progress or
+from the grade's period, not from the release steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Result
+   * - ``ci-signoff``
+     - PASS on ``signoff/release_2.0.toml``: lock, design, bench (19 of 19),
+       coverage, and mutants in 204 s
+   * - ``ci-bench``
+     - FAIL. The 11 runs, the enable check's three failing slaves, the
+       latency cases and the hazard cases passed, but
+       ``response-check-fails`` did not: at 0.8 ns the looped run on the
+       lone-ERROR slave passes. The same binary at 0.888889 ns fails with
+       ``host_loop: second ERROR cycle after hreadyout 0, hresp 0``, so at
+       the grade's period the looped run no longer reaches the fault.
+   * - ``ci-gates``
+     - FAIL. The gate check's register group check fails the workload,
+       ``train_line`` and ``host_errors`` runs with
+       ``u_trainer.first_square changed without a load at the edge`` on the
+       trainer RTL in progress, whose load edges are not yet those that the
+       check holds it to.
+   * - ``ci-flow``
+     - FAIL at the floorplan check, ``utilization 56.49% is over 54%`` (the
+       new flops). A run with ``make -k ci-flow`` afterwards found the other
+       checks and their failing cases passing and the placed netlist proved
+       equal to the RTL, in 51 s on the built stages.
+   * - ``early``, ``release-patch-fails``, ``ci-1.3``, ``ci-1.2``,
+       ``ci-1.0``, ``ci-1.1``
+     - PASS each
+
+With the rest of ``ci-flow`` the whole run would take about 13.5 minutes.
+
 Not run: ``make signoff-1.3`` and any whole sign-off of release 1.3 or
 release 2.0. The sign-off figures of this layout are therefore those of the
 release 1.3 records, whose DEF it equals.
