@@ -281,6 +281,21 @@ margins-fail:
 	$(call expect_failure,margins_gate_mixed_fails,python3 scripts/margins.py --dir tests/cases/margins_gate_mixed \
 	    --out /dev/null $(MARGIN_TEST_FLOORS),FAIL tests/cases/margins_gate_mixed: Clock-gate enables is measured apart)
 
+# Show the floorplan check failing on a floorplan crowded past the 1.25 GHz
+# grade's limit, and on a grade that it does not know
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --platform $(PLATFORM_DIR) \
+    --chains $(BUILD)/scan/scan_chains.csv --flow flow
+
+.PHONY: check-floorplan-fails-grade
+
+check-floorplan-fails-grade: place
+	@mkdir -p $(BUILD)/check_floorplan
+	python3 tests/cases/crowd_floorplan.py $(BUILD)/scan/scan.def $(BUILD)/check_floorplan/crowded.def 0.585 $(PLATFORM_DIR)
+	$(call expect_failure,floorplan_crowded_fails,$(FLOORPLAN_CHECK) --floorplan $(BUILD)/check_floorplan/crowded.def \
+	    --grade 1g25,FAIL utilization 58.5[0-9]% is over 58% for the 1g25 grade)
+	$(call expect_failure,floorplan_grade_fails,$(FLOORPLAN_CHECK) --floorplan $(BUILD)/scan/scan.def --grade 2g5,\
+	    FAIL speed grade .2g5. is not one of)
+
 # Hold buffers of a layout by stage, class and chain
 # HOLD_LAYOUT names a folder that holds the cts, route, eco and final stages
 # of one layout, and the stages are read from their DEF. The slacks read the

@@ -4,11 +4,14 @@
 import argparse
 import csv
 import glob
+import os
 import re
 import sys
 
-UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.01
+# Highest utilization at the floorplan for each speed grade
+# The released grade keeps a point over the 53% of the first freeze. The
+# 1.25 GHz grade carries its added pipeline flops on the same core.
+UTILIZATION_LIMITS = {"1g125": 0.54, "1g25": 0.58}
 FROZEN_CORE_UM = (218.7, 121.5)
 KEEP_OUT_UM = 2.0
 ROW_HEIGHT_UM = 0.27
@@ -101,7 +104,7 @@ def read_setting(path, name):
     return found.group(1).strip()
 
 
-def check_utilization(design, cells, core):
+def check_utilization(design, cells, core, grade):
     cell_area = 0.0
     macro_area = 0.0
     for component in design["components"].values():
@@ -119,12 +122,14 @@ def check_utilization(design, cells, core):
 
     # Hold the outline of the first freeze
     # The core was sized at 53% for the netlist of the first freeze and stays
-    # fixed since, so a later netlist with less area starts below 53%, and
-    # only a netlist that would crowd the outline past 54% fails.
+    # fixed for every grade, so a netlist is held to its grade's limit on
+    # that core rather than sized to a target.
     if abs(width - FROZEN_CORE_UM[0]) > 0.01 or abs(height - FROZEN_CORE_UM[1]) > 0.01:
         fail(f"core {width:.2f} x {height:.2f} um is not the frozen {FROZEN_CORE_UM[0]} x {FROZEN_CORE_UM[1]} um")
-    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
-        fail(f"utilization {100 * utilization:.2f}% is over {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f}%")
+    limit = UTILIZATION_LIMITS[grade]
+    print(f"check_floorplan: utilization limit {100 * limit:.0f}% for the {grade} grade")
+    if utilization > limit:
+        fail(f"utilization {100 * utilization:.2f}% is over {100 * limit:.0f}% for the {grade} grade")
     if abs(width / height - 1.8) > 0.02:
         fail(f"core aspect {width / height:.3f} is not 1.8")
 
@@ -364,7 +369,12 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--grade", default=os.environ.get("SPEED_GRADE"),
+                        help="speed grade, by default that of the SPEED_GRADE variable")
     arguments = parser.parse_args()
+    if arguments.grade not in UTILIZATION_LIMITS:
+        print(f"check_floorplan: FAIL speed grade {arguments.grade!r} is not one of {', '.join(UTILIZATION_LIMITS)}")
+        return 1
 
     cells = read_lef_cells(arguments.platform)
     margin = float(read_setting(f"{arguments.flow}/floorplan.tcl", "core_margin") or 0)
@@ -372,7 +382,7 @@ def main():
     floorplan = read_def(arguments.floorplan)
     die = floorplan["die"]
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
-    check_utilization(floorplan, cells, core)
+    check_utilization(floorplan, cells, core, arguments.grade)
 
     print(f"check_floorplan: reading {arguments.def_file}")
     design = read_def(arguments.def_file)
