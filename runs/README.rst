@@ -213,5 +213,6 @@ the release 1.3 run byte for byte.
 Runs that built no layout have records of their own: the testbench at both
 speed grades (``bench_1g25.rst``), the timed read sweep
 (``timed_sweep_read.rst``), the power split by unit
-(``power_units_1.2.rst``, ``power_units_1.3.rst``) and the earlier releases'
-sign-off runs (``earlier_releases.rst``).
+(``power_units_1.2.rst``, ``power_units_1.3.rst``), the earlier releases'
+sign-off runs (``earlier_releases.rst``) and the density and congestion
+map of the drive FIR region on two global routes (``region_map.rst``).
