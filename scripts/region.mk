@@ -14,7 +14,7 @@ REGION_MARK ?= u_drive_fir
 REGION_LAYERS := $(shell sed -n 's/^set_routing_layers -signal \([^ ]*\).*/\1/p' flow/wires.tcl)
 REGION_OUTPUTS := global.guide global_adjustments.txt guides.log region_map.rst region_map.tsv region_map.png
 
-# $(call region_map,GUIDES,ROUTE LOG,UNITS,LOG) runs the map on REGION_LAYOUT
+# $(call region_map,GUIDES,ROUTE LOG,UNITS) runs the map on REGION_LAYOUT
 region_map = python3 scripts/region_map.py --def $(REGION_LAYOUT).def --guides $(1) \
     --adjustments $(REGION_OUT)/global_adjustments.txt --route-log $(2) --platform $(PLATFORM_DIR) \
     --layers $(REGION_LAYERS) --bin $(REGION_BIN) --units $(3) --mark $(REGION_MARK) --title '$(REGION_TITLE)'
