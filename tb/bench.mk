@@ -171,3 +171,69 @@ bench-sim-1g25:
 	$(MAKE) --no-print-directory bench-sim BENCH_PERIOD=$(BENCH_PERIOD_1G25) BENCH_DIR=$(BENCH_DIR)_1g25
 
 include tb/cases.mk
+
+# Host reset sweeps on the RTL
+# The write and read sweeps of the routed netlist run here on the RTL without
+# delays, with hresetn falling at each offset in ps around each edge.
+RESET_SWEEP_DIR ?= $(BENCH_DIR)/reset_sweeps
+RESET_SWEEP_RTL ?= $(BENCH_RTL)
+RESET_SWEEP_FIRST ?= -800
+RESET_SWEEP_LAST ?= 300
+RESET_SWEEP_STEP ?= 1
+
+.PHONY: reset-sweep-probes reset-sweeps-fails
+
+# Name the signals that the sweeps probe
+# In the netlist a script finds the request flop, the reference banks and the
+# fabric flops. On the RTL the request is the slave's own register, each bank
+# is its SRAM model, and yosys lists the registers of the host slave and of
+# the host reset synchronizer for the unknown check.
+reset-sweep-probes:
+	@mkdir -p $(RESET_SWEEP_DIR)
+	@{ echo '`define SWEEP_REQUEST (!dut.u_ahb_slave.request)'; \
+	    for bank in 0 1 2 3; do \
+	        echo "\`define READ_REFERENCE_WORDS$$bank dut.u_recorder.banks[$$bank].reference_bank.memory.words"; \
+	    done; } > $(RESET_SWEEP_DIR)/probes.svh
+	@rm -f $(RESET_SWEEP_DIR)/registers.txt
+	@timeout 300 yosys -q -p "read_slang $(RESET_SWEEP_RTL) --top $(DESIGN); proc; flatten; \
+	    select -write $(abspath $(RESET_SWEEP_DIR))/registers.txt t:*dff* %co:+[Q] w:u_ahb_slave.* w:u_host_reset.* %u %i" \
+	    > $(RESET_SWEEP_DIR)/registers.log 2>&1 \
+	    || { tail -20 $(RESET_SWEEP_DIR)/registers.log; echo "reset-sweep-probes: FAIL, no register list from the RTL"; exit 1; }
+	@sed -i 's|^$(DESIGN)/||' $(RESET_SWEEP_DIR)/registers.txt
+	@for needed in u_ahb_slave.request u_ahb_slave.hreadyout u_ahb_slave.hresp u_ahb_slave.hrdata u_host_reset.timed_pair; do \
+	    grep -qx "$$needed" $(RESET_SWEEP_DIR)/registers.txt \
+	        || { echo "reset-sweep-probes: FAIL no register $$needed among $$(grep -c . $(RESET_SWEEP_DIR)/registers.txt)"; exit 1; }; \
+	done
+	@awk '{ printf "if ($$isunknown(dut.%s)) begin\n    count++;\n    if (first == \"\") first = \"%s\";\nend\n", $$1, $$1 }' \
+	    $(RESET_SWEEP_DIR)/registers.txt > $(RESET_SWEEP_DIR)/read_flops.svh
+	@echo "reset-sweep-probes: $$(grep -c . $(RESET_SWEEP_DIR)/registers.txt) registers of the host slave and reset checked for unknowns"
+
+# Show the sweeps failing on two host slaves of the bench's failing cases
+# The slave that enables the payload again at the request edge sends the
+# master's cleared data when hresetn falls on that edge, which the write
+# sweep must catch. The slave whose hresp takes the reset arm at a finishing
+# edge gives an ERROR without its first cycle, which both read sweeps must
+# catch. A run that stops early or reports fewer points does not count.
+# $(call reset_sweep_fails,NAME,SLAVE FILE,RUNS,MESSAGE)
+define reset_sweep_fails
+	@echo "$(1): sweeping the RTL with $(2)"
+	@mkdir -p $(RESET_SWEEP_DIR)
+	@if $(MAKE) --no-print-directory reset-sweeps RESET_SWEEP_DIR=$(RESET_SWEEP_DIR)/$(1) \
+	    RESET_SWEEP_RTL="$(filter-out rtl/ahb_slave.sv,$(BENCH_RTL)) $(2)" > $(RESET_SWEEP_DIR)/$(1).log 2>&1; then \
+	    cat $(RESET_SWEEP_DIR)/$(1).log; echo "$(1): FAIL, the sweeps passed"; exit 1; \
+	fi
+	@grep -v "^ \|^make" $(RESET_SWEEP_DIR)/$(1).log
+	@for run in $(3); do \
+	    log=$(RESET_SWEEP_DIR)/$(1)/$$run.log; \
+	    if grep -q "^$$run  *FAIL  *[0-9]* points, [0-9]* failed" $(RESET_SWEEP_DIR)/$(1).log && grep -q "^sweep: FAIL .*$(4)" $$log; then \
+	        echo "$(1): $$run failed with '$(4)', first $$(grep -m 1 "^sweep: FAIL .*$(4)" $$log | sed 's/^sweep: FAIL //')"; \
+	    else \
+	        echo "$(1): FAIL, $$run did not finish every point and fail with '$(4)'"; exit 1; \
+	    fi; \
+	done
+endef
+
+reset-sweeps-fails:
+	$(call reset_sweep_fails,payload_reload,tests/cases/enable_bad/ahb_slave.sv,write,STAGE7=0x00000000)
+	$(call reset_sweep_fails,lone_error,tests/cases/bench_bad/ahb_slave_lone_error.sv,read_register read_block,ERROR without its first cycle)
+	@echo "reset-sweeps-fails: each sweep caught its bad slave"
