@@ -3,22 +3,31 @@
 
 import argparse
 import glob
+import os
 import re
 
 from figures import finish
 
 SLVT_LIMIT = 0.25
-UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.01
+# Utilization at the floorplan for each speed grade
+# The released grade keeps the band of the first freeze, 53% with a point
+# either way. The 1.25 GHz grade carries its pipeline flops on the same core
+# and is held under 58%.
+UTILIZATION = {"1g125": (0.52, 0.54), "1g25": (0.0, 0.58)}
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--platform", required=True, help="platform folder of the kit")
 parser.add_argument("--def", dest="final", required=True, help="final layout")
 parser.add_argument("--floorplan", required=True, help="floorplan layout")
+parser.add_argument("--grade", default=os.environ.get("SPEED_GRADE"),
+                    help="speed grade, by default that of the SPEED_GRADE variable")
 arguments = parser.parse_args()
 
 failures = []
+if arguments.grade not in UTILIZATION:
+    print(f"check_cells: FAIL speed grade {arguments.grade!r} is not one of {', '.join(UTILIZATION)}")
+    raise SystemExit(1)
 
 
 def read_sizes(platform):
@@ -96,8 +105,9 @@ print(f"check_cells: utilization {100 * final:.1f}% on the final layout")
 # Judge utilization at the floorplan
 masters, core_area = read_layout(arguments.floorplan)
 start = utilization(masters, core_area, sizes, arguments.floorplan)
+low, high = UTILIZATION[arguments.grade]
 print(f"check_cells: utilization {100 * start:.1f}% at the floorplan, "
-      f"target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
-if abs(start - UTILIZATION) > UTILIZATION_TOLERANCE:
+      f"{100 * low:.0f} to {100 * high:.0f}% for the {arguments.grade} grade")
+if not low <= start <= high:
     failures.append(f"utilization {100 * start:.1f}% at the floorplan")
 finish("check_cells", failures)
