@@ -137,8 +137,8 @@ module register_gate_check #(
 endmodule
 
 // Trainer groups
-// The phase that takes the first error square is the last of the TAPS + 7
-// core cycles of a sample period.
+// The real part's error square is kept at phase 2 of the sample's update
+// period, where its square has just landed.
 module trainer_gate_check #(
   parameter int TAPS = 3
 ) (
@@ -151,13 +151,11 @@ module trainer_gate_check #(
   input logic [15:0]        stage_re,
   input logic [15:0]        stage_im,
   input logic [31:0]        coefficient [2][TAPS],
-  input logic               filter_sample,
+  input logic               update_sample,
   input logic [3:0]         phase,
   input logic signed [35:0] square,
   input logic [35:0]        first_square
 );
-
-  localparam logic [3:0] LAST = 4'(TAPS + 6);
 
   // Check each coefficient word against its own load
   for (genvar p = 0; p < 2; p++) begin : coefficient_words
@@ -188,7 +186,7 @@ module trainer_gate_check #(
     .clk     (clk),
     .scan_en (scan_en),
     .reset   (1'b0),
-    .load    (filter_sample && phase == LAST),
+    .load    (update_sample && phase == 4'd2),
     .loaded  (1'b0),
     .data    (square),
     .value   (first_square)
@@ -206,7 +204,7 @@ bind trainer trainer_gate_check #(.TAPS(TAPS)) group_check (
   .stage_re      (stage_re),
   .stage_im      (stage_im),
   .coefficient   (coefficient),
-  .filter_sample (filter_sample),
+  .update_sample (update_sample),
   .phase         (phase),
   .square        (square),
   .first_square  (first_square)
