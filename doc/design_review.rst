@@ -16,7 +16,10 @@ to R39 came from a review of the release 1.3 plan against the SRAM wrappers
 and models, the SRAM views, the clock-tree stage script and the release 1.2
 records. Rows R40 to R48 came from the groundwork of the 1.25 GHz grade: the
 testbenches run at that grade's clocks, and the trial of the release 1.3
-RTL and flow at 800 ps. That review found the power goal of 88.0 mW reachable, since the
+RTL and flow at 800 ps. Rows R49 to R53 came from a review of the release
+2.0 plan, which works the trainer schedule phase by phase over three sample
+periods and recomputes the latency, SLVT, power, area and utilization
+figures. That review found the power goal of 88.0 mW reachable, since the
 SRAM gates save about 32.6 mW and leave about 80.2 mW. Release 1.3 keeps
 floors on every path class at the release 1.2 figures (+32.8 ps setup at SS
 and +14.8 ps hold at FF), unlike R29, because it spends slack and must show
@@ -492,8 +495,9 @@ release 1.2 on the testbench holds the release 1.1 runs.
        recorder's expected data and the impulse checks take the measured
        value.
      - ``make latency-cases`` in CI: a copy with 11 cycles and one whose
-       latency depends on the profile fail with their own messages, and a
-       copy at 10 cycles passes every run.
+       latency depends on the profile fail with their own messages. From
+       release 2.0 the design itself has 10 cycles, and the case that passes
+       every run at 10 cycles is the unchanged RTL.
    * - R42
      - The timed read sweep fixed 16 ``hclk`` cycles to 45 core cycles,
        true at 1.125 GHz only, and the four-state, reset and SRAM wrapper
@@ -564,3 +568,44 @@ release 1.2 on the testbench holds the release 1.1 runs.
        every stage's inputs.
      - The release 1.3 stages rebuild byte for byte after the change
        (``runs/trial_1g25.rst``).
+   * - R49
+     - With a third stage only in the filter multiplier ahead of the error,
+       the filter sum and the error land one phase later. A reference read
+       moved two phases would give ref(n) to phase 9 and ref(n - 1) to the
+       error, and an error moved two phases would put the gain where the
+       update of the sample before is issued. Every update would be wrong.
+     - serious
+     - The reference read moves one phase with the error, and the
+       specification gives the schedule phase by phase (Trainer, Schedule).
+     - The locked testbench's trained-profile and error-power comparisons
+       with the reference model, bit for bit, in every run at 800 ps
+       (``make bench-sim-1g25`` and the sign-off's bench).
+   * - R50
+     - The last update of a pass writes w(p,2) and w(p,3) at phases 8 and 9,
+       three cycles later than in release 1.3. An end of pass moved by one
+       cycle would commit two weights without their last update, and the
+       last error square of one pass could reach the next pass's sum.
+     - serious
+     - The end of a pass (error power, passes count, commit, done and
+       interrupt) falls at the update period's last phase, after the last
+       weight write, and both squares of a sample enter the sum within its
+       own update period.
+     - ``make hazard-cases`` in CI: ``tests/cases/hazard_early_end`` ends
+       the run and the pass at phase TAPS + 3, and the bench fails on
+       TRAIN_COEF6. ``tests/cases/hazard_late_write`` holds every weight
+       write back five cycles, onto its next same-phase read, and the bench
+       fails on TRAIN_ERROR.
+   * - R53
+     - Edge 3 registers each sample with its own pulse's coefficients, so
+       stages 4 to 10 carry finished products. A profile tag carried past
+       edge 3 would change no output bit, and would add unloaded flops and
+       surviving mutants.
+     - minor
+     - No profile tag runs past edge 3. Only the output-valid and
+       pulse-start pipelines grow by one stage with the data.
+     - ``make hazard-cases``: ``tests/cases/hazard_short_valid`` shortens
+       the output-valid pipeline by one stage, and the drive checker fails
+       the workload on its ``dac_valid`` rule (``dac_valid`` rose at edge 14
+       after the reset, with a drive latency of 10 cycles). The sign-off's
+       mutants on the release 2.0 RTL of commit c50bff1 caught 30 of 30
+       and 20 of 20, none surviving.
