@@ -122,43 +122,170 @@ if {[info exists ::env(ECO_HOLD_PINS)]} {
     set hold_pins $::env(ECO_HOLD_PINS)
 }
 
-if {$pads_swapped || $setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $hold_pins]} {
-    # Note each cell and net as routed
-    set cells_before {}
+# Keep the clock trees and Gray pointer buses as they are
+# Tree cells carry the insertion window and the skew, and a Gray bus a bound
+# on the skew between its bits, which no slack shows. Each Gray register is
+# kept with the cells that drive its input and the buffers from its output
+# to the synchronizer.
+set kept {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+            dict set kept [$inst getName] clock
+        }
+    }
+}
+set clock_cells [dict size $kept]
+foreach inst [$block getInsts] {
+    if {![regexp {(write|read)_gray\\?\[} [$inst getName]] || ![string match *DF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set data [[$inst findITerm D] getNet]
+    if {$data ne "NULL" && [$data getFirstDriverInst] ne "NULL"} {
+        dict set kept [[$data getFirstDriverInst] getName] gray
+    }
+    set frontier [list $inst]
+    while {[llength $frontier]} {
+        set next {}
+        foreach cell $frontier {
+            dict set kept [$cell getName] gray
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
+                        lappend next [$load getInst]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+}
+puts "eco: $clock_cells clock tree cells and [expr {[dict size $kept] - $clock_cells}] Gray bus cells kept"
+
+# Sort the cells by kind and threshold voltage
+set cell_name {^(.+?)x([0-9p]+)(f|DC)?_ASAP7_75t_(R|L|SL)$}
+set kinds {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp $cell_name [$master getName] -> kind drive tail vt]} {
+            dict lappend kinds "$kind $vt" $master
+        }
+    }
+}
+
+proc logic_cell {inst} {
+    return [expr {![dict exists $::kept [$inst getName]] && [regexp $::cell_name [[$inst getMaster] getName]] &&
+        ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]}]
+}
+
+# Find the drivers whose slew is within the margin of the limit
+# Every cell of the kit has the library's default limit at SS. A net counts
+# with its worst pin, driver or load.
+set slew_limit [expr {[rsz::default_max_slew] * 1e12}]
+set slew_margin 0.1
+set slew_bound [expr {(1 - $slew_margin) * $slew_limit}]
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[sta::is_clock $pin]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew < 1e6 && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc output_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set worst [expr {max($worst, [net_slew [$iterm getNet]])}]
+        }
+    }
+    return $worst
+}
+
+proc slew_drivers {bound} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[logic_cell $inst] && [output_slew $inst] > $bound} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Size up each driver to the smallest cell of its kind that brings the slew
+# under the bound, or to the largest where none does
+# An RVT cell without a larger size, such as a delay cell, takes the LVT
+# cell of its size instead.
+proc size_up {drivers} {
+    foreach inst $drivers {
+        set master [$inst getMaster]
+        regexp $::cell_name [$master getName] -> kind drive tail vt
+        set before [output_slew $inst]
+        set larger {}
+        foreach candidate [dict get $::kinds "$kind $vt"] {
+            if {[$candidate getArea] > [$master getArea]} {
+                lappend larger [list $candidate [$candidate getArea]]
+            }
+        }
+        set candidates [lmap entry [lsort -real -index 1 $larger] {lindex $entry 0}]
+        if {![llength $candidates] && $vt eq "R"} {
+            set candidates [list [[ord::get_db] findMaster [regsub {_R$} [$master getName] _L]]]
+        }
+        foreach candidate $candidates {
+            $inst swapMaster $candidate
+            if {[output_slew $inst] <= $::slew_bound} {
+                break
+            }
+        }
+        puts [format "eco: %s %s to %s, slew %.1f to %.1f ps" [$inst getName] [$master getName] \
+            [[$inst getMaster] getName] $before [output_slew $inst]]
+    }
+    return [llength $drivers]
+}
+
+# Note each cell, net and wire as routed
+proc note_layout {} {
+    set ::cells_before {}
+    foreach inst [$::block getInsts] {
+        dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set ::nets_before {}
+    foreach net [$::block getNets] {
+        dict set ::nets_before [$net getName] [list [llength [$net getITerms]] [wire_shape $net]]
+    }
+}
+
+proc wire_shape {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set box [$wire getBBox]
+    return [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Route the changed cells and nets
+# New and resized cells are placed among the locked old ones, every net of a
+# changed cell is routed again, and the wires of the nets that changed are
+# extracted. The other nets keep the extracted wires of the routing stage,
+# which agree with the sign-off's.
+proc route_changes {} {
+    set block $::block
     foreach inst [$block getInsts] {
-        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    set pins_before {}
-    foreach net [$block getNets] {
-        dict set pins_before [$net getName] [llength [$net getITerms]]
-    }
-
-    # Repair on the routed database
-    remove_fillers
-    global_route -start_incremental
-
-    if {$setup_slack < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin
-    }
-    if {$hold_slack < $hold_margin} {
-        unset_dont_use $delay_cells
-        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-        set_dont_use $delay_cells
-
-        # Mend the slew of delay cells left driving long wires
-        repair_design -slew_margin 10
-    }
-
-    # Delay the listed hold ends
-    # Pins that hold repair leaves behind get a delay buffer each.
-    foreach pin $hold_pins {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
-            -buffer_name eco_hold -net_name eco_hold_net
-    }
-
-    # Place the new cells among the locked old ones
-    foreach inst [$block getInsts] {
-        if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {[dict exists $::cells_before $name] && [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     }
@@ -173,8 +300,8 @@ if {$pads_swapped || $setup_slack < $setup_margin || $hold_slack < $hold_margin 
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $cells_before $name] &&
-            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        if {[dict exists $::cells_before $name] &&
+            [dict get $::cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -185,7 +312,8 @@ if {$pads_swapped || $setup_slack < $setup_margin || $hold_slack < $hold_margin 
     }
     foreach net [$block getNets] {
         set name [$net getName]
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+        if {[$net getSigType] eq "SIGNAL" && (![dict exists $::nets_before $name] ||
+            [lindex [dict get $::nets_before $name] 0] != [llength [$net getITerms]])} {
             dict set touched $name 1
         }
     }
@@ -199,23 +327,255 @@ if {$pads_swapped || $setup_slack < $setup_margin || $hold_slack < $hold_margin 
 
     # Route the touched nets
     global_route -end_incremental
-    detailed_route -output_drc $::env(RESULT)_drc.rpt -verbose 1
+    if {[dict size $touched]} {
+        detailed_route -output_drc $::env(RESULT)_drc.rpt -verbose 1
+    }
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
     check_placement
 
-    # Report timing on the new wires
-    # The router's own extraction serves this report alone. It reads the
-    # trunk's wide wires with about 1.7 times the capacitance that the
+    # Extract the nets whose wires changed
+    # The router's own extraction serves these nets alone, since it reads
+    # the trunk's wide wires with about 1.7 times the capacitance that the
     # extraction stage and the sign-off give them.
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $::env(RESULT)_extracted.spef
-    read_spef $::env(RESULT)_extracted.spef
-    puts [format "eco: after repair, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    set changed {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] eq "SIGNAL" &&
+            (![dict exists $::nets_before $name] || [lindex [dict get $::nets_before $name] 1] ne [wire_shape $net])} {
+            lappend changed $name
+        }
+    }
+    if {[llength $changed]} {
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+        write_spef -nets $changed $::env(RESULT)_changed.spef
+        read_spef $::env(RESULT)_changed.spef
+    }
+    puts [format "eco: %d nets with new wires, worst setup slack %.1f ps, worst hold slack %.1f ps" [llength $changed] \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-} else {
-    puts "eco: no violation left, the routed database passes unchanged"
 }
+
+# Return SLVT cells to LVT where the path keeps its margins
+# The cells with most setup slack go first. A swap stands where the outputs
+# of the cell and the drivers of its inputs keep the setup and hold margins,
+# and none of its nets comes within the slew margin. A swap moves the paths
+# beside it by up to a picosecond, so swaps on any path left under the setup
+# margin are taken back afterwards. The cells keep their footprint and pins,
+# so no wire changes.
+proc swap_pins {inst} {
+    set pins {}
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lappend nets $net
+        if {[$iterm isOutputSignal]} {
+            lappend pins [sta::db_to_sta_pin $iterm]
+        } elseif {[$net getFirstDriverInst] ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    lappend pins [sta::db_to_sta_pin $driver]
+                }
+            }
+        }
+    }
+    return [list $pins $nets]
+}
+
+proc keeps_margins {pins nets} {
+    foreach pin $pins {
+        if {[get_property $pin slack_max] < $::setup_margin || [get_property $pin slack_min] < $::hold_margin} {
+            return 0
+        }
+    }
+    foreach net $nets {
+        if {[net_slew $net] > $::slew_bound} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc recover_vt {} {
+    set db [ord::get_db]
+    set candidates {}
+    foreach inst [$::block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match *_SL $name] || ![logic_cell $inst] || [$db findMaster [regsub {_SL$} $name _L]] eq "NULL"} {
+            continue
+        }
+        set slack 1e9
+        foreach pin [lindex [swap_pins $inst] 0] {
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+        lappend candidates [list $inst $slack]
+    }
+    set swapped 0
+    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+        set inst [lindex $entry 0]
+        set master [$inst getMaster]
+        $inst swapMaster [$db findMaster [regsub {_SL$} [$master getName] _L]]
+        if {[keeps_margins {*}[swap_pins $inst]]} {
+            dict set ::lvt_swaps [$inst getName] 1
+            incr swapped
+        } else {
+            $inst swapMaster $master
+        }
+    }
+
+    # Take back the swaps on paths under the setup margin
+    set restored 0
+    while {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::setup_margin} {
+        set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+        set found 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[dict exists $::lvt_swaps [$inst getName]]} {
+                $inst swapMaster [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+                dict unset ::lvt_swaps [$inst getName]
+                incr found
+            }
+        }
+        if {!$found} {
+            break
+        }
+        incr restored $found
+    }
+    puts [format "eco: %d of %d SLVT cells returned to LVT, %d swaps taken back, worst setup slack %.1f ps" \
+        $swapped [llength $candidates] $restored [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+# Count standard cells and SLVT by unit
+# A cell counts under the unit of the registers, SRAMs and ports that it
+# drives, or under several where they lie in more than one.
+proc unit_of {inst} {
+    set name [$inst getName]
+    if {[info exists ::units($name)]} {
+        return $::units($name)
+    }
+    if {[regexp {^(u_[a-z_]+|g_lane)\W} $name -> unit]} {
+        return [set ::units($name) $unit]
+    }
+    set ::units($name) {}
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend found {*}[unit_of [$load getInst]]
+            }
+        }
+        foreach port [$net getBTerms] {
+            lappend found [expr {[regexp {^dac_} [$port getName]] ? "u_drive_fir" :
+                [regexp {^(hrdata|hreadyout|hresp|irq)} [$port getName]] ? "u_ahb_slave" : "other"}]
+        }
+    }
+    return [set ::units($name) [lsort -unique $found]]
+}
+
+proc report_units {title} {
+    array unset ::units
+    set counts {}
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+            continue
+        }
+        set units [unit_of $inst]
+        set unit [expr {[llength $units] == 1 ? [lindex $units 0] : [llength $units] ? "several" : "none"}]
+        dict incr counts "$unit cells"
+        dict incr counts "total cells"
+        if {[string match *_SL $master]} {
+            dict incr counts "$unit slvt"
+            dict incr counts "total slvt"
+        }
+    }
+    set units [lsort -unique [lmap key [dict keys $counts] {lindex $key 0}]]
+    set units [concat [lsearch -all -inline -not -regexp $units {^(several|none|total)$}] {several none total}]
+    puts "eco: SLVT by unit, $title"
+    puts [format "eco:   %-16s %7s %7s %7s" unit cells SLVT share]
+    foreach unit $units {
+        if {![dict exists $counts "$unit cells"]} {
+            continue
+        }
+        set cells [dict get $counts "$unit cells"]
+        set slvt [expr {[dict exists $counts "$unit slvt"] ? [dict get $counts "$unit slvt"] : 0}]
+        puts [format "eco:   %-16s %7d %7d %6.1f%%" $unit $cells $slvt [expr {100.0 * $slvt / $cells}]]
+    }
+}
+
+report_units "as routed"
+
+# Repair, return SLVT to LVT and size up again
+# The first round repairs timing and slew on the routing stage's wires.
+# Each round returns SLVT cells to LVT and then looks at the slew again,
+# because an LVT cell of the same size drives a slower edge, and a net
+# routed again can come close to the limit. Sizing changes the footprint,
+# so it routes again, and the next round looks at the new wires.
+set lvt_swaps {}
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers [slew_drivers $slew_bound]
+    puts "eco: round $round, [llength $drivers] drivers within [expr {round(100 * $slew_margin)}]% of the slew limit"
+    set repair [expr {$round == 1 && ($pads_swapped || $setup_slack < $setup_margin || $hold_slack < $hold_margin ||
+        [llength $hold_pins])}]
+    if {$repair || [llength $drivers]} {
+        note_layout
+        remove_fillers
+        global_route -start_incremental
+
+        if {$repair && $setup_slack < $setup_margin} {
+            repair_timing -setup -setup_margin $setup_margin
+        }
+        size_up [slew_drivers $slew_bound]
+
+        # Repair hold, also where a larger driver took it away
+        if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+            unset_dont_use $delay_cells
+            repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+            set_dont_use $delay_cells
+
+            # Mend the slew of delay cells left driving long wires
+            repair_design -slew_margin 10
+        }
+
+        # Delay the listed hold ends
+        # Pins that hold repair leaves behind get a delay buffer each.
+        if {$repair} {
+            foreach pin $hold_pins {
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+                    -buffer_name eco_hold -net_name eco_hold_net
+            }
+        }
+        route_changes
+    } elseif {$round > 1} {
+        break
+    }
+
+    recover_vt
+    if {![llength [slew_drivers $slew_bound]]} {
+        break
+    }
+}
+
+# Report what is left
+set drivers [slew_drivers $slew_bound]
+set over [slew_drivers $slew_limit]
+foreach inst $drivers {
+    puts [format "eco: %s (%s) still at %.1f ps" [$inst getName] [[$inst getMaster] getName] [output_slew $inst]]
+}
+puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d drivers within the slew margin, %d over the limit" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength $drivers] [llength $over]]
+report_units "after the ECO"
 
 # Write the checkpoint
 write_db $::env(RESULT).odb
