@@ -357,11 +357,17 @@ proc route_changes {} {
 
 # Return SLVT cells to LVT where the path keeps its margins
 # The cells with most setup slack go first. A swap stands where the outputs
-# of the cell and the drivers of its inputs keep the setup and hold margins,
-# and none of its nets comes within the slew margin. A swap moves the paths
-# beside it by up to a picosecond, so swaps on any path left under the setup
+# of the cell and the drivers of its inputs keep +40 ps of setup and the hold
+# margin, and none of its nets comes within the slew margin. The recovery
+# keeps 6 ps more than the repair's setup margin, because the nets routed
+# again here are timed on the router's own extraction, which read up to 31 ps
+# off the sign-off's on single nets. Recovering down to +34 ps left 4.4% SLVT
+# and the sign-off's worst path 1.2 ps over the floor. A swap moves the paths beside
+# it by up to a picosecond, so swaps on any path left under the recovery
 # margin are taken back afterwards. The cells keep their footprint and pins,
 # so no wire changes.
+set recovery_margin 40.0
+
 proc swap_pins {inst} {
     set pins {}
     set nets {}
@@ -386,7 +392,7 @@ proc swap_pins {inst} {
 
 proc keeps_margins {pins nets} {
     foreach pin $pins {
-        if {[get_property $pin slack_max] < $::setup_margin || [get_property $pin slack_min] < $::hold_margin} {
+        if {[get_property $pin slack_max] < $::recovery_margin || [get_property $pin slack_min] < $::hold_margin} {
             return 0
         }
     }
@@ -427,7 +433,7 @@ proc recover_vt {} {
 
     # Take back the swaps on paths under the setup margin
     set restored 0
-    while {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::setup_margin} {
+    while {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::recovery_margin} {
         set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
         set found 0
         foreach point [get_property $path points] {
