@@ -1330,6 +1330,24 @@ leaves room for the pins, so the die is 223.02 by 125.82 um (28,060.4 um2).
 The sign-off holds the die area to this figure, so a later netlist changes
 the utilization and never the outline.
 
+The 1.25 GHz grade (release 2.0) keeps this outline, so the chip's
+floorplan takes either grade. The floorplan check holds that grade under
+58% at the floorplan, measured once the scan flops are in. The SRAMs take
+7,583 um2 of the core (28.5%) at either grade. The release 1.3 RTL
+synthesized at 800 ps takes 6,405 um2 of cells at the floorplan (52.6%),
+and the planned 1,550 pipeline flops add about 570 um2 (2.1 points), so the
+release 2.0 netlist was expected near 54.8% at the floorplan and near 56.0%
+once routed ((7,310 + 7,583) / 26,572). Release 1.2 routed at 55.3% on this
+outline without overflow. The bound of 58% allows 7,829 um2 of cells, about
+850 um2 over that expectation, for the spread of synthesis at the grade's
+period. A netlist over it would finish above 59%, because the trial grew by
+1.2 points from the floorplan to the routed layout, which is beyond any
+layout routed on this outline, so the RTL or the floorplan must then be
+reopened. Below the bound, routability is judged from the drive FIR
+region's own cell density and congestion on the first global route. The
+release 2.0 netlist of commit c50bff1 takes 7,119 um2 at the floorplan
+(55.3%) and 7,465.9 um2 routed (56.6%).
+
 Macros and pins
 ~~~~~~~~~~~~~~~
 
@@ -1445,6 +1463,14 @@ Threshold voltages
 
 Flops are RVT, clock cells and general logic LVT, and SLVT is used only on
 paths that need it, for at most 25% of the cells.
+
+From release 2.0 the ECO stage, on the routed wires, sizes up every driver
+whose slew is within 10% of its limit, and then returns SLVT cells to LVT
+wherever the paths through them keep +40 ps of setup, the hold margin, and
+slews outside that 10%. It checks the slew and sizes again after the last
+swap, because an LVT cell drives a slower edge than the SLVT cell of the
+same size. Clock-tree cells and the Gray pointer drivers take part in
+neither step.
 
 
 Crossings
@@ -1628,3 +1654,11 @@ trainer's coefficient words and first error square, and commit 9102726 the
 gate of the deskew group word (Clock gating). The RTL is refrozen at
 9102726. The outline, floorplan, pin order and power grid of the first
 freeze stand unchanged.
+
+Release 2.0 reopened the RTL for the third multiplier stage of the drive
+FIR and of the trainer, because the release 1.3 RTL at 800 ps needed 29.9%
+of its cells in SLVT against the 25% limit (Threshold voltages). Commit
+7dfeb5a added the stages, and commit c50bff1 split each product on three
+parts instead of four, which the first global route showed 308.7 um2 over
+the area goal of 7,500 um2 before the ECO stage. The RTL is refrozen at
+c50bff1.
