@@ -1,11 +1,12 @@
-# Trial of the 1.25 GHz grade
+# Global-route report of the 1.25 GHz grade
 
-# The trial is the release 1.3 RTL and stage scripts built at 800 ps through
-# global routes by make route-global SPEED_GRADE=1g25. trial-report reads
-# those stages as they stand, rebuilds none of them and fails where one is
+# trial-report reads the global routes that make route-global writes, and
+# sets them beside release 1.3, whose copy make release-1.3-finish builds in
+# build/release_1.3. It rebuilds none of these stages and fails where one is
 # missing. Setup is timed at SS and hold at FF on the global-route estimate,
-# one corner per session, three sessions at a time.
-TRIAL_DIR ?= build/grade_1g25
+# one corner per session, three sessions at a time. The first trial, of the
+# release 1.3 RTL at 800 ps, read build/grade_1g25 (runs/trial_1g25.rst).
+TRIAL_DIR ?= $(BUILD)
 TRIAL_OUT ?= $(TRIAL_DIR)/trial
 TRIAL_LAYOUT := $(TRIAL_DIR)/route_global/global
 TRIAL_FUNC_SDC := constraints/grade_1g25.sdc
@@ -14,11 +15,12 @@ TRIAL_SETUP_FLOOR := 32.8
 TRIAL_HOLD_FLOOR := 14.8
 TRIAL_HOLD_DIR := $(TRIAL_OUT)/hold_buffers
 
-# The released grade, for the synthesis and estimate comparisons
-TRIAL_SYNTH_BEFORE ?= build/synth
-TRIAL_ESTIMATE ?= build/route/routed
-TRIAL_EXTRACTED ?= build/eco/eco
-TRIAL_BEFORE_DEF ?= build/final/$(DESIGN).def
+# Release 1.3, for the synthesis and estimate comparisons
+TRIAL_BEFORE_DIR ?= $(BUILD)/release_1.3
+TRIAL_SYNTH_BEFORE ?= $(TRIAL_BEFORE_DIR)/synth
+TRIAL_ESTIMATE ?= $(TRIAL_BEFORE_DIR)/route/routed
+TRIAL_EXTRACTED ?= $(TRIAL_BEFORE_DIR)/eco/eco
+TRIAL_BEFORE_DEF ?= $(TRIAL_BEFORE_DIR)/final/$(DESIGN).def
 
 TRIAL_INPUTS := $(TRIAL_LAYOUT).def $(TRIAL_LAYOUT)_slow.spef $(TRIAL_LAYOUT)_fast.spef $(TRIAL_LAYOUT)_shift_fast.spef \
     $(TRIAL_DIR)/cts/cts.def $(TRIAL_DIR)/synth/$(DESIGN).v $(TRIAL_DIR)/synth/results.txt $(TRIAL_DIR)/synth/cells.txt \
