@@ -109,3 +109,23 @@ With the rest of ``ci-flow`` the whole run would take about 13.5 minutes.
 Not run: ``make signoff-1.3`` and any whole sign-off of release 1.3 or
 release 2.0. The sign-off figures of this layout are therefore those of the
 release 1.3 records, whose DEF it equals.
+
+Sign-off from the release 2.0 checkout
+--------------------------------------
+
+A clean clone of commit c3395a4, run with an empty environment and home
+folder and ``LAYOUT_THREADS=6 SYNTH_THREADS=6``, ran ``make signoff-1.3`` in
+43.5 minutes. It built the copy and its layout from the patch, and the
+final DEF equals release 1.3's (``5ce779a249521de9dcc715ed346263bf``). The
+sign-off ended::
+
+   SIGNOFF PASS release_1.3: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record's 20 items within 2% of ``runs/signoff.csv`` (setup
++42.1 ps, hold +18.5 ps, 78.03 mW, 6,536.5 um2, drive latency 9 cycles),
+and the run ended ``signoff-1.3: every check passed`` after the release 1.3
+project checks in the copy: the synthesis proof, insertion, skew, Gray
+buses, clock slew and cells, the model comparison, the power split, the
+margins with their floors, both looped unknown-value runs, the scan shift
+on the routed netlist, both timed sweeps, the hold buffer census and the
+gate check on the netlist.

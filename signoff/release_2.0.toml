@@ -136,3 +136,19 @@ reason = "a pass adds at most 2,048 errors of at most 2^19 each, so the 33-bit e
 module = "regs"
 text = ["if (request_seen) begin"]
 reason = "a host request now stays up at least 3 hclk cycles (7.5 ns), since the early reset blocks a raise from the first edge and the timed reset clears it 2 edges later, while the core reaches its last step at most 5 core cycles (4.0 ns at 1.25 GHz) after the request rises, so the request is always seen there"
+
+# hazards of the third multiplier stage, each caught by the bench
+[[fault]]
+name = "hazard_late_write"
+patch = "tests/cases/hazard_late_write/trainer.patch"
+fails = "bench"
+
+[[fault]]
+name = "hazard_early_end"
+patch = "tests/cases/hazard_early_end/trainer.patch"
+fails = "bench"
+
+[[fault]]
+name = "hazard_short_valid"
+patch = "tests/cases/hazard_short_valid/drive_fir.patch"
+fails = "bench"
