@@ -32,7 +32,14 @@ BENCH_SIM := $(BENCH_DIR)/verilator/flycatcher_dpd_tb
 SRAM_RTL := rtl/elastic_buffer.sv rtl/block_ram.sv rtl/profile_ram.sv \
     models/fakeregfile_32x46.sv models/fakeram_256x64.sv models/fakeram7_64x256.sv
 SRAM_SIM := $(BENCH_DIR)/sram/sram_wrapper_tb
-VERILATOR_BENCH := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS)
+
+# Compile the model's C++ without optimization
+# The testbench's main initial block becomes one coroutine of about 250,000
+# lines, which the compiler takes 30 to 45 minutes to optimize at -Os or -O1
+# and under a minute to compile without. The runs are slower, but the whole
+# bench still finishes in a few minutes.
+VERILATOR_BENCH := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
+    -MAKEFLAGS "OPT_FAST=-O0"
 
 .PHONY: bench bench-fails sram-check
 
@@ -84,9 +91,7 @@ bench-fails: $(BENCH_BAD_SIM)
 	fi
 
 # Run the looped run on another host slave and expect a message
-# The bench is built without optimization, which takes about a minute
-# instead of many, since only the looped run follows. The target passes only
-# when that run fails with the message.
+# The target passes only when that run fails with the message.
 # $(call slave_fails,NAME,SLAVE FILE,VERILATOR OPTIONS,MESSAGE)
 SLAVE_FAULT_DIR = $(BENCH_DIR)/slave_faults
 SLAVE_FAULT_RTL = $(filter-out rtl/ahb_slave.sv,$(BENCH_RTL))
@@ -94,7 +99,7 @@ SLAVE_FAULT_RTL = $(filter-out rtl/ahb_slave.sv,$(BENCH_RTL))
 define slave_fails
 	@mkdir -p $(SLAVE_FAULT_DIR)/$(1)
 	@echo "$(1): building the bench on $(2)"
-	@$(VERILATOR_BENCH) -MAKEFLAGS "OPT_FAST=-O0" $(3) --top-module flycatcher_dpd_tb -Mdir $(SLAVE_FAULT_DIR)/$(1) \
+	@$(VERILATOR_BENCH) $(3) --top-module flycatcher_dpd_tb -Mdir $(SLAVE_FAULT_DIR)/$(1) \
 	    -o flycatcher_dpd_tb $(BENCH_TB) $(SLAVE_FAULT_RTL) $(2) > $(SLAVE_FAULT_DIR)/$(1)/build.log 2>&1 \
 	    || { tail -40 $(SLAVE_FAULT_DIR)/$(1)/build.log; exit 1; }
 	@$(SLAVE_FAULT_DIR)/$(1)/flycatcher_dpd_tb +test=host_loop $(BENCH_LOOP_ARGS) +verilator+seed+$(BENCH_LOOP_SEED) \
