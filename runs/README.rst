@@ -211,7 +211,8 @@ rebuilt release 1.3 layout was not signed off, but its DEF equals that of
 the release 1.3 run byte for byte.
 
 Runs that built no layout have records of their own: the testbench at both
-speed grades (``bench_1g25.rst``), the timed read sweep
+speed grades (``bench_1g25.rst``), its build time and the RTL reset sweeps
+(``bench_build.rst``), the timed read sweep
 (``timed_sweep_read.rst``), the power split by unit
 (``power_units_1.2.rst``, ``power_units_1.3.rst``), the earlier releases'
 sign-off runs (``earlier_releases.rst``) and the density and congestion
