@@ -91,8 +91,9 @@ bench-fails: $(BENCH_BAD_SIM)
 	fi
 
 # Run the looped run on another host slave and expect a message
-# The target passes only when that run fails with the message.
-# $(call slave_fails,NAME,SLAVE FILE,VERILATOR OPTIONS,MESSAGE)
+# The target passes only when that run fails with the message. A fifth
+# argument names another run to use instead.
+# $(call slave_fails,NAME,SLAVE FILE,VERILATOR OPTIONS,MESSAGE[,RUN])
 SLAVE_FAULT_DIR = $(BENCH_DIR)/slave_faults
 SLAVE_FAULT_RTL = $(filter-out rtl/ahb_slave.sv,$(BENCH_RTL))
 
@@ -102,22 +103,26 @@ define slave_fails
 	@$(VERILATOR_BENCH) $(3) --top-module flycatcher_dpd_tb -Mdir $(SLAVE_FAULT_DIR)/$(1) \
 	    -o flycatcher_dpd_tb $(BENCH_TB) $(SLAVE_FAULT_RTL) $(2) > $(SLAVE_FAULT_DIR)/$(1)/build.log 2>&1 \
 	    || { tail -40 $(SLAVE_FAULT_DIR)/$(1)/build.log; exit 1; }
-	@$(SLAVE_FAULT_DIR)/$(1)/flycatcher_dpd_tb +test=host_loop $(BENCH_LOOP_ARGS) +verilator+seed+$(BENCH_LOOP_SEED) \
-	    +verilator+error+limit+20 +period_ns=$(BENCH_PERIOD) > $(SLAVE_FAULT_DIR)/$(1)/host_loop.log 2>&1 || true
-	@grep -m 3 "%Error.*$(4)" $(SLAVE_FAULT_DIR)/$(1)/host_loop.log || true
-	@if [ "$$(grep -v "^- " $(SLAVE_FAULT_DIR)/$(1)/host_loop.log | tail -n 1)" != "BENCH PASS" ] \
-	    && grep -q "%Error.*$(4)" $(SLAVE_FAULT_DIR)/$(1)/host_loop.log; then \
-	    echo "$(1): the looped run failed with '$(4)'"; \
+	@$(SLAVE_FAULT_DIR)/$(1)/flycatcher_dpd_tb \
+	    $(if $(5),+test=$(5),+test=host_loop $(BENCH_LOOP_ARGS) +verilator+seed+$(BENCH_LOOP_SEED)) \
+	    +verilator+error+limit+20 +period_ns=$(BENCH_PERIOD) > $(SLAVE_FAULT_DIR)/$(1)/$(or $(5),host_loop).log 2>&1 || true
+	@grep -m 3 "%Error.*$(4)" $(SLAVE_FAULT_DIR)/$(1)/$(or $(5),host_loop).log || true
+	@if [ "$$(grep -v "^- " $(SLAVE_FAULT_DIR)/$(1)/$(or $(5),host_loop).log | tail -n 1)" != "BENCH PASS" ] \
+	    && grep -q "%Error.*$(4)" $(SLAVE_FAULT_DIR)/$(1)/$(or $(5),host_loop).log; then \
+	    echo "$(1): the $(or $(5),looped) run failed with '$(4)'"; \
 	else \
-	    echo "$(1): FAIL, the looped run did not fail with '$(4)'"; exit 1; \
+	    echo "$(1): FAIL, the $(or $(5),looped) run did not fail with '$(4)'"; exit 1; \
 	fi
 endef
 
 .PHONY: response-check-fails
 
 # Show the response pair check failing on a slave whose hresp races
+# At 800 ps none of the looped run's four seeds meets the race, which it
+# met at 888.9 ps, while the host error run still fails on it with the same
+# message, so that run shows the check at the grade.
 response-check-fails:
-	$(call slave_fails,response-check-fails,tests/cases/bench_bad/ahb_slave_lone_error.sv,,second ERROR cycle)
+	$(call slave_fails,response-check-fails,tests/cases/bench_bad/ahb_slave_lone_error.sv,,second ERROR cycle,host_errors)
 
 .PHONY: enable-check-fails-1.1 enable-check-fails-reload
 
