@@ -161,7 +161,8 @@ power-units-fails:
 	    FAIL tests/cases/power_units_bad/power/instances.tsv:3: 5 fields)
 
 # Synthesis to global placement with its checks and proof
-ci-flow: check-design check-floorplan check-floorplan-fails check-design-fails signoff-scripts-fail margins-fail equivalence
+ci-flow: check-design check-floorplan check-floorplan-fails check-floorplan-fails-grade check-design-fails signoff-scripts-fail \
+    margins-fail equivalence
 
 # Equivalence of the placed netlist and the RTL
 equivalence: place
@@ -211,13 +212,16 @@ ci-signoff:
 # The sign-off's bench also runs on netlists, so these checks, which probe
 # the slave's nets, run here in the simulator, and each is shown failing on
 # its bad slave. The drive latency rule is then shown on its three paths,
-# and the bench on the three hazards of the third multiplier stage.
+# the bench on the three hazards of the third multiplier stage, and the
+# host reset sweeps on the RTL with their two bad slaves.
 ci-bench:
 	$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(BUILD)/ci_bench_sim
 	$(MAKE) --no-print-directory -j 4 enable-check-fails-1.1 enable-check-fails-reload enable-check-fails-joined \
 	    response-check-fails
 	$(MAKE) --no-print-directory latency-cases
 	$(MAKE) --no-print-directory hazard-cases
+	$(MAKE) --no-print-directory reset-sweeps
+	$(MAKE) --no-print-directory reset-sweeps-fails
 
 # Run the clock gate checks and show them catching late gates and mutants
 ci-gates:
