@@ -595,6 +595,36 @@ release 1.2 on the testbench holds the release 1.1 runs.
        TRAIN_COEF6. ``tests/cases/hazard_late_write`` holds every weight
        write back five cycles, onto its next same-phase read, and the bench
        fails on TRAIN_ERROR.
+   * - R51
+     - The swap back to LVT after the slew repair tested only the floor. An
+       SLVT driver on a long routed net whose slew sits just outside the
+       sizing margin is left alone by the repair, then swapped, and an LVT
+       cell of the same size drives a slower edge, past 320 ps at SS, as the
+       trial's ``OAI22xp33`` at 342.7 ps did.
+     - serious
+     - The ECO stage sizes up every driver within 10% of the slew limit,
+       allows a swap only where the driver's nets stay outside that margin
+       and the paths keep +40 ps of setup and the hold margin, and checks
+       the slew and sizes again after the last swap. Clock-tree cells and
+       the Gray pointer drivers are left out of both.
+     - The sign-off's electrical check and ``make signoff-scripts`` (clock
+       slew) on the release 2.0 layout. On the trial's routed database the
+       changed stage took SLVT from 29.9% to 9.5% with no pin over the
+       limit (worst 276.3 ps). On the release 2.0 layout it left 5.2% SLVT
+       and no driver within the margin, and the electrical check passed
+       13 of 13 items (``runs/release_2.0.rst``).
+   * - R52
+     - The final utilization was about 56.0%, not near release 1.2's 55.3%,
+       and the new flops all land in the drive FIR's region, so a
+       die-wide figure can hide a crowded region.
+     - minor
+     - The plan states 56.0%, and routability is judged from the drive
+       FIR region's own density and congestion on the first global route.
+     - ``make region-map`` on the first global route of the release 2.0
+       RTL (``runs/region_map.rst``): the FIR region's density rises from
+       51.2% to 53.7% with no bin over 73.1%, its mean congestion from
+       31.5% to 34.0% with no gcell over 100%, and the router ends without
+       overflow. The release 2.0 layout finishes at 56.6%.
    * - R53
      - Edge 3 registers each sample with its own pulse's coefficients, so
        stages 4 to 10 carry finished products. A profile tag carried past
