@@ -71,3 +71,21 @@ release_1.3,synth_cells,39341
 release_1.3,timed_endpoints,28628
 release_1.3,train_cycles_over_taps,7
 release_1.3,wire_length_um,296361
+release_2.0,bench_drive_latency_cycles,10
+release_2.0,bench_drive_samples_per_cycle,2
+release_2.0,bench_fir_taps,4
+release_2.0,bench_train_cycles_per_sample,11
+release_2.0,cell_area_um2,7465.95
+release_2.0,core_area_um2,25463.2
+release_2.0,die_area_um2,28060.4
+release_2.0,excepted_endpoints,872
+release_2.0,exceptions,19
+release_2.0,hold_slack_ns,0.018165
+release_2.0,max_delays_ns,0.7
+release_2.0,period_ns,0.8
+release_2.0,power_mw,91.0019
+release_2.0,setup_slack_ns,0.039847
+release_2.0,synth_cells,45043
+release_2.0,timed_endpoints,34212
+release_2.0,train_cycles_over_taps,7
+release_2.0,wire_length_um,319379
