@@ -1,7 +1,10 @@
 # Flycatcher-DPD release 2.0 sign-off configuration: the 1.25 GHz grade
 include = "signoff/flycatcher_dpd_1g25.limits.toml"
 design = "design_1g25.json"
-patience = 3
+# The rtl check's proof of the release 2.0 RTL runs out of time at a patience
+# of 3 (44 minutes) and falls back to a reading whose register names do not
+# pair. At 6 it passed in 39 minutes.
+patience = 6
 
 # power and area of the grade on the release 1.3 outline
 [[goal]]
