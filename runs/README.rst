@@ -201,6 +201,66 @@ judges, and area is the standard-cell area without fill and taps.
      - not run
      - not run
      - ``release_1.3_patch.rst``
+   * - Release 2.0 RTL, products in four parts
+     - 7dfeb5a
+     - global routes
+     - +32.3
+     - 0
+     - +3.6
+     - log not kept
+     - not run
+     - 7,746
+     - ``release_2.0.rst``
+   * - Release 2.0 RTL, products in three parts
+     - c50bff1
+     - global routes
+     - +15.9
+     - 0
+     - +0.1
+     - 0
+     - not run
+     - 7,437
+     - ``release_2.0.rst``
+   * - Release 2.0, route margin +40 ps, ECO stage of release 1.3
+     - abf0811
+     - GDS, sign-off timing, clock, electrical and power checks
+     - +47.0
+     - 0
+     - +18.2
+     - 0
+     - not run
+     - 7,481
+     - ``release_2.0.rst``
+   * - Release 2.0, ECO stage recovering SLVT to +40 ps
+     - 956ccdf
+     - GDS and views, sign-off timing, clock, electrical and power checks
+     - +39.8
+     - 0
+     - +18.2
+     - 0
+     - not run
+     - 7,466
+     - ``release_2.0.rst``
+   * - Release 2.0 recorded sign-off, patience 3
+     - 37ceee1
+     - whole sign-off and project checks, rtl check out of time
+     - +39.8
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 7,466
+     - ``release_2.0.rst``
+   * - Release 1.3 signed off from the release 2.0 checkout
+     - c3395a4
+     - whole sign-off and project checks
+     - +42.1
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 6,537
+     - ``release_1.3_patch.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own. The 1.25 GHz trial is timed on
