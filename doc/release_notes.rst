@@ -1,6 +1,272 @@
 Flycatcher-DPD release notes
 ============================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz grade of the block. ``core_clk`` runs at
+800 ps, the lane clocks at 625 MHz and ``hclk`` at 400 MHz, on the outline,
+floorplan, pin order, power grid and clock structure of release 1.3. At
+800 ps the release 1.3 RTL met the margin floors only with 29.9% of its
+cells in SLVT against the limit of 25%, most of them on the first stage of
+two-stage multipliers, so the RTL was reopened for a third multiplier stage
+in the drive FIR and the trainer and frozen again at commit c50bff1. Design
+review rows R49 to R53 cover the plan. Release 1.3 stays the 1.125 GHz
+grade, and make rebuilds it from its patch.
+
+The layout of commit 37ceee1 (final DEF ``813c45fbdb3cffd7ccec7955d62e005a``)
+signs off. A clean clone of 37ceee1 ran ``make signoff
+SIGNOFF_FLAGS=--record``, which rebuilt that layout and ran every check of
+the sign-off and every project check in 83 minutes. Each passed but the
+sign-off's rtl check, which ran out of time at a patience of 3 and fell back
+to a reading of the RTL whose names for the drive FIR's registers do not
+pair with the netlist's (72 of 4,769 registers differing, all through 3,216
+unpaired ones). At a patience of 6 ``signoff run --only rtl`` passed 7 of 7
+items on the same layout in 39 minutes, and commit 1dd5452 sets that
+patience. The release run of the commit named in the README, ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone, rebuilds the same layout and
+runs every check again (``runs/release_2.0.rst``).
+
+Changes at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+* The grade's clocks: ``core_clk`` at 1.25 GHz and each lane clock at
+  625 MHz (1,599.68 ps at +200 ppm). ``hclk`` stays at 400 MHz, and the port
+  budgets keep their values in picoseconds.
+* The drive latency is 10 edges instead of 9, the same for every pulse and
+  profile, so ``dac_valid`` first rises one edge later after a core reset.
+* A training pass ends three core cycles later in the period of its last
+  sample, so TRAIN_ERROR, the passes count, the done flag and the interrupt
+  come that much later. The rate stays 11 cycles per sample, and the
+  trained profile and error power are bit for bit those of release 1.3.
+* The LEF and pin order in ``views/2.0/`` are byte-equal to those in
+  ``views/1.3/``. The functional SDC files differ in the clock periods and
+  the reference pins, the shift SDC files in the reference pins alone.
+* The scan chains on ``core_clk`` hold 2,532, 2,532 and 2,530 flops instead
+  of 2,066 each, so scan patterns must come from the release 2.0 netlist.
+
+Changes in the design
+~~~~~~~~~~~~~~~~~~~~~
+
+* The drive FIR multiplies each sample by three parts of each coefficient
+  (bits 15 to 10 signed, 9 to 5 and 4 to 0 unsigned) at edge 4, joins the
+  upper two at edge 5 and forms the full product at edge 6. The sums move to
+  edges 7 and 8, rounding to 9 and the DAC port register to 10. Only the
+  output-valid and pulse-start pipelines grow with the data, and no profile
+  tag runs past edge 3 (commits 7dfeb5a and c50bff1).
+* The trainer's filter, gain, update and error-square multipliers take a
+  third stage the same way. The filter sum and the error land one phase
+  later and the reference read moves with them (R49). The update writes tap
+  k at phase k + 6, five cycles before its next read, and a pass ends after
+  its last weight write (R50). The error square's operand is registered,
+  because its select was the worst path of the 800 ps synthesis.
+* A first split on four parts (7dfeb5a) came to 7,745.8 um2 of standard
+  cells on its first global route, over the goal of 7,500 um2. The split on
+  three parts (c50bff1) keeps the Booth digits of release 1.3 and adds 1,396
+  flops (7,972 registers).
+
+Changes in the flow
+~~~~~~~~~~~~~~~~~~~
+
+* The routing stage repairs setup on the global routes to +40.0 ps instead
+  of +36.0 ps, the +32.8 ps floor plus the estimate's worst error (abf0811),
+  and sizes down cells from 100 ps of slack instead of 130 ps (b05c562).
+* The ECO stage sizes up every driver whose extracted slew is within 10% of
+  its limit, and after each repair returns SLVT cells to LVT wherever the
+  paths keep +40 ps of setup, the hold margin and slews outside that 10%.
+  It checks the slew and sizes again after the last swap. Clock-tree cells
+  and the Gray pointer drivers take part in neither step (dbfbf51 and
+  956ccdf). This took SLVT from 16.2% to 5.2% of cells.
+* The floorplan check and the cell check hold each grade to its own
+  utilization bound on the frozen core, 58% at the floorplan for the
+  1.25 GHz grade (96d2848 and 42891fa).
+* The release 2.0 sign-off runs at a patience of 6 (1dd5452).
+* ``make signoff`` builds and signs off release 2.0 on
+  ``signoff/release_2.0.toml``. ``releases/release_1.3.patch`` turns a copy
+  of the checkout back into release 1.3, which ``make signoff-1.3`` rebuilds
+  and signs off in ``build/release_1.3``.
+
+Figures
+~~~~~~~
+
+Each figure comes from the recorded sign-off run of its release, or from
+the project check named in the last column, run on that release's layout.
+The release 2.0 figures come from the recorded sign-off run of release 2.0
+(commit 37ceee1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+     - Run
+   * - Core clock period
+     - 888.889 ps
+     - 800 ps
+     - sign-off
+   * - Drive latency
+     - 9 cycles
+     - 10 cycles (limit 10)
+     - sign-off
+   * - Power at TT, workload run
+     - 78.05 mW (goal 88.0)
+     - 91.00 mW (goal 95.0)
+     - sign-off
+   * - SRAMs, from their views
+     - 14.60 mW
+     - 16.03 mW
+     - ``make power-split``
+   * - Standard-cell area
+     - 6,536.5 um2 (goal 7,000)
+     - 7,466.0 um2 (goal 7,500)
+     - sign-off
+   * - Hold buffers
+     - 1,939 (130.6 um2)
+     - 1,810 (118.9 um2), limit 2,500
+     - ``make hold-buffers``
+   * - Setup slack, SS
+     - +42.1 ps
+     - +39.8 ps (floor +32.8)
+     - sign-off
+   * - Hold slack, FF
+     - +18.5 ps
+     - +18.2 ps (floor +14.8)
+     - sign-off
+   * - Synthesized cells
+     - 39,341
+     - 45,043
+     - sign-off
+   * - Placed standard cells
+     - 43,804
+     - 49,371
+     - sign-off
+   * - SLVT cells
+     - 6,712 (15.3%)
+     - 2,563 (5.2%)
+     - ``make signoff-scripts``
+   * - Utilization at the floorplan
+     - 52.2%
+     - 55.5% (bound 58%)
+     - ``make signoff-scripts``
+   * - core_clk insertion at SS
+     - 312.8 to 340.6 ps
+     - 312.2 to 342.4 ps
+     - ``make signoff-scripts``
+   * - Worst clock transition at SS
+     - 62.2 ps
+     - 55.2 ps
+     - ``make signoff-scripts``
+   * - Gray buses, worst bit and skew
+     - 136.1 and 31.4 ps
+     - 143.7 and 20.7 ps
+     - ``make signoff-scripts``
+   * - Static IR drop, VDD
+     - 0.48%
+     - 0.53%
+     - sign-off
+   * - Timing models
+     - every port within 1.1 ps
+     - every port within 1.23 ps
+     - ``make check-model``
+
+The power is an estimate at TT over the whole workload run, with the
+specification's fixed SRAM power added to the Liberty figure (43.0 mW at
+1.125 GHz, 47.78 mW at 1.25 GHz). About 89 mW was expected. The fixed part
+came out as expected, and the Liberty part is 43.22 mW against about
+41.4 mW, mostly because the registers of the drive FIR and the trainer draw
+3.81 mW more than in release 1.3 (``make power-units``). The integration
+notes give the split by part, the enable duties and the workload's phases.
+
+Every path class meets both floors in both modes (``make
+signoff-margins``). The SRAM inputs have +48.6 ps of setup at SS and
++20.0 ps of hold at FF, and the clock-gate enables +44.0 ps and +103.9 ps.
+
+Verification added
+~~~~~~~~~~~~~~~~~~
+
+* ``make hazard-cases`` runs the bench on three copies of the RTL, whose
+  weight writes land five cycles late, whose pass ends before its last
+  weight write, and whose output-valid pipeline is a stage short. Each must
+  fail with its own message, and the step runs in CI. The sign-off plants
+  the same three copies as faults, and the recorded run caught each.
+* The latency cases were rewritten for the 10-cycle FIR. A script writes
+  each case's patch from exact edits of the RTL, the 11-cycle copy and the
+  copy with a profile-dependent latency fail, and the design itself passes
+  at the limit.
+* ``make reset-sweeps`` sweeps the fall of ``hresetn`` across a waiting
+  write and a finishing read on the RTL in the four-state simulator, and
+  ``make reset-sweeps-fails`` shows it failing on two bad slaves. Both run
+  in CI.
+* The response check is shown failing on the host error run at 800 ps,
+  since the looped run no longer meets the lone-ERROR slave's race at the
+  grade's period.
+* ``make region-map`` maps cell density and guide congestion by unit on a
+  global route. On the first route of the release 2.0 RTL the drive FIR's
+  region rose from 51.2% to 53.7% density and from 31.5% to 34.0% mean
+  congestion, without overflow (``runs/region_map.rst``).
+* The Verilator bench builds at ``-O0``, in about a minute instead of 44
+  (``runs/bench_build.rst``).
+* The gate check holds the first error square's register group to its new
+  load phase, and CI shows the floorplan check failing over the grade's
+  58%.
+
+Contents
+~~~~~~~~
+
+* ``rtl/`` holds release 2.0. ``tb/`` is the locked testbench, unchanged,
+  which runs at either grade's core period.
+* ``tests/cases/`` holds the hazard and latency cases.
+* ``signoff/release_2.0.toml`` signs off release 2.0 with the grade's
+  locked limits, the release 1.3 margin floors, goals of at most 95.0 mW and
+  7,500 um2, and the three hazard faults.
+* The hand-off views of release 2.0 in ``views/2.0/``, built by ``make
+  views`` and copied by ``make release-views``.
+* ``releases/release_1.3.patch`` turns the checkout back into release 1.3.
+  From a clean clone of c3395a4, ``make signoff-1.3`` rebuilt the release
+  1.3 layout byte for byte and ended SIGNOFF PASS release_1.3 with 30 checks
+  and every project check passing (``runs/release_1.3_patch.rst``).
+  Releases 1.2, 1.0 and 1.1 are rebuilt from that copy.
+
+Open items
+~~~~~~~~~~
+
+Release 2.0 has no open item in ``tb/pending``, and ``signoff/pending``
+does not exist. ``runs/release_2.0.rst`` lists these weaknesses.
+
+* The global routes missed the gate of +39.3 ps at one endpoint of the
+  profile memory's write data (+14.1 ps on the estimate), and the layout
+  was routed in detail anyway. On the extracted wires that class has
+  +48.6 ps.
+* The routing stage's size-down pass still chooses about 2,100 cells in
+  ``xp`` sizes, as in release 1.3. Barring them would cost area, and 34 um2
+  are left under the goal.
+* The ECO stage times the nets that it routes again with the router's own
+  extraction, and the sign-off's worst setup came out 0.2 ps under the
+  stage's +40.0 ps.
+
+Known limits
+~~~~~~~~~~~~
+
+* The sign-off's rtl check rests 1,102 of 25,826 compare points, most of
+  them in the trainer's multiplier parts, on 20,000 random cycles. The
+  project's own proof of the synthesis against the RTL is complete.
+* Power, IR and the timing of paths that touch an SRAM rest on the SRAMs'
+  abstract, typical-only views, and the power counts the SRAMs twice. The
+  activity comes from a run without cell delays, so glitch power is left
+  out.
+* The sign-off's DRC deck ran on 60 of the die's 299 windows.
+* The project's own timers pass no edge through a gate whose test enable is
+  held at 1, so in ``shift`` mode they leave 1,846 register clock pins and
+  the 13 SRAM clock pins untimed. The sign-off's timing check times them.
+* The power ranking marks 19 more register groups (482 registers, about
+  0.74 mW) as worth a gate. They keep their enables.
+* The timed sweeps use typical SRAM delays only.
+* At power-up ``core_rst_n`` must stay low until ``hresetn`` has been low
+  for three ``hclk`` edges, as in release 1.1.
+
+
 Release 1.3
 -----------
 
