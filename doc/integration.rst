@@ -38,9 +38,12 @@ differences that you see at the top are these.
   ``dac_valid`` therefore first rises one edge later after a core reset, 10
   edges after the input register first captures ``seq_*``. Add one cycle
   wherever the sequencer or the serializer counts the latency.
-* A training pass ends three core cycles later in the period of its last
-  sample, so TRAIN_ERROR, the passes count, the done flag and the interrupt
-  come that much later. The training rate stays 11 core cycles per sample,
+* TRAIN_ERROR and the passes count change at the end of each pass, which
+  is now the last phase of the update period of the pass's last sample,
+  after its last weight write. That is nine core cycles later than in
+  release 1.3, which updated them at the period's second phase. The end of
+  a training, its commit, the done flag and the interrupt keep their
+  timing. The training rate stays 11 core cycles per sample,
   and the trained profile and the error power are bit for bit those of
   release 1.3. A training of 8 passes takes about 144 us.
 * The scan chains on ``core_clk`` hold 2,532, 2,532 and 2,530 flops

@@ -862,10 +862,12 @@ nothing.
 
 Writing TRAIN_CMD with ``start`` clears ``done``, ``saturated`` and the
 passes count, sets ``busy`` and clears the weights. TRAIN_ERROR and the passes
-count are updated at the end of each pass. The pass ends at the last phase
-of the update period of its last sample, one cycle after the last weight
-write, which release 2.0 makes three cycles later in the period than release
-1.3 (the Flycatcher-DPD specification, Trainer, gives the schedule).
+count are updated at the end of each pass. In release 2.0 the pass ends at
+the last phase of the update period of its last sample, one cycle after its
+last weight write, and these registers change nine core cycles later than
+in release 1.3. The end of a training, its commit, ``done`` and the
+interrupt keep their timing (the Flycatcher-DPD specification, Trainer,
+gives the schedule).
 TRAIN_COEF0 to TRAIN_COEF7,
 ``saturated`` and the peak taps are computed once, after the last pass, and
 the peak taps keep the values of the previous training until then. The

@@ -35,10 +35,12 @@ Changes at the ports
   budgets keep their values in picoseconds.
 * The drive latency is 10 edges instead of 9, the same for every pulse and
   profile, so ``dac_valid`` first rises one edge later after a core reset.
-* A training pass ends three core cycles later in the period of its last
-  sample, so TRAIN_ERROR, the passes count, the done flag and the interrupt
-  come that much later. The rate stays 11 cycles per sample, and the
-  trained profile and error power are bit for bit those of release 1.3.
+* TRAIN_ERROR and the passes count change at the end of each pass, which
+  is now the last phase of the update period of the pass's last sample,
+  after its last weight write, nine core cycles later than in release 1.3.
+  The end of a training, its commit, the done flag and the interrupt keep
+  their timing. The rate stays 11 cycles per sample, and the trained
+  profile and error power are bit for bit those of release 1.3.
 * The LEF and pin order in ``views/2.0/`` are byte-equal to those in
   ``views/1.3/``. The functional SDC files differ in the clock periods and
   the reference pins, the shift SDC files in the reference pins alone.
