@@ -23,9 +23,10 @@ to a reading of the RTL whose names for the drive FIR's registers do not
 pair with the netlist's (72 of 4,769 registers differing, all through 3,216
 unpaired ones). At a patience of 6 ``signoff run --only rtl`` passed 7 of 7
 items on the same layout in 39 minutes, and commit 1dd5452 sets that
-patience. The release run of the commit named in the README, ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean clone, rebuilds the same layout and
-runs every check again (``runs/release_2.0.rst``).
+patience. A clean clone of the release commit, 1dd5452, then ran ``make
+signoff SIGNOFF_FLAGS=--release`` in 77 minutes: the same layout byte for
+byte, SIGNOFF PASS release_2.0 with 31 checks, record included, and every
+project check passed (``runs/release_2.0.rst``).
 
 Changes at the ports
 ~~~~~~~~~~~~~~~~~~~~

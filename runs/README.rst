@@ -251,6 +251,16 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,466
      - ``release_2.0.rst``
+   * - Release 2.0 release run, patience 6
+     - 1dd5452
+     - whole sign-off and project checks, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 7,466
+     - ``release_2.0.rst``
    * - Release 1.3 signed off from the release 2.0 checkout
      - c3395a4
      - whole sign-off and project checks

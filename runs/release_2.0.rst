@@ -331,6 +331,27 @@ took 83 minutes, 44 of them in the rtl check.
      - 0.53%
      - 0.48%
 
+Release run
+-----------
+
+A clean clone of commit 1dd5452, which sets the patience of 6, ran ``make
+signoff SIGNOFF_FLAGS=--release`` with an empty environment and home folder
+in 77 minutes on eight threads. It rebuilt the same layout (final DEF
+``813c45fbdb3cffd7ccec7955d62e005a``), and the sign-off ended::
+
+   PASS  rtl          7 of 7 items passed, 2380 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 100 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS release_2.0: 31 passed; not applicable: frozen, antenna, levels
+
+followed by ``signoff: every check passed`` after the project checks: the
+synthesis proof, insertion, skew, Gray buses, clock slew and cells, the
+model comparison, the power split, the margins with their floors, both
+looped four-state runs, the scan shift on the routed netlist, both timed
+sweeps, the hold census and the gate check on the netlist. Release 2.0 is
+commit 1dd5452.
+
 Power
 -----
 
