@@ -56,7 +56,7 @@ include scripts/trial.mk
 include scripts/region.mk
 .DEFAULT_GOAL := ci
 
-.PHONY: synth floorplan pdn scan place check-design check-design-fails check-floorplan check-floorplan-fails ci-flow equivalence equivalence-synth early clean-flow \
+.PHONY: synth floorplan pdn spares scan place check-design check-design-fails check-floorplan check-floorplan-fails ci-flow equivalence equivalence-synth early clean-flow \
     power-units power-units-fails
 
 # Run a stage only when its inputs' content changed
@@ -95,10 +95,16 @@ pdn: floorplan
 	    INPUT=$(BUILD)/floorplan/floorplan.odb RESULT=$(BUILD)/pdn/pdn \
 	    $(call layout,flow/pdn.tcl,$(BUILD)/pdn/pdn.log))
 
+# Spare cells
+spares: pdn
+	$(call stage,spares,$(BUILD)/pdn/pdn.odb flow/spares.tcl $(FLOW_COMMON),\
+	    INPUT=$(BUILD)/pdn/pdn.odb RESULT=$(BUILD)/spares/spares \
+	    $(call layout,flow/spares.tcl,$(BUILD)/spares/spares.log))
+
 # Scan flops and chains
-scan: pdn
-	$(call stage,scan,$(BUILD)/pdn/pdn.odb flow/scan.tcl $(SDC_FILES) $(FLOW_COMMON),\
-	    INPUT=$(BUILD)/pdn/pdn.odb RESULT=$(BUILD)/scan/scan \
+scan: spares
+	$(call stage,scan,$(BUILD)/spares/spares.odb flow/scan.tcl $(SDC_FILES) $(FLOW_COMMON),\
+	    INPUT=$(BUILD)/spares/spares.odb RESULT=$(BUILD)/scan/scan \
 	    $(call layout,flow/scan.tcl,$(BUILD)/scan/scan.log))
 
 # Placement and repair
@@ -179,7 +185,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/check \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/spares $(BUILD)/scan $(BUILD)/place $(BUILD)/check \
 	    $(BUILD)/check_floorplan $(BUILD)/check_broken $(BUILD)/equivalence
 
 # Continuous integration

@@ -176,8 +176,11 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 
+# Logic cells that the ECO may size
+# Spare cells keep the cells and places of the base layers.
 proc logic_cell {inst} {
-    return [expr {![dict exists $::kept [$inst getName]] && [regexp $::cell_name [[$inst getMaster] getName]] &&
+    return [expr {![dict exists $::kept [$inst getName]] && ![string match spare_* [$inst getName]] &&
+        [regexp $::cell_name [[$inst getMaster] getName]] &&
         ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]}]
 }
 
