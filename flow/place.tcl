@@ -10,6 +10,34 @@ source [file join [file dirname [info script]] wires.tcl]
 
 # Place for timing
 global_placement -timing_driven -density $place_density
+
+# Put each synchronizer's first stage beside its second
+# The placer pulls a first stage toward its source in the other domain, 50 um
+# from its own domain's logic in one layout, which lengthens the settling
+# path between the two stages and takes it out of reach of its domain's
+# spare cells. A first stage farther than a few microns from its second is
+# moved to the second's side, and legalization follows below.
+set pair_distance 5.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(.*_sync)\.capture(.*)$} $name -> prefix suffix]} {
+        continue
+    }
+    set second [$block findInst $prefix.q$suffix]
+    if {$second eq "NULL"} {
+        error "place: $name has no second stage"
+    }
+    lassign [$inst getLocation] x y
+    lassign [$second getLocation] second_x second_y
+    if {abs($x - $second_x) + abs($y - $second_y) > $pair_distance * $dbu} {
+        $inst setLocation [expr {$second_x - [[$inst getMaster] getWidth]}] $second_y
+        incr moved
+    }
+}
+puts "place: $moved synchronizer first stages moved beside their second"
 estimate_parasitics -placement
 
 # Buffer the ports
@@ -27,7 +55,6 @@ repair_design -case_ports
 # in front of the tree that repair_design built from them. These buffers are
 # set dont_touch, because setup repair removes buffers on constant nets.
 # Unread inputs stay bare.
-set block [ord::get_db_block]
 set clock_ports {core_clk hclk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set added 0
 foreach bterm [$block getBTerms] {
