@@ -83,9 +83,10 @@ puts "route: [llength $gray_cells] cells and [llength $gray_nets] nets of the Gr
 
 # Size down cells with slack to spare
 # A logic cell whose output has over 100 ps of setup slack on the global
-# routes takes the smallest cell of its kind and threshold voltage, if the
-# slack stays over 70 ps, twice the floor. Registers, clock gates, buffers
-# and inverters keep their sizes. The threshold was 130 ps at 888.9 ps, and
+# routes takes the smallest cell of its kind and threshold voltage, barred
+# x1p and xp sizes included (see the dont-use list), if the slack stays over
+# 70 ps, twice the floor. Registers, clock gates, buffers, inverters and
+# spare cells keep their sizes. The threshold was 130 ps at 888.9 ps, and
 # at 800 ps the lower one keeps the area goal in reach.
 set spare 100.0
 set keep 70.0
