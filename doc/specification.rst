@@ -1299,7 +1299,9 @@ Scan
 Each flop except the reset synchronizers' asynchronous pairs is a scan flop.
 The flops are stitched into 8 chains after placement, each inside one clock
 domain: chains 0 to 2 on ``core_clk``, 3 to 6 on the lane clocks in lane
-order and 7 on ``hclk``. Chains are ordered by location. From release 1.3
+order and 7 on ``hclk``. From release 2.1 the spare flops join the chains of
+their domains (Spare cells): 2,562 flops in each of chains 0 to 2, 66 in
+each lane chain and 114 in chain 7. Chains are ordered by location. From release 1.3
 the clock-tree stage stitches each chain again along the built tree, with
 the same flops, so that most shift paths run between flops under one leaf
 buffer and need no hold buffer. The clock gates take ``scan_en`` on their
@@ -1471,6 +1473,153 @@ slews outside that 10%. It checks the slew and sizes again after the last
 swap, because an LVT cell drives a slower edge than the SLVT cell of the
 same size. Clock-tree cells and the Gray pointer drivers take part in
 neither step.
+
+Barred cell sizes
+~~~~~~~~~~~~~~~~~
+
+Synthesis and every repair bar the ``x1p`` and ``xp`` sizes, the flops
+without a scan twin and the latches. The route stage's size-down pass alone
+may take the barred ``x1p`` and ``xp`` sizes, for a logic cell whose slack
+stays over 70 ps. Release 2.0 holds 2,263 such cells, routed with no
+violation and passed the sign-off's DRC. Held to the list, the pass would
+take at least 74.6 um2 more (each such cell at the smallest allowed size of
+its kind and Vt), 7,540 um2 of logic against the 7,500 um2 goal. The
+dont-use list in the flow says so beside the bar.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the base layers hold groups of unused gates and scan
+flops, so that a later functional change needs new metal and via masks only.
+The groups are placed and fixed after the power grid and before scan
+insertion and global placement, so that the placer, the floorplan check,
+scan stitching and the clock tree all see them.
+
+A core group suits a change such as a status bit, a mask or a corrected
+select: about 2 flops and 10 gates, or two neighbouring groups for twice
+that. Its 15 cells stand in one row, ties in the middle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 14
+
+   * - Cell
+     - Count
+     - Inputs held by
+     - Width (um)
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - D on tie-low; clock, scan in and enable on its domain
+     - 1.350
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - tie-high
+     - 0.324
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - tie-low
+     - 0.324
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - one tie-high, one tie-low
+     - 0.162
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - tie-high
+     - 0.540
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - tie-low
+     - 0.540
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - tie-low
+     - 0.648
+   * - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - tie-high
+     - 0.324
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - tie-high
+     - 0.270
+   * - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - (13 inputs each)
+     - 0.162
+
+A core group is 6.966 um of row, 1.881 um2. Every cell is of drive x1 or
+above, none of the barred sizes. Gates are LVT like the general logic, and
+flops are the design's own RVT scan flop. A lane group holds two scan flops
+on its lane clock and a tie-low cell (2.862 um, 0.773 um2).
+
+Reach. Every standard cell (tap, fill and decap cells aside) lies within
+20 um, Manhattan, from its centre to the nearest point of the bounding box
+of a complete core group. Every cell of the AHB slave (the ``hclk`` domain)
+lies within 20 um of an ``hclk`` group, and every cell of a lane's write
+side (its ``rx_clkK`` domain) within 20 um of that lane's group. On a square
+grid of pitch p the centre of each square is p from all four points, so a
+20 um grid leaves no room for the group's width or for legalization, and
+the core edges, the SRAM flanks and the bank channel fall outside it. The
+core groups therefore stand on a staggered lattice: rows 15 um apart from
+7.5 um above the core's bottom, points 30 um apart along a row, alternate
+rows offset by 15 um. Its points form a square lattice turned by 45
+degrees, whose Manhattan cells are diamonds of radius 15 um, so no point of
+an open core lies farther than 15 um from a lattice point. A lattice point
+whose nearest free sites lie over 7.5 um away is inside an SRAM or its halo
+and is dropped. The spare stage then samples the row sites (every 1 um along
+every fourth row) and adds a group at the best place for the farthest site
+until every sampled site lies within 18.5 um of a core group. A cell's
+centre lies within 1.04 um of a sample, so it is within 19.6 um. On this
+floorplan 37 groups stand on the lattice and 9 more on the core's edges and
+the SRAM flanks, 46 in all. A project script measures the reach on the
+placed design and on the final layout.
+
+Two ``hclk`` groups stand in the bank channel that holds the AHB slave,
+centred on its pins: one 8 um above the core's bottom and one at the
+channel's north mouth, 43 um up, where the slave's status registers gather.
+A group of four flops on ``hclk`` takes a change inside the host clock
+domain, and two groups side by side take a larger one. Each lane group
+stands east of its elastic buffer at the buffer's mid-height, beside its
+write side, so that a lane status bit (such as a word with both marker and
+fill set) can be held in its own domain and then cross through two core
+spare flops, one foreign signal to a first stage. The place stage puts each
+synchronizer's first stage beside its second where the placer left it
+farther than 5 um away (a lane's core reset first stage lay 47 um from its
+lane's logic), which also keeps the settling path between the two stages
+short.
+
+Connections. Every input of a spare gate is on a tie cell of its own group,
+never on a supply rail and never open, so that a change cuts one short tie
+wire. Gate outputs are open. A spare flop takes its data input from its
+group's tie-low cell, its clock from the ungated clock net of its domain
+(the port net, buffered by the clock tree), its scan enable from
+``scan_en`` and its scan input from its chain, so its output feeds the next
+flop's scan input. The registers use synchronous resets, so the spare flops
+have no reset pin, and a change builds its reset from a spare gate. Spare
+gates, ties and tie nets are marked do-not-touch, and no repair or ECO step
+resizes or moves a spare cell.
+
+Names. Each spare is ``spare_gNN_KIND_N`` and each tie cell
+``spare_gNN_tiehi`` or ``spare_gNN_tielo``, with ``NN`` the group number
+(core groups 01 to 46, ``hclk`` groups 47 and 48, lane groups 49 to 52 for
+lanes 0 to 3), so the sign-off configuration and the scripts find them by
+the prefix ``spare_``. The tie nets are ``spare_gNN_hi`` and
+``spare_gNN_lo``.
+
+Scan and clocks. Core spare flops join chains 0 to 2 (2,562 flops each),
+each lane's two join its chain (3 to 6, 66 flops each) and the four ``hclk``
+spare flops join chain 7 (114 flops). The core spare flops lie inside the
+300 to 350 ps insertion window like every other sink, and the lane and
+``hclk`` spare flops within their trees' 80 ps skew, so a change needs no
+clock wiring.
+
+Budget. The logic stays within release 2.0's 7,500 um2. The spares take at
+most 150 um2, the count times the group's area with room: 48 full groups of
+1.881 um2 and four lane groups of 0.773 um2 come to 93.4 um2. The whole
+standard-cell area is held to 7,650 um2. The spares are counted in the
+placed design, so the floorplan check holds them under the 58% bound with
+the logic.
 
 
 Crossings
