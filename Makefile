@@ -136,6 +136,7 @@ check-floorplan: place
 
 # Show that the floorplan check fails on a pin moved to the wrong edge
 check-floorplan-fails: place
+	@mkdir -p $(BUILD)/check_floorplan
 	python3 tests/cases/move_pin.py $(BUILD)/place/placed.def $(BUILD)/check_floorplan/moved_pin.def
 	! python3 scripts/check_floorplan.py --def $(BUILD)/check_floorplan/moved_pin.def --floorplan $(BUILD)/scan/scan.def \
 	    --platform $(PLATFORM_DIR) --chains $(BUILD)/scan/scan_chains.csv --flow flow
