@@ -179,7 +179,7 @@ signoff-scripts: finish
 	python3 scripts/check_gray.py $(CHECKS)/gray_func_slow.tsv --report $(FINAL)_gray_skew.rst || status=1; \
 	python3 scripts/check_clock_slew.py --constraints constraints $(CHECKS)/clock_slew_*.tsv || status=1; \
 	python3 scripts/check_cells.py --platform $(PLATFORM_DIR) --def $(FINAL).def \
-	    --floorplan $(BUILD)/floorplan/floorplan.def || status=1; \
+	    --floorplan $(BUILD)/scan/scan.def || status=1; \
 	exit $$status
 
 # Split the sign-off run's power by part of the design
@@ -281,8 +281,9 @@ margins-fail:
 	$(call expect_failure,margins_gate_mixed_fails,python3 scripts/margins.py --dir tests/cases/margins_gate_mixed \
 	    --out /dev/null $(MARGIN_TEST_FLOORS),FAIL tests/cases/margins_gate_mixed: Clock-gate enables is measured apart)
 
-# Show the floorplan check failing on a floorplan crowded past the 1.25 GHz
-# grade's limit, and on a grade that it does not know
+# Show the floorplan check and the cell check failing on a floorplan crowded
+# past the 1.25 GHz grade's limit, and the floorplan check on a grade that it
+# does not know
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --platform $(PLATFORM_DIR) \
     --chains $(BUILD)/scan/scan_chains.csv --flow flow
 
@@ -293,6 +294,9 @@ check-floorplan-fails-grade: place
 	python3 tests/cases/crowd_floorplan.py $(BUILD)/scan/scan.def $(BUILD)/check_floorplan/crowded.def 0.585 $(PLATFORM_DIR)
 	$(call expect_failure,floorplan_crowded_fails,$(FLOORPLAN_CHECK) --floorplan $(BUILD)/check_floorplan/crowded.def \
 	    --grade 1g25,FAIL utilization 58.5[0-9]% is over 58% for the 1g25 grade)
+	$(call expect_failure,cells_crowded_fails,python3 scripts/check_cells.py --platform $(PLATFORM_DIR) \
+	    --def $(BUILD)/place/placed.def --floorplan $(BUILD)/check_floorplan/crowded.def --grade 1g25,\
+	    FAIL utilization 58.5[0-9]% at the floorplan is over 58% for the 1g25 grade)
 	$(call expect_failure,floorplan_grade_fails,$(FLOORPLAN_CHECK) --floorplan $(BUILD)/scan/scan.def --grade 2g5,\
 	    FAIL speed grade .2g5. is not one of)
 

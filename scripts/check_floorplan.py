@@ -8,11 +8,8 @@ import os
 import re
 import sys
 
-# Highest utilization at the floorplan for each speed grade
-# The released grade keeps a point over the 53% of the first freeze. The
-# 1.25 GHz grade carries its added pipeline flops on the same core.
-UTILIZATION_LIMITS = {"1g125": 0.54, "1g25": 0.58}
-FROZEN_CORE_UM = (218.7, 121.5)
+import frozen_core
+
 KEEP_OUT_UM = 2.0
 ROW_HEIGHT_UM = 0.27
 CHAIN_CLOCKS = ["core_clk", "core_clk", "core_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "hclk"]
@@ -95,41 +92,29 @@ def read_def(path):
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
 
 
-def read_setting(path, name):
-    with open(path) as script:
-        found = re.search(rf"^set {name} (.+)$", script.read(), re.M)
-    if not found:
-        fail(f"{path} sets no {name}")
-        return None
-    return found.group(1).strip()
-
-
 def check_utilization(design, cells, core, grade):
-    cell_area = 0.0
-    macro_area = 0.0
+    area = {"cell": 0.0, "sram": 0.0}
     for component in design["components"].values():
         cell = cells[component["master"]]
-        area = cell["size"][0] * cell["size"][1]
-        if cell["class"].startswith("BLOCK"):
-            macro_area += area
-        elif not component["master"].startswith("TAPCELL"):
-            cell_area += area
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = (cell_area + macro_area) / core_area
-    print(f"check_floorplan: utilization {100 * utilization:.2f}% at the floorplan "
-          f"(cells {cell_area:.0f} um2, SRAMs {macro_area:.0f} um2, core {core_area:.0f} um2)")
-    width, height = core[2] - core[0], core[3] - core[1]
+        counted = frozen_core.kind(cell["class"])
+        if counted:
+            area[counted] += cell["size"][0] * cell["size"][1]
+    utilization, line = frozen_core.describe(area["cell"], area["sram"])
+    print(f"check_floorplan: utilization {line} at the floorplan")
 
     # Hold the outline of the first freeze
     # The core was sized at 53% for the netlist of the first freeze and stays
     # fixed for every grade, so a netlist is held to its grade's limit on
     # that core rather than sized to a target.
-    if abs(width - FROZEN_CORE_UM[0]) > 0.01 or abs(height - FROZEN_CORE_UM[1]) > 0.01:
-        fail(f"core {width:.2f} x {height:.2f} um is not the frozen {FROZEN_CORE_UM[0]} x {FROZEN_CORE_UM[1]} um")
-    limit = UTILIZATION_LIMITS[grade]
+    fault = frozen_core.fault(core)
+    if fault:
+        fail(fault)
+        return
+    limit = frozen_core.LIMITS[grade]
     print(f"check_floorplan: utilization limit {100 * limit:.0f}% for the {grade} grade")
     if utilization > limit:
         fail(f"utilization {100 * utilization:.2f}% is over {100 * limit:.0f}% for the {grade} grade")
+    width, height = core[2] - core[0], core[3] - core[1]
     if abs(width / height - 1.8) > 0.02:
         fail(f"core aspect {width / height:.3f} is not 1.8")
 
@@ -372,17 +357,18 @@ def main():
     parser.add_argument("--grade", default=os.environ.get("SPEED_GRADE"),
                         help="speed grade, by default that of the SPEED_GRADE variable")
     arguments = parser.parse_args()
-    if arguments.grade not in UTILIZATION_LIMITS:
-        print(f"check_floorplan: FAIL speed grade {arguments.grade!r} is not one of {', '.join(UTILIZATION_LIMITS)}")
+    if arguments.grade not in frozen_core.LIMITS:
+        print(f"check_floorplan: FAIL speed grade {arguments.grade!r} is not one of {', '.join(frozen_core.LIMITS)}")
         return 1
 
     cells = read_lef_cells(arguments.platform)
-    margin = float(read_setting(f"{arguments.flow}/floorplan.tcl", "core_margin") or 0)
     print(f"check_floorplan: reading {arguments.floorplan}")
     floorplan = read_def(arguments.floorplan)
-    die = floorplan["die"]
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core = frozen_core.box(floorplan["die"], arguments.flow)
     check_utilization(floorplan, cells, core, arguments.grade)
+    if core is None:
+        print(f"check_floorplan: {len(failures)} failed")
+        return 1
 
     print(f"check_floorplan: reading {arguments.def_file}")
     design = read_def(arguments.def_file)

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN flycatcher_dpd ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 756 540 ) ;
+DIEAREA ( 0 0 ) ( 223020 125820 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 FS DO 14 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 0 270 N DO 14 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;

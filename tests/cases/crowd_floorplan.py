@@ -6,20 +6,21 @@ import sys
 
 sys.path.insert(0, "scripts")
 import check_floorplan
+import frozen_core
 
 # Read the floorplan and the cell sizes as the floorplan check does
 source, target, share, platform = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
 cells = check_floorplan.read_lef_cells(platform)
 used = 0.0
 for item in check_floorplan.read_def(source)["components"].values():
-    if not item["master"].startswith("TAPCELL"):
+    if frozen_core.kind(cells[item["master"]]["class"]):
         width, height = cells[item["master"]]["size"]
         used += width * height
 
 # Add unplaced flops until cells and SRAMs fill the share of the frozen core
 cell = "DFFHQNx1_ASAP7_75t_R"
 cell_area = cells[cell]["size"][0] * cells[cell]["size"][1]
-core_area = check_floorplan.FROZEN_CORE_UM[0] * check_floorplan.FROZEN_CORE_UM[1]
+core_area = frozen_core.CORE_AREA_UM2
 count = max(0, int((share * core_area - used) / cell_area) + 1)
 with open(source) as handle:
     text = handle.read()
