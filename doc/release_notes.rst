@@ -150,9 +150,9 @@ The release 2.0 figures come from the recorded sign-off run of release 2.0
      - 2,563 (5.2%)
      - ``make signoff-scripts``
    * - Utilization at the floorplan
-     - 52.2%
-     - 55.5% (bound 58%)
-     - ``make signoff-scripts``
+     - 51.8%
+     - 55.3% (bound 58%)
+     - ``make check-floorplan``
    * - core_clk insertion at SS
      - 312.8 to 340.6 ps
      - 312.2 to 342.4 ps

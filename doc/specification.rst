@@ -1314,8 +1314,10 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle with an aspect ratio of 1.8:1 (width to height).
-Utilization is the area of standard cells and macros over the core area at
-the floorplan, and it starts at 53%. ``TAPS`` is chosen first, from 2 to 4,
+Utilization is the area of the standard cells and the 13 SRAMs over the core
+area, which is the die less its margin on every side. Tap, fill and decap
+cells are not counted. At the floorplan it is measured once the scan flops
+are in, and it starts at 53%. ``TAPS`` is chosen first, from 2 to 4,
 so that the placed cell count (standard cells with scan, clock tree and
 repair buffers, without fill, tap or decap cells) comes nearest 50,000.
 
@@ -1328,22 +1330,26 @@ high, or 450 rows of 0.27 um. The row count is even, so the core's top and
 bottom rails are both ground. A margin of 2.16 um (eight rows) on every side
 leaves room for the pins, so the die is 223.02 by 125.82 um (28,060.4 um2).
 The sign-off holds the die area to this figure, so a later netlist changes
-the utilization and never the outline.
+the utilization and never the outline. Every utilization figure of the block
+is taken on this core of 26,572 um2, by the floorplan check in CI and by the
+cell check of the sign-off alike, and each check fails where a layout's core
+is not this one.
 
-The 1.25 GHz grade (release 2.0) keeps this outline, so the chip's
-floorplan takes either grade. The floorplan check holds that grade under
-58% at the floorplan, measured once the scan flops are in. The SRAMs take
-7,583 um2 of the core (28.5%) at either grade. The release 1.3 RTL
-synthesized at 800 ps takes 6,405 um2 of cells at the floorplan (52.6%),
-and the planned 1,550 pipeline flops add about 570 um2 (2.1 points), so the
-release 2.0 netlist was expected near 54.8% at the floorplan and near 56.0%
-once routed ((7,310 + 7,583) / 26,572). Release 1.2 routed at 55.3% on this
-outline without overflow. The bound of 58% allows 7,829 um2 of cells, about
-850 um2 over that expectation, for the spread of synthesis at the grade's
-period. A netlist over it would finish above 59%, because the trial grew by
-1.2 points from the floorplan to the routed layout, which is beyond any
-layout routed on this outline, so the RTL or the floorplan must then be
-reopened. Below the bound, routability is judged from the drive FIR
+The 1.25 GHz grade (release 2.0) keeps this outline, so the chip's floorplan
+takes either grade. The floorplan check and the cell check hold that grade
+to at most 58% at the floorplan. The 1.125 GHz grade is held to at most 54%,
+a point over the 53% of the first freeze, and release 1.3 starts at 51.8%.
+The SRAMs take 7,583 um2 of the core (28.5%) at either grade. The release
+1.3 RTL synthesized at 800 ps takes 6,405 um2 of cells at the floorplan
+(52.6%), and the planned 1,550 pipeline flops add about 570 um2 (2.1
+points), so the release 2.0 netlist was expected near 54.8% at the floorplan
+and near 56.0% once routed ((7,310 + 7,583) / 26,572). Release 1.2 routed at
+55.3% on this outline without overflow. The bound of 58% allows 7,829 um2 of
+cells, about 850 um2 over that expectation, for the spread of synthesis at
+the grade's period. A netlist over it would finish above 59%, because the
+trial grew by 1.2 points from the floorplan to the routed layout, which is
+beyond any layout routed on this outline, so the RTL or the floorplan must
+then be reopened. Below the bound, routability is judged from the drive FIR
 region's own cell density and congestion on the first global route. The
 release 2.0 netlist of commit c50bff1 takes 7,119 um2 at the floorplan
 (55.3%) and 7,465.9 um2 routed (56.6%).
@@ -1641,7 +1647,7 @@ chain 7 holds 110 flops, one more than before for the slave's loaded flag.
    * - Core, width by height
      - 218.7 by 121.5 um (26,572 um2)
    * - Utilization at the floorplan
-     - 53.4%
+     - 53.0%
    * - Scan chain lengths
      - 2,066 flops on each of chains 0 to 2, 64 on each of chains 3 to 6,
        109 on chain 7
