@@ -145,9 +145,11 @@ check-floorplan-fails: place
 # Power of a sign-off run by unit and part, with the workload's phases
 # The workload runs again in the simulator with a monitor of its phases and
 # SRAM enables. BENCH_RTL can point it at the signed-off release's sources.
+# The report names its inputs from the checkout, so keep the sign-off run
+# and the hold census of its layout under build/ (a link will do).
 POWER_UNITS_DIR := $(BUILD)/power_units
-POWER_UNITS_HOLD ?= runs/hold_buffers_1.2.tsv
-POWER_UNITS_REPORT ?= runs/power_units_1.2.rst
+POWER_UNITS_HOLD ?= $(BUILD)/hold_buffers/hold_buffers.tsv
+POWER_UNITS_REPORT ?= runs/power_units_$(RELEASE).rst
 
 power-units:
 	$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(POWER_UNITS_DIR) BENCH_RUNS=workload \
