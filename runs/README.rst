@@ -284,6 +284,14 @@ Runs that built no layout have records of their own: the testbench at both
 speed grades (``bench_1g25.rst``), its build time and the RTL reset sweeps
 (``bench_build.rst``), the timed read sweep
 (``timed_sweep_read.rst``), the power split by unit
-(``power_units_1.2.rst``, ``power_units_1.3.rst``), the earlier releases'
-sign-off runs (``earlier_releases.rst``) and the density and congestion
-map of the drive FIR region on two global routes (``region_map.rst``).
+(``power_units_1.2.rst``, ``power_units_1.3.rst``, ``power_units_2.0.rst``),
+the earlier releases' sign-off runs (``earlier_releases.rst``) and the
+density and congestion map of the drive FIR region on two global routes
+(``region_map.rst``).
+
+The release 2.0 split was written again by ``make power-units`` with the
+release run's power table, activity, netlist and report copied into
+``build/signoff/release_2.0`` and its hold census into
+``build/hold_buffers``. The workload passed again with the same phase log,
+and every figure of the table is unchanged. Only the header, which had
+named the run folder outside the checkout, differs.
