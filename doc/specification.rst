@@ -1330,10 +1330,9 @@ high, or 450 rows of 0.27 um. The row count is even, so the core's top and
 bottom rails are both ground. A margin of 2.16 um (eight rows) on every side
 leaves room for the pins, so the die is 223.02 by 125.82 um (28,060.4 um2).
 The sign-off holds the die area to this figure, so a later netlist changes
-the utilization and never the outline. Every utilization figure of the block
-is taken on this core of 26,572 um2, by the floorplan check in CI and by the
-cell check of the sign-off alike, and each check fails where a layout's core
-is not this one.
+the utilization and never the outline. The floorplan check in CI and the
+cell check of the sign-off both take utilization on this core of
+26,572 um2, and each fails where a layout's core is not this one.
 
 The 1.25 GHz grade (release 2.0) keeps this outline, so the chip's floorplan
 takes either grade. The floorplan check and the cell check hold that grade
