@@ -124,6 +124,15 @@ CASES["hazard_early_end"] = ("Trainer whose run and pass end three phases early,
 ])
 
 
+CASES["hazard_late_square"] = ("Trainer whose pass ends before its last error square is added, which starts the next pass's sum",
+                               "trainer.sv", [
+    ("                error_sum   <= 32'd0;\n"
+     "                error_power <= error_next;\n",
+     "                error_sum   <= 32'(error_increment);\n"
+     "                error_power <= error_sum;\n"),
+])
+
+
 # Apply the edits of one case and write its patch
 def write_case(name):
     title, file_name, edits = CASES[name]
