@@ -212,7 +212,7 @@ ci-signoff:
 # The sign-off's bench also runs on netlists, so these checks, which probe
 # the slave's nets, run here in the simulator, and each is shown failing on
 # its bad slave. The drive latency rule is then shown on its three paths,
-# the bench on the three hazards of the third multiplier stage, and the
+# the bench on the four hazards of the third multiplier stage, and the
 # host reset sweeps on the RTL with their two bad slaves.
 ci-bench:
 	$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(BUILD)/ci_bench_sim

@@ -79,14 +79,21 @@ latency-passes-10:
 # 3, and the run's last sample has phase 1, so coefficient slot 6 is the
 # first wrong one. A valid pipeline one stage short raises dac_valid one
 # edge early, against the drive checker's rise rule.
+#
+# A pass that ends before its last error square is added reports E without
+# that square and starts the next pass's sum from it. The workload trains
+# one pass, whose last sample adds exactly 1 to E, so TRAIN_ERROR reads one
+# less than the model. The message keeps both values, because the late
+# write also fails first on TRAIN_ERROR.
 HAZARD_MESSAGE_late_write := workload: TRAIN_ERROR (0x00d8) reads
 HAZARD_MESSAGE_early_end := workload: TRAIN_COEF6 (0x00f8) reads
 HAZARD_MESSAGE_short_valid := drive_checker: dac_valid rose at edge 14 after core_rst_n, with a drive latency of 10 cycles
+HAZARD_MESSAGE_late_square := workload: TRAIN_ERROR (0x00d8) reads 0x0000306e, expected 0x0000306f
 
-.PHONY: hazard-cases hazard-fails-late-write hazard-fails-early-end hazard-fails-short-valid
+.PHONY: hazard-cases hazard-fails-late-write hazard-fails-early-end hazard-fails-short-valid hazard-fails-late-square
 
-hazard-cases: hazard-fails-late-write hazard-fails-early-end hazard-fails-short-valid
-	@echo "hazard-cases: the bench failed the late write, the early end and the short valid pipeline"
+hazard-cases: hazard-fails-late-write hazard-fails-early-end hazard-fails-short-valid hazard-fails-late-square
+	@echo "hazard-cases: the bench failed the late write, the early end, the short valid pipeline and the late square"
 
-hazard-fails-late-write hazard-fails-early-end hazard-fails-short-valid: hazard-fails-%:
+hazard-fails-late-write hazard-fails-early-end hazard-fails-short-valid hazard-fails-late-square: hazard-fails-%:
 	$(call case_fails,hazard_$(subst -,_,$*),workload,$(HAZARD_MESSAGE_$(subst -,_,$*)))
