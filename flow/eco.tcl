@@ -576,6 +576,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 }
 
+# Repair hold that the last routing took away
+# The last round routes its nets again after its hold repair, and the new
+# wires took 5.8 ps of hold at one SRAM write-data pin in one layout, below
+# the floor, with no round left to repair it.
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+    note_layout
+    remove_fillers
+    global_route -start_incremental
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    set_dont_use $delay_cells
+    repair_design -slew_margin 10
+    route_changes
+}
+
 # Report what is left
 set drivers [slew_drivers $slew_bound]
 set over [slew_drivers $slew_limit]
