@@ -1,6 +1,6 @@
 # Flycatcher-DPD build
 
-# The flow targets build release 2.0, the 1.25 GHz grade, from rtl/ into
+# The flow targets build release 2.1, the 1.25 GHz grade, from rtl/ into
 # build/. Releases 1.0 to 1.3 are rebuilt from committed patches in their own
 # folders under build/ (releases/releases.mk), and signoff-1.0 to signoff-1.3
 # sign them off with their own configurations.
@@ -197,7 +197,7 @@ clean-flow:
 # copies' own check and its failing case.
 CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-1.3 ci-1.2 ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
-RELEASE := 2.0
+RELEASE := 2.1
 SIGNOFF_CONFIG := signoff/release_$(RELEASE).toml
 SIGNOFF_OUT := $(BUILD)/signoff/release_$(RELEASE)
 
@@ -240,7 +240,7 @@ ci-gates:
 	$(MAKE) --no-print-directory gate-mutants
 	$(MAKE) --no-print-directory power-units-fails
 
-# Whole sign-off of release 2.0 from a clean checkout
+# Whole sign-off of release 2.1 from a clean checkout
 # The views come first, since the sign-off proves the committed ones equal
 # to them. SIGNOFF_FLAGS can add --record or --release. The floors of release
 # 1.3 bind every path class at the grade's clocks, so the faster grade keeps
