@@ -54,6 +54,7 @@ include eco/eco.mk
 include tools/timed.mk
 include scripts/trial.mk
 include scripts/region.mk
+include scripts/spares.mk
 .DEFAULT_GOAL := ci
 
 .PHONY: synth floorplan pdn scan place check-design check-design-fails check-floorplan check-floorplan-fails ci-flow equivalence equivalence-synth early clean-flow \
