@@ -1472,6 +1472,92 @@ swap, because an LVT cell drives a slower edge than the SLVT cell of the
 same size. Clock-tree cells and the Gray pointer drivers take part in
 neither step.
 
+Spare cell checks
+~~~~~~~~~~~~~~~~~
+
+Run ``make check-spare-reach`` to measure the reach of the spare groups on
+the placed layout, and ``make check-spare-reach-final`` on the final one. A
+cell's distance to a group is the Manhattan distance from the cell's centre
+to the nearest point of the box around the group's cells. Every standard
+cell other than tap, fill and decap cells must lie within 20 um of a
+complete core group. A group is complete when it holds exactly its cells at
+their listed sizes, fixed in one row over at most twice their own width,
+with both flops on one ungated clock port. The cells of a core group are
+not measured against the core rule.
+
+The domain rules use the clock behind each register. A register belongs to
+the clock port that its clock pin reaches through buffers, inverters and
+clock gates. An SRAM input belongs to the clock of its own port (``wclk``
+or ``rclk`` on the elastic buffers), so the logic that feeds a buffer's
+write port is part of its lane's write side. A combinational cell belongs
+to a domain when every register and SRAM input that it reaches forward is
+of that domain. Each cell of the ``hclk`` domain must also lie within 20 um
+of an ``hclk`` group, and each cell of ``rx_clkK`` within 20 um of lane K's
+group.
+
+Some cells are held to the core rule alone:
+
+* Clock-tree cells (buffers, inverters and clock gates on a clock path),
+  because a metal-only change does not rewire a tree.
+* Cells that reach registers of several domains, such as the reset
+  distribution, because no single domain's group serves them.
+* Cells that reach registers only through their scan inputs (``SI`` and
+  ``SE``), such as the scan-in port buffers, the scan enable tree and hold
+  buffers between chain flops, because a functional change does not touch
+  them.
+* Cells that reach no register or SRAM, such as the output port buffers and
+  the spare gates themselves.
+
+For each group, the check prints the number of cells that it alone covers
+and its place (``edge``, ``flank`` or ``channel`` within 10 um of the core
+edge or an SRAM, otherwise ``interior``), and the worst distance of each
+rule. It
+fails on every cell out of reach, on an incomplete group and on a layout
+that it cannot read whole. ``make check-spare-reach-fails`` removes the
+edge or channel core group that alone covers the most cells and expects
+every one of those cells to be named.
+
+``make check-spare-connections`` (and ``-final``) holds every spare gate
+input on its own group's tie cell, every tie cell to its own group's pins
+and every gate output open. Each spare
+flop takes its ``D`` from its group's tie-low cell, its clock from its
+domain's port through buffers only, and ``SE`` from ``scan_en``. It must be
+listed on a chain of its own clock, with ``SI`` from the previous entry of
+that chain and ``QN`` feeding the next. The final layout is read with the
+clock-tree stage's chain list, because that stage restitches the chains.
+``make check-spare-connections-fails`` moves one NAND2 input onto another
+group's tie-low cell.
+
+``make spare-report`` writes the count, area and power of the spares by
+kind and by group, apart from the logic, from the final layout and the
+power table of a sign-off run. It fails when the spares take over
+150 um2, when the logic takes over 7,500 um2, or when the power table is
+missing, cannot be read or lacks a spare cell. ``make spare-report-fails``
+feeds it a power table with an unparsed figure. ``make spare-map`` writes
+one row per spare cell for the hand-off views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``
+     - Instance name, ``spare_gNN_KIND_N`` or ``spare_gNN_tiehi`` and ``spare_gNN_tielo``
+   * - ``group``
+     - Group number ``NN``
+   * - ``kind``
+     - ``dff``, ``nand2``, ``nor2``, ``inv``, ``aoi22``, ``oai22``, ``xor2``, ``ao21``, ``buf``, ``tiehi`` or ``tielo``
+   * - ``cell``
+     - Library cell
+   * - ``x_um``, ``y_um``
+     - Lower-left corner of the cell (um)
+   * - ``orientation``
+     - DEF orientation
+   * - ``clock``
+     - Clock port of a flop
+   * - ``chain``, ``position``
+     - Scan chain of a flop and its position from the scan input
+
 
 Crossings
 ---------
