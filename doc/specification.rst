@@ -1581,18 +1581,18 @@ the SRAM flanks, 46 in all. A project script measures the reach on the
 placed design and on the final layout.
 
 Two ``hclk`` groups stand in the bank channel that holds the AHB slave,
-centred on its pins: one 8 um above the core's bottom and one at the
-channel's north mouth, 43 um up, where the slave's status registers gather.
-A group of four flops on ``hclk`` takes a change inside the host clock
-domain, and two groups side by side take a larger one. Each lane group
-stands east of its elastic buffer at the buffer's mid-height, beside its
-write side, so that a lane status bit (such as a word with both marker and
-fill set) can be held in its own domain and then cross through two core
-spare flops, one foreign signal to a first stage. The place stage puts each
-synchronizer's first stage beside its second where the placer left it
-farther than 5 um away (a lane's core reset first stage lay 47 um from its
-lane's logic), which also keeps the settling path between the two stages
-short.
+centred on its pins: one 5 um above the core's bottom, beside the input
+buffers of its pins, and one at the channel's north mouth, 43 um up, where
+the slave's status registers gather. A group of four flops on ``hclk`` takes
+a change inside the host clock domain, and two groups side by side take a
+larger one. Each lane group stands east of its elastic buffer at the
+buffer's mid-height, beside its write side, so that a lane status bit (such
+as a word with both marker and fill set) can be held in its own domain and
+then cross through two core spare flops, one foreign signal to a first
+stage. The place stage puts each synchronizer's first stage beside its
+second where the placer left it farther than 5 um away (a lane's core reset
+first stage lay 47 um from its lane's logic), which also keeps the settling
+path between the two stages short.
 
 Connections. Every input of a spare gate is on a tie cell of its own group,
 never on a supply rail and never open, so that a change cuts one short tie

@@ -48,10 +48,11 @@ set lane_group {
 
 # Units with groups of their own
 # Two hclk groups stand in the bank channel that holds the AHB slave, one
-# beside its pins and one at the channel's north mouth, where the slave's
-# status registers gather. Each lane group stands east of its elastic
+# just above its pins, in reach of their input buffers at both ends of the
+# pin row, and one at the channel's north mouth, where the slave's status
+# registers gather. Each lane group stands east of its elastic
 # buffer, at the height of the buffer's write pins.
-set hclk_heights {8.0 43.0}
+set hclk_heights {5.0 43.0}
 set lane_offset 4.5
 
 source [file join [file dirname [info script]] libraries.tcl]
