@@ -171,7 +171,7 @@ power-units-fails:
 	    FAIL tests/cases/power_units_bad/power/instances.tsv:3: 5 fields)
 
 # Synthesis to global placement with its checks and proof
-ci-flow: check-design check-floorplan check-floorplan-fails check-floorplan-fails-grade check-design-fails signoff-scripts-fail \
+ci-flow: check-design ci-spares check-floorplan check-floorplan-fails check-floorplan-fails-grade check-design-fails signoff-scripts-fail \
     margins-fail equivalence
 
 # Equivalence of the placed netlist and the RTL
@@ -253,7 +253,7 @@ SIGNOFF_MARGIN_FLOORS := --setup-floor 32.8 --hold-floor 14.8
 # miss, and the target fails at the end if any did.
 SIGNOFF_CHECKS := signoff-run equivalence-synth signoff-scripts check-model power-split signoff-margins \
     xcheck-loop xcheck-loop-netlist signoff-scan-check timed-sweep timed-sweep-read signoff-hold-buffers \
-    gate-check-netlist
+    gate-check-netlist check-spare-reach-final check-spare-connections-final spare-report
 
 signoff: finish
 	$(MAKE) --no-print-directory views

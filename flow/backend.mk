@@ -113,6 +113,11 @@ views: $(if $(filter $(BUILD)/final,$(FINAL_DIR)),finish)
 	    $(call stamp,'# $(VIEW_HEADER)',$(VIEW_WORK)/$$view.sdc,$(VIEWS_DIR)/$(DESIGN)_$$view.sdc) || exit 1; \
 	done
 
+	@echo "views: writing the spare map"
+	@$(SPARES) map --def $(VIEW_LAYOUT).def --platform $(PLATFORM_DIR) --chains $(SPARE_FINAL_CHAINS) \
+	    --output $(VIEW_WORK)/spares.csv > $(VIEW_WORK)/spares.log 2>&1 || { cat $(VIEW_WORK)/spares.log; exit 1; }
+	@$(call stamp,'# $(VIEW_HEADER)',$(VIEW_WORK)/spares.csv,$(VIEWS_DIR)/$(DESIGN)_spares.csv)
+
 	@echo "views: copying the layout, netlist and wires"
 	@cp $(VIEW_LAYOUT).gds $(VIEW_LAYOUT).v $(VIEWS_DIR)/
 	@cp $(VIEW_LAYOUT).spef $(VIEWS_DIR)/$(DESIGN)_slow.spef

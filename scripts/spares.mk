@@ -2,7 +2,7 @@
 
 # The placed checks read the scan stage's chain list. The clock tree stage
 # restitches the chains, so the final layout is read with its own list.
-SPARE_DIR := $(BUILD)/spares
+SPARE_DIR := $(BUILD)/spare_checks
 SPARE_FAILS := $(SPARE_DIR)/fails
 SPARE_PLACED := $(BUILD)/place/placed.def
 SPARE_PLACED_CHAINS := $(BUILD)/scan/scan_chains.csv
