@@ -1,8 +1,8 @@
 # Flycatcher-DPD build
 
 # The flow targets build release 2.0, the 1.25 GHz grade, from rtl/ into
-# build/. Releases 1.0 to 1.3 are rebuilt from committed patches in their own
-# folders under build/ (releases/releases.mk), and signoff-1.0 to signoff-1.3
+# build/. Releases 1.0 to 2.0 are rebuilt from committed patches in their own
+# folders under build/ (releases/releases.mk), and signoff-1.0 to signoff-2.0
 # sign them off with their own configurations.
 
 DESIGN := flycatcher_dpd
@@ -184,9 +184,9 @@ clean-flow:
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so one run lists every miss.
-# The earlier releases get their bench on the rebuilt copies, after the
-# copies' own check and its failing case.
-CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-1.3 ci-1.2 ci-1.0 ci-1.1
+# The earlier releases get their sign-off's source checks on the rebuilt
+# copies, after the copies' own check and its failing case.
+CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-2.0 ci-1.3 ci-1.2 ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 RELEASE := 2.0
 SIGNOFF_CONFIG := signoff/release_$(RELEASE).toml

@@ -23,19 +23,22 @@ release_1_0=946b933
 release_1_1=2a0ffdf
 release_1_2=8e28ada
 release_1_3=fc7265d
+release_2_0=1dd5452
 fixed_1_0=("flow/*.tcl" "flow/*.py" "tools/*.tcl" "scripts/measure_clocks.tcl" "scripts/check_gray.py" "scripts/figures.py")
 fixed_1_2=("tools/synth.tcl" "tools/synth_like.tcl" "tools/eqcheck.yaml")
 fixed_1_3=("${fixed_1_2[@]}" "tools/repair_timing.tcl" "tools/view_timing.tcl")
+fixed_2_0=("tools/synth.tcl" "tools/synth_like.tcl" "tools/eqcheck.yaml" "tools/repair_timing.tcl"
+    "tools/view_timing.tcl")
 out=releases
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 export LC_ALL=C TZ=UTC
 
-# Lay out the current paths and those of releases 1.3, 1.2 and 1.0
+# Lay out the current paths and those of releases 2.0, 1.3, 1.2 and 1.0
 # Every file takes the date of release 1.0, so that a rerun on the same
 # sources writes the same patches. The open items in tb/pending belong to the
 # checkout that runs the sign-off, not to a release.
-mkdir -p "$work/current" "$work/release_1.3" "$work/release_1.2" "$work/release_1.0"
+mkdir -p "$work/current" "$work/release_2.0" "$work/release_1.3" "$work/release_1.2" "$work/release_1.0"
 if [ -n "$from" ]; then
     echo "release_patch: taking ${paths[*]} from $from"
     git archive "$from" -- "${paths[@]}" | tar -x -C "$work/current"
@@ -43,6 +46,7 @@ else
     echo "release_patch: taking ${paths[*]} from the working tree"
     tar -c "${paths[@]}" | tar -x -C "$work/current"
 fi
+git archive "$release_2_0" -- "${paths[@]}" | tar -x -C "$work/release_2.0"
 git archive "$release_1_3" -- "${paths[@]}" | tar -x -C "$work/release_1.3"
 git archive "$release_1_2" -- "${paths[@]}" | tar -x -C "$work/release_1.2"
 git archive "$release_1_0" -- "${folders_1_0[@]}" | tar -x -C "$work/release_1.0"
@@ -64,10 +68,13 @@ write_patch() {
     echo "release_patch: wrote $patch, $(grep -c '^diff -ruN' "$patch" || true) files"
 }
 
-# Write the patches from the current paths to release 1.3 and on to 1.2
+# Write the patches from the current paths to release 2.0 and on to 1.3 and 1.2
 mkdir -p "$out"
-write_patch "$work/current" "$work/release_1.3" \
-    "from ${paths[*]} back to release 1.3 (commit $release_1_3)" "$out/release_1.3.patch"
+write_patch "$work/current" "$work/release_2.0" \
+    "from ${paths[*]} back to release 2.0 (commit $release_2_0)" "$out/release_2.0.patch"
+write_patch "$work/release_2.0" "$work/release_1.3" \
+    "from ${paths[*]} of release 2.0 (commit $release_2_0) back to release 1.3 (commit $release_1_3)" \
+    "$out/release_1.3.patch"
 write_patch "$work/release_1.3" "$work/release_1.2" \
     "from ${paths[*]} of release 1.3 (commit $release_1_3) back to release 1.2 (commit $release_1_2)" \
     "$out/release_1.2.patch"
@@ -92,6 +99,10 @@ list_release() {
     } > "$list"
     echo "release_patch: wrote $list, $(grep -vc '^#' "$list") files"
 }
+
+# List release 2.0 with the synthesis, repair and view scripts it was built by
+cp -a "$work/release_2.0" "$work/list_2.0"
+list_release "$work/list_2.0" "$release_2_0" "$out/release_2.0.sha256" "${fixed_2_0[@]}"
 
 # List release 1.3 with the synthesis, repair and view scripts it was built by
 cp -a "$work/release_1.3" "$work/list_1.3"
@@ -122,8 +133,10 @@ check_patch() {
     fi
     diff -r "$work/check" "$3" > /dev/null
 }
-check_patch "$work/current" "$out/release_1.3.patch" "$work/release_1.3"
-echo "release_patch: the release 1.3 patch turns the current paths into release 1.3"
+check_patch "$work/current" "$out/release_2.0.patch" "$work/release_2.0"
+echo "release_patch: the release 2.0 patch turns the current paths into release 2.0"
+check_patch "$work/release_2.0" "$out/release_1.3.patch" "$work/release_1.3"
+echo "release_patch: the release 1.3 patch turns release 2.0 into release 1.3"
 check_patch "$work/release_1.3" "$out/release_1.2.patch" "$work/release_1.2"
 echo "release_patch: the release 1.2 patch turns release 1.3 into release 1.2"
 check_patch "$work/release_1.2_folders" "$out/release_1.0.patch" "$work/release_1.0"
