@@ -1,6 +1,10 @@
 # Flycatcher-DPD release 2.0 sign-off configuration: the 1.25 GHz grade
+# rtl/, flow/ and build/ now move on to release 2.1, so this configuration
+# reads the release 2.0 copy that make rebuilds from
+# releases/release_2.0.patch, its layout in build/release_2.0 and its views
+# in views/2.0.
 include = "signoff/flycatcher_dpd_1g25.limits.toml"
-design = "design_1g25.json"
+design = "releases/release_2.0.json"
 # The rtl check's proof of the release 2.0 RTL runs out of time at a patience
 # of 3 (44 minutes) and falls back to a reading whose register names do not
 # pair. At 6 it passed in 39 minutes.
@@ -16,31 +20,31 @@ figure = "cell_area_um2"
 max = 7500.0
 
 [files]
-synth = "build/synth/flycatcher_dpd.v"
-def = "build/final/flycatcher_dpd.def"
-gds = "build/final/flycatcher_dpd.gds"
+synth = "build/release_2.0/synth/flycatcher_dpd.v"
+def = "build/release_2.0/final/flycatcher_dpd.def"
+gds = "build/release_2.0/final/flycatcher_dpd.gds"
 
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/grade_1g25.sdc"]
+sdc = ["build/release_2.0/src/constraints/grade_1g25.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/release_2.0/src/constraints/shift.sdc"]
 
 # SRAMs with the project's own simulation models
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.sv"]
+model = ["build/release_2.0/src/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
+model = ["build/release_2.0/src/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["build/release_2.0/src/models/fakeram7_64x256.sv"]
 
 # scan added by the layout flow
 [[inserted]]
@@ -103,26 +107,26 @@ from = ["core_rst_n", "hresetn", "rx_rst_n*"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into its domain's reset synchronizer"
 
-# hand-off views of release 2.0, written by make views from the routed layout
+# hand-off views of release 2.0, written by make release-2.0-views
 [[rebuilt]]
 committed = "views/2.0/*.lef"
-built = "build/views/*.lef"
+built = "build/release_2.0/views/*.lef"
 
 [[rebuilt]]
 committed = "views/2.0/*.lib"
-built = "build/views/*.lib"
+built = "build/release_2.0/views/*.lib"
 
 [[rebuilt]]
 committed = "views/2.0/*.sdc"
-built = "build/views/*.sdc"
+built = "build/release_2.0/views/*.sdc"
 
 [[rebuilt]]
 committed = "views/2.0/*.csv"
-built = "build/views/*.csv"
+built = "build/release_2.0/views/*.csv"
 
 [[rebuilt]]
 committed = "views/2.0/*.rst"
-built = "build/views/*.rst"
+built = "build/release_2.0/views/*.rst"
 
 # unreachable branches
 [[coverage.exclude]]
@@ -141,17 +145,20 @@ text = ["if (request_seen) begin"]
 reason = "a host request now stays up at least 3 hclk cycles (7.5 ns), since the early reset blocks a raise from the first edge and the timed reset clears it 2 edges later, while the core reaches its last step at most 5 core cycles (4.0 ns at 1.25 GHz) after the request rises, so the request is always seen there"
 
 # hazards of the third multiplier stage, each caught by the bench
+# Each case is planted in the copy's RTL, which the bench reads, with the
+# copy's own case patch, because a patch of the checkout's rtl/ would leave
+# the bench of this release untouched.
 [[fault]]
 name = "hazard_late_write"
-patch = "tests/cases/hazard_late_write/trainer.patch"
+build = "patch -p1 -s -f --fuzz=0 -d build/release_2.0/src -i tests/cases/hazard_late_write/trainer.patch"
 fails = "bench"
 
 [[fault]]
 name = "hazard_early_end"
-patch = "tests/cases/hazard_early_end/trainer.patch"
+build = "patch -p1 -s -f --fuzz=0 -d build/release_2.0/src -i tests/cases/hazard_early_end/trainer.patch"
 fails = "bench"
 
 [[fault]]
 name = "hazard_short_valid"
-patch = "tests/cases/hazard_short_valid/drive_fir.patch"
+build = "patch -p1 -s -f --fuzz=0 -d build/release_2.0/src -i tests/cases/hazard_short_valid/drive_fir.patch"
 fails = "bench"
