@@ -271,14 +271,24 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 6,537
      - ``release_1.3_patch.rst``
+   * - Release 2.0 rebuilt from the release patch
+     - 5cc7a12
+     - GDS and views, sign-off size, placement, sdc, rebuilt and faults checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 7,466
+     - ``release_2.0_patch.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own. The 1.25 GHz trial is timed on
 its global-route estimate by ``make trial-report``, not by the sign-off
 command. Its routed copy was judged by the sign-off command's timing, clock
 and electrical checks alone, and fails the electrical check on one pin. The
-rebuilt release 1.3 layout was not signed off, but its DEF equals that of
-the release 1.3 run byte for byte.
+rebuilt release 1.3 and 2.0 layouts were not signed off, but the DEF of
+each equals that of its release run byte for byte.
 
 Runs that built no layout have records of their own: the testbench at both
 speed grades (``bench_1g25.rst``), its build time and the RTL reset sweeps
