@@ -281,7 +281,8 @@ signoff-scan-check:
 signoff-hold-buffers:
 	$(MAKE) --no-print-directory hold-buffers HOLD_PARASITICS=$(SIGNOFF_OUT)/parasitics HOLD_BUFFER_LIMIT=2500
 
-signoff-run:
+# The [frozen] table reads the release 2.0 layout, rebuilt from its patch
+signoff-run: release-2.0-finish
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Copy the text views into views/ for the sign-off's rebuilt check

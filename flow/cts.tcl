@@ -421,7 +421,12 @@ for {set round 1} {$round <= 2} {incr round} {
 # rather than by buffers, and their setup paths have slack to spare. Each
 # gate is fed from a tree net that passes within reach of it, chosen by the
 # arrival that the SRAM pin then takes.
-set sram_target 312.0
+# The target keeps its lead on the registers' mean, which each round measures
+# again, since the tap buffers load the upper tree nets that they hang on. In
+# one layout that load took the registers' mean from 330 to 341 ps while the
+# SRAM pins stayed at a fixed 312 ps, and the routed window then held 66 ps.
+set sram_lead 13.0
+set sram_target [expr {[summary core_clk] - $sram_lead}]
 set reach [expr {80 * $dbu}]
 
 proc arrival {pin} {
@@ -492,6 +497,10 @@ set tries 3
 set tap_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set rounds 2
 for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+        set sram_target [expr {[summary core_clk] - $sram_lead}]
+    }
+    puts [format "cts: round %d SRAM pin target %.1f ps" $round $sram_target]
     set worst 0.0
     foreach entry $tapped {
         lassign $entry gate clock_iterm tap_iterm sram_iterm buffer
