@@ -19,7 +19,10 @@ testbenches run at that grade's clocks, and the trial of the release 1.3
 RTL and flow at 800 ps. Rows R49 to R53 came from a review of the release
 2.0 plan, which works the trainer schedule phase by phase over three sample
 periods and recomputes the latency, SLVT, power, area and utilization
-figures. That review found the power goal of 88.0 mW reachable, since the
+figures. Rows R54 to R58 came from a review of the release 2.1 plan (spare
+cells in the base layers), which recomputes the group area, the reach of the
+placement grid against the core and SRAM outlines, the chain lengths, the
+insertion window and the power. That review found the power goal of 88.0 mW reachable, since the
 SRAM gates save about 32.6 mW and leave about 80.2 mW. Release 1.3 keeps
 floors on every path class at the release 1.2 figures (+32.8 ps setup at SS
 and +14.8 ps hold at FF), unlike R29, because it spends slack and must show
@@ -594,7 +597,11 @@ release 1.2 on the testbench holds the release 1.1 runs.
        the run and the pass at phase TAPS + 3, and the bench fails on
        TRAIN_COEF6. ``tests/cases/hazard_late_write`` holds every weight
        write back five cycles, onto its next same-phase read, and the bench
-       fails on TRAIN_ERROR.
+       fails on TRAIN_ERROR. ``tests/cases/hazard_late_square`` latches the
+       error power before the pass's last error square and carries that
+       square into the next pass's sum, and the bench fails on TRAIN_ERROR
+       (one LSB short in the workload's first training); it is also a
+       fault entry of the release 2.1 sign-off.
    * - R51
      - The swap back to LVT after the slew repair tested only the floor. An
        SLVT driver on a long routed net whose slew sits just outside the
@@ -639,3 +646,74 @@ release 1.2 on the testbench holds the release 1.1 runs.
        after the reset, with a drive latency of 10 cycles). The sign-off's
        mutants on the release 2.0 RTL of commit c50bff1 caught 30 of 30
        and 20 of 20, none surviving.
+   * - R54
+     - On a square grid of pitch 20 um the centre of each square is 20 um
+       from all four points, before the group's 7 um of cells and
+       legalization. The edge strips, the flanks of the 64x256 SRAM and the
+       south end of the 42 um bank channel lie 21 to 41 um from a group, and
+       removing an interior group leaves its square's centre at 20 um, so a
+       planted fault would pass.
+     - serious
+     - Core groups stand on a staggered lattice (rows 15 um apart, 30 um
+       along a row, alternate rows offset by 15 um), whose worst Manhattan
+       distance is 15 um, and the spare stage adds groups until every
+       sampled row site lies within 18.5 um of one: 37 on the lattice and 9
+       on the edges and SRAM flanks (Spare cells).
+     - ``make check-spare-reach`` in CI on the placed design and
+       ``make check-spare-reach-final`` in ``make signoff``: on the layout
+       of commit f560771 the worst cell lies 18.60 um from a core group,
+       17.69 um from an ``hclk`` group and 16.36 um from its lane group.
+       ``make check-spare-reach-fails`` drops edge group 02, which alone
+       covers 184 cells by the script's own report, and the check fails
+       on them.
+   * - R55
+     - A lane status bit (a word with both marker and fill set) must be held
+       in an ``rx_clkK`` flop, and the plan had none; a core spare flop
+       taking two foreign signals breaks the synchronizer scheme. The one
+       ``hclk`` group had no neighbour for a larger change.
+     - serious
+     - A lane group beside each elastic buffer holds two scan flops on its
+       lane clock and a tie-low cell, and two ``hclk`` groups stand beside
+       the AHB slave. The chains grow to 66 flops (3 to 6) and 114 (7).
+     - The spare map in ``views/2.1`` and the scan chain list: chains 3 to
+       6 hold 66 flops each and chain 7 holds 114 on the layout of commit
+       f560771. The scan shift simulation of ``make signoff``
+       (``signoff-scan-check``) shifts through all eight chains at these
+       lengths.
+   * - R56
+     - AOI22 and OAI22 at x1 are 0.54 um wide, so a group is 6.97 um of row
+       and 1.88 um2, and about 70 groups would exceed a 100 um2 budget and
+       pass a 7,600 um2 goal by nothing.
+     - minor
+     - The budget is the group count times 1.881 um2 with room, at most
+       150 um2, reported apart from the logic; the logic stays within
+       7,500 um2 and the whole standard-cell area goal is 7,650 um2.
+     - The release 2.1 configuration's cell-area goal of 7,650 um2 and the
+       spare report (``make spare-report``): 48 full groups and four lane
+       groups take 93.4 um2.
+   * - R57
+     - The spares were to go in after global placement, while the floorplan
+       figure and CI's flow stop there, so the 58% bound never saw them.
+     - minor
+     - The groups are placed and fixed after the power grid and before scan
+       insertion and global placement.
+     - CI's floorplan and cell checks (``make ci-flow``) count the spares:
+       55.68% at the floorplan on the frozen core of 26,572 um2 (55.33%
+       for release 2.0), and the placed netlist's equivalence proof passes
+       with them.
+   * - R58
+     - The rule that every spare input is tied and every output open does
+       not hold for the spare flops' scan and clock pins, and the ``hclk``
+       group had been given the core insertion window.
+     - minor
+     - Gate inputs are tied within their group and outputs open; a flop's
+       data input is tied low and its clock, scan input and enable follow
+       its domain. Core spare flops keep the 300 to 350 ps window, lane and
+       ``hclk`` spare flops their trees' 80 ps skew.
+     - ``make check-spare-connections`` in CI and
+       ``check-spare-connections-final`` in ``make signoff``, and
+       ``make check-spare-connections-fails``, which moves one spare input
+       onto another group's tie cell. The insertion and skew scripts
+       (``make signoff-scripts``) count every spare flop: core insertion
+       307.0 to 341.8 ps, skew at most 13.6 ps in the lane and ``hclk``
+       domains.
