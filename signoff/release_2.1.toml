@@ -60,11 +60,10 @@ start = "build/release_2.0/final/flycatcher_dpd.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.1 replaces release 2.0 in the chip floorplan with the same ports, pins and outline"
 
-# spare gates in the base layers
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare gates have every input on a tie cell of their group and no load until a metal-only change connects them"
+# Spare gates need no [[allow]]
+# Their outputs carry no net, so the structure check finds no constant
+# output at them, and an allow of "spare_*" that matched no finding failed
+# the check (run of commit f560771).
 
 # AHB-Lite inputs that a word-only slave does not read
 [[allow]]
