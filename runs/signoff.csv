@@ -89,3 +89,21 @@ release_2.0,synth_cells,45043
 release_2.0,timed_endpoints,34212
 release_2.0,train_cycles_over_taps,7
 release_2.0,wire_length_um,319379
+release_2.1,bench_drive_latency_cycles,10
+release_2.1,bench_drive_samples_per_cycle,2
+release_2.1,bench_fir_taps,4
+release_2.1,bench_train_cycles_per_sample,11
+release_2.1,cell_area_um2,7587.52
+release_2.1,core_area_um2,25463.2
+release_2.1,die_area_um2,28060.4
+release_2.1,excepted_endpoints,872
+release_2.1,exceptions,19
+release_2.1,hold_slack_ns,0.017976
+release_2.1,max_delays_ns,0.7
+release_2.1,period_ns,0.8
+release_2.1,power_mw,91.3365
+release_2.1,setup_slack_ns,0.039483
+release_2.1,synth_cells,45043
+release_2.1,timed_endpoints,34420
+release_2.1,train_cycles_over_taps,7
+release_2.1,wire_length_um,323163
