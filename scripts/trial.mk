@@ -1,9 +1,10 @@
 # Global-route report of the 1.25 GHz grade
 
 # trial-report reads the global routes that make route-global writes, and
-# sets them beside release 1.3, whose copy make release-1.3-finish builds in
-# build/release_1.3. It rebuilds none of these stages and fails where one is
-# missing. Setup is timed at SS and hold at FF on the global-route estimate,
+# sets them beside the release before, release 2.0, whose copy make
+# release-2.0-finish builds in build/release_2.0 (release 2.0 itself was set
+# beside release 1.3). It rebuilds none of these stages and fails where one
+# is missing. Setup is timed at SS and hold at FF on the global-route estimate,
 # one corner per session, three sessions at a time. The first trial, of the
 # release 1.3 RTL at 800 ps, read build/grade_1g25 (runs/trial_1g25.rst).
 TRIAL_DIR ?= $(BUILD)
@@ -15,8 +16,8 @@ TRIAL_SETUP_FLOOR := 32.8
 TRIAL_HOLD_FLOOR := 14.8
 TRIAL_HOLD_DIR := $(TRIAL_OUT)/hold_buffers
 
-# Release 1.3, for the synthesis and estimate comparisons
-TRIAL_BEFORE_DIR ?= $(BUILD)/release_1.3
+# Release 2.0, for the synthesis and estimate comparisons
+TRIAL_BEFORE_DIR ?= $(BUILD)/release_2.0
 TRIAL_SYNTH_BEFORE ?= $(TRIAL_BEFORE_DIR)/synth
 TRIAL_ESTIMATE ?= $(TRIAL_BEFORE_DIR)/route/routed
 TRIAL_EXTRACTED ?= $(TRIAL_BEFORE_DIR)/eco/eco
