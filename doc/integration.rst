@@ -3,30 +3,169 @@ Flycatcher-DPD integration notes
 
 Flycatcher-DPD is delivered as one hard block, ``flycatcher_dpd``, for the
 32 drive lines of the control chip. The ports, registers and budgets are in
-the Flycatcher-DPD interface document. The current release is 2.0, the
-1.25 GHz grade of the block. ``core_clk`` runs at 1.25 GHz (800 ps), each
-lane clock at 625 MHz and ``hclk`` at 400 MHz. The drive FIR's products and
-the trainer's multipliers take a third pipeline stage, so the drive latency
-is 10 edges. The outline, pin order, power grid, clock structure and port
-budgets in picoseconds are those of release 1.3, which stays the 1.125 GHz
-grade. If you integrate that grade, take its views from ``views/1.3/`` and
-its figures from the release notes (Release 1.3).
+the Flycatcher-DPD interface document. The current release is 2.1. It is
+release 2.0, the 1.25 GHz grade of the block, with groups of spare cells in
+its base layers, so that a later functional change needs new metal and via
+masks only. ``core_clk`` runs at 1.25 GHz (800 ps), each lane clock at
+625 MHz and ``hclk`` at 400 MHz, and the drive latency is 10 edges. The RTL,
+constraints, outline, pin order, power grid and clock structure are those of
+release 2.0. Release 2.0 can still be rebuilt from its committed patch, and
+its views stay in ``views/2.0/``. Release 1.3 stays the 1.125 GHz grade. If
+you integrate that grade, take its views from ``views/1.3/`` and its figures
+from the release notes (Release 1.3).
 
-Every clock, Gray, scan, power and model figure below was measured on the
-release 2.0 layout of commit 37ceee1, whose final DEF has the MD5 sum
-``813c45fbdb3cffd7ccec7955d62e005a``. Each figure names the run that made
-it, either the recorded sign-off run of release 2.0 (commit 37ceee1) or one
-of the project's checks that ``make signoff`` ran on that layout in the same
-run, by its make target. Figures that rest on the SRAMs' abstract or
+The release 2.1 figures below were measured on the layout of commit f560771,
+whose final DEF has the MD5 sum ``5e375803847c88a1499269167a5da7c7``. Later
+commits change documents and the sign-off configuration, not the flow. Each
+figure names the run that made it. That is either the sign-off run of
+release 2.1 on this layout, which ran the physical, timing and power checks
+of ``signoff/release_2.1.toml`` (see the release notes, Release 2.1), or one
+of the project's checks run on the same layout, named by its make target.
+The README names the commit of the release run. Where a figure has not been
+taken on release 2.1, the text gives release 2.0's and says so. Those come
+from the recorded sign-off run of release 2.0 on the layout of commit
+37ceee1 (final DEF ``813c45fbdb3cffd7ccec7955d62e005a``) and from the checks
+that ``make signoff`` ran on it. Figures that rest on the SRAMs' abstract or
 typical-only views are marked as estimates.
+
+What changes against release 2.0
+--------------------------------
+
+Nothing changes at the ports. The LEF and the pin order in ``views/2.1/`` are
+byte-equal to those in ``views/2.0/``, and the sign-off's frozen check found
+the ports, pin shapes, pin order and outline of the release 2.1 layout equal
+to those of the release 2.0 layout (4 of 4 items). The ports, port budgets,
+clocks, resets, host bus, function and drive latency are those of release
+2.0. The SDC files differ from release 2.0's only in the reference pins that
+name the mean clock arrival. The chip floorplan therefore takes release 2.1
+in the place of release 2.0 without change.
+
+Inside the block, 732 spare cells in 52 groups take 93.4 um2 of the
+7,587.5 um2 of standard cells. Their places and the rules for using them
+are given under Metal-only changes. The spare flops are scan flops on the
+clock trees of their domains, so every scan chain grows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 20 20
+
+   * - Chain
+     - Clock
+     - Release 2.0
+     - Release 2.1
+     - Spare flops
+   * - 0
+     - ``core_clk``
+     - 2,532
+     - 2,562
+     - 34
+   * - 1
+     - ``core_clk``
+     - 2,532
+     - 2,562
+     - 24
+   * - 2
+     - ``core_clk``
+     - 2,530
+     - 2,562
+     - 34
+   * - 3 to 6
+     - ``rx_clk0`` to ``rx_clk3``
+     - 64 each
+     - 66 each
+     - 2 each
+   * - 7
+     - ``hclk``
+     - 110
+     - 114
+     - 4
+
+A scan load takes as many shift cycles as the longest chain. Each pattern of
+the block therefore shifts in 2,562 cycles instead of 2,532, which is 25.62
+us instead of 25.32 us at the 100 MHz shift clock. If the chip joins the
+block's chains into longer ones, take their new lengths from the table. The
+``core_clk`` flops are shared evenly over chains 0 to 2, so the growth of a
+chain differs from its count of spare flops. Each spare flop
+captures 0 from its tie-low cell and shifts like any other flop. Every chain
+changes in length and order, so you must take the scan patterns from the
+release 2.1 netlist.
+
+The table sets the figures of release 2.1 beside those of release 2.0.
+Power and IR drop are estimates, because they rest on the SRAMs' abstract
+and typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Run
+   * - Setup slack, SS
+     - +39.8 ps
+     - +39.5 ps (floor +32.8)
+     - sign-off
+   * - Hold slack, FF
+     - +18.2 ps
+     - +18.0 ps (floor +14.8)
+     - sign-off
+   * - Power at TT, workload run
+     - 91.00 mW
+     - 91.34 mW (goal 95.0)
+     - sign-off
+   * - Standard-cell area
+     - 7,466.0 um2
+     - 7,587.5 um2 (goal 7,650)
+     - sign-off
+   * - Logic without the spares
+     - 7,466.0 um2
+     - 7,494.1 um2 (goal 7,500)
+     - sign-off
+   * - Placed standard cells
+     - 49,371
+     - 50,552
+     - sign-off
+   * - Hold buffers
+     - 1,810
+     - about 2,255 (limit 2,500)
+     - ``make hold-buffers``
+   * - SLVT cells
+     - 2,563 (5.2%)
+     - 3,071 (6.1%, limit 25%)
+     - ``make signoff-scripts``
+   * - ``core_clk`` insertion at SS
+     - 312.2 to 342.4 ps
+     - 307.0 to 341.8 ps (mean 321.9)
+     - ``make signoff-scripts``
+   * - Clock skew
+     - ``core_clk`` 30.2 ps, lanes at most 21.7 ps, ``hclk`` 4.9 ps
+     - ``core_clk`` 34.7 ps, lanes 11.1 to 13.6 ps, ``hclk`` 1.7 ps
+     - ``make signoff-scripts``
+   * - Utilization at the floorplan
+     - 55.33%
+     - 55.68% (bound 58%)
+     - ``make signoff-scripts``
+   * - Utilization of the final layout
+     - 56.63%
+     - 57.09%
+     - ``make signoff-scripts``
+   * - Static IR drop, VDD
+     - 0.53%
+     - 0.53% (3.73 mV)
+     - sign-off
+
+Utilization is taken on the frozen core of 26,572 um2, with the spares
+counted. The sign-off's own skew figure for release 2.1 is 26.9 ps.
 
 What changes against release 1.3
 --------------------------------
 
-The LEF and the pin order of release 2.0 are byte-equal to those in
-``views/1.3/``, so the chip floorplan takes either grade without change. The
-port budgets, the resets and the host bus behave as in release 1.3. The
-differences that you see at the top are these.
+Release 2.0 brought the 1.25 GHz grade, and release 2.1 keeps it. The LEF
+and the pin order of both are byte-equal to those in ``views/1.3/``, so the
+chip floorplan takes either grade without change. The port budgets, the
+resets and the host bus behave as in release 1.3. The differences that you
+see at the top are these.
 
 * The clocks are faster. ``core_clk`` has a period of 800 ps instead of
   888.889 ps, and each lane clock runs at 625 MHz instead of 562.5 MHz
@@ -46,31 +185,33 @@ differences that you see at the top are these.
   timing. The training rate stays 11 core cycles per sample,
   and the trained profile and the error power are bit for bit those of
   release 1.3. A training of 8 passes takes about 144 us.
-* The scan chains on ``core_clk`` hold 2,532, 2,532 and 2,530 flops
-  instead of 2,066 each, because the new pipeline flops are scan flops.
-  Take your scan patterns from the release 2.0 netlist (Scan).
+* The scan chains on ``core_clk`` hold 2,532, 2,532 and 2,530 flops in
+  release 2.0 instead of 2,066 each, because the new pipeline flops are
+  scan flops. Release 2.1 adds the spare flops (Scan).
 * The Liberty models, the Gray report and the power are new (Timing models,
   Crossings and Gray buses, Power). The block draws 91.00 mW at TT on the
-  workload run against 78.05 mW in release 1.3, an estimate.
+  workload run in release 2.0 and 91.34 mW in release 2.1, against
+  78.05 mW in release 1.3, all estimates.
 
 Hand-off views
 --------------
 
-``make views`` builds every view of release 2.0 from the final layout into
+``make views`` builds every view of release 2.1 from the final layout into
 ``build/views``, running the flow first if needed, and ``make
-release-views`` copies the small text views into ``views/2.0/``, where they
+release-views`` copies the small text views into ``views/2.1/``, where they
 are committed. The earlier releases are rebuilt from committed patches, each
 in a folder of its own, and their text views stay committed in
-``views/1.0/`` to ``views/1.3/``. ``make release-1.3-views`` builds the
-views of release 1.3 into ``build/release_1.3/views``, ``make
-release-1.2-views`` those of release 1.2 into ``build/release_1.2/views``,
-``make release-1.0-views`` those of release 1.0 into
-``build/release_1.0/views``, and ``make eco-views`` those of release 1.1,
-the host bus ECO on the release 1.0 layout, into
+``views/1.0/`` to ``views/2.0/``. ``make release-2.0-views`` builds the
+views of release 2.0 into ``build/release_2.0/views``, ``make
+release-1.3-views`` those of release 1.3 into ``build/release_1.3/views``,
+``make release-1.2-views`` those of release 1.2 into
+``build/release_1.2/views``, ``make release-1.0-views`` those of release
+1.0 into ``build/release_1.0/views``, and ``make eco-views`` those of
+release 1.1, the host bus ECO on the release 1.0 layout, into
 ``build/release_1.1/views``. The sign-off of each release proves its
-committed views equal to the ones just built, and the recorded sign-off run
-of release 2.0 (commit 37ceee1) found all 11 files in ``views/2.0/`` equal.
-The table names the files of every release.
+committed views equal to the ones just built. The sign-off run of release
+2.1 found all 12 files in ``views/2.1/`` equal. The table names the files
+of every release.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +252,10 @@ The table names the files of every release.
    * - ``flycatcher_dpd_gray_skew.rst``
      - yes
      - Per-bus Gray pointer skew of the routed layout.
+   * - ``flycatcher_dpd_spares.csv``
+     - yes
+     - Spare map from release 2.1, with one row per spare cell giving its
+       group, cell, place, clock and chain (Metal-only changes).
 
 Two ways of timing the block at the top are supported.
 
@@ -132,9 +277,11 @@ from the routed netlist with its SPEF under the same constraints. The model
 may read at most 3 ps more slack than the block (2 ps of load interpolation
 between table points and 1 ps of rounding) and at most 10 ps less (one
 cell's arc, where the two timers differ on a state-dependent arc), since a
-pessimistic model costs only margin. On the release 2.0 layout, in the
-comparison that ``make signoff`` ran, every compared port of every model is
-within these bounds. The worst differences were these.
+pessimistic model costs only margin. The comparison has not been run on
+the release 2.1 models yet, so the figures below are release 2.0's. On the
+release 2.0 layout, in the comparison that ``make signoff`` ran, every
+compared port of every model is within these bounds. The worst differences
+were these.
 
 .. list-table::
    :header-rows: 1
@@ -181,33 +328,48 @@ meets them meets the block.
 Clocks
 ------
 
-``core_clk`` enters at the mid east pin. Its tree reaches every flop and all
-13 SRAM clock pins within the window of 300 to 350 ps at SS, and the port
-budgets of ``seq_*`` and ``dac_*`` count from the mean arrival. Drive the
-sequencer's and the DAC serializer's port registers from the chip tree with
-the same latency as the block's mean, so that the budgets hold as counted.
-The sign-off's clock check finds every port register of ``seq_*`` and
+``core_clk`` enters at the mid east pin. Its tree reaches every flop, the
+spare flops included, and all 13 SRAM clock pins within the window of 300
+to 350 ps at SS, and the port budgets of ``seq_*`` and ``dac_*`` count from
+the mean arrival. Drive the sequencer's and the DAC serializer's port
+registers from the chip tree with the same latency as the block's mean, so
+that the budgets hold as counted. The sign-off's clock check passed on
+release 2.1. On release 2.0 it found every port register of ``seq_*`` and
 ``dac_*`` within 4.5 ps of that mean at SS.
+
+On the release 2.1 layout, ``make signoff-scripts`` puts the ``core_clk``
+insertion at SS at 307.0 to 341.8 ps, with a mean of 321.9 ps, the same as
+the clock latency of the sign-off run. The skew is 34.7 ps on ``core_clk``,
+11.1 to 13.6 ps on the lane clocks and 1.7 ps on ``hclk``, against the limit
+of 80 ps. The spare flops are sinks like any other, so the lane and ``hclk``
+spare flops are held to their trees' skew and the core ones to the window.
 
 Each gated SRAM clock pin is driven by an ICGx8DC gate placed at the SRAM.
 The clock-tree stage hangs the gate on the core tree through a tap buffer
-and schedules it early by the gate's own delay, aiming the SRAM pin at about
-312 ps at SS. On the extracted wires the 13 pins land at 312.2 to 320.1 ps,
-with a mean of 316.3 ps, early in the window as aimed. Each lane clock
-drives two root buffers from its port, which clock the port registers and
-the write pin of the elastic buffer together. The first flop of the core
-reset's synchronizer in each lane sits by the core and has a buffer of its
-own, and in lane 0 it is the latest sink of the lane tree. ``hclk`` has a
-small local tree.
+and schedules it early by the gate's own delay. From release 2.1 each round
+of the stage aims the SRAM pins 13 ps under the mean that it measures at the
+registers, because the tap buffers load the upper tree and move that mean.
+Release 2.0 aimed them at a fixed 312 ps, and on its extracted wires the 13
+pins landed at 312.2 to 320.1 ps, with a mean of 316.3 ps.
+
+Each lane clock drives two root buffers from its port, which clock the port
+registers and the write pin of the elastic buffer together. In release 2.0
+the first flop of the core reset's synchronizer in each lane sat by the core
+with a buffer of its own, and in lane 0 it was the latest sink of the lane
+tree. From release 2.1 the place stage puts the first stage of every
+synchronizer beside its second wherever the placer left it more than 5 um
+away (14 flops), so the first flop of each lane's core reset synchronizer
+now sits beside its second in the lane. ``hclk`` has a small local tree.
 
 The table gives the insertion delay of each clock to its register and SRAM
-clock pins on the release 2.0 layout, midway between early and late
-arrival, from the clock checks of ``make signoff`` (``make signoff-scripts``)
-with the sign-off's extraction rules. Each lane count includes the write
-clock pin of the lane's elastic buffer. Each mean agrees within 0.1 ps with
-the clock arrival of the recorded sign-off run. The SRAM clock pins are
-timed from their typical-only views, so their arrival is an estimate like
-the rest.
+clock pins on the release 2.0 layout, which has no spare flops. It has not
+been written out by clock and corner for release 2.1. Each figure lies
+midway between early and late arrival, from the clock checks of ``make
+signoff`` (``make signoff-scripts``) with the sign-off's extraction rules.
+Each lane count includes the write clock pin of the lane's elastic buffer.
+Each mean agrees within 0.1 ps with the clock arrival of the recorded
+sign-off run. The SRAM clock pins are timed from their typical-only views,
+so their arrival is an estimate like the rest.
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +404,14 @@ the rest.
      - 77.7, 79.7, 82.6
      - 46.6, 49.4, 51.3
 
-The skew is at most 30.2 ps on ``core_clk`` and 21.7 ps on a lane clock
-(``rx_clk1``), against the limit of 80 ps. Every clock pin sees at most
-80 ps of transition at both corners and in both modes. The clock transition
-check of ``make signoff`` reads 8,713 pins (tree cells, clock gates,
-registers and SRAMs). The worst is 55.2 ps at SS, at the output of the gate
-of capture bank 1, and the worst at an SRAM clock pin is 42.1 ps.
+In release 2.0 the skew was at most 30.2 ps on ``core_clk`` and 21.7 ps on
+a lane clock (``rx_clk1``). Every clock pin sees at most 80 ps of
+transition at both corners and in both modes. On release 2.1 the clock
+transition check of ``make signoff-scripts`` passed with a worst of
+57.1 ps at SS, at a tree cell, and the sign-off's clock slew figure is
+44.7 ps. On release 2.0 the check read 8,713 pins (tree cells, clock gates,
+registers and SRAMs), the worst was 55.2 ps at SS, at the output of the
+gate of capture bank 1, and the worst at an SRAM clock pin was 42.1 ps.
 
 Port budgets
 ------------
@@ -314,11 +478,13 @@ bit that it shifts, and a chain with an odd number of inversions inverts as
 a whole. No chain of release 2.0 inverts.
 
 The clock-tree stage stitches each chain along the built tree, as in
-release 1.3. The 1,396 pipeline flops of release 2.0 join the three chains
-on ``core_clk``, which therefore differ from those of release 1.3 in length
-and order. Take your scan patterns from the release 2.0 netlist. The table
-gives the chains of that netlist. The 12 flops of the reset synchronizers'
-asynchronous pairs are not scan flops.
+release 1.3. In release 2.1 the 92 core spare flops join the three chains
+on ``core_clk``, the two spare flops of each lane group join that lane's
+chain, and the four ``hclk`` spare flops join chain 7. Every chain
+therefore differs from release 2.0 in length and order, so you must take
+your scan patterns from the release 2.1 netlist. The table gives the chains
+of that netlist. The 12 flops of the reset synchronizers' asynchronous pairs
+are not scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -330,25 +496,27 @@ asynchronous pairs are not scan flops.
      - Ports
    * - 0 and 1
      - ``core_clk``
-     - 2,532 each
+     - 2,562 each
      - ``scan_in[0:1]``, ``scan_out[0:1]``
    * - 2
      - ``core_clk``
-     - 2,530
+     - 2,562
      - ``scan_in[2]``, ``scan_out[2]``
    * - 3 to 6
      - ``rx_clk0`` to ``rx_clk3``
-     - 64 each
+     - 66 each
      - ``scan_in[3:6]``, ``scan_out[3:6]``
    * - 7
      - ``hclk``
-     - 110
+     - 114
      - ``scan_in[7]``, ``scan_out[7]``
 
 ``make scan-check`` shifts a pattern through every chain of the routed
 netlist, with every clock at once and with each clock alone. In the
 recorded sign-off run of release 2.0 it passed on all 8 chains of the final
-netlist (``make signoff-scan-check``).
+netlist (``make signoff-scan-check``). It has not been run on the release
+2.1 netlist yet, so the new chain lengths and the inversion of each chain
+have not been shown by a shift.
 
 AHB-Lite
 --------
@@ -374,11 +542,14 @@ Crossings and Gray buses
 
 Every crossing inside the block is bounded by a maximum delay of 700 ps with
 hold cut, so the top needs no exception for the block's own crossings. The
-eight Gray pointer buses between the elastic buffers and the core were
-measured on the release 2.0 layout at SS in the functional mode, by
-``make views`` and by the Gray check of ``make signoff``, which gave the
-same figures. The cells and nets of these buses are left out of the routing
-stage's downsizing and of the ECO stage's slew sizing and SLVT recovery.
+eight Gray pointer buses between the elastic buffers and the core are
+measured at SS in the functional mode. The cells and nets of these buses
+are left out of the routing stage's downsizing and of the ECO stage's slew
+sizing and SLVT recovery. On the release 2.1 layout the Gray check of
+``make signoff-scripts`` passed, and ``make views`` wrote the figures of
+each bus into ``views/2.1/flycatcher_dpd_gray_skew.rst``. The table gives
+the figures of the release 2.0 layout, on which ``make views`` and the Gray
+check of ``make signoff`` gave the same values.
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +593,7 @@ stage's downsizing and of the ECO stage's slew sizing and SLVT recovery.
      - 5.4
 
 Each bit must arrive within 700 ps and the bits of a bus within 100 ps of
-each other. ``views/2.0/flycatcher_dpd_gray_skew.rst`` gives the earliest
-bit too.
+each other. The Gray report of each release gives the earliest bit too.
 
 Power
 -----
@@ -431,13 +601,16 @@ Power
 The supply pins are the M9 straps, 20 for VDD and 21 for VSS, every 10.8 um
 across the block. Connect each strap to the chip grid. The block is one
 level, so its static drop is its whole share of the 3% budget. Fed at these
-pins, the recorded sign-off run of release 2.0 (commit 37ceee1) puts the
-drop at 0.53% (3.73 mV) on VDD and 0.48% (3.34 mV) on VSS at the workload's
-activity, which is an estimate because the SRAM views are abstract. The
-chip grid's drop adds to it.
+pins, the sign-off run of release 2.1 puts the drop on VDD at 0.53%
+(3.73 mV) at the workload's activity, as in release 2.0. This is an
+estimate, because the SRAM views are abstract. On VSS the recorded sign-off
+run of release 2.0 put it at 0.48% (3.34 mV). The chip grid's drop adds to
+it.
 
-The same run puts the block's power at 91.00 mW, an estimate, against the
-goal of at most 95.0 mW. Its basis is the following.
+The sign-off run of release 2.1 puts the block's power at 91.34 mW, an
+estimate, against the goal of at most 95.0 mW and the 91.00 mW of release
+2.0. The basis, as the recorded sign-off run of release 2.0 (commit 37ceee1)
+gives it, is the following.
 
 * The typical corner (TT) in the functional mode, at 800 ps.
 * The activity of the sign-off's workload run, a testbench run of the
@@ -447,6 +620,13 @@ goal of at most 95.0 mW. Its basis is the following.
   SRAMs' own views.
 * The fixed SRAM powers that the specification gives for the IR analysis,
   scaled with the clock to 47.78 mW in all, added on top.
+
+The fixed SRAM part is the same in both releases, so the 0.34 mW that
+release 2.1 adds lies in the Liberty part, which holds the spare cells and
+the extra hold buffers. ``make power-split`` has not been run on release
+2.1, so the split below and the figures that follow are release 2.0's.
+Release 2.1 runs the same RTL on the same workload, so the enable duties
+and the workload's phases below hold for it unchanged.
 
 The SRAMs are therefore counted twice, once from each source. The SRAM
 views charge 1.345 pJ at every rising and every falling edge of a clock pin,
@@ -580,3 +760,116 @@ power. Full-rate drive and training keep the drive filter busy in 99 to
 100% of cycles against 86% over the run, training keeps the trainer busy in
 96% of cycles against 51%, and recording enables each bank in about 7% of
 cycles against 2.2%, so these phases draw more than the average.
+
+Metal-only changes
+------------------
+
+Release 2.1 is the base for functional changes in the metal and via layers
+alone. Its spare cells stand in 52 groups, each a cluster in one row, placed
+and fixed before global placement. A core group holds two scan flops of the
+design's own kind (``SDFHx1_ASAP7_75t_R``), two NAND2, two NOR2, two
+inverters, one AOI22, one OAI22, one XOR2, one AO21 and one BUFx2, with a
+tie-high and a tie-low cell. The gates are LVT at drive x1 or above. A lane
+group holds two scan flops and a tie-low cell. The specification (Spare
+cells) lists the cells and the tie that holds each input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 42 16 16
+
+   * - Groups
+     - Numbers
+     - Place
+     - Flop clock
+     - Chains
+   * - 46 core
+     - 01 to 46
+     - 37 on a staggered lattice over the core, 9 more at the core's edges
+       and the SRAM flanks
+     - ``core_clk``
+     - 0 to 2
+   * - 2 ``hclk``
+     - 47 and 48
+     - In the bank channel that holds the AHB slave, group 47 at 5 um above
+       the core's bottom and group 48 at the channel's north mouth, 43 um up
+     - ``hclk``
+     - 7
+   * - 4 lane
+     - 49 to 52
+     - East of the elastic buffer of lanes 0 to 3, at its mid-height
+     - ``rx_clk0`` to ``rx_clk3``
+     - 3 to 6
+
+Every standard cell lies within 20 um of a complete core group, measured
+(Manhattan) from the cell's centre to the box around the group's cells.
+Every cell of the AHB slave also lies within 20 um of an ``hclk`` group, and
+every cell of a lane's write side within 20 um of that lane's group. On the
+final layout the worst distances are 18.60 um, 17.69 um and 16.36 um
+(lane 1), from ``make check-spare-reach-final``. One core group takes a
+change of about 2 flops and 10 gates, such as a status bit, a mask or a
+corrected select, and two neighbouring groups take twice that.
+
+A metal-only change must keep to these rules.
+
+* Connect only cells whose names begin with ``spare_``, and only to nets
+  that already exist in the base. No cell is added, removed, moved or
+  resized.
+* Free a spare input by cutting its tie wire. Every input of a spare gate
+  is on a tie cell of its own group (``spare_gNN_tiehi`` on net
+  ``spare_gNN_hi`` or ``spare_gNN_tielo`` on net ``spare_gNN_lo``), and
+  every gate output is open. Cut the short wire from the tie net to the
+  input and connect the input to its new net. Inputs that the change does
+  not use stay on their tie.
+* Leave the filler and decap cells as they are. A change uses no free site.
+* Leave the clock, scan input and scan enable of a spare flop as they are.
+  The spare flops already hang on the ungated clock tree of their domain and
+  sit in its scan chain, so a change needs no clock or scan wiring. Free the
+  data input ``D`` from the tie-low cell like a gate input. The flop's only
+  output, ``QN``, already drives the next scan input, so the change takes
+  the inverted state from that net. The added load slows that scan hop, so
+  time the changed block in both modes.
+* Build a reset from a spare gate. The spare flops have no reset pin,
+  because the design's registers use synchronous resets. A spare gate in
+  front of ``D`` forces the flop's next state while the reset of the flop's
+  own domain is asserted.
+* Hold a lane status bit in a flop of its own lane group, on ``rx_clkK``,
+  and bring it into the core through two core spare flops in series. Each
+  first stage takes one signal from the lane domain, never the output of a
+  gate that combines two, because two bits that cross apart can glitch or
+  miss their coincidence. Combine lane bits in front of the lane flop. The
+  lane groups hold no gates, so the gates of a lane change come from a core
+  group within reach.
+* Give a new crossing its own maximum delay of 700 ps with hold cut in the
+  block's constraints, and its own crossing entry in the sign-off
+  configuration, because the present ones find their synchronizers by name.
+
+The spare map, ``views/2.1/flycatcher_dpd_spares.csv``, has one row for
+each of the 732 spare cells. ``make views`` writes it from the final layout
+and the chain list of the clock-tree stage, which stitches the chains last.
+A flop is named ``spare_gNN_dff_N`` and a gate ``spare_gNN_KIND_N``, with
+``NN`` the group number. The columns are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Column
+     - Content
+   * - ``instance``
+     - Instance name, such as ``spare_g01_nand2_0`` or ``spare_g01_tielo``
+   * - ``group``
+     - Group number, ``01`` to ``52``
+   * - ``kind``
+     - ``dff``, ``nand2``, ``nor2``, ``inv``, ``aoi22``, ``oai22``, ``xor2``,
+       ``ao21``, ``buf``, ``tiehi`` or ``tielo``
+   * - ``cell``
+     - Library cell
+   * - ``x_um``, ``y_um``
+     - Lower-left corner of the cell (um)
+   * - ``orientation``
+     - DEF orientation
+   * - ``clock``
+     - Clock port of a flop, empty for the other cells
+   * - ``chain``, ``position``
+     - Scan chain of a flop and its place in the chain, counted from 0 at
+       the scan input, empty for the other cells
