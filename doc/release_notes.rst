@@ -1,6 +1,278 @@
 Flycatcher-DPD release notes
 ============================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with 52 groups of spare cells in its base
+layers, so that a later functional change needs new metal and via masks
+only. Release 2.0 had none, and its free sites held only filler and decap
+cells. The RTL, constraints, outline, pin order, power grid and clock
+structure are those of release 2.0, and the base is rebuilt with the spares
+placed in the flow. Design review rows R54 to R58 cover the plan. Release
+2.0 stays buildable from its patch, and release 1.3 stays the 1.125 GHz
+grade.
+
+The release layout is that of commit f560771 (final DEF
+``5e375803847c88a1499269167a5da7c7``). Later commits change documents and
+the sign-off configuration only. On that layout ``signoff run
+signoff/release_2.1.toml --record`` ran with ``--only`` on 23 checks (size,
+equiv, structure, crossings, placement, macros, grid, routing, antenna,
+power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, rebuilt and goals). 20 passed, and the antenna
+check does not apply, since the kit has no antenna rules. The other two
+failed for reasons outside the layout.
+
+* The structure check failed only on the configuration's ``[[allow]]`` of
+  constant outputs at ``spare_*``, which matched no finding. The spare gates'
+  outputs carry no net, so there is nothing to allow, and commit d30e287
+  removed the entry.
+* The goals check failed only on the three bench figures, which that run
+  did not measure. The power and area goals passed.
+
+A second run, ``--only frozen,structure``, then passed both checks. The
+frozen check found the ports, pins, pin order and outline equal to those of
+the release 2.0 final DEF (``813c45fbdb3cffd7ccec7955d62e005a``), 4 of 4.
+The lock, design, bench, coverage, mutants, gatesim, rtl, levels and faults
+checks were not part of these runs. The RTL and the testbench are those of
+release 2.0, whose release run ended SIGNOFF PASS. The README names the
+commit of the release run of release 2.1.
+
+Changes at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+* None in function or timing. The LEF and pin order in ``views/2.1/`` are
+  byte-equal to those in ``views/2.0/``, and the SDC files differ only in
+  the reference pins that name the mean clock arrival.
+* The spare flops join the scan chains of their domains. The chains on
+  ``core_clk`` hold 2,562 flops each, the lane chains 66 and chain 7 114,
+  so scan patterns must come from the release 2.1 netlist.
+* A spare map joins the hand-off views (``flycatcher_dpd_spares.csv``).
+
+Changes in the design
+~~~~~~~~~~~~~~~~~~~~~
+
+* 46 core groups, 37 on a staggered lattice and 9 at the core's edges and
+  the SRAM flanks. Each holds two scan flops on ``core_clk``, eleven gates
+  (two NAND2, two NOR2, two inverters, AOI22, OAI22, XOR2, AO21 and BUFx2)
+  and a tie-high and a tie-low cell, 1.881 um2.
+* Two groups of the same kind with their flops on ``hclk`` in the bank
+  channel of the AHB slave, group 47 at 5 um above the core's bottom and
+  group 48 at the channel's north mouth, 43 um up (08c1bdc).
+* Four lane groups (49 to 52), each with two scan flops on its ``rx_clkK``
+  and a tie-low cell, east of each elastic buffer.
+* 732 cells in all, 93.4 um2. Every gate input is on a tie cell of its own
+  group and every gate output is open. A spare flop takes ``D`` from its
+  tie-low cell, its clock from the ungated tree of its domain and its scan
+  input and enable from that domain's chain. It has no reset pin, so a
+  change builds its reset from a spare gate.
+* The RTL does not change. The spares are instances of the layout alone,
+  named by the prefix ``spare_``.
+
+Changes in the flow
+~~~~~~~~~~~~~~~~~~~
+
+* A new spares stage (``flow/spares.tcl``) between the power grid and scan
+  insertion places and fixes the groups (1eab4ef), so that global
+  placement, the floorplan check, scan stitching, the clock tree and CI's
+  flow all see them. It drops the lattice points that fall in an SRAM or
+  its halo, then samples the row sites (every 1 um along every fourth row)
+  and adds a core group at the best place for the farthest sample until
+  every sample lies within 18.5 um of a core group.
+* The place stage moves the first stage of a synchronizer beside its second
+  wherever the placer left it more than 5 um away (14 moved, 0f4bb2b). The
+  placer had pulled the core reset's first stage 47 um from the logic of
+  lane 0 and 28 um from that of lane 1, out of reach of the lane groups.
+* The clock-tree stage aims the SRAM pins 13 ps under the registers' mean
+  that it measures in each round (c785d5c). The tap buffers of the SRAM
+  gates moved that mean from 330 to 341 ps while the SRAM pins stayed at a
+  fixed 312 ps, and the routed window had spanned 292 to 358 ps.
+* The ECO stage ends with a hold pass that repairs hold and routes again
+  whenever its last routing left the worst hold under the margin (7a073ee).
+* The route stage's size-down pass may take the barred ``x1p`` and ``xp``
+  sizes, with the written reason in the dont-use list (98797a4). Held to the
+  list, it would add at least 74.6 um2, 7,540 um2 of logic against the
+  goal of 7,500 um2.
+* The ECO and the size-down leave the spare cells alone. The spare gates,
+  ties and tie nets are marked do-not-touch.
+* Commit f560771 writes ``releases/release_2.0.patch`` again from the
+  spare-cell flow, so that it still turns the checkout into the sources of
+  1dd5452. ``make release-2.0-finish`` rebuilt the release 2.0 final DEF
+  ``813c45fb`` byte for byte, and the frozen check of release 2.1 reads it.
+* ``make signoff`` builds and signs off release 2.1 on
+  ``signoff/release_2.1.toml``, which keeps the 1.25 GHz limits and the
+  power goal of 95.0 mW and holds the standard cells to 7,650 um2 with the
+  spares (e6aee4f).
+
+Figures
+~~~~~~~
+
+Each release 2.1 figure comes from the sign-off run above or from the
+project check named in the last column, run on the layout of f560771. The
+release 2.0 figures come from the recorded sign-off run of release 2.0
+(commit 37ceee1) and the checks that ``make signoff`` ran on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Run
+   * - Power at TT, workload run
+     - 91.00 mW (goal 95.0)
+     - 91.34 mW (goal 95.0)
+     - sign-off
+   * - Standard-cell area
+     - 7,466.0 um2 (goal 7,500)
+     - 7,587.5 um2 (goal 7,650)
+     - sign-off
+   * - Logic without the spares
+     - 7,466.0 um2
+     - 7,494.1 um2 (goal 7,500)
+     - sign-off
+   * - Spare cells
+     - none
+     - 732 cells, 93.4 um2 (budget 150)
+     - sign-off
+   * - Hold buffers
+     - 1,810
+     - about 2,255 (limit 2,500)
+     - ``make hold-buffers``
+   * - Setup slack, SS
+     - +39.8 ps
+     - +39.5 ps (floor +32.8)
+     - sign-off
+   * - Hold slack, FF
+     - +18.2 ps
+     - +18.0 ps (floor +14.8)
+     - sign-off
+   * - Placed standard cells
+     - 49,371
+     - 50,552
+     - sign-off
+   * - Wire length
+     - 319,379 um
+     - 323,163 um
+     - sign-off
+   * - SLVT cells
+     - 2,563 (5.2%)
+     - 3,071 (6.1%)
+     - ``make signoff-scripts``
+   * - Utilization at the floorplan
+     - 55.33%
+     - 55.68% (bound 58%)
+     - ``make signoff-scripts``
+   * - Utilization of the final layout
+     - 56.63%
+     - 57.09%
+     - ``make signoff-scripts``
+   * - core_clk insertion at SS
+     - 312.2 to 342.4 ps
+     - 307.0 to 341.8 ps
+     - ``make signoff-scripts``
+   * - core_clk skew
+     - 30.2 ps
+     - 34.7 ps (sign-off 26.9 ps)
+     - ``make signoff-scripts``
+   * - Worst clock transition at SS
+     - 55.2 ps
+     - 57.1 ps
+     - ``make signoff-scripts``
+   * - Gray buses
+     - worst bit 143.7 ps, skew 20.7 ps
+     - within both bounds
+     - ``make signoff-scripts``
+   * - Static IR drop, VDD
+     - 0.53%
+     - 0.53% (3.73 mV)
+     - sign-off
+   * - Spare reach, worst (limit 20 um)
+     - no spares
+     - 18.60 um core, 17.69 um ``hclk``, 16.36 um lane
+     - ``make check-spare-reach-final``
+
+Utilization is taken on the frozen core of 26,572 um2, with the spares
+counted. The power and the IR drop are estimates at TT over the whole
+workload run. The 0.34 mW over release 2.0 lies in the Liberty part, since
+the specification's fixed SRAM power is the same, and ``make power-split``
+was not run to divide it further.
+
+Every path class meets both floors, +32.8 ps of setup at SS and +14.8 ps
+of hold at FF, in both modes (``make margins``, on the flow's own
+extraction). The worst core register paths have +39.5 ps and +18.0 ps.
+
+Verification added
+~~~~~~~~~~~~~~~~~~
+
+* ``make check-spare-reach`` measures the reach on the placed layout in CI
+  and ``make check-spare-reach-final`` on the final layout.
+  ``make check-spare-reach-fails`` removes the edge or channel core group
+  that alone covers the most cells and expects every one of those cells to
+  be named (50878b0).
+* ``make check-spare-connections`` holds each spare input to its own
+  group's tie cell, each gate output open and each spare flop on its
+  domain's clock and chain. ``make check-spare-connections-fails`` moves
+  one NAND2 input onto another group's tie-low cell.
+* ``make spare-report`` writes the count, area and power of the spares
+  apart from the logic, and fails over 150 um2 of spares or 7,500 um2 of
+  logic. ``make spare-report-fails`` feeds it a power table with an
+  unparsed figure. The placed checks and their failing copies run in CI
+  (``make ci-spares``), and ``make signoff`` runs the final ones
+  (fd444c3).
+* ``make hazard-cases`` and the sign-off's faults check run a fourth design
+  copy, a trainer whose pass ends before its last error square (R50,
+  commits b2caa83, 5a91b98 and 0b3bcba).
+
+Contents
+~~~~~~~~
+
+* ``rtl/`` holds the RTL of release 2.0, unchanged, and ``tb/`` the locked
+  testbench.
+* ``flow/spares.tcl`` places the spare groups.
+* ``signoff/release_2.1.toml`` signs off release 2.1.
+* The hand-off views of release 2.1 in ``views/2.1/``, with the spare map,
+  written by ``make release-views`` from the layout of f560771 (80a304f).
+* ``releases/release_2.0.patch`` turns the checkout back into release 2.0.
+  ``make signoff-2.0`` signs it off from this checkout, and its result is
+  still pending. Releases 1.3, 1.2, 1.0 and 1.1 are rebuilt from that copy.
+
+Open items
+~~~~~~~~~~
+
+* The full ``make signoff`` of release 2.1 has not yet run. Of its project
+  checks, the clock, Gray, slew and cell checks (``make signoff-scripts``),
+  the margins, the hold-buffer count and the final reach ran on the release
+  layout. The proof of the synthesized netlist against the RTL, the model
+  comparison, the scan shift through the new chains, the power split, the
+  final connection check, the spare report, the four-state and timed
+  simulations and the gate check have not run on it.
+* The spare stage places the groups from sampled row sites at the
+  floorplan (every 1 um along every fourth row), not from every cell. The
+  reach itself is measured on the placed and final layouts by the
+  project's script, and on the final layout every cell is within reach.
+* The layout has 46 core groups, against the 55 to 70 that design review
+  row R54 expected. The reach holds with them.
+* The logic takes 7,494.1 um2, which leaves 6 um2 under its goal of
+  7,500 um2.
+* The hold buffers rose from 1,810 to about 2,255, under the limit of
+  2,500.
+
+Known limits
+~~~~~~~~~~~~
+
+* The structure check needs no allow for the spare gates, because their
+  outputs carry no net. Their ties and open outputs are held by the
+  project's connection check instead.
+* Power, IR and the timing of paths that touch an SRAM rest on the SRAMs'
+  abstract, typical-only views and are estimates. The power counts the
+  SRAMs twice, as in release 2.0.
+* The sign-off's rtl check was not run on release 2.1. Release 2.0's limits
+  on the DRC windows, the untimed clock pins in ``shift`` mode and the
+  power-up order of the resets hold for release 2.1 too.
+
+
 Release 2.0
 -----------
 
