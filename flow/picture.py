@@ -85,6 +85,22 @@ def label_region(text, box, largest):
     return turned.transformed(pya.ICplxTrans(scale)).moved(box.center().to_itype(layout.dbu) - pya.Point())
 
 
+# Mark each spare-cell group
+# The group's box spans its cells' origins, widened by a micron so that it
+# shows at the picture's scale.
+groups = {}
+for instance in top.each_inst():
+    name = instance.property(options.lefdef_config.instance_property_name)
+    found = re.match(r"spare_g(\d+)_", name or "")
+    if found:
+        point = instance.dcplx_trans * pya.DPoint(0, 0)
+        group = found.group(1)
+        groups[group] = groups.get(group, pya.DBox()) + pya.DBox(point, point)
+spare_layer = layout.layer(1020, 0)
+for box in groups.values():
+    top.shapes(spare_layer).insert(box.enlarged(1.0, 1.0))
+print(f"picture: {len(groups)} spare groups marked")
+
 # Draw SRAM outlines and labels on layers that the kit leaves free
 label_layer = layout.layer(1000, 0)
 for kind, label, box in srams:
@@ -133,6 +149,7 @@ show(kit_layers["DIEAREA"], "#ffffff", "#606060", 1)
 for number, kind in enumerate(kinds):
     show(pya.LayerInfo(1001 + number, 0), kinds[kind], "#303030")
 show(pya.LayerInfo(1010, 0), "#ffffff", "#ffffff")
+show(pya.LayerInfo(1020, 0), "#d62728", "#d62728")
 show(pya.LayerInfo(1000, 0), "#202020", "#202020")
 
 # Save the picture at the die's aspect ratio
