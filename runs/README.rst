@@ -281,6 +281,56 @@ judges, and area is the standard-cell area without fill and taps.
      - not run
      - 7,466
      - ``release_2.0_patch.rst``
+   * - Release 2.1 layout 1 (spares, flow's extraction)
+     - 98797a4
+     - GDS, project margins, SRAM-input hold under the floor
+     - +40.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - not read
+     - ``release_2.1.rst``
+   * - Release 2.1 layout 2 (ECO closing hold pass)
+     - 7a073ee
+     - GDS and project checks, three cells out of reach
+     - +40.0
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,578
+     - ``release_2.1.rst``
+   * - Release 2.1 layout 3 (hclk group lowered)
+     - 08c1bdc
+     - GDS and project checks, insertion window missed
+     - +34.2
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 7,561
+     - ``release_2.1.rst``
+   * - Release 2.1 layout 4, global routes
+     - c785d5c
+     - global routes, trial report
+     - +40.4
+     - 0
+     - +2.4
+     - 0
+     - not run
+     - 7,530
+     - ``release_2.1.rst``
+   * - Release 2.1 layout 4, sign-off with --only and --record
+     - c785d5c
+     - 20 sign-off checks, structure failed on an unmatched allow
+     - +39.5
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.1.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own. The 1.25 GHz trial is timed on
