@@ -288,7 +288,7 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - +10.9
      - 0
-     - 0
+     - not run
      - not read
      - ``release_2.1.rst``
    * - Release 2.1 layout 2 (ECO closing hold pass)
@@ -298,7 +298,7 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - +18.0
      - 0
-     - 0
+     - not run
      - 7,578
      - ``release_2.1.rst``
    * - Release 2.1 layout 3 (hclk group lowered)
@@ -308,7 +308,7 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - +11.3
      - 0
-     - 0
+     - not run
      - 7,561
      - ``release_2.1.rst``
    * - Release 2.1 layout 4, global routes
