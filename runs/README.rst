@@ -331,6 +331,16 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,588
      - ``release_2.1.rst``
+   * - Release 2.0 signed off from the release 2.1 checkout
+     - f560771
+     - whole sign-off and project checks, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 7,466
+     - ``release_2.1.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own. The 1.25 GHz trial is timed on

@@ -157,3 +157,18 @@ comparison passed (``make check-model``), the scan shift passed 16 chain
 shifts through the eight chains at their new lengths (``make
 signoff-scan-check``), and the spare report gives 7,494.1 um2 of logic and
 93.37 um2 of spares, which draw 0.148 mW (``make spare-report``).
+
+Release 2.0 beside it
+---------------------
+
+Release 2.0 is now a rebuilt copy (``releases/release_2.0.patch``, the
+sources of 1dd5452, ``runs/release_2.0_patch.rst``). A clean clone of
+f560771 on this line ran ``make signoff-2.0`` with an empty environment and
+home folder: it rebuilt the release 2.0 layout byte for byte (final DEF
+``813c45fbdb3cffd7ccec7955d62e005a``), the sign-off ended::
+
+    SIGNOFF PASS release_2.0: 31 passed; not applicable: frozen, antenna, levels
+
+and every project check of the copy passed (79.7 minutes). The later
+commits change the release 2.0 patch only where the checkout's own files
+changed, and the copy's list check holds it to the same sources.
