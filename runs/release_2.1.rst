@@ -1,5 +1,5 @@
 Release 2.1, spare cells in the base layers
-==========================================
+===========================================
 
 Release 2.1 is release 2.0 with groups of spare gates and scan flops placed
 and fixed in the base layers, so that a later functional change needs new
