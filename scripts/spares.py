@@ -760,6 +760,8 @@ def run_report(arguments):
                     values = [float(value) * 1e3 for value in row[2:]]
                 except ValueError:
                     stop(f"{arguments.power}:{number}: unparsed power figure")
+                if not cells.get(row[1], {}).get("class", "").startswith("CORE"):
+                    continue
                 total = [sum + value for sum, value in zip(total, values)]
                 if row[0] in spares:
                     power[row[0]] = values
@@ -770,7 +772,7 @@ def run_report(arguments):
         fail(f"{len(absent)} spare cells are not in {arguments.power}, such as {absent[0]}")
     spare_power = [sum(values[index] for values in power.values()) for index in range(4)]
     share = 100 * spare_power[3] / total[3] if total[3] else 0.0
-    say(f"spares {spare_power[3]:.3f} mW of {total[3]:.2f} mW ({share:.2f}%)")
+    say(f"spares {spare_power[3]:.3f} mW of the standard cells' {total[3]:.2f} mW ({share:.2f}%)")
 
     # Tabulate by kind and by group
     by_kind = {}
@@ -808,8 +810,10 @@ def run_report(arguments):
         f"     - {logic_area + spare_area:,.1f}",
         "     - ",
         "",
-        f"The spares draw {spare_power[3]:.3f} mW of the block's {total[3]:.2f} mW ({share:.2f}%), of which "
-        f"{spare_power[2]:.4f} mW is leakage. The sign-off holds the whole standard-cell area to its own goal.",
+        f"The spares draw {spare_power[3]:.3f} mW of the standard cells' {total[3]:.2f} mW in the power "
+        f"table ({share:.2f}%), of which {spare_power[2]:.4f} mW is leakage. The SRAMs are left out of that "
+        "sum, since the table gives them their Liberty power alone. The sign-off holds the whole "
+        "standard-cell area to its own goal.",
         "",
     ]
     if failures:
