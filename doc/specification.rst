@@ -1665,16 +1665,14 @@ Some cells are held to the core rule alone:
 For each group, the check prints the number of cells that it alone covers
 and its place (``edge``, ``flank`` or ``channel`` within 10 um of the core
 edge or an SRAM, otherwise ``interior``), and the worst distance of each
-rule. It
-fails on every cell out of reach, on an incomplete group and on a layout
-that it cannot read whole. ``make check-spare-reach-fails`` removes the
+rule. It fails on every cell out of reach, on an incomplete group and on a
+layout that it cannot read whole. ``make check-spare-reach-fails`` removes the
 edge or channel core group that alone covers the most cells and expects
 every one of those cells to be named.
 
 ``make check-spare-connections`` (and ``-final``) holds every spare gate
 input on its own group's tie cell, every tie cell to its own group's pins
-and every gate output open. Each spare
-flop takes its ``D`` from its group's tie-low cell, its clock from its
+and every gate output open. Each spare flop takes its ``D`` from its group's tie-low cell, its clock from its
 domain's port through buffers only, and ``SE`` from ``scan_en``. It must be
 listed on a chain of its own clock, with ``SI`` from the previous entry of
 that chain and ``QN`` feeding the next. The final layout is read with the
@@ -1684,7 +1682,9 @@ group's tie-low cell.
 
 ``make spare-report`` writes the count, area and power of the spares by
 kind and by group, apart from the logic, from the final layout and the
-power table of a sign-off run. It fails when the spares take over
+power table of a sign-off run. The power share is taken of the standard
+cells' power in that table, since the table gives the SRAMs their Liberty
+power alone. It fails when the spares take over
 150 um2, when the logic takes over 7,500 um2, or when the power table is
 missing, cannot be read or lacks a spare cell. ``make spare-report-fails``
 feeds it a power table with an unparsed figure. ``make spare-map`` writes
