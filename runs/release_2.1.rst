@@ -172,3 +172,22 @@ home folder: it rebuilt the release 2.0 layout byte for byte (final DEF
 and every project check of the copy passed (79.7 minutes). The later
 commits change the release 2.0 patch only where the checkout's own files
 changed, and the copy's list check holds it to the same sources.
+
+Release runs
+------------
+
+The first release run, a clean clone of dafe2f5 running ``make signoff
+SIGNOFF_FLAGS=--release`` with an empty environment and home folder,
+rebuilt both layouts byte for byte (release 2.1 ``5e375803…`` and the
+release 2.0 start of the frozen check ``813c45fb…``) and passed 31 checks,
+the rtl check and the record among them, but failed the faults check on
+the machine's disk::
+
+    ERROR faults       0 of 4 items passed, 2 s
+            error hazard_early_end: the project could not be copied: [Errno 28] No space left on device: '/work/rel21/build/eco/eco.odb' -> '/var/tmp/signoff-tn9d__ko/rel21/build/eco/eco.odb'
+    SIGNOFF FAIL release_2.1 (not signed off): 31 passed; failed: faults; not applicable: antenna, levels
+
+Each fault copies the project with its build folder, which now holds the
+release 2.0 layout too, and 3.7 GB were left free. The run was stopped
+during the project's checks, older build folders of earlier sessions were
+removed (55 GB free), and the release run started again on 804d3ca.
