@@ -127,8 +127,8 @@ and typical-only views.
      - 50,552
      - sign-off
    * - Hold buffers
-     - 1,810
-     - about 2,255 (limit 2,500)
+     - 1,810 (118.9 um2)
+     - 2,255 (146.2 um2), limit 2,500
      - ``make hold-buffers``
    * - SLVT cells
      - 2,563 (5.2%)
@@ -153,6 +153,10 @@ and typical-only views.
    * - Static IR drop, VDD
      - 0.53%
      - 0.53% (3.73 mV)
+     - sign-off
+   * - Static IR drop, VSS
+     - 0.48%
+     - 0.48% (3.34 mV)
      - sign-off
 
 Utilization is taken on the frozen core of 26,572 um2, with the spares
@@ -277,11 +281,9 @@ from the routed netlist with its SPEF under the same constraints. The model
 may read at most 3 ps more slack than the block (2 ps of load interpolation
 between table points and 1 ps of rounding) and at most 10 ps less (one
 cell's arc, where the two timers differ on a state-dependent arc), since a
-pessimistic model costs only margin. The comparison has not been run on
-the release 2.1 models yet, so the figures below are release 2.0's. On the
-release 2.0 layout, in the comparison that ``make signoff`` ran, every
-compared port of every model is within these bounds. The worst differences
-were these.
+pessimistic model costs only margin. On the release 2.1 models it found
+every compared port of every model within these bounds. The worst
+differences were these.
 
 .. list-table::
    :header-rows: 1
@@ -292,26 +294,28 @@ were these.
      - Hold (ps)
      - Ports compared
    * - ``func`` slow
-     - -0.47 (``hresp``)
-     - -0.42 (``dac_data[51]``)
+     - -0.56 (``dac_data[41]``)
+     - -0.31 (``dac_data[14]``)
      - 656 port checks
    * - ``func`` fast
-     - -0.55 (``dac_data[25]``)
-     - -0.19 (``dac_data[52]``)
+     - -0.52 (``dac_data[26]``)
+     - -0.19 (``dac_data[43]``)
      - 656 port checks
    * - ``shift`` slow
-     - +1.23 (``scan_out[4]``)
-     - -0.50 (``scan_out[4]``)
+     - +1.16 (``scan_out[4]``)
+     - -0.50 (``scan_out[5]``)
      - 688 port checks
    * - ``shift`` fast
-     - -0.55 (``dac_data[25]``)
-     - -0.24 (``scan_out[1]``)
+     - +0.56 (``scan_out[4]``)
+     - -0.25 (``scan_out[1]``)
      - 688 port checks
 
-A negative difference means that the model reads less slack than the
-block. Over all four models, no port reads more than 1.23 ps more slack or
-0.55 ps less than the block, and ``hwdata[15]`` differs by less than
-0.07 ps.
+Each entry is the largest difference, positive or negative, for that model
+and check. A negative difference means that the model reads less slack than
+the block. Over all four models, no port reads more than 1.16 ps more slack
+or 0.81 ps less than the block (``scan_out[2]``, ``shift`` slow setup), and
+``hwdata[15]`` differs by less than 0.08 ps. The models of release 2.0 read
+at most 1.23 ps more and 0.55 ps less.
 
 Clock ports, ports held constant in the mode, the three unread AHB inputs
 and the six reset ports are not compared. Every scan port is compared in
@@ -333,9 +337,10 @@ spare flops included, and all 13 SRAM clock pins within the window of 300
 to 350 ps at SS, and the port budgets of ``seq_*`` and ``dac_*`` count from
 the mean arrival. Drive the sequencer's and the DAC serializer's port
 registers from the chip tree with the same latency as the block's mean, so
-that the budgets hold as counted. The sign-off's clock check passed on
-release 2.1. On release 2.0 it found every port register of ``seq_*`` and
-``dac_*`` within 4.5 ps of that mean at SS.
+that the budgets hold as counted. On release 2.1 the sign-off's clock check
+found every port register of ``seq_*`` and ``dac_*`` within 6.7 ps of that
+mean at SS, against 4.5 ps on release 2.0. The port registers of each lane
+lie within 6.0 ps of their own clock's mean.
 
 On the release 2.1 layout, ``make signoff-scripts`` puts the ``core_clk``
 insertion at SS at 307.0 to 341.8 ps, with a mean of 321.9 ps, the same as
@@ -369,7 +374,9 @@ signoff`` (``make signoff-scripts``) with the sign-off's extraction rules.
 Each lane count includes the write clock pin of the lane's elastic buffer.
 Each mean agrees within 0.1 ps with the clock arrival of the recorded
 sign-off run. The SRAM clock pins are timed from their typical-only views,
-so their arrival is an estimate like the rest.
+so their arrival is an estimate like the rest. For release 2.1 the sign-off
+run gives the mean arrivals alone. At SS they are 321.9 ps on ``core_clk``,
+55.2 to 56.0 ps on the lane clocks and 77.3 ps on ``hclk``.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +482,7 @@ functional mode hold ``scan_mode``, ``scan_en`` and every ``scan_in`` at 0.
 The scan outputs are gated by ``scan_mode`` and stay 0 in functional mode.
 ASAP7's scan flops have only an inverted output, so each flop inverts the
 bit that it shifts, and a chain with an odd number of inversions inverts as
-a whole. No chain of release 2.0 inverts.
+a whole. No chain of release 2.0 or 2.1 inverts.
 
 The clock-tree stage stitches each chain along the built tree, as in
 release 1.3. In release 2.1 the 92 core spare flops join the three chains
@@ -512,11 +519,10 @@ are not scan flops.
      - ``scan_in[7]``, ``scan_out[7]``
 
 ``make scan-check`` shifts a pattern through every chain of the routed
-netlist, with every clock at once and with each clock alone. In the
-recorded sign-off run of release 2.0 it passed on all 8 chains of the final
-netlist (``make signoff-scan-check``). It has not been run on the release
-2.1 netlist yet, so the new chain lengths and the inversion of each chain
-have not been shown by a shift.
+netlist, with every clock at once and with each clock alone. On the release
+2.1 netlist ``make signoff-scan-check`` passed all 16 chain shifts, each of
+the 8 chains at its length in the table once with every clock and once with
+its own clock alone. It passed on the release 2.0 netlist too.
 
 AHB-Lite
 --------
@@ -547,9 +553,9 @@ measured at SS in the functional mode. The cells and nets of these buses
 are left out of the routing stage's downsizing and of the ECO stage's slew
 sizing and SLVT recovery. On the release 2.1 layout the Gray check of
 ``make signoff-scripts`` passed, and ``make views`` wrote the figures of
-each bus into ``views/2.1/flycatcher_dpd_gray_skew.rst``. The table gives
-the figures of the release 2.0 layout, on which ``make views`` and the Gray
-check of ``make signoff`` gave the same values.
+each bus into ``views/2.1/flycatcher_dpd_gray_skew.rst``, which the table
+repeats. On release 2.0 the latest bit arrived at 143.7 ps and the widest
+skew was 20.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -561,36 +567,36 @@ check of ``make signoff`` gave the same values.
      - Skew (ps)
    * - ``g_lane[0].u_lane_read.write_pointer_sync.capture``
      - rx_clk0 to core_clk
-     - 126.2
-     - 14.0
+     - 127.8
+     - 7.2
    * - ``g_lane[0].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk0
-     - 143.7
-     - 20.7
+     - 138.3
+     - 27.8
    * - ``g_lane[1].u_lane_read.write_pointer_sync.capture``
      - rx_clk1 to core_clk
-     - 117.2
-     - 8.5
+     - 116.9
+     - 5.6
    * - ``g_lane[1].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk1
-     - 132.3
-     - 11.6
+     - 131.9
+     - 19.6
    * - ``g_lane[2].u_lane_read.write_pointer_sync.capture``
      - rx_clk2 to core_clk
-     - 123.8
-     - 10.1
+     - 125.4
+     - 3.5
    * - ``g_lane[2].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk2
-     - 142.0
-     - 18.7
+     - 131.4
+     - 7.8
    * - ``g_lane[3].u_lane_read.write_pointer_sync.capture``
      - rx_clk3 to core_clk
-     - 119.8
-     - 6.4
+     - 130.8
+     - 11.1
    * - ``g_lane[3].u_lane_rx.read_pointer_sync.capture``
      - core_clk to rx_clk3
-     - 127.8
-     - 5.4
+     - 130.7
+     - 5.0
 
 Each bit must arrive within 700 ps and the bits of a bus within 100 ps of
 each other. The Gray report of each release gives the earliest bit too.
@@ -601,93 +607,101 @@ Power
 The supply pins are the M9 straps, 20 for VDD and 21 for VSS, every 10.8 um
 across the block. Connect each strap to the chip grid. The block is one
 level, so its static drop is its whole share of the 3% budget. Fed at these
-pins, the sign-off run of release 2.1 puts the drop on VDD at 0.53%
-(3.73 mV) at the workload's activity, as in release 2.0. This is an
-estimate, because the SRAM views are abstract. On VSS the recorded sign-off
-run of release 2.0 put it at 0.48% (3.34 mV). The chip grid's drop adds to
-it.
+pins, the sign-off run of release 2.1 puts the drop at 0.53% (3.73 mV) on
+VDD and 0.48% (3.34 mV) on VSS at the workload's activity, as in release
+2.0. This is an estimate, because the SRAM views are abstract. The chip
+grid's drop adds to it.
 
 The sign-off run of release 2.1 puts the block's power at 91.34 mW, an
 estimate, against the goal of at most 95.0 mW and the 91.00 mW of release
-2.0. The basis, as the recorded sign-off run of release 2.0 (commit 37ceee1)
-gives it, is the following.
+2.0. The basis is the following.
 
 * The typical corner (TT) in the functional mode, at 800 ps.
 * The activity of the sign-off's workload run, a testbench run of the
   sustained workload, averaged over its whole length of 19,960.4 ns (about
   24,950 core cycles), since the configuration sets no window.
-* 43.22 mW from the Liberty views at that activity, 16.03 mW of it in the
-  SRAMs' own views.
+* 43.55 mW from the Liberty views at that activity, 16.03 mW of it in the
+  SRAMs' own views (43.22 mW in release 2.0).
 * The fixed SRAM powers that the specification gives for the IR analysis,
   scaled with the clock to 47.78 mW in all, added on top.
 
-The fixed SRAM part is the same in both releases, so the 0.34 mW that
-release 2.1 adds lies in the Liberty part, which holds the spare cells and
-the extra hold buffers. ``make power-split`` has not been run on release
-2.1, so the split below and the figures that follow are release 2.0's.
-Release 2.1 runs the same RTL on the same workload, so the enable duties
-and the workload's phases below hold for it unchanged.
-
 The SRAMs are therefore counted twice, once from each source. The SRAM
 views charge 1.345 pJ at every rising and every falling edge of a clock pin,
-whatever the enables, which is 3.36 mW per pin at the full core rate of
-release 2.0 and 1.68 mW at the lane rate. A gated pin is charged only in the
-cycles in which its port is enabled, so its share follows the port's duty.
-``make power-split`` gives the split by part from the sign-off run's
-per-instance report. The table sets it beside release 1.3 (the recorded
-sign-off run of release 1.3, commit 5ee7cc0).
+whatever the enables, which is 3.36 mW per pin at the full core rate and
+1.68 mW at the lane rate. A gated pin is charged only in the cycles in which
+its port is enabled, so its share follows the port's duty. ``make
+power-split`` gives the split by part from the sign-off run's per-instance
+report. The table sets release 2.1 beside release 2.0 and release 1.3 (the
+recorded sign-off run of release 1.3, commit 5ee7cc0).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 18 30
+   :widths: 30 13 13 13 31
 
    * - Part
+     - Release 2.1 (mW)
      - Release 2.0 (mW)
      - Release 1.3 (mW)
      - Basis
    * - SRAMs, from their views
      - 16.03
+     - 16.03
      - 14.60
      - Liberty at the workload's activity, estimate
    * - SRAMs, as specified
      - 47.78
+     - 47.78
      - 43.00
      - The specification's SRAM powers at each grade's clock, estimate
    * - Clock trees and gates
+     - 4.35
      - 4.22
      - 3.07
      - Liberty at the workload's activity
    * - Registers
+     - 13.06
      - 12.97
      - 8.94
      - Liberty at the workload's activity
    * - Other logic
+     - 10.11
      - 9.99
      - 8.43
      - Liberty at the workload's activity
    * - Total
+     - 91.34
      - 91.00
      - 78.05
      - Estimate
 
+Both SRAM parts are the same in release 2.1 as in release 2.0, so the
+0.33 mW that release 2.1 adds lies in the standard cells. Of it, about
+0.13 mW is in the clock trees, 0.09 mW in the registers, which include the
+104 spare flops, and 0.12 mW in the other logic, which holds the 445 extra
+hold buffers. The spares draw 0.148 mW of the standard cells' 27.52 mW
+(0.54%, ``make spare-report``), nearly all of it in their flops.
+
 The grade was expected to draw about 89 mW. That estimate took the
 specified SRAM power up with the clock from 43.0 to 47.8 mW, scaled the
 other 35.0 mW of release 1.3 with the clock to 38.9 mW, and added about
-2.5 mW for the new flops. The specified SRAM power came out as planned (47.78 mW). The Liberty
-part is 43.22 mW against about 41.4 mW planned, so the block draws about
-1.8 mW more than expected, mostly in its registers and clock tree. ``make
-power-units`` on the same sign-off run puts the drive FIR at 15.39 mW
-(11.37 mW in release 1.3), the trainer at 4.33 mW (3.02 mW) and the core
-clock tree at 3.93 mW (2.82 mW). The registers of the drive FIR and the
-trainer alone draw 3.81 mW more than in release 1.3, because their product
-stages run in every cycle.
+2.5 mW for the new flops. In release 2.0 the specified SRAM power came out
+as planned (47.78 mW), and the Liberty part was 43.22 mW against about
+41.4 mW planned, so the block drew about 1.8 mW more than expected, mostly
+in its registers and clock tree. ``make power-units`` on the sign-off run
+of release 2.0 puts the drive FIR at 15.39 mW (11.37 mW in release 1.3),
+the trainer at 4.33 mW (3.02 mW) and the core clock tree at 3.93 mW
+(2.82 mW). The registers of the drive FIR and the trainer alone draw
+3.81 mW more than in release 1.3, because their product stages run in
+every cycle.
 
 ``make power-units`` runs the workload again with a monitor of the SRAM
-enables and of the workload's phases. On release 2.0 its run lasts 24,962
-core cycles, and its enable duties agree with the sign-off's activity within
-0.2 points. The tables give each SRAM port's share of cycles and the power
-of its clock pin in the SRAM views (an estimate), and each phase's share of
-the workload's cycles.
+enables and of the workload's phases. It has not been run on release 2.1,
+which runs the same RTL on the same workload, so the duties and phases
+below are those of release 2.0. There its run lasts 24,962 core cycles, and
+its enable duties agree with the sign-off's activity within 0.2 points. The
+tables give each SRAM port's share of cycles and the power of its clock pin
+in the SRAM views (an estimate), and each phase's share of the workload's
+cycles.
 
 .. list-table::
    :header-rows: 1
