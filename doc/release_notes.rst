@@ -131,14 +131,18 @@ release 2.0 figures come from the recorded sign-off run of release 2.0
    * - Logic without the spares
      - 7,466.0 um2
      - 7,494.1 um2 (goal 7,500)
-     - sign-off
+     - ``make spare-report``
    * - Spare cells
      - none
      - 732 cells, 93.4 um2 (budget 150)
-     - sign-off
+     - ``make spare-report``
+   * - Power of the spares
+     - none
+     - 0.148 mW, 0.54% of the standard cells' 27.52 mW
+     - ``make spare-report``
    * - Hold buffers
-     - 1,810
-     - about 2,255 (limit 2,500)
+     - 1,810 (118.9 um2)
+     - 2,255 (146.2 um2), limit 2,500
      - ``make hold-buffers``
    * - Setup slack, SS
      - +39.8 ps
@@ -182,12 +186,28 @@ release 2.0 figures come from the recorded sign-off run of release 2.0
      - ``make signoff-scripts``
    * - Gray buses
      - worst bit 143.7 ps, skew 20.7 ps
-     - within both bounds
-     - ``make signoff-scripts``
+     - worst bit 138.3 ps, skew 27.8 ps
+     - ``make views``
    * - Static IR drop, VDD
      - 0.53%
      - 0.53% (3.73 mV)
      - sign-off
+   * - Static IR drop, VSS
+     - 0.48%
+     - 0.48% (3.34 mV)
+     - sign-off
+   * - Clock offset of the ``seq_*`` and ``dac_*`` port registers at SS
+     - at most 4.5 ps
+     - at most 6.7 ps
+     - sign-off
+   * - Model against the routed block
+     - +1.23 to -0.55 ps
+     - +1.16 to -0.81 ps (bounds +3 and -10)
+     - ``make check-model``
+   * - Scan shift
+     - passed
+     - passed, 16 chain shifts
+     - ``make signoff-scan-check``
    * - Spare reach, worst (limit 20 um)
      - no spares
      - 18.60 um core, 17.69 um ``hclk``, 16.36 um lane
@@ -195,9 +215,11 @@ release 2.0 figures come from the recorded sign-off run of release 2.0
 
 Utilization is taken on the frozen core of 26,572 um2, with the spares
 counted. The power and the IR drop are estimates at TT over the whole
-workload run. The 0.34 mW over release 2.0 lies in the Liberty part, since
-the specification's fixed SRAM power is the same, and ``make power-split``
-was not run to divide it further.
+workload run. The 0.33 mW over release 2.0 lies in the Liberty part, since
+the specification's fixed SRAM power is the same. ``make power-split`` puts
+it in the clock trees (4.35 mW against 4.22 mW), the registers (13.06 mW
+against 12.97 mW) and the other logic (10.11 mW against 9.99 mW), while
+the SRAMs' own views read 16.03 mW in both releases.
 
 Every path class meets both floors, +32.8 ps of setup at SS and +14.8 ps
 of hold at FF, in both modes (``make margins``, on the flow's own
@@ -235,28 +257,30 @@ Contents
 * The hand-off views of release 2.1 in ``views/2.1/``, with the spare map,
   written by ``make release-views`` from the layout of f560771 (80a304f).
 * ``releases/release_2.0.patch`` turns the checkout back into release 2.0.
-  ``make signoff-2.0`` signs it off from this checkout, and its result is
-  still pending. Releases 1.3, 1.2, 1.0 and 1.1 are rebuilt from that copy.
+  ``make signoff-2.0`` signs it off from this checkout. On a clean clone of
+  f560771 it rebuilt the release 2.0 final DEF (``813c45fb``) byte for
+  byte and ended SIGNOFF PASS release_2.0 with 31 checks, and every project
+  check of the copy passed (79.7 minutes). Releases 1.3, 1.2, 1.0 and 1.1
+  are rebuilt from that copy.
 
 Open items
 ~~~~~~~~~~
 
-* The full ``make signoff`` of release 2.1 has not yet run. Of its project
-  checks, the clock, Gray, slew and cell checks (``make signoff-scripts``),
-  the margins, the hold-buffer count and the final reach ran on the release
-  layout. The proof of the synthesized netlist against the RTL, the model
-  comparison, the scan shift through the new chains, the power split, the
-  final connection check, the spare report, the four-state and timed
-  simulations and the gate check have not run on it.
-* The spare stage places the groups from sampled row sites at the
+* The proof of the synthesized netlist against the RTL, the four-state
+  simulations of the RTL and of the final netlist, the timed sweeps, the
+  gate check on the netlist and the sign-off's rtl, gatesim and faults
+  checks have not run on release 2.1 outside its release run. Their results
+  are left to that run. The other project checks of ``make signoff`` ran on
+  the release layout and passed, the margins on the flow's own extraction
+  rather than the sign-off's.
+* The spare stage places the groups from row sites sampled at the
   floorplan (every 1 um along every fourth row), not from every cell. The
-  reach itself is measured on the placed and final layouts by the
-  project's script, and on the final layout every cell is within reach.
+  project's script measures the reach itself on the placed and final
+  layouts, and on the final layout every cell is within reach.
 * The layout has 46 core groups, against the 55 to 70 that design review
   row R54 expected. The reach holds with them.
-* The logic takes 7,494.1 um2, which leaves 6 um2 under its goal of
-  7,500 um2.
-* The hold buffers rose from 1,810 to about 2,255, under the limit of
+* The logic takes 7,494.1 um2, 5.9 um2 under its goal of 7,500 um2.
+* The hold buffers rose from 1,810 to 2,255 (146.2 um2), under the limit of
   2,500.
 
 Known limits
@@ -268,9 +292,9 @@ Known limits
 * Power, IR and the timing of paths that touch an SRAM rest on the SRAMs'
   abstract, typical-only views and are estimates. The power counts the
   SRAMs twice, as in release 2.0.
-* The sign-off's rtl check was not run on release 2.1. Release 2.0's limits
-  on the DRC windows, the untimed clock pins in ``shift`` mode and the
-  power-up order of the resets hold for release 2.1 too.
+* Release 2.0's limits on the DRC windows, the untimed clock pins in
+  ``shift`` mode and the power-up order of the resets hold for release 2.1
+  too.
 
 
 Release 2.0
