@@ -16,16 +16,17 @@ from the release notes (Release 1.3).
 
 The release 2.1 figures below were measured on the layout of commit f560771,
 whose final DEF has the MD5 sum ``5e375803847c88a1499269167a5da7c7``. Later
-commits change documents and the sign-off configuration, not the flow. Each
-figure names the run that made it. That is either the sign-off run of
-release 2.1 on this layout, which ran the physical, timing and power checks
-of ``signoff/release_2.1.toml`` (see the release notes, Release 2.1), or one
-of the project's checks run on the same layout, named by its make target.
-The README names the commit of the release run. Where a figure has not been
-taken on release 2.1, the text gives release 2.0's and says so. Those come
-from the recorded sign-off run of release 2.0 on the layout of commit
-37ceee1 (final DEF ``813c45fbdb3cffd7ccec7955d62e005a``) and from the checks
-that ``make signoff`` ran on it. Figures that rest on the SRAMs' abstract or
+commits leave the layout as it is. Each figure names the run that made it.
+That is either the sign-off run of release 2.1 on this layout, which ran the
+physical, timing and power checks of ``signoff/release_2.1.toml`` (see the
+release notes, Release 2.1), or one of the project's checks run on the same
+layout, named by its make target. The release run of commit 804d3ca rebuilt
+this layout byte for byte and ended SIGNOFF PASS release_2.1, with every
+project check passing. Where a figure has not been taken on release 2.1, the
+text gives release 2.0's and says so. Those come from the recorded sign-off
+run of release 2.0 on the layout of commit 37ceee1 (final DEF
+``813c45fbdb3cffd7ccec7955d62e005a``) and from the checks that ``make
+signoff`` ran on it. Figures that rest on the SRAMs' abstract or
 typical-only views are marked as estimates.
 
 What changes against release 2.0

@@ -13,9 +13,17 @@ placed in the flow. Design review rows R54 to R58 cover the plan. Release
 2.0 stays buildable from its patch, and release 1.3 stays the 1.125 GHz
 grade.
 
-The release layout is that of commit f560771 (final DEF
-``5e375803847c88a1499269167a5da7c7``). Later commits change documents and
-the sign-off configuration only. On that layout ``signoff run
+Release 2.1 is commit 804d3ca. A clean clone of it ran ``make signoff
+SIGNOFF_FLAGS=--release`` with an empty environment and home folder. It
+rebuilt the release layout (final DEF
+``5e375803847c88a1499269167a5da7c7``, the flow of c785d5c) and the release
+2.0 layout that the frozen check reads (``813c45fb``) byte for byte, ended
+SIGNOFF PASS release_2.1 with 32 checks, faults and record among them, and
+every project check of ``make signoff`` passed (74.8 minutes). A release
+run of dafe2f5 before it, on the same layout, failed only its faults check,
+which could not copy the project for want of disk space.
+
+Before the release run, on the same layout, ``signoff run
 signoff/release_2.1.toml --record`` ran with ``--only`` on 23 checks (size,
 equiv, structure, crossings, placement, macros, grid, routing, antenna,
 power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
@@ -35,8 +43,8 @@ frozen check found the ports, pins, pin order and outline equal to those of
 the release 2.0 final DEF (``813c45fbdb3cffd7ccec7955d62e005a``), 4 of 4.
 The lock, design, bench, coverage, mutants, gatesim, rtl, levels and faults
 checks were not part of these runs. The RTL and the testbench are those of
-release 2.0, whose release run ended SIGNOFF PASS. The README names the
-commit of the release run of release 2.1.
+release 2.0, whose release run ended SIGNOFF PASS; the release run of
+release 2.1 ran them all.
 
 Changes at the ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -266,13 +274,12 @@ Contents
 Open items
 ~~~~~~~~~~
 
-* The proof of the synthesized netlist against the RTL, the four-state
-  simulations of the RTL and of the final netlist, the timed sweeps, the
-  gate check on the netlist and the sign-off's rtl, gatesim and faults
-  checks have not run on release 2.1 outside its release run. Their results
-  are left to that run. The other project checks of ``make signoff`` ran on
-  the release layout and passed, the margins on the flow's own extraction
-  rather than the sign-off's.
+* The base was routed in detail before it was judged on global routes.
+  On the global routes of its flow every class meets the +39.3 ps setup
+  gate, but 163 SRAM write-data pins are under the +14.8 ps hold floor
+  (worst +2.4 ps), which the ECO mends on the extracted wires. Meeting the
+  floor on global routes took the layout over the hold-buffer limit and
+  the logic goal, and was taken back (``runs/release_2.1.rst``).
 * The spare stage places the groups from row sites sampled at the
   floorplan (every 1 um along every fourth row), not from every cell. The
   project's script measures the reach itself on the placed and final

@@ -341,6 +341,16 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,588
      - ``release_2.1.rst``
+   * - Release 2.1 release run
+     - 804d3ca
+     - whole sign-off and project checks, SIGNOFF PASS
+     - +39.5
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.1.rst``
    * - Release 2.0 signed off from the release 2.1 checkout
      - f560771
      - whole sign-off and project checks, SIGNOFF PASS

@@ -191,3 +191,21 @@ Each fault copies the project with its build folder, which now holds the
 release 2.0 layout too, and 3.7 GB were left free. The run was stopped
 during the project's checks, older build folders of earlier sessions were
 removed (55 GB free), and the release run started again on 804d3ca.
+
+The second release run, a clean clone of 804d3ca with an empty environment
+and home folder, rebuilt both layouts byte for byte again and ended::
+
+    SIGNOFF PASS release_2.1: 32 passed; not applicable: antenna, levels
+    figures: ... cell_area_um2=7587.5 wire_length_um=3.2316e+05 power_mw=91.336 period_ns=0.8 setup_slack_ns=0.039483 hold_slack_ns=0.017976 ...
+
+and every project check of ``make signoff`` passed (74.8 minutes): the
+proof of the synthesized netlist (no difference), the clock, Gray, slew
+and cell checks (insertion 307.0 to 341.8 ps, 6.1% SLVT, 55.68% at the
+floorplan), the model comparison, the power split, the margins on the
+sign-off's parasitics (every class over +32.8 ps and +14.8 ps; core
+register to register +39.5 ps and +18.0 ps, SRAM inputs +51.7 ps and
++19.9 ps), both four-state runs, the scan shift, both timed sweeps, the hold
+census (2,255: 34 from the clock-tree stage, 1,230 from the route stage and
+991 from the ECO), the gate check on the netlist, the final reach (18.60,
+17.69 and 16.36 um), the final connections and the spare report (logic
+7,494.1 um2, spares 93.37 um2 and 0.148 mW). Release 2.1 is commit 804d3ca.
