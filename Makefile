@@ -51,6 +51,7 @@ include model/model.mk
 include flow/backend.mk
 include releases/releases.mk
 include eco/eco.mk
+include eco/2.2/release.mk
 include tools/timed.mk
 include scripts/trial.mk
 include scripts/region.mk

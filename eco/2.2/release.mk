@@ -1,0 +1,58 @@
+# Release 2.2: output clipping status on the release 2.1 base
+
+# Release 2.2 is this checkout with the patches below applied to a copy in
+# build/release_2.2/src. Its layout is the routed release 2.1 database of
+# build/final with spare cells connected in the metal and via layers.
+RELEASE_2.2_DIR := $(abspath $(BUILD))/release_2.2
+RELEASE_2.2_SRC := $(RELEASE_2.2_DIR)/src
+RELEASE_2.2_PATCHES := eco/2.2/rtl.patch $(wildcard eco/2.2/model.patch) $(wildcard eco/2.2/tb.patch)
+RELEASE_2.2_MAKE = $(call release_make,$(RELEASE_2.2_SRC),$(RELEASE_2.2_DIR),1g25)
+
+.PHONY: release-2.2-sources release-2.2-bench
+
+# Copy the checkout and apply the patches
+# tb/pending stays out, since the open items are read from the checkout
+# that runs the sign-off.
+release-2.2-sources:
+	$(call stage,release_2.2/src,$(RELEASE_SOURCE_FILES),\
+	    rm -rf $(RELEASE_2.2_SRC) && mkdir -p $(RELEASE_2.2_SRC) && \
+	    tar -c --exclude=./build --exclude=./.git --exclude=./tb/pending --exclude=__pycache__ . | tar -x -C $(RELEASE_2.2_SRC) && \
+	    $(call apply_patches,$(RELEASE_2.2_SRC),$(RELEASE_2.2_PATCHES)))
+
+# Run the patched testbench on the patched RTL
+release-2.2-bench: release-2.2-sources
+	$(RELEASE_2.2_MAKE) bench-sim BENCH_DIR=$(RELEASE_2.2_DIR)/bench_sim
+
+# Prove the clip conditions in the release 2.1 netlist
+RELEASE_2.2_TAPS := $(RELEASE_2.2_DIR)/taps/clip_taps.tsv
+
+.PHONY: release-2.2-taps release-2.2-layout
+
+release-2.2-taps: finish
+	$(call stage,release_2.2/taps,$(FINAL).v eco/2.2/clip_taps.py,\
+	    python3 eco/2.2/clip_taps.py --netlist $(FINAL).v --platform $(PLATFORM_DIR) --output $(RELEASE_2.2_TAPS) \
+	        > $(RELEASE_2.2_DIR)/taps/clip_taps.log 2>&1 || { cat $(RELEASE_2.2_DIR)/taps/clip_taps.log; exit 1; }; \
+	    cat $(RELEASE_2.2_DIR)/taps/clip_taps.log)
+
+# Connect the spares on the routed release 2.1 database, then check,
+# extract, stream and draw it as the finish stage does
+RELEASE_2.2_LAYOUT := $(RELEASE_2.2_DIR)/final
+RELEASE_2.2_FINAL := $(RELEASE_2.2_LAYOUT)/$(DESIGN)
+
+define release_2.2_layout
+	INPUT=$(FINAL).odb CLIP_TAPS=$(RELEASE_2.2_TAPS) RESULT=$(RELEASE_2.2_LAYOUT)/clip_eco \
+	    $(call layout,eco/2.2/clip_eco.tcl,$(RELEASE_2.2_LAYOUT)/clip_eco.log) && \
+	grep '^clip_eco: ' $(RELEASE_2.2_LAYOUT)/clip_eco.log | cut -c1-240 && \
+	INPUT=$(RELEASE_2.2_LAYOUT)/clip_eco.odb RESULT=$(RELEASE_2.2_FINAL) \
+	    $(call layout,flow/finish.tcl,$(RELEASE_2.2_LAYOUT)/finish.log) && \
+	$(call extract_wires,$(RELEASE_2.2_FINAL).def,$(RELEASE_2.2_FINAL).spef,$(RELEASE_2.2_LAYOUT)/extract.log) && \
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(RELEASE_2.2_FINAL).def -rd gds_file=$(RELEASE_2.2_FINAL).gds \
+	    -rd platform_dir=$(PLATFORM_DIR) -rd top=$(DESIGN) -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
+	    > $(RELEASE_2.2_LAYOUT)/gds.log 2>&1 && tail -3 $(RELEASE_2.2_LAYOUT)/gds.log && \
+	INPUT=$(RELEASE_2.2_FINAL).def RESULT=$(RELEASE_2.2_LAYOUT)/layout.png \
+	    $(PICTURE) flow/picture.py > $(RELEASE_2.2_LAYOUT)/picture.log 2>&1
+endef
+
+release-2.2-layout: release-2.2-taps
+	$(call stage,release_2.2/final,$(FINAL).odb $(RELEASE_2.2_TAPS) eco/2.2/clip_eco.tcl flow/finish.tcl flow/extract.tcl \
+	    flow/stream_gds.py flow/picture.py $(BACKEND_COMMON),$(release_2.2_layout))
