@@ -1,8 +1,10 @@
 # Flycatcher-DPD build
 
 # The flow targets build release 2.1, the 1.25 GHz grade, from rtl/ into
-# build/. Releases 1.0 to 2.0 are rebuilt from committed patches in their own
-# folders under build/ (releases/releases.mk), and signoff-1.0 to signoff-2.0
+# build/. Release 2.2 is a metal-only change of that layout, made from the
+# patches in eco/2.2 (eco/2.2/release.mk), and make signoff signs it off.
+# Releases 1.0 to 2.0 are rebuilt from committed patches in their own
+# folders under build/ (releases/releases.mk), and signoff-1.0 to signoff-2.1
 # sign them off with their own configurations.
 
 DESIGN := flycatcher_dpd
@@ -197,9 +199,9 @@ clean-flow:
 # Each step runs even when an earlier one failed, so one run lists every miss.
 # The earlier releases get their sign-off's source checks on the rebuilt
 # copies, after the copies' own check and its failing case.
-CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-2.0 ci-1.3 ci-1.2 ci-1.0 ci-1.1
+CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-2.1 ci-2.0 ci-1.3 ci-1.2 ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
-RELEASE := 2.1
+RELEASE := 2.2
 SIGNOFF_CONFIG := signoff/release_$(RELEASE).toml
 SIGNOFF_OUT := $(BUILD)/signoff/release_$(RELEASE)
 
@@ -216,8 +218,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed = 0
 
-ci-signoff:
+ci-signoff: $(if $(filter 2.2,$(RELEASE)),release-2.2-sources)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci
+
+# Source checks of release 2.1, the base of release 2.2
+ci-2.1:
+	signoff run signoff/release_2.1.toml --only $(RELEASE_CI_ONLY) --out $(BUILD)/signoff_ci_2.1
 
 # Run the bench with the slave's enable and response checks
 # The sign-off's bench also runs on netlists, so these checks, which probe
@@ -242,9 +248,11 @@ ci-gates:
 	$(MAKE) --no-print-directory gate-mutants
 	$(MAKE) --no-print-directory power-units-fails
 
-# Whole sign-off of release 2.1 from a clean checkout
-# The views come first, since the sign-off proves the committed ones equal
-# to them. SIGNOFF_FLAGS can add --record or --release. The floors of release
+# Whole sign-off from a clean checkout
+# make signoff builds release 2.1 and the release 2.2 ECO on it and signs off
+# release 2.2 (eco/2.2/release.mk). make signoff-2.1 signs off release 2.1
+# alone, with the checks below. The views come first, since the sign-off
+# proves the committed ones equal to them. SIGNOFF_FLAGS can add --record or --release. The floors of release
 # 1.3 bind every path class at the grade's clocks, so the faster grade keeps
 # the margins that release 1.3 was signed off with.
 SIGNOFF_FLAGS ?=
@@ -256,7 +264,14 @@ SIGNOFF_CHECKS := signoff-run equivalence-synth signoff-scripts check-model powe
     xcheck-loop xcheck-loop-netlist signoff-scan-check timed-sweep timed-sweep-read signoff-hold-buffers \
     gate-check-netlist check-spare-reach-final check-spare-connections-final spare-report
 
-signoff: finish
+.PHONY: signoff-2.1 signoff-base
+
+signoff: release-2.2-signoff
+
+signoff-2.1:
+	$(MAKE) --no-print-directory signoff-base RELEASE=2.1
+
+signoff-base: finish
 	$(MAKE) --no-print-directory views
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -282,7 +297,8 @@ signoff-scan-check:
 signoff-hold-buffers:
 	$(MAKE) --no-print-directory hold-buffers HOLD_PARASITICS=$(SIGNOFF_OUT)/parasitics HOLD_BUFFER_LIMIT=2500
 
-# The [frozen] table reads the release 2.0 layout, rebuilt from its patch
+# The [frozen] table of release 2.1 reads the release 2.0 layout, rebuilt
+# from its patch
 signoff-run: release-2.0-finish
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 

@@ -115,7 +115,7 @@ views: $(if $(filter $(BUILD)/final,$(FINAL_DIR)),finish)
 
 	@echo "views: writing the spare map"
 	@$(SPARES) map --def $(VIEW_LAYOUT).def --platform $(PLATFORM_DIR) --chains $(SPARE_FINAL_CHAINS) \
-	    --output $(VIEW_WORK)/spares.csv > $(VIEW_WORK)/spares.log 2>&1 || { cat $(VIEW_WORK)/spares.log; exit 1; }
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) --output $(VIEW_WORK)/spares.csv > $(VIEW_WORK)/spares.log 2>&1 || { cat $(VIEW_WORK)/spares.log; exit 1; }
 	@$(call stamp,'# $(VIEW_HEADER)',$(VIEW_WORK)/spares.csv,$(VIEWS_DIR)/$(DESIGN)_spares.csv)
 
 	@echo "views: copying the layout, netlist and wires"

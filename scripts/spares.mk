@@ -13,6 +13,13 @@ SPARE_REPORT ?= $(SPARE_DIR)/spares.rst
 SPARE_MAP ?= $(SPARE_DIR)/$(DESIGN)_spares.csv
 SPARES := python3 scripts/spares.py
 
+# Spare cells that a metal-only change uses
+# The final checks then hold every other spare to the base rules, and the
+# reach of the complete groups that remain is reported, not judged, since
+# the groups were placed for the base.
+SPARE_USED ?=
+SPARE_USED_FLAGS = $(if $(SPARE_USED),--used $(SPARE_USED))
+
 .PHONY: check-spare-reach check-spare-reach-final check-spare-reach-fails check-spare-connections \
     check-spare-connections-final check-spare-connections-fails spare-report spare-report-fails spare-map ci-spares
 
@@ -23,7 +30,8 @@ check-spare-reach: place
 
 check-spare-reach-final:
 	@mkdir -p $(SPARE_DIR)
-	$(SPARES) reach --def $(SPARE_FINAL) --platform $(PLATFORM_DIR) --groups $(SPARE_DIR)/final_groups.tsv
+	$(SPARES) reach --def $(SPARE_FINAL) --platform $(PLATFORM_DIR) --groups $(SPARE_DIR)/final_groups.tsv \
+	    $(SPARE_USED_FLAGS) $(if $(SPARE_USED),--report-only)
 
 # Show the reach failing without a group that alone covers some cells
 # The placed layout is measured first for its sole covers, whether it passes
@@ -49,7 +57,7 @@ check-spare-connections: place
 	$(SPARES) connections --def $(SPARE_PLACED) --platform $(PLATFORM_DIR) --chains $(SPARE_PLACED_CHAINS)
 
 check-spare-connections-final:
-	$(SPARES) connections --def $(SPARE_FINAL) --platform $(PLATFORM_DIR) --chains $(SPARE_FINAL_CHAINS)
+	$(SPARES) connections --def $(SPARE_FINAL) --platform $(PLATFORM_DIR) --chains $(SPARE_FINAL_CHAINS) $(SPARE_USED_FLAGS)
 
 # Show the connection check failing on an input moved to another group's tie
 check-spare-connections-fails: place
@@ -61,7 +69,8 @@ check-spare-connections-fails: place
 # Count, area and power of the spares on the final layout
 spare-report:
 	@mkdir -p $(dir $(SPARE_REPORT))
-	$(SPARES) report --def $(SPARE_FINAL) --platform $(PLATFORM_DIR) --power $(SPARE_POWER) --report $(SPARE_REPORT)
+	$(SPARES) report --def $(SPARE_FINAL) --platform $(PLATFORM_DIR) --power $(SPARE_POWER) --report $(SPARE_REPORT) \
+	    $(SPARE_USED_FLAGS)
 
 # Show the report failing on a power table with an unparsed figure
 spare-report-fails: place
@@ -73,7 +82,8 @@ spare-report-fails: place
 # Spare map for the views
 spare-map:
 	@mkdir -p $(dir $(SPARE_MAP))
-	$(SPARES) map --def $(SPARE_FINAL) --platform $(PLATFORM_DIR) --chains $(SPARE_FINAL_CHAINS) --output $(SPARE_MAP)
+	$(SPARES) map --def $(SPARE_FINAL) --platform $(PLATFORM_DIR) --chains $(SPARE_FINAL_CHAINS) --output $(SPARE_MAP) \
+	    $(SPARE_USED_FLAGS)
 
 # Placed checks and their failing copies
 # Each step runs even when an earlier one failed, so one run lists every miss.

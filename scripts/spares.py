@@ -512,6 +512,14 @@ def run_reach(arguments):
     design = Design(arguments.def_file, cells)
     groups = spare_groups(design)
     complete = report_groups(groups)
+    used = read_used(arguments.used, design)
+
+    # Leave out the groups that a change has taken cells from
+    if used:
+        taken = sorted(group["number"] for group in complete if used & set(group["names"]))
+        complete = [group for group in complete if group["number"] not in taken]
+        say(f"{counted(len(taken), 'group')} with used cells left out: {' '.join(taken)}")
+    judge = fail if not arguments.report_only else lambda message: say(f"reported, not judged: {message}")
     domains, clock_cells, endpoints = classify(design)
 
     # Gather the cells that each rule holds
@@ -568,7 +576,7 @@ def run_reach(arguments):
         if not population:
             continue
         if not own:
-            fail(f"{role} rule: {len(population)} cells and no complete {role} group")
+            judge(f"{role} rule: {len(population)} cells and no complete {role} group")
         worst = (-1.0, None, None)
         missed = []
         for name, centre in population:
@@ -590,9 +598,9 @@ def run_reach(arguments):
             say(f"{role} rule: worst {worst[0]:.2f} um at {worst[1]} (group {worst[2]})")
         for name, (gap, number) in missed[:limit or None]:
             where = f"{gap:.2f} um from group {number}" if number else "with no group"
-            fail(f"{role} rule: {name} lies {where}, beyond {REACH_UM:.0f} um")
+            judge(f"{role} rule: {name} lies {where}, beyond {REACH_UM:.0f} um")
         if missed:
-            fail(f"{role} rule: {counted(len(missed), 'cell')} out of reach" +
+            judge(f"{role} rule: {counted(len(missed), 'cell')} out of reach" +
                  (f", {limit} listed" if limit and len(missed) > limit else ""))
 
     # Print and write each group's sole cover
@@ -613,6 +621,22 @@ def run_reach(arguments):
             writer.writerow(["group", "role", "place", "rule", "sole_cover", "cells"])
             writer.writerows(table)
         say(f"groups written to {arguments.groups}")
+
+
+def read_used(path, design):
+    """Spare cells that a metal-only change connects, one name a line."""
+    if not path:
+        return set()
+    try:
+        with open(path) as handle:
+            names = {line.strip() for line in handle if line.strip()}
+    except OSError as error:
+        stop(f"cannot read {path}: {error}")
+    for name in sorted(names):
+        if name not in design.components or not SPARE_NAME.match(name):
+            fail(f"{path}: {name} is not a spare cell of the layout")
+    say(f"{counted(len(names), 'spare cell')} used by the change in {path}")
+    return names
 
 
 def read_chains(path):
@@ -647,7 +671,8 @@ def run_connections(arguments):
     report_groups(groups)
     if not groups:
         fail(f"{arguments.def_file} holds no spare cells")
-    checked = {"gate inputs": 0, "gate outputs": 0, "flops": 0}
+    used = read_used(arguments.used, design)
+    checked = {"gate inputs": 0, "gate outputs": 0, "flops": 0, "used": 0}
     for number, group in sorted(groups.items()):
         ties = {kind: group["members"].get(kind, {}).get(0) for kind in ("tiehi", "tielo")}
         tie_nets = {}
@@ -660,8 +685,13 @@ def run_connections(arguments):
                         fail(f"{name} holds {instance} {pin}, outside group {number}")
 
         # Tie every gate input to its own group
+        # A cell that the change uses keeps only the rules of its clock and
+        # chain.
         for kind in KINDS[1:]:
             for name in group["members"].get(kind, {}).values():
+                if name in used:
+                    checked["used"] += 1
+                    continue
                 cell = design.cell(name)
                 for pin in cell["inputs"]:
                     checked["gate inputs"] += 1
@@ -684,7 +714,9 @@ def run_connections(arguments):
             checked["flops"] += 1
             pins = design.pins.get(name, {})
             low = ties["tielo"]
-            if pins.get("D") is None or design.drivers.get(pins.get("D")) != (low, "L"):
+            if name in used:
+                checked["used"] += 1
+            elif pins.get("D") is None or design.drivers.get(pins.get("D")) != (low, "L"):
                 driver = design.drivers.get(pins.get("D"))
                 fail(f"{name} D is on {driver[0] if driver else 'no driver'}, not {low}")
             port, gated, inversions, _ = design.clock_of(name, "CLK")
@@ -718,7 +750,8 @@ def run_connections(arguments):
     missing = [name for name in places if name.startswith("spare_") and name not in design.components]
     for name in missing:
         fail(f"{name} is on chain {places[name][0]} but not in the layout")
-    say(f"{checked['gate inputs']} gate inputs, {checked['gate outputs']} gate outputs and {checked['flops']} flops checked")
+    say(f"{checked['gate inputs']} gate inputs, {checked['gate outputs']} gate outputs and {checked['flops']} flops checked"
+        + (f", {checked['used']} used cells held to their clock and chain alone" if used else ""))
 
 
 def area_of(design, names):
@@ -733,6 +766,7 @@ def run_report(arguments):
     if not groups:
         fail(f"{arguments.def_file} holds no spare cells")
     spares = {name for group in groups.values() for name in group["names"]}
+    used = read_used(arguments.used, design)
     logic = [name for name, component in design.components.items()
              if name not in spares and cells[component["master"]]["class"] not in ("CORE WELLTAP", "CORE SPACER")
              and cells[component["master"]]["class"].startswith("CORE")]
@@ -818,6 +852,13 @@ def run_report(arguments):
         "standard-cell area to its own goal.",
         "",
     ]
+    if used:
+        used_power = sum(power.get(name, [0.0] * 4)[3] for name in used)
+        lines += [
+            f"A metal-only change uses {len(used)} of the spares ({area_of(design, used):.2f} um2), "
+            f"which draw {used_power:.3f} mW. They stay in the spare count above.",
+            "",
+        ]
     if failures:
         lines += ["This report failed on:", ""] + [f"* {failure}" for failure in failures] + [""]
     lines += [
@@ -858,6 +899,7 @@ def run_map(arguments):
     report_groups(groups)
     if not groups:
         fail(f"{arguments.def_file} holds no spare cells")
+    used = read_used(arguments.used, design)
     rows = []
     for number, group in sorted(groups.items()):
         for name in group["names"]:
@@ -876,14 +918,14 @@ def run_map(arguments):
                 fail(f"{name} is not placed")
                 continue
             rows.append([name, number, kind, component["master"], f"{x:.3f}", f"{y:.3f}", component["orient"],
-                         clock, chain, position])
+                         clock, chain, position] + (["yes" if name in used else ""] if arguments.used else []))
     if failures:
         say(f"{arguments.output} not written")
         return
     with open(arguments.output, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["instance", "group", "kind", "cell", "x_um", "y_um", "orientation", "clock", "chain",
-                         "position"])
+                         "position"] + (["used"] if arguments.used else []))
         writer.writerows(rows)
     say(f"{len(rows)} spare cells written to {arguments.output}")
 
@@ -907,6 +949,11 @@ def main():
             sub.add_argument("--report", required=True, help="reStructuredText report to write")
         if name == "map":
             sub.add_argument("--output", required=True, help="CSV to write")
+        if name in ("reach", "connections", "map", "report"):
+            sub.add_argument("--used", help="spare cells that a metal-only change connects, one a line")
+        if name == "reach":
+            sub.add_argument("--report-only", action="store_true",
+                             help="print the cells out of reach without failing, for a change on a fixed base")
     arguments = parser.parse_args()
     command = f"spare_{arguments.command}"
     limit = arguments.limit

@@ -495,5 +495,8 @@ dict for {name inst} $rows {
 foreach group [lsort [dict keys $groups]] {
     puts "clip_eco: group $group uses [lsort [dict get $groups $group]]"
 }
+set used [open $::env(RESULT)_spares.txt w]
+puts $used [join [lsort [lmap {name inst} $rows {$inst getName}]] \n]
+close $used
 
 write_db $::env(RESULT).odb

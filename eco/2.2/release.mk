@@ -56,3 +56,51 @@ endef
 release-2.2-layout: release-2.2-taps
 	$(call stage,release_2.2/final,$(FINAL).odb $(RELEASE_2.2_TAPS) eco/2.2/clip_eco.tcl flow/finish.tcl flow/extract.tcl \
 	    flow/stream_gds.py flow/picture.py $(BACKEND_COMMON),$(release_2.2_layout))
+
+# Synthesize the patched RTL with the release's own script
+.PHONY: release-2.2-synth release-2.2-links release-2.2-views release-2.2-signoff release-2.2-signoff-run
+
+release-2.2-synth: release-2.2-sources
+	$(RELEASE_2.2_MAKE) synth
+
+# Link the release 2.1 stages into the release 2.2 folder
+# The copy's make then reads build/release_2.2 as a whole build: the stages
+# up to the routed database are the base's, and synth/ and final/ its own.
+release-2.2-links:
+	@mkdir -p $(RELEASE_2.2_DIR)
+	@for stage in floorplan pdn spares scan place cts route eco; do ln -sfn ../$$stage $(RELEASE_2.2_DIR)/$$stage; done
+
+# Run a target in the copy on the release 2.2 build
+# The base's stages and the resynthesis are never remade there, and the
+# checks read the release 2.2 sign-off run and the spares that the change
+# uses.
+RELEASE_2.2_SIGNOFF_OUT := $(abspath $(BUILD))/signoff/release_2.2
+RELEASE_2.2_CHECK = $(RELEASE_2.2_MAKE) -o finish -o synth -o views SIGNOFF_OUT=$(RELEASE_2.2_SIGNOFF_OUT) \
+    SPARE_USED=$(RELEASE_2.2_LAYOUT)/clip_eco_spares.txt XCHECK_DIR=$(RELEASE_2.2_DIR)/xcheck \
+    SCAN_CHECK_DIR=$(RELEASE_2.2_DIR)/scan_check
+
+# Hand-off views of the ECO layout
+release-2.2-views: release-2.2-layout release-2.2-links
+	$(RELEASE_2.2_MAKE) -o finish views SPARE_USED=$(RELEASE_2.2_LAYOUT)/clip_eco_spares.txt
+
+release-2.2-signoff-run: release-2.2-sources
+	signoff run signoff/release_2.2.toml --out $(RELEASE_2.2_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Whole sign-off of release 2.2
+# The sign-off run and every project check of release 2.1 run on the ECO
+# layout, each even when an earlier one failed.
+release-2.2-signoff: finish
+	$(MAKE) --no-print-directory release-2.2-layout
+	$(MAKE) --no-print-directory release-2.2-synth
+	$(MAKE) --no-print-directory release-2.2-views
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    if [ $$check = signoff-run ]; then \
+	        $(MAKE) --no-print-directory release-2.2-signoff-run || failed="$$failed $$check"; \
+	    else \
+	        $(RELEASE_2.2_CHECK) $$check || failed="$$failed $$check"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
