@@ -181,10 +181,11 @@ SIGNOFF_FLAGS=--release`` with an empty environment and home folder,
 rebuilt both layouts byte for byte (release 2.1 ``5e375803…`` and the
 release 2.0 start of the frozen check ``813c45fb…``) and passed 31 checks,
 the rtl check and the record among them, but failed the faults check on
-the machine's disk::
+the machine's disk. The paths in the quoted lines are shortened to the
+checkout, and the fault's copy stood in a temporary folder::
 
     ERROR faults       0 of 4 items passed, 2 s
-            error hazard_early_end: the project could not be copied: [Errno 28] No space left on device: '/work/rel21/build/eco/eco.odb' -> '/var/tmp/signoff-tn9d__ko/rel21/build/eco/eco.odb'
+            error hazard_early_end: the project could not be copied: [Errno 28] No space left on device: 'build/eco/eco.odb' -> '<temporary copy>/build/eco/eco.odb'
     SIGNOFF FAIL release_2.1 (not signed off): 31 passed; failed: faults; not applicable: antenna, levels
 
 Each fault copies the project with its build folder, which now holds the
