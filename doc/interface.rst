@@ -203,8 +203,8 @@ pin order that is handed to chip integration.
 Clocks and timing budgets
 -------------------------
 
-The block comes in two speed grades. In the 1.25 GHz grade (release 2.0)
-``core_clk`` runs at 1.25 GHz and each lane clock at 625 MHz. In the
+The block comes in two speed grades. In the 1.25 GHz grade (releases 2.0
+to 2.2) ``core_clk`` runs at 1.25 GHz and each lane clock at 625 MHz. In the
 1.125 GHz grade (release 1.3) ``core_clk`` runs at 1.125 GHz and each lane
 clock at 562.5 MHz.
 Each lane clock may lie anywhere within 200 ppm of its nominal rate, and
@@ -388,9 +388,9 @@ with OKAY.
 ``hreadyout``, as on a bus with one slave. Both connections follow the same
 rules, and ``hreadyout`` is a register output.
 
-``irq`` is the OR of the IRQ_STATUS bits that are enabled in IRQ_ENABLE. It
-follows a change of IRQ_STATUS or IRQ_ENABLE within one core cycle plus 3
-``hclk`` cycles.
+``irq`` is the OR of the IRQ_STATUS bits that are enabled in IRQ_ENABLE
+(bits 0 to 4, and 0 to 5 from release 2.2). It follows a change of
+IRQ_STATUS or IRQ_ENABLE within one core cycle plus 3 ``hclk`` cycles.
 
 Within the bound of 16 cycles, the data phase lasts at most 10 cycles with
 OKAY, 11 with an ERROR from the core, 13 for such an ERROR behind another
@@ -612,12 +612,25 @@ writes. An address not listed gets ERROR.
      - RW1C
      - 0
      - ``align_error``, set when an alignment error is counted.
+   * -
+     -
+     - 5
+     - RW1C
+     - 0
+     - ``dac_clip``, set when the drive path clips an output sample
+       (Output clipping status). Added in release 2.2.
    * - 0x00C
      - IRQ_ENABLE
      - 4:0
      - RW
      - 0
      - Enable for the IRQ_STATUS bit of the same position.
+   * -
+     -
+     - 5
+     - RW
+     - 0
+     - Enable for ``dac_clip``. Added in release 2.2.
    * - 0x010
      - LANE_STATUS
      - 3:0
@@ -874,6 +887,52 @@ the peak taps keep the values of the previous training until then. The
 training registers TRAIN_DELAY to TRAIN_EPS must stay stable during a
 training, so writes to them get ERROR while ``busy`` is set.
 
+Output clipping status
+~~~~~~~~~~~~~~~~~~~~~~
+
+The drive path rounds each part of an output sample and clips it to the
+14-bit range. From release 2.2 IRQ_STATUS bit 5, ``dac_clip``, reports each
+such clip, so that you can lower the pulse amplitude or choose another
+profile. A clipped pulse is no longer the inverse of the line, and training
+on a recording of it fits the clipping too. In release 2.1 and the earlier
+releases, the 1.125 GHz grade among them, bit 5 of both registers reads 0
+and ignores writes.
+
+``dac_clip`` is set when any of the four parts of an output cycle (I and Q
+of both samples) clips, that is, when its rounded value lies above 8191 or
+below -8192. A rounded value of exactly 8191 or -8192 is in range and does
+not set the bit. The bit is set whatever IRQ_ENABLE holds, and it stays set
+until you write 1 to it or a core reset clears it. A clip at the edge at
+which a clearing write takes effect wins, as for bits 0 to 4, so no clip is
+lost.
+
+Count edge 0 at the input register edge that captures the clipping cycle's
+samples. The bit reads 1 from edge 10, the edge at which that cycle's
+clipped samples enter ``dac_data``. With IRQ_ENABLE bit 5 set, ``irq``
+rises within one core cycle plus 3 ``hclk`` cycles of edge 10, the same
+bound as for bits 0 to 4 (Host interface). The core registers the
+interrupt level one core edge after the status bit, and the slave passes it
+through its ``hclk`` synchronizer, so the ``hclk`` edge at which ``irq``
+rises depends on the phase between the two clocks.
+
+A core reset clears both bits. After the reset the bit stays 0 until a
+sample taken after the reset clips. Samples that were in the drive pipeline
+when the reset began never set it, provided that the reset lasts at least
+its minimum of 40 ns (Resets). The first result that can set the bit is
+that of the first input cycle captured after the reset, at the edge at
+which ``dac_valid`` rises.
+
+Software written for release 2.1 sees the new bit:
+
+* IRQ_STATUS reads 0x20 once a pulse clips, even with IRQ_ENABLE at 0, so a
+  driver that polls for IRQ_STATUS other than 0 stops waiting early.
+* A write of all ones to IRQ_ENABLE, which release 2.1 took for bits 0 to 4
+  alone, now enables ``dac_clip`` too. A handler that clears only bits 0
+  to 4 then leaves ``irq`` high while pulses clip.
+
+Mask IRQ_STATUS to the bits that you handle, and write 0 to IRQ_ENABLE bit 5
+unless you handle ``dac_clip``.
+
 
 Access errors
 -------------
@@ -962,7 +1021,7 @@ resource. Where the order is free, the outcome does not depend on it.
        written
      - The recording completes with ``done``.
    * - RW1C write of IRQ_STATUS and a new event on the same bit in the same
-       cycle
+       cycle, a clip on bit 5 included
      - The event wins and the bit stays set.
    * - AHB transfer in the first cycles after ``hresetn`` rises
      - ERROR at edges 1 and 2, held and served from edge 3, with the request
