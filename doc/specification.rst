@@ -370,7 +370,8 @@ Pipeline
    * - 8
      - Transposed tap chain and final sum.
    * - 9
-     - Rounding and saturation.
+     - Rounding and saturation. From release 2.2 also a clip flag per part
+       (Output clipping status).
    * - 10
      - Output port register (``dac_*``).
 
@@ -1304,7 +1305,9 @@ their domains (Spare cells): 2,562 flops in each of chains 0 to 2, 66 in
 each lane chain and 114 in chain 7. Chains are ordered by location. From release 1.3
 the clock-tree stage stitches each chain again along the built tree, with
 the same flops, so that most shift paths run between flops under one leaf
-buffer and need no hold buffer. The clock gates take ``scan_en`` on their
+buffer and need no hold buffer. Release 2.2 keeps every chain of release
+2.1, and its used spare flops stay in their places (Output clipping
+status). The clock gates take ``scan_en`` on their
 test enable so that gated registers shift (Clock gating). Each scan output
 is gated with ``scan_mode``, so it is constant in ``func``.
 
@@ -1711,6 +1714,245 @@ one row per spare cell for the hand-off views:
      - Clock port of a flop
    * - ``chain``, ``position``
      - Scan chain of a flop and its position from the scan input
+   * - ``used``
+     - ``yes`` for a cell that a metal-only change connects (from release
+       2.2), empty otherwise
+
+
+Output clipping status
+----------------------
+
+Release 2.2 adds IRQ_STATUS bit 5, ``dac_clip``, and IRQ_ENABLE bit 5 to
+release 2.1. The change is made in the metal and via layers of the release
+2.1 base alone. The base masks stay as they are, so no cell is added,
+removed, moved or resized, and the new logic is built from spare cells and
+the nets already in the base. The Flycatcher-DPD interface (Output clipping
+status) gives the bits as software sees them. Release 2.2 exists in the
+1.25 GHz grade only.
+
+Function
+~~~~~~~~
+
+For each of the four parts of an output cycle (I and Q of both phases) the
+rounding stage forms the rounded value ``r = (S + 2^13) >>> 14`` and clips
+it to -8192 to 8191 (FIR arithmetic). From release 2.2 a clip flag per part
+is registered at edge 9 together with the result, and it is 1 when
+``r > 8191`` or ``r < -8192``. A rounded value of exactly 8191 or -8192 is
+not a clip. The four flags are ORed into the clip event, and IRQ_STATUS
+bit 5 takes it at edge 10, the edge at which the DAC port register takes
+the clipped result. Bit 5 follows the rules of bits 0 to 4::
+
+   status5 = 0                                 during a core reset
+   status5 = (status5 and not clear5) or clip  otherwise
+
+Here ``clear5`` is a host write of IRQ_STATUS with data bit 5 at 1, so a
+clip at the edge of a clearing write wins. The bit is set whatever
+IRQ_ENABLE holds. IRQ_ENABLE bit 5 loads data bit 5 at a host write of
+IRQ_ENABLE, and a core reset clears it. The interrupt level register
+``irq_level`` takes the OR of the six enabled bits one edge after the
+status bit, and ``irq`` follows through the slave's synchronizer within one
+core cycle plus 3 ``hclk`` cycles, as for bits 0 to 4 (Host access).
+Because ``core_clk`` and ``hclk`` are asynchronous, the ``irq`` edge is
+given as that bound and not as a fixed edge. Read data bit 5 carries
+IRQ_STATUS bit 5 or IRQ_ENABLE bit 5 at their addresses.
+
+The clip flags have neither a reset nor a qualifier from the output stage's
+fill condition (``fill_pipe``), because a core reset flushes the drive
+pipeline before it ends. A core reset of the minimum length (40 ns, which is
+50 core cycles at 1.25 GHz, Minimum reset length) clears the coefficient
+registers at its first edge and holds the input invalid. Zeros reach the sum
+registers about 11 edges into the reset, so every flag is 0 long before the
+reset ends. After it, no result can clip until the first sample taken after
+the reset reaches the result register, which happens at the same edge at
+which the fill condition rises. A fill term or a reset on the flags would
+therefore give the same bit for every legal reset, no test could tell either
+from its absence, and each would add a gate level and a short hold path on
+the edge-9 nets. The status bit itself is held at 0 while the reset lasts.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The frozen RTL of release 2.1 does not change. ``eco/2.2/rtl.patch``
+describes exactly what the spare cells build: the flags ``clip_i[0..1]``
+and ``clip_q[0..1]`` in ``drive_fir``, bit 5 of ``irq_status`` and
+``irq_enable`` in ``regs``, and ``irq_level`` fed from six enabled bits.
+``make release-2.2-sources`` applies it to a copy in
+``build/release_2.2/src``, so release 2.1 still builds from its own files.
+The change itself is a stage on the routed release 2.1 database
+(``eco/2.2/clip_eco.tcl``, run by ``make release-2.2-layout``), and the
+finish stage, extraction and GDS stream then run on its result as for the
+base.
+
+Taps. Release 2.1 registers no compare, and synthesis may keep each as a net
+or fold it into the gates of each result bit. ``eco/2.2/clip_taps.py``
+(``make release-2.2-taps``) therefore proves the taps in the release 2.1
+final netlist before the stage uses them. For each part it follows the
+inputs of the 14 result registers back to bits 30 to 13 of the sum
+register, which are the only inputs of the rounding, simulates every net of
+that cone over all 2\ :sup:`18` = 262,144 values of those bits, and keeps
+each net that equals the above or the below compare in either polarity. On
+the release 2.1 netlist it proved 12 nets: each part has its above compare
+in both polarities and its below compare inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Part
+     - Above 8191, true
+     - Above 8191, inverted
+     - Below -8192, inverted
+   * - ``result_i[0]``
+     - ``_014702_`` (INVx4)
+     - ``_014701_`` (OA21x2)
+     - ``_014699_`` (AO21x1)
+   * - ``result_q[0]``
+     - ``_014751_`` (INVx4)
+     - ``_014750_`` (AO32x1)
+     - ``_014748_`` (OAI21x1)
+   * - ``result_i[1]``
+     - ``_014792_`` (INVx4)
+     - ``_014791_`` (AO31x2)
+     - ``_014789_`` (OAI21x1)
+   * - ``result_q[1]``
+     - ``_014843_`` (INVx1)
+     - ``_014842_`` (AO21x1)
+     - ``_014840_`` (OAI21x1)
+
+Each part's flag is the NAND2 of its two inverted compares, one gate level
+in front of the part's spare flop, as the saturation select reaches the
+result register. The ECO stage stops if a proved net is missing from the
+base or has another driver.
+
+The host-side nets are found by query from the logic of the bit 4
+registers: the write strobes of IRQ_STATUS and IRQ_ENABLE, their address
+selects, data bit 5 of the access in both polarities, the execute strobe
+and next-state net of read data bit 5, the next-state net of ``irq_level``,
+and the core reset tree (the 50 nets of buffers and inverters under the
+reset synchronizer, each with its polarity). Each is checked against the
+cell and polarity that the stage expects, and the stage stops where the
+base differs.
+
+Spare cells. The stage takes each cell from the free spare of its kind
+nearest the cells that it joins, in the core groups only. It uses 26 cells,
+6 flops and 20 gates, in six groups. Groups 12 and 31 stand by the result
+registers of phase 0 and phase 1, and groups 05, 09, 15 and 16 by the
+interrupt registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 36 38
+
+   * - Group
+     - Place (um)
+     - Cells used
+     - Function
+   * - 12
+     - x = 194 to 200, y = 54.7
+     - 2 flops, 2 NAND2, OAI22, NOR2, BUFx2
+     - Clip flags of both parts of phase 0, the OR of all four flags, and
+       the link buffer
+   * - 31
+     - x = 209 to 215, y = 99.8
+     - 2 flops, 2 NAND2, OAI22
+     - Clip flags of both parts of phase 1 and their OR
+   * - 09
+     - x = 106 to 110, y = 54.7
+     - flop, 2 inverters, AOI22, 2 NOR2, AO21
+     - IRQ_STATUS bit 5, the true outputs of both new bits, read data
+       bit 5 and the clearing write of bit 5
+   * - 16
+     - x = 119 to 123, y = 69.5
+     - flop, AO21, AOI22, NOR2
+     - IRQ_ENABLE bit 5, the next state of IRQ_STATUS bit 5 with its
+       reset, and the enabled bit 5
+   * - 15
+     - x = 91 to 93, y = 69.5
+     - AOI22, NOR2
+     - Next state of IRQ_ENABLE bit 5 with its reset
+   * - 05
+     - x = 121, y = 39.6
+     - AO21
+     - Next state of ``irq_level``
+
+The change was first budgeted at 3 or 4 flops and about 21 gates, with one
+or two flops for the flags. It takes 20 gates but 6 flops. With one gate
+level in front of a flag flop, the OR of the two inverted compares of a part
+is one NAND2, but no spare gate forms the OR of four inverted nets, so each
+part needs a flag flop of its own, and the two register bits take the other
+two. The spare flops have
+only ``QN``, so a flop's inverted state is taken from its scan hop net, and
+two inverters give the true outputs of the register bits.
+
+Moved pins. A new term joins the logic in front of two existing registers,
+so their data inputs move: ``u_regs.irq_level$_SDFF_PP0_/D`` (the interrupt
+level, now from six enabled bits) and ``u_regs.read_value[5]$_DFFE_PP_/D``
+(read data register of response bit 5). Each leaves its old net for the
+output of a spare AO21 that takes the old net as one input. These are the
+only base pins that the change moves.
+
+Reset. The spare flops have no reset pin, so the new registers take a
+synchronous reset from the core reset through spare gates. The next-state
+gates of IRQ_STATUS bit 5 (AOI22) and IRQ_ENABLE bit 5 (NOR2) force 0 while
+the core reset is asserted, and the new term of ``irq_level`` is gated by
+the inverted reset. Each reset input takes the branch of the core reset
+tree nearest its gate.
+
+Link. The flags of phase 1 reach the OR in group 12 over 60.7 um of wire
+from the OAI22 of group 31, and the OR leaves group 12 through its BUFx2
+for the interrupt registers, 90.9 um of wire on M5 to M7 to the AOI22 of
+group 16 (lengths of the routed nets in the final DEF of the ECO stage).
+The buffer drives the link alone, without a repeater. On the flow's own
+extraction of the ECO layout, ``eco/2.2/time_change.tcl`` reads a slew of
+94.4 ps at the link's far pin at SS in ``func``, and 96.7 ps at the end of
+the phase 1 net, well inside the signal slew limit.
+
+Routing. The stage cuts the tie wires of the used inputs, connects them,
+moves the two base pins and routes the 58 nets whose pins changed, tie nets
+included. The router leaves no violation, and the stage checks the
+placement, the antennas and the wiring and counts the cells against the
+base (no cell added, removed, moved or resized, ``clip_eco.log``). The
+filler and decap cells, the clock tree and every other net stay as they
+are.
+
+Timing. The compares lie on the edge-9 paths at 800 ps. Each tap adds a
+gate input and wire to a net that may be critical, and a spare buffer up to
+20 um away cannot take that load off the net. The taps are therefore the
+inverted compares, which drive only a few gates in the base, and the flag
+flop is reached through one gate. On the flow's own extraction
+``eco/2.2/time_change.tcl`` reads at least +64.5 ps of setup at SS on every
+pin of a tapped net. Every path class must keep the floors of +32.8 ps setup at SS and +14.8 ps
+hold at FF in both modes, the new paths included. The used spare flops keep
+their places in the scan chains, and their ``QN`` nets now also drive
+gates, so the scan hops are timed again in ``shift``. The sign-off figures
+of release 2.2 are given in the README's table of targets.
+
+There is no new crossing. The write data and address come from the payload
+of the existing qualified crossing, the read data leaves through the
+response register, and ``irq`` leaves through the ``irq_level``
+synchronizer.
+
+Scan. The chains keep their order and length (Scan). The used spare flops,
+``irq_level`` and read data bit 5 capture new functions, so scan patterns
+must be generated from the release 2.2 netlist.
+
+Equivalence
+~~~~~~~~~~~
+
+``make release-2.2-synth`` synthesizes the patched copy with the release's
+own synthesis script. Outside the change this synthesis must match the
+release 2.1 synthesis, so its registers are those of release 2.1 and six
+more, ``clip_i[0..1]`` and ``clip_q[0..1]`` of ``drive_fir`` and
+``irq_status[5]`` and ``irq_enable[5]`` of ``regs``. The register tables
+that synthesis writes for commit 90aaff8 (``build/synth/registers.tsv``
+and ``build/release_2.2/synth/registers.tsv``) differ in these six rows
+alone, each register kept with its inverted output, and no project check
+compares them yet. The sign-off's equiv
+check then proves the ECO layout against that synthesis with every compare
+point decided, and its rtl check proves the layout against the patched RTL.
+Release 1.1 could not prove its ECO this way, because its patch changed a
+power-up value and the resynthesis rebuilt unrelated logic. This patch is
+local.
 
 
 Crossings
@@ -1902,3 +2144,8 @@ of its cells in SLVT against the 25% limit (Threshold voltages). Commit
 parts instead of four, which the first global route showed 308.7 um2 over
 the area goal of 7,500 um2 before the ECO stage. The RTL is refrozen at
 c50bff1.
+
+Releases 2.1 and 2.2 leave the frozen RTL as it is. The RTL change of
+release 2.2 is a patch in ``eco/2.2`` that make applies to a copy, and the
+change is made on the routed release 2.1 database (Output clipping
+status).
