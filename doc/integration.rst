@@ -3,7 +3,9 @@ Flycatcher-DPD integration notes
 
 Flycatcher-DPD is delivered as one hard block, ``flycatcher_dpd``, for the
 32 drive lines of the control chip. The ports, registers and budgets are in
-the Flycatcher-DPD interface document. The current release is 2.1. It is
+the Flycatcher-DPD interface document. The current release is 2.2, which
+adds an output clipping status bit to release 2.1 in the metal and via
+layers alone, so its base masks are those of release 2.1. Release 2.1 is
 release 2.0, the 1.25 GHz grade of the block, with groups of spare cells in
 its base layers, so that a later functional change needs new metal and via
 masks only. ``core_clk`` runs at 1.25 GHz (800 ps), each lane clock at
@@ -29,10 +31,96 @@ run of release 2.0 on the layout of commit 37ceee1 (final DEF
 signoff`` ran on it. Figures that rest on the SRAMs' abstract or
 typical-only views are marked as estimates.
 
+The release 2.2 figures in these notes come from its ECO stage
+(``clip_eco.log`` of ``make release-2.2-layout``, commit 90aaff8) and from
+the checks named with them. The timing, power and area of release 2.2
+come from its sign-off run and the project's checks of ``make signoff`` on
+its layout, and the README's table of targets gives them, so they are not
+repeated here. Every figure that
+these notes give for release 2.1 alone holds for the base that release 2.2
+keeps.
+
+What changes against release 2.1
+--------------------------------
+
+Release 2.2 adds IRQ_STATUS bit 5, ``dac_clip``, which is set when the drive
+path clips an output sample, and its enable, IRQ_ENABLE bit 5. The
+interface (Output clipping status) gives the set rule, the set edge and the
+``irq`` bound. Nothing else changes at the ports. The LEF and the pin order
+that ``make release-2.2-views`` wrote are byte-equal to those in
+``views/2.1/``, and the SDC files differ only in the reference pins that
+name the mean clock arrival.
+
+The change is visible to software written for release 2.1. IRQ_STATUS
+reads 0x20 once a pulse clips, whatever IRQ_ENABLE holds, so a driver that
+polls for IRQ_STATUS other than 0 stops waiting early. A write of all ones
+to IRQ_ENABLE now enables ``dac_clip`` too, and a handler that clears only
+bits 0 to 4 then leaves ``irq`` high while pulses clip. Software must
+therefore mask IRQ_STATUS to the bits that it handles, and write 0 to
+IRQ_ENABLE bit 5 unless it handles ``dac_clip``.
+
+Masks. Only metal and via layers change, and every other mask of release
+2.1 is reused. The mask list in the views (``flycatcher_dpd_masks.rst``)
+names every GDS layer that differs from release 2.1, from a layer-by-layer
+comparison of the two GDS files, and its script fails where any other layer
+differs.
+
+Spare cells. The change uses 26 spare cells of six core groups, 6 flops and
+20 gates, and moves the data inputs of two base registers onto nets driven
+by spares (Metal-only changes). The spare map of release 2.2 marks each used
+cell in its ``used`` column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Group
+     - Cells used
+     - Near
+   * - 12
+     - ``dff_0``, ``dff_1``, ``nand2_0``, ``nand2_1``, ``oai22_0``,
+       ``nor2_1``, ``buf_0``
+     - result registers of phase 0
+   * - 31
+     - ``dff_0``, ``dff_1``, ``nand2_0``, ``nand2_1``, ``oai22_0``
+     - result registers of phase 1
+   * - 09
+     - ``dff_1``, ``inv_0``, ``inv_1``, ``aoi22_0``, ``nor2_0``,
+       ``nor2_1``, ``ao21_0``
+     - interrupt and read data registers
+   * - 16
+     - ``dff_0``, ``ao21_0``, ``aoi22_0``, ``nor2_0``
+     - interrupt registers
+   * - 15
+     - ``aoi22_0``, ``nor2_1``
+     - interrupt registers
+   * - 05
+     - ``ao21_0``
+     - interrupt level register
+
+The spares left for a later change are 86 core flops and 486 core gates, 40
+core groups that the change leaves whole, both ``hclk`` groups and all four
+lane groups. Of the core gates 88 are NAND2, 87 NOR2, 90 inverters, 43
+AOI22, 44 OAI22, 46 XOR2, 43 AO21 and 45 buffers. The reach rule belongs to
+the base, so release 2.2 reports the reach of the complete groups that
+remain and does not judge it. ``make check-spare-reach-final`` on the
+release 2.2 layout, given the used cells, leaves the six used groups out and
+reads a worst core distance of 27.70 um, with 2,128 cells farther than
+20 um from a whole core group. The ``hclk`` and lane groups are untouched,
+at 17.69 um and at most 16.36 um. A change near the interrupt registers or
+the drive FIR's output stage can therefore need groups farther away than
+20 um, or the remaining cells of the groups used here.
+
+Scan. The chains keep their order and length, but the used spare flops,
+``irq_level`` and read data bit 5 now capture new functions. You must
+generate your scan patterns from the release 2.2 netlist, because release
+2.1 patterns fail on good release 2.2 parts.
+
 What changes against release 2.0
 --------------------------------
 
-Nothing changes at the ports. The LEF and the pin order in ``views/2.1/`` are
+Release 2.1 changes nothing at the ports, and release 2.2 only the two
+register bits above. The LEF and the pin order in ``views/2.1/`` are
 byte-equal to those in ``views/2.0/``, and the sign-off's frozen check found
 the ports, pin shapes, pin order and outline of the release 2.1 layout equal
 to those of the release 2.0 layout (4 of 4 items). The ports, port budgets,
@@ -201,10 +289,12 @@ see at the top are these.
 Hand-off views
 --------------
 
-``make views`` builds every view of release 2.1 from the final layout into
-``build/views``, running the flow first if needed, and ``make
-release-views`` copies the small text views into ``views/2.1/``, where they
-are committed. The earlier releases are rebuilt from committed patches, each
+``make release-2.2-views`` builds every view of release 2.2 from the ECO
+layout into ``build/release_2.2/views``, and its small text views are
+committed in ``views/2.2/``. ``make views`` builds those of release 2.1 from
+the final layout into ``build/views``, running the flow first if needed,
+and ``make release-views`` copies its small text views into ``views/2.1/``,
+where they are committed. The earlier releases are rebuilt from committed patches, each
 in a folder of its own, and their text views stay committed in
 ``views/1.0/`` to ``views/2.0/``. ``make release-2.0-views`` builds the
 views of release 2.0 into ``build/release_2.0/views``, ``make
@@ -260,7 +350,13 @@ of every release.
    * - ``flycatcher_dpd_spares.csv``
      - yes
      - Spare map from release 2.1, with one row per spare cell giving its
-       group, cell, place, clock and chain (Metal-only changes).
+       group, cell, place, clock and chain, and from release 2.2 whether the
+       change uses it (Metal-only changes).
+   * - ``flycatcher_dpd_masks.rst``
+     - yes
+     - Mask list of release 2.2: every GDS layer that differs from release
+       2.1, from a layer-by-layer comparison of the two GDS files. Only
+       metal and via layers may appear in it.
 
 Two ways of timing the block at the top are supported.
 
@@ -490,8 +586,11 @@ release 1.3. In release 2.1 the 92 core spare flops join the three chains
 on ``core_clk``, the two spare flops of each lane group join that lane's
 chain, and the four ``hclk`` spare flops join chain 7. Every chain
 therefore differs from release 2.0 in length and order, so you must take
-your scan patterns from the release 2.1 netlist. The table gives the chains
-of that netlist. The 12 flops of the reset synchronizers' asynchronous pairs
+your scan patterns from the release 2.1 netlist. Release 2.2 keeps the
+chains of release 2.1, but its used spare flops, ``irq_level`` and read
+data bit 5 capture new functions, so patterns for release 2.2 must be
+generated from the release 2.2 netlist. The table gives the chains of both
+netlists. The 12 flops of the reset synchronizers' asynchronous pairs
 are not scan flops.
 
 .. list-table::
@@ -780,7 +879,7 @@ Metal-only changes
 ------------------
 
 Release 2.1 is the base for functional changes in the metal and via layers
-alone. Its spare cells stand in 52 groups, each a cluster in one row, placed
+alone, and release 2.2 is the first such change on it. Its spare cells stand in 52 groups, each a cluster in one row, placed
 and fixed before global placement. A core group holds two scan flops of the
 design's own kind (``SDFHx1_ASAP7_75t_R``), two NAND2, two NOR2, two
 inverters, one AOI22, one OAI22, one XOR2, one AO21 and one BUFx2, with a
@@ -826,9 +925,21 @@ corrected select, and two neighbouring groups take twice that.
 
 A metal-only change must keep to these rules.
 
-* Connect only cells whose names begin with ``spare_``, and only to nets
-  that already exist in the base. No cell is added, removed, moved or
-  resized.
+* Connect only cells whose names begin with ``spare_``, to nets that
+  already exist in the base or to new nets driven by spares. No cell is
+  added, removed, moved or resized.
+* Move an input pin of a base cell onto a net driven by spares only where a
+  new term joins the logic in front of an existing register, and name each
+  moved pin in the change's sign-off configuration, whose frozen check holds
+  every other connection of the base. Release 2.1 allowed no such move.
+  Release 2.2 moves two pins, each onto the output of a spare AO21 that takes
+  the pin's old net as an input:
+
+  * ``u_regs.irq_level$_SDFF_PP0_/D``, the interrupt level, now from six
+    enabled bits;
+  * ``u_regs.read_value[5]$_DFFE_PP_/D``, the read data register of
+    response bit 5, which now also carries bit 5 of IRQ_STATUS and
+    IRQ_ENABLE.
 * Free a spare input by cutting its tie wire. Every input of a spare gate
   is on a tie cell of its own group (``spare_gNN_tiehi`` on net
   ``spare_gNN_hi`` or ``spare_gNN_tielo`` on net ``spare_gNN_lo``), and
@@ -859,7 +970,9 @@ A metal-only change must keep to these rules.
   configuration, because the present ones find their synchronizers by name.
 
 The spare map, ``views/2.1/flycatcher_dpd_spares.csv``, has one row for
-each of the 732 spare cells. ``make views`` writes it from the final layout
+each of the 732 spare cells. The map of release 2.2 in ``views/2.2/`` has
+the same rows and a last column, ``used``, which holds ``yes`` for each of
+the 26 cells that the change connects. ``make views`` writes it from the final layout
 and the chain list of the clock-tree stage, which stitches the chains last.
 A flop is named ``spare_gNN_dff_N`` and a gate ``spare_gNN_KIND_N``, with
 ``NN`` the group number. The columns are these.
@@ -888,3 +1001,6 @@ A flop is named ``spare_gNN_dff_N`` and a gate ``spare_gNN_KIND_N``, with
    * - ``chain``, ``position``
      - Scan chain of a flop and its place in the chain, counted from 0 at
        the scan input, empty for the other cells
+   * - ``used``
+     - ``yes`` for a cell that the change of release 2.2 connects, empty for
+       the others (release 2.2 only)
