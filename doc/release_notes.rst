@@ -1,6 +1,197 @@
 Flycatcher-DPD release notes
 ============================
 
+Release 2.2
+-----------
+
+Release 2.2 adds an output clipping status to release 2.1, made in the metal
+and via layers alone. The drive path clips a rounded output part to -8192 or
+8191, and a clipped pulse is no longer the inverse of the line, so software
+must see it. IRQ_STATUS bit 5, ``dac_clip``, is set on each clip, and
+IRQ_ENABLE bit 5 enables it onto ``irq``. The base masks of release 2.1 are
+kept, so no cell is added, removed, moved or resized. The change is built
+from 26 spare cells of the release 2.1 base on its routed database, and the
+RTL change is a patch that make applies to a copy. Design review rows R59 to
+R66 cover the plan. Release 2.1 stays buildable and signed off beside it.
+
+Changes at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+* IRQ_STATUS bit 5, ``dac_clip`` (RW1C, reset 0), is set when any of the
+  four parts of an output cycle has a rounded value above 8191 or below
+  -8192, whatever IRQ_ENABLE holds. A rounded value of exactly 8191 or
+  -8192 does not set it. It reads 1 from edge 10 of the clipping cycle, the
+  edge at which its samples enter ``dac_data``.
+* IRQ_ENABLE bit 5 (RW, reset 0) enables it, and ``irq`` is asserted when
+  any of bits 0 to 5 is set and enabled, within one core cycle plus 3
+  ``hclk`` cycles of the status bit.
+* Software written for release 2.1 sees the change. It must mask
+  IRQ_STATUS to the bits that it handles and write 0 to IRQ_ENABLE bit 5
+  unless it handles ``dac_clip`` (interface, Output clipping status).
+* Scan patterns must be generated from the release 2.2 netlist. The chains
+  keep their order and length, but the used spare flops, ``irq_level`` and
+  read data bit 5 capture new functions.
+* The LEF and pin order written by ``make release-2.2-views`` are
+  byte-equal to release 2.1's, and the SDC files differ only in the
+  reference pins that name the mean clock arrival.
+
+Changes in the design
+~~~~~~~~~~~~~~~~~~~~~
+
+* Four clip flags, one per part, registered at edge 9 beside the result,
+  with no reset and no fill qualifier, because a core reset of the minimum
+  length flushes the drive pipeline with zeros (specification, Output
+  clipping status).
+* IRQ_STATUS and IRQ_ENABLE bit 5 with a synchronous reset from the core
+  reset, built from spare gates, since the spare flops have no reset pin.
+  ``irq_level`` takes the sixth enabled pair, and read data bit 5 carries
+  both new bits.
+* 26 spare cells in core groups 05, 09, 12, 15, 16 and 31, 6 flops and 20
+  gates. The change was first budgeted at 3 or 4 flops and about 21 gates.
+  It needs a flag flop per part, because the single gate level in front of
+  a flag flop joins only the two compares of one part.
+* The data inputs of two base registers move onto nets driven by spare
+  AO21 cells: ``u_regs.irq_level$_SDFF_PP0_/D`` and
+  ``u_regs.read_value[5]$_DFFE_PP_/D``. The rule for metal-only changes in
+  the integration notes is amended to allow such a move, named.
+* ``eco/2.2/rtl.patch`` describes exactly what the spares build, and the
+  frozen RTL of release 2.1 does not change.
+
+Changes in the flow
+~~~~~~~~~~~~~~~~~~~
+
+* ``make release-2.2-taps`` runs ``eco/2.2/clip_taps.py`` on the release
+  2.1 final netlist. It proves each net of a part's rounding cone against
+  the two compares over all 262,144 values of the sum's bits 30 to 13 and
+  writes the proved nets.
+* ``make release-2.2-layout`` runs ``eco/2.2/clip_eco.tcl`` on the routed
+  release 2.1 database. It finds the host-side nets by query from the bit 4
+  registers' logic, checks each against its expected cell and polarity,
+  takes the nearest free core spares, cuts their tie wires, connects them,
+  moves the two base pins and routes the changed nets again, then runs the
+  finish stage, extraction and GDS stream on the result. It stops where the
+  base differs and where a cell was added, removed, moved or resized.
+* ``make release-2.2-synth`` resynthesizes the patched copy with the
+  release's own synthesis script, and ``make release-2.2-views`` writes the
+  views of the ECO layout.
+* ``make signoff`` now builds release 2.1, makes the release 2.2 change on
+  it and signs off release 2.2 on ``signoff/release_2.2.toml`` with every
+  project check of release 2.1 (commit 90aaff8). ``make signoff-2.1`` keeps
+  the sign-off of release 2.1 alone.
+* The spare checks, report and map take the list of used cells
+  (``SPARE_USED``). The connection check holds the used cells to their
+  clock and chain alone, the reach of the remaining complete groups is
+  reported and not judged, and the map gains a ``used`` column.
+* ``signoff/release_2.2.toml`` keeps the 1.25 GHz limits and the goals of
+  95.0 mW and 7,650 um2, adds goals of no cell added, removed, resized or
+  moved, and has a frozen table against the release 2.1 final DEF that keeps
+  the base layers, the clock tree, the netlist, the ports, pins, pin order
+  and outline, with the 26 used spares and the two moved base cells as its
+  only exceptions.
+
+Figures
+~~~~~~~
+
+The figures come from the ECO run of commit 90aaff8 (``clip_taps.log`` and
+``clip_eco.log``) and from the checks named in the last column, run on its
+layout. The timing, power and area of release 2.2 come from its sign-off
+run and are given in the README's table of targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Figure
+     - Release 2.2
+     - Run
+   * - Proved tap nets
+     - 12, each part's above compare in both polarities and its below
+       compare inverted
+     - ``make release-2.2-taps``
+   * - Cells added, removed, moved or resized
+     - none
+     - ECO stage
+   * - Spare cells used
+     - 26 (6 flops, 20 gates) in 6 core groups
+     - ECO stage
+   * - Nets with changed pins, routed again
+     - 58, tie nets included
+     - ECO stage
+   * - Routing violations, antenna violations, wiring faults
+     - none
+     - ECO stage
+   * - Link from the output stage to the interrupt registers
+     - one BUFx2, 90.9 um of wire, 94.4 ps slew at its far pin at SS
+     - final DEF, ``eco/2.2/time_change.tcl``
+   * - Worst setup on a pin of a tapped net, SS
+     - +64.5 ps
+     - ``eco/2.2/time_change.tcl``
+   * - Registers of the resynthesis beyond release 2.1's
+     - exactly the six new ones
+     - synthesis register tables
+   * - Reach of the 40 whole core groups left
+     - worst 27.70 um, 2,128 cells beyond 20 um (reported, not judged)
+     - ``make check-spare-reach-final``
+   * - LEF and pin order against release 2.1
+     - byte-equal
+     - ``make release-2.2-views``
+
+``eco/2.2/time_change.tcl`` was run by hand, with the flow's own extraction
+of the ECO layout, in both modes at SS and FF. It has no make target, and
+its figures are not sign-off figures.
+
+Verification added
+~~~~~~~~~~~~~~~~~~
+
+* The tap proof of ``make release-2.2-taps``, which fails where a part has
+  no net equal to a compare in either polarity.
+* The ECO stage's own checks: each tapped net and each host-side net
+  against its expected driver and polarity, the router's violations, the
+  placement, antennas and wiring, and the cell count against the base.
+* The frozen check of ``signoff/release_2.2.toml`` with the used spares and
+  the two moved pins as its only netlist exceptions.
+* The release 2.2 configuration runs the four hazard copies of the third
+  multiplier stage as faults on the patched copy.
+
+Contents
+~~~~~~~~
+
+* ``eco/2.2/rtl.patch``, applied by ``make release-2.2-sources`` to a copy
+  in ``build/release_2.2/src``.
+* ``eco/2.2/clip_taps.py``, ``eco/2.2/clip_eco.tcl``,
+  ``eco/2.2/time_change.tcl`` and ``eco/2.2/release.mk``.
+* ``signoff/release_2.2.toml`` and ``releases/release_2.2.json``.
+
+Open items
+~~~~~~~~~~
+
+* The whole sign-off of release 2.2 (``make signoff``) has not run on this
+  layout, so its equiv, rtl, frozen, bench, mutants and timing checks, the
+  margins by class, the four-state check with the new registers and the
+  scan shift on the release 2.2 netlist are not recorded here.
+* The testbench and model patches for ``dac_clip`` (the clip of each part
+  at both rails, the rounded values of exactly 8191 and -8192, a clearing
+  write with and without a clip, both registers before and after a clip,
+  the ``irq`` bound at several clock phases and the reset cases) are not
+  part of this entry, and the set edge of edge 10 and the ``irq`` bound
+  rest on the RTL until the bench measures them.
+* The mask list of ``views/2.2`` and the committed views of release 2.2 are
+  not part of this entry.
+* No project check compares the registers of the resynthesis with those of
+  release 2.1. The figure above was read from the two register tables.
+
+Known limits
+~~~~~~~~~~~~
+
+* The reach rule belongs to the base. With the six used groups left out,
+  2,128 cells near the interrupt registers and the output stage lie more
+  than 20 um from a whole core group, so a later change there may need the
+  remaining cells of the used groups or groups farther away.
+* Release 2.1's limits (power and IR estimates on abstract SRAM views, the
+  DRC windows, the untimed clock pins in ``shift`` mode and the power-up
+  order of the resets) hold for release 2.2 too.
+
+
 Release 2.1
 -----------
 
