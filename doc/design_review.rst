@@ -23,7 +23,13 @@ figures. Rows R54 to R58 came from a review of the release 2.1 plan (spare
 cells in the base layers), which recomputes the group area, the reach of the
 placement grid against the core and SRAM outlines, the chain lengths, the
 insertion window and the power. That review found the power goal of 88.0 mW reachable, since the
-SRAM gates save about 32.6 mW and leave about 80.2 mW. Release 1.3 keeps
+SRAM gates save about 32.6 mW and leave about 80.2 mW.
+Rows R59 to R66 came from two readings of the release 2.2 plan (output
+clipping status, a metal-only change) against the release 2.1 RTL of the
+drive FIR and the registers, the register map, the rules for metal-only
+changes, the spare map and the release 2.1 final layout, which work the bit
+from the saturation stage to ``irq``. A row whose run has not yet been made
+on release 2.2 says so as open. Release 1.3 keeps
 floors on every path class at the release 1.2 figures (+32.8 ps setup at SS
 and +14.8 ps hold at FF), unlike R29, because it spends slack and must show
 that it spent none below them. The fixes are part of the Flycatcher-DPD
@@ -717,3 +723,121 @@ release 1.2 on the testbench holds the release 1.1 runs.
        (``make signoff-scripts``) count every spare flop: core insertion
        307.0 to 341.8 ps, skew at most 13.6 ps in the lane and ``hclk``
        domains.
+   * - R59
+     - The plan spoke of four clip conditions, but the rounding clips with
+       two compares per part (rounded value above 8191, below -8192),
+       eight in all, and no register holds them. ``result_i`` reads 8191
+       both for a rounded 8191, which is no clip, and for a rounded 9000.
+       Synthesis may keep each compare as a net or fold it into the gates
+       of every result bit, and the ECO stage would then stop where the
+       base differs, with nothing planned.
+     - serious
+     - The compares are found in the release 2.1 final netlist and each is
+       proved against its RTL expression before the budget is fixed. A
+       missing one is rebuilt from the rounded sum's top bits, and the taps
+       and groups follow from what is found (specification, Output
+       clipping status).
+     - ``make release-2.2-taps`` on the release 2.1 netlist proved 12 nets
+       over all 262,144 values of the sum's bits 30 to 13, each part's
+       above compare in both polarities and its below compare inverted,
+       and the ECO stage checks the driver of each tap (commit 90aaff8).
+       Open: the patched testbench's clip of each part at both rails with
+       rounded values of exactly 8191 and -8192, and the sign-off's equiv
+       and rtl checks of the ECO layout.
+   * - R60
+     - A release 2.1 driver that polls for IRQ_STATUS other than 0 returns
+       early once a pulse clips (0x20), and one that writes all ones to
+       IRQ_ENABLE now enables ``dac_clip``, so a handler that clears only
+       bits 0 to 4 leaves ``irq`` high while pulses clip. The plan said
+       software would see no change.
+     - serious
+     - The change is listed as visible to software. Software must mask
+       IRQ_STATUS to the bits that it handles and write 0 to IRQ_ENABLE
+       bit 5 unless it handles ``dac_clip``.
+     - The interface (Output clipping status) and the integration notes
+       (What changes against release 2.1) state the rule. Open: the
+       patched testbench's reads of both registers before and after a clip
+       with bit 5 disabled, and its write of all ones to IRQ_ENABLE.
+   * - R61
+     - The spare flops have only ``QN``, so with every tap in true polarity
+       the change takes about 21 gates, not 14, and fills two register
+       groups.
+     - minor
+     - The budget is counted from the taps and their polarity, with three
+       to four core groups near the registers.
+     - The ECO stage's report of the spares used by group: 26 cells, 6
+       flops and 20 gates, in groups 12 and 31 by the output stage and 05,
+       09, 15 and 16 by the registers. The flop count is higher than the
+       budget because each part needs a flag flop of its own behind one
+       NAND2. The spare map that ``make release-2.2-views`` wrote marks the
+       26 cells in its ``used`` column.
+   * - R62
+     - The groups nearest the result registers lie 60 to 90 um from those
+       nearest the interrupt registers, far beyond the 20 um of the timing
+       budget, and the net is driven by a spare x1 gate or BUFx2 that
+       cannot be resized. Driven by a flop's ``QN``, it would also carry
+       that flop's scan hop.
+     - minor
+     - The net is driven by a spare buffer, repeated through the buffers of
+       groups on its way where its extracted slew needs it, and timed
+       against both floors. A group used this way counts as used.
+     - The link is the BUFx2 of group 12 with 90.9 um of wire to group 16
+       and no repeater. ``eco/2.2/time_change.tcl`` on the flow's own
+       extraction of the ECO layout reads 94.4 ps of slew at its far pin at
+       SS. Open: the sign-off's electrical check and the margins by class
+       of release 2.2 in both modes.
+   * - R63
+     - ``irq`` leaves through the ``hclk`` synchronizer of ``irq_level``,
+       and ``core_clk`` and ``hclk`` are asynchronous, so one core edge
+       reaches ``irq`` at one of two ``hclk`` edges. A testbench that
+       expects one edge fails at some phases or covers only one.
+     - minor
+     - The set edge of the bit is given in core edges (edge 10, with
+       ``dac_data``) and ``irq`` as a bound of one core cycle plus 3
+       ``hclk`` cycles, as for bits 0 to 4.
+     - The specification and the interface (Output clipping status). Open:
+       the patched testbench's check of that bound at several clock
+       phases.
+   * - R64
+     - In release 2.1 every spare flop captures 0 from its tie-low cell. In
+       release 2.2 the used spare flops, ``irq_level`` and response bit 5
+       capture new functions in the same chain order and length, so
+       release 2.1 patterns fail on good release 2.2 parts.
+     - minor
+     - Scan patterns must be generated from the release 2.2 netlist.
+     - The integration notes (What changes against release 2.1, and Scan).
+       Open: the scan shift simulation through every chain on the release
+       2.2 netlist (``signoff-scan-check`` in ``make signoff``).
+   * - R65
+     - A core reset lasts at least 50 core cycles, and zeros reach the sum
+       registers about 11 edges into it, so a clip ANDed with the fill
+       condition equals the clip for every legal reset and the flags' reset
+       value is never seen. Mutants that remove either term survive every
+       legal test, while each term adds a gate level and a short hold path
+       on the edge-9 nets.
+     - minor
+     - No fill term and no reset on the clip flags, with the pipeline flush
+       stated in the specification beside the minimum reset length. The
+       taps are taken where the compare nets have slack, with at most one
+       gate level in front of the first spare flop.
+     - The specification (Output clipping status) and the ECO stage, which
+       puts one NAND2 in front of each flag flop. Open: the patched
+       testbench's reset cases (the bit stays 0 from the reset until the
+       first clipping sample), the mutants of the patched RTL, and the
+       margins by class.
+   * - R66
+     - Feeding ``irq_level`` from six enabled bits and adding bit 5 to the
+       read data moves the data inputs of two base registers onto nets
+       driven by spares. The release 2.1 rule allowed only ``spare_`` cells
+       to be connected, and the frozen table did not keep the netlist, so
+       the change would either fail the spare connection check or leave
+       these moves unchecked.
+     - minor
+     - The rule is amended: a change may also move input pins of base cells
+       onto nets driven by spares, naming each. The frozen table keeps the
+       netlist with the used spares and the two moved pins as its only
+       exceptions, each with its reason.
+     - The integration notes (Metal-only changes) name the two pins, the
+       ECO stage's log moves exactly those two, and
+       ``signoff/release_2.2.toml`` lists them under the frozen table's
+       exceptions. Open: the frozen check of release 2.2.
