@@ -1835,8 +1835,8 @@ base differs.
 
 Spare cells. The stage takes each cell from the free spare of its kind
 nearest the cells that it joins, in the core groups only. It uses 26 cells,
-6 flops and 20 gates, in six groups. Groups 12 and 31 stand by the result
-registers of phase 0 and phase 1, and groups 05, 09, 15 and 16 by the
+6 flops and 20 gates, in six groups. Groups 12 and 31 stand by the rounding
+logic of phase 0 and of phase 1, and groups 05, 09, 15 and 16 by the
 interrupt registers.
 
 .. list-table::
@@ -1850,8 +1850,8 @@ interrupt registers.
    * - 12
      - x = 194 to 200, y = 54.7
      - 2 flops, 2 NAND2, OAI22, NOR2, BUFx2
-     - Clip flags of both parts of phase 0, the OR of all four flags, and
-       the link buffer
+     - Clip flags of both parts of phase 0, the inverted OR of all four
+       flags, and the link buffer
    * - 31
      - x = 209 to 215, y = 99.8
      - 2 flops, 2 NAND2, OAI22
@@ -1899,10 +1899,10 @@ the inverted reset. Each reset input takes the branch of the core reset
 tree nearest its gate.
 
 Link. The flags of phase 1 reach the OR in group 12 over 60.7 um of wire
-from the OAI22 of group 31, and the OR leaves group 12 through its BUFx2
-for the interrupt registers, 90.9 um of wire on M5 to M7 to the AOI22 of
-group 16 (lengths of the routed nets in the final DEF of the ECO stage).
-The buffer drives the link alone, without a repeater. On the flow's own
+from the OAI22 of group 31. The inverted OR, low on a clip, leaves group 12
+through its BUFx2 for the interrupt registers, over 90.9 um of wire on M5
+to M7 to the AOI22 of group 16 (lengths of the routed nets in the final DEF
+of the ECO stage). The buffer drives the link alone, without a repeater. On the flow's own
 extraction of the ECO layout, ``eco/2.2/time_change.tcl`` reads a slew of
 94.4 ps at the link's far pin at SS in ``func``, and 96.7 ps at the end of
 the phase 1 net, well inside the signal slew limit.
