@@ -168,7 +168,8 @@ from = ["core_rst_n", "hresetn", "rx_rst_n*"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into its domain's reset synchronizer"
 
-# hand-off views of release 2.2, written by make views from the ECO layout
+# hand-off views of release 2.2, written by make release-2.2-views from the ECO layout
+# The netlist joins them, since scan patterns must come from it.
 [[rebuilt]]
 committed = "views/2.2/*.lef"
 built = "build/release_2.2/views/*.lef"
@@ -188,6 +189,10 @@ built = "build/release_2.2/views/*.csv"
 [[rebuilt]]
 committed = "views/2.2/*.rst"
 built = "build/release_2.2/views/*.rst"
+
+[[rebuilt]]
+committed = "views/2.2/*.v"
+built = "build/release_2.2/views/*.v"
 
 # unreachable branches
 [[coverage.exclude]]
