@@ -73,22 +73,23 @@ latency-passes-10:
 	@echo "$@: every run passed at 10 cycles"
 
 # Show the bench catching the hazards of the third multiplier stage
-# A weight written at the edge of its next same-phase filter read leaves
-# that filter a stale weight, which shows first in the error power. A run
-# that ends three phases early drops the last sample's writes of taps 2 and
-# 3, and the run's last sample has phase 1, so coefficient slot 6 is the
-# first wrong one. A valid pipeline one stage short raises dac_valid one
+# The workload's first training is a pass of one sample from zero weights,
+# whose error power and weights are compared before its status. A weight
+# written at the edge of its next same-phase filter read lands after that
+# pass has rounded its weights, and a run that ends three phases early drops
+# the sample's writes of taps 2 and 3, so both fail first on a TRAIN_COEF
+# word of that pass. A valid pipeline one stage short raises dac_valid one
 # edge early, against the drive checker's rise rule.
 #
 # A pass that ends before its last error square is added reports E without
-# that square and starts the next pass's sum from it. The workload trains
-# one pass, whose last sample adds exactly 1 to E, so TRAIN_ERROR reads one
-# less than the model. The message keeps both values, because the late
-# write also fails first on TRAIN_ERROR.
-HAZARD_MESSAGE_late_write := workload: TRAIN_ERROR (0x00d8) reads
-HAZARD_MESSAGE_early_end := workload: TRAIN_COEF6 (0x00f8) reads
+# that square and starts the next pass's sum from it. The one-sample pass has
+# no square but its last, so it reads 0 against several thousand, where a
+# converged pass can miss by one LSB. Each message names the failing check
+# and leaves out the values.
+HAZARD_MESSAGE_late_write := workload: one-sample pass: TRAIN_COEF
+HAZARD_MESSAGE_early_end := workload: one-sample pass: TRAIN_COEF
 HAZARD_MESSAGE_short_valid := drive_checker: dac_valid rose at edge 14 after core_rst_n, with a drive latency of 10 cycles
-HAZARD_MESSAGE_late_square := workload: TRAIN_ERROR (0x00d8) reads 0x0000306e, expected 0x0000306f
+HAZARD_MESSAGE_late_square := workload: one-sample pass: TRAIN_ERROR
 
 .PHONY: hazard-cases hazard-fails-late-write hazard-fails-early-end hazard-fails-short-valid hazard-fails-late-square
 

@@ -934,6 +934,9 @@ module flycatcher_dpd_tb;
     delay = recorded_delay();
     $display("[%s] recording started at cycle %0d, nominal D %0d", test_name, record_cycle, delay);
 
+    // Train on the loudest sample alone
+    one_sample_pass(delay);
+
     // Time two trainings
     write_register(IRQ_ENABLE, 32'h1 << TRAIN_DONE);
     write_register(IRQ_STATUS, 32'h1f);
@@ -956,6 +959,72 @@ module flycatcher_dpd_tb;
     $display("FIGURE fir_taps %0d", data[2:0]);
     $display("FIGURE train_cycles_per_sample %0.2f",
              (long_time - short_time) / core_period / real'(1088 - 64));
+  endtask
+
+  // Train one pass on one loud sample
+  // From zero weights the pass's only error is 8 times the reference sample,
+  // and its error power is the square of that. A pass that ends before its
+  // last square is added therefore reads 0 instead of several thousand,
+  // where a long converged pass misses by about one LSB. The error power and
+  // the weights are read before the status, so that each fault of the last
+  // update fails its own check first.
+  task automatic one_sample_pass(input int delay);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit [255:0] word;
+    longint power;
+    longint loudest;
+    int sample;
+    realtime deadline;
+
+    // Find the loudest reference sample that the delay allows
+    loudest = -1;
+    sample = -1;
+    for (int n = 0; n < BLOCK_SAMPLES; n++)
+      if (train_start_legal(taps, 1, 0, delay, n, n, 1)) begin
+        power = sample_i(reference_block[n]) ** 2 + sample_q(reference_block[n]) ** 2;
+        if (power > loudest) begin
+          loudest = power;
+          sample = n;
+        end
+      end
+    if (sample < 0) begin
+      fail($sformatf("no sample can be trained alone at D %0d", delay));
+      return;
+    end
+
+    // Train it
+    train_begin(delay, sample, sample, 0, 256, 1, 0, 0);
+    deadline = $realtime + 120 * hclk_period + 2 * (taps + 7) * core_period;
+    do begin
+      hclk_cycles(10);
+      read_register(TRAIN_STATUS, status);
+      if (status[0] && $realtime > deadline) begin
+        fail($sformatf("one-sample training still busy, TRAIN_STATUS 0x%08h", status));
+        return;
+      end
+    end while (status[0]);
+
+    // Compare the error power and the weights
+    read_register(TRAIN_ERROR, data);
+    if (data !== training_model.error_power)
+      fail($sformatf("one-sample pass: TRAIN_ERROR reads 0x%08h, expected 0x%08h (sample %0d)", data,
+                     training_model.error_power, sample));
+    if (training_model.error_power < 1024)
+      fail($sformatf("one-sample pass: the error power of sample %0d is only %0d", sample,
+                     training_model.error_power));
+    word = training_model.coefficient_word();
+    for (int slot = 0; slot < 8; slot++) begin
+      read_register(TRAIN_COEF + 4 * slot, data);
+      if (data !== word[32 * slot +: 32])
+        fail($sformatf("one-sample pass: TRAIN_COEF%0d reads 0x%08h, expected 0x%08h (sample %0d)", slot, data,
+                       word[32 * slot +: 32], sample));
+    end
+
+    // Compare the rest
+    train_finish(1);
+    $display("[%s] one-sample pass on sample %0d at D %0d: error power %0d", test_name, sample, delay,
+             training_model.error_power);
   endtask
 
   // Time one training
