@@ -599,15 +599,18 @@ release 1.2 on the testbench holds the release 1.1 runs.
        interrupt) falls at the update period's last phase, after the last
        weight write, and both squares of a sample enter the sum within its
        own update period.
-     - ``make hazard-cases`` in CI: ``tests/cases/hazard_early_end`` ends
-       the run and the pass at phase TAPS + 3, and the bench fails on
-       TRAIN_COEF6. ``tests/cases/hazard_late_write`` holds every weight
-       write back five cycles, onto its next same-phase read, and the bench
-       fails on TRAIN_ERROR. ``tests/cases/hazard_late_square`` latches the
-       error power before the pass's last error square and carries that
-       square into the next pass's sum, and the bench fails on TRAIN_ERROR
-       (one LSB short in the workload's first training); it is also a
-       fault entry of the release 2.1 sign-off.
+     - ``make hazard-cases`` in CI, against the workload's first training,
+       a directed pass of one loud sample from zero weights.
+       ``tests/cases/hazard_early_end`` ends the run and the pass at phase
+       TAPS + 3, and ``tests/cases/hazard_late_write`` holds every weight
+       write back five cycles, onto its next same-phase read; the bench
+       fails both on a TRAIN_COEF word of that pass.
+       ``tests/cases/hazard_late_square`` latches the error power before the
+       pass's last error square and carries that square into the next
+       pass's sum, and the bench fails on that pass's TRAIN_ERROR, which
+       reads 0 against 10,744 (0x29f8). Each message names the failing check
+       without its values. The four hazard cases are fault entries of the release
+       2.1 and 2.2 sign-offs.
    * - R51
      - The swap back to LVT after the slew repair tested only the floor. An
        SLVT driver on a long routed net whose slew sits just outside the
