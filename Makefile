@@ -200,13 +200,14 @@ clean-flow:
 # Each step runs even when an earlier one failed, so one run lists every miss.
 # The earlier releases get their sign-off's source checks on the rebuilt
 # copies, after the copies' own check and its failing case.
-CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-2.1 ci-2.0 ci-1.3 ci-1.2 ci-1.0 ci-1.1
+CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-releases
+CI_RELEASES := ci-2.1 ci-2.0 ci-1.3 ci-1.2 ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 RELEASE := 2.2
 SIGNOFF_CONFIG := signoff/release_$(RELEASE).toml
 SIGNOFF_OUT := $(BUILD)/signoff/release_$(RELEASE)
 
-.PHONY: ci ci-signoff ci-bench ci-gates signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
+.PHONY: ci ci-releases ci-2.1 ci-signoff ci-bench ci-gates signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
     signoff-hold-buffers release-views
 
 ci:
@@ -221,6 +222,11 @@ ci:
 
 ci-signoff: $(if $(filter 2.2,$(RELEASE)),release-2.2-sources)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci
+
+# Source checks of the earlier releases, four at a time
+# Each runs even when another failed, and its output is kept together.
+ci-releases:
+	$(MAKE) --no-print-directory -j 4 -k -O $(CI_RELEASES)
 
 # Source checks of release 2.1, the base of release 2.2
 ci-2.1:
