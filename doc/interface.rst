@@ -907,8 +907,9 @@ which a clearing write takes effect wins, as for bits 0 to 4, so no clip is
 lost.
 
 Count edge 0 at the input register edge that captures the clipping cycle's
-samples. The bit reads 1 from edge 10, the edge at which that cycle's
-clipped samples enter ``dac_data``. With IRQ_ENABLE bit 5 set, ``irq``
+samples. The bit reads 1 from edge 10, the edge at which the DAC port
+register takes that cycle's clipped result onto ``dac_data``, so it is set
+0 core edges after the port register edge of the clipped result. With IRQ_ENABLE bit 5 set, ``irq``
 rises within one core cycle plus 3 ``hclk`` cycles of edge 10, the same
 bound as for bits 0 to 4 (Host interface). The core registers the
 interrupt level one core edge after the status bit, and the slave passes it
