@@ -311,6 +311,6 @@ signoff-run: release-2.0-finish
 
 # Copy the text views into views/ for the sign-off's rebuilt check
 release-views: views
-	rm -rf views/$(RELEASE) && mkdir -p views/$(RELEASE)
-	cp $(addprefix $(VIEWS_DIR)/*.,lef lib sdc csv rst) views/$(RELEASE)/
-	@ls views/$(RELEASE)
+	rm -rf views/2.1 && mkdir -p views/2.1
+	cp $(addprefix $(VIEWS_DIR)/*.,lef lib sdc csv rst) views/2.1/
+	@ls views/2.1

@@ -119,7 +119,8 @@ views: $(if $(filter $(BUILD)/final,$(FINAL_DIR)),finish)
 	@$(call stamp,'# $(VIEW_HEADER)',$(VIEW_WORK)/spares.csv,$(VIEWS_DIR)/$(DESIGN)_spares.csv)
 
 	@echo "views: copying the layout, netlist and wires"
-	@cp $(VIEW_LAYOUT).gds $(VIEW_LAYOUT).v $(VIEWS_DIR)/
+	@cp $(VIEW_LAYOUT).gds $(VIEWS_DIR)/
+	@$(call stamp,'// $(VIEW_HEADER)',$(VIEW_LAYOUT).v,$(VIEWS_DIR)/$(DESIGN).v)
 	@cp $(VIEW_LAYOUT).spef $(VIEWS_DIR)/$(DESIGN)_slow.spef
 	@cp $(VIEW_LAYOUT).spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
 	@ls $(VIEWS_DIR)

@@ -101,6 +101,29 @@ for box in groups.values():
     top.shapes(spare_layer).insert(box.enlarged(1.0, 1.0))
 print(f"picture: {len(groups)} spare groups marked")
 
+# Mark the spares and wires of a metal-only change
+# CHANGE_CELLS and CHANGE_NETS name files of one name a line; without them
+# the picture is that of the base.
+change_cells = set(open(os.environ["CHANGE_CELLS"]).read().split()) if os.environ.get("CHANGE_CELLS") else set()
+change_nets = set(open(os.environ["CHANGE_NETS"]).read().split()) if os.environ.get("CHANGE_NETS") else set()
+change_layer = layout.layer(1021, 0)
+if change_cells:
+    for instance in top.each_inst():
+        name = instance.property(options.lefdef_config.instance_property_name)
+        if name in change_cells:
+            point = instance.dcplx_trans * pya.DPoint(0, 0)
+            top.shapes(change_layer).insert(pya.DBox(point, point).enlarged(1.5, 1.5))
+if change_nets:
+    wires = 0
+    for index in layout.layer_indexes():
+        if not re.fullmatch(r"M[2-7]", layout.get_info(index).name or ""):
+            continue
+        for shape in top.shapes(index).each():
+            if shape.property(options.lefdef_config.net_property_name) in change_nets:
+                top.shapes(change_layer).insert(shape.dbbox().enlarged(0.4, 0.4))
+                wires += 1
+    print(f"picture: {len(change_cells)} changed cells and {wires} wire shapes of {len(change_nets)} nets marked")
+
 # Draw SRAM outlines and labels on layers that the kit leaves free
 label_layer = layout.layer(1000, 0)
 for kind, label, box in srams:
@@ -150,6 +173,8 @@ for number, kind in enumerate(kinds):
     show(pya.LayerInfo(1001 + number, 0), kinds[kind], "#303030")
 show(pya.LayerInfo(1010, 0), "#ffffff", "#ffffff")
 show(pya.LayerInfo(1020, 0), "#d62728", "#d62728")
+if change_cells or change_nets:
+    show(pya.LayerInfo(1021, 0), "#1a1a80", "#1a1a80")
 show(pya.LayerInfo(1000, 0), "#202020", "#202020")
 
 # Save the picture at the die's aspect ratio

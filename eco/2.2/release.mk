@@ -50,6 +50,7 @@ release-2.2-taps-fails: finish
 
 # Connect the spares on the routed release 2.1 database, then check,
 # extract, stream and draw it as the finish stage does
+# The picture marks the spares used and the wires of the rerouted nets.
 RELEASE_2.2_LAYOUT := $(RELEASE_2.2_DIR)/final
 RELEASE_2.2_FINAL := $(RELEASE_2.2_LAYOUT)/$(DESIGN)
 
@@ -63,7 +64,10 @@ define release_2.2_layout
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(RELEASE_2.2_FINAL).def -rd gds_file=$(RELEASE_2.2_FINAL).gds \
 	    -rd platform_dir=$(PLATFORM_DIR) -rd top=$(DESIGN) -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
 	    > $(RELEASE_2.2_LAYOUT)/gds.log 2>&1 && tail -3 $(RELEASE_2.2_LAYOUT)/gds.log && \
+	grep '^clip_eco: nets rerouted' $(RELEASE_2.2_LAYOUT)/clip_eco.log | cut -d: -f3 | tr ' ' '\n' | grep . \
+	    > $(RELEASE_2.2_LAYOUT)/clip_eco_nets.txt && \
 	INPUT=$(RELEASE_2.2_FINAL).def RESULT=$(RELEASE_2.2_LAYOUT)/layout.png \
+	    CHANGE_CELLS=$(RELEASE_2.2_LAYOUT)/clip_eco_spares.txt CHANGE_NETS=$(RELEASE_2.2_LAYOUT)/clip_eco_nets.txt \
 	    $(PICTURE) flow/picture.py > $(RELEASE_2.2_LAYOUT)/picture.log 2>&1
 endef
 
@@ -102,6 +106,13 @@ release-2.2-views: release-2.2-layout release-2.2-links
 	$(RELEASE_2.2_MAKE) -o finish views SPARE_USED=$(RELEASE_2.2_LAYOUT)/clip_eco_spares.txt
 	$(MAKE) --no-print-directory mask-list MASK_LIST=$(RELEASE_2.2_VIEWS)/work/masks.rst
 	@$(call stamp,'.. $(MASK_HEADER)' '',$(RELEASE_2.2_VIEWS)/work/masks.rst,$(RELEASE_2.2_VIEWS)/$(DESIGN)_masks.rst)
+
+# Copy the text views into views/2.2, which the sign-off compares with
+.PHONY: release-2.2-release-views
+
+release-2.2-release-views: release-2.2-views
+	rm -rf views/2.2 && mkdir -p views/2.2
+	cp $(foreach kind,lef lib sdc csv rst v,$(RELEASE_2.2_VIEWS)/*.$(kind)) views/2.2/
 
 release-2.2-signoff-run: release-2.2-sources
 	signoff run signoff/release_2.2.toml --out $(RELEASE_2.2_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
