@@ -107,3 +107,21 @@ release_2.1,synth_cells,45043
 release_2.1,timed_endpoints,34420
 release_2.1,train_cycles_over_taps,7
 release_2.1,wire_length_um,323163
+release_2.2,bench_drive_latency_cycles,10
+release_2.2,bench_drive_samples_per_cycle,2
+release_2.2,bench_fir_taps,4
+release_2.2,bench_train_cycles_per_sample,11
+release_2.2,cell_area_um2,7587.52
+release_2.2,core_area_um2,25463.2
+release_2.2,die_area_um2,28060.4
+release_2.2,excepted_endpoints,872
+release_2.2,exceptions,19
+release_2.2,hold_slack_ns,0.017976
+release_2.2,max_delays_ns,0.7
+release_2.2,period_ns,0.8
+release_2.2,power_mw,91.0883
+release_2.2,setup_slack_ns,0.038618
+release_2.2,synth_cells,45219
+release_2.2,timed_endpoints,34432
+release_2.2,train_cycles_over_taps,7
+release_2.2,wire_length_um,323808

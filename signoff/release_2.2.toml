@@ -33,6 +33,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# recorded, not bounded
+[[goal]]
+figure = "nets_rerouted"
+
 [files]
 synth = "build/release_2.2/synth/flycatcher_dpd.v"
 def = "build/release_2.2/final/flycatcher_dpd.def"
