@@ -63,7 +63,8 @@ Masks. Only metal and via layers change, and every other mask of release
 2.1 is reused. The mask list in the views (``flycatcher_dpd_masks.rst``)
 names every GDS layer that differs from release 2.1, from a layer-by-layer
 comparison of the two GDS files, and its script fails where any other layer
-differs.
+differs. Twelve masks change: M2 to M7 and V1 to V6. M1, M8, M9, V7, V8
+and every base layer are those of release 2.1.
 
 Spare cells. The change uses 26 spare cells of six core groups, 6 flops and
 20 gates, and moves the data inputs of two base registers onto nets driven

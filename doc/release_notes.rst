@@ -169,14 +169,13 @@ Open items
   layout, so its equiv, rtl, frozen, bench, mutants and timing checks, the
   margins by class, the four-state check with the new registers and the
   scan shift on the release 2.2 netlist are not recorded here.
-* The testbench and model patches for ``dac_clip`` (the clip of each part
-  at both rails, the rounded values of exactly 8191 and -8192, a clearing
-  write with and without a clip, both registers before and after a clip,
-  the ``irq`` bound at several clock phases and the reset cases) are not
-  part of this entry, and the set edge of edge 10 and the ``irq`` bound
-  rest on the RTL until the bench measures them.
-* The mask list of ``views/2.2`` and the committed views of release 2.2 are
-  not part of this entry.
+* The testbench and model patches (``eco/2.2/tb.patch``,
+  ``eco/2.2/model.patch``) clip each part at both rails, check the rounded
+  values of exactly 8191 and -8192, a clearing write with and without a
+  clip, both registers before and after a clip, the ``irq`` bound at 16
+  clock phases and the reset cases. The bench measured the set edge at the
+  DAC port register edge of the clipped result, and ``irq`` 5.9 to 8.2 ns
+  after it (bound 8.3 ns at 0.8 ns and 2.5 ns clocks).
 * No project check compares the registers of the resynthesis with those of
   release 2.1. The figure above was read from the two register tables.
 
