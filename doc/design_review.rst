@@ -744,9 +744,13 @@ release 1.2 on the testbench holds the release 1.1 runs.
        over all 262,144 values of the sum's bits 30 to 13, each part's
        above compare in both polarities and its below compare inverted,
        and the ECO stage checks the driver of each tap (commit 90aaff8).
-       Open: the patched testbench's clip of each part at both rails with
-       rounded values of exactly 8191 and -8192, and the sign-off's equiv
-       and rtl checks of the ECO layout.
+       ``make release-2.2-taps-fails`` shows the proof stopping on a
+       renamed sum register. The patched testbench clips each part at both
+       rails and leaves the bit clear at exactly 8191 and -8192. The
+       sign-off's equiv check proves the ECO layout against the resynthesis
+       of the patched RTL with every point decided (``runs/release_2.2.rst``).
+       Open: the sign-off's rtl check of the ECO layout against the patched
+       RTL fails on 74 registers (``runs/release_2.2.rst``).
    * - R60
      - A release 2.1 driver that polls for IRQ_STATUS other than 0 returns
        early once a pulse clips (0x20), and one that writes all ones to
@@ -758,9 +762,9 @@ release 1.2 on the testbench holds the release 1.1 runs.
        IRQ_STATUS to the bits that it handles and write 0 to IRQ_ENABLE
        bit 5 unless it handles ``dac_clip``.
      - The interface (Output clipping status) and the integration notes
-       (What changes against release 2.1) state the rule. Open: the
-       patched testbench's reads of both registers before and after a clip
-       with bit 5 disabled, and its write of all ones to IRQ_ENABLE.
+       (What changes against release 2.1) state the rule. The patched
+       testbench reads both registers before and after a clip with bit 5
+       disabled and writes all ones to IRQ_ENABLE (``host_errors`` run).
    * - R61
      - The spare flops have only ``QN``, so with every tap in true polarity
        the change takes about 21 gates, not 14, and fills two register
@@ -787,8 +791,9 @@ release 1.2 on the testbench holds the release 1.1 runs.
      - The link is the BUFx2 of group 12 with 90.9 um of wire to group 16
        and no repeater. ``eco/2.2/time_change.tcl`` on the flow's own
        extraction of the ECO layout reads 94.4 ps of slew at its far pin at
-       SS. Open: the sign-off's electrical check and the margins by class
-       of release 2.2 in both modes.
+       SS. The sign-off's electrical check passed, and the margins by class
+       of release 2.2 meet both floors in both modes (``make signoff``,
+       ``runs/release_2.2.rst``).
    * - R63
      - ``irq`` leaves through the ``hclk`` synchronizer of ``irq_level``,
        and ``core_clk`` and ``hclk`` are asynchronous, so one core edge
@@ -798,9 +803,9 @@ release 1.2 on the testbench holds the release 1.1 runs.
      - The set edge of the bit is given in core edges (edge 10, with
        ``dac_data``) and ``irq`` as a bound of one core cycle plus 3
        ``hclk`` cycles, as for bits 0 to 4.
-     - The specification and the interface (Output clipping status). Open:
-       the patched testbench's check of that bound at several clock
-       phases.
+     - The specification and the interface (Output clipping status). The
+       patched testbench checks that bound at 16 clock phases: ``irq`` rose
+       5.9 to 8.2 ns after the set edge (bound 8.3 ns).
    * - R64
      - In release 2.1 every spare flop captures 0 from its tie-low cell. In
        release 2.2 the used spare flops, ``irq_level`` and response bit 5
@@ -809,8 +814,9 @@ release 1.2 on the testbench holds the release 1.1 runs.
      - minor
      - Scan patterns must be generated from the release 2.2 netlist.
      - The integration notes (What changes against release 2.1, and Scan).
-       Open: the scan shift simulation through every chain on the release
-       2.2 netlist (``signoff-scan-check`` in ``make signoff``).
+       The scan shift simulation passed through all 8 chains on the
+       release 2.2 netlist (``signoff-scan-check`` in ``make signoff``,
+       ``runs/release_2.2.rst``).
    * - R65
      - A core reset lasts at least 50 core cycles, and zeros reach the sum
        registers about 11 edges into it, so a clip ANDed with the fill
@@ -824,10 +830,11 @@ release 1.2 on the testbench holds the release 1.1 runs.
        taps are taken where the compare nets have slack, with at most one
        gate level in front of the first spare flop.
      - The specification (Output clipping status) and the ECO stage, which
-       puts one NAND2 in front of each flag flop. Open: the patched
-       testbench's reset cases (the bit stays 0 from the reset until the
-       first clipping sample), the mutants of the patched RTL, and the
-       margins by class.
+       puts one NAND2 in front of each flag flop. The patched testbench's
+       reset cases keep the bit at 0 from the reset until the first
+       clipping sample, the sign-off's mutants of the patched RTL were all
+       caught (30 of 30), and the margins by class meet both floors
+       (``runs/release_2.2.rst``).
    * - R66
      - Feeding ``irq_level`` from six enabled bits and adding bit 5 to the
        read data moves the data inputs of two base registers onto nets
@@ -843,4 +850,5 @@ release 1.2 on the testbench holds the release 1.1 runs.
      - The integration notes (Metal-only changes) name the two pins, the
        ECO stage's log moves exactly those two, and
        ``signoff/release_2.2.toml`` lists them under the frozen table's
-       exceptions. Open: the frozen check of release 2.2.
+       exceptions. The frozen check of release 2.2 passed 8 of 8 with those
+       28 exceptions (``runs/release_2.2.rst``).
