@@ -361,6 +361,38 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,466
      - ``release_2.1.rst``
+   * - Release 2.2 ECO layout, trial before the committed script
+     - before 174e8a6
+     - ECO stage and the flow's margins, read data bit 5 and clock-gate
+       enables under their floors
+     - +26.2 (enables)
+     - not run
+     - +12.6 (read bit 5)
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.2.rst``
+   * - Release 2.2 ECO layout, sign-off of the working tree
+     - 90aaff8
+     - whole sign-off and project checks, rtl failed, views and record not
+       yet committed
+     - +38.6
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.2.rst``
+   * - Release 2.2 rtl check again, then with --only and --record
+     - 90aaff8, f63bbda
+     - rtl failed again on its own; the record runs wrote 18 figures
+     - +38.6
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.2.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own. The 1.25 GHz trial is timed on
