@@ -162,20 +162,27 @@ Contents
   ``eco/2.2/time_change.tcl`` and ``eco/2.2/release.mk``.
 * ``signoff/release_2.2.toml`` and ``releases/release_2.2.json``.
 
+Verification
+~~~~~~~~~~~~
+
+The testbench and model patches (``eco/2.2/tb.patch``,
+``eco/2.2/model.patch``) clip each part at both rails, check the rounded
+values of exactly 8191 and -8192, a clearing write with and without a
+clip, both registers before and after a clip, the ``irq`` bound at 16
+clock phases and the reset cases. The bench measured the set edge at the
+DAC port register edge of the clipped result, and ``irq`` 5.9 to 8.2 ns
+after it (bound 8.3 ns at 0.8 ns and 2.5 ns clocks).
+
 Open items
 ~~~~~~~~~~
 
-* The whole sign-off of release 2.2 (``make signoff``) has not run on this
-  layout, so its equiv, rtl, frozen, bench, mutants and timing checks, the
-  margins by class, the four-state check with the new registers and the
-  scan shift on the release 2.2 netlist are not recorded here.
-* The testbench and model patches (``eco/2.2/tb.patch``,
-  ``eco/2.2/model.patch``) clip each part at both rails, check the rounded
-  values of exactly 8191 and -8192, a clearing write with and without a
-  clip, both registers before and after a clip, the ``irq`` bound at 16
-  clock phases and the reset cases. The bench measured the set edge at the
-  DAC port register edge of the clipped result, and ``irq`` 5.9 to 8.2 ns
-  after it (bound 8.3 ns at 0.8 ns and 2.5 ns clocks).
+* The sign-off's rtl check of the ECO layout against the patched RTL
+  fails on the top bits of the sum registers, whose logic the change
+  leaves as it was, and on the two moved registers (README, open items). It stands open
+  with a reason that starts with ``tool:``, and the equiv check against the
+  resynthesis and the resynthesis's own proof stand in, so release 2.2
+  ends SIGNOFF OPEN. Every other check of the sign-off and every project
+  check of release 2.1 pass on it (``runs/release_2.2.rst``).
 * No project check compares the registers of the resynthesis with those of
   release 2.1. The figure above was read from the two register tables.
 
