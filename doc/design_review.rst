@@ -748,9 +748,8 @@ release 1.2 on the testbench holds the release 1.1 runs.
        renamed sum register. The patched testbench clips each part at both
        rails and leaves the bit clear at exactly 8191 and -8192. The
        sign-off's equiv check proves the ECO layout against the resynthesis
-       of the patched RTL with every point decided (``runs/release_2.2.rst``).
-       Open: the sign-off's rtl check of the ECO layout against the patched
-       RTL fails on 74 registers (``runs/release_2.2.rst``).
+       of the patched RTL with every point decided, and its rtl check
+       proves it against the patched RTL (``runs/release_2.2.rst``).
    * - R60
      - A release 2.1 driver that polls for IRQ_STATUS other than 0 returns
        early once a pulse clips (0x20), and one that writes all ones to

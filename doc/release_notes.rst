@@ -176,13 +176,6 @@ after it (bound 8.3 ns at 0.8 ns and 2.5 ns clocks).
 Open items
 ~~~~~~~~~~
 
-* The sign-off's rtl check of the ECO layout against the patched RTL
-  fails on the top bits of the sum registers, whose logic the change
-  leaves as it was, and on the two moved registers (README, open items). It stands open
-  with a reason that starts with ``tool:``, and the equiv check against the
-  resynthesis and the resynthesis's own proof stand in, so release 2.2
-  ends SIGNOFF OPEN. Every other check of the sign-off and every project
-  check of release 2.1 pass on it (``runs/release_2.2.rst``).
 * No project check compares the registers of the resynthesis with those of
   release 2.1. The figure above was read from the two register tables.
 

@@ -383,9 +383,30 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,588
      - ``release_2.2.rst``
-   * - Release 2.2 rtl check again, then with --only and --record
+   * - Release 2.2 rtl check again, once with [[retimed]], and the record
      - 90aaff8, f63bbda
-     - rtl failed again on its own; the record runs wrote 18 figures
+     - rtl failed twice on a loaded machine; the record runs wrote 18
+       figures
+     - +38.6
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.2.rst``
+   * - Release 2.1 signed off from the release 2.2 checkout
+     - d52462d
+     - whole sign-off with --release and project checks, SIGNOFF PASS
+     - +39.5
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.2.rst``
+   * - Release 2.2 sign-off of a clean clone
+     - bafc87a
+     - sign-off run, SIGNOFF PASS; project checks in the working tree
      - +38.6
      - 0
      - +18.0

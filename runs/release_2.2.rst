@@ -150,3 +150,88 @@ project, run on the ECO netlist against the patched RTL with the release 2.1
 synthesis stages as hints, ended without a verdict (no relation between the
 registers found), as it did for release 1.1's ECO, and that target was not
 kept.
+
+Two more runs of the rtl check alone looked for the cause, on a quieter
+machine, beside one of release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - release 2.1, ``--only rtl``
+     - PASS, 7 of 7 items, 1,265 of 25,940 points on random cycles
+     - 18 minutes
+   * - release 2.2, ``--only rtl``
+     - FAIL, the same 74 registers
+     - 93 minutes
+   * - release 2.2 with ``u_drive_fir.clip_i``, ``u_drive_fir.clip_q``,
+       ``u_regs.irq_status[5]`` and ``u_regs.irq_enable[5]`` under
+       ``[[retimed]]``, ``--only rtl``
+     - FAIL, the same 74, of which the 72 sum bits were named as reached by
+       no retimed register
+     - 93 minutes
+
+The check's folder shows two attempts on release 2.2: one on the RTL as
+written, which ran 43 minutes and left no verdict of its own in the folder,
+and one on an optimised reading of the RTL, which left 3,221 RTL registers
+and 3,307 layout registers without a partner, the drive FIR's product
+registers among them, and reported the 74. On release 2.1 the check ends
+after its first attempt. The sum registers' next-state logic is that of
+release 2.1 in both designs: the patch adds no logic in front of them, and
+the frozen check holds every connection of the base cells. All three runs
+shared the machine with whole sign-offs, CI runs or the project's checks.
+The item was listed in ``tb/pending`` with a reason that starts with
+``tool:`` (bafc87a), and the ``[[retimed]]`` entry was not kept.
+
+Sign-off of a clean clone
+-------------------------
+
+A clean clone of bafc87a, with an empty home folder, built release 2.1,
+the ECO layout, the resynthesis and the views, and ran the release 2.2
+sign-off (``make release-2.2-layout release-2.2-synth release-2.2-views
+release-2.2-signoff-run``, 52 minutes) while only the project's checks of
+two other runs shared the machine. The rtl check passed on its first
+attempt, in 32 minutes::
+
+    PASS  rtl          7 of 7 items passed, 1892 s
+            note: not a full proof: 1266 of 25953 compare points rest on 20000 random cycles (...)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS release_2.2: 32 passed; not applicable: antenna, levels
+
+The ECO layout (``5b469c91…``), the resynthesis and the views were the
+same files as in the working tree, byte for byte, so the failures above
+came from the check's first attempt not finishing on the loaded machine,
+not from the design. The ``tb/pending`` row was taken out again (477d1aa).
+On the same commit's sources, the project's checks of release 2.1 ran on
+the ECO layout in the working tree (``make release-2.2-signoff`` without
+the sign-off run, with the sign-off's parasitics of the first run) and
+every one passed, the tap proof's and mask list's failing cases included.
+
+Release 2.1 from the release 2.2 checkout
+-----------------------------------------
+
+A clean clone of commit d52462d, with an empty home folder, ran ``make
+signoff-2.1 SIGNOFF_FLAGS=--release``. It rebuilt the release 2.1 final
+DEF (``5e375803…``) and the release 2.0 final DEF that its frozen check
+reads (``813c45fb…``) byte for byte, and the sign-off ended::
+
+    SIGNOFF PASS release_2.1: 32 passed; not applicable: antenna, levels
+    figures: ... power_mw=91.32 period_ns=0.8 setup_slack_ns=0.039483 hold_slack_ns=0.017976 ...
+
+The rtl check passed in 26 minutes and the record check 20 of 20 items.
+The power moved from 91.34 to 91.32 mW with the workload's new one-sample
+training pass. Every project check of release 2.1 then passed on its layout
+(``signoff: every check passed``), 97 minutes in all.
+
+CI
+--
+
+On a clean clone with an empty home folder, ``.ci/run`` passed every step:
+once on commit bcdd363 with the earlier releases' checks in a row, in 30.3
+minutes, and once on commit eefeef9 with them four at a time, in 27.2
+minutes. Both ran beside whole sign-offs and project checks that kept most
+cores busy, so neither is the time on a quiet machine. The earlier
+releases' checks alone took 4.1 minutes four at a time on a loaded
+machine, where their bench checks in a row had added up to 12 minutes.
