@@ -4,7 +4,10 @@
 # database the layout. The limits, constraints and goals are release 2.1's.
 include = "signoff/flycatcher_dpd_1g25.limits.toml"
 design = "releases/release_2.2.json"
-patience = 6
+# The rtl check's first attempt on the patched RTL passed in 30 minutes
+# once and gave up after 43 to 46 minutes in four of five runs, so every
+# time-out is given twice release 2.1's.
+patience = 12
 
 # power and area of the grade, spare cells included
 # The change adds no cell, so the cell area is release 2.1's.
