@@ -414,6 +414,16 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,588
      - ``release_2.2.rst``
+   * - Release 2.2 first release run, rtl's first attempt gave up
+     - 477d1aa
+     - whole sign-off with --release, stopped in the rtl check's fallback
+     - +38.6
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.2.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own. The 1.25 GHz trial is timed on

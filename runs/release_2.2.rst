@@ -202,12 +202,27 @@ attempt, in 32 minutes::
 
 The ECO layout (``5b469c91…``), the resynthesis and the views were the
 same files as in the working tree, byte for byte, so the failures above
-came from the check's first attempt not finishing on the loaded machine,
-not from the design. The ``tb/pending`` row was taken out again (477d1aa).
+came from the check's first attempt not finishing, not from the design. The
+``tb/pending`` row was taken out again (477d1aa).
 On the same commit's sources, the project's checks of release 2.1 ran on
 the ECO layout in the working tree (``make release-2.2-signoff`` without
 the sign-off run, with the sign-off's parasitics of the first run) and
 every one passed, the tap proof's and mask list's failing cases included.
+
+Release runs
+------------
+
+The first release run, a clean clone of 477d1aa running ``make signoff
+SIGNOFF_FLAGS=--release`` with an empty home folder and nothing else on
+the machine, rebuilt both layouts byte for byte and passed every check of
+the sign-off up to the IR drop, but the rtl check's first attempt gave up
+after 46 minutes again, and its fallback ran on. The run was stopped there.
+So the first attempt ends at about 43 to 46 minutes whatever the load, and
+on release 2.2 it finished in time once in five runs. The configuration
+of release 2.2 now sets patience 12, twice release 2.1's, which doubles
+every time-out of the sign-off (067fc42).
+
+@RELRUN2@
 
 Release 2.1 from the release 2.2 checkout
 -----------------------------------------
