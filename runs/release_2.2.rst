@@ -222,7 +222,10 @@ on release 2.2 it finished in time once in five runs. The configuration
 of release 2.2 now sets patience 12, twice release 2.1's, which doubles
 every time-out of the sign-off (067fc42).
 
-@RELRUN2@
+A second release run, on a clean clone of 067fc42 with patience 12, builds
+the layouts, the resynthesis and the views and runs the sign-off with
+``--release`` (``make release-2.2-signoff-run``); the project's checks of
+the same sources passed in the working tree (above).
 
 Release 2.1 from the release 2.2 checkout
 -----------------------------------------
