@@ -248,8 +248,9 @@ CI
 
 On a clean clone with an empty home folder, ``.ci/run`` passed every step:
 once on commit bcdd363 with the earlier releases' checks in a row, in 30.3
-minutes, and once on commit eefeef9 with them four at a time, in 27.2
-minutes. Both ran beside whole sign-offs and project checks that kept most
-cores busy, so neither is the time on a quiet machine. The earlier
+minutes, and on commits eefeef9 and 45ef953 with them four at a time, in
+27.2 and 25.7 minutes. Each ran beside whole sign-offs or project checks
+that kept several cores busy, so none is the time on a quiet machine, and
+the 20-minute bound is not shown. The earlier
 releases' checks alone took 4.1 minutes four at a time on a loaded
 machine, where their bench checks in a row had added up to 12 minutes.
