@@ -424,6 +424,16 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,588
      - ``release_2.2.rst``
+   * - Release 2.2 release run, patience 12
+     - 067fc42
+     - sign-off with --release on a clean clone, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.2.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own. The 1.25 GHz trial is timed on

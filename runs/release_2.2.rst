@@ -222,10 +222,23 @@ on release 2.2 it finished in time once in five runs. The configuration
 of release 2.2 now sets patience 12, twice release 2.1's, which doubles
 every time-out of the sign-off (067fc42).
 
-A second release run, on a clean clone of 067fc42 with patience 12, builds
-the layouts, the resynthesis and the views and runs the sign-off with
-``--release`` (``make release-2.2-signoff-run``); the project's checks of
-the same sources passed in the working tree (above).
+The second release run, a clean clone of 067fc42 with an empty home folder,
+built release 2.1 (``5e375803…``), the ECO layout (``5b469c91…``), the
+resynthesis and the views (``make release-2.2-layout release-2.2-synth
+release-2.2-views``) and ran ``make release-2.2-signoff-run
+SIGNOFF_FLAGS=--release`` in 82 minutes. The rtl check's first attempt
+finished in 63 minutes::
+
+    PASS  rtl          7 of 7 items passed, 3800 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS release_2.2: 32 passed; not applicable: antenna, levels
+    figures: ... cell_area_um2=7587.5 wire_length_um=3.2381e+05 power_mw=91.088 period_ns=0.8 setup_slack_ns=0.038618 hold_slack_ns=0.017976 ...
+
+The project's checks were not run in that clone. They passed on the same
+ECO layout and sources in the working tree of bafc87a (above), and the
+configuration's change of patience does not reach them. A single ``make
+signoff SIGNOFF_FLAGS=--release`` with both parts in one clean clone has
+not been run.
 
 Release 2.1 from the release 2.2 checkout
 -----------------------------------------
