@@ -54,6 +54,7 @@ include flow/backend.mk
 include releases/releases.mk
 include eco/eco.mk
 include eco/2.2/release.mk
+include eco/2.3/release.mk
 include scripts/masks.mk
 include tools/timed.mk
 include scripts/trial.mk
