@@ -393,8 +393,8 @@ rules, and ``hreadyout`` is a register output.
 IRQ_STATUS or IRQ_ENABLE within one core cycle plus 3 ``hclk`` cycles.
 
 Within the bound of 16 cycles, the data phase lasts at most 10 cycles with
-OKAY, 11 with an ERROR from the core, 13 for such an ERROR behind another
-access, and 3 for an ERROR that the slave decides alone (Flycatcher-DPD
+OKAY, 12 for such an OKAY behind another access, 11 with an ERROR from the
+core, 13 for such an ERROR behind another access, and 3 for an ERROR that the slave decides alone (Flycatcher-DPD
 specification, Host access). These counts hold in both grades. The core's
 part of an access, 3 core cycles to synchronize and capture the request and
 4 to answer it, takes 6.22 ns at 1.125 GHz and 5.60 ns at 1.25 GHz, within
@@ -592,7 +592,8 @@ writes. An address not listed gets ERROR.
      - 1
      - RW1C
      - 0
-     - ``record_error``, set when a recording ends with an error.
+     - ``record_error``, set when a recording ends with an error or cannot
+       start.
    * -
      -
      - 2
@@ -709,7 +710,7 @@ writes. An address not listed gets ERROR.
      - 0
      - RO
      - 0
-     - ``armed``, waiting for a pulse start.
+     - ``armed``, waiting for the first boundary of the recording.
    * -
      -
      - 1
@@ -868,8 +869,8 @@ Writing REC_CMD with ``arm`` clears ``done``, ``error`` and ``aborted`` and
 sets ``armed``. An abort clears ``armed`` and ``running`` and sets
 ``aborted``. A write with both ``arm`` and ``abort`` at 1 gets ERROR. A
 recording that ends on an alignment loss sets ``error`` and ``record_error``.
-If deskew is not aligned when the recording must start, ``error`` is set and
-``running`` does not rise. An abort sets no IRQ_STATUS bit. An abort written
+If deskew is not aligned when the recording must start, ``error`` and
+``record_error`` are set and ``running`` does not rise. An abort sets no IRQ_STATUS bit. An abort written
 while no recording is armed or running completes with OKAY and changes
 nothing.
 

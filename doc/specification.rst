@@ -484,7 +484,9 @@ Flushing
    any lane is not ready. On entering the state it sends each lane a
    one-cycle ``flush`` pulse, which means "discard the words you hold now".
    Each lane then discards the number of words it held when the flush began,
-   one per core cycle through the normal read path. Deskew moves to searching
+   one per core cycle through the normal read path. Deskew keeps discarding
+   every word that reaches a lane's head while it flushes, so no lane fills
+   while another lane is held in reset. Deskew moves to searching
    once all lanes are ready and have discarded that number.
 
 Searching
@@ -568,15 +570,17 @@ speed grades, so the 1.25 GHz column is the measured time scaled by
    * - Figure
      - 1.125 GHz, measured
      - 1.25 GHz, derived
-   * - Latency from the last lane's word at the port to ``group_valid``
+   * - Latency from the lane clock edge at which the last lane's word appears
+       on its ``rx_data`` port, one lane cycle before the port register takes
+       it, to ``group_valid``
      - 8.00 to 8.89 ns
      - 7.20 to 8.00 ns
    * - Aligned after the core reset is released (192 start and skew cases)
      - within 151 ns
      - within 136 ns
    * - Aligned after a lane reset
-     - within 111 ns
-     - within 100 ns
+     - within 156 ns, derived from the protocol
+     - within 140 ns, derived from the protocol
    * - Words held by a lane while aligned, at 12 words of skew
      - at most 15
      - at most 15
@@ -693,16 +697,23 @@ Recorder
 --------
 
 The host arms a recording, which clears ``done``, so the blocks count as
-invalid from then on. The recording starts at the first pulse start that the
-recorder sees in the cycle in which the arm reaches it or later. A pulse start
-is a boundary cycle at the drive input register. The reference block records
+invalid from then on. The recording starts at the first boundary whose first
+output cycle is the cycle in which the arm reaches the recorder or a later
+one, so a pulse that entered the input register up to one drive latency
+before the arm can be recorded. ``armed`` clears and ``running`` rises at the
+second core edge after the edge at which the DAC port register takes the
+first recorded word. The reference block records
 the output words of the 1,024 consecutive output cycles starting with the
 output cycle of that boundary, whatever ``seq_valid`` was. The capture block
 records the 512 deskewed groups delivered in that same first output cycle or
-later. ``done`` is raised one cycle after both blocks are full.
+later. ``done`` and ``record_done`` are set at the third core edge after the
+later of two edges: the edge at which the DAC port register takes the last
+reference word, and the edge at which deskew delivers the 512th capture
+group.
 
 If deskew is not aligned in the first output cycle, the recording goes
-straight to the error status and ``running`` does not rise. A recording that
+straight to the error status, ``error`` and ``record_error`` are set, and
+``running`` does not rise. A recording that
 is running ends at once with an error status if alignment is lost before the
 capture block is full. A loss after the capture block is full is ignored
 while the reference block completes. The host can abort a recording that is
@@ -799,12 +810,13 @@ bounded by this rate, so pipelining cannot shorten it.
 
 Each pass begins with TAPS - 1 sample periods that only fill the regressor,
 so the previous pass's last update is written before the new pass's first
-filter reads the weights. With the final rounding and the start, a training
-takes about the following number of core cycles::
+filter reads the weights. Without a commit, ``busy`` is set for exactly the
+following number of core cycles, from the edge at which the start takes
+effect::
 
-   (TAPS + 7) * (passes * (n1 - n0 + TAPS) + 2) + 2 * TAPS + 3
+   (TAPS + 7) * (passes * (n1 - n0 + TAPS) + 2) + 2 * TAPS + 1
 
-A commit adds the wait for its SRAM cycle.
+A commit adds 2 cycles and its wait for a free SRAM cycle.
 
 Schedule
 ~~~~~~~~
@@ -1025,6 +1037,8 @@ cycles as its bound for any data phase, which leaves a margin of 3 cycles.
      - Data phase, hclk cycles
    * - OKAY
      - at most 10
+   * - OKAY, behind another access
+     - at most 12
    * - ERROR from the core
      - at most 11
    * - ERROR from the core, behind another access
