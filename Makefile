@@ -55,6 +55,7 @@ include releases/releases.mk
 include eco/eco.mk
 include eco/2.2/release.mk
 include eco/2.3/release.mk
+include eco/2.3/bench.mk
 include scripts/masks.mk
 include tools/timed.mk
 include scripts/trial.mk
@@ -202,13 +203,13 @@ clean-flow:
 # The earlier releases get their sign-off's source checks on the rebuilt
 # copies, after the copies' own check and its failing case.
 CI_STEPS := ci-signoff ci-bench ci-gates ci-flow early release-patch-fails ci-releases
-CI_RELEASES := ci-2.1 ci-2.0 ci-1.3 ci-1.2 ci-1.0 ci-1.1
+CI_RELEASES := ci-2.2 ci-2.1 ci-2.0 ci-1.3 ci-1.2 ci-1.0 ci-1.1
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
-RELEASE := 2.2
+RELEASE := 2.3
 SIGNOFF_CONFIG := signoff/release_$(RELEASE).toml
 SIGNOFF_OUT := $(BUILD)/signoff/release_$(RELEASE)
 
-.PHONY: ci ci-releases ci-2.1 ci-signoff ci-bench ci-gates signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
+.PHONY: ci ci-releases ci-2.2 ci-2.1 ci-signoff ci-bench ci-gates signoff signoff-run signoff-margins xcheck-loop xcheck-loop-netlist signoff-scan-check \
     signoff-hold-buffers release-views
 
 ci:
@@ -221,13 +222,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed = 0
 
-ci-signoff: $(if $(filter 2.2,$(RELEASE)),release-2.2-sources)
+ci-signoff: $(if $(filter 2.2 2.3,$(RELEASE)),release-$(RELEASE)-sources)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci
 
 # Source checks of the earlier releases, four at a time
 # Each runs even when another failed, and its output is kept together.
 ci-releases:
 	$(MAKE) --no-print-directory -j 4 -k -O $(CI_RELEASES)
+
+# Source checks of release 2.2, the base of release 2.3
+ci-2.2: release-2.2-sources
+	signoff run signoff/release_2.2.toml --only $(RELEASE_CI_ONLY) --out $(BUILD)/signoff_ci_2.2
 
 # Source checks of release 2.1, the base of release 2.2
 ci-2.1:
@@ -257,9 +262,10 @@ ci-gates:
 	$(MAKE) --no-print-directory power-units-fails
 
 # Whole sign-off from a clean checkout
-# make signoff builds release 2.1 and the release 2.2 ECO on it and signs off
-# release 2.2 (eco/2.2/release.mk). make signoff-2.1 signs off release 2.1
-# alone, with the checks below. The views come first, since the sign-off
+# make signoff builds release 2.1, the release 2.2 ECO on it and the release
+# 2.3 ECO on that, and signs off release 2.3 (eco/2.3/release.mk).
+# make release-2.2-signoff signs off release 2.2, and make signoff-2.1
+# release 2.1 alone, with the checks below. The views come first, since the sign-off
 # proves the committed ones equal to them. SIGNOFF_FLAGS can add --record or --release. The floors of release
 # 1.3 bind every path class at the grade's clocks, so the faster grade keeps
 # the margins that release 1.3 was signed off with.
@@ -274,7 +280,7 @@ SIGNOFF_CHECKS := signoff-run equivalence-synth signoff-scripts check-model powe
 
 .PHONY: signoff-2.1 signoff-base
 
-signoff: release-2.2-signoff
+signoff: release-2.3-signoff
 
 signoff-2.1:
 	$(MAKE) --no-print-directory signoff-base RELEASE=2.1

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/flycatcher_dpd.sv b/rtl/flycatcher_dpd.sv
---- a/rtl/flycatcher_dpd.sv	2026-12-27 14:30:42.286909901 +0000
-+++ b/rtl/flycatcher_dpd.sv	2026-12-27 14:30:42.291390147 +0000
+--- a/rtl/flycatcher_dpd.sv	2026-12-27 14:53:06.412284129 +0000
++++ b/rtl/flycatcher_dpd.sv	2026-12-27 14:53:06.418090447 +0000
 @@ -360,8 +360,8 @@
          .busy               (train_busy),
          .done               (train_done),
@@ -13,8 +13,8 @@ diff -ruN a/rtl/flycatcher_dpd.sv b/rtl/flycatcher_dpd.sv
          .error_power        (train_error_power),
          .coef               (train_coef),
 diff -ruN a/rtl/trainer.sv b/rtl/trainer.sv
---- a/rtl/trainer.sv	2026-12-27 14:30:42.287116809 +0000
-+++ b/rtl/trainer.sv	2026-12-27 14:30:42.291584812 +0000
+--- a/rtl/trainer.sv	2026-12-27 14:53:06.412727739 +0000
++++ b/rtl/trainer.sv	2026-12-27 14:53:06.418424131 +0000
 @@ -20,8 +20,8 @@
      output logic         busy,
      output logic         done,
@@ -26,22 +26,24 @@ diff -ruN a/rtl/trainer.sv b/rtl/trainer.sv
      output logic [3:0]   passes_done,
      output logic [31:0]  error_power,
      output logic [255:0] coef,
-@@ -172,6 +172,9 @@
+@@ -172,6 +172,10 @@
      logic [16:0]        rounded_im;
      logic [16:0]        stage_magnitude;
      logic [16:0]        peak_magnitude [2];
 +    logic [1:0]         peak0;
 +    logic [1:0]         peak1;
 +    logic               peak_found;
++    logic [1:0]         peak1_next;
      logic [31:0]        coefficient [2][TAPS];
  
      // Saturate to a signed width
-@@ -804,13 +807,16 @@
+@@ -804,13 +808,17 @@
          end
      end
  
 +    // Walk the peak tap of each phase
 +    assign peak_found = stage_valid && ((stage_tap == 2'd0) || (stage_magnitude > peak_magnitude[stage_phase]));
++    assign peak1_next = (peak_found && stage_phase) ? stage_tap : peak1;
 +
      always_ff @(posedge clk) begin
          if (rst) begin
@@ -54,7 +56,7 @@ diff -ruN a/rtl/trainer.sv b/rtl/trainer.sv
              peak_magnitude[stage_phase] <= stage_magnitude;
              if (stage_phase) begin
                  peak1 <= stage_tap;
-@@ -820,6 +826,19 @@
+@@ -820,6 +828,19 @@
          end
      end
  
@@ -67,7 +69,7 @@ diff -ruN a/rtl/trainer.sv b/rtl/trainer.sv
 +            peak_tap1 <= 2'd0;
 +        end else if (stage_last) begin
 +            peak_tap0 <= peak0;
-+            peak_tap1 <= peak_found ? stage_tap : peak1;
++            peak_tap1 <= peak1_next;
 +        end
 +    end
 +
