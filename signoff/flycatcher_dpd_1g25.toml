@@ -84,7 +84,16 @@ reason = "the response is held while the acknowledge crosses and is taken only o
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb_slave.*"]
+to = [
+    "u_ahb_slave.request",
+    "u_ahb_slave.request_address",
+    "u_ahb_slave.request_write",
+    "u_ahb_slave.request_wdata",
+    "u_ahb_slave.loaded",
+    "u_ahb_slave.issued",
+    "u_ahb_slave.hreadyout",
+    "u_ahb_slave.hresp"
+]
 modes = ["func"]
 reason = "hresetn clears the synchronizer's second stage at once, and that stage reaches, without a clock, the request flop, the payload registers (request_address, request_write, request_wdata), the loaded flag, the issued flag and the response pair (hreadyout, hresp); the payload is loaded one edge before the request rises and never at the request edge, the loaded and issued flags only block or clear, and the stage changes hresp alone where hreadyout is 0 either way, so each mixed outcome at an edge is one of the two legal ones, as the specification lists; every such path is bounded to 700 ps"
 
