@@ -125,3 +125,21 @@ release_2.2,synth_cells,45219
 release_2.2,timed_endpoints,34432
 release_2.2,train_cycles_over_taps,7
 release_2.2,wire_length_um,323808
+release_2.3,bench_drive_latency_cycles,10
+release_2.3,bench_drive_samples_per_cycle,2
+release_2.3,bench_fir_taps,4
+release_2.3,bench_train_cycles_per_sample,11
+release_2.3,cell_area_um2,7587.52
+release_2.3,core_area_um2,25463.2
+release_2.3,die_area_um2,28060.4
+release_2.3,excepted_endpoints,872
+release_2.3,exceptions,19
+release_2.3,hold_slack_ns,0.017981
+release_2.3,max_delays_ns,0.7
+release_2.3,period_ns,0.8
+release_2.3,power_mw,91.0887
+release_2.3,setup_slack_ns,0.034019
+release_2.3,synth_cells,44553
+release_2.3,timed_endpoints,34440
+release_2.3,train_cycles_over_taps,7
+release_2.3,wire_length_um,324630
