@@ -29,7 +29,9 @@ clipping status, a metal-only change) against the release 2.1 RTL of the
 drive FIR and the registers, the register map, the rules for metal-only
 changes, the spare map and the release 2.1 final layout, which work the bit
 from the saturation stage to ``irq``. A row whose run has not yet been made
-on release 2.2 says so as open. Release 1.3 keeps
+on release 2.2 says so as open. Rows R67 and R68 record two faults found in
+the signed-off release 2.2, each with its failing case, which release 2.3
+mends. Release 1.3 keeps
 floors on every path class at the release 1.2 figures (+32.8 ps setup at SS
 and +14.8 ps hold at FF), unlike R29, because it spends slack and must show
 that it spent none below them. The fixes are part of the Flycatcher-DPD
@@ -851,3 +853,37 @@ release 1.2 on the testbench holds the release 1.1 runs.
        ``signoff/release_2.2.toml`` lists them under the frozen table's
        exceptions. The frozen check of release 2.2 passed 8 of 8 with those
        28 exceptions (``runs/release_2.2.rst``).
+   * - R67
+     - TAPS = 4, two trainings of one pass and no commit, the first ending
+       with peak taps (2, 2) and the second with (0, 1). While the second
+       is still busy, a TRAIN_STATUS read returns (0, 2). The peak registers
+       hold the running arg-max of the search over the rounded weights and
+       feed the read data directly, so they step (2, 2), (0, 2), (0, 0),
+       (0, 1) on consecutive core edges. The interface allows only the
+       previous or the new pair.
+     - major
+     - Release 2.3 keeps the search in the base registers and adds one
+       register per field that loads at the search's last stage, made from
+       spare cells in the metal layers. The phase 1 registers take the
+       search's next value, since the last stage may still change phase 1.
+     - ``+test=peak_taps`` times one read onto each core edge around the
+       end of a training, at 4 and 2 taps. It fails on release 2.2 and
+       passes on release 2.3 (``make release-2.3-peak-check`` and
+       ``make release-2.3-peak-check-fails``, ``runs/release_2.3.rst``).
+   * - R68
+     - A metal-only change joins the slave's early reset view to the next
+       state of ``hrdata``. The crossing entry of scheme other for
+       ``hresetn`` into the slave takes ``u_ahb_slave.*``, so it accepts the
+       new unclocked path to a bus output under a reason that names only
+       the request flop, the payload registers, ``loaded``, ``issued``,
+       ``hreadyout`` and ``hresp``.
+     - minor
+     - The entry names those eight registers and no pattern, in release
+       2.3's configuration and in the 1.25 GHz grade's. The configurations
+       of the earlier releases keep the entry that they were signed off
+       with.
+     - The crossing check of ``signoff/flycatcher_dpd_1g25.toml`` on the
+       release 2.1 layout gave the same table of crossings before and after,
+       52 crossings onto the eight registers and none unlisted, and the
+       release 2.3 sign-off runs it on the ECO layout
+       (``runs/release_2.3.rst``).

@@ -3,9 +3,10 @@ Flycatcher-DPD integration notes
 
 Flycatcher-DPD is delivered as one hard block, ``flycatcher_dpd``, for the
 32 drive lines of the control chip. The ports, registers and budgets are in
-the Flycatcher-DPD interface document. The current release is 2.2, which
-adds an output clipping status bit to release 2.1 in the metal and via
-layers alone, so its base masks are those of release 2.1. Release 2.1 is
+the Flycatcher-DPD interface document. The current release is 2.3, which
+mends the peak taps of TRAIN_STATUS on release 2.2 in the metal and via
+layers alone. Release 2.2 adds an output clipping status bit to release 2.1
+in the same way, so the base masks of both are those of release 2.1. Release 2.1 is
 release 2.0, the 1.25 GHz grade of the block, with groups of spare cells in
 its base layers, so that a later functional change needs new metal and via
 masks only. ``core_clk`` runs at 1.25 GHz (800 ps), each lane clock at
@@ -39,6 +40,73 @@ its layout, and the README's table of targets gives them, so they are not
 repeated here. Every figure that
 these notes give for release 2.1 alone holds for the base that release 2.2
 keeps.
+
+The release 2.3 figures come from its ECO stage (``peak_eco.log`` of
+``make release-2.3-layout``) and from its sign-off run, as the README and
+the run record give them.
+
+What changes against release 2.2
+--------------------------------
+
+Release 2.3 changes nothing at the ports. TRAIN_STATUS bits 9:8 and 11:10
+now show the peak taps of the last completed training until the new ones
+are computed, and both fields change at one edge (interface, Register map).
+In release 2.2 a read in the last 2 * TAPS core cycles of a training could
+return a pair of neither training. Software that polls TRAIN_STATUS sees no
+other change. The LEF and the pin order of release 2.3 are byte-equal to
+release 2.2's, and the SDC files differ only in the reference pins that
+name the mean clock arrival.
+
+Masks. The mask list of release 2.3 compares its GDS file with release
+2.2's, and the same twelve masks change again: M2 to M7 and V1 to V6. Every
+other mask is release 2.1's.
+
+Spare cells. The change uses 37 more spare cells, 4 flops and 33 gates, in
+the core groups below, and moves six read data pins of base cells onto
+nets driven by spares (Metal-only changes): ``_052614_/B2``,
+``_052614_/B3``, ``_052644_/B2``, ``_052644_/B3``, ``rebuffer2894/A`` and
+``rebuffer2897/A``, which read the peak registers of the search before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Group
+     - Cells used
+     - Near
+   * - 27
+     - ``dff_0``, ``aoi22_0``, ``oai22_0``, ``buf_0``, ``inv_0``,
+       ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - the trainer's compare of the search, phase 1 bit 0
+   * - 41
+     - ``dff_0``, ``aoi22_0``, ``oai22_0``, ``inv_0``, ``inv_1``,
+       ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - phase 1 bit 1 and part of bit 0
+   * - 14
+     - ``dff_1``, ``oai22_0``, ``inv_0``, ``nand2_1``, ``nor2_1``
+     - phase 0 bit 0
+   * - 21
+     - ``dff_1``, ``oai22_0``, ``inv_0``, ``nand2_0``, ``nand2_1``,
+       ``nor2_1``
+     - phase 0 bit 1 and the load of phase 1 bit 0
+   * - 33
+     - ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``
+     - phase 1 bit 1
+   * - 45
+     - ``inv_1``, ``nand2_1``
+     - phase 1 bit 1
+   * - 15
+     - ``inv_0``
+     - read data bit 8
+
+The spares left for a later change are 82 core flops and 453 core gates, 34
+core groups that neither change touches, both ``hclk`` groups and all four
+lane groups. Of the core gates 78 are NAND2, 81 NOR2, 80 inverters, 41
+AOI22, 40 OAI22, 46 XOR2, 43 AO21 and 44 buffers.
+
+Scan. The chains keep their order and length, but four more spare flops now
+capture the peak taps. Generate your scan patterns from the release 2.3
+netlist.
 
 What changes against release 2.1
 --------------------------------

@@ -884,7 +884,12 @@ interrupt keep their timing (the Flycatcher-DPD specification, Trainer,
 gives the schedule).
 TRAIN_COEF0 to TRAIN_COEF7,
 ``saturated`` and the peak taps are computed once, after the last pass, and
-the peak taps keep the values of the previous training until then. The
+the peak taps keep the values of the previous training until then. Both peak
+taps change at one edge, the last edge of the final rounding, which is the
+edge at which ``busy`` falls when there is no commit. In release 2.2 and the
+earlier releases the two fields follow the search for the largest tap in
+the last 2 * TAPS core cycles of a training, so a read in those cycles can
+return a pair of neither training. The
 training registers TRAIN_DELAY to TRAIN_EPS must stay stable during a
 training, so writes to them get ERROR while ``busy`` is set.
 

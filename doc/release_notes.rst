@@ -1,6 +1,83 @@
 Flycatcher-DPD release notes
 ============================
 
+Release 2.3
+-----------
+
+Release 2.3 mends the peak taps of TRAIN_STATUS on release 2.2, in the metal
+and via layers alone. In release 2.2 the two fields are the registers of
+the search for the largest rounded weight, which steps through the taps in
+the last 2 * TAPS core cycles of a training, so a read in those cycles can
+return a pair of neither training (design review R67). Release 2.3 keeps
+the search in those registers and adds one register per field, built from
+37 spare cells of the routed release 2.2 database, which loads once, at the
+search's last stage. The RTL change is a patch that make applies to a copy
+of release 2.2's sources. The hresetn crossing entry of the sign-off now
+names the eight slave registers that its reason names (R68). Release 2.2
+stays buildable as the base of the change.
+
+Changes at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+* TRAIN_STATUS bits 9:8 and 11:10 keep the previous training's peak taps
+  while ``busy`` is 1 and change at one edge, the last edge of the final
+  rounding, which is the edge at which ``busy`` falls when there is no
+  commit.
+* Nothing else changes at the ports or in the register map. The LEF and the
+  pin order are byte-equal to release 2.2's.
+* Scan patterns must be generated from the release 2.3 netlist, since four
+  more spare flops capture new functions.
+
+Changes in the design
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``eco/2.3/rtl.patch`` adds ``peak_tap0`` and ``peak_tap1`` to the
+  trainer. Phase 0 takes the search's value at the last stage, and phase 1
+  its next value, since the last stage is a tap of phase 1. The search keeps
+  the registers ``peak0`` and ``peak1``, so the base netlist keeps its
+  names.
+* 37 spare cells, 4 flops and 33 gates, in core groups 14, 15, 21, 27, 33,
+  41 and 45. The compare of the last stage arrives late, so each compare
+  net gets a spare copy by its driver and passes one AOI22 and one NAND2 to
+  the phase 1 registers, and each register has its own load select.
+* Six input pins of base cells that read the search's registers into the
+  read data move onto the new registers' nets, each in the polarity that it
+  read before.
+
+Changes in the flow
+~~~~~~~~~~~~~~~~~~~
+
+* ``make release-2.3-layout`` runs ``eco/2.3/peak_eco.tcl`` on the release
+  2.2 ECO database. It finds the search's registers and their next-state
+  AO32s by name and query, checks each cell against its expected kind,
+  finds the read data pins by the registers that their cells reach, takes
+  the nearest free core spares (late rows first), connects them, moves the
+  read pins and routes the changed nets, then runs the finish stage,
+  extraction, the GDS stream and the picture.
+* ``make signoff`` now builds releases 2.1 and 2.2, makes the release 2.3
+  change and signs off release 2.3 on ``signoff/release_2.3.toml``, with
+  every project check and the peak tap runs. ``make release-2.2-signoff``
+  keeps the sign-off of release 2.2.
+* ``signoff/release_2.3.toml`` has the limits and goals of release 2.2 and a
+  frozen table against the release 2.2 final DEF, with the 37 used spares
+  and the four cells whose pins move as its only exceptions.
+* CI checks the sources of release 2.2 beside those of the earlier releases.
+
+Verification added
+~~~~~~~~~~~~~~~~~~
+
+* ``+test=peak_taps`` in the patched testbench trains with new settings
+  each time, so that the previous and the new peak taps differ in both
+  phases, and times one TRAIN_STATUS read onto each core edge from
+  2 * TAPS + 2 edges before ``busy`` falls to 2 after it. Every read must
+  return the previous pair or the new one, the new pair must stay once
+  seen, and a read with ``busy`` 0 must show it. The run is in the
+  sign-off's bench. ``make release-2.3-peak-check`` runs it at 4 and 2
+  taps, and ``make release-2.3-peak-check-fails`` shows it failing on the
+  release 2.2 RTL at both.
+* The frozen check of release 2.3 against release 2.2, and the mask list
+  against release 2.2's GDS.
+
 Release 2.2
 -----------
 

@@ -434,6 +434,36 @@ judges, and area is the standard-cell area without fill and taps.
      - 0
      - 7,588
      - ``release_2.2.rst``
+   * - Release 2.3 ECO, hold muxes on the search's D nets
+     - none, working tree of 39dde3d
+     - ECO layout, sign-off's slack, electrical, frozen and crossings
+     - -10.8
+     - -14.8
+     - +18.0
+     - not run
+     - not run
+     - 7,588
+     - ``release_2.3.rst``
+   * - Release 2.3 ECO, one load select
+     - none, working tree of 020bb3c
+     - ECO layout, sign-off's slack, electrical, frozen and equiv
+     - -94.7
+     - -162.6
+     - +18.0
+     - not run
+     - not run
+     - 7,588
+     - ``release_2.3.rst``
+   * - Release 2.3 ECO, a load select per register
+     - 725807d
+     - ECO layout, sign-off's slack, electrical, frozen and equiv
+     - +34.0
+     - 0
+     - +18.0
+     - not run
+     - not run
+     - 7,588
+     - ``release_2.3.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own. The 1.25 GHz trial is timed on
