@@ -464,6 +464,27 @@ judges, and area is the standard-cell area without fill and taps.
      - not run
      - 7,588
      - ``release_2.3.rst``
+   * - Release 2.3 sign-off with --record
+     - 2992fae
+     - sign-off in the working tree, SIGNOFF PASS
+     - +34.0
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.3.rst``
+   * - Release 2.3 release run
+     - ee1d7ce
+     - make signoff with --release on a clean clone, SIGNOFF PASS, every
+       project check passed
+     - +34.0
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,588
+     - ``release_2.3.rst``
 
 The TAPS 3 run used the RTL of the commit named with TAPS set on the make
 command line, in a build folder of its own. The 1.25 GHz trial is timed on

@@ -31,8 +31,8 @@ RTL it fails at both filter lengths (``make release-2.3-peak-check-fails``)::
    peak_taps: read at edge -1 from the end: TRAIN_STATUS shows peak taps 0 1,
    neither the previous 1 1 nor the new 0 0        (TAPS 2)
 
-Over the whole sweep, 10 of 26 timed reads at 4 taps and 4 of 18 at 2 taps
-showed a pair of neither training. On the release 2.3 RTL the run passes at
+Over the whole sweep, 10 timed reads at 4 taps and 4 at 2 taps showed a
+pair of neither training. On the release 2.3 RTL the run passes at
 both lengths (``make release-2.3-peak-check``), and the whole patched bench
 passes with it.
 
@@ -112,3 +112,79 @@ constraints are that grade's, before and after the change of commit 2992fae:
 PASS, 10 of 10 items, and the same crossings table both times, with 52
 crossings taken by ``other/hresetn`` onto those eight registers and none
 unlisted.
+
+Sign-off in the working tree
+----------------------------
+
+``make release-2.3-signoff-run SIGNOFF_FLAGS=--record`` in the working tree
+of 2992fae ran the sign-off command alone in 45 minutes and wrote the 18
+rows of ``runs/signoff.csv`` (commit a13d3b5)::
+
+   PASS  rtl          7 of 7 items passed, 2560 s
+   PASS  mutants      2 of 2 items passed, 833 s
+   PASS  faults       4 of 4 items passed, 148 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS release_2.3: 31 passed; not applicable: antenna, levels, record
+
+Mutants of the patched RTL: 30 of 30 caught (2 more proved equivalent) and
+20 of 20 in control logic. The bench passed 20 of 20 items, the peak tap run
+among them, and gatesim 24 of 24 on the netlists.
+
+Release run
+-----------
+
+A clean clone of ee1d7ce under the work folder, with an empty home folder,
+ran ``make signoff SIGNOFF_FLAGS=--release`` in 70 minutes. It rebuilt the
+three layouts (final DEFs ``5e375803``, ``5b469c91`` and ``1561ad49``, each
+byte for byte with the earlier runs), the resynthesis and the views, and
+ran the sign-off command and every project check::
+
+   PASS  rtl          7 of 7 items passed, 2278 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 138 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS release_2.3: 32 passed; not applicable: antenna, levels
+   signoff: every check passed
+
+The rtl check's note: 1,100 of 25,940 compare points, partial products of
+the multipliers, rest on 20,000 random cycles. From the project's checks of
+the same run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.3
+     - Release 2.2
+   * - Setup, core register to register, SS
+     - +34.0 ps
+     - +38.6 ps
+   * - Hold, core register to register, FF
+     - +18.0 ps
+     - +18.0 ps
+   * - Clock-gate enables, SRAM inputs (setup, hold)
+     - +42.8 ps, +51.7 ps and +19.8 ps
+     - the same
+   * - Hold buffers
+     - 2,255
+     - 2,255
+   * - core_clk insertion, skew at SS
+     - 307.0 to 341.8 ps, 34.7 ps
+     - the same
+   * - Gray buses, worst bit and skew
+     - 138.4 ps, 27.8 ps
+     - 138.3 ps, 27.8 ps
+   * - Spares used in all, area
+     - 63 (release 2.2's 26 and 37 more), 8.37 um2
+     - 26, 4.13 um2
+   * - Whole core groups left, worst reach
+     - 34, 47.95 um (4,704 cells beyond 20 um, not judged)
+     - 40, 27.70 um (2,128 cells)
+   * - Scan shift
+     - all 8 chains, 16 shifts, SCAN PASS
+     - the same
+
+The peak tap run passed at 4 and 2 taps on release 2.3 and failed on the
+release 2.2 RTL at both, and the mask list's failing case named Active as it
+should.
