@@ -188,3 +188,22 @@ the same run:
 The peak tap run passed at 4 and 2 taps on release 2.3 and failed on the
 release 2.2 RTL at both, and the mask list's failing case named Active as it
 should.
+
+CI
+--
+
+After the release run, with nothing else running, a clean clone of ee1d7ce
+ran ``.ci/run`` with the home folder unset, in 722 seconds (12.0 minutes)::
+
+   ci: ci-signoff passed
+   ci: ci-bench passed
+   ci: ci-gates passed
+   ci: ci-flow passed
+   ci: early passed
+   ci: release-patch-fails passed
+   ci: ci-releases passed
+   7 passed, 0 failed
+
+The install step found every package present, so the time includes no
+package download. The earlier releases' source checks, release 2.2's now
+among them, ran four at a time.
