@@ -1969,6 +1969,96 @@ power-up value and the resynthesis rebuilt unrelated logic. This patch is
 local.
 
 
+Peak tap registers
+------------------
+
+Release 2.3 adds four registers to release 2.2 that hold the peak taps of
+TRAIN_STATUS, made in the metal and via layers of the release 2.2 layout
+alone, so no cell is added, removed, moved or resized. Release 2.3 exists in
+the 1.25 GHz grade only.
+
+Function
+~~~~~~~~
+
+After the last pass the trainer rounds the weights of phase 0 and then of
+phase 1, one tap per core cycle, and searches each phase for its peak tap
+(Trainer). The search registers ``peak0`` and ``peak1`` take each larger tap
+as it passes. From release 2.3 the register file reads ``peak_tap0`` and
+``peak_tap1`` instead, which load once, at the search's last stage (the last
+tap of phase 1), and the core reset clears them::
+
+   peak_tap0 = peak0        at the last stage
+   peak_tap1 = peak1_next   at the last stage
+
+``peak1_next`` is the value that ``peak1`` takes at that edge, since the
+last tap of phase 1 can still be the peak. Both fields therefore change at
+one edge, the edge at which ``busy`` falls when there is no commit, and a
+read while ``busy`` is 1 returns the previous training's pair.
+
+Implementation
+~~~~~~~~~~~~~~
+
+``eco/2.3/rtl.patch`` describes what the spare cells build, on release 2.2's
+patched sources, and ``make release-2.3-sources`` applies both releases'
+patches to a copy in ``build/release_2.3/src``. The change is a stage on the
+routed release 2.2 database (``eco/2.3/peak_eco.tcl``, run by ``make
+release-2.3-layout``), followed by the finish stage, extraction and the GDS
+stream.
+
+Taps. The stage finds the search registers and the last-stage register by
+name. Each phase 1 register's next value is an AO32 in the base, whose hold
+term is an OR2 of the compare's inverse and the inverse of a valid phase 1
+stage, and whose load term is the tap bit and the compare. The stage checks
+each of these cells against its expected kind and takes the phase 0 taps
+from the search registers' QN. The read pins are found from the QN nets
+through their trees of buffers and inverters: a pin whose cells reach read
+data registers within 8 gate levels, and no search register, moves onto
+the new register in the polarity that it read.
+
+Logic. A phase 0 register is a hold mux, an AOI22 or an OAI22, in front of
+a spare flop, and takes the search's value ANDed with the inverted core
+reset. A phase 1 register takes the AO32's function split into early and
+late terms, so that each compare input passes one AOI22 and one NAND2::
+
+   next = compare_n & a & b & sel | compare & term & sel
+          | (sel ? stage_n & a & b : shown)
+
+Here ``a`` and ``b`` are the hold term's other inputs (the search's value
+and the inverted reset), ``term`` is the load term's tap bit, ``sel`` is
+the last stage or the core reset, and ``shown`` is the register. Each
+register has its own ``sel``, so that no select drives a long wire.
+
+Timing. The compare reaches the search's registers late in the cycle, and
+each gate input on it slows those paths. Each compare net therefore gets one
+spare copy by its driver (a buffer, and an inverter on the input of the
+inverter that drives the compare), which drives the new cells. The copy of
+the compare adds 4.6 ps to the search's own worst path (to ``peak0[0]``),
+which has +34.0 ps of setup at SS, above the floor of +32.8 ps.
+
+Spare cells and moved pins. The stage uses 37 cells, 4 flops and 33 gates,
+in core groups 14, 15, 21, 27, 33, 41 and 45, next to the trainer's compare
+and between it and the read data registers. Six input pins of base cells
+move onto the new registers: ``_052614_/B2`` and ``B3`` and ``_052644_/B2``
+and ``B3`` (the read data of bits 8 and 10), and ``rebuffer2894/A`` and
+``rebuffer2897/A`` (bits 9 and 11). There is no new crossing.
+
+Scan. The chains keep their order and length, and the four used spare flops
+capture the new functions, so scan patterns must be generated from the
+release 2.3 netlist.
+
+Equivalence
+~~~~~~~~~~~
+
+``make release-2.3-synth`` synthesizes the patched copy with the release's
+own synthesis script. Its register table differs from release 2.2's in the
+four new registers alone (``build/release_2.2/synth/registers.tsv`` and
+``build/release_2.3/synth/registers.tsv`` of commit 0113dd5, compared by
+hand), although it has 44,553 cells against 45,219, since synthesis
+restructures the logic around them. The sign-off's equiv check proves the
+ECO layout against that synthesis, and its rtl check proves the layout
+against the patched RTL.
+
+
 Crossings
 ---------
 
